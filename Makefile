@@ -86,8 +86,10 @@ grt: cts
 	$(call stage,10_grt,$(BUILD)/9_cts.sha256 $(BACKEND) flow/grt.tcl,$(OPENROAD) flow/grt.tcl,$(BUILD)/10_grt.odb)
 	$(call stage,10_image,$(BUILD)/10_grt.sha256 $(SETTINGS) flow/image.tcl,PPD_IMAGE=grt $(IMAGE) flow/image.tcl,$(BUILD)/reports/10_grt_congestion.png)
 
+# The trunks are routed alone first and held through the full route.
 route: grt
-	$(call stage,11_route,$(BUILD)/10_grt.sha256 $(BACKEND) flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
+	$(call stage,10_trunks,$(BUILD)/10_grt.sha256 $(BACKEND) flow/trunk_hold.tcl flow/trunks.tcl,$(OPENROAD) flow/trunks.tcl,$(BUILD)/10_trunks.odb)
+	$(call stage,11_route,$(BUILD)/10_trunks.sha256 $(BACKEND) flow/trunk_hold.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
 
 final: route
 	$(call stage,12_final,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/final.tcl,$(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
@@ -296,14 +298,16 @@ clock-report-case:
 	@grep -q 'clock report failed' $(CLOCK_CASE)/report.log
 	@echo "report_clock rejects the delayed gate"
 
+TRUNKS_TXT   ?= $(BUILD)/reports/trunks.txt
+
 trunks:
 	@mkdir -p $(BUILD)/reports
-	@if ! TRUNKS_INPUT=$(TRUNKS_DB) $(OPENROAD) flow/report_trunks.tcl > $(BUILD)/reports/trunks.txt 2>&1; then \
-	    grep -v '^SEG' $(BUILD)/reports/trunks.txt | tail -n 30; \
-	    echo "trunk check failed, see $(BUILD)/reports/trunks.txt"; \
+	@if ! TRUNKS_INPUT=$(TRUNKS_DB) $(OPENROAD) flow/report_trunks.tcl > $(TRUNKS_TXT) 2>&1; then \
+	    grep -vE '^(SEG|SPACE)' $(TRUNKS_TXT) | tail -n 30; \
+	    echo "trunk check failed, see $(TRUNKS_TXT)"; \
 	    exit 1; \
 	fi
-	@grep -vE '^(SEG|NET)' $(BUILD)/reports/trunks.txt | tail -n 15
+	@grep -vE '^(SEG|NET|SPACE)' $(TRUNKS_TXT) | tail -n 15
 
 # The stock gcd routes its clock on Metal2 and Metal3 at minimum width.
 trunks-case:

@@ -4,7 +4,8 @@
 # ==============================================================================
 source flow/settings.tcl
 source flow/load.tcl
-load_checkpoint $build_dir/10_grt.odb 1
+source flow/trunk_hold.tcl
+load_checkpoint $build_dir/10_trunks.odb 1
 
 if {![grt::have_routes]} {
     error "route.tcl: the checkpoint holds no global route"
@@ -13,6 +14,11 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 #  Detailed route
 # ------------------------------------------------------------------------------
+# The trunks routed in their own pass are held, with the rule's spacing,
+# through this route and its antenna rounds.
+set trunks [trunk_nets]
+hold_trunks $trunks
+
 detailed_route \
     -droute_end_iter $route_end_iteration \
     -output_drc $report_dir/11_route_drc.rpt \
@@ -35,6 +41,7 @@ for {set round 1} {$round <= 2} {incr round} {
         -or_seed 42 \
         -verbose 1
 }
+release_trunks $trunks
 check_antennas -report_file $report_dir/11_route_antennas.txt
 
 global_connect

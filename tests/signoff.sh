@@ -66,6 +66,7 @@ step xsim              make xsim XSIM_NETLIST=build/flow/final.v
 step xsim-case         make xsim-case XSIM_NETLIST=build/flow/final.v
 step clock-report      make clock-report THREADS=4
 step clock-report-case make clock-report-case THREADS=4
+step trunks-pass       make trunks TRUNKS_DB=build/flow/10_trunks.odb TRUNKS_TXT=build/flow/reports/trunks_pass.txt THREADS=4
 step trunks            make trunks TRUNKS_DB=build/flow/final.odb THREADS=4
 step trunks-case       make trunks-case THREADS=4
 

@@ -1,0 +1,124 @@
+# ==============================================================================
+#  trunk_hold.tcl
+#  Holds routed clock trunks through later routing
+# ==============================================================================
+
+# The detailed router rips and reroutes every regular net that it reads,
+# FIXED wiring included, and it times a fixed net's wires at the layer's
+# default width. A special net it leaves alone: it reads the net's special
+# wires as obstructions and never writes the net back. A held trunk is
+# therefore marked special and given special wires that copy its routed
+# shapes, while its own wiring stays in the database untouched. Its Metal4
+# and Metal5 shapes are copied grown by the rule's extra spacing, so that
+# other nets keep the rule's spacing from the trunk and not the LEF's.
+
+# ------------------------------------------------------------------------------
+#  Trunk nets
+# ------------------------------------------------------------------------------
+proc trunk_nets {} {
+    global clock_ndr
+    set block [ord::get_db_block]
+    set rule  [$block findNonDefaultRule $clock_ndr]
+    if {$rule eq "NULL"} {
+        error "trunk_hold.tcl: rule $clock_ndr not found"
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set net_rule [$net getNonDefaultRule]
+        if {$net_rule ne "NULL" && [$net_rule getName] eq $clock_ndr} {
+            lappend nets $net
+        }
+    }
+    if {[llength $nets] == 0} {
+        error "trunk_hold.tcl: no net carries rule $clock_ndr"
+    }
+    return $nets
+}
+
+# Extra spacing of the rule over the LEF's, by layer, in database units.
+proc trunk_extra_spacing {} {
+    global clock_ndr clock_ndr_layers
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set rule  [$block findNonDefaultRule $clock_ndr]
+    set extra [dict create]
+    foreach layer_name $clock_ndr_layers {
+        set layer      [$tech findLayer $layer_name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            error "trunk_hold.tcl: rule $clock_ndr has no entry for $layer_name"
+        }
+        dict set extra $layer_name [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    }
+    return $extra
+}
+
+# ------------------------------------------------------------------------------
+#  Hold and release
+# ------------------------------------------------------------------------------
+proc hold_trunks {nets} {
+    set extra  [trunk_extra_spacing]
+    set shapes 0
+    set itr    [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set piece  [odb::dbWirePathShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "trunk_hold.tcl: trunk [$net getName] has no wires to hold"
+        }
+        if {[llength [$net getSWires]]} {
+            error "trunk_hold.tcl: trunk [$net getName] already has special wires"
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set point [$piece cget -point]
+                    set via   [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        error "trunk_hold.tcl: trunk [$net getName] has a block via"
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+                } else {
+                    set layer [$shape getTechLayer]
+                    set grow  0
+                    if {[dict exists $extra [$layer getName]]} {
+                        set grow [dict get $extra [$layer getName]]
+                    }
+                    odb::dbSBox_create $swire $layer \
+                        [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] STRIPE
+                }
+                incr shapes
+            }
+        }
+        $net setSpecial
+        foreach iterm [$net getITerms] {
+            $iterm setSpecial
+        }
+    }
+    puts "trunks held: [llength $nets] nets, $shapes shapes"
+}
+
+proc release_trunks {nets} {
+    set missing {}
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        foreach iterm [$net getITerms] {
+            $iterm clearSpecial
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend missing [$net getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "trunk_hold.tcl: [llength $missing] trunks lost their wires: [lrange $missing 0 4]"
+    }
+    puts "trunks released: [llength $nets] nets, every one with its wires"
+}

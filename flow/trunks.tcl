@@ -1,0 +1,65 @@
+# ==============================================================================
+#  trunks.tcl
+#  Clock trunks routed alone on Metal4 and Metal5
+# ==============================================================================
+source flow/settings.tcl
+source flow/load.tcl
+source flow/trunk_hold.tcl
+load_checkpoint $build_dir/10_grt.odb 1
+
+if {![grt::have_routes]} {
+    error "trunks.tcl: the checkpoint holds no global route"
+}
+
+# ------------------------------------------------------------------------------
+#  Trunk pass
+# ------------------------------------------------------------------------------
+# Every other signal net is marked special for this pass, so the router sees
+# the trunks alone and takes them to the buffers' pins by via stacks from
+# Metal4 and Metal5. Their global routes stay for the full route.
+set block  [ord::get_db_block]
+set trunks [trunk_nets]
+set others {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    $net setSpecial
+    lappend others $net
+}
+puts "trunk pass: [llength $trunks] trunks, [llength $others] nets set aside"
+
+set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+detailed_route \
+    -no_pin_access \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/10_trunks_drc.rpt \
+    -or_seed 42 \
+    -verbose 1
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+
+foreach net $others {
+    $net clearSpecial
+}
+
+# ------------------------------------------------------------------------------
+#  Checks and checkpoint
+# ------------------------------------------------------------------------------
+set unrouted {}
+foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "trunks.tcl: [llength $unrouted] trunks without wires: [lrange $unrouted 0 4]"
+}
+if {[file size $report_dir/10_trunks_drc.rpt] > 0} {
+    error "trunks.tcl: the trunk pass left violations, see $report_dir/10_trunks_drc.rpt"
+}
+puts "trunk pass: every trunk routed, no violations"
+
+write_db $build_dir/10_trunks.odb
