@@ -219,6 +219,7 @@ set all_pads       0
 set unrouted       {}
 set without_rule   0
 set longest_pad    0
+set trunk_shapes   {}
 array set via_count {}
 array set layer_length {}
 
@@ -274,6 +275,7 @@ foreach name $trunks {
                 lappend faults "width"
             }
             incr segments
+            lappend trunk_shapes [list $name $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             set length [expr {$length + $span}]
             if {![info exists layer_length($layer_name)]} {
                 set layer_length($layer_name) 0
@@ -297,6 +299,278 @@ foreach name $trunks {
 }
 
 # ------------------------------------------------------------------------------
+#  Spacing
+# ------------------------------------------------------------------------------
+# Routing holds a net with a non-default rule to the technology spacing only,
+# so the rule's spacing is measured here: every counted segment against every
+# shape of another net, pin or obstruction on its layer, edge to edge.
+set spacing_factor    2
+set grid_um           10.0
+
+set grid [expr {round($grid_um * $dbu)}]
+array set spacing_limit {}
+array set grid_segments {}
+array set segment_box   {}
+array set segment_net   {}
+set index 0
+foreach segment $trunk_shapes {
+    lassign $segment name layer_name x0 y0 x1 y1
+    if {![info exists spacing_limit($layer_name)]} {
+        set spacing_limit($layer_name) [expr {$spacing_factor * [[$tech findLayer $layer_name] getSpacing]}]
+    }
+    set segment_box($index) [list $x0 $y0 $x1 $y1]
+    set segment_net($index) $name
+    for {set column [expr {$x0 / $grid}]} {$column <= $x1 / $grid} {incr column} {
+        for {set row [expr {$y0 / $grid}]} {$row <= $y1 / $grid} {incr row} {
+            lappend grid_segments($layer_name,$column,$row) $index
+        }
+    }
+    incr index
+}
+
+array set closest   {}
+array set offenders {}
+proc check_shape {layer_name x0 y0 x1 y1 owner object} {
+    global spacing_limit grid grid_segments segment_box segment_net closest offenders
+    set limit $spacing_limit($layer_name)
+    set limit2 [expr {$limit * $limit}]
+    set first_column [expr {($x0 - $limit) / $grid}]
+    set first_row    [expr {($y0 - $limit) / $grid}]
+    for {set column $first_column} {$column <= ($x1 + $limit) / $grid} {incr column} {
+        for {set row $first_row} {$row <= ($y1 + $limit) / $grid} {incr row} {
+            if {![info exists grid_segments($layer_name,$column,$row)]} {
+                continue
+            }
+            foreach index $grid_segments($layer_name,$column,$row) {
+                if {$segment_net($index) eq $owner} {
+                    continue
+                }
+                lassign $segment_box($index) sx0 sy0 sx1 sy1
+                set dx [expr {max(0, $x0 - $sx1, $sx0 - $x1)}]
+                set dy [expr {max(0, $y0 - $sy1, $sy0 - $y1)}]
+                set gap2 [expr {$dx * $dx + $dy * $dy}]
+                if {$gap2 >= $limit2} {
+                    continue
+                }
+                # A pair seen in several cells is taken in the first they share.
+                if {$column != max($first_column, $sx0 / $grid) || $row != max($first_row, $sy0 / $grid)} {
+                    continue
+                }
+                incr offenders($index)
+                if {![info exists closest($index)] || $gap2 < [lindex $closest($index) 0]} {
+                    set closest($index) [list $gap2 $object $x0 $y0]
+                }
+            }
+        }
+    }
+}
+
+# Via boxes on the checked layers, relative to the via's bounding box, whose
+# corner is where the wire and special-wire shapes place it.
+array set via_cache {}
+proc via_boxes {via} {
+    global via_cache spacing_limit
+    if {![info exists via_cache($via)]} {
+        set bbox  [$via getBBox]
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set layer_name [[$box getTechLayer] getName]
+            if {[info exists spacing_limit($layer_name)]} {
+                lappend boxes [list $layer_name \
+                    [expr {[$box xMin] - [$bbox xMin]}] [expr {[$box yMin] - [$bbox yMin]}] \
+                    [expr {[$box xMax] - [$bbox xMin]}] [expr {[$box yMax] - [$bbox yMin]}]]
+            }
+        }
+        set via_cache($via) $boxes
+    }
+    return $via_cache($via)
+}
+
+proc check_via {via shape owner object} {
+    foreach box [via_boxes $via] {
+        lassign $box layer_name x0 y0 x1 y1
+        set left   [$shape xMin]
+        set bottom [$shape yMin]
+        check_shape $layer_name [expr {$left + $x0}] [expr {$bottom + $y0}] \
+            [expr {$left + $x1}] [expr {$bottom + $y1}] $owner $object
+    }
+}
+
+array set layer_names {}
+foreach layer [$tech getLayers] {
+    set layer_names($layer) [$layer getName]
+}
+set spacing_start [clock milliseconds]
+
+# routed nets
+set itr   [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set owner [$net getName]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                check_via $via $shape $owner "net $owner via"
+                continue
+            }
+            set layer_name $layer_names([$shape getTechLayer])
+            if {[info exists spacing_limit($layer_name)]} {
+                check_shape $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                    $owner "net $owner wire"
+            }
+        }
+    }
+}
+
+# special wires
+foreach net [$block getNets] {
+    set owner [$net getName]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                check_via $via $box $owner "special $owner via"
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {[info exists spacing_limit($layer_name)]} {
+                check_shape $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    $owner "special $owner wire"
+            }
+        }
+    }
+}
+
+# instance pins and obstructions
+array set master_shapes {}
+proc master_boxes {master} {
+    global master_shapes spacing_limit
+    set key [$master getName]
+    if {[info exists master_shapes($key)]} {
+        return $master_shapes($key)
+    }
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [info exists spacing_limit([$layer getName])]} {
+                    lappend boxes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [info exists spacing_limit([$layer getName])]} {
+            lappend boxes [list {} [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set master_shapes($key) $boxes
+    return $boxes
+}
+
+# Orientations as the database places a master, turned then moved to the origin.
+proc place_box {orient origin x0 y0 x1 y1} {
+    lassign $origin x y
+    switch $orient {
+        R0      { set box [list $x0 $y0 $x1 $y1] }
+        R90     { set box [list [expr {-$y1}] $x0 [expr {-$y0}] $x1] }
+        R180    { set box [list [expr {-$x1}] [expr {-$y1}] [expr {-$x0}] [expr {-$y0}]] }
+        R270    { set box [list $y0 [expr {-$x1}] $y1 [expr {-$x0}]] }
+        MY      { set box [list [expr {-$x1}] $y0 [expr {-$x0}] $y1] }
+        MX      { set box [list $x0 [expr {-$y1}] $x1 [expr {-$y0}]] }
+        MYR90   { set box [list [expr {-$y1}] [expr {-$x1}] [expr {-$y0}] [expr {-$x0}]] }
+        MXR90   { set box [list $y0 $x0 $y1 $x1] }
+        default { error "orientation $orient not known" }
+    }
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]]
+}
+
+foreach inst [$block getInsts] {
+    set boxes [master_boxes [$inst getMaster]]
+    if {[llength $boxes] == 0} {
+        continue
+    }
+    set orient [$inst getOrient]
+    set origin [$inst getOrigin]
+    foreach box $boxes {
+        lassign $box mterm_name layer_name x0 y0 x1 y1
+        lassign [place_box $orient $origin $x0 $y0 $x1 $y1] x0 y0 x1 y1
+        if {$mterm_name eq ""} {
+            set owner  {}
+            set object "obstruction [$inst getName]"
+        } else {
+            set iterm  [$inst findITerm $mterm_name]
+            set owner  [expr {[$iterm getNet] eq "NULL" ? {} : [[$iterm getNet] getName]}]
+            set object "pin [$inst getName]/$mterm_name"
+        }
+        check_shape $layer_name $x0 $y0 $x1 $y1 $owner $object
+    }
+}
+
+# block obstructions and pins
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer_name [[$box getTechLayer] getName]
+    if {[info exists spacing_limit($layer_name)]} {
+        check_shape $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] {} "block obstruction"
+    }
+}
+foreach bterm [$block getBTerms] {
+    set owner [expr {[$bterm getNet] eq "NULL" ? {} : [[$bterm getNet] getName]}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer_name [[$box getTechLayer] getName]
+            if {[info exists spacing_limit($layer_name)]} {
+                check_shape $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    $owner "port [$bterm getName]"
+            }
+        }
+    }
+}
+
+array set spacing_kinds {}
+foreach index [lsort -integer [array names closest]] {
+    lassign $closest($index) gap2 object x y
+    lassign $segment_box($index) x0 y0
+    set layer_name [lindex $trunk_shapes $index 1]
+    puts [format "SPACE %s %s at %.2f %.2f gap %.3f to %s at %.2f %.2f, shapes within %.2f: %d" \
+        $segment_net($index) $layer_name [microns $x0] [microns $y0] [microns [expr {sqrt($gap2)}]] \
+        $object [microns $x] [microns $y] [microns $spacing_limit($layer_name)] $offenders($index)]
+    set kind [lindex $object 0]
+    if {$kind in {net special}} {
+        set kind "$kind [lindex $object end]"
+    }
+    incr spacing_kinds($kind)
+}
+set close_segments [array size closest]
+set spacing_rule {}
+foreach layer_name [lsort [array names spacing_limit]] {
+    lappend spacing_rule [format "%s %.2f" $layer_name [microns $spacing_limit($layer_name)]]
+}
+puts [format "spacing of %d segments checked in %.1f s: %d closer than %s um to another net" $all_segments \
+    [expr {([clock milliseconds] - $spacing_start) / 1000.0}] $close_segments [join $spacing_rule {, }]]
+foreach kind [lsort [array names spacing_kinds]] {
+    puts [format "spacing failures by nearest %-16s %8d" $kind $spacing_kinds($kind)]
+}
+
+# ------------------------------------------------------------------------------
 #  Summary
 # ------------------------------------------------------------------------------
 foreach layer_name [lsort [array names layer_length]] {
@@ -313,6 +587,8 @@ verdict trunks.routed [expr {[llength $unrouted] == 0}] "[llength $unrouted] tru
 verdict trunks.segments [expr {$all_segments > 0}] "$all_segments trunk segments"
 verdict trunks.layers_width [expr {$bad_segments == 0}] \
     "$bad_segments of $all_segments segments off [join $trunk_layers /] or narrower than ${width_factor}x minimum width"
+verdict trunks.spacing [expr {$close_segments == 0}] \
+    "$close_segments of $all_segments segments closer than ${spacing_factor}x minimum spacing ([join $spacing_rule {, }] um) to another net on their layer"
 
 if {$failures} {
     error "trunk check failed on $failures items"
