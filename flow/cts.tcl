@@ -187,17 +187,28 @@ detailed_placement
 #  Skew trim
 # ------------------------------------------------------------------------------
 # The builder leaves whole branches, mostly behind clock gates with small
-# trees, up to 0.5 ns ahead of the latest flip-flop at the slow corner. A
-# branch whose earliest flip-flop leads the latest by more than the trim gets
-# one buffer ahead of its clock gate, or of its leaf buffer when ungated, in
-# each of up to three rounds.
+# trees, well ahead of the latest flip-flop. Each round measures the tree as
+# built at both corners: late arrivals at slow, and early arrivals at fast
+# scaled to late by the derates, as the clock report reads them. A branch
+# whose earliest flip-flop leads a ceiling by more than the trim at either
+# corner gets one buffer ahead of its clock gate, or between its leaf buffer
+# and its own registers when ungated. A branch is left as it is when the
+# latest flip-flop that the buffer delays would then pass the ceiling at
+# either corner, with the largest buffer delay seen so far. The ceiling
+# starts at the latest flip-flop as the builder left it and rises only with
+# the earliest, so that the spread stays within the skew target. The fast
+# trim is the slow one scaled by the two skew targets.
 proc clock_branches {port} {
+    global subtree_latest branch_kind branch_registers
     set branches [dict create]
+    set subtree_latest [dict create]
+    set branch_kind [dict create]
+    set branch_registers [dict create]
     set net_name [[[[ord::get_db_block] findBTerm $port] getNet] getName]
-    set queue [list [list [get_nets $net_name] {}]]
+    set queue [list [list [get_nets $net_name] {} {}]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]
-        lassign $entry net branch
+        lassign $entry net branch above
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             if {[get_property $cell is_clock_gate] || [get_property $cell is_buffer]} {
@@ -206,52 +217,152 @@ proc clock_branches {port} {
                 if {$next eq "" || $next eq "NULL"} {
                     continue
                 }
+                set next_above [concat $above [list [get_full_name $pin]]]
                 if {[get_property $cell is_clock_gate] || $branch eq "" || ![string match clock_gate* [lindex $branch 0]]} {
                     set kind [expr {[get_property $cell is_clock_gate] ? "clock_gate" : "leaf"}]
-                    lappend queue [list $next [list $kind $pin]]
+                    lappend queue [list $next [list $kind $pin] $next_above]
                 } else {
-                    lappend queue [list $next $branch]
+                    lappend queue [list $next $branch $next_above]
                 }
             } elseif {[get_property $pin is_register_clock] && ![get_property $cell is_memory] && $branch ne ""} {
-                dict lappend branches [get_full_name [lindex $branch 1]] [get_property $pin arrival_max_rise]
+                set slow_arrival [get_property $pin arrival_max_rise]
+                set fast_arrival [get_property $pin arrival_min_rise]
+                set branch_name [get_full_name [lindex $branch 1]]
+                dict lappend branches $branch_name [list $slow_arrival $fast_arrival]
+                dict set branch_kind $branch_name $branch
+                dict lappend branch_registers $branch_name $pin
+                # every buffer and gate above the register sees it in its subtree
+                foreach owner $above {
+                    if {[dict exists $subtree_latest $owner]} {
+                        lassign [dict get $subtree_latest $owner] slow_high fast_high
+                        dict set subtree_latest $owner [list [expr {max($slow_high, $slow_arrival)}] [expr {max($fast_high, $fast_arrival)}]]
+                    } else {
+                        dict set subtree_latest $owner [list $slow_arrival $fast_arrival]
+                    }
+                }
             }
         }
     }
     return $branches
 }
 
+proc column {pairs index} {
+    return [lmap pair $pairs { lindex $pair $index }]
+}
+
+set fast_scale [expr {1.05 / 0.95}]
+set trims [dict create \
+    slow $clock_skew_trim \
+    fast [expr {$clock_skew_trim * [dict get $clock_targets fast skew] / [dict get $clock_targets slow skew]}]]
+set trim_delay [dict create slow 0.35 fast 0.16]
+set insertion_margin [dict create slow 0.20 fast 0.10]
+set ceiling_share 0.85
 set trim_master [[ord::get_db] findMaster $clock_trim_buffer]
 set trimmed 0
-for {set round 1} {$round <= 3} {incr round} {
+set trimmed_buffers {}
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
-    set branches [clock_branches clk]
-    set latest 0.0
-    dict for {pin arrivals} $branches {
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+
+    # delay of the buffers of the rounds before, at each corner
+    if {[llength $trimmed_buffers]} {
+        set delays {slow {} fast {}}
+        foreach name $trimmed_buffers {
+            set input  [get_pins $name/A]
+            set output [get_pins $name/X]
+            dict lappend delays slow [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+            dict lappend delays fast [expr {$fast_scale * ([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise])}]
+        }
+        foreach corner {slow fast} {
+            dict set trim_delay $corner [tcl::mathfunc::max {*}[dict get $delays $corner]]
+        }
     }
-    set floor [expr {$latest - $clock_skew_trim}]
+
+    set branches [clock_branches clk]
+    set latest   [dict create slow 0.0 fast 0.0]
+    set earliest [dict create slow 1e9 fast 1e9]
+    dict for {pin pairs} $branches {
+        set slow_arrivals [column $pairs 0]
+        set fast_arrivals [lmap value [column $pairs 1] { expr {$value * $fast_scale} }]
+        dict set branches $pin [list [tcl::mathfunc::min {*}$slow_arrivals] [tcl::mathfunc::max {*}$slow_arrivals] \
+            [tcl::mathfunc::min {*}$fast_arrivals] [tcl::mathfunc::max {*}$fast_arrivals]]
+        dict set latest slow [expr {max([dict get $latest slow], [tcl::mathfunc::max {*}$slow_arrivals])}]
+        dict set latest fast [expr {max([dict get $latest fast], [tcl::mathfunc::max {*}$fast_arrivals])}]
+        dict set earliest slow [expr {min([dict get $earliest slow], [tcl::mathfunc::min {*}$slow_arrivals])}]
+        dict set earliest fast [expr {min([dict get $earliest fast], [tcl::mathfunc::min {*}$fast_arrivals])}]
+    }
+    # The ceiling starts at the tree's latest and follows the earliest
+    # flip-flop up, within most of the skew target and below the insertion
+    # target.
+    if {$round == 1} {
+        set ceiling $latest
+    }
+    foreach corner {slow fast} {
+        set raised [expr {min([dict get $earliest $corner] + $ceiling_share * [dict get $clock_targets $corner skew],
+                              [dict get $clock_targets $corner insertion] - [dict get $insertion_margin $corner])}]
+        dict set ceiling $corner [expr {max([dict get $ceiling $corner], $raised)}]
+    }
+    puts [format "skew trim round %d: slow %.3f to %.3f ns (ceiling %.3f), fast %.3f to %.3f ns (ceiling %.3f), trim buffer %.3f and %.3f ns" \
+        $round [dict get $earliest slow] [dict get $latest slow] [dict get $ceiling slow] \
+        [dict get $earliest fast] [dict get $latest fast] [dict get $ceiling fast] \
+        [dict get $trim_delay slow] [dict get $trim_delay fast]]
+
     set early 0
-    dict for {pin arrivals} $branches {
-        if {[tcl::mathfunc::min {*}$arrivals] >= $floor} {
+    set blocked 0
+    dict for {pin figures} $branches {
+        lassign $figures slow_low slow_high fast_low fast_high
+        lassign [dict get $branch_kind $pin] kind branch_pin
+        # ahead of a clock gate, the buffer delays every register below it
+        if {$kind eq "clock_gate"} {
+            lassign [dict get $subtree_latest $pin] slow_high fast_high
+            set fast_high [expr {$fast_high * $fast_scale}]
+        }
+        set slow_early [expr {$slow_low < [dict get $ceiling slow] - [dict get $trims slow]}]
+        set fast_early [expr {$fast_low < [dict get $ceiling fast] - [dict get $trims fast]}]
+        if {!$slow_early && !$fast_early} {
             continue
         }
-        set inst  [$block findInst [string map {\[ \\[ \] \\]} [join [lrange [split $pin /] 0 end-1] /]]]
-        set iterm [$inst findITerm [lindex [split $pin /] end]]
-        set net   [$iterm getNet]
+        if {$slow_high + [dict get $trim_delay slow] > [dict get $ceiling slow] ||
+            $fast_high + [dict get $trim_delay fast] > [dict get $ceiling fast]} {
+            incr blocked
+            continue
+        }
         incr trimmed
         set buffer [odb::dbInst_create $block $trim_master clock_trim_$trimmed]
         set output [odb::dbNet_create $block clock_trim_net_$trimmed]
         $output setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
-        $iterm connect $output
-        lassign [$inst getLocation] x y
+        if {$kind eq "clock_gate"} {
+            set iterm [sta::sta_to_db_pin $branch_pin]
+            set net   [$iterm getNet]
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            $iterm connect $output
+            lassign [[$iterm getInst] getLocation] x y
+        } else {
+            # A leaf buffer can drive lower buffers too: only its own
+            # registers move behind the trim buffer.
+            set net [[sta::sta_to_db_pin [get_pins -of_objects [get_cells -of_objects $branch_pin] -filter "direction == output"]] getNet]
+            [$buffer findITerm A] connect $net
+            set x 0
+            set y 0
+            set registers [dict get $branch_registers $pin]
+            foreach register $registers {
+                set iterm [sta::sta_to_db_pin $register]
+                $iterm disconnect
+                $iterm connect $output
+                lassign [$iterm getAvgXY] found register_x register_y
+                incr x $register_x
+                incr y $register_y
+            }
+            set x [expr {$x / [llength $registers]}]
+            set y [expr {$y / [llength $registers]}]
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        lappend trimmed_buffers clock_trim_$trimmed
         incr early
     }
-    puts [format "skew trim round %d: latest %.3f ns, %d branches below %.3f ns" $round $latest $early $floor]
+    puts "skew trim round $round: $early branches delayed, $blocked early branches without room"
     if {$early == 0} {
         break
     }

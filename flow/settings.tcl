@@ -153,7 +153,8 @@ set macro_clock_advance    0.50
 set macro_buffer_delay     0.16
 set macro_wire_delay       0.00049
 
-# Branches more than this ahead of the latest flip-flop at slow are delayed.
+# Branches more than this ahead of the trim ceiling at slow are delayed; the
+# fast corner's trim scales with the skew targets.
 set clock_skew_trim        0.35
 set clock_trim_buffer      sg13g2_buf_4
 
