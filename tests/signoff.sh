@@ -69,6 +69,7 @@ step clock-report-case make clock-report-case THREADS=4
 step trunks-pass       make trunks TRUNKS_DB=build/flow/10_trunks.odb TRUNKS_TXT=build/flow/reports/trunks_pass.txt THREADS=4
 step trunks            make trunks TRUNKS_DB=build/flow/final.odb THREADS=4
 step trunks-case       make trunks-case THREADS=4
+step trunks-spacing-case make trunks-spacing-case THREADS=4
 
 if [ "$failed" -gt 0 ]; then
     echo "signoff: own checks failed: ${failures[*]}"
