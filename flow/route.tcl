@@ -6,10 +6,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/trunk_hold.tcl
 load_checkpoint $build_dir/10_trunks.odb 1
-
-if {![grt::have_routes]} {
-    error "route.tcl: the checkpoint holds no global route"
-}
+read_guides $build_dir/10_grt.guide
 
 # ------------------------------------------------------------------------------
 #  Detailed route

@@ -8,7 +8,8 @@
 # default width. A special net it leaves alone: it reads the net's special
 # wires as obstructions and never writes the net back. A held trunk is
 # therefore marked special and given special wires that copy its routed
-# shapes, while its own wiring stays in the database untouched. Its Metal4
+# shapes, while its own wiring stays in the database untouched. Its global
+# route goes, since the router stops on a special net's guides. Its Metal4
 # and Metal5 shapes are copied grown by the rule's extra spacing, so that
 # other nets keep the rule's spacing from the trunk and not the LEF's.
 
@@ -95,6 +96,7 @@ proc hold_trunks {nets} {
                 incr shapes
             }
         }
+        $net clearGuides
         $net setSpecial
         foreach iterm [$net getITerms] {
             $iterm setSpecial

@@ -16,9 +16,11 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 # Every other signal net is marked special for this pass, so the router sees
 # the trunks alone and takes them to the buffers' pins by via stacks from
-# Metal4 and Metal5. Their global routes stay for the full route.
+# Metal4 and Metal5. The router stops on a special net's guides, so the
+# global routes are kept in a file for the full route and cleared here.
 set block  [ord::get_db_block]
 set trunks [trunk_nets]
+write_guides $build_dir/10_grt.guide
 set others {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -27,6 +29,7 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         continue
     }
+    $net clearGuides
     $net setSpecial
     lappend others $net
 }
