@@ -53,7 +53,7 @@ endef
 # ------------------------------------------------------------------------------
 #  Stages
 # ------------------------------------------------------------------------------
-.PHONY: synth floorplan place stitch cts grt route final gds power-sources signoff check-floorplan check-floorplan-case early validate ci clean-flow
+.PHONY: synth floorplan place stitch cts grt route eco final gds power-sources signoff check-floorplan check-floorplan-case early validate ci clean-flow
 
 synth:
 	$(call stage,1_synth,$(RTL) $(wildcard design.json) $(SETTINGS) flow/synth.tcl,$(YOSYS) flow/synth.tcl,$(BUILD)/1_synth.v)
@@ -91,8 +91,13 @@ route: grt
 	$(call stage,10_trunks,$(BUILD)/10_grt.sha256 $(BACKEND) flow/trunk_hold.tcl flow/trunks.tcl,$(OPENROAD) flow/trunks.tcl,$(BUILD)/10_trunks.odb)
 	$(call stage,11_route,$(BUILD)/10_trunks.sha256 $(BACKEND) flow/trunk_hold.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
 
-final: route
-	$(call stage,12_final,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/final.tcl,$(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
+# Repair on the routed extraction, in rounds that are each rerouted and
+# extracted again.
+eco: route
+	$(call stage,11_eco,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/trunk_hold.tcl flow/eco.tcl,$(OPENROAD) flow/eco.tcl,$(BUILD)/11_eco.odb)
+
+final: eco
+	$(call stage,12_final,$(BUILD)/11_eco.sha256 $(BACKEND) flow/extract.tcl flow/final.tcl,$(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
 	$(call stage,12_image,$(BUILD)/12_final.sha256 $(SETTINGS) flow/image.tcl,PPD_IMAGE=final $(IMAGE) flow/image.tcl,$(BUILD)/reports/12_final.png)
 	$(call stage,12_units,$(BUILD)/12_final.sha256 $(SETTINGS) flow/image.tcl,PPD_IMAGE=units $(IMAGE) flow/image.tcl,$(BUILD)/reports/12_final_units.png)
 	$(call stage,12_report_slow,$(BUILD)/12_final.sha256 $(BACKEND) flow/report_final.tcl,PPD_CORNER=slow $(OPENROAD) flow/report_final.tcl,$(BUILD)/reports/12_final_slow_summary.txt)

@@ -4,7 +4,7 @@
 # ==============================================================================
 source flow/settings.tcl
 source flow/load.tcl
-load_checkpoint $build_dir/11_route.odb 1
+load_checkpoint $build_dir/11_eco.odb 1
 
 # ------------------------------------------------------------------------------
 #  Fill
