@@ -94,7 +94,7 @@ route: grt
 # Repair on the routed extraction, in rounds that are each rerouted and
 # extracted again.
 eco: route
-	$(call stage,11_eco,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/trunk_hold.tcl flow/eco.tcl,$(OPENROAD) flow/eco.tcl,$(BUILD)/11_eco.odb)
+	$(call stage,11_eco,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/extract_db.tcl flow/trunk_hold.tcl flow/eco.tcl,$(OPENROAD) flow/eco.tcl,$(BUILD)/11_eco.odb)
 
 final: eco
 	$(call stage,12_final,$(BUILD)/11_eco.sha256 $(BACKEND) flow/extract.tcl flow/final.tcl,$(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

@@ -4,7 +4,6 @@
 # ==============================================================================
 source flow/settings.tcl
 source flow/load.tcl
-source flow/extract.tcl
 source flow/trunk_hold.tcl
 load_checkpoint $build_dir/11_route.odb 1
 
@@ -22,13 +21,19 @@ set eco_setup_moves        sizeup,swap,buffer
 # ------------------------------------------------------------------------------
 #  Procedures
 # ------------------------------------------------------------------------------
+# Extraction rewrites the wires that it reads and drops the router's
+# patches, which the next detailed route then rejects (DRT-1010), so each
+# round is extracted from a copy of the database in a session of its own.
 # Each corner reads its copy of the extraction, as sign-off does. The slow
 # role's derates (ageing) stand for slew, capacitance and setup, the fast
 # role's (unaged) for hold.
 proc read_routed_parasitics {name} {
     global build_dir
     set spef $build_dir/$name.spef
-    extract_routed_parasitics $spef
+    write_db $build_dir/$name.odb
+    exec env EXTRACT_INPUT=$build_dir/$name.odb EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -exit flow/extract_db.tcl >& $build_dir/$name.log
+    file delete $build_dir/$name.odb
     foreach corner {slow fast} {
         read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
