@@ -3,15 +3,16 @@
 #  Holds routed clock trunks through later routing
 # ==============================================================================
 
-# The detailed router rips and reroutes every regular net that it reads,
-# FIXED wiring included, and it times a fixed net's wires at the layer's
-# default width. A special net it leaves alone: it reads the net's special
-# wires as obstructions and never writes the net back. A held trunk is
-# therefore marked special and given special wires that copy its routed
-# shapes, while its own wiring stays in the database untouched. Its global
-# route goes, since the router stops on a special net's guides. Its Metal4
-# and Metal5 shapes are copied grown by the rule's extra spacing, so that
-# other nets keep the rule's spacing from the trunk and not the LEF's.
+# The detailed router reads regular wiring marked FIXED at the layer's
+# default width and can still rip it. A special net it leaves alone: it
+# reads the net's special wires as obstructions and never writes the net
+# back. A held trunk is therefore marked special and given special wires
+# that copy its routed shapes, while its own wiring stays in the database
+# untouched. Its Metal4 and Metal5 shapes are copied grown by the rule's
+# extra spacing, so that other nets keep the rule's spacing from the trunk
+# and not the LEF's. Its global route goes, since the router stops on a
+# special net's guides. Its pins stay regular: the router crashed writing
+# access points back to special pins (signal 11 in dbITerm::setAccessPoint).
 
 # ------------------------------------------------------------------------------
 #  Trunk nets
@@ -98,9 +99,6 @@ proc hold_trunks {nets} {
         }
         $net clearGuides
         $net setSpecial
-        foreach iterm [$net getITerms] {
-            $iterm setSpecial
-        }
     }
     puts "trunks held: [llength $nets] nets, $shapes shapes"
 }
@@ -112,9 +110,6 @@ proc release_trunks {nets} {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
-        foreach iterm [$net getITerms] {
-            $iterm clearSpecial
-        }
         if {[$net getWire] eq "NULL"} {
             lappend missing [$net getName]
         }
