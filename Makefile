@@ -89,12 +89,12 @@ grt: cts
 # The trunks are routed alone first and held through the full route.
 route: grt
 	$(call stage,10_trunks,$(BUILD)/10_grt.sha256 $(BACKEND) flow/trunk_hold.tcl flow/trunks.tcl,$(OPENROAD) flow/trunks.tcl,$(BUILD)/10_trunks.odb)
-	$(call stage,11_route,$(BUILD)/10_trunks.sha256 $(BACKEND) flow/trunk_hold.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
+	$(call stage,11_route,$(BUILD)/10_trunks.sha256 $(BACKEND) flow/trunk_hold.tcl flow/pin_access.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
 
 # Repair on the routed extraction, in rounds that are each rerouted and
 # extracted again.
 eco: route
-	$(call stage,11_eco,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/extract_db.tcl flow/trunk_hold.tcl flow/eco.tcl,$(OPENROAD) flow/eco.tcl,$(BUILD)/11_eco.odb)
+	$(call stage,11_eco,$(BUILD)/11_route.sha256 $(BACKEND) flow/extract.tcl flow/extract_db.tcl flow/trunk_hold.tcl flow/pin_access.tcl flow/eco.tcl,$(OPENROAD) flow/eco.tcl,$(BUILD)/11_eco.odb)
 
 final: eco
 	$(call stage,12_final,$(BUILD)/11_eco.sha256 $(BACKEND) flow/extract.tcl flow/final.tcl,$(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

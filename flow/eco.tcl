@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/trunk_hold.tcl
+source flow/pin_access.tcl
 load_checkpoint $build_dir/11_route.odb 1
 
 set block  [ord::get_db_block]
@@ -194,6 +195,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion_$round.rpt
 
     hold_trunks $trunks
+    clear_pin_access
     detailed_route \
         -droute_end_iter $route_end_iteration \
         -output_drc $report_dir/11_eco_drc.rpt \
@@ -201,6 +203,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         -verbose 1
     if {[check_antennas]} {
         repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+        clear_pin_access
         detailed_route \
             -droute_end_iter $route_end_iteration \
             -output_drc $report_dir/11_eco_drc.rpt \

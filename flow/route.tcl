@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/trunk_hold.tcl
+source flow/pin_access.tcl
 load_checkpoint $build_dir/10_trunks.odb 1
 read_guides $build_dir/10_grt.guide
 
@@ -15,6 +16,7 @@ read_guides $build_dir/10_grt.guide
 # through this route and its antenna rounds.
 set trunks [trunk_nets]
 hold_trunks $trunks
+clear_pin_access
 
 detailed_route \
     -droute_end_iter $route_end_iteration \
@@ -32,6 +34,7 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    clear_pin_access
     detailed_route \
         -droute_end_iter $route_end_iteration \
         -output_drc $report_dir/11_route_drc.rpt \
