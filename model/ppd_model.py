@@ -492,6 +492,103 @@ def plan_span(context, action, previous_not_taken, leak_cap):
     return action, leaks, offset_x, slipped
 
 
+# ==========================================================================
+# Leak plan from the offset-frequency estimate (spec 7.4, planned)
+# ==========================================================================
+
+# The backlog b counts the bits that the read side still owes the line:
+# +8 after an increment, -8 after a decrement, each leak one bit toward 0.
+BACKLOG_RANGE       = 32
+BACKLOG_AT_X        = 24
+SPREAD_MINIMUM      = 32
+SPREAD_GAIN         = 8
+SPREAD_BRIDGE       = 16
+SPREAD_PAST_CENTRE  = 8
+SPREAD_FRAMES_MAX   = 32767
+SPREAD_PERIOD_MAX   = 16383
+DRAIN_FRAMES        = 2048
+FAST_LEAKS          = 8
+SPREAD_SLOTS        = {count: tuple(SPAN * (2 * index + 1) // (2 * count) for index in range(count))
+                       for count in range(1, FAST_LEAKS + 3)}
+
+
+@dataclass
+class SpreadPlan:
+    backlog: int = 0
+    since: int = SPREAD_FRAMES_MAX
+    period: int = 0
+    direction: int = 0
+    estimate_leaks: int = 0
+    slips: int = 0
+
+    def adjustment(self, step):
+        """Bookkeeping of one received justification of direction `step`."""
+        interval = self.since
+        if step != self.direction:
+            self.period = 0
+            self.direction = step
+        elif interval >= SPREAD_MINIMUM:
+            if interval > SPREAD_PERIOD_MAX:
+                self.period = 0
+            elif self.period == 0:
+                self.period = interval
+            elif interval >= self.period:
+                self.period += (interval - self.period) // SPREAD_GAIN
+            else:
+                self.period -= (self.period - interval) // SPREAD_GAIN
+        self.since = 0
+        self.estimate_leaks = 0
+
+    def span(self, action, frame_number):
+        """Plan one span: returns (action, signed leaks, slipped)."""
+        step = {ACTION_INCREMENT: 1, ACTION_DECREMENT: -1}.get(action, 0)
+
+        # Justification and slip
+        slipped = False
+        if step:
+            if abs(self.backlog + 8 * step) > BACKLOG_RANGE:
+                slipped = True
+                self.slips = min(self.slips + 1, 15)
+                action = ACTION_NONE
+            else:
+                self.backlog += 8 * step
+            self.adjustment(step)
+        else:
+            self.since = min(self.since + 1, SPREAD_FRAMES_MAX)
+        if self.period and self.since >= 3 * self.period:
+            self.period = 0
+        leaks = 0
+
+        # Leak at the estimated rate, evenly from the last justification
+        if (self.period and self.estimate_leaks < SPREAD_BRIDGE
+                and 8 * self.since >= (self.estimate_leaks + 1) * self.period
+                and self.direction * self.backlog > -SPREAD_PAST_CENTRE):
+            self.estimate_leaks += 1
+            self.backlog -= self.direction
+            leaks += self.direction
+
+        # Drain toward the centre
+        sign = (self.backlog > 0) - (self.backlog < 0)
+        if sign and frame_number % DRAIN_FRAMES == 0:
+            self.backlog -= sign
+            leaks += sign
+
+        # Back within range at the next X
+        sign = (self.backlog > 0) - (self.backlog < 0)
+        fast = 0
+        while abs(self.backlog) > BACKLOG_AT_X and fast < FAST_LEAKS:
+            fast += 1
+            self.backlog -= sign
+            leaks += sign
+        return action, leaks, slipped
+
+    def reset_to_ais(self):
+        self.backlog = 0
+        self.period = 0
+        self.direction = 0
+        self.estimate_leaks = 0
+
+
 def result_bits(j1, action, leaks):
     return j1 | action << 10 | leaks << 12
 
