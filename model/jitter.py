@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import ppd_model as model
 import scenario
-from ppd_model import (ACTION_AIS, LANES, LEAK_SLOTS, LOCAL_CHANNELS, OVERHEAD_COLUMNS, PAYLOAD_COLUMNS, POSITION_S,
+from ppd_model import (ACTION_AIS, ACTION_DECREMENT, ACTION_INCREMENT, SPREAD_SLOTS, LANES, LEAK_SLOTS, LOCAL_CHANNELS, OVERHEAD_COLUMNS, PAYLOAD_COLUMNS, POSITION_S,
                        SPAN)
 
 # ==========================================================================
@@ -35,6 +35,11 @@ DS3_PER_SPE_UI      = DS3_BIT_RATE / SPE_BIT_RATE
 # decade), are those of the measuring equipment and assumed here.
 HIGH_PASS_HZ        = 10.0
 LOW_PASS_HZ         = 400e3
+
+# Demapper smoothing: a first-order low-pass of the phase. One isolated
+# one-bit step meets the single-adjustment limit up to about 8.38 Hz, and
+# the demapper is held to 8 Hz.
+SMOOTHING_HZ        = 8.0
 
 # Limits in DS3 UI peak-to-peak, by the standard's sequence label
 LIMITS = {
@@ -80,6 +85,37 @@ def test_sequences():
             sequence("single %s" % polarity, "A1", polarity, [START], single_total, SETTLE_FRAMES),
             sequence("double %s" % polarity, "A2", polarity, spaced[:2], single_total, SETTLE_FRAMES),
             sequence("burst %s" % polarity, "A2", polarity, spaced, single_total, SETTLE_FRAMES),
+            sequence("periodic %s" % polarity, "A4", polarity, regular, periodic_total, settled, PERIOD),
+            sequence("periodic add %s" % polarity, "A5", polarity, sorted(regular + [changed + MINIMUM_SPACING]),
+                     periodic_total, settled, PERIOD),
+            sequence("periodic cancel %s" % polarity, "A5", polarity, [frame for frame in regular if frame != changed],
+                     periodic_total, settled, PERIOD),
+        ]
+    return sequences
+
+
+# The spread plan leaks an isolated byte over about 2 s and reaches its
+# estimate after two periodic adjustments, so its runs are longer: each
+# isolated run ends 800 frames after its last drain leak, and a periodic
+# run holds 60 adjustments, is read from the 40th and changes the 45th.
+SPREAD_PERIODIC     = 60
+SPREAD_SETTLED      = 40
+SPREAD_CHANGED      = 45
+SPREAD_TOTALS       = {1: 18000, 2: 34500, 3: 51000}
+
+
+def spread_sequences():
+    sequences = []
+    regular = [START + PERIOD * index for index in range(SPREAD_PERIODIC)]
+    periodic_total = regular[-1] + PERIOD
+    settled = regular[SPREAD_SETTLED]
+    changed = regular[SPREAD_CHANGED]
+    for polarity in ("inc", "dec"):
+        spaced = [START + MINIMUM_SPACING * index for index in range(3)]
+        sequences += [
+            sequence("single %s" % polarity, "A1", polarity, spaced[:1], SPREAD_TOTALS[1], SETTLE_FRAMES),
+            sequence("double %s" % polarity, "A2", polarity, spaced[:2], SPREAD_TOTALS[2], SETTLE_FRAMES),
+            sequence("burst %s" % polarity, "A2", polarity, spaced, SPREAD_TOTALS[3], SETTLE_FRAMES),
             sequence("periodic %s" % polarity, "A4", polarity, regular, periodic_total, settled, PERIOD),
             sequence("periodic add %s" % polarity, "A5", polarity, sorted(regular + [changed + MINIMUM_SPACING]),
                      periodic_total, settled, PERIOD),
@@ -158,6 +194,43 @@ def run_channel(events, frames, leak_cap, pointer=POINTER, leak_slots=None):
     return emissions, slips
 
 
+def run_spread(events, frames, pointer=POINTER):
+    """Leaks of one channel under the spread plan: list of (frame, position, step), slips, largest backlog."""
+    context = model.Context()
+    plan = model.SpreadPlan()
+    leaks = []
+    largest = 0
+    for span in range(frames):
+        kind = events.get(span, "none")
+        h1, h2 = pointer_word(kind, pointer)
+
+        # Loop
+        event, before, value, _ = model.interpret_pointer(context, h1, h2)
+        if context.state == model.STATE_NORM:
+            _, action = model.master_result(event, before, value)
+        else:
+            action = ACTION_AIS
+        if action == ACTION_AIS:
+            plan.reset_to_ais()
+            continue
+        action, signed, _ = plan.span(action, span)
+        largest = max(largest, abs(plan.backlog) + abs(signed))
+
+        # Leak slots of the span; a leak toward a positive backlog is a 7-bit field
+        count = abs(signed)
+        if count:
+            for offset in SPREAD_SLOTS[count]:
+                frame, position = emission_place(span, offset)
+                leaks.append((frame, position, -1 if signed > 0 else 1))
+
+        # Transmitter's pointer after the frame
+        if kind == "inc":
+            pointer = (pointer + 1) % SPAN
+        elif kind == "dec":
+            pointer = (pointer - 1) % SPAN
+    return leaks, plan.slips, largest
+
+
 # ==========================================================================
 # Phase against the ideal clock
 # ==========================================================================
@@ -186,8 +259,16 @@ def phase(emissions, frames, slope_per_frame=0.0):
 # Measurement filter
 # ==========================================================================
 
-def sections(sample_seconds=SAMPLE_SECONDS):
+def smoothing_section(hertz, sample_seconds=SAMPLE_SECONDS):
+    corner = 2 * math.pi * hertz
+    warp = corner / math.tan(corner * sample_seconds / 2)
+    norm = warp + corner
+    return ([corner / norm, corner / norm], [1.0, (corner - warp) / norm])
+
+
+def sections(sample_seconds=SAMPLE_SECONDS, smoothing_hz=None):
     """Bilinear sections, prewarped at each corner: (b, a) pairs."""
+    smoothing = [smoothing_section(smoothing_hz, sample_seconds)] if smoothing_hz else []
     high = 2 * math.pi * HIGH_PASS_HZ
     low = 2 * math.pi * LOW_PASS_HZ
     warp_high = high / math.tan(high * sample_seconds / 2)
@@ -204,7 +285,80 @@ def sections(sample_seconds=SAMPLE_SECONDS):
     gain = low ** 2 / norm
     second = ([gain, 2 * gain, gain],
               [1.0, (2 * low ** 2 - 2 * warp_low ** 2) / norm, (warp_low ** 2 - low * warp_low + low ** 2) / norm])
-    return [high_pass, first, second]
+    return smoothing + [high_pass, first, second]
+
+
+# ==========================================================================
+# Measurement filter on long runs, streamed
+# ==========================================================================
+
+class StreamSection:
+    """One bilinear section as a short FIR and one or two one-pole recursions.
+
+    A recursion y[n] = p y[n-1] + x[n] is summed in blocks with numpy, as
+    p^n (sum of p^-m x[m]); the block length keeps p^-m far from overflow."""
+
+    def __init__(self, b, a):
+        self.b = numpy.array(b, dtype=float)
+        self.history = numpy.zeros(len(b) - 1)
+        poles = numpy.roots(a) if len(a) > 2 else numpy.array([-a[1]])
+        self.poles = [complex(pole) for pole in poles]
+        self.states = [0j for _ in self.poles]
+        self.powers = []
+        for pole in self.poles:
+            decay = -math.log(abs(pole))
+            length = int(min(1 << 20, max(64, 230 / decay)))
+            index = numpy.arange(length)
+            log = numpy.log(complex(pole))
+            self.powers.append((numpy.exp(-index * log), numpy.exp(index * log)))
+
+    def run(self, values):
+        joined = numpy.concatenate([self.history, values])
+        taps = len(self.b)
+        fir = numpy.zeros(len(values))
+        for tap in range(taps):
+            fir += self.b[tap] * joined[taps - 1 - tap:taps - 1 - tap + len(values)]
+        self.history = joined[len(joined) - (taps - 1):] if taps > 1 else self.history
+        out = fir.astype(complex)
+        for number, pole in enumerate(self.poles):
+            inverse, forward = self.powers[number]
+            length = len(inverse)
+            state = self.states[number]
+            result = numpy.empty(len(out), dtype=complex)
+            for start in range(0, len(out), length):
+                block = out[start:start + length]
+                count = len(block)
+                summed = numpy.cumsum(block * inverse[:count])
+                result[start:start + count] = forward[:count] * (summed + pole * state)
+                state = result[start + count - 1]
+            self.states[number] = state
+            out = result
+        return out.real
+
+
+def stream_peak_to_peak(steps, samples, first_sample, slope_per_sample, smoothing_hz=None, chunk=1 << 20):
+    """Filtered peak-to-peak of a held phase given as sorted (sample, step) pairs."""
+    chain = [StreamSection(b, a) for b, a in sections(SAMPLE_SECONDS, smoothing_hz)]
+    indices = numpy.array([sample for sample, _ in steps], dtype=numpy.int64)
+    deltas = numpy.array([step for _, step in steps], dtype=float)
+    level = 0.0
+    high = -math.inf
+    low = math.inf
+    for start in range(0, samples, chunk):
+        stop = min(samples, start + chunk)
+        held = numpy.zeros(stop - start)
+        inside = (indices >= start) & (indices < stop)
+        numpy.add.at(held, indices[inside] - start, deltas[inside])
+        held = numpy.cumsum(held) + level
+        level = held[-1]
+        values = held - slope_per_sample * numpy.arange(start, stop)
+        for section in chain:
+            values = section.run(values)
+        if stop > first_sample:
+            window = values[max(0, first_sample - start):]
+            high = max(high, float(window.max()))
+            low = min(low, float(window.min()))
+    return high - low
 
 
 def run_section(b, a, values):
@@ -267,6 +421,38 @@ def measure(item, leak_cap):
     verdict = "pass" if ds3 <= limit and slips == 0 else "FAIL"
     return {"sequence": item["name"], "cap": leak_cap, "spe": spe, "ds3": ds3, "limit": limit,
             "sequence_limit": item["limit"], "slips": slips, "verdict": verdict}
+
+
+def measure_spread(item):
+    events = {frame: item["polarity"] for frame in item["frames"]}
+    leaks, slips, largest = run_spread(events, item["total"])
+    steps = sorted((sample_of(frame, position), step) for frame, position, step in leaks)
+    samples = item["total"] * COLUMNS_PER_FRAME
+    first = item["from"] * COLUMNS_PER_FRAME
+    slope = slope_of(item) / COLUMNS_PER_FRAME
+    block = stream_peak_to_peak(steps, samples, first, slope)
+    smoothed = stream_peak_to_peak(steps, samples, first, slope, SMOOTHING_HZ)
+    limit = LIMITS[item["limit"]]
+    verdict = "pass" if smoothed * DS3_PER_SPE_UI <= limit and slips == 0 else "FAIL"
+    return {"sequence": item["name"], "spe": block, "ds3": block * DS3_PER_SPE_UI,
+            "smoothed": smoothed * DS3_PER_SPE_UI, "limit": limit, "slips": slips, "backlog": largest,
+            "leaks": len(leaks), "verdict": verdict}
+
+
+def widest_smoothing():
+    """Corner at which one isolated one-bit step reads the single-adjustment limit."""
+    low, high = 1.0, 20.0
+    step = [(1000 * COLUMNS_PER_FRAME, 1.0)]
+    samples = 6000 * COLUMNS_PER_FRAME
+    for _ in range(24):
+        middle = (low + high) / 2
+        reading = stream_peak_to_peak(step, samples, 0, 0.0, middle) * DS3_PER_SPE_UI
+        if reading <= LIMITS["A1"]:
+            low = middle
+        else:
+            high = middle
+    at_requirement = stream_peak_to_peak(step, samples, 0, 0.0, SMOOTHING_HZ) * DS3_PER_SPE_UI
+    return low, at_requirement
 
 
 # ==========================================================================
@@ -406,12 +592,14 @@ def read_plan(path):
 def measure_plan(path):
     plan = read_plan(path)
     limit = LIMITS[plan["sequence"]]
-    emissions = [(frame, position, 8 + bits) for frame, position, bits in plan["leaks"]]
-    spe = peak_to_peak(emissions, plan["frames"], SETTLE_FRAMES)
-    ds3 = spe * DS3_PER_SPE_UI
-    verdict = "pass" if ds3 <= limit else "FAIL"
-    print("%s: %.3f SPE UI, %.3f DS3 UI against %.1f (%s): %s, expected %s" % (
-        Path(path).name, spe, ds3, limit, plan["sequence"], verdict, plan["expect"]))
+    steps = sorted((sample_of(frame, position), bits) for frame, position, bits in plan["leaks"])
+    samples = plan["frames"] * COLUMNS_PER_FRAME
+    first = SETTLE_FRAMES * COLUMNS_PER_FRAME
+    block = stream_peak_to_peak(steps, samples, first, 0.0) * DS3_PER_SPE_UI
+    smoothed = stream_peak_to_peak(steps, samples, first, 0.0, SMOOTHING_HZ) * DS3_PER_SPE_UI
+    verdict = "pass" if smoothed <= limit else "FAIL"
+    print("%s: %.3f DS3 UI smoothed (%.3f at the block) against %.1f (%s): %s, expected %s" % (
+        Path(path).name, smoothed, block, limit, plan["sequence"], verdict, plan["expect"]))
     return verdict == plan["expect"]
 
 
@@ -426,11 +614,53 @@ def print_table(results):
             row["sequence"], row["cap"], row["spe"], row["ds3"], row["limit"], row["slips"], row["verdict"]))
 
 
+def print_spread(results):
+    print("%-22s %8s %8s %8s %6s %5s %7s %5s %s" % (
+        "sequence", "SPE UI", "DS3 UI", "smoothed", "limit", "slips", "backlog", "leaks", "verdict"))
+    for row in results:
+        print("%-22s %8.3f %8.3f %8.3f %6.1f %5d %7d %5d %s" % (
+            row["sequence"], row["spe"], row["ds3"], row["smoothed"], row["limit"], row["slips"],
+            row["backlog"], row["leaks"], row["verdict"]))
+
+
+def current_table(arguments):
+    caps = [int(value) for value in arguments.caps.split(",")]
+    crossed = all(cross_check(cap, arguments.build) for cap in caps)
+    for hertz, gain in filter_check():
+        print("filter gain at %g Hz: %.3f" % (hertz, gain))
+    results = []
+    for item in test_sequences():
+        if arguments.only and arguments.only not in item["name"]:
+            continue
+        for cap in caps:
+            results.append(measure(item, cap))
+    print_table(results)
+    passed = sum(1 for row in results if row["verdict"] == "pass")
+    failed = len(results) - passed + (0 if crossed else 1)
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+def spread_table(arguments):
+    for hertz, gain in filter_check():
+        print("filter gain at %g Hz: %.3f" % (hertz, gain))
+    widest, reading = widest_smoothing()
+    print("smoothing: one-bit step meets %.1f UIpp up to %.2f Hz; at %.1f Hz it reads %.4f UIpp" % (
+        LIMITS["A1"], widest, SMOOTHING_HZ, reading))
+    results = [measure_spread(item) for item in spread_sequences()
+               if not arguments.only or arguments.only in item["name"]]
+    print_spread(results)
+    passed = sum(1 for row in results if row["verdict"] == "pass")
+    print("%d passed, %d failed" % (passed, len(results) - passed))
+    return 0 if passed == len(results) else 1
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Pointer jitter of the emitted payload")
     commands = parser.add_subparsers(dest="command", required=True)
-    table = commands.add_parser("table", help="every test sequence at every leak cap")
-    table.add_argument("--caps", default="1,2,3")
+    table = commands.add_parser("table", help="every test sequence under a leak plan")
+    table.add_argument("--plan", choices=("spread", "current"), default="spread")
+    table.add_argument("--caps", default="1,2,3", help="leak caps of the current plan")
     table.add_argument("--build", default="build/jitter")
     table.add_argument("--only", default=None, help="run the sequences whose name contains this")
     plan = commands.add_parser("plan", help="measure leak plans from files against their expected verdict")
@@ -458,22 +688,9 @@ def main(arguments=None):
         print("RTL and model %s" % ("agree on every emission" if good else "DIFFER"))
         return 0 if good else 1
 
-    # Table
-    caps = [int(value) for value in arguments.caps.split(",")]
-    crossed = all(cross_check(cap, arguments.build) for cap in caps)
-    for hertz, gain in filter_check():
-        print("filter gain at %g Hz: %.3f" % (hertz, gain))
-    results = []
-    for item in test_sequences():
-        if arguments.only and arguments.only not in item["name"]:
-            continue
-        for cap in caps:
-            results.append(measure(item, cap))
-    print_table(results)
-    passed = sum(1 for row in results if row["verdict"] == "pass")
-    failed = len(results) - passed + (0 if crossed else 1)
-    print("%d passed, %d failed" % (passed, failed))
-    return 0 if failed == 0 else 1
+    if arguments.plan == "current":
+        return current_table(arguments)
+    return spread_table(arguments)
 
 
 if __name__ == "__main__":

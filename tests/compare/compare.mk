@@ -7,7 +7,7 @@ MODEL_BUILD  ?= build/model
 MODEL_CASES  ?= $(wildcard tests/cases/*.json)
 MODEL_PYTHON ?= python3
 
-.PHONY: model-self model-check jitter jitter-case jitter-rtl
+.PHONY: model-self model-check jitter jitter-current jitter-case jitter-rtl
 
 # ------------------------------------------------------------------------------
 #  Model alone: flagged J1s against the generated SPE content
@@ -25,14 +25,22 @@ model-check:
 # ------------------------------------------------------------------------------
 #  Pointer jitter of the emitted payload
 # ------------------------------------------------------------------------------
-# The table fails while any test sequence misses its limit.
+# The table fails while any test sequence misses its limit through the
+# demapper smoothing. jitter runs the spread plan of the estimate,
+# jitter-current the leak cap plan that the RTL implements.
 jitter:
 	@mkdir -p $(MODEL_BUILD)/jitter
-	$(MODEL_PYTHON) model/jitter.py table --build $(MODEL_BUILD)/jitter | tee $(MODEL_BUILD)/jitter/table.txt
+	$(MODEL_PYTHON) model/jitter.py table --plan spread | tee $(MODEL_BUILD)/jitter/table.txt
 
-# The unsmoothed plan must fail and the spread one pass.
+jitter-current:
+	@mkdir -p $(MODEL_BUILD)/jitter
+	$(MODEL_PYTHON) model/jitter.py table --plan current --build $(MODEL_BUILD)/jitter | tee $(MODEL_BUILD)/jitter/current.txt
+
+# A byte step and two leaks in one span must fail, one leak and a byte
+# spread over 350 ms must pass.
 jitter-case:
-	$(MODEL_PYTHON) model/jitter.py plan tests/cases/leak_plan_step.txt tests/cases/leak_plan_spread.txt
+	$(MODEL_PYTHON) model/jitter.py plan tests/cases/leak_plan_step.txt tests/cases/leak_plan_spread.txt \
+	    tests/cases/leak_plan_one_bit.txt tests/cases/leak_plan_two_bits.txt
 
 # One sequence on the RTL, compared emission by emission on every STS-1
 jitter-rtl:
