@@ -607,6 +607,92 @@ def measure_plan(path):
 # Command line
 # ==========================================================================
 
+# ==========================================================================
+# Hazards of the spread plan at its limits
+# ==========================================================================
+
+def run_hazard(kinds, frames, restart=None):
+    """Plan of one channel for frame -> kind ("inc", "dec", "ais"); restart re-creates the channel."""
+    context = model.Context()
+    plan = model.SpreadPlan()
+    pointer = POINTER
+    worst_after_s = 0
+    worst_at_x = 0
+    fast = 0
+    for span in range(frames):
+        if span == restart:
+            context = model.Context()
+            plan = model.SpreadPlan()
+        kind = kinds.get(span, "none")
+        h1, h2 = (0xFF, 0xFF) if kind == "ais" else pointer_word(kind, pointer)
+        event, before, value, _ = model.interpret_pointer(context, h1, h2)
+        if context.state == model.STATE_NORM:
+            _, action = model.master_result(event, before, value)
+        else:
+            action = ACTION_AIS
+        if action == ACTION_AIS:
+            plan.reset_to_ais()
+        else:
+            step = {ACTION_INCREMENT: 8, ACTION_DECREMENT: -8}.get(action, 0)
+            at_x = plan.backlog
+            action, signed, slipped = plan.span(action, span)
+            after_s = at_x + (step if not slipped else 0)
+            worst_after_s = max(worst_after_s, abs(after_s))
+            worst_at_x = max(worst_at_x, abs(plan.backlog))
+            fast += max(0, abs(signed) - 2)
+        if kind == "inc" and context.state == model.STATE_NORM:
+            pointer = (pointer + 1) % SPAN
+        elif kind == "dec" and context.state == model.STATE_NORM:
+            pointer = (pointer - 1) % SPAN
+    return {"slips": plan.slips, "after_s": worst_after_s, "at_x": worst_at_x, "fast": fast,
+            "final": plan.backlog}
+
+
+def hazard_cases():
+    every = lambda first, count, kind: {first + 4 * index: kind for index in range(count)}
+    regular = {START + PERIOD * index: "inc" for index in range(20)}
+    acquire = {frame: "ais" for frame in range(100, 104)}
+    cases = [
+        ("burst of four", every(START, 4, "inc"), 60000, None,
+         lambda r: r["slips"] == 0 and r["after_s"] <= 32 and r["at_x"] <= 24 and r["fast"] > 0 and r["final"] == 0),
+        ("every fourth frame", every(START, 100, "dec"), 70000, None,
+         lambda r: r["slips"] == 0 and r["after_s"] <= 32 and r["at_x"] <= 24 and r["final"] == 0),
+        ("burst then opposite burst", {**every(START, 3, "inc"), **every(START + 12, 3, "dec")}, 20000, None,
+         lambda r: r["slips"] == 0 and r["at_x"] <= 24 and r["final"] == 0),
+        ("periodic that stops", regular, 40000, None,
+         lambda r: r["slips"] == 0 and r["at_x"] <= 24 and r["final"] == 0),
+        ("AIS in mid-leak", {**every(START, 3, "inc"), **acquire}, 3000, None,
+         lambda r: r["slips"] == 0 and r["final"] == 0),
+        ("reset in mid-leak", every(START, 3, "dec"), 3000, 100,
+         lambda r: r["slips"] == 0 and r["final"] == 0),
+    ]
+    return cases
+
+
+def edge_slip():
+    """An adjustment that would take the backlog past 32 bits is refused."""
+    plan = model.SpreadPlan(backlog=model.BACKLOG_RANGE - 4)
+    action, signed, slipped = plan.span(ACTION_INCREMENT, 1)
+    return slipped and action == model.ACTION_NONE and plan.slips == 1 and abs(plan.backlog) <= model.BACKLOG_AT_X
+
+
+def hazards():
+    good = 0
+    cases = hazard_cases()
+    for name, kinds, frames, restart, check in cases:
+        result = run_hazard(kinds, frames, restart)
+        verdict = check(result)
+        good += 1 if verdict else 0
+        print("%-26s slips %d, backlog after S %2d, at X %2d, fast leaks %3d, final %d: %s" % (
+            name, result["slips"], result["after_s"], result["at_x"], result["fast"], result["final"],
+            "pass" if verdict else "FAIL"))
+    verdict = edge_slip()
+    good += 1 if verdict else 0
+    print("%-26s %s" % ("slip at the range edge", "pass" if verdict else "FAIL"))
+    print("%d passed, %d failed" % (good, len(cases) + 1 - good))
+    return good == len(cases) + 1
+
+
 def print_table(results):
     print("%-22s %3s %8s %8s %6s %5s %s" % ("sequence", "cap", "SPE UI", "DS3 UI", "limit", "slips", "verdict"))
     for row in results:
@@ -669,7 +755,11 @@ def main(arguments=None):
     rtl.add_argument("directory")
     rtl.add_argument("--sts1", default="1-8")
     commands.add_parser("filter", help="gain of the measurement filter")
+    commands.add_parser("hazards", help="the spread plan at its limits")
     arguments = parser.parse_args(arguments)
+
+    if arguments.command == "hazards":
+        return 0 if hazards() else 1
 
     if arguments.command == "filter":
         for hertz, gain in filter_check():

@@ -37,10 +37,11 @@ jitter-current:
 	$(MODEL_PYTHON) model/jitter.py table --plan current --build $(MODEL_BUILD)/jitter | tee $(MODEL_BUILD)/jitter/current.txt
 
 # A byte step and two leaks in one span must fail, one leak and a byte
-# spread over 350 ms must pass.
+# spread over 350 ms must pass; then the spread plan at its range edges.
 jitter-case:
 	$(MODEL_PYTHON) model/jitter.py plan tests/cases/leak_plan_step.txt tests/cases/leak_plan_spread.txt \
 	    tests/cases/leak_plan_one_bit.txt tests/cases/leak_plan_two_bits.txt
+	$(MODEL_PYTHON) model/jitter.py hazards
 
 # One sequence on the RTL, compared emission by emission on every STS-1
 jitter-rtl:
