@@ -433,6 +433,13 @@ with a decrement at ``A = 0`` has two.
 7.4 Offset, leak planning and slips
 -----------------------------------
 
+The RTL plans leaks by the leak cap as below. Section 7.6 gives the
+plan that replaces it. The standard permits a pointer adjustment at most
+every fourth frame (G.707 clause 8.1), so under the leak cap plan the
+read side must be centred again within four spans of a justification,
+and eight bits in four spans need two leaks a span, the reset value of
+the leak cap.
+
 The loop keeps a copy of each channel's offset at X (``o_x``) and plans
 the span:
 
@@ -455,11 +462,6 @@ An AIS result sets ``o_x`` to 8 and uses no leak slots.
 7.5 Leak rate and pointer jitter
 --------------------------------
 
-The standard permits a pointer adjustment at most every fourth frame
-(G.707 clause 8.1), so the read side must be centred again within four
-spans of a justification. Eight bits in four spans need two leaks a span,
-the reset value of the leak cap.
-
 The payload leaves the block as an STS-1 SPE bit stream of 50.112 Mbit/s,
 from which the demapper takes a DS3 in the usual mapping. GR-253-CORE
 section 5 limits the jitter of that DS3 output (Category I) under a set
@@ -477,27 +479,29 @@ used.
 
 .. table:: Table 8. Pointer test sequences and DS3 limits
 
-   ===========================  ======  ==================================  ==========  ===========
-   Sequence                     Label   Adjustments (frame numbers)         From frame  Limit, UIpp
-   ===========================  ======  ==================================  ==========  ===========
-   Single                       A1      40                                  16          0.3
-   Double                       none    40, 44                              16          1.3
-   Burst                        A2      40, 44, 48                          16          1.3
-   Periodic                     A4      40 + 272 k, k = 0 to 9              856         1.0
-   Periodic, one added          A5      periodic, plus 1404                 856         1.3
-   Periodic, one cancelled      A5      periodic, without 1400              856         1.3
-   ===========================  ======  ==================================  ==========  ===========
+   ===========================  ======  ====================================  ==========  ===========
+   Sequence                     Label   Adjustments (frame numbers)           From frame  Limit, UIpp
+   ===========================  ======  ====================================  ==========  ===========
+   Single                       A1      40                                    16          0.3
+   Double                       none    40, 44                                16          1.3
+   Burst                        A2      40, 44, 48                            16          1.3
+   Periodic                     A4      40 + 272 k, k = 0 to 59               10,920      1.0
+   Periodic, one added          A5      periodic, plus 12,284                 10,920      1.3
+   Periodic, one cancelled      A5      periodic, without 12,280              10,920      1.3
+   ===========================  ======  ====================================  ==========  ===========
 
 Four frames (0.5 ms) are the closest spacing that the pointer rules
 allow, and 272 frames (34 ms) are the periodic spacing at an offset of
 4.6 ppm, the shortest of the periodic patterns. The standard's sequences
 separate isolated adjustments by about 30 s and repeat an added or
-cancelled one no more often than every 30 s. The runs contain one
-occurrence and end 800 frames (100 ms, 6.3 time constants of the 10 Hz
-high-pass) after it, since the filter has forgotten earlier events by
-then. The peak-to-peak is read from the frame given in Table 8, which
-for the periodic runs is the fourth adjustment, when the filter has
-settled. Every sequence is run with increments and with decrements.
+cancelled one no more often than every 30 s, so each run contains one
+occurrence. A run of isolated adjustments lasts until its backlog has
+leaked and 800 frames (100 ms, 6.3 time constants of the 10 Hz
+high-pass) more, 18,000, 34,500 and 51,000 frames for one, two and three
+adjustments. A periodic run is read from its 41st adjustment, by which
+the leak plan's estimate and the filters have settled, and the 46th
+adjustment is the one added after or cancelled. Every sequence is run
+with increments and with decrements.
 
 The phase of a channel's emitted bits is taken against an ideal clock at
 the long-term rate of the sequence: the nominal SPE rate for isolated
@@ -506,71 +510,186 @@ patterns. An emission of 8 bits keeps the phase and a leak moves it by
 one SPE bit, so the phase is the running sum of the leaks. The overhead
 columns, in which no channel emits, are left out, because their gap
 pattern is the same in every frame, independent of pointer activity, and
-smoothed by the demapper. The phase is held at each column time (6.48 MHz samples)
-and filtered by bilinear sections prewarped at both corners. One SPE bit
-is 0.893 DS3 UI, since the DS3 bits move by the same time.
+smoothed by the demapper. The phase is held at each column time (6.48 MHz
+samples) and filtered by bilinear sections prewarped at both corners.
+One SPE bit is 0.893 DS3 UI, since the DS3 bits move by the same time.
 
-The sequences are run through the model's own interpreter, planning and
-read-side functions for one channel, because the block model takes about
-0.5 s a frame. A cross-check runs the block model for 24 frames at each
-leak cap with single, double, burst and periodic-added adjustments on
-eight STS-1s, and the channel run gives every one of the 148,071
-compared emissions the same length. ``make jitter`` (``model/jitter.py``)
-at commit 1758ae3 gave Table 9. Increments and decrements gave the same
-figures, and the filter's gain read 0.707 at both corners and 1.000 at
-1 kHz.
+The block does not drive the DS3. One leak is a phase step of 0.893 DS3
+UI, above the single-adjustment limit, so no plan of one-bit leaks meets
+that limit unless the demapper smooths the phase. The smoothing is
+derived from that step alone. Through a first-order low-pass of the
+phase with corner ``f``, followed by the measuring band, a unit step
+peaks at ``r^(1/(1-r))`` with ``r = f / 10 Hz``, which reads 0.3 DS3
+UIpp (0.336 SPE UI) at 8.39 Hz. The demapper is required to smooth the
+phase at least as much as a first-order low-pass of 8 Hz (noia-PPD
+Interface, section 3.3), where one step reads 0.2925 UIpp and leaves
+0.0075 UI for the tails of the other leaks of the same adjustment. Every
+sequence is judged through that 8 Hz smoothing, which is never changed
+per sequence, and the block's own output is given beside it.
 
-.. table:: Table 9. Pointer jitter of the emitted payload
+``make jitter`` (``model/jitter.py``) at commit 57848f8 gave Table 9 for
+the spread leak plan of section 7.6. It ran the sequences through the
+model's interpreter and the plan for one channel, and placed each leak
+at its slot. The filter's gain read 0.707 at both corners and 1.000 at
+1 kHz, and the bisection of the smoothing corner gave 8.39 Hz.
+Increments and decrements gave the same figures.
 
-   =======================  ========  ========  ========  ===========  =====  ======
-   Sequence                 Leak cap  SPE UIpp  DS3 UIpp  Limit, UIpp  Slips  Result
-   =======================  ========  ========  ========  ===========  =====  ======
-   Single                   1         7.870     7.025     0.3          0      fail
-   Single                   2         7.971     7.116     0.3          0      fail
-   Single                   3         7.994     7.137     0.3          0      fail
-   Double                   1         7.870     7.025     1.3          1      fail
-   Double                   2         15.613    13.938    1.3          0      fail
-   Double                   3         15.658    13.978    1.3          0      fail
-   Burst                    1         15.179    13.551    1.3          1      fail
-   Burst                    2         23.018    20.549    1.3          0      fail
-   Burst                    3         23.085    20.608    1.3          0      fail
-   Periodic                 1         7.813     6.975     1.0          0      fail
-   Periodic                 2         7.943     7.091     1.0          0      fail
-   Periodic                 3         7.974     7.119     1.0          0      fail
-   Periodic, one added      1         7.813     6.975     1.3          1      fail
-   Periodic, one added      2         15.549    13.881    1.3          0      fail
-   Periodic, one added      3         15.603    13.929    1.3          0      fail
-   Periodic, one cancelled  1         8.784     7.842     1.3          0      fail
-   Periodic, one cancelled  2         8.901     7.946     1.3          0      fail
-   Periodic, one cancelled  3         8.928     7.970     1.3          0      fail
-   =======================  ========  ========  ========  ===========  =====  ======
+.. table:: Table 9. Pointer jitter of the spread leak plan
 
-Every sequence misses its limit at every leak cap, by a factor of 6 to
-24. A justification leaks within three to eight frames (1 ms at most),
-far faster than the 16 ms time constant of the high-pass, so the filter
-passes each byte step whole, and a double adjustment or a burst adds two
-or three of them. A single one-bit step is itself 0.893 DS3 UI, above
-the single-adjustment limit, so no schedule of one-bit leaks meets that
-limit without smoothing after the block. Eight one-bit leaks 50 ms apart
-measure 1.010 DS3 UI (``make jitter-case``). Meeting the limits needs a
-longer leak and a backlog of more than one byte, which is an
-architecture change (noia-PPD Design Review, finding J1). This is an
-open item of the sign-off.
+   ========================  =========  =========  ==========  ===========  =====  ========  ======
+   Sequence                  Block,     Block,     Smoothed,   Limit,       Slips  Backlog,  Result
+                             SPE UIpp   DS3 UIpp   DS3 UIpp    UIpp                bits
+   ========================  =========  =========  ==========  ===========  =====  ========  ======
+   Single                    1.086      0.969      0.293       0.3          0      8         pass
+   Double                    1.086      0.969      0.293       1.3          0      16        pass
+   Burst                     1.086      0.969      0.293       1.3          0      24        pass
+   Periodic                  1.958      1.748      0.321       1.0          0      16        pass
+   Periodic, one added       2.554      2.280      0.475       1.3          0      19        pass
+   Periodic, one cancelled   2.702      2.412      0.784       1.3          0      16        pass
+   ========================  =========  =========  ==========  ===========  =====  ========  ======
 
-Leak cap 1 refuses the second adjustment of a double, a burst or an
-added adjustment, which slips a byte. Caps 2 and 3 never slip on these
-sequences, and their figures differ by less than 0.1 UI. The reset value
-2 is the recommended setting, the smallest that keeps every legal
-sequence free of slips.
+Every sequence meets its limit through the smoothing, in both
+directions and without a slip. The isolated adjustments leak one bit every
+2,048 frames, so each leak is seen alone and reads like one step. At the
+block's output every sequence except the double and the burst is above
+its limit, so the demapper's smoothing is required, not optional.
 
-The burst sequence was also run on the RTL (``make jitter-rtl`` at commit
-1758ae3, case ``jitter_bursts``, leak cap 2, increments on STS-1s 1 to 96 and
-decrements on 97 to 192). All 233,280 egress words equal the model's,
-and on each of the 192 STS-1s the 13,810 or 13,811 emissions and the 24
-leaks match, with 23.018 SPE UI filtered peak-to-peak from both, the
-figure of Table 9. ``make jitter-case`` shows the measure failing a
-justification passed on as one byte step (7.754 DS3 UI against 1.3) and
-passing the eight leaks 50 ms apart.
+The leak cap plan of section 7.4 that the RTL implements was measured
+with ``make jitter`` at commit 1758ae3 (now ``make jitter-current``).
+It leaks a justification within three to eight spans and reads 7.0 to
+20.6 DS3 UIpp at the block's output, 6 to 24 times the limits (noia-PPD
+Design Review, finding J1). Its burst sequence was also run on the RTL
+(``make jitter-rtl``, case ``jitter_bursts``, leak cap 2), where all
+233,280 egress words equal the model's. The RTL does not implement the
+spread plan, so that comparison does not apply to Table 9.
+
+7.6 Spread leak plan (planned)
+------------------------------
+
+The plan of this section replaces the leak cap plan of section 7.4 once
+the RTL follows. The model implements it beside the leak cap plan
+(``SpreadPlan`` in ``model/ppd_model.py``), and the block model keeps the
+leak cap plan of the RTL.
+
+7.6.1 Backlog range
+~~~~~~~~~~~~~~~~~~~
+
+The backlog ``b`` of a channel is the number of bits that its read side
+owes the line: +8 after an increment, -8 after a decrement, and each
+leak moves it one bit toward 0. It replaces the offset ``o_x`` (``b =
+o_x - 8``). The limits call for leaks one to two seconds apart after an
+isolated adjustment, so nothing leaks during a burst, and a legal
+adjustment can follow four frames after the last. Table 10 gives the
+backlog that each case holds and what the next legal adjustment adds.
+
+.. table:: Table 10. Backlog to hold
+
+   =========================  ===========  ===================  ==================
+   Case                       Held, bits   Next adjustment,     Source
+                                           bits
+   =========================  ===========  ===================  ==================
+   Single                     8            16                   arithmetic
+   Double                     16           24                   arithmetic
+   Burst                      24           32                   arithmetic
+   Periodic, estimate start   16           24                   Table 9
+   Periodic, one added        19           27                   Table 9
+   =========================  ===========  ===================  ==================
+
+The burst decides the range: a backlog of -32 to +32 bits, four bytes in
+each direction, taken after the emission at S. The read side must know
+the frame's action before its field reaches the byte after X, which
+happens one column earlier for every byte of read lead (section 8.4).
+A lead of two bytes (24 bits at X) still meets the loop deadline and
+three do not, so the backlog at X is held within -24 to +24 bits and only
+the adjustment of a frame takes it past that, until the next X.
+
+7.6.2 Storage structure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A field of up to 9 bits at any backlog of -32 to +32 bits lies within the
+nine stored positions ``P - 4`` to ``P + 4``. Table 11 gives two
+structures that provide them. Areas take the scan flip-flop of the
+netlist (``sg13g2_sdfrbpq_1``, 63.50 um2) and ``sg13g2_mux4_1`` (38.10
+um2) for the selects, and the starting utilization adds them to the
+frozen RTL's cell and macro area on the frozen core (section 12.1).
+
+.. table:: Table 11. Storage structures for a backlog of four bytes
+
+   ============================  ================================  ================================
+   Figure                        Byte registers beside the window  Window cut by lane
+   ============================  ================================  ================================
+   Window                        nine 2P 256 x 32, read at         twelve ``RM_IHPSG13_2P_256x16``,
+                                 ``P + 2`` to ``P + 4``            one per lane, 32 positions a
+                                                                   channel, read at the channel's
+                                                                   own pointer
+   Registers per channel         6 bytes (``P - 4`` to ``P + 1``)  2 bytes (the pair read before)
+   Flip-flops                    9,216                             3,072
+   Cells added                   about 14,000                      about 3,100 and per-lane address
+   Area added (um2)              766,751                           18,931 (flip-flops 195,084,
+                                                                   macros -176,153)
+   Plan state beyond the         19 bits a channel: a second       the same
+   context word                  ``RM_IHPSG13_1P_256x64`` beside
+                                 the first (93,181 um2)
+   Read lead for the action      2 bytes (24 bits at X)            2 bytes (24 bits at X)
+   Loop deadline margin          6 cycles (section 8.4)            6 cycles
+   Latency, planned              374 words (one select stage)      374 words (one address stage)
+   Starting utilization          78.1% against 53%                 56.3% against 53%
+   ============================  ================================  ================================
+
+The byte registers do not fit the frozen outline: 0.77 mm2 of added
+logic takes the starting utilization from 53.0% to 78.1%, beyond what
+the floorplan of section 12 can place and route. The window cut by lane
+is therefore the structure taken forward. Each lane owns its macro, so
+each channel's read address follows its own backlog and the backlog
+bytes stay in SRAM. It changes the window of nine 256 x 32 macros and
+the macro count (fourteen with two context macros), and it needs the
+same review as the plan before its RTL is written. Its figures are
+first-order estimates.
+
+7.6.3 Leak rule
+~~~~~~~~~~~~~~~
+
+The loop plans each span from the channel's plan state: the backlog
+``b`` (7 bits), the frames ``E`` since the last justification (15 bits,
+saturating at 32,767), the estimate ``P`` of frames per justification
+(14 bits, 0 when there is none) with its direction ``s``, and the count
+``n`` of leaks made at the estimated rate since the last justification (5
+bits). It replaces ``o_x``, ``F`` and the frames since event, 15 bits, so
+the channel needs 83 bits of context. Per span:
+
+1. A justification of direction ``j`` (+1 increment, -1 decrement) that
+   would take ``|b + 8 j|`` past 32 is refused as a slip (the slip
+   count increments and SLIP is raised). Otherwise ``b = b + 8 j``.
+2. The estimate follows each justification: one in the other direction
+   than ``s`` sets ``P = 0`` and ``s = j``. One in direction ``s`` with
+   ``E`` of 32 to 16,383 frames sets ``P = E`` when there is no
+   estimate, and otherwise moves ``P`` one eighth of the way toward
+   ``E`` (integer division, toward ``P``). ``E`` above 16,383 sets ``P
+   = 0``, and ``E`` below 32 (a burst) leaves ``P``. ``E`` and ``n``
+   restart at 0. A span without a justification increments ``E``, and
+   ``E`` reaching ``3 P`` sets ``P = 0``.
+3. At the estimated rate: with an estimate, ``n < 16``, ``8 E >= (n +
+   1) P`` and ``s b > -8``, one leak is made in direction ``s`` and ``n``
+   increments. Leaks therefore follow the last justification evenly at
+   eight per estimated period, bridge one missing justification, and may
+   take the backlog one byte past the centre.
+4. Drain: in every frame whose number is a multiple of 2,048 (the frame
+   counter of all channels), a channel with ``b`` not 0 makes one leak
+   toward 0.
+5. Range: while ``|b|`` exceeds 24, one more leak toward 0 is made, at
+   most 8 in the span. No sequence of Table 8 reaches this step.
+
+The leaks of a span are placed at the span offsets ``783 (2 i + 1) / (2
+k)`` (integer division), ``i = 0`` to ``k - 1``, for ``k`` leaks (up to
+10). An AIS result and a missing result at X centre the channel as
+today and set ``b = 0`` and ``P = 0``. A slave takes its master's action
+and keeps its own plan state (section 6.3), so its estimate follows the
+justifications that it takes. A core reset writes ``b = 0``, ``E =
+32,767``, ``P = 0`` and ``n = 0``.
+CONFIG.leak_cap has no function under this plan, since the rate follows
+the estimate and the range fixes the fast path. Its bits become
+reserved (read as 0) when the RTL follows, and CHAN_STATUS.frequency
+then reports the estimate in a coding set with that change.
 
 8. Context loop
 ===============
@@ -607,13 +726,13 @@ each channel then follows its new group (section 6.3).
 ------------
 
 The context macro (256 x 64) holds channel ``t``'s context at word
-``t``. Table 10 gives its layout. After a core reset the loop writes the
-default context of Table 10 (state LOP, ``o_x = 8``, frames since event 3,
+``t``. Table 12 gives its layout. After a core reset the loop writes the
+default context of Table 12 (state LOP, ``o_x = 8``, frames since event 3,
 every other field 0) to words 0
 to 191, then sets STATUS.init_done. Nothing reads a context before it is
 written.
 
-.. table:: Table 10. Context word
+.. table:: Table 12. Context word
 
    =======  ====================  ====================================
    Bits     Field                 Reset
@@ -667,6 +786,22 @@ at 384, a margin of 49 cycles, so every deadline is met for ``d`` up to
 55 cycles. Next come step 186 (slot 47, 52 cycles) in the multi-stage
 order and step 190 (slot 127, 53 cycles) in the single-stage order.
 
+Under the spread plan of section 7.6 the read side must know a
+channel's action when its field first reaches the byte after X. A
+backlog of up to ``8 (m + 1)`` bits at X reaches it ``m`` columns before
+X, a read lead of ``m`` bytes that moves the need ``16 m`` words earlier,
+and each word takes at least 4/3 cycles of the margin. For a lead of two
+bytes (24 bits at X) the binding step 189 keeps 6 cycles (its 293 words
+take at least 390 cycles against its write at 384), so ``d`` may grow by
+6 cycles at most, and in both orders every other step keeps more. A lead
+of three bytes (32 bits at X) leaves -15 cycles on that step, which is
+why the plan holds the backlog at X within 24 bits. The whole loop then
+ends 4 cycles after the earliest need of any channel, which is harmless
+because each channel's own need is later. These figures are computed
+from the schedule above (the step margins of both orders, with the need
+moved by 16 words a byte of lead); the loop of the spread plan is not
+built.
+
 At full rate (a word every cycle, outside the contract) the loop can
 miss, and which channels miss depends on the order. A channel whose
 result flag is still clear at X emits all ones for that span, its offset
@@ -686,6 +821,11 @@ in which ingress word ``k + 373`` is accepted. ``egr_valid`` is
 the window distance ``W = 368`` plus 5 pipeline words (tag register,
 window read, read capture, window alignment, bit select), and lies within
 the limit of 384. The throughput is one egress word per ingress word.
+The storage of the spread plan (section 7.6.2) adds one stage for its
+wider select or its per-lane read address, which gives a planned
+latency of 374 words, constant and within the limit. The data of a
+channel moves within the egress stream by its backlog, up to four bytes
+either way, as it moves by up to one byte today.
 
 Until the tracker is in frame every lane carries no emission and
 ``egr_frame`` stays low. The five egress words that leave the pipeline
@@ -703,11 +843,11 @@ next X.
 10.1 Units
 ----------
 
-Table 11 lists the units in data-flow order. Each is one module in its own
+Table 13 lists the units in data-flow order. Each is one module in its own
 file. The SRAMs, the clock gates and the synchronizers sit behind
 wrappers.
 
-.. table:: Table 11. Units
+.. table:: Table 13. Units
 
    ====================  =================================================================
    Module                Function
@@ -732,10 +872,10 @@ wrappers.
 10.2 Datapath pipeline
 ----------------------
 
-Table 12 gives the stages that a word passes. Each stage register updates
+Table 14 gives the stages that a word passes. Each stage register updates
 only on an accepted word, except the input register.
 
-.. table:: Table 12. Datapath stages
+.. table:: Table 14. Datapath stages
 
    =====  ==================  ======================================================
    Stage  Register            Content
@@ -757,11 +897,11 @@ latency of 373 words.
 11. Clocks, resets and modes
 ============================
 
-Table 13 gives the clocks in each mode. ``reg_clk`` is asynchronous to
+Table 15 gives the clocks in each mode. ``reg_clk`` is asynchronous to
 ``clk`` in function. In shift mode both run at 25 MHz with the same
 waveform.
 
-.. table:: Table 13. Clocks
+.. table:: Table 15. Clocks
 
    =========  =========  ==================  ============
    Clock      Port       func                shift
@@ -805,13 +945,13 @@ own measure reads 53.00% (run r03, noia-PPD Runs).
 A window macro is 702.83 x 136.97 um with its signal pins on one long
 edge. Three side by side would fill the core's width, so the macros are
 stacked on the west and east core edges, flush with the edge, and leave
-a centre column of about 914 um. Table 14 gives the stacks from south to
+a centre column of about 914 um. Table 16 gives the stacks from south to
 north. Macros whose pin edges face each other share a channel of 100 um,
 with a keep-out of 10 um at each pin edge, so that each macro's read
 capture flip-flops can sit in rows along its own pins. Macros back to
 back are 7.56 um apart.
 
-.. table:: Table 14. Macro stacks, south to north
+.. table:: Table 16. Macro stacks, south to north
 
    =====  ======================  ======================
    Level  West stack              East stack
@@ -853,11 +993,11 @@ the die for the read address. The write path has about 5 ns to spare
 12.3 Regions
 ------------
 
-Table 15 gives each region's content and area budget. The budgets are
+Table 17 gives each region's content and area budget. The budgets are
 the regions' shares of the synthesized cell area of run r01, at no more
 than 70% local density.
 
-.. table:: Table 15. Region budgets
+.. table:: Table 17. Region budgets
 
    ===============  ========================  ================================  ==============
    Region           Extent                    Content                           Budget (um2)
@@ -900,9 +1040,9 @@ checked at the fast corner with 5% OCV and no ageing. The window read
 path binds: the macro's clock-to-output is 5.84 to 6.04 ns derated, which
 leaves about 0.8 ns for the wire to the capture flip-flop, its setup and
 the skew. The macro clocks may be advanced, since the macro inputs have
-about 5 ns to spare. Table 16 gives the port budgets.
+about 5 ns to spare. Table 18 gives the port budgets.
 
-.. table:: Table 16. Port budgets
+.. table:: Table 18. Port budgets
 
    ===========  =========  ========  ===================================
    Ports        Clock      Budget    Origin
@@ -921,10 +1061,10 @@ Metal5 only at twice the minimum width and spacing.
 
 Both clocks enter on the south edge (``clk`` at x = 1199.4 um,
 ``reg_clk`` at 1189.8 um), and every buffer of their trees is an
-``sg13g2_buf_4``, ``_8`` or ``_16``. Table 17 gives the parts of the
+``sg13g2_buf_4``, ``_8`` or ``_16``. Table 19 gives the parts of the
 tree, which one script builds in the clock tree stage.
 
-.. table:: Table 17. Clock tree
+.. table:: Table 19. Clock tree
 
    ============  ===========================  ==========================================
    Part          Sinks                        Structure
@@ -995,13 +1135,13 @@ slow corner with ageing, followed there by a setup pass. The delay cells
 ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` are allowed in these sessions
 only.
 
-Table 18 gives the targets that the clock report checks on the database
+Table 20 gives the targets that the clock report checks on the database
 that the clock tree stage writes, one corner a session, at the latest
 rising arrival.
 Skew is the spread of the flip-flops' arrivals, and the gate skew is
 the mean arrival of a gate's flip-flops less its clock pin's arrival.
 
-.. table:: Table 18. Clock tree targets
+.. table:: Table 20. Clock tree targets
 
    ==========================  ========  ========  =======================================
    Figure                      Slow      Fast      Origin
@@ -1035,7 +1175,7 @@ mean arrival at every corner.
 
 Every stage from placement on estimates its nets with the kit's
 resistance and an extraction-fitted capacitance, set for each corner.
-Table 19 gives the values. Wire resistance is the kit's sheet resistance
+Table 21 gives the values. Wire resistance is the kit's sheet resistance
 over the minimum width, and each cut has the kit's resistance of 20 ohm
 (Via1 to Via4). Capacitance is the platform's per-layer table scaled by
 1.09, the ratio of the kit's extraction to that table on the routed nets
@@ -1045,7 +1185,7 @@ the fast corner, and the estimates do the same. Placement estimates have
 no vias of their own, so their resistance carries the cuts of an average
 routed net of run r03 (0.1125 cuts per um).
 
-.. table:: Table 19. Estimated parasitics at the typical corner
+.. table:: Table 21. Estimated parasitics at the typical corner
 
    ==================  ==================  ===================
    Layer or net        Resistance          Capacitance
@@ -1076,7 +1216,7 @@ is not part of the flow (noia-PPD Runs).
 13.3 Clock tree figures
 -----------------------
 
-Table 20 compares the clock report on two builds from the stitched
+Table 22 compares the clock report on two builds from the stitched
 placement of run r03: the clock tree stage of commit 56b83ed (the stock
 builder with clusters of 8 at 60 um, a buffer every 100 um and hold
 repaired with both corners in one session), and the clock tree and hold
@@ -1087,7 +1227,7 @@ copy of that database. The clock report (``make clock-report``) measured
 them. Figures are in ns at the latest rising arrival, on placement
 estimates.
 
-.. table:: Table 20. Clock report before and after
+.. table:: Table 22. Clock report before and after
 
    ==========================  ========  ========  ========  ========
    Figure                      56b83ed   56b83ed   0e7ec84   0e7ec84
@@ -1108,18 +1248,18 @@ estimates.
    Hold slack, worst           0.056     0.044     0.085     0.048
    ==========================  ========  ========  ========  ========
 
-The second build meets every target of Table 18 at both corners. All its
+The second build meets every target of Table 20 at both corners. All its
 hold buffers are ``sg13g2_dlygate4sd3_1``. The largest clock pin slew is
 on ungated flip-flops at the slow corner.
 
 The global route stage (``openroad flow/grt.tcl``) ran once on that
 build, with no overflow, and ended at +0.017 ns of setup slack, +0.047 ns
 of hold slack and 6 slew misses. Its hold repair still loads both corners
-in one session and added 359 ``sg13g2_buf_1``. Table 21 gives the clock
+in one session and added 359 ``sg13g2_buf_1``. Table 23 gives the clock
 report on its database with global route parasitics
 (``CLOCK_PARASITICS=global_routing``).
 
-.. table:: Table 21. Clock report after global route (commit 0e7ec84)
+.. table:: Table 23. Clock report after global route (commit 0e7ec84)
 
    ==========================  ========  ========
    Figure                      Slow      Fast
@@ -1160,11 +1300,19 @@ a018af2 and 56b83ed). It adds two flip-flops and a swap of two bit pairs
 on each of the loop's two slot counters, and the rest of the difference
 is spread over the netlist by the delay-oriented mapping.
 
-The placed design has more cells than its logic. Table 22 gives the cells
+The spread leak plan (section 7.6) needs four bytes of backlog per
+channel. Held as byte registers beside the window it adds 9,216
+flip-flops, about 14,000 cells and 0.77 mm2, and takes the starting
+utilization of the frozen core to 78.1%. Held in a window cut by lane it
+adds 3,072 flip-flops and changes nine 256 x 32 window macros for twelve
+256 x 16, about 0.02 mm2 in all (56.3%). Either needs 19 more bits of
+context per channel, a second context macro of 0.09 mm2 (Table 11).
+
+The placed design has more cells than its logic. Table 24 gives the cells
 of the final database of run r07 by class, as the flow's cell report
 counts them from the names that each tool gives its cells.
 
-.. table:: Table 22. Placed cells by class, run r07
+.. table:: Table 24. Placed cells by class, run r07
 
    ===============  ======  ============  ==============================================
    Class            Cells   Area (um2)    Cause
