@@ -82,6 +82,11 @@ port budget. ``egr_valid`` is ``ing_valid`` delayed by two cycles, and an
 egress word leaves two cycles after ingress word ``k + 373`` is accepted
 (noia-PPD Interface, section 3.1).
 
+The demapper must smooth the phase of each channel's bit stream at least
+as much as a first-order low-pass of 8 Hz, since one leak of the block
+is a step of 0.893 DS3 UI against the single-adjustment limit of 0.3
+UIpp (noia-PPD Interface, section 3.3).
+
 4. Clocks and resets
 ====================
 
@@ -325,6 +330,8 @@ sign-off and of the hand-off.
                            2370.24 x 1481.76 um; the flow now keeps the frozen core
    trunks                  run r07: 3,748 of 11,779 trunk segments off Metal4/Metal5 at the rule's
                            width
-   leak jitter             every pointer test sequence misses its DS3 jitter limit at every leak cap
+   leak jitter             the leak cap plan of the RTL misses every DS3 jitter limit at every leak
+                           cap; the spread plan meets every limit in the model through the 8 Hz
+                           demapper smoothing (make jitter at commit 57848f8) and is not built
    derated timing models   the models hold underated delays (section 8)
    ======================  ============================================================================

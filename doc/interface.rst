@@ -96,6 +96,20 @@ channel's stream holds that bit in its first bit. The
 demapper recovers the SPE as the channel's bit stream from the flagged
 bit on. The emission rules are in the specification, section 7.
 
+3.3 Demapper smoothing
+----------------------
+
+The block's leaks are one-bit phase steps of the SPE stream, each 0.893
+DS3 UI. The demapper must smooth the phase of each recovered channel at
+least as much as a first-order low-pass of 8 Hz before the DS3 output.
+Through that smoothing one isolated step reads 0.2925 DS3 UIpp in the
+measuring band of 10 Hz to 400 kHz, within the single-adjustment limit of
+0.3 UIpp, and the widest first-order corner that meets the limit is 8.39
+Hz. The pointer jitter figures of the block are given at its output and
+through this smoothing (noia-PPD STS-192 Pointer Processor and
+Desynchronizer, sections 7.5 and 7.6). The leak cap plan that the block
+implements today misses the limits with or without the smoothing.
+
 4. Register port
 ================
 
@@ -141,7 +155,9 @@ are reset by ``rst_n``.
    =====  ==========  ======================================================
    Bits   Field       Function
    =====  ==========  ======================================================
-   1:0    leak_cap    Leak slots per span at most, 1 to 3; 0 acts as 1
+   1:0    leak_cap    Leak slots per span at most, 1 to 3; 0 acts as 1.
+                      Reserved (read 0) under the spread leak plan, once
+                      built
    4      force_ais   Every channel emits all ones from its next X
    5      slot_order  Time-slot numbering of the loop: 0 single-stage order
                       of STS-3s (SONET OC-192 line), 1 multi-stage
