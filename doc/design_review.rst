@@ -116,3 +116,64 @@ is not made, and it needs the same review as the plan.
                                                                         smoothing after the block, which the interface
                                                                         would then require of the demapper.
    =====  ========  ==================================================  ==================================================  ===============================
+
+5. Desynchronizer change
+========================
+
+The spread leak plan (specification 7.6) changes the architecture and
+takes the same review as the plan. Its hazards at the limits were worked
+through the model's plan for one channel, and the structure and the loop
+deadline were recomputed from the specification's figures. Table 4
+lists the cases. Bench runs marked as planned belong to the RTL of the
+change, which is not written, and have not run.
+
+.. table:: Table 4. Desynchronizer change
+
+   =====  ========  ==================================================  ==================================================  ======================================
+   No.    Severity  Failing case                                        Fix                                                 Covered by
+   =====  ========  ==================================================  ==================================================  ======================================
+   D1     serious   A fourth increment four frames after a burst of     The backlog at X stays within 24 bits: after an     ``make jitter-case``, burst of four
+                    three meets a backlog of 24 bits: at 32 bits the    adjustment past 24, up to 8 leaks in the span       (model, run); bench ``spread_edges``
+                    read side would need the action three columns       bring it back (specification 7.6.3, step 5).        (planned, not yet run)
+                    before X, 15 cycles before the loop delivers it.
+   D2     serious   One adjustment every fourth frame, the fastest      The range step keeps every channel free of slips    ``make jitter-case``, every fourth
+                    legal rate, adds 2 bits a frame, more than the      at that rate: 32 bits after S, 24 at X.             frame (model, run); bench
+                    rate plan and the drain leak.                                                                           ``spread_edges`` (planned, not yet
+                                                                                                                            run)
+   D3     minor     An adjustment that finds the backlog past 24 bits   Refused as a slip: the action becomes none, the     ``make jitter-case``, slip at the
+                    (only after a span whose range leaks were cut       slip count increments and SLIP is raised, so        range edge (model, run); bench
+                    short) would take it past 32.                       exactly one byte is added or dropped                ``spread_edges`` (planned, not yet
+                                                                        (specification 7.6.3, step 1).                      run)
+   D4     serious   A burst of three increments followed four frames    A justification in the other direction drops the    ``make jitter-case``, burst then
+                    later by three decrements swings the backlog from   estimate, so only the drain acts on what remains.   opposite burst (model, run); bench
+                    +24 bits to 0 within 12 frames.                     Read: no slip, 24 bits at X at most, centred at     ``spread_edges`` (planned, not yet
+                                                                        the end.                                            run)
+   D5     minor     A periodic pattern that stops while rate leaks are  Rate leaks stop after 16, one missing               ``make jitter-case``, periodic that
+                    due.                                                justification; the estimate is dropped at three     stops (model, run)
+                                                                        periods, and the drain centres the rest.
+   D6     serious   Regrouping in mid-leak: a channel that becomes a    A slave takes its master's action and keeps its     bench ``states`` with the spread plan
+                    slave with backlog pending must not take its        own plan state (specification 6.3, 7.6.3).          (planned, not yet run); no model case
+                    master's backlog.                                                                                       yet
+   D7     minor     AIS, or a missing result at full rate, in           Both clear the backlog and the estimate with the    ``make jitter-case``, AIS in mid-leak
+                    mid-leak: the read side centres the channel while   centring (specification 7.6.3).                     (model, run); bench ``overrun`` with
+                    the plan still holds backlog and an estimate.                                                           the spread plan (planned, not yet run)
+   D8     minor     Core reset in mid-leak, with backlog and an         Initialization writes the plan state's reset        ``make jitter-case``, reset in
+                    estimate in every context.                          values (specification 7.6.3).                       mid-leak (model, run); bench
+                                                                                                                            ``reacquire`` with the spread plan
+                                                                                                                            (planned, not yet run)
+   D9     serious   Loop deadline at the contract's fill with a read    The backlog at X is held within 24 bits (D1), and   specification 8.4 (computed from the
+                    lead of two bytes: the binding step 189 keeps 6     the loop depth may grow by 6 cycles at most. At     schedule); bench ``overrun`` with the
+                    cycles; a lead of three bytes leaves -15.           full rate the loop misses as today and              spread plan (planned, not yet run)
+                                                                        LOOP_OVERRUN is raised.
+   D10    serious   Four bytes of backlog as byte registers beside the  The window cut by lane keeps the backlog in SRAM    first synthesis of the new RTL
+                    window: 9,216 flip-flops and 0.77 mm2 take the      (twelve 2P 256 x 16, about 0.02 mm2 added); it      (planned, not yet run)
+                    frozen core's starting utilization to 78.1%.        changes the window macros and the macro count.
+   D11    serious   The plan state makes the context 83 bits, beyond    A second context macro read and written with the    first synthesis of the new RTL
+                    the 64-bit word.                                    first, in the same port cycles, so the loop         (planned, not yet run)
+                                                                        schedule is kept.
+   =====  ========  ==================================================  ==================================================  ======================================
+
+The S2-2 case and finding J1 are answered by this plan in the model:
+every sequence of the specification's Table 9 meets its limit through
+the demapper smoothing, in both directions and without a slip (``make
+jitter`` at commit 57848f8). They stay open until the RTL follows.

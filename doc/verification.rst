@@ -111,13 +111,24 @@ passed, 0 failed``. The words that leave the pipeline while the tracker
 first goes in frame are not compared.
 
 The pointer jitter measure of the specification (section 7.5) runs
-outside CI with ``make jitter``, and fails while any test sequence
-misses its limit. ``make jitter-case`` must see it fail a justification
-passed on as one byte step (``tests/cases/leak_plan_step.txt``) and pass
-the same byte as eight leaks 50 ms apart
-(``tests/cases/leak_plan_spread.txt``). ``make jitter-rtl`` runs the case
-``jitter_bursts`` on the RTL and compares the emissions of every STS-1
-with the model's, one by one, with the filtered phase of each.
+outside CI. ``make jitter`` measures the spread leak plan (section 7.6)
+through the demapper smoothing and at the block's output, and fails
+while any test sequence misses its limit through the smoothing. ``make
+jitter-current`` gives the table of the leak cap plan that the RTL
+implements. ``make jitter-case`` must see the measure fail a
+justification passed on as one byte step
+(``tests/cases/leak_plan_step.txt``) and two leaks in one span against
+the single-adjustment limit (``tests/cases/leak_plan_two_bits.txt``),
+and pass the same byte as eight leaks 50 ms apart
+(``tests/cases/leak_plan_spread.txt``) and one isolated leak
+(``tests/cases/leak_plan_one_bit.txt``). It then runs the spread plan at
+its range edges (``model/jitter.py hazards``), where every case must
+keep its range without a slip and the edge case must slip. At commit
+1e1a20d it gave ``4 passed, 0 failed`` and ``7 passed, 0 failed``.
+``make jitter-rtl`` runs the case ``jitter_bursts`` on the RTL and
+compares the emissions of every STS-1 with the model's leak cap plan,
+one by one, with the filtered phase of each. The RTL does not implement
+the spread plan, so no RTL comparison covers it yet.
 
 A case runs in the single-stage slot order unless it names the
 multi-stage order, which its scenario then writes to CONFIG before the
