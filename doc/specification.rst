@@ -577,9 +577,10 @@ leak cap plan of the RTL.
 The backlog ``b`` of a channel is the number of bits that its read side
 owes the line: +8 after an increment, -8 after a decrement, and each
 leak moves it one bit toward 0. It replaces the offset ``o_x`` (``b =
-o_x - 8``). The limits call for leaks one to two seconds apart after an
-isolated adjustment, so nothing leaks during a burst, and a legal
-adjustment can follow four frames after the last. Table 10 gives the
+o_x - 8``). The limits call for the leaks of an isolated adjustment to
+be spread over about two seconds, one leak in 256 ms, so nothing leaks
+during a burst, and a legal adjustment can follow four frames after the
+last. Table 10 gives the
 backlog that each case holds and what the next legal adjustment adds.
 
 .. table:: Table 10. Backlog to hold
