@@ -177,3 +177,112 @@ The S2-2 case and finding J1 are answered by this plan in the model:
 every sequence of the specification's Table 9 meets its limit through
 the demapper smoothing, in both directions and without a slip (``make
 jitter`` at commit 57848f8). They stay open until the RTL follows.
+
+The design review of the change worked concrete cases through the
+specification's sections 7.4 to 7.6, 8.4, 9 and 15 and the interface's
+section 3.3, and recomputed the jitter figures with a model of its own
+built from the text of the leak rule. That model gave back every figure
+of the specification's Table 9. Table 5 lists the faults that it showed.
+A blocker stops the change until it is fixed, a major finding breaks a
+stated limit or behaviour, and a minor one leaves the documents
+inconsistent or a check unreachable. Model runs marked as not yet run
+and bench tests of the change's RTL have not run.
+
+.. table:: Table 5. Findings on the desynchronizer change
+
+   =====  ========  ==================================================  ==================================================  ======================================
+   No.    Severity  Failing case                                        Fix                                                 Covered by
+   =====  ========  ==================================================  ==================================================  ======================================
+   D12    blocker   Periodic increments at 40 + 272 k with the          The drain stops while an estimate is active, P      model: A5 cancelled at every k = 45 to
+                    adjustment k = 89 cancelled: 1.403 DS3 UIpp         keeps fractional bits and is rounded, and the       172, both directions, 30 s after the
+                    against 1.3 over the Table 9 window and 1.544 over  bridge is bounded by the leak count n alone         cancel, asserting the limit, no range
+                    150 periods, and 43 of the 84 positions k = 89 to   (specification 7.6.3).                              leak and P within one frame of the
+                    172 above 1.3. The drain leaks against the                                                              period (not yet run)
+                    estimate and settles the backlog at -3, the bridge
+                    stops after 5 of 8 leaks at s b = -8, and P
+                    truncates to 278, so 7 leaks a period follow and
+                    the range step makes 356 leaks in 30 s.
+   D13    blocker   The 87-3 periodic pattern (87 adjustments at T =    The leak rate follows a long-term estimate of the   model: 87-3 and its A5 variants at T =
+                    272 frames, 3 missing) is not in Table 8 and reads  justification rate that bridges the missing         272, 544, 1,000, 2,000 and 8,000, 30-s
+                    3.82 DS3 UIpp against 1.0: in the gap E reaches 3   adjustments, and centring is a slow correction.     runs, both directions (not yet run)
+                    P and drops the estimate, the next adjustment sets  The 87-3 pattern, plain, with one added and with
+                    P = 1,087, and the range step makes 1,187 leaks. T  one cancelled, joins Table 8 with its parameters
+                    = 544, 1,000 and 2,000 read 2.52, 1.93 and 1.73. A  marked as assumed.
+                    plan that leaks per adjustment and stops in the
+                    gap reads 3.28, a constant long-term rate 0.03.
+   D14    blocker   The plan takes fourteen macros (twelve 2P 256 x 16  A structure that changes the macro count or type    floorplan check (utilization, macro
+                    and two context macros) and 56.3% starting          is a change of requirements and cannot be this      count, orientation) against the limits
+                    utilization on the frozen outline, where the        change's structure. The storage is planned again    of the chosen structure (not yet run)
+                    requirements fix ten macros (nine 2P 256 x 32       within the ten macros and the frozen outline
+                    window macros and one context macro), the window    (specification 7.6.2), and the lane-cut window is
+                    organisation and 53% on an outline fixed at RTL     kept as an alternative that needs a requirements
+                    freeze. It also adds a demapper requirement         change.
+                    outside the block.
+   D15    major     Two adjustments 33 frames apart in the same         An estimate is taken only from two consecutive      model: pair sweep S = 4 to 16,384; new
+                    direction read 4.64 DS3 UIpp (1,000 frames apart    intervals that agree within one eighth, and E       data flag then an increment 1 to 3
+                    1.52, 2,000 apart 1.04), and a burst of three with  restarts (no estimate, n = 0) on AIS, loss of       frames later; AIS of 100 frames
+                    a fourth 64 frames later 6.68: one interval sets P  pointer and a new data flag.                        between two adjustments (not yet run)
+                    and both bytes leak within 2 P. E is not restarted
+                    by AIS, loss of pointer or a new data flag, so an
+                    estimate can span an AIS.
+   D16    major     Table 9 was read over one short window at one       Every periodic sequence is measured over at least   make jitter sweeps, judged on the
+                    drain phase. Periodic at T = 272 over 30 s reads    30 s, the event position is swept over a full       worst case (not yet run)
+                    0.613 (Table 9: 0.321), the worst T over 30-s runs  2,048-frame cycle, T is swept from 272 to 16,384
+                    0.876 at T = 16,000, two adjustments 2 s apart      with non-integer periods, and the worst case is
+                    0.872, and the cancelled case 0.53 to 1.03 with     reported and judged.
+                    the start frame moved over 40 to 2,024.
+   D17    major     Periodic increments every 113 frames: at frame      The leaks of a span are netted to one signed count  model: T = 113 case and a backlog of
+                    47,104 step 3 makes a 7-bit leak at o = 8 and the   of at most 8, in one direction a span, the length   32 at S in both directions, asserting
+                    drain a 9-bit leak in the same span. Specification  of a leak follows the sign of the move, and 7.1,    one direction and at most 8 leaks a
+                    7.2 and interface Table 2 forbid a leak at o = 8    7.2, Table 6 and interface Table 2 are written for  span (not yet run)
+                    and fix its length by o, Table 6 still shows a      the backlog range.
+                    24-bit window, and a span can hold at most 8
+                    leaks, not 10.
+   D18    major     A master with an increment at frame 100 before an   Slaves follow their master's plan: the loop holds   model: regrouping during a leak, equal
+                    STS-3c forms, and a common increment at frame       the master's planned leaks and backlog for the      leaks across members in every span
+                    1,100: master and slaves plan from their own state  group, and a joining slave takes them.              (not yet run); bench spread_states
+                    and their backlogs differ by up to 8 bits for                                                           asserting equal egr_count across
+                    15,159 frames, so egr_count differs within a word                                                       members (planned, not yet run)
+                    and the byte interleave of the concatenated SPE
+                    breaks.
+   D19    major     The demapper requirement (at least as much          The interface states the filter form (first-order   model: jitter run parameterised by the
+                    smoothing as a first-order 8 Hz low-pass) is        low-pass of the phase) and an acceptance test on    demapper transfer, every sequence (not
+                    ambiguous: a type-2 loop of 4 Hz reads 0.323 for    the measured response with margin: a one-bit step   yet run)
+                    one step, one of 2 Hz reads 0.195 to 0.220 but      and every Table 8 sequence run through the
+                    exceeds the first-order magnitude at 1 Hz, and the  demapper's own transfer and the measuring band
+                    margin of 0.2925 against 0.3 rests on the mapping   (specification 7.5).
+                    jitter being outside the limit.
+   D20    major     The lane-cut figure (about 3,100 cells, 18,931      The corrected figures stand with the lane-cut       trial synthesis and floorplan of the
+                    um2, 56.3%) omits load enables of the pair          window as an alternative that needs a requirements  alternative, if the requirements
+                    registers, the per-lane select, the wider read      change (specification 7.6.2). Macro sizes are       change is taken (not yet run)
+                    offset and result, and the macro placement: about   taken from the kit's LEF.
+                    141,000 um2 more, 60.4%, and 63% without byte
+                    masking.
+   D21    minor     Step 5 holds the backlog within 24 at X, so the     The slip stays as a guard and the specification     model: directed slip with a backlog
+                    slip of step 1 is never reached and its logic and   says it is unreachable under the leak rule. A       forced past 24 at X (not yet run);
+                    count are dead. Whether a refused adjustment        refused adjustment leaves the estimate unchanged.   assertion that the backlog at X stays
+                    updates the estimate is not stated.                                                                     within 24 (planned, not yet run)
+   D22    minor     A periodic pattern at T = 12,000 that stops: 3 P =  The timeout compares E against the smaller of its   model: T = 12,000 that stops, estimate
+                    35,997 exceeds the largest E of 32,767, so the      multiple of P and the largest E.                    cleared (not yet run)
+                    estimate is never cleared and
+                    CHAN_STATUS.frequency stays stale.
+   D23    minor     Table 12 and its default context still show o_x, F  Written together with the plan state when the RTL   document check with the RTL change
+                    and frames since event; the reset value of s, the   follows; until then the specification marks them    (not yet run)
+                    second macro's initialization, CONFIG's reset       as planned.
+                    value, the coding of CHAN_STATUS.frequency, the
+                    latency (373 or 374 words) and the area of section
+                    15 disagree or are missing.
+   D24    minor     The lead of two bytes keeps 6 cycles on step 189    Section 8.4 names the stage that consumes the       loop unit testbench loop_cycles with
+                    only if the action is used at the stage that takes  action and gives the margin for each depth.         the lead applied (planned, not yet
+                    the result today. Selecting a read address by the                                                       run)
+                    action moves it one or two words earlier (5 or 3
+                    cycles), the whole loop ends 5 cycles after the
+                    earliest need, not 4, and at full rate 46 and 47
+                    channels miss, not 29 and 31.
+   D25    minor     The lane-cut read scheme leaves the position map,   Specified with the alternative; the 384-word limit  directed test of a 9-bit leak at each
+                    the byte write and the pair policy open: a 9-bit    applies to word timing, and the data delay is       row start at b = -8 to -32 (planned
+                    field at the first payload byte after the overhead  stated for the backlog range.                       with the alternative, not yet run)
+                    gap needs pairs that are not held, and the data
+                    delay reaches 438 words at b = -32.
+   =====  ========  ==================================================  ==================================================  ======================================
+
