@@ -7,6 +7,7 @@
 import argparse
 import json
 import math
+import multiprocessing
 import sys
 from pathlib import Path
 
@@ -94,34 +95,67 @@ def test_sequences():
     return sequences
 
 
-# The spread plan leaks an isolated byte over about 2 s and reaches its
-# estimate after two periodic adjustments, so its runs are longer: each
-# isolated run ends 800 frames after its last drain leak, and a periodic
-# run holds 60 adjustments, is read from the 40th and changes the 45th.
-SPREAD_PERIODIC     = 60
+# The spread plan leaks an isolated byte over about 2 s, so each isolated
+# run ends 800 frames after its last drain leak. Periodic runs last 30 s
+# and are read from the 41st adjustment; the 46th is the one added after
+# or cancelled. The 87-3 pattern (87 adjustments, then 3 missing) runs
+# ten cycles, is read from its second cycle and changes adjustment 100.
+# Its parameters are assumed, like the limits.
+SPREAD_PERIODIC_FRAMES = 240000
 SPREAD_SETTLED      = 40
 SPREAD_CHANGED      = 45
 SPREAD_TOTALS       = {1: 18000, 2: 34500, 3: 51000}
+CYCLE_PRESENT       = 87
+CYCLE_LENGTH        = 90
+CYCLE_COUNT         = 10
+CYCLE_CHANGED       = 100
+
+
+def periodic_frames(period, frames, start=START, pattern=None):
+    """Adjustment frames at `period` (may be fractional); `pattern` keeps the first p[1] of every p[0]."""
+    found = []
+    index = 0
+    while True:
+        frame = int(round(start + index * period))
+        if frame >= frames:
+            return found
+        if pattern is None or index % pattern[0] < pattern[1]:
+            found.append(frame)
+        index += 1
+
+
+def cycle_slope(period):
+    return 8.0 * CYCLE_PRESENT / CYCLE_LENGTH / period
 
 
 def spread_sequences():
     sequences = []
-    regular = [START + PERIOD * index for index in range(SPREAD_PERIODIC)]
-    periodic_total = regular[-1] + PERIOD
+    regular = periodic_frames(PERIOD, SPREAD_PERIODIC_FRAMES)
     settled = regular[SPREAD_SETTLED]
     changed = regular[SPREAD_CHANGED]
+    cycle_total = START + CYCLE_COUNT * CYCLE_LENGTH * PERIOD
+    cycled = periodic_frames(PERIOD, cycle_total, pattern=(CYCLE_LENGTH, CYCLE_PRESENT))
+    cycle_from = cycled[CYCLE_PRESENT]
     for polarity in ("inc", "dec"):
         spaced = [START + MINIMUM_SPACING * index for index in range(3)]
+        cycle = [("87-3 %s" % polarity, cycled),
+                 ("87-3 add %s" % polarity, sorted(cycled + [cycled[CYCLE_CHANGED] + MINIMUM_SPACING])),
+                 ("87-3 cancel %s" % polarity, [frame for index, frame in enumerate(cycled) if index != CYCLE_CHANGED])]
         sequences += [
             sequence("single %s" % polarity, "A1", polarity, spaced[:1], SPREAD_TOTALS[1], SETTLE_FRAMES),
             sequence("double %s" % polarity, "A2", polarity, spaced[:2], SPREAD_TOTALS[2], SETTLE_FRAMES),
             sequence("burst %s" % polarity, "A2", polarity, spaced, SPREAD_TOTALS[3], SETTLE_FRAMES),
-            sequence("periodic %s" % polarity, "A4", polarity, regular, periodic_total, settled, PERIOD),
+            sequence("periodic %s" % polarity, "A4", polarity, regular, SPREAD_PERIODIC_FRAMES, settled, PERIOD),
             sequence("periodic add %s" % polarity, "A5", polarity, sorted(regular + [changed + MINIMUM_SPACING]),
-                     periodic_total, settled, PERIOD),
+                     SPREAD_PERIODIC_FRAMES, settled, PERIOD),
             sequence("periodic cancel %s" % polarity, "A5", polarity, [frame for frame in regular if frame != changed],
-                     periodic_total, settled, PERIOD),
+                     SPREAD_PERIODIC_FRAMES, settled, PERIOD),
         ]
+        for name, frames in cycle:
+            item = sequence(name, "A4" if name == "87-3 %s" % polarity else "A5", polarity, frames, cycle_total,
+                            cycle_from, PERIOD)
+            item["slope"] = cycle_slope(PERIOD)
+            sequences.append(item)
     return sequences
 
 
@@ -213,15 +247,9 @@ def run_spread(events, frames, pointer=POINTER):
         if action == ACTION_AIS:
             plan.reset_to_ais()
             continue
-        action, signed, _ = plan.span(action, span)
-        largest = max(largest, abs(plan.backlog) + abs(signed))
-
-        # Leak slots of the span; a leak toward a positive backlog is a 7-bit field
-        count = abs(signed)
-        if count:
-            for offset in SPREAD_SLOTS[count]:
-                frame, position = emission_place(span, offset)
-                leaks.append((frame, position, -1 if signed > 0 else 1))
+        action, signed, _ = plan.span(action, span, event == model.EVENT_NEW_POINTER)
+        largest = max(largest, abs(plan.backlog + signed))
+        leaks += span_leaks(span, signed)
 
         # Transmitter's pointer after the frame
         if kind == "inc":
@@ -229,6 +257,16 @@ def run_spread(events, frames, pointer=POINTER):
         elif kind == "dec":
             pointer = (pointer - 1) % SPAN
     return leaks, plan.slips, largest
+
+
+def span_leaks(span, signed):
+    """Leak slots of a span; a leak that lowers a positive backlog is a 7-bit field."""
+    found = []
+    count = abs(signed)
+    for offset in (SPREAD_SLOTS[count] if count else ()):
+        frame, position = emission_place(span, offset)
+        found.append((frame, position, -1 if signed > 0 else 1))
+    return found
 
 
 # ==========================================================================
@@ -361,6 +399,55 @@ def stream_peak_to_peak(steps, samples, first_sample, slope_per_sample, smoothin
     return high - low
 
 
+def recursion(values, pole, block=2048):
+    """y[n] = pole y[n-1] + values[n], summed in blocks."""
+    out = numpy.empty_like(values)
+    index = numpy.arange(block)
+    inverse = pole ** (-index)
+    forward = pole ** index
+    state = 0.0
+    for start in range(0, len(values), block):
+        part = values[start:start + block]
+        count = len(part)
+        result = forward[:count] * (numpy.cumsum(part * inverse[:count]) + pole * state)
+        out[start:start + count] = result
+        state = result[-1]
+    return out
+
+
+def frame_peak_to_peak(steps, frames, first_frame, slope_per_frame, smoothing_hz=SMOOTHING_HZ):
+    """Smoothed peak-to-peak from the exact response of the smoothing and the 10 Hz high-pass.
+
+    Steps are (time in frames, bits). The output is sampled once a frame,
+    which is fine beside time constants of 16 ms and more; the 400 kHz
+    low-pass is left out, since it does not act after the smoothing."""
+    low = 2 * math.pi * smoothing_hz
+    high = 2 * math.pi * HIGH_PASS_HZ
+    gain = low / (high - low)
+    into_low = numpy.zeros(frames)
+    into_high = numpy.zeros(frames)
+    if steps:
+        times = numpy.array([time for time, _ in steps])
+        sizes = numpy.array([size for _, size in steps], dtype=float)
+        index = numpy.floor(times).astype(numpy.int64)
+        inside = index < frames
+        rest = (index[inside] + 1 - times[inside]) * FRAME_SECONDS
+        numpy.add.at(into_low, index[inside], sizes[inside] * numpy.exp(-low * rest))
+        numpy.add.at(into_high, index[inside], sizes[inside] * numpy.exp(-high * rest))
+
+    # Ideal clock as one step a frame, at mid-frame
+    into_low -= slope_per_frame * math.exp(-low * FRAME_SECONDS / 2)
+    into_high -= slope_per_frame * math.exp(-high * FRAME_SECONDS / 2)
+    output = gain * (recursion(into_low, math.exp(-low * FRAME_SECONDS))
+                     - recursion(into_high, math.exp(-high * FRAME_SECONDS)))
+    window = output[first_frame:]
+    return float(window.max() - window.min())
+
+
+def frame_time(frame, position):
+    return sample_of(frame, position) / COLUMNS_PER_FRAME
+
+
 def run_section(b, a, values):
     out = [0.0] * len(values)
     b = list(b) + [0.0] * (3 - len(b))
@@ -403,7 +490,8 @@ def filter_check():
 def slope_of(item):
     if item["period"] is None:
         return 0.0
-    return (-8.0 if item["polarity"] == "inc" else 8.0) / item["period"]
+    rate = item.get("slope", 8.0 / item["period"])
+    return -rate if item["polarity"] == "inc" else rate
 
 
 def peak_to_peak(emissions, frames, first_frame, slope_per_frame=0.0):
@@ -432,11 +520,13 @@ def measure_spread(item):
     slope = slope_of(item) / COLUMNS_PER_FRAME
     block = stream_peak_to_peak(steps, samples, first, slope)
     smoothed = stream_peak_to_peak(steps, samples, first, slope, SMOOTHING_HZ)
+    by_frame = frame_peak_to_peak([(frame_time(frame, position), step) for frame, position, step in leaks],
+                                  item["total"], item["from"], slope_of(item))
     limit = LIMITS[item["limit"]]
     verdict = "pass" if smoothed * DS3_PER_SPE_UI <= limit and slips == 0 else "FAIL"
     return {"sequence": item["name"], "spe": block, "ds3": block * DS3_PER_SPE_UI,
-            "smoothed": smoothed * DS3_PER_SPE_UI, "limit": limit, "slips": slips, "backlog": largest,
-            "leaks": len(leaks), "verdict": verdict}
+            "smoothed": smoothed * DS3_PER_SPE_UI, "by_frame": by_frame * DS3_PER_SPE_UI, "limit": limit,
+            "slips": slips, "backlog": largest, "leaks": len(leaks), "verdict": verdict}
 
 
 def widest_smoothing():
@@ -608,23 +698,154 @@ def measure_plan(path):
 # ==========================================================================
 
 # ==========================================================================
+# Sweeps of the spread plan, judged on the worst case
+# ==========================================================================
+
+SWEEP_FRAMES        = 240000
+SWEEP_PERIODS       = [33, 100, 113, 272, 272.25, 272.5, 300.7, 544, 1000, 2000, 4000, 8000, 12000, 16000, 16384]
+SWEEP_CYCLE_PERIODS = [272, 544, 1000, 2000, 8000]
+SWEEP_PAIRS         = [4, 8, 16, 32, 33, 64, 100, 272, 500, 1000, 2000, 4096, 8192, 16384]
+SWEEP_STARTS        = range(START, START + model.DRAIN_FRAMES, 32)
+SWEEP_POSITIONS     = range(SPREAD_CHANGED, 173)
+
+
+def plan_steps(frames, total, polarity, smoothing_hz=SMOOTHING_HZ):
+    """Leak steps of the plan driven by justifications alone, without the interpreter."""
+    plan = model.SpreadPlan()
+    action = ACTION_INCREMENT if polarity == "inc" else ACTION_DECREMENT
+    wanted = set(frames)
+    steps = []
+    for span in range(total):
+        _, signed, _ = plan.span(action if span in wanted else model.ACTION_NONE, span)
+        steps += [(frame_time(frame, position), step) for frame, position, step in span_leaks(span, signed)]
+    return steps, plan
+
+
+def sweep_case(case):
+    family, parameter, polarity, frames, total, first, slope, smoothing_hz = case
+    steps, plan = plan_steps(frames, total, polarity)
+    signed = -slope if polarity == "inc" else slope
+    reading = frame_peak_to_peak(steps, total, first, signed, smoothing_hz) * DS3_PER_SPE_UI
+    return family, parameter, polarity, reading, plan.range_leaks, plan.slips
+
+
+def sweep_cases(smoothing_hz):
+    cases = []
+    for polarity in ("inc", "dec"):
+        for period in SWEEP_PERIODS:
+            total = max(SWEEP_FRAMES, int(61 * period) + START)
+            frames = periodic_frames(period, total)
+            cases.append(("periodic, T", period, polarity, frames, total, frames[SPREAD_SETTLED], 8.0 / period,
+                          smoothing_hz))
+        regular = periodic_frames(PERIOD, SWEEP_FRAMES + 173 * PERIOD)
+        for index in SWEEP_POSITIONS:
+            total = regular[index] + SWEEP_FRAMES
+            cancelled = [frame for frame in regular if frame != regular[index] and frame < total]
+            added = sorted([frame for frame in regular if frame < total] + [regular[index] + MINIMUM_SPACING])
+            cases.append(("periodic cancelled, k", index, polarity, cancelled, total, regular[SPREAD_SETTLED],
+                          8.0 / PERIOD, smoothing_hz))
+            cases.append(("periodic added, k", index, polarity, added, total, regular[SPREAD_SETTLED],
+                          8.0 / PERIOD, smoothing_hz))
+        for period in SWEEP_CYCLE_PERIODS:
+            cycles = max(4, math.ceil(SWEEP_FRAMES / (CYCLE_LENGTH * period)))
+            total = START + int(cycles * CYCLE_LENGTH * period)
+            frames = periodic_frames(period, total, pattern=(CYCLE_LENGTH, CYCLE_PRESENT))
+            first = frames[CYCLE_PRESENT]
+            changed = frames[CYCLE_CHANGED]
+            slope = cycle_slope(period)
+            cases.append(("87-3, T", period, polarity, frames, total, first, slope, smoothing_hz))
+            cases.append(("87-3 added, T", period, polarity, sorted(frames + [changed + MINIMUM_SPACING]), total,
+                          first, slope, smoothing_hz))
+            cases.append(("87-3 cancelled, T", period, polarity, [frame for frame in frames if frame != changed],
+                          total, first, slope, smoothing_hz))
+        for spacing in SWEEP_PAIRS:
+            cases.append(("pair, S", spacing, polarity, [START, START + spacing], START + spacing + 36000,
+                          SETTLE_FRAMES, 0.0, smoothing_hz))
+        for start in SWEEP_STARTS:
+            for name, count in (("single", 1), ("double", 2), ("burst", 3)):
+                frames = [start + MINIMUM_SPACING * index for index in range(count)]
+                cases.append(("%s, start" % name, start, polarity, frames, start + 60000, SETTLE_FRAMES, 0.0,
+                              smoothing_hz))
+    return cases
+
+
+SWEEP_LIMITS = {"periodic, T": "A4", "periodic cancelled, k": "A5", "periodic added, k": "A5", "87-3, T": "A4",
+                "87-3 added, T": "A5", "87-3 cancelled, T": "A5", "pair, S": "A2", "single, start": "A1",
+                "double, start": "A2", "burst, start": "A2"}
+
+
+def read_sweep_case(path):
+    """Lines: 'smoothing HZ', 'family NAME', 'expect pass|FAIL'."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split(None, 1)
+        if words:
+            found[words[0]] = words[1].strip()
+    return found
+
+
+def sweep(arguments):
+    expect = "pass"
+    if arguments.case:
+        case = read_sweep_case(arguments.case)
+        arguments.smoothing = float(case.get("smoothing", arguments.smoothing))
+        arguments.family = case.get("family", arguments.family)
+        expect = case["expect"]
+    cases = [case for case in sweep_cases(arguments.smoothing)
+             if not arguments.family or case[0] == arguments.family]
+    if not cases:
+        print("no sweep family %r" % arguments.family)
+        return 1
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        results = pool.map(sweep_case, cases, chunksize=4)
+    worst = {}
+    for family, parameter, polarity, reading, range_leaks, slips in results:
+        entry = worst.setdefault(family, {"reading": -1.0, "runs": 0, "range": 0, "slips": 0})
+        entry["runs"] += 1
+        entry["range"] = max(entry["range"], range_leaks)
+        entry["slips"] += slips
+        if reading > entry["reading"]:
+            entry.update(reading=reading, parameter=parameter, polarity=polarity)
+    print("smoothing %.1f Hz, first-order" % arguments.smoothing)
+    print("%-22s %5s %10s %4s %8s %6s %6s %5s %s" % (
+        "family", "runs", "worst at", "dir", "smoothed", "limit", "range", "slips", "verdict"))
+    failed = 0
+    for family, entry in worst.items():
+        limit = LIMITS[SWEEP_LIMITS[family]]
+        good = entry["reading"] <= limit and entry["slips"] == 0
+        failed += 0 if good else 1
+        print("%-22s %5d %10s %4s %8.3f %6.1f %6d %5d %s" % (
+            family, entry["runs"], entry["parameter"], entry["polarity"], entry["reading"], limit, entry["range"],
+            entry["slips"], "pass" if good else "FAIL"))
+    print("%d families passed, %d failed" % (len(worst) - failed, failed))
+    verdict = "pass" if failed == 0 else "FAIL"
+    if arguments.case:
+        print("%s: %s, expected %s" % (Path(arguments.case).name, verdict, expect))
+    return 0 if verdict == expect else 1
+
+
+# ==========================================================================
 # Hazards of the spread plan at its limits
 # ==========================================================================
 
-def run_hazard(kinds, frames, restart=None):
-    """Plan of one channel for frame -> kind ("inc", "dec", "ais"); restart re-creates the channel."""
+def run_hazard(kinds, frames, restart=None, watch=None):
+    """Plan of one channel for frame -> kind ("inc", "dec", "ais", "ndf"); restart re-creates the channel."""
     context = model.Context()
     plan = model.SpreadPlan()
     pointer = POINTER
-    worst_after_s = 0
-    worst_at_x = 0
-    fast = 0
+    result = {"after_s": 0, "at_x": 0, "widest": 0, "against": 0, "seen": {}}
     for span in range(frames):
         if span == restart:
             context = model.Context()
             plan = model.SpreadPlan()
         kind = kinds.get(span, "none")
-        h1, h2 = (0xFF, 0xFF) if kind == "ais" else pointer_word(kind, pointer)
+        if kind == "ais":
+            h1, h2 = scenario.AIS_BYTES
+        elif kind == "ndf":
+            pointer = (pointer + 100) % SPAN
+            h1, h2 = scenario.pointer_bytes(0b1001, pointer)
+        else:
+            h1, h2 = pointer_word(kind, pointer)
         event, before, value, _ = model.interpret_pointer(context, h1, h2)
         if context.state == model.STATE_NORM:
             _, action = model.master_result(event, before, value)
@@ -633,64 +854,102 @@ def run_hazard(kinds, frames, restart=None):
         if action == ACTION_AIS:
             plan.reset_to_ais()
         else:
-            step = {ACTION_INCREMENT: 8, ACTION_DECREMENT: -8}.get(action, 0)
             at_x = plan.backlog
-            action, signed, slipped = plan.span(action, span)
-            after_s = at_x + (step if not slipped else 0)
-            worst_after_s = max(worst_after_s, abs(after_s))
-            worst_at_x = max(worst_at_x, abs(plan.backlog))
-            fast += max(0, abs(signed) - 2)
+            estimate = plan.period != 0
+            action, signed, slipped = plan.span(action, span, event == model.EVENT_NEW_POINTER)
+            result["after_s"] = max(result["after_s"], abs(plan.backlog + signed))
+            result["at_x"] = max(result["at_x"], abs(at_x), abs(plan.backlog))
+            result["widest"] = max(result["widest"], abs(signed))
+            if estimate and signed and (signed > 0) != (plan.direction > 0):
+                result["against"] += 1
+        if watch and span in watch:
+            result["seen"][span] = (plan.period, plan.candidate)
         if kind == "inc" and context.state == model.STATE_NORM:
             pointer = (pointer + 1) % SPAN
         elif kind == "dec" and context.state == model.STATE_NORM:
             pointer = (pointer - 1) % SPAN
-    return {"slips": plan.slips, "after_s": worst_after_s, "at_x": worst_at_x, "fast": fast,
-            "final": plan.backlog}
+    result.update(slips=plan.slips, fast=plan.range_leaks, final=plan.backlog, period=plan.period)
+    return result
 
 
 def hazard_cases():
     every = lambda first, count, kind: {first + 4 * index: kind for index in range(count)}
-    regular = {START + PERIOD * index: "inc" for index in range(20)}
+    spaced = lambda first, count, period, kind: {first + period * index: kind for index in range(count)}
+    regular = spaced(START, 20, PERIOD, "inc")
     acquire = {frame: "ais" for frame in range(100, 104)}
+    ndf_at = START + 10 * PERIOD + 100
+    after_ndf = {**spaced(START, 10, PERIOD, "inc"), ndf_at: "ndf", ndf_at + 4: "inc", ndf_at + 4 + PERIOD: "inc"}
+    around_ais = {START: "inc", **{frame: "ais" for frame in range(200, 300)}, 300: "ndf", 500: "inc",
+                  500 + PERIOD: "inc"}
     cases = [
-        ("burst of four", every(START, 4, "inc"), 60000, None,
+        ("burst of four", every(START, 4, "inc"), 60000, None, None,
          lambda r: r["slips"] == 0 and r["after_s"] <= 32 and r["at_x"] <= 24 and r["fast"] > 0 and r["final"] == 0),
-        ("every fourth frame", every(START, 100, "dec"), 70000, None,
+        ("every fourth frame", every(START, 100, "dec"), 70000, None, None,
          lambda r: r["slips"] == 0 and r["after_s"] <= 32 and r["at_x"] <= 24 and r["final"] == 0),
-        ("burst then opposite burst", {**every(START, 3, "inc"), **every(START + 12, 3, "dec")}, 20000, None,
+        ("burst then opposite burst", {**every(START, 3, "inc"), **every(START + 12, 3, "dec")}, 20000, None, None,
          lambda r: r["slips"] == 0 and r["at_x"] <= 24 and r["final"] == 0),
-        ("periodic that stops", regular, 40000, None,
-         lambda r: r["slips"] == 0 and r["at_x"] <= 24 and r["final"] == 0),
-        ("AIS in mid-leak", {**every(START, 3, "inc"), **acquire}, 3000, None,
+        ("periodic that stops", regular, 120000, None, None,
+         lambda r: r["slips"] == 0 and r["at_x"] <= 24 and r["final"] == 0 and r["period"] == 0),
+        ("periodic T = 113", spaced(START, 500, 113, "inc"), 60000, None, None,
+         lambda r: r["slips"] == 0 and r["widest"] <= 8 and r["against"] == 0),
+        ("T = 12,000 that stops", spaced(START, 6, 12000, "inc"), START + 5 * 12000 + 40000, None, None,
+         lambda r: r["slips"] == 0 and r["period"] == 0),
+        ("new data flag", after_ndf, ndf_at + 2 * PERIOD, None, {ndf_at, ndf_at + 4},
+         lambda r: r["seen"][ndf_at] == (0, 0) and r["seen"][ndf_at + 4] == (0, 0)),
+        ("AIS between adjustments", around_ais, 1000, None, {500, 500 + PERIOD},
+         lambda r: r["seen"][500] == (0, 0) and r["seen"][500 + PERIOD][0] == 0),
+        ("AIS in mid-leak", {**every(START, 3, "inc"), **acquire}, 3000, None, None,
          lambda r: r["slips"] == 0 and r["final"] == 0),
-        ("reset in mid-leak", every(START, 3, "dec"), 3000, 100,
+        ("reset in mid-leak", every(START, 3, "dec"), 3000, 100, None,
          lambda r: r["slips"] == 0 and r["final"] == 0),
     ]
     return cases
 
 
+def regroup():
+    """A slave that joins after its master's own increment leaks alike from the join on."""
+    master = model.SpreadPlan()
+    slave = model.SpreadPlan()
+    join = 1000
+    common = [1100 + PERIOD * index for index in range(6)]
+    differing = 0
+    for span in range(20000):
+        action = ACTION_INCREMENT if span == 100 or span in common else model.ACTION_NONE
+        _, master_leaks, _ = master.span(action, span)
+        if span < join:
+            slave.span(ACTION_INCREMENT if span in common else model.ACTION_NONE, span)
+            continue
+        slave.follow(master)
+        differing += 1 if slave.backlog != master.backlog else 0
+    return differing == 0
+
+
 def edge_slip():
-    """An adjustment that would take the backlog past 32 bits is refused."""
-    plan = model.SpreadPlan(backlog=model.BACKLOG_RANGE - 4)
+    """An adjustment that would take the backlog past 32 bits is refused and leaves the estimate."""
+    plan = model.SpreadPlan(backlog=model.BACKLOG_RANGE - 4, period=272 << model.PERIOD_FRACTION, direction=1,
+                            since=100)
     action, signed, slipped = plan.span(ACTION_INCREMENT, 1)
-    return slipped and action == model.ACTION_NONE and plan.slips == 1 and abs(plan.backlog) <= model.BACKLOG_AT_X
+    return (slipped and action == model.ACTION_NONE and plan.slips == 1 and abs(plan.backlog) <= model.BACKLOG_AT_X
+            and plan.period == 272 << model.PERIOD_FRACTION and plan.since == 101)
 
 
 def hazards():
     good = 0
     cases = hazard_cases()
-    for name, kinds, frames, restart, check in cases:
-        result = run_hazard(kinds, frames, restart)
+    for name, kinds, frames, restart, watch, check in cases:
+        result = run_hazard(kinds, frames, restart, watch)
         verdict = check(result)
         good += 1 if verdict else 0
-        print("%-26s slips %d, backlog after S %2d, at X %2d, fast leaks %3d, final %d: %s" % (
+        print("%-26s slips %d, backlog after S %2d, at X %2d, range leaks %3d, final %3d: %s" % (
             name, result["slips"], result["after_s"], result["at_x"], result["fast"], result["final"],
             "pass" if verdict else "FAIL"))
-    verdict = edge_slip()
-    good += 1 if verdict else 0
-    print("%-26s %s" % ("slip at the range edge", "pass" if verdict else "FAIL"))
-    print("%d passed, %d failed" % (good, len(cases) + 1 - good))
-    return good == len(cases) + 1
+    for name, check in (("slave follows its master", regroup), ("slip at the range edge", edge_slip)):
+        verdict = check()
+        good += 1 if verdict else 0
+        print("%-26s %s" % (name, "pass" if verdict else "FAIL"))
+    total = len(cases) + 2
+    print("%d passed, %d failed" % (good, total - good))
+    return good == total
 
 
 def print_table(results):
@@ -701,11 +960,11 @@ def print_table(results):
 
 
 def print_spread(results):
-    print("%-22s %8s %8s %8s %6s %5s %7s %5s %s" % (
-        "sequence", "SPE UI", "DS3 UI", "smoothed", "limit", "slips", "backlog", "leaks", "verdict"))
+    print("%-22s %8s %8s %8s %8s %6s %5s %7s %5s %s" % (
+        "sequence", "SPE UI", "DS3 UI", "smoothed", "by frame", "limit", "slips", "backlog", "leaks", "verdict"))
     for row in results:
-        print("%-22s %8.3f %8.3f %8.3f %6.1f %5d %7d %5d %s" % (
-            row["sequence"], row["spe"], row["ds3"], row["smoothed"], row["limit"], row["slips"],
+        print("%-22s %8.3f %8.3f %8.3f %8.3f %6.1f %5d %7d %5d %s" % (
+            row["sequence"], row["spe"], row["ds3"], row["smoothed"], row["by_frame"], row["limit"], row["slips"],
             row["backlog"], row["leaks"], row["verdict"]))
 
 
@@ -733,8 +992,9 @@ def spread_table(arguments):
     widest, reading = widest_smoothing()
     print("smoothing: one-bit step meets %.1f UIpp up to %.2f Hz; at %.1f Hz it reads %.4f UIpp" % (
         LIMITS["A1"], widest, SMOOTHING_HZ, reading))
-    results = [measure_spread(item) for item in spread_sequences()
-               if not arguments.only or arguments.only in item["name"]]
+    items = [item for item in spread_sequences() if not arguments.only or arguments.only in item["name"]]
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        results = pool.map(measure_spread, items)
     print_spread(results)
     passed = sum(1 for row in results if row["verdict"] == "pass")
     print("%d passed, %d failed" % (passed, len(results) - passed))
@@ -749,6 +1009,7 @@ def main(arguments=None):
     table.add_argument("--caps", default="1,2,3", help="leak caps of the current plan")
     table.add_argument("--build", default="build/jitter")
     table.add_argument("--only", default=None, help="run the sequences whose name contains this")
+    table.add_argument("--jobs", type=int, default=4)
     plan = commands.add_parser("plan", help="measure leak plans from files against their expected verdict")
     plan.add_argument("plans", nargs="+")
     rtl = commands.add_parser("rtl", help="RTL and model egress of a compared case, STS-1 by STS-1")
@@ -756,7 +1017,15 @@ def main(arguments=None):
     rtl.add_argument("--sts1", default="1-8")
     commands.add_parser("filter", help="gain of the measurement filter")
     commands.add_parser("hazards", help="the spread plan at its limits")
+    swept = commands.add_parser("sweep", help="the spread plan over periods, positions and phases")
+    swept.add_argument("--smoothing", type=float, default=SMOOTHING_HZ, help="first-order demapper corner, Hz")
+    swept.add_argument("--jobs", type=int, default=4)
+    swept.add_argument("--family", default=None, help="run one family only")
+    swept.add_argument("--case", default=None, help="file setting smoothing, family and the expected verdict")
     arguments = parser.parse_args(arguments)
+
+    if arguments.command == "sweep":
+        return sweep(arguments)
 
     if arguments.command == "hazards":
         return 0 if hazards() else 1

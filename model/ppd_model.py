@@ -501,15 +501,22 @@ def plan_span(context, action, previous_not_taken, leak_cap):
 BACKLOG_RANGE       = 32
 BACKLOG_AT_X        = 24
 SPREAD_MINIMUM      = 32
-SPREAD_GAIN         = 8
-SPREAD_BRIDGE       = 16
-SPREAD_PAST_CENTRE  = 8
 SPREAD_FRAMES_MAX   = 32767
 SPREAD_PERIOD_MAX   = 16383
+PERIOD_FRACTION     = 6
+PERIOD_GAIN_SHIFT   = 6
+SPREAD_BRIDGE       = 32
+SPREAD_TIMEOUT      = 5
 DRAIN_FRAMES        = 2048
-FAST_LEAKS          = 8
+CENTRE_FRAMES       = 512
+CENTRE_BAND         = 16
+SPAN_LEAKS          = 8
 SPREAD_SLOTS        = {count: tuple(SPAN * (2 * index + 1) // (2 * count) for index in range(count))
-                       for count in range(1, FAST_LEAKS + 3)}
+                       for count in range(1, SPAN_LEAKS + 1)}
+
+
+def toward_zero(value):
+    return (value > 0) - (value < 0)
 
 
 @dataclass
@@ -517,33 +524,60 @@ class SpreadPlan:
     backlog: int = 0
     since: int = SPREAD_FRAMES_MAX
     period: int = 0
+    candidate: int = 0
     direction: int = 0
     estimate_leaks: int = 0
+    phase: int = 0
     slips: int = 0
+    range_leaks: int = 0
+
+    def restart(self):
+        """No interval spans an AIS, a loss of pointer or a new pointer."""
+        self.since = SPREAD_FRAMES_MAX
+        self.period = 0
+        self.candidate = 0
+        self.estimate_leaks = 0
+        self.phase = 0
 
     def adjustment(self, step):
-        """Bookkeeping of one received justification of direction `step`."""
+        """Estimate after one accepted justification of direction `step`."""
         interval = self.since
+        one = 1 << PERIOD_FRACTION
         if step != self.direction:
             self.period = 0
+            self.candidate = 0
             self.direction = step
-        elif interval >= SPREAD_MINIMUM:
-            if interval > SPREAD_PERIOD_MAX:
-                self.period = 0
-            elif self.period == 0:
-                self.period = interval
-            elif interval >= self.period:
-                self.period += (interval - self.period) // SPREAD_GAIN
+        elif interval < SPREAD_MINIMUM:
+            pass
+        elif interval > SPREAD_PERIOD_MAX:
+            self.period = 0
+            self.candidate = 0
+        elif self.period == 0:
+            # Two consecutive intervals that agree within one eighth
+            if self.candidate and 8 * abs(interval - self.candidate) <= self.candidate:
+                self.period = (interval + self.candidate) * one // 2
+                self.phase = 0
             else:
-                self.period -= (self.period - interval) // SPREAD_GAIN
+                self.candidate = interval
+        else:
+            # Mean interval, missing adjustments included, so the rate is the long-term one
+            difference = interval * one - self.period
+            half = 1 << (PERIOD_GAIN_SHIFT - 1)
+            if difference >= 0:
+                self.period += (difference + half) >> PERIOD_GAIN_SHIFT
+            else:
+                self.period -= (-difference + half) >> PERIOD_GAIN_SHIFT
         self.since = 0
         self.estimate_leaks = 0
 
-    def span(self, action, frame_number):
-        """Plan one span: returns (action, signed leaks, slipped)."""
+    def span(self, action, frame_number, restart=False):
+        """Plan one span: returns (action, signed leaks, slipped); leaks > 0 lower the backlog."""
         step = {ACTION_INCREMENT: 1, ACTION_DECREMENT: -1}.get(action, 0)
+        self.since = min(self.since + 1, SPREAD_FRAMES_MAX)
+        if restart:
+            self.restart()
 
-        # Justification and slip
+        # Justification, or a slip that leaves the estimate as it is
         slipped = False
         if step:
             if abs(self.backlog + 8 * step) > BACKLOG_RANGE:
@@ -552,41 +586,53 @@ class SpreadPlan:
                 action = ACTION_NONE
             else:
                 self.backlog += 8 * step
-            self.adjustment(step)
-        else:
-            self.since = min(self.since + 1, SPREAD_FRAMES_MAX)
-        if self.period and self.since >= 3 * self.period:
+                self.adjustment(step)
+        limit = min(SPREAD_TIMEOUT * self.period, SPREAD_FRAMES_MAX << PERIOD_FRACTION)
+        if self.period and self.since << PERIOD_FRACTION >= limit:
             self.period = 0
-        leaks = 0
+            self.candidate = 0
+        after_s = self.backlog
+        backlog = after_s
 
-        # Leak at the estimated rate, evenly from the last justification
-        if (self.period and self.estimate_leaks < SPREAD_BRIDGE
-                and 8 * self.since >= (self.estimate_leaks + 1) * self.period
-                and self.direction * self.backlog > -SPREAD_PAST_CENTRE):
-            self.estimate_leaks += 1
-            self.backlog -= self.direction
-            leaks += self.direction
+        # Rate: one leak every P/8 frames, bridging up to three missing justifications
+        if self.period:
+            self.phase += 8 << PERIOD_FRACTION
+            if self.phase >= self.period:
+                self.phase -= self.period
+                if self.estimate_leaks < SPREAD_BRIDGE:
+                    self.estimate_leaks += 1
+                    backlog -= self.direction
 
-        # Drain toward the centre
-        sign = (self.backlog > 0) - (self.backlog < 0)
-        if sign and frame_number % DRAIN_FRAMES == 0:
-            self.backlog -= sign
-            leaks += sign
+        # Centring
+        sign = toward_zero(backlog)
+        if not self.period:
+            if sign and frame_number % DRAIN_FRAMES == 0:
+                backlog -= sign
+        elif abs(backlog) > CENTRE_BAND:
+            along = sign == self.direction
+            if frame_number % (CENTRE_FRAMES if along else DRAIN_FRAMES) == 0:
+                backlog -= sign
 
         # Back within range at the next X
-        sign = (self.backlog > 0) - (self.backlog < 0)
-        fast = 0
-        while abs(self.backlog) > BACKLOG_AT_X and fast < FAST_LEAKS:
-            fast += 1
-            self.backlog -= sign
-            leaks += sign
+        while abs(backlog) > BACKLOG_AT_X:
+            backlog -= toward_zero(backlog)
+            self.range_leaks += 1
+
+        # One signed count a span
+        leaks = max(-SPAN_LEAKS, min(SPAN_LEAKS, after_s - backlog))
+        self.backlog = after_s - leaks
         return action, leaks, slipped
+
+    def follow(self, master):
+        """A slave takes its master's plan state, so the members leak alike."""
+        slips = self.slips
+        self.__dict__.update(master.__dict__)
+        self.slips = slips
 
     def reset_to_ais(self):
         self.backlog = 0
-        self.period = 0
         self.direction = 0
-        self.estimate_leaks = 0
+        self.restart()
 
 
 def result_bits(j1, action, leaks):
