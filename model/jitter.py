@@ -545,6 +545,21 @@ def widest_smoothing():
     return low, at_requirement
 
 
+def leak_cap_corner(leak_cap):
+    """Corner at which the leak cap plan's single adjustment reads the single-adjustment limit."""
+    emissions, _ = run_channel({START: "inc"}, START + 100, leak_cap)
+    steps = [(frame_time(frame, position), bits - 8) for frame, position, bits in emissions if bits != 8]
+    low, high = 0.05, SMOOTHING_HZ
+    for _ in range(30):
+        middle = (low + high) / 2
+        reading = frame_peak_to_peak(steps, 200000, SETTLE_FRAMES, 0.0, middle) * DS3_PER_SPE_UI
+        if reading <= LIMITS["A1"]:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
 # ==========================================================================
 # Cross-check of the channel run against the block model
 # ==========================================================================
@@ -791,6 +806,11 @@ def sweep(arguments):
         arguments.smoothing = float(case.get("smoothing", arguments.smoothing))
         arguments.family = case.get("family", arguments.family)
         expect = case["expect"]
+    if arguments.backlog:
+        model.BACKLOG_RANGE = arguments.backlog
+        model.BACKLOG_AT_X = arguments.backlog - 8
+        model.CENTRE_BAND = min(model.CENTRE_BAND, arguments.backlog - 8)
+        print("backlog range %d bits, %d at X" % (model.BACKLOG_RANGE, model.BACKLOG_AT_X))
     cases = [case for case in sweep_cases(arguments.smoothing)
              if not arguments.family or case[0] == arguments.family]
     if not cases:
@@ -1022,10 +1042,18 @@ def main(arguments=None):
     swept.add_argument("--jobs", type=int, default=4)
     swept.add_argument("--family", default=None, help="run one family only")
     swept.add_argument("--case", default=None, help="file setting smoothing, family and the expected verdict")
+    swept.add_argument("--backlog", type=int, default=None, help="backlog range in bits instead of 32")
+    corner = commands.add_parser("corner", help="widest smoothing at which the leak cap plan meets the single limit")
+    corner.add_argument("--cap", type=int, default=2)
     arguments = parser.parse_args(arguments)
 
     if arguments.command == "sweep":
         return sweep(arguments)
+
+    if arguments.command == "corner":
+        print("leak cap %d, single adjustment: widest first-order smoothing %.2f Hz" % (
+            arguments.cap, leak_cap_corner(arguments.cap)))
+        return 0
 
     if arguments.command == "hazards":
         return 0 if hazards() else 1
