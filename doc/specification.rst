@@ -400,7 +400,8 @@ A leak is an emission of 7 bits (when ``o > 8``) or 9 bits (when ``o <
 8``), which moves the offset one bit toward 8. Leaks are taken only at
 the span offsets of the leak slots that the loop assigns for the span
 (Table 7), and never when ``o = 8``. The slots lie far from X and S, so
-every emission at X and S has 8 bits.
+every emission at X and S has 8 bits. Section 7.6.4 gives the rule of
+the spread plan.
 
 .. table:: Table 7. Leak slots
 
@@ -433,9 +434,9 @@ with a decrement at ``A = 0`` has two.
 7.4 Offset, leak planning and slips
 -----------------------------------
 
-The RTL plans leaks by the leak cap as below. Section 7.6 gives the
-plan that replaces it. The standard permits a pointer adjustment at most
-every fourth frame (G.707 clause 8.1), so under the leak cap plan the
+The RTL plans leaks by the leak cap as below. Section 7.6 gives a plan
+that would replace it. The standard permits a pointer adjustment at
+most every fourth frame (G.707 clause 8.1), so under the leak cap plan the
 read side must be centred again within four spans of a justification,
 and eight bits in four spans need two leaks a span, the reset value of
 the leak cap.
@@ -479,80 +480,129 @@ used.
 
 .. table:: Table 8. Pointer test sequences and DS3 limits
 
-   ===========================  ======  ====================================  ==========  ===========
-   Sequence                     Label   Adjustments (frame numbers)           From frame  Limit, UIpp
-   ===========================  ======  ====================================  ==========  ===========
-   Single                       A1      40                                    16          0.3
-   Double                       none    40, 44                                16          1.3
-   Burst                        A2      40, 44, 48                            16          1.3
-   Periodic                     A4      40 + 272 k, k = 0 to 59               10,920      1.0
-   Periodic, one added          A5      periodic, plus 12,284                 10,920      1.3
-   Periodic, one cancelled      A5      periodic, without 12,280              10,920      1.3
-   ===========================  ======  ====================================  ==========  ===========
+   ==============================  ======  ========================================  ==========  ===========
+   Sequence                        Label   Adjustments (frame numbers)               From frame  Limit, UIpp
+   ==============================  ======  ========================================  ==========  ===========
+   Single                          A1      40                                        16          0.3
+   Double                          none    40, 44                                    16          1.3
+   Burst                           A2      40, 44, 48                                16          1.3
+   Periodic                        A4      40 + 272 k, for 30 s                      10,920      1.0
+   Periodic, one added             A5      periodic, plus 12,284                     10,920      1.3
+   Periodic, one cancelled         A5      periodic, without 12,280                  10,920      1.3
+   87-3 (assumed)                  A4      40 + 272 k for k mod 90 below 87, ten     24,520      1.0
+                                           cycles
+   87-3, one added (assumed)       A5      87-3, plus 28,060                         24,520      1.3
+   87-3, one cancelled (assumed)   A5      87-3, without 28,056                      24,520      1.3
+   ==============================  ======  ========================================  ==========  ===========
+
 
 Four frames (0.5 ms) are the closest spacing that the pointer rules
 allow, and 272 frames (34 ms) are the periodic spacing at an offset of
-4.6 ppm, the shortest of the periodic patterns. The standard's sequences
-separate isolated adjustments by about 30 s and repeat an added or
-cancelled one no more often than every 30 s, so each run contains one
-occurrence. A run of isolated adjustments lasts until its backlog has
-leaked and 800 frames (100 ms, 6.3 time constants of the 10 Hz
-high-pass) more, 18,000, 34,500 and 51,000 frames for one, two and three
-adjustments. A periodic run is read from its 41st adjustment, by which
-the leak plan's estimate and the filters have settled, and the 46th
-adjustment is the one added after or cancelled. Every sequence is run
-with increments and with decrements.
+4.6 ppm, the shortest of the periodic patterns. The 87-3 pattern, 87
+adjustments at the periodic spacing followed by 3 missing ones, with its
+variants of one added and one cancelled adjustment, is the periodic
+pattern with gaps of the standard's STS-1 pointer tests as they are
+commonly described. It was not checked against the standard's text, so
+its parameters and limits are assumed. The
+standard's sequences separate isolated adjustments by about 30 s and
+repeat an added or cancelled one no more often than every 30 s, so each
+run contains one occurrence. A run of isolated adjustments lasts until
+its backlog has leaked and 800 frames (100 ms, 6.3 time constants of the
+10 Hz high-pass) more, 18,000, 34,500 and 51,000 frames for one, two and
+three adjustments. A periodic run lasts 30 s (240,000 frames) and is
+read from its 41st adjustment to the end, and its 46th adjustment is the
+one added after or cancelled. An 87-3 run lasts ten cycles of 90
+periods, is read from its second cycle, and changes its 101st
+adjustment. Every sequence is run with increments and with decrements.
 
 The phase of a channel's emitted bits is taken against an ideal clock at
 the long-term rate of the sequence: the nominal SPE rate for isolated
-adjustments, and that rate moved by one byte per period for the periodic
-patterns. An emission of 8 bits keeps the phase and a leak moves it by
-one SPE bit, so the phase is the running sum of the leaks. The overhead
-columns, in which no channel emits, are left out, because their gap
-pattern is the same in every frame, independent of pointer activity, and
-smoothed by the demapper. The phase is held at each column time (6.48 MHz
-samples) and filtered by bilinear sections prewarped at both corners.
-One SPE bit is 0.893 DS3 UI, since the DS3 bits move by the same time.
+adjustments, that rate moved by one byte per period for the periodic
+patterns, and by 87/90 of a byte per period for the 87-3 pattern. An
+emission of 8 bits keeps the phase and a leak moves it by one SPE bit,
+so the phase is the running sum of the leaks. The overhead columns, in
+which no channel emits, are left out, because their gap pattern is the
+same in every frame, independent of pointer activity, and smoothed by
+the demapper. The phase is held at each column time (6.48 MHz samples)
+and filtered by bilinear sections prewarped at both corners. One SPE bit
+is 0.893 DS3 UI, since the DS3 bits move by the same time.
 
 The block does not drive the DS3. One leak is a phase step of 0.893 DS3
 UI, above the single-adjustment limit, so no plan of one-bit leaks meets
-that limit unless the demapper smooths the phase. The smoothing is
-derived from that step alone. Through a first-order low-pass of the
-phase with corner ``f``, followed by the measuring band, a unit step
-peaks at ``r^(1/(1-r))`` with ``r = f / 10 Hz``, which reads 0.3 DS3
-UIpp (0.336 SPE UI) at 8.39 Hz. The demapper is required to smooth the
-phase at least as much as a first-order low-pass of 8 Hz (noia-PPD
-Interface, section 3.3), where one step reads 0.2925 UIpp and leaves
-0.0075 UI for the tails of the other leaks of the same adjustment. Every
-sequence is judged through that 8 Hz smoothing, which is never changed
-per sequence, and the block's own output is given beside it.
+that limit unless the demapper smooths the phase. Through a first-order
+low-pass of the phase with corner ``f``, followed by the measuring band,
+a unit step peaks at ``r^(1/(1-r))`` with ``r = f / 10 Hz``, which reads
+0.3 DS3 UIpp (0.336 SPE UI) at 8.39 Hz, 0.2925 at 8 Hz and 0.249 at 6
+Hz. The demapper requirement (noia-PPD Interface, section 3.3) is
+therefore stated as a filter form and a test on its measured transfer,
+not as a comparison with a corner. The design target is a first-order
+low-pass of 6 Hz, which leaves 17% of the single-adjustment limit for
+the mapping jitter and the demapper's tolerance. Every sequence below is
+judged through a first-order 8 Hz low-pass, the widest smoothing that
+the block's figures assume, and the block's own output is given beside
+it.
 
-``make jitter`` (``model/jitter.py``) at commit 57848f8 gave Table 9 for
-the spread leak plan of section 7.6. It ran the sequences through the
-model's interpreter and the plan for one channel, and placed each leak
-at its slot. The filter's gain read 0.707 at both corners and 1.000 at
-1 kHz, and the bisection of the smoothing corner gave 8.39 Hz.
-Increments and decrements gave the same figures.
+``make jitter`` (``model/jitter.py``) at commit 8cc69b1 gave Table 9 for
+the spread leak plan of section 7.6. Its table runs every sequence of
+Table 8 through the model's interpreter and the plan for one channel and
+places each leak at its slot. Its sweep then drives the plan with
+justifications alone and judges each family on its worst run: periodic
+patterns at T = 33 to 16,384 frames, non-integer spacings (272.25, 272.5
+and 300.7) included, the added and the cancelled adjustment at each of
+the positions k = 45 to 172, the 87-3 pattern and its variants at T =
+272, 544, 1,000, 2,000 and 8,000 frames over at least four cycles, pairs
+of adjustments 4 to 16,384 frames apart, and the isolated sequences
+started at every 32nd frame of the 2,048-frame drain cycle. The sweep
+takes its smoothed figure from the exact response of the smoothing and
+the high-pass, sampled once a frame, which agrees with the table's
+filter within 0.001 UIpp on every sequence of the table. The filter's
+gain read 0.707 at both corners and 1.000 at 1 kHz, and the bisection of
+the smoothing corner gave 8.39 Hz.
 
 .. table:: Table 9. Pointer jitter of the spread leak plan
 
-   ========================  =========  =========  ==========  ===========  =====  ========  ======
-   Sequence                  Block,     Block,     Smoothed,   Limit,       Slips  Backlog,  Result
-                             SPE UIpp   DS3 UIpp   DS3 UIpp    UIpp                bits
-   ========================  =========  =========  ==========  ===========  =====  ========  ======
-   Single                    1.086      0.969      0.293       0.3          0      8         pass
-   Double                    1.086      0.969      0.293       1.3          0      16        pass
-   Burst                     1.086      0.969      0.293       1.3          0      24        pass
-   Periodic                  1.958      1.748      0.321       1.0          0      16        pass
-   Periodic, one added       2.554      2.280      0.475       1.3          0      19        pass
-   Periodic, one cancelled   2.702      2.412      0.784       1.3          0      16        pass
-   ========================  =========  =========  ==========  ===========  =====  ========  ======
+   ==============================  ==============  ==============  =======  ========  ======
+   Sequence                        Block, DS3      Smoothed, DS3   Limit,   Backlog,  Result
+                                   UIpp, inc /     UIpp, inc /     UIpp     bits
+                                   dec             dec
+   ==============================  ==============  ==============  =======  ========  ======
+   Single                          0.969 / 0.969   0.293 / 0.293   0.3      8         pass
+   Double                          0.969 / 0.969   0.293 / 0.293   1.3      16        pass
+   Burst                           0.969 / 0.969   0.293 / 0.293   1.3      24        pass
+   Periodic                        0.969 / 0.969   0.024 / 0.024   1.0      24        pass
+   Periodic, one added             1.816 / 1.816   0.358 / 0.358   1.3      24        pass
+   Periodic, one cancelled         1.901 / 1.901   0.364 / 0.364   1.3      24        pass
+   87-3                            2.012 / 2.012   0.507 / 0.507   1.0      24        pass
+   87-3, one added                 2.640 / 2.640   0.755 / 0.755   1.3      24        pass
+   87-3, one cancelled             2.020 / 2.020   0.511 / 0.511   1.3      24        pass
+   Sweep: periodic, 30 runs        not run         0.340 (T =      1.0                pass
+                                                   100)
+   Sweep: cancelled, 256 runs      not run         0.366 (k =      1.3                pass
+                                                   119)
+   Sweep: added, 256 runs          not run         0.366 (k =      1.3                pass
+                                                   139)
+   Sweep: 87-3, 10 runs            not run         0.587 (T =      1.0                pass
+                                                   8,000)
+   Sweep: 87-3 added, 10 runs      not run         0.755 (T =      1.3                pass
+                                                   272)
+   Sweep: 87-3 cancelled           not run         0.587 (T =      1.3                pass
+                                                   8,000)
+   Sweep: pairs, 28 runs           not run         0.293 (S = 4)   1.3                pass
+   Sweep: single, 128 phases       not run         0.293           0.3                pass
+   Sweep: double, burst            not run         0.293           1.3                pass
+   ==============================  ==============  ==============  =======  ========  ======
 
-Every sequence meets its limit through the smoothing, in both
-directions and without a slip. The isolated adjustments leak one bit every
-2,048 frames, so each leak is seen alone and reads like one step. At the
-block's output every sequence except the double and the burst is above
-its limit, so the demapper's smoothing is required, not optional.
+
+Every sequence and every family of the sweep meets its limit through the
+8 Hz smoothing, in both directions, without a slip and without a leak of
+the range step. The largest backlog, 24 bits after S, comes from the
+three justifications that precede a confirmed estimate. At the block's
+output the periodic sequences with a change and the 87-3 pattern exceed
+their limits, so the demapper's smoothing is required, not optional.
+Through a first-order smoothing of 6 Hz the sweep's worst cases read
+0.249 for the single adjustment, 0.331 for one added periodic adjustment
+and 0.659 for the 87-3 pattern with one added (``model/jitter.py sweep
+--smoothing 6`` at commit 8cc69b1).
 
 The leak cap plan of section 7.4 that the RTL implements was measured
 with ``make jitter`` at commit 1758ae3 (now ``make jitter-current``).
@@ -566,10 +616,11 @@ spread plan, so that comparison does not apply to Table 9.
 7.6 Spread leak plan (planned)
 ------------------------------
 
-The plan of this section replaces the leak cap plan of section 7.4 once
-the RTL follows. The model implements it beside the leak cap plan
-(``SpreadPlan`` in ``model/ppd_model.py``), and the block model keeps the
-leak cap plan of the RTL.
+The plan of this section would replace the leak cap plan of section
+7.4. The model implements it beside the leak cap plan (``SpreadPlan`` in
+``model/ppd_model.py``), and the block model keeps the leak cap plan of
+the RTL. No storage within the ten macros and the frozen outline holds
+its backlog (section 7.6.2), so the RTL does not follow it.
 
 7.6.1 Backlog range
 ~~~~~~~~~~~~~~~~~~~
@@ -580,8 +631,9 @@ leak moves it one bit toward 0. It replaces the offset ``o_x`` (``b =
 o_x - 8``). The limits call for the leaks of an isolated adjustment to
 be spread over about two seconds, one leak in 256 ms, so nothing leaks
 during a burst, and a legal adjustment can follow four frames after the
-last. Table 10 gives the
-backlog that each case holds and what the next legal adjustment adds.
+last. A periodic pattern holds three justifications before its estimate
+is confirmed. Table 10 gives the backlog that each case holds and what
+the next legal adjustment adds.
 
 .. table:: Table 10. Backlog to hold
 
@@ -592,8 +644,8 @@ backlog that each case holds and what the next legal adjustment adds.
    Single                     8            16                   arithmetic
    Double                     16           24                   arithmetic
    Burst                      24           32                   arithmetic
-   Periodic, estimate start   16           24                   Table 9
-   Periodic, one added        19           27                   Table 9
+   Periodic, estimate start   24           32                   Table 9
+   Periodic changed, 87-3     24           32                   Table 9
    =========================  ===========  ===================  ==================
 
 The burst decides the range: a backlog of -32 to +32 bits, four bytes in
@@ -608,89 +660,206 @@ the adjustment of a frame takes it past that, until the next X.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A field of up to 9 bits at any backlog of -32 to +32 bits lies within the
-nine stored positions ``P - 4`` to ``P + 4``. Table 11 gives two
-structures that provide them. Areas take the scan flip-flop of the
-netlist (``sg13g2_sdfrbpq_1``, 63.50 um2) and ``sg13g2_mux4_1`` (38.10
-um2) for the selects, and the starting utilization adds them to the
-frozen RTL's cell and macro area on the frozen core (section 12.1).
+nine stored positions ``P - 4`` to ``P + 4``. The requirements fix the
+storage that may hold them: nine two-port 256 x 32 window macros read at
+three byte slots per lane per word, one single-port 256 x 64 context
+macro, ten macros in all, and the outline frozen at RTL freeze for 53%
+starting utilization. The floorplan check holds the starting utilization
+within 0.5 points of 53%, which leaves 17,124 um2 of cells on the frozen
+core of 3,424,753 um2 (section 12.1). Table 11 gives the structures that
+were worked out within these bounds, and the window cut by lane, which
+needs a change of the requirements, for comparison. Areas take the scan
+flip-flop of the netlist (``sg13g2_sdfrbpq_1``, 63.50 um2) and
+``sg13g2_mux4_1`` (38.10 um2), and macro areas the LEF sizes of the kit.
+Backlog registers join the read side's channel state behind its
+existing per-channel clock gates, so they need no hold multiplexers.
+Every register structure also widens the read offset, the 16-to-1
+channel select of each lane and the bit select of each aligner, and it
+widens the result and the leak count by 4 bits a channel (768
+flip-flops, 48,771 um2).
 
-.. table:: Table 11. Storage structures for a backlog of four bytes
+.. table:: Table 11. Storage structures for the backlog
 
-   ============================  ================================  ================================
-   Figure                        Byte registers beside the window  Window cut by lane
-   ============================  ================================  ================================
-   Window                        nine 2P 256 x 32, read at         twelve ``RM_IHPSG13_2P_256x16``,
-                                 ``P + 2`` to ``P + 4``            one per lane, 32 positions a
-                                                                   channel, read at the channel's
-                                                                   own pointer
-   Registers per channel         6 bytes (``P - 4`` to ``P + 1``)  2 bytes (the pair read before)
-   Flip-flops                    9,216                             3,072
-   Cells added                   about 14,000                      about 3,100 and per-lane address
-   Area added (um2)              766,751                           18,931 (flip-flops 195,084,
-                                                                   macros -176,153)
-   Plan state beyond the         19 bits a channel: a second       the same
-   context word                  ``RM_IHPSG13_1P_256x64`` beside
-                                 the first (93,181 um2)
-   Read lead for the action      2 bytes (24 bits at X)            2 bytes (24 bits at X)
-   Loop deadline margin          6 cycles (section 8.4)            6 cycles
-   Latency, planned              374 words (one select stage)      374 words (one address stage)
-   Starting utilization          78.1% against 53%                 56.3% against 53%
-   ============================  ================================  ================================
+   ========================  ============================  ==========  ===========  ==================================
+   Structure                 Storage added                 Area added  Starting     Outcome
+                                                           (um2)       utilization
+   ========================  ============================  ==========  ===========  ==================================
+   (a) Deeper window         none: the window uses all     0           53.0%        does not work: one read address
+                             256 words (16 channels by 16                           serves the four lanes of a macro
+                             addresses), and a deeper                               and the three macros of a slot,
+                             macro is another type                                  where each lane needs its own
+                                                                                    position
+   (b) Registers, 16 bits    2 bytes a channel, 3,072      313,202     62.2%        misses the outline, and its range
+                             flip-flops                                             fails the burst (below)
+   (b) Registers, 24 bits    4 bytes a channel, 6,144      581,747     70.0%        misses the outline
+                             flip-flops
+   (b) Registers, 32 bits    6 bytes a channel, 9,216      833,985     77.4%        misses the outline
+                             flip-flops
+   (c) Spare read cycles     prefetch registers as in (b)  as (b)      as (b)       does not work: 3 spare macro reads
+                                                                                    a word at the contract's fill and
+                                                                                    none at full rate, against up to
+                                                                                    12 lanes at positions of their own
+   (c) Spare context words   the plan state, 47 bits a     573,060 as  69.7%        does not work: 64 spare words hold
+                             channel beyond the context    flip-flops               21 bits a channel, and a second
+                             word                                                   access per channel breaks the loop
+                                                                                    schedule
+   Lane-cut window           twelve 2P 256 x 16 and two    221,847     59.5%        needs a change of the requirements
+                             context macros, 3,072 pair
+                             flip-flops
+   ========================  ============================  ==========  ===========  ==================================
 
-The byte registers do not fit the frozen outline: 0.77 mm2 of added
-logic takes the starting utilization from 53.0% to 78.1%, beyond what
-the floorplan of section 12 can place and route. The window cut by lane
-is therefore the structure taken forward. Each lane owns its macro, so
-each channel's read address follows its own backlog and the backlog
-bytes stay in SRAM. It changes the window of nine 256 x 32 macros and
-the macro count (fourteen with two context macros), and it needs the
-same review as the plan before its RTL is written. Its figures are
-first-order estimates.
+
+The window uses all 256 words of its macros already, 16 addresses for
+each of 16 local channels. The 48 positions that it holds include ``P -
+4`` to ``P + 4`` of every channel, since a position is overwritten only
+47 positions after it was written. They cannot be read, because one read
+address serves the four lanes of a macro and the three macros of a
+slot, and every lane needs the positions of its own backlog. A deeper
+window needs another macro type, which the requirements exclude.
+
+The smallest register backlog, 16 bits either way, keeps at most 8 bits
+at X, so the range step must return a second byte within the four frames
+before the next legal adjustment. Run through the plan of section 7.6.3
+with those limits, the sweep's worst cases read 4.97 DS3 UIpp for the
+burst against 1.3, 2.63 for the double adjustment and for a pair 2,000
+frames apart, 2.36 for one added periodic adjustment, and 3.30 for the
+87-3 pattern against 1.0 (``model/jitter.py sweep --backlog 16`` at
+commit 8cc69b1). A backlog of 24 bits either way is the least that
+holds a burst, and 4 register bytes a channel take the frozen core to
+70.0%.
+
+Keeping the window of today (8 bits either way) with the leak cap plan
+would need the demapper to smooth at a first-order corner of 0.49 Hz for
+the single adjustment alone, 16 times narrower than 8 Hz (``model/jitter.py
+corner`` at commit 8cc69b1, leak cap 2). That is a requirement on
+another block, not a structure of this one.
+
+No structure within the ten macros and the frozen outline holds the
+backlog of the plan, and the plan state of section 7.6.3 does not fit
+the context word either. The plan is therefore not taken into the RTL,
+and the pointer jitter item stays open with the figures of Table 9. The
+window cut by lane is the smallest structure found: twelve
+``RM_IHPSG13_2P_256x16_c2_bm_bist`` (419.95 x 136.97 um each, with a
+byte mask) in place of the nine window macros, one per lane, so that
+each channel's read address follows its own backlog, a pair register of
+16 bits a channel for the pair read before, and a second context macro.
+It takes 221,847 um2 (macros -176,153, flip-flops and selects 304,819,
+second context macro 93,181) and 59.5% starting utilization, and 61.1%
+if the pair registers need hold multiplexers. It changes the macro count
+from ten to fourteen and the window organisation, so it needs a change
+of the requirements before its placement in the outline, its position
+map, byte write and pair policy are worked out.
 
 7.6.3 Leak rule
 ~~~~~~~~~~~~~~~
 
 The loop plans each span from the channel's plan state: the backlog
-``b`` (7 bits), the frames ``E`` since the last justification (15 bits,
-saturating at 32,767), the estimate ``P`` of frames per justification
-(14 bits, 0 when there is none) with its direction ``s``, and the count
-``n`` of leaks made at the estimated rate since the last justification (5
-bits). It replaces ``o_x``, ``F`` and the frames since event, 15 bits, so
-the channel needs 83 bits of context. Per span:
+``b`` (7 bits), the frames ``E`` since the last justification (15 bits),
+the estimate ``P`` of frames per justification (14 bits and 6 fractional
+bits, 0 when there is none), the last interval ``C`` while there is no
+estimate (held in the bits of ``P`` with a flag), the direction ``s``,
+the count ``n`` of rate leaks since the last justification (6 bits) and
+the rate phase ``R`` (20 bits). That is 70 bits in place of ``o_x``,
+``F`` and the frames since event (15 bits), so the context needs 111
+bits, 47 beyond its word. ``E`` also takes the place of the frames since
+event in the burst count of section 6.5. The leak rate follows a long-term estimate of
+the interval between justifications, taken as the running mean of the
+intervals once two of them agree, so that missing and added
+justifications move the rate only a little and the leaks run on through
+a gap. Isolated justifications leak at one bit every 2,048 frames. Per
+span, in this order:
 
-1. A justification of direction ``j`` (+1 increment, -1 decrement) that
-   would take ``|b + 8 j|`` past 32 is refused as a slip (the slip
-   count increments and SLIP is raised). Otherwise ``b = b + 8 j``.
-2. The estimate follows each justification: one in the other direction
-   than ``s`` sets ``P = 0`` and ``s = j``. One in direction ``s`` with
-   ``E`` of 32 to 16,383 frames sets ``P = E`` when there is no
-   estimate, and otherwise moves ``P`` one eighth of the way toward
-   ``E`` (integer division, toward ``P``). ``E`` above 16,383 sets ``P
-   = 0``, and ``E`` below 32 (a burst) leaves ``P``. ``E`` and ``n``
-   restart at 0. A span without a justification increments ``E``, and
-   ``E`` reaching ``3 P`` sets ``P = 0``.
-3. At the estimated rate: with an estimate, ``n < 16``, ``8 E >= (n +
-   1) P`` and ``s b > -8``, one leak is made in direction ``s`` and ``n``
-   increments. Leaks therefore follow the last justification evenly at
-   eight per estimated period, bridge one missing justification, and may
-   take the backlog one byte past the centre.
-4. Drain: in every frame whose number is a multiple of 2,048 (the frame
-   counter of all channels), a channel with ``b`` not 0 makes one leak
-   toward 0.
-5. Range: while ``|b|`` exceeds 24, one more leak toward 0 is made, at
-   most 8 in the span. No sequence of Table 8 reaches this step.
+1. ``E`` counts the frames since the last justification (saturating at
+   32,767). An AIS result, a loss of pointer and a new pointer (a new
+   data flag or three equal new pointers) restart the estimate: ``E =
+   32,767``, ``P = 0``, ``C = 0`` and ``n = 0``.
+2. A justification of direction ``j`` (+1 increment, -1 decrement) that
+   would take ``|b + 8 j|`` past 32 is refused as a slip (the slip count
+   increments and SLIP is raised) and leaves ``E``, ``P`` and ``C`` as
+   they are. Otherwise ``b = b + 8 j`` and the estimate follows from the
+   interval ``E``. In the other direction than ``s`` it sets ``P = C =
+   0`` and ``s = j``. An interval below 32 frames (a burst) leaves the
+   estimate, and one above 16,383 frames sets ``P = C = 0``. Without an
+   estimate, an interval within one eighth of ``C`` sets ``P`` to the
+   mean of the two, and any other becomes ``C``. With an estimate, ``P``
+   moves 1/64 of the way toward the interval, rounded to its 6
+   fractional bits. ``E`` and ``n`` then restart at 0.
+3. ``E`` reaching ``5 P`` (or 32,767, whichever is smaller) sets ``P =
+   C = 0``.
+4. Rate: with an estimate, the phase ``R`` grows by 8 frames a span, and
+   each time it reaches ``P`` it loses ``P`` and one leak is made in
+   direction ``s``, up to ``n = 32`` leaks after the last justification
+   (four periods, three of them missing).
+5. Centring: without an estimate, a channel with ``b`` not 0 makes one
+   leak toward 0 in every frame whose number is a multiple of 2,048 (the
+   frame counter of all channels). With an estimate, only a backlog
+   beyond 16 bits is centred, by one leak toward 0 every 512 frames when
+   it has the direction ``s`` and every 2,048 frames when it has the
+   other.
+6. Range: while ``|b|`` exceeds 24, one more leak toward 0 is made.
+7. The leaks of steps 4 to 6 are netted to one signed count of at most
+   8, so a span leaks in one direction only.
 
-The leaks of a span are placed at the span offsets ``783 (2 i + 1) / (2
-k)`` (integer division), ``i = 0`` to ``k - 1``, for ``k`` leaks (up to
-10). An AIS result and a missing result at X centre the channel as
-today and set ``b = 0`` and ``P = 0``. A slave takes its master's action
-and keeps its own plan state (section 6.3), so its estimate follows the
-justifications that it takes. A core reset writes ``b = 0``, ``E =
-32,767``, ``P = 0`` and ``n = 0``.
-CONFIG.leak_cap has no function under this plan, since the rate follows
-the estimate and the range fixes the fast path. Its bits become
-reserved (read as 0) when the RTL follows, and CHAN_STATUS.frequency
-then reports the estimate in a coding set with that change.
+An AIS result and a missing result at X centre the channel, set ``b =
+0`` and restart the estimate. A core reset writes ``b = 0``, ``E =
+32,767`` and every other field 0, ``s`` included.
+
+The rate is the running mean, not the last interval, because the 87-3
+pattern must see a constant rate through its three missing
+justifications: a plan that stops in the gap reads about 3.3 UIpp
+against 1.0, and one whose rate follows the last interval loses it in
+each gap. The mean of the intervals, the long gap included, is the
+long-term interval, and the rounding to 6 fractional bits keeps it free
+of a dead band. The rate's own drift when one justification is missing
+or added returns the eight bits of that justification, so the centring
+of step 5 acts only on what acquisition leaves. The confirmation by a
+second interval keeps two lone justifications, at any spacing, on the
+drain of one bit in 2,048 frames.
+
+Step 2's slip cannot be reached under this rule: step 6 holds ``|b|``
+within 24 at every X, so ``|b + 8 j|`` never exceeds 32. It is kept as
+a guard of the read side's range, and the model reaches it only with a
+backlog forced past 24 (``make jitter-case``, slip at the range edge).
+
+CONFIG.leak_cap has no function under this plan. When the RTL follows,
+its bits become reserved (read as 0) and CONFIG resets to
+0x0000_0000. CHAN_STATUS.frequency then reads the estimate, with ``s``
+in its bit 24 and ``P`` in steps of 128 frames (``P`` div 128) in its
+bits 23:17, 0 when there is none, and a write to CHAN_STATUS clears the
+burst and slip counts and leaves the plan state.
+
+7.6.4 Emission, result and groups under the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the plan the rules of sections 7.1 and 7.2 change as follows when
+the RTL follows.
+
+* The window is 72 bits, the bytes ``P - 4`` to ``P + 4``, and the bit
+  offset is ``o = b + 32`` (0 to 64). At X in a decrement frame H3
+  replaces ``P + 1`` and at S it is inserted before ``B[S]``, as in Table
+  6, with the four bytes on either side taken from the same positions
+  as at any other emission.
+* A span carries one signed leak count of 0 to 8. A leak that lowers the
+  backlog is a 7-bit field and one that raises it is a 9-bit field,
+  whatever the offset. A leak may therefore fall at ``b = 0``, and a
+  span never holds leaks of both lengths.
+* The leaks of a span are placed at the span offsets ``783 (2 i + 1) /
+  (2 k)`` (integer division), ``i = 0`` to ``k - 1``, for ``k`` leaks.
+  For ``k`` up to 8 the first slot is at offset 48 and the last at 734,
+  so every emission at X and S keeps 8 bits.
+* The result needs the count and its sign beside ``j1`` and the action,
+  17 bits, one more than the 16 bits of Table 3. The coding is open until
+  the RTL follows.
+* A slave takes its master's action and its master's plan state, so all
+  members of a group hold the same backlog and leak in the same slots.
+  The loop holds the master's state while it walks the group. A channel
+  that joins a group takes the master's backlog in the span in which it
+  joins, and its read side emits that span as all ones and loads the
+  master's offset at X, as it centres a channel on an AIS result.
+
+The range step is sized for the read lead. A backlog of 24 bits at X
+needs the action two columns early (section 8.4), and each further byte
+would need one more column.
 
 8. Context loop
 ===============
@@ -754,6 +923,12 @@ written.
    63:56    (zero)                0
    =======  ====================  ====================================
 
+The plan state of the spread plan (section 7.6.3) is not in Table 12.
+If the plan is built, ``b``, ``E``, ``P`` with ``C``, ``s``, ``n`` and
+``R`` replace ``o_x``, ``F`` and the frames since event, with reset
+values ``b = 0``, ``E = 32,767`` and 0 for the rest, and initialization
+writes them with the rest of the default context.
+
 8.3 Schedule
 ------------
 
@@ -791,20 +966,33 @@ Under the spread plan of section 7.6 the read side must know a
 channel's action when its field first reaches the byte after X. A
 backlog of up to ``8 (m + 1)`` bits at X reaches it ``m`` columns before
 X, a read lead of ``m`` bytes that moves the need ``16 m`` words earlier,
-and each word takes at least 4/3 cycles of the margin. For a lead of two
-bytes (24 bits at X) the binding step 189 keeps 6 cycles (its 293 words
-take at least 390 cycles against its write at 384), so ``d`` may grow by
-6 cycles at most, and in both orders every other step keeps more. A lead
-of three bytes (32 bits at X) leaves -15 cycles on that step, which is
-why the plan holds the backlog at X within 24 bits. The whole loop then
-ends 4 cycles after the earliest need of any channel, which is harmless
-because each channel's own need is later. These figures are computed
-from the schedule above (the step margins of both orders, with the need
-moved by 16 words a byte of lead); the loop of the spread plan is not
-built.
+and each word takes at least 4/3 cycles of the margin. The action is
+consumed where the read side takes the result today (stage R2, Table
+14). A structure that uses the action earlier, for example to form a
+read address, moves the need by one more word for each stage. ``make
+loop-deadline`` (``model/deadline.py``, at commit 8cc69b1) repeats the
+step margins above with the need moved, and gives for the binding step
+189 in both orders:
+
+* lead 0: 49 cycles, as above;
+* lead 2 bytes (24 bits at X), action at R2: 6 cycles;
+* lead 2 bytes, action one word before R2: 5 cycles, and two words
+  before: 3 cycles;
+* lead 3 bytes (32 bits at X): -15 cycles.
+
+The plan therefore holds the backlog at X within 24 bits, and a loop of
+the plan may add ``d_max = 6 - w`` cycles to its read-to-write depth,
+where ``w`` is the number of words by which its structure uses the
+action before R2. With a lead of two bytes the whole loop ends 5 cycles
+after the earliest need of any channel (6 and 7 cycles with one and two
+words earlier), which is harmless because each channel's own need is
+later. These figures are computed from the schedule above; the loop of
+the spread plan is not built.
 
 At full rate (a word every cycle, outside the contract) the loop can
-miss, and which channels miss depends on the order. A channel whose
+miss, and which channels miss depends on the order: 29 channels in the
+single-stage order and 31 in the multi-stage order, and 46 and 47 with a
+read lead of two bytes (``make loop-deadline``). A channel whose
 result flag is still clear at X emits all ones for that span, its offset
 is set to 8, its missed flag is set and LOOP_OVERRUN is raised, in every
 frame in which this happens. A result written after its X is discarded
@@ -822,11 +1010,12 @@ in which ingress word ``k + 373`` is accepted. ``egr_valid`` is
 the window distance ``W = 368`` plus 5 pipeline words (tag register,
 window read, read capture, window alignment, bit select), and lies within
 the limit of 384. The throughput is one egress word per ingress word.
-The storage of the spread plan (section 7.6.2) adds one stage for its
-wider select or its per-lane read address, which gives a planned
-latency of 374 words, constant and within the limit. The data of a
-channel moves within the egress stream by its backlog, up to four bytes
-either way, as it moves by up to one byte today.
+A storage for the spread plan (section 7.6.2) would add one stage for
+its wider select or its per-lane read address, 374 words, constant and
+within the limit. The limit of 384 words applies to the word and frame
+timing. The data of a channel moves within the egress stream by its
+backlog, up to four bytes or 64 words either way under the spread plan,
+as it moves by up to one byte today.
 
 Until the tracker is in frame every lane carries no emission and
 ``egr_frame`` stays low. The five egress words that leave the pipeline
@@ -1302,12 +1491,11 @@ on each of the loop's two slot counters, and the rest of the difference
 is spread over the netlist by the delay-oriented mapping.
 
 The spread leak plan (section 7.6) needs four bytes of backlog per
-channel. Held as byte registers beside the window it adds 9,216
-flip-flops, about 14,000 cells and 0.77 mm2, and takes the starting
-utilization of the frozen core to 78.1%. Held in a window cut by lane it
-adds 3,072 flip-flops and changes nine 256 x 32 window macros for twelve
-256 x 16, about 0.02 mm2 in all (56.3%). Either needs 19 more bits of
-context per channel, a second context macro of 0.09 mm2 (Table 11).
+channel. Backlog registers beside the window add 313,202 to 833,985 um2
+for 16 to 32 bits either way and take the starting utilization of the
+frozen core to 62.2% to 77.4%, against the 53.0% that the floorplan
+check holds within 0.5 points. The window cut by lane adds 221,847 um2
+(59.5%) and changes the macro count from ten to fourteen (Table 11).
 
 The placed design has more cells than its logic. Table 24 gives the cells
 of the final database of run r07 by class, as the flow's cell report
