@@ -82,10 +82,15 @@ port budget. ``egr_valid`` is ``ing_valid`` delayed by two cycles, and an
 egress word leaves two cycles after ingress word ``k + 373`` is accepted
 (noia-PPD Interface, section 3.1).
 
-The demapper must smooth the phase of each channel's bit stream at least
-as much as a first-order low-pass of 8 Hz, since one leak of the block
-is a step of 0.893 DS3 UI against the single-adjustment limit of 0.3
-UIpp (noia-PPD Interface, section 3.3).
+The demapper must smooth the phase of each channel's bit stream, since
+one leak of the block is a step of 0.893 DS3 UI against the
+single-adjustment limit of 0.3 UIpp. The requirement is a test on the
+demapper's measured transfer: a one-bit step reads at most 0.25 DS3
+UIpp in the 10 Hz to 400 kHz band, and every test sequence through the
+block's model and that transfer meets its limit with 10% margin. A
+first-order low-pass of 6 Hz is the design target (noia-PPD Interface,
+section 3.3). This is a chip-level requirement that the demapper's owner
+has to accept.
 
 4. Clocks and resets
 ====================
@@ -331,7 +336,8 @@ sign-off and of the hand-off.
    trunks                  run r07: 3,748 of 11,779 trunk segments off Metal4/Metal5 at the rule's
                            width
    leak jitter             the leak cap plan of the RTL misses every DS3 jitter limit at every leak
-                           cap; the spread plan meets every limit in the model through the 8 Hz
-                           demapper smoothing (make jitter at commit 57848f8) and is not built
+                           cap; the spread plan meets every limit and sweep in the model through the
+                           8 Hz smoothing (make jitter at commit 8cc69b1), but no storage for its
+                           backlog fits the ten macros and the frozen outline, so it is not built
    derated timing models   the models hold underated delays (section 8)
    ======================  ============================================================================

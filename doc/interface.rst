@@ -83,8 +83,11 @@ follow toward the least significant bit, and unused low bits are 0.
    3           9       9L+8 to 9L                      leak, offset below 8
    ==========  ======  ==============================  ====================
 
-Egress words of transport overhead columns (0 to 2 of each row) carry
-code 0 in every lane. Egress words of payload columns carry codes 1 to 3
+Under the spread leak plan, if it is built, a 7-bit field lowers the
+channel's backlog and a 9-bit field raises it, at any offset, a span
+holds leaks of one length only, and a span holds up to 8 leaks
+(specification, section 7.6.4). Egress words of transport overhead
+columns (0 to 2 of each row) carry code 0 in every lane. Egress words of payload columns carry codes 1 to 3
 in every lane while the tracker is in frame, so that each channel has
 783 emissions per frame. A channel that is in AIS, LOP, AISC or LOPC, a
 slave without a master in NORM, and every channel while CONFIG.force_ais
@@ -100,14 +103,28 @@ bit on. The emission rules are in the specification, section 7.
 ----------------------
 
 The block's leaks are one-bit phase steps of the SPE stream, each 0.893
-DS3 UI. The demapper must smooth the phase of each recovered channel at
-least as much as a first-order low-pass of 8 Hz before the DS3 output.
-Through that smoothing one isolated step reads 0.2925 DS3 UIpp in the
-measuring band of 10 Hz to 400 kHz, within the single-adjustment limit of
-0.3 UIpp, and the widest first-order corner that meets the limit is 8.39
-Hz. The pointer jitter figures of the block are given at its output and
-through this smoothing (noia-PPD STS-192 Pointer Processor and
-Desynchronizer, sections 7.5 and 7.6). The leak cap plan that the block
+DS3 UI. The pointer jitter limits apply at the demapper's DS3 output,
+so the demapper must smooth the phase of each recovered channel. The
+requirement on the demapper is stated on its measured transfer from the
+phase of the SPE stream to the phase of its DS3 output:
+
+* The transfer is a low-pass of the phase without gain above 0 dB.
+* A one-bit phase step at its input reads at most 0.25 DS3 UIpp at its
+  output in the measuring band of 10 Hz to 400 kHz. A first-order
+  low-pass of 6 Hz, the design target, reads 0.249, one of 8 Hz 0.2925
+  and one of 8.39 Hz the limit of 0.3.
+* Every test sequence of the specification (noia-PPD STS-192 Pointer
+  Processor and Desynchronizer, Table 8), run through the block's model
+  and then through the measured transfer, meets its limit with a margin
+  of 10%.
+
+The block's figures are given at its output and through a first-order
+8 Hz low-pass, the widest smoothing that they assume (specification,
+sections 7.5 and 7.6). The model takes a first-order transfer of any
+corner (``model/jitter.py sweep --smoothing``). A measured transfer of
+another form is not yet supported, so the third test is open until it
+is. The requirement belongs to the chip, and its owner and the
+demapper's owner accept it there. The leak cap plan that the block
 implements today misses the limits with or without the smoothing.
 
 4. Register port
@@ -156,8 +173,8 @@ are reset by ``rst_n``.
    Bits   Field       Function
    =====  ==========  ======================================================
    1:0    leak_cap    Leak slots per span at most, 1 to 3; 0 acts as 1.
-                      Reserved (read 0) under the spread leak plan, once
-                      built
+                      Reserved (read 0) under the spread leak plan, if it
+                      is built, and CONFIG then resets to 0x0000_0000
    4      force_ais   Every channel emits all ones from its next X
    5      slot_order  Time-slot numbering of the loop: 0 single-stage order
                       of STS-3s (SONET OC-192 line), 1 multi-stage
