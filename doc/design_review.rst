@@ -174,9 +174,11 @@ change, which is not written, and have not run.
    =====  ========  ==================================================  ==================================================  ======================================
 
 The S2-2 case and finding J1 are answered by this plan in the model:
-every sequence of the specification's Table 9 meets its limit through
-the demapper smoothing, in both directions and without a slip (``make
-jitter`` at commit 57848f8). They stay open until the RTL follows.
+every sequence of the specification's Table 9 and every family of its
+sweep meets its limit through the demapper smoothing, in both directions
+and without a slip (``make jitter`` at commit 8cc69b1). No storage for
+its backlog fits the ten macros and the frozen outline (finding D14), so
+they stay open.
 
 The design review of the change worked concrete cases through the
 specification's sections 7.4 to 7.6, 8.4, 9 and 15 and the interface's
@@ -186,103 +188,112 @@ of the specification's Table 9. Table 5 lists the faults that it showed.
 A blocker stops the change until it is fixed, a major finding breaks a
 stated limit or behaviour, and a minor one leaves the documents
 inconsistent or a check unreachable. Model runs marked as not yet run
-and bench tests of the change's RTL have not run.
+and bench tests of the change's RTL have not run. Findings D1 to D11
+were taken on the plan before these findings, and D10 and D11 are
+replaced by D14.
 
 .. table:: Table 5. Findings on the desynchronizer change
 
    =====  ========  ==================================================  ==================================================  ======================================
    No.    Severity  Failing case                                        Fix                                                 Covered by
    =====  ========  ==================================================  ==================================================  ======================================
-   D12    blocker   Periodic increments at 40 + 272 k with the          The drain stops while an estimate is active, P      model: A5 cancelled at every k = 45 to
-                    adjustment k = 89 cancelled: 1.403 DS3 UIpp         keeps fractional bits and is rounded, and the       172, both directions, 30 s after the
-                    against 1.3 over the Table 9 window and 1.544 over  bridge is bounded by the leak count n alone         cancel, asserting the limit, no range
-                    150 periods, and 43 of the 84 positions k = 89 to   (specification 7.6.3).                              leak and P within one frame of the
-                    172 above 1.3. The drain leaks against the                                                              period (not yet run)
-                    estimate and settles the backlog at -3, the bridge
+   D12    blocker   Periodic increments at 40 + 272 k with the          Fixed in the plan: the drain stops while an         make jitter sweep, cancelled
+                    adjustment k = 89 cancelled: 1.403 DS3 UIpp         estimate is active, P keeps 6 fractional bits and   adjustment at k = 45 to 172 in both
+                    against 1.3 over the Table 9 window and 1.544 over  is rounded, and the rate leaks are bounded by       directions, each 30 s after it: worst
+                    150 periods, and 43 of the 84 positions k = 89 to   their count n alone (specification 7.6.3).          0.366, no range leak, no slip (model,
+                    172 above 1.3. The drain leaks against the                                                              run); P within one frame of the period
+                    estimate and settles the backlog at -3, the bridge                                                      is not asserted (not yet run)
                     stops after 5 of 8 leaks at s b = -8, and P
                     truncates to 278, so 7 leaks a period follow and
                     the range step makes 356 leaks in 30 s.
-   D13    blocker   The 87-3 periodic pattern (87 adjustments at T =    The leak rate follows a long-term estimate of the   model: 87-3 and its A5 variants at T =
-                    272 frames, 3 missing) is not in Table 8 and reads  justification rate that bridges the missing         272, 544, 1,000, 2,000 and 8,000, 30-s
-                    3.82 DS3 UIpp against 1.0: in the gap E reaches 3   adjustments, and centring is a slow correction.     runs, both directions (not yet run)
-                    P and drops the estimate, the next adjustment sets  The 87-3 pattern, plain, with one added and with
-                    P = 1,087, and the range step makes 1,187 leaks. T  one cancelled, joins Table 8 with its parameters
-                    = 544, 1,000 and 2,000 read 2.52, 1.93 and 1.73. A  marked as assumed.
+   D13    blocker   The 87-3 periodic pattern (87 adjustments at T =    Fixed in the plan: the rate follows the running     make jitter table, 87-3 rows: 0.507,
+                    272 frames, 3 missing) is not in Table 8 and reads  mean of confirmed intervals and leaks on through    0.755 and 0.511 in both directions;
+                    3.82 DS3 UIpp against 1.0: in the gap E reaches 3   up to three missing justifications. The 87-3        sweep at T = 272 to 8,000 over at
+                    P and drops the estimate, the next adjustment sets  pattern, plain, added and cancelled, is in Table 8  least four cycles: worst 0.587, 0.755
+                    P = 1,087, and the range step makes 1,187 leaks. T  with its parameters marked as assumed.              and 0.587 (model, run)
+                    = 544, 1,000 and 2,000 read 2.52, 1.93 and 1.73. A
                     plan that leaks per adjustment and stops in the
                     gap reads 3.28, a constant long-term rate 0.03.
-   D14    blocker   The plan takes fourteen macros (twelve 2P 256 x 16  A structure that changes the macro count or type    floorplan check (utilization, macro
-                    and two context macros) and 56.3% starting          is a change of requirements and cannot be this      count, orientation) against the limits
-                    utilization on the frozen outline, where the        change's structure. The storage is planned again    of the chosen structure (not yet run)
-                    requirements fix ten macros (nine 2P 256 x 32       within the ten macros and the frozen outline
-                    window macros and one context macro), the window    (specification 7.6.2), and the lane-cut window is
-                    organisation and 53% on an outline fixed at RTL     kept as an alternative that needs a requirements
-                    freeze. It also adds a demapper requirement         change.
-                    outside the block.
-   D15    major     Two adjustments 33 frames apart in the same         An estimate is taken only from two consecutive      model: pair sweep S = 4 to 16,384; new
-                    direction read 4.64 DS3 UIpp (1,000 frames apart    intervals that agree within one eighth, and E       data flag then an increment 1 to 3
-                    1.52, 2,000 apart 1.04), and a burst of three with  restarts (no estimate, n = 0) on AIS, loss of       frames later; AIS of 100 frames
-                    a fourth 64 frames later 6.68: one interval sets P  pointer and a new data flag.                        between two adjustments (not yet run)
-                    and both bytes leak within 2 P. E is not restarted
-                    by AIS, loss of pointer or a new data flag, so an
-                    estimate can span an AIS.
-   D16    major     Table 9 was read over one short window at one       Every periodic sequence is measured over at least   make jitter sweeps, judged on the
-                    drain phase. Periodic at T = 272 over 30 s reads    30 s, the event position is swept over a full       worst case (not yet run)
-                    0.613 (Table 9: 0.321), the worst T over 30-s runs  2,048-frame cycle, T is swept from 272 to 16,384
-                    0.876 at T = 16,000, two adjustments 2 s apart      with non-integer periods, and the worst case is
-                    0.872, and the cancelled case 0.53 to 1.03 with     reported and judged.
-                    the start frame moved over 40 to 2,024.
-   D17    major     Periodic increments every 113 frames: at frame      The leaks of a span are netted to one signed count  model: T = 113 case and a backlog of
-                    47,104 step 3 makes a 7-bit leak at o = 8 and the   of at most 8, in one direction a span, the length   32 at S in both directions, asserting
-                    drain a 9-bit leak in the same span. Specification  of a leak follows the sign of the move, and 7.1,    one direction and at most 8 leaks a
-                    7.2 and interface Table 2 forbid a leak at o = 8    7.2, Table 6 and interface Table 2 are written for  span (not yet run)
-                    and fix its length by o, Table 6 still shows a      the backlog range.
-                    24-bit window, and a span can hold at most 8
+   D14    blocker   The plan takes fourteen macros (twelve 2P 256 x 16  Open. The storage was planned again within the ten  specification Table 11 (computed);
+                    and two context macros) and 56.3% starting          macros and the frozen outline: a deeper window,     floorplan check of a chosen structure
+                    utilization on the frozen outline, where the        backlog registers of 16, 24 and 32 bits and the     (not yet run)
+                    requirements fix ten macros (nine 2P 256 x 32       spare read cycles and context words all miss
+                    window macros and one context macro), the window    (specification Table 11), so the plan is not built
+                    organisation and 53% on an outline fixed at RTL     and the pointer jitter item stays open. The lane-
+                    freeze. It also adds a demapper requirement         cut window remains an alternative that needs a
+                    outside the block.                                  change of the requirements.
+   D15    major     Two adjustments 33 frames apart in the same         Fixed in the plan: an estimate needs two            make jitter sweep, pairs 4 to 16,384
+                    direction read 4.64 DS3 UIpp (1,000 frames apart    consecutive intervals that agree within one         frames apart: worst 0.293 (model,
+                    1.52, 2,000 apart 1.04), and a burst of three with  eighth, and AIS, loss of pointer and a new pointer  run); make jitter-case hazards, new
+                    a fourth 64 frames later 6.68: one interval sets P  restart it. The limit of the rate leaks to the      data flag and AIS between adjustments
+                    and both bytes leak within 2 P. E is not restarted  backlog and one byte was not taken, since the 87-3  (model, run)
+                    by AIS, loss of pointer or a new data flag, so an   pattern needs three missing justifications
+                    estimate can span an AIS.                           bridged; the confirmation keeps lone pairs on the
+                                                                        drain.
+   D16    major     Table 9 was read over one short window at one       Fixed: periodic runs last 30 s and 87-3 runs ten    make jitter table and sweep, 18
+                    drain phase. Periodic at T = 272 over 30 s reads    cycles, and make jitter sweeps the period (non-     sequences and 10 families, all within
+                    0.613 (Table 9: 0.321), the worst T over 30-s runs  integer ones included), the change position, the    their limits (model, run)
+                    0.876 at T = 16,000, two adjustments 2 s apart      pair spacing and the drain phase, and judges each
+                    0.872, and the cancelled case 0.53 to 1.03 with     family on its worst run (specification 7.5, Table
+                    the start frame moved over 40 to 2,024.             9).
+   D17    major     Periodic increments every 113 frames: at frame      Fixed in the specification (7.6.4, interface 3.2):  make jitter-case hazards, periodic T =
+                    47,104 step 3 makes a 7-bit leak at o = 8 and the   one signed count of at most 8 leaks a span, a       113 (one direction and at most 8 a
+                    drain a 9-bit leak in the same span. Specification  7-bit field lowers and a 9-bit field raises the     span), burst of four and one
+                    7.2 and interface Table 2 forbid a leak at o = 8    backlog at any offset, a 72-bit window, slots for   adjustment every fourth frame in both
+                    and fix its length by o, Table 6 still shows a      k = 1 to 8. The result needs 17 bits against 16,    directions at 32 bits after S (model,
+                    24-bit window, and a span can hold at most 8        and its coding is open until the RTL follows.       run)
                     leaks, not 10.
-   D18    major     A master with an increment at frame 100 before an   Slaves follow their master's plan: the loop holds   model: regrouping during a leak, equal
-                    STS-3c forms, and a common increment at frame       the master's planned leaks and backlog for the      leaks across members in every span
-                    1,100: master and slaves plan from their own state  group, and a joining slave takes them.              (not yet run); bench spread_states
-                    and their backlogs differ by up to 8 bits for                                                           asserting equal egr_count across
-                    15,159 frames, so egr_count differs within a word                                                       members (planned, not yet run)
-                    and the byte interleave of the concatenated SPE
+   D18    major     A master with an increment at frame 100 before an   Fixed in the plan: a slave takes its master's       make jitter-case hazards, slave
+                    STS-3c forms, and a common increment at frame       action and plan state, and a joining slave emits    follows its master (model, run); the
+                    1,100: master and slaves plan from their own state  one span of all ones and loads its master's offset  read side of a join is not modelled;
+                    and their backlogs differ by up to 8 bits for       at X (specification 7.6.4).                         bench spread_states asserting equal
+                    15,159 frames, so egr_count differs within a word                                                       egr_count across members (planned, not
+                    and the byte interleave of the concatenated SPE                                                         yet run)
                     breaks.
-   D19    major     The demapper requirement (at least as much          The interface states the filter form (first-order   model: jitter run parameterised by the
-                    smoothing as a first-order 8 Hz low-pass) is        low-pass of the phase) and an acceptance test on    demapper transfer, every sequence (not
-                    ambiguous: a type-2 loop of 4 Hz reads 0.323 for    the measured response with margin: a one-bit step   yet run)
-                    one step, one of 2 Hz reads 0.195 to 0.220 but      and every Table 8 sequence run through the
-                    exceeds the first-order magnitude at 1 Hz, and the  demapper's own transfer and the measuring band
-                    margin of 0.2925 against 0.3 rests on the mapping   (specification 7.5).
-                    jitter being outside the limit.
-   D20    major     The lane-cut figure (about 3,100 cells, 18,931      The corrected figures stand with the lane-cut       trial synthesis and floorplan of the
-                    um2, 56.3%) omits load enables of the pair          window as an alternative that needs a requirements  alternative, if the requirements
-                    registers, the per-lane select, the wider read      change (specification 7.6.2). Macro sizes are       change is taken (not yet run)
-                    offset and result, and the macro placement: about   taken from the kit's LEF.
-                    141,000 um2 more, 60.4%, and 63% without byte
-                    masking.
-   D21    minor     Step 5 holds the backlog within 24 at X, so the     The slip stays as a guard and the specification     model: directed slip with a backlog
-                    slip of step 1 is never reached and its logic and   says it is unreachable under the leak rule. A       forced past 24 at X (not yet run);
-                    count are dead. Whether a refused adjustment        refused adjustment leaves the estimate unchanged.   assertion that the backlog at X stays
-                    updates the estimate is not stated.                                                                     within 24 (planned, not yet run)
-   D22    minor     A periodic pattern at T = 12,000 that stops: 3 P =  The timeout compares E against the smaller of its   model: T = 12,000 that stops, estimate
-                    35,997 exceeds the largest E of 32,767, so the      multiple of P and the largest E.                    cleared (not yet run)
+   D19    major     The demapper requirement (at least as much          Fixed in the interface (3.3): a low-pass transfer   make jitter sweep at 6 Hz: every
+                    smoothing as a first-order 8 Hz low-pass) is        without gain, a one-bit step at most 0.25 DS3 UIpp  family within its limit, single 0.249
+                    ambiguous: a type-2 loop of 4 Hz reads 0.323 for    in the measuring band, and every Table 8 sequence   (model, run); sweep through a measured
+                    one step, one of 2 Hz reads 0.195 to 0.220 but      through the measured transfer within its limit      transfer (not yet run)
+                    exceeds the first-order magnitude at 1 Hz, and the  with 10% margin, accepted at chip level. Design
+                    margin of 0.2925 against 0.3 rests on the mapping   target 6 Hz first order. A measured transfer of
+                    jitter being outside the limit.                     another form is not yet taken by the model.
+   D20    major     The lane-cut figure (about 3,100 cells, 18,931      Fixed in the figures: with the kit's LEF sizes (2P  specification Table 11 (computed);
+                    um2, 56.3%) omits load enables of the pair          256 x 16 with byte mask, 419.95 x 136.97 um) and    trial synthesis and floorplan only
+                    registers, the per-lane select, the wider read      the items left out, the lane-cut window adds        after a change of the requirements
+                    offset and result, and the macro placement: about   221,847 um2 and reaches 59.5% (61.1% with hold      (not yet run)
+                    141,000 um2 more, 60.4%, and 63% without byte       multiplexers). It stays an alternative that needs
+                    masking.                                            a change of the requirements; its placement in the
+                                                                        outline is not worked out.
+   D21    minor     Step 5 holds the backlog within 24 at X, so the     Fixed in the specification: the slip is a guard     make jitter-case, slip at the range
+                    slip of step 1 is never reached and its logic and   that the rule cannot reach, and a refused           edge with the backlog forced past 24,
+                    count are dead. Whether a refused adjustment        adjustment leaves E, P and C unchanged (7.6.3).     estimate unchanged (model, run); no
+                    updates the estimate is not stated.                                                                     slip in any table or sweep run (model,
+                                                                                                                            run); RTL assertion that the backlog
+                                                                                                                            at X stays within 24 (planned, not yet
+                                                                                                                            run)
+   D22    minor     A periodic pattern at T = 12,000 that stops: 3 P =  Fixed in the plan: the timeout compares E with the  make jitter-case hazards, T = 12,000
+                    35,997 exceeds the largest E of 32,767, so the      smaller of 5 P and 32,767.                          that stops (model, run)
                     estimate is never cleared and
                     CHAN_STATUS.frequency stays stale.
-   D23    minor     Table 12 and its default context still show o_x, F  Written together with the plan state when the RTL   document check with the RTL change
-                    and frames since event; the reset value of s, the   follows; until then the specification marks them    (not yet run)
-                    second macro's initialization, CONFIG's reset       as planned.
-                    value, the coding of CHAN_STATUS.frequency, the
-                    latency (373 or 374 words) and the area of section
-                    15 disagree or are missing.
-   D24    minor     The lead of two bytes keeps 6 cycles on step 189    Section 8.4 names the stage that consumes the       loop unit testbench loop_cycles with
-                    only if the action is used at the stage that takes  action and gives the margin for each depth.         the lead applied (planned, not yet
-                    the result today. Selecting a read address by the                                                       run)
-                    action moves it one or two words earlier (5 or 3
-                    cycles), the whole loop ends 5 cycles after the
-                    earliest need, not 4, and at full rate 46 and 47
+   D23    minor     Table 12 and its default context still show o_x, F  Partly fixed: the specification states the planned  document check with the RTL change
+                    and frames since event; the reset value of s, the   plan state, its reset values (s = 0) and its        (not yet run)
+                    second macro's initialization, CONFIG's reset       initialization (8.2), CONFIG's reset value and the
+                    value, the coding of CHAN_STATUS.frequency, the     coding of CHAN_STATUS.frequency once built
+                    latency (373 or 374 words) and the area of section  (7.6.3), the latency of 373 words as built and 374
+                    15 disagree or are missing.                         planned (9), and the areas of section 15. Table 12
+                                                                        and the result coding change with the RTL.
+   D24    minor     The lead of two bytes keeps 6 cycles on step 189    Fixed in the specification (8.4): the action is     make loop-deadline (run); loop unit
+                    only if the action is used at the stage that takes  consumed at R2; margins of 6, 5 and 3 cycles for    testbench loop_cycles with the lead
+                    the result today. Selecting a read address by the   the action at R2 and one and two words earlier,     applied (planned, not yet run)
+                    action moves it one or two words earlier (5 or 3    d_max = 6 - w, the loop ends 5 cycles after the
+                    cycles), the whole loop ends 5 cycles after the     earliest need, and 46 and 47 channels miss at full
+                    earliest need, not 4, and at full rate 46 and 47    rate.
                     channels miss, not 29 and 31.
-   D25    minor     The lane-cut read scheme leaves the position map,   Specified with the alternative; the 384-word limit  directed test of a 9-bit leak at each
-                    the byte write and the pair policy open: a 9-bit    applies to word timing, and the data delay is       row start at b = -8 to -32 (planned
-                    field at the first payload byte after the overhead  stated for the backlog range.                       with the alternative, not yet run)
-                    gap needs pairs that are not held, and the data
-                    delay reaches 438 words at b = -32.
+   D25    minor     The lane-cut read scheme leaves the position map,   Open with the lane-cut alternative: its position    directed test of a 9-bit leak at each
+                    the byte write and the pair policy open: a 9-bit    map, byte write and pair policy are worked out      row start at b = -8 to -32 (planned
+                    field at the first payload byte after the overhead  only if the requirements change. Section 9 states   with the alternative, not yet run)
+                    gap needs pairs that are not held, and the data     that the 384-word limit applies to word timing and
+                    delay reaches 438 words at b = -32.                 that data moves by up to 64 words with the
+                                                                        backlog.
    =====  ========  ==================================================  ==================================================  ======================================
 
