@@ -112,23 +112,41 @@ first goes in frame are not compared.
 
 The pointer jitter measure of the specification (section 7.5) runs
 outside CI. ``make jitter`` measures the spread leak plan (section 7.6)
-through the demapper smoothing and at the block's output, and fails
-while any test sequence misses its limit through the smoothing. ``make
-jitter-current`` gives the table of the leak cap plan that the RTL
-implements. ``make jitter-case`` must see the measure fail a
+in two parts. Its table runs every sequence of the specification's
+Table 8, the 87-3 pattern included, through the model's interpreter and
+the plan, through the demapper smoothing and at the block's output, and
+its sweep drives the plan over periods, change positions, pair spacings
+and drain phases and judges each family on its worst run. It fails
+while any sequence or family misses its limit through the smoothing, or
+slips. ``make jitter-current`` gives the table of the leak cap plan that
+the RTL implements. ``make jitter-case`` must see the measure fail a
 justification passed on as one byte step
 (``tests/cases/leak_plan_step.txt``) and two leaks in one span against
 the single-adjustment limit (``tests/cases/leak_plan_two_bits.txt``),
-and pass the same byte as eight leaks 50 ms apart
+pass the same byte as eight leaks 50 ms apart
 (``tests/cases/leak_plan_spread.txt``) and one isolated leak
-(``tests/cases/leak_plan_one_bit.txt``). It then runs the spread plan at
-its range edges (``model/jitter.py hazards``), where every case must
-keep its range without a slip and the edge case must slip. At commit
-1e1a20d it gave ``4 passed, 0 failed`` and ``7 passed, 0 failed``.
+(``tests/cases/leak_plan_one_bit.txt``), and see the sweep fail behind a
+smoothing of 9 Hz (``tests/cases/leak_sweep_wide.txt``). It then runs
+the spread plan at its range edges and on the restarts of its estimate
+(``model/jitter.py hazards``), where every case must keep its range
+without a slip and the edge case must slip. At commit 8cc69b1 ``make
+jitter`` gave ``18 passed, 0 failed`` and ``10 families passed, 0
+failed``, and ``make jitter-case`` gave ``4 passed, 0 failed``, the
+expected failure of the wide smoothing, and ``12 passed, 0 failed``.
 ``make jitter-rtl`` runs the case ``jitter_bursts`` on the RTL and
 compares the emissions of every STS-1 with the model's leak cap plan,
 one by one, with the filtered phase of each. The RTL does not implement
-the spread plan, so no RTL comparison covers it yet.
+the spread plan, so no RTL comparison covers it.
+
+If the spread plan is built, its RTL gets the bench tests that the
+design review names (noia-PPD Design Review, Table 5), none of which
+has run: ``spread_edges`` (a burst of four and one adjustment every
+fourth frame in both directions, the backlog at 32 bits after S),
+``spread_states`` (regrouping and a slot order change in mid-leak,
+``egr_count`` equal across the members of a group in every word), a
+directed slip with the backlog forced past 24 bits at X, ``overrun`` and
+``reacquire`` with the plan, a 9-bit leak at each row start at every
+backlog, and an assertion that the backlog at X stays within 24 bits.
 
 A case runs in the single-stage slot order unless it names the
 multi-stage order, which its scenario then writes to CONFIG before the
