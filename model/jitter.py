@@ -741,7 +741,15 @@ def sweep_case(case):
     steps, plan = plan_steps(frames, total, polarity)
     signed = -slope if polarity == "inc" else slope
     reading = frame_peak_to_peak(steps, total, first, signed, smoothing_hz) * DS3_PER_SPE_UI
-    return family, parameter, polarity, reading, plan.range_leaks, plan.slips
+
+    # Estimate at the end against the long-term interval, where one is expected
+    drift = 0.0
+    expected = family.startswith("periodic") and 8.0 / slope <= model.SPREAD_PERIOD_MAX
+    if expected and plan.period:
+        drift = abs(plan.period / (1 << model.PERIOD_FRACTION) - 8.0 / slope)
+    elif expected:
+        drift = math.inf
+    return family, parameter, polarity, reading, plan.range_leaks, plan.slips, drift
 
 
 def sweep_cases(smoothing_hz):
@@ -819,24 +827,27 @@ def sweep(arguments):
     with multiprocessing.Pool(arguments.jobs) as pool:
         results = pool.map(sweep_case, cases, chunksize=4)
     worst = {}
-    for family, parameter, polarity, reading, range_leaks, slips in results:
-        entry = worst.setdefault(family, {"reading": -1.0, "runs": 0, "range": 0, "slips": 0})
+    for family, parameter, polarity, reading, range_leaks, slips, drift in results:
+        entry = worst.setdefault(family, {"reading": -1.0, "runs": 0, "range": 0, "slips": 0, "drift": 0.0})
         entry["runs"] += 1
         entry["range"] = max(entry["range"], range_leaks)
         entry["slips"] += slips
+        entry["drift"] = max(entry["drift"], drift)
         if reading > entry["reading"]:
             entry.update(reading=reading, parameter=parameter, polarity=polarity)
     print("smoothing %.1f Hz, first-order" % arguments.smoothing)
-    print("%-22s %5s %10s %4s %8s %6s %6s %5s %s" % (
-        "family", "runs", "worst at", "dir", "smoothed", "limit", "range", "slips", "verdict"))
+    print("%-22s %5s %10s %4s %8s %6s %6s %5s %6s %s" % (
+        "family", "runs", "worst at", "dir", "smoothed", "limit", "range", "slips", "P off", "verdict"))
     failed = 0
     for family, entry in worst.items():
         limit = LIMITS[SWEEP_LIMITS[family]]
-        good = entry["reading"] <= limit and entry["slips"] == 0
+
+        # A periodic run must end with its estimate within one frame of the period
+        good = entry["reading"] <= limit and entry["slips"] == 0 and entry["drift"] <= 1.0
         failed += 0 if good else 1
-        print("%-22s %5d %10s %4s %8.3f %6.1f %6d %5d %s" % (
+        print("%-22s %5d %10s %4s %8.3f %6.1f %6d %5d %6.2f %s" % (
             family, entry["runs"], entry["parameter"], entry["polarity"], entry["reading"], limit, entry["range"],
-            entry["slips"], "pass" if good else "FAIL"))
+            entry["slips"], entry["drift"], "pass" if good else "FAIL"))
     print("%d families passed, %d failed" % (len(worst) - failed, failed))
     verdict = "pass" if failed == 0 else "FAIL"
     if arguments.case:
