@@ -190,7 +190,10 @@ stated limit or behaviour, and a minor one leaves the documents
 inconsistent or a check unreachable. Model runs marked as not yet run
 and bench tests of the change's RTL have not run. Findings D1 to D11
 were taken on the plan before these findings, and D10 and D11 are
-replaced by D14.
+replaced by D14. The model runs named in Table 5 were made at commit
+8cc69b1 (``make jitter``, ``make jitter-case``, ``make loop-deadline``
+and ``model/jitter.py sweep --smoothing 6``), and the estimate check of
+D12 at commit 75391fb (``model/jitter.py sweep``).
 
 .. table:: Table 5. Findings on the desynchronizer change
 
@@ -200,9 +203,9 @@ replaced by D14.
    D12    blocker   Periodic increments at 40 + 272 k with the          Fixed in the plan: the drain stops while an         make jitter sweep, cancelled
                     adjustment k = 89 cancelled: 1.403 DS3 UIpp         estimate is active, P keeps 6 fractional bits and   adjustment at k = 45 to 172 in both
                     against 1.3 over the Table 9 window and 1.544 over  is rounded, and the rate leaks are bounded by       directions, each 30 s after it: worst
-                    150 periods, and 43 of the 84 positions k = 89 to   their count n alone (specification 7.6.3).          0.366, no range leak, no slip (model,
-                    172 above 1.3. The drain leaks against the                                                              run); P within one frame of the period
-                    estimate and settles the backlog at -3, the bridge                                                      is not asserted (not yet run)
+                    150 periods, and 43 of the 84 positions k = 89 to   their count n alone (specification 7.6.3).          0.366, no range leak, no slip, and the
+                    172 above 1.3. The drain leaks against the                                                              estimate within 0.48 frame of the
+                    estimate and settles the backlog at -3, the bridge                                                      period at the end (model, run)
                     stops after 5 of 8 leaks at s b = -8, and P
                     truncates to 278, so 7 leaks a period follow and
                     the range step makes 356 leaks in 30 s.

@@ -107,8 +107,11 @@ case ``altered_leak_slots`` moves one leak slot in the model and must
 fail. On the RTL of commit 6421f35 the comparison gave ``19 passed, 0
 failed``, with every egress word equal in the 18 cases that must pass.
 At commit 1758ae3, with the case ``jitter_bursts`` added, it gave ``20
-passed, 0 failed``. The words that leave the pipeline while the tracker
-first goes in frame are not compared.
+passed, 0 failed``. At commit 1603260, with the spread plan reworked in
+the model beside the leak cap plan of the block model, it gave ``23
+passed, 0 failed`` (run with one job of 4 threads instead of the
+target's two jobs, to stay within 4 cores). The words that leave the
+pipeline while the tracker first goes in frame are not compared.
 
 The pointer jitter measure of the specification (section 7.5) runs
 outside CI. ``make jitter`` measures the spread leak plan (section 7.6)
@@ -118,7 +121,8 @@ the plan, through the demapper smoothing and at the block's output, and
 its sweep drives the plan over periods, change positions, pair spacings
 and drain phases and judges each family on its worst run. It fails
 while any sequence or family misses its limit through the smoothing, or
-slips. ``make jitter-current`` gives the table of the leak cap plan that
+slips, or a periodic run ends with its estimate more than one frame
+from the period. ``make jitter-current`` gives the table of the leak cap plan that
 the RTL implements. ``make jitter-case`` must see the measure fail a
 justification passed on as one byte step
 (``tests/cases/leak_plan_step.txt``) and two leaks in one span against
@@ -133,6 +137,9 @@ without a slip and the edge case must slip. At commit 8cc69b1 ``make
 jitter`` gave ``18 passed, 0 failed`` and ``10 families passed, 0
 failed``, and ``make jitter-case`` gave ``4 passed, 0 failed``, the
 expected failure of the wide smoothing, and ``12 passed, 0 failed``.
+With the estimate check added, the sweep gave ``10 families passed, 0
+failed`` at commit 75391fb, the largest distance from the period being
+0.48 frame.
 ``make jitter-rtl`` runs the case ``jitter_bursts`` on the RTL and
 compares the emissions of every STS-1 with the model's leak cap plan,
 one by one, with the filtered phase of each. The RTL does not implement
