@@ -492,6 +492,149 @@ def plan_span(context, action, previous_not_taken, leak_cap):
     return action, leaks, offset_x, slipped
 
 
+# ==========================================================================
+# Leak plan from the offset-frequency estimate (spec 7.4, planned)
+# ==========================================================================
+
+# The backlog b counts the bits that the read side still owes the line:
+# +8 after an increment, -8 after a decrement, each leak one bit toward 0.
+BACKLOG_RANGE       = 32
+BACKLOG_AT_X        = 24
+SPREAD_MINIMUM      = 32
+SPREAD_FRAMES_MAX   = 32767
+SPREAD_PERIOD_MAX   = 16383
+PERIOD_FRACTION     = 6
+PERIOD_GAIN_SHIFT   = 6
+SPREAD_BRIDGE       = 32
+SPREAD_TIMEOUT      = 5
+DRAIN_FRAMES        = 2048
+CENTRE_FRAMES       = 512
+CENTRE_BAND         = 16
+SPAN_LEAKS          = 8
+SPREAD_SLOTS        = {count: tuple(SPAN * (2 * index + 1) // (2 * count) for index in range(count))
+                       for count in range(1, SPAN_LEAKS + 1)}
+
+
+def toward_zero(value):
+    return (value > 0) - (value < 0)
+
+
+@dataclass
+class SpreadPlan:
+    backlog: int = 0
+    since: int = SPREAD_FRAMES_MAX
+    period: int = 0
+    candidate: int = 0
+    direction: int = 0
+    estimate_leaks: int = 0
+    phase: int = 0
+    slips: int = 0
+    range_leaks: int = 0
+
+    def restart(self):
+        """No interval spans an AIS, a loss of pointer or a new pointer."""
+        self.since = SPREAD_FRAMES_MAX
+        self.period = 0
+        self.candidate = 0
+        self.estimate_leaks = 0
+        self.phase = 0
+
+    def adjustment(self, step):
+        """Estimate after one accepted justification of direction `step`."""
+        interval = self.since
+        one = 1 << PERIOD_FRACTION
+        if step != self.direction:
+            self.period = 0
+            self.candidate = 0
+            self.direction = step
+        elif interval < SPREAD_MINIMUM:
+            pass
+        elif interval > SPREAD_PERIOD_MAX:
+            self.period = 0
+            self.candidate = 0
+        elif self.period == 0:
+            # Two consecutive intervals that agree within one eighth
+            if self.candidate and 8 * abs(interval - self.candidate) <= self.candidate:
+                self.period = (interval + self.candidate) * one // 2
+                self.phase = 0
+            else:
+                self.candidate = interval
+        else:
+            # Mean interval, missing adjustments included, so the rate is the long-term one
+            difference = interval * one - self.period
+            half = 1 << (PERIOD_GAIN_SHIFT - 1)
+            if difference >= 0:
+                self.period += (difference + half) >> PERIOD_GAIN_SHIFT
+            else:
+                self.period -= (-difference + half) >> PERIOD_GAIN_SHIFT
+        self.since = 0
+        self.estimate_leaks = 0
+
+    def span(self, action, frame_number, restart=False):
+        """Plan one span: returns (action, signed leaks, slipped); leaks > 0 lower the backlog."""
+        step = {ACTION_INCREMENT: 1, ACTION_DECREMENT: -1}.get(action, 0)
+        self.since = min(self.since + 1, SPREAD_FRAMES_MAX)
+        if restart:
+            self.restart()
+
+        # Justification, or a slip that leaves the estimate as it is
+        slipped = False
+        if step:
+            if abs(self.backlog + 8 * step) > BACKLOG_RANGE:
+                slipped = True
+                self.slips = min(self.slips + 1, 15)
+                action = ACTION_NONE
+            else:
+                self.backlog += 8 * step
+                self.adjustment(step)
+        limit = min(SPREAD_TIMEOUT * self.period, SPREAD_FRAMES_MAX << PERIOD_FRACTION)
+        if self.period and self.since << PERIOD_FRACTION >= limit:
+            self.period = 0
+            self.candidate = 0
+        after_s = self.backlog
+        backlog = after_s
+
+        # Rate: one leak every P/8 frames, bridging up to three missing justifications
+        if self.period:
+            self.phase += 8 << PERIOD_FRACTION
+            if self.phase >= self.period:
+                self.phase -= self.period
+                if self.estimate_leaks < SPREAD_BRIDGE:
+                    self.estimate_leaks += 1
+                    backlog -= self.direction
+
+        # Centring
+        sign = toward_zero(backlog)
+        if not self.period:
+            if sign and frame_number % DRAIN_FRAMES == 0:
+                backlog -= sign
+        elif abs(backlog) > CENTRE_BAND:
+            along = sign == self.direction
+            if frame_number % (CENTRE_FRAMES if along else DRAIN_FRAMES) == 0:
+                backlog -= sign
+
+        # Back within range at the next X
+        while abs(backlog) > BACKLOG_AT_X:
+            backlog -= toward_zero(backlog)
+            self.range_leaks += 1
+
+        # One signed count a span
+        leaks = max(-SPAN_LEAKS, min(SPAN_LEAKS, after_s - backlog))
+        self.backlog = after_s - leaks
+        return action, leaks, slipped
+
+    def follow(self, master):
+        """A slave takes its master's plan state, so the members leak alike."""
+        slips = self.slips
+        self.__dict__.update(master.__dict__)
+        self.slips = slips
+
+    def reset_to_ais(self):
+        self.backlog = 0
+        self.direction = 0
+        self.restart()
+
+
 def result_bits(j1, action, leaks):
     return j1 | action << 10 | leaks << 12
 
