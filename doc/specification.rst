@@ -1278,12 +1278,39 @@ own and balances the flip-flops behind them against the ungated ones
 with delay buffers. A clock gate's clock pin leads its flip-flops by its
 own delay and its tree, and its enable path loses that lead. The gate is
 therefore placed at the median of its flip-flops before the tree is
-built, which keeps its tree to two or three levels. The builder's
-balance leaves whole branches, mostly behind gates with small trees, up
-to 0.5 ns ahead of the latest flip-flop at the slow corner. After the
-tree, every branch whose earliest flip-flop leads the latest one by more
-than 0.35 ns gets an ``sg13g2_buf_4`` ahead of its clock gate, or ahead
-of its leaf buffer when it is ungated, in up to three rounds.
+built, which keeps its tree to two or three levels.
+
+The builder's balance leaves whole branches well ahead of the latest
+flip-flop, so a trim after the tree delays them with ``sg13g2_buf_4``
+cells. A branch is the set of flip-flops behind one clock gate, or the
+flip-flops that one leaf buffer drives directly. Each round of the trim
+measures the tree as built at both corners. The fast corner's arrivals
+are read as early arrivals in the session that holds both corners and
+are scaled by 1.05/0.95 to the late arrival that the clock report reads.
+The trim threshold is 0.35 ns at the slow corner and 0.175 ns at the
+fast corner, 70% of each skew target of Table 20. A branch whose
+earliest flip-flop leads the ceiling by more than the threshold at
+either corner gets one buffer, ahead of its clock gate or between its
+leaf buffer and its own flip-flops. A buffer ahead of the leaf buffer
+itself would also delay the lower buffers that it drives. The ceiling
+starts at the latest flip-flop as the builder left it. It rises with the
+earliest flip-flop to at most 85% of the skew target above it, and never
+past the insertion target less 0.2 ns (slow) or 0.1 ns (fast). A branch
+keeps its clock when the latest flip-flop that the buffer would delay
+would then pass the ceiling at either corner, taken with the largest
+delay of the buffers already placed. Up to six rounds run.
+
+The trim cannot take out all of the fast corner's spread. The tree's
+spread is mostly wire between the die centre and its edges. The
+earliest flip-flops are the window read capture rows beside the macro
+pins near the centre of the die, and the latest are the ingress port
+flip-flops along the north edge, whose leaf buffers receive the clock
+about 0.28 ns later at the fast corner. A trim buffer's delay is about
+2.8 times as long at the slow corner with ageing as at the fast corner,
+while the wire-dominated spread of the tree is only about twice as long.
+A buffer that brings a centre branch up to the fast threshold therefore
+takes it past the slow ceiling. Those branches keep their clock, and
+they set the spread that remains at the fast corner.
 
 The window read path binds (section 13), while the macro inputs have
 about 5 ns to spare, so every macro clock is advanced. The builder
@@ -1313,11 +1340,28 @@ Every trunk carries the non-default rule ``clock_trunk_2x`` of 0.40 um
 width and 0.42 um spacing on Metal4 and Metal5, twice the kit's minimum
 width (0.20 um) and spacing (0.21 um) on those layers, and global
 routing keeps trunks on those two layers. A trunk segment is any wire of
-a trunk net, and it must lie on Metal4 or Metal5 at the rule's width. A
-cell pin on Metal1 is reached by a stack of Via1 to Via3, whose landing
-pads on Metal2 and Metal3 may be at most 1.0 um long on each side and lie
+a trunk net, and it must lie on Metal4 or Metal5 at the rule's width and
+at least 0.42 um from every shape of another net on its layer. A cell
+pin on Metal1 is reached by a stack of Via1 to Via3, whose landing pads
+on Metal2 and Metal3 may be at most 1.0 um long on each side and lie
 within 1.0 um of the pin. The project's trunk report counts those pads
-apart and fails on every other wire of a trunk net.
+apart and fails on every other wire of a trunk net. It runs on the
+database of the trunk stage and on the final one.
+
+The trunks are routed in a stage of their own after global routing. In
+that stage every other signal net is set aside, and the router takes
+each trunk on Metal4 and Metal5 alone to its buffers' pins by via
+stacks. The full route then holds the trunks. A held trunk is marked
+special, and its shapes are copied as special wires, so that the router
+reads them as obstructions and writes nothing back to the net. The
+copies on Metal4 and Metal5 are grown by the rule's extra spacing of
+0.21 um, which keeps other nets 0.42 um from the trunk rather than the
+LEF's 0.21 um. Regular wiring marked FIXED does not hold a trunk: the
+router reads it at the layer's default width and can still rip it.
+Trunks held that way came out of a full route on the global route of run
+r03 with 15 trunk nets unrouted and 48 segments closer than 0.21 um to
+other nets (noia-PPD Runs, runs r07 and r09). A held trunk also gives up
+its global route, since the router stops on a special net that has one.
 
 Hold is repaired after the tree, one corner a session, as sign-off
 judges it: first the fast corner with 5% OCV and no ageing, then the
@@ -1400,8 +1444,8 @@ against sign-off's -0.785 ns, -0.086 ns and 353, and 19 slew pins at the
 fast corner on both. The flow's mode leaves the scan enable free, so a
 scan flip-flop's setup is the worse of its two enable states, which
 makes the flow about 0.16 ns more pessimistic on the worst endpoints.
-A repair stage on the routed design was tried in runs r04 and r05 and
-is not part of the flow (noia-PPD Runs).
+The stage after detailed routing repairs the design on this extraction
+(section 13.4).
 
 13.3 Clock tree figures
 -----------------------
@@ -1461,6 +1505,31 @@ report on its database with global route parasitics
    ``reg_clk`` skew            0.006     0.004
    Hold buffers                1,067     1,067
    ==========================  ========  ========
+
+13.4 Repair on the routed design
+--------------------------------
+
+Detailed routing moves wires that global routing placed, so the ECO
+stage between detailed routing and fill repairs the routed database on
+the kit's extraction. Each round extracts a copy of the database in a
+session of its own, since extraction rewrites the wires that it reads,
+and reads the slow and fast copies of the SPEF. It then repairs, in this
+order:
+
+1. slew and capacitance with a 10% margin, with the slow role's derates;
+2. setup with a 0.05 ns margin, by sizing cells up, swapping pins and
+   adding buffers;
+3. hold with a 0.03 ns margin, with the fast role's derates and no
+   ageing, where the delay cells are allowed.
+
+The new and resized cells are legalized alone, with every other cell
+locked in place. Every net with a pin that changed, moved or was
+reconnected loses its wires and is routed again, globally and then in
+detail with the trunks held, and antennas are repaired. The round is
+judged on a new extraction. The rounds stop when one finds nothing to
+repair, when one leaves more misses than it found, or after three
+rounds, and the stage writes a table of the misses before and after each
+round.
 
 14. Power
 =========

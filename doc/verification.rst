@@ -288,7 +288,10 @@ of them on the final database and netlist.
    Clock tree             ``flow/report_clock.tcl``         three delay cells behind one clock gate
                                                             (``tests/cases/clock_late_gate.tcl``)
    Clock trunks           ``flow/report_trunks.tcl``        the routed clock of a stock flow run
-                                                            (``tests/cases/trunks_gcd.sh``)
+                                                            (``tests/cases/trunks_gcd.sh``), and a
+                                                            foreign wire 0.25 um beside a trunk of
+                                                            a rerouted run
+                                                            (``tests/cases/trunks_spacing.tcl``)
    =====================  ================================  ==========================================
 
 The scan shift simulation runs the gate netlist under Verilator with
@@ -301,9 +304,16 @@ register reads, and fails if ``egr_valid``, ``egr_frame``, ``egr_spe``,
 ``egr_count`` or ``reg_ack`` is unknown after reset, or ``reg_rdata``
 while ``reg_ack`` is high. The trunk report counts as trunks the clock
 nets with no clock pin among their loads, and fails on any trunk wire off
-Metal4 and Metal5 or narrower than twice the layer's minimum width. Only a
-landing pad on Metal2 or Metal3 of at most 1.0 um within 1.0 um of a pin
-of the net is counted apart (specification 13.1). The clock report
+Metal4 and Metal5, narrower than twice the layer's minimum width, or
+closer than twice the layer's minimum spacing to a shape of another net on
+its layer (wires, vias, power straps, macro pins and obstructions, block
+obstructions and ports). Only a landing pad on Metal2 or Metal3 of at
+most 1.0 um within 1.0 um of a pin of the net is counted apart
+(specification 13.1). It runs on the trunk stage's database and on the
+final one. The spacing case adds the foreign wire to the gcd run whose
+trunks were rerouted on Metal4 and Metal5, and passes only when the
+spacing failures rise above those of the unmodified database and the
+layer and width failures do not. The clock report
 measures the tree after hold repair, one corner a session, against the
 targets of specification 13.1 (insertion, skew, gate-to-register skew,
 macro lead, depth and hold buffers).
