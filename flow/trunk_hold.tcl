@@ -4,15 +4,17 @@
 # ==============================================================================
 
 # The detailed router reads regular wiring marked FIXED at the layer's
-# default width and can still rip it. A special net it leaves alone: it
-# reads the net's special wires as obstructions and never writes the net
-# back. A held trunk is therefore marked special and given special wires
-# that copy its routed shapes, while its own wiring stays in the database
-# untouched. Its Metal4 and Metal5 shapes are copied grown by the rule's
-# extra spacing, so that other nets keep the rule's spacing from the trunk
-# and not the LEF's. Its global route goes, since the router stops on a
-# special net's guides. Its pins stay regular: the router crashed writing
-# access points back to special pins (signal 11 in dbITerm::setAccessPoint).
+# default width and can still rip it. A special net it does not route: it
+# reads the net's special wires as obstructions. A held trunk is therefore
+# marked special and given special wires that copy its routed shapes. The
+# router still destroys the wiring of every net when it writes back, so the
+# trunk's own wiring is detached from the net while the router runs and
+# attached again afterwards. The copies on Metal4 and Metal5 are grown by
+# the rule's extra spacing, so that other nets keep the rule's spacing from
+# the trunk and not the LEF's. A held trunk's global route goes, since the
+# router stops on a special net's guides. Its pins stay regular: the
+# router crashed writing access points back to special pins (signal 11 in
+# dbITerm::setAccessPoint).
 
 # ------------------------------------------------------------------------------
 #  Trunk nets
@@ -58,6 +60,8 @@ proc trunk_extra_spacing {} {
 # ------------------------------------------------------------------------------
 #  Hold and release
 # ------------------------------------------------------------------------------
+set held_wires [dict create]
+
 proc hold_trunks {nets} {
     set extra  [trunk_extra_spacing]
     set shapes 0
@@ -99,6 +103,8 @@ proc hold_trunks {nets} {
         }
         $net clearGuides
         $net setSpecial
+        dict set ::held_wires [$net getName] $wire
+        $wire detach
     }
     puts "trunks held: [llength $nets] nets, $shapes shapes"
 }
@@ -110,6 +116,13 @@ proc release_trunks {nets} {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            error "trunk_hold.tcl: held trunk [$net getName] came back with wires of its own"
+        }
+        if {[dict exists $::held_wires [$net getName]]} {
+            [dict get $::held_wires [$net getName]] attach $net
+            dict unset ::held_wires [$net getName]
+        }
         if {[$net getWire] eq "NULL"} {
             lappend missing [$net getName]
         }
