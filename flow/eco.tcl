@@ -11,6 +11,7 @@ load_checkpoint $build_dir/11_route.odb 1
 set block  [ord::get_db_block]
 set trunks [trunk_nets]
 set table  $report_dir/11_eco_rounds.txt
+hold_trunks $trunks
 
 # Routed slews need no allowance for routing any more; the hold margin is
 # the one that left nothing at sign-off on this kit.
@@ -25,16 +26,23 @@ set eco_setup_moves        sizeup,swap,buffer
 # Extraction rewrites the wires that it reads and drops the router's
 # patches, which the next detailed route then rejects (DRT-1010), so each
 # round is extracted from a copy of the database in a session of its own.
-# Each corner reads its copy of the extraction, as sign-off does. The slow
+# The trunks are held through the whole stage and attached only for that
+# copy: an unheld trunk lost its wires between two rounds. The placement
+# estimates stand for the nets that a repair adds, which the extraction
+# does not know. Each corner reads its copy of the extraction, as sign-off
+# does. The slow
 # role's derates (ageing) stand for slew, capacitance and setup, the fast
 # role's (unaged) for hold.
 proc read_routed_parasitics {name} {
-    global build_dir
+    global build_dir trunks
     set spef $build_dir/$name.spef
+    release_trunks $trunks
     write_db $build_dir/$name.odb
+    hold_trunks $trunks
     exec env EXTRACT_INPUT=$build_dir/$name.odb EXTRACT_SPEF=$spef \
         openroad -no_init -no_splash -exit flow/extract_db.tcl >& $build_dir/$name.log
     file delete $build_dir/$name.odb
+    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
@@ -172,18 +180,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             if {!$moved && $net_name eq $old_name} {
                 continue
             }
-            foreach changed [list $net_name $old_name] {
-                if {$changed eq ""} {
+            foreach touched [list $net_name $old_name] {
+                if {$touched eq ""} {
                     continue
                 }
-                set net [$block findNet $changed]
+                set net [$block findNet $touched]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
                     continue
                 }
                 if {$net in $trunks} {
-                    error "eco.tcl: changed cell $name sits on trunk $changed"
+                    error "eco.tcl: changed cell $name sits on trunk $touched"
                 }
-                dict set reroute $changed $net
+                dict set reroute $touched $net
             }
         }
     }
@@ -194,7 +202,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion_$round.rpt
 
-    hold_trunks $trunks
     clear_pin_access
     detailed_route \
         -droute_end_iter $route_end_iteration \
@@ -210,7 +217,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             -or_seed 42 \
             -verbose 1
     }
-    release_trunks $trunks
 
     set previous $figures
     read_routed_parasitics 11_eco_$round
@@ -222,6 +228,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 }
 close $handle
+release_trunks $trunks
 
 # ------------------------------------------------------------------------------
 #  Reports and checkpoint
