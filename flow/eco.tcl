@@ -160,7 +160,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             $inst setPlacementStatus [lindex [dict get $before $name] 3]
         }
     }
-    check_placement -verbose
 
     # Nets of changed, moved or reconnected cells lose their wires and are
     # routed again.
@@ -229,6 +228,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 close $handle
 release_trunks $trunks
+
+# The held trunks' copies count as blockages to the placement check, which
+# therefore runs once they are gone.
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 #  Reports and checkpoint
