@@ -92,6 +92,81 @@ proc table_line {handle label figures changed rerouted} {
     puts "eco: $line"
 }
 
+# Drivers of the nets that the extraction reads over the slew limit.
+# Repair judges a net that it touches on placement estimates, which read
+# some of these detoured nets as clean, so a driver that repair leaves as
+# it was is sized up one step afterwards.
+proc slew_drivers {file} {
+    set block [ord::get_db_block]
+    report_check_types -max_slew -violators > $file
+    set drivers [dict create]
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "eco.tcl: instance $inst_name of the slew report not found"
+        }
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+                dict set drivers [$net getName] [list [$driver getName] [[$driver getMaster] getName] \
+                    [llength [$net getITerms]]]
+            }
+        }
+    }
+    close $handle
+    return $drivers
+}
+
+proc size_up_drivers {drivers} {
+    set block [ord::get_db_block]
+    set sized 0
+    dict for {net_name entry} $drivers {
+        lassign $entry driver_name master_name loads
+        set net    [$block findNet $net_name]
+        set driver [$block findInst $driver_name]
+        if {$net eq "NULL" || $driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set on_trunk 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $::trunks} {
+                set on_trunk 1
+            }
+        }
+        if {$on_trunk} {
+            continue
+        }
+        if {[[$driver getMaster] getName] ne $master_name || [llength [$net getITerms]] != $loads} {
+            continue
+        }
+        if {![regexp {^(.*)_([0-9]+)$} $master_name -> family size]} {
+            continue
+        }
+        foreach larger {2 4 8 16} {
+            if {$larger <= $size} {
+                continue
+            }
+            set master [[ord::get_db] findMaster ${family}_$larger]
+            if {$master ne "NULL"} {
+                $driver swapMaster $master
+                incr sized
+                puts "eco: $driver_name sized up from $master_name to ${family}_$larger on $net_name"
+                break
+            }
+        }
+    }
+    return $sized
+}
+
 # Master, place, status and the net on every pin: resizing, legalization,
 # buffering and pin swaps each change one of them.
 proc instance_state {} {
@@ -133,7 +208,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     global_route -start_incremental
     set_role slow
+    set drivers [slew_drivers $report_dir/11_eco_slew_$round.txt]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    size_up_drivers $drivers
     repair_timing -setup -setup_margin $setup_margin -sequence $eco_setup_moves -skip_last_gasp
     set_role fast
     unset_dont_use $hold_delay_cells
