@@ -3,6 +3,7 @@
 #  Layer and width of every clock-trunk segment
 # ==============================================================================
 source flow/settings.tcl
+source flow/wire_patches.tcl
 
 set routed_file $::env(TRUNKS_INPUT)
 set clock_ports {clk reg_clk}
@@ -27,6 +28,12 @@ set gate_output       GCLK
 # apart; every other wire piece must lie on a trunk layer at the rule's width.
 set pad_layers        {Metal2 Metal3}
 set pad_limit_um      1.0
+
+# The router's patches, rectangles that fill a via landing to the layer's
+# minimum area, follow the landing-pad rule on Metal2 and Metal3. On Metal4
+# and Metal5 they are landings of the vias between the trunk layers or down
+# to a pin: they are counted apart and held to the rule's spacing, not to its
+# width.
 
 # ------------------------------------------------------------------------------
 #  Design
@@ -201,10 +208,14 @@ proc pin_boxes {net} {
 }
 
 proc near_pin {shape boxes reach} {
+    return [near_pin_box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $boxes $reach]
+}
+
+proc near_pin_box {x_min y_min x_max y_max boxes reach} {
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {[$shape xMin] <= $x1 + $reach && [$shape xMax] >= $x0 - $reach &&
-            [$shape yMin] <= $y1 + $reach && [$shape yMax] >= $y0 - $reach} {
+        if {$x_min <= $x1 + $reach && $x_max >= $x0 - $reach &&
+            $y_min <= $y1 + $reach && $y_max >= $y0 - $reach} {
             return 1
         }
     }
@@ -216,6 +227,7 @@ set bad_segments   0
 set all_segments   0
 set all_vias       0
 set all_pads       0
+set all_patches    0
 set unrouted       {}
 set without_rule   0
 set longest_pad    0
@@ -289,8 +301,28 @@ foreach name $trunks {
                 [expr {[llength $faults] ? "FAIL [join $faults ,]" : "ok"}]]
         }
     }
-    puts [format "NET %s clock %s cells %d rule %s doubled %s segments %d length %.1f um vias %d pads %d failing %d" \
-        $name $net_clock($name) $net_cells($name) $rule [expr {$doubled ? "yes" : "no"}] $segments [microns $length] $vias $pads $bad]
+    set patches 0
+    foreach patch [wire_patches $wire] {
+        lassign $patch layer_name x0 y0 x1 y1
+        set size [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$layer_name in $trunk_layers} {
+            incr patches
+            lappend trunk_shapes [list $name $layer_name $x0 $y0 $x1 $y1]
+            continue
+        }
+        if {$layer_name in $pad_layers && $size <= $pad_limit && [near_pin_box $x0 $y0 $x1 $y1 $boxes $pad_limit]} {
+            incr pads
+            set longest_pad [expr {max($longest_pad, $size)}]
+            continue
+        }
+        incr segments
+        incr bad
+        lappend lines [format "SEG %s %s patch %.2f x %.2f at %.2f %.2f FAIL layer" $name $layer_name \
+            [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] [microns $x0] [microns $y0]]
+    }
+    incr all_patches $patches
+    puts [format "NET %s clock %s cells %d rule %s doubled %s segments %d length %.1f um vias %d pads %d patches %d failing %d" \
+        $name $net_clock($name) $net_cells($name) $rule [expr {$doubled ? "yes" : "no"}] $segments [microns $length] $vias $pads $patches $bad]
     puts [join $lines \n]
     incr all_segments $segments
     incr all_vias     $vias
@@ -431,6 +463,12 @@ foreach net [$block getNets] {
             }
         }
     }
+    foreach patch [wire_patches $wire] {
+        lassign $patch layer_name x0 y0 x1 y1
+        if {[info exists spacing_limit($layer_name)]} {
+            check_shape $layer_name $x0 $y0 $x1 $y1 $owner "net $owner patch"
+        }
+    }
 }
 
 # special wires
@@ -564,7 +602,7 @@ set spacing_rule {}
 foreach layer_name [lsort [array names spacing_limit]] {
     lappend spacing_rule [format "%s %.2f" $layer_name [microns $spacing_limit($layer_name)]]
 }
-puts [format "spacing of %d segments checked in %.1f s: %d closer than %s um to another net" $all_segments \
+puts [format "spacing of %d segments and patches checked in %.1f s: %d closer than %s um to another net" [expr {$all_segments + $all_patches}] \
     [expr {([clock milliseconds] - $spacing_start) / 1000.0}] $close_segments [join $spacing_rule {, }]]
 foreach kind [lsort [array names spacing_kinds]] {
     puts [format "spacing failures by nearest %-16s %8d" $kind $spacing_kinds($kind)]
@@ -581,6 +619,7 @@ foreach via_name [lsort [array names via_count]] {
 }
 puts [format "landing pads on %s at pins: %d, longest %.2f um (counted, not failed)" [join $pad_layers /] $all_pads [microns $longest_pad]]
 puts "vias: $all_vias (counted, not failed)"
+puts "via landing patches on [join $trunk_layers /]: $all_patches (spacing checked, width not)"
 puts "trunk nets without a rule of ${width_factor}x width and spacing on [join $trunk_layers /]: $without_rule of [llength $trunks]"
 
 verdict trunks.routed [expr {[llength $unrouted] == 0}] "[llength $unrouted] trunk nets without wires [lrange $unrouted 0 4]"
@@ -588,7 +627,7 @@ verdict trunks.segments [expr {$all_segments > 0}] "$all_segments trunk segments
 verdict trunks.layers_width [expr {$bad_segments == 0}] \
     "$bad_segments of $all_segments segments off [join $trunk_layers /] or narrower than ${width_factor}x minimum width"
 verdict trunks.spacing [expr {$close_segments == 0}] \
-    "$close_segments of $all_segments segments closer than ${spacing_factor}x minimum spacing ([join $spacing_rule {, }] um) to another net on their layer"
+    "$close_segments of [expr {$all_segments + $all_patches}] segments and patches closer than ${spacing_factor}x minimum spacing ([join $spacing_rule {, }] um) to another net on their layer"
 
 if {$failures} {
     error "trunk check failed on $failures items"

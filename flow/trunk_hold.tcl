@@ -14,7 +14,10 @@
 # the trunk and not the LEF's. A held trunk's global route goes, since the
 # router stops on a special net's guides. Its pins stay regular: the
 # router crashed writing access points back to special pins (signal 11 in
-# dbITerm::setAccessPoint).
+# dbITerm::setAccessPoint). The copies include the router's patches: held
+# without them, run r09's full route laid other nets over 445 of them.
+
+source flow/wire_patches.tcl
 
 # ------------------------------------------------------------------------------
 #  Trunk nets
@@ -64,7 +67,8 @@ set held_wires [dict create]
 
 proc hold_trunks {nets} {
     set extra  [trunk_extra_spacing]
-    set shapes 0
+    set shapes  0
+    set patches 0
     set itr    [odb::dbWirePathItr]
     set path   [odb::dbWirePath]
     set piece  [odb::dbWirePathShape]
@@ -101,12 +105,24 @@ proc hold_trunks {nets} {
                 incr shapes
             }
         }
+        # The router's patches at via landings, which the path iterator
+        # skips, are held as well.
+        foreach patch [wire_patches $wire] {
+            lassign $patch layer_name x0 y0 x1 y1
+            set grow 0
+            if {[dict exists $extra $layer_name]} {
+                set grow [dict get $extra $layer_name]
+            }
+            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] \
+                [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}] STRIPE
+            incr patches
+        }
         $net clearGuides
         $net setSpecial
         dict set ::held_wires [$net getName] $wire
         $wire detach
     }
-    puts "trunks held: [llength $nets] nets, $shapes shapes"
+    puts "trunks held: [llength $nets] nets, $shapes shapes, $patches patches"
 }
 
 proc release_trunks {nets} {

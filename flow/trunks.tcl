@@ -65,4 +65,4 @@ if {[file size $report_dir/10_trunks_drc.rpt] > 0} {
 }
 puts "trunk pass: every trunk routed, no violations"
 
-write_db $build_dir/10_trunks.odb
+write_db $build_dir/10_trunks_pass.odb
