@@ -334,36 +334,39 @@ trunks-case:
 	@grep -q 'trunk check failed' $(GCD_CASE)/trunks.log
 	@echo "report_trunks rejects the stock gcd clock"
 
-# The rerouted gcd with one foreign wire 0.25 um beside a trunk. Its own
-# landing stubs on Metal2 and Metal3 already fail, so the case counts failing
-# segments against the unmodified database.
+# The rerouted gcd with one foreign wire 0.25 um beside a trunk, and again
+# with a foreign patch alone (a RECT of a wire, which the path iterator
+# skips). Its own landing stubs on Metal2 and Metal3 already fail, so each
+# case counts failing segments against the unmodified database.
+SPACING_KINDS := wire patch
+
 trunks-spacing-case:
 	@mkdir -p $(GCD_CASE)
 	@bash tests/cases/trunks_gcd.sh rule $(GCD_CASE) > $(GCD_CASE)/gcd_rule.log 2>&1 \
 	    || { tail -n 30 $(GCD_CASE)/gcd_rule.log; echo "gcd run failed"; exit 1; }
-	@CASE_INPUT=$(GCD_RULE) CASE_OUTPUT=$(GCD_CASE)/spacing.odb $(OPENROAD) tests/cases/trunks_spacing.tcl \
-	    > $(GCD_CASE)/spacing.log 2>&1 || { tail -n 30 $(GCD_CASE)/spacing.log; echo "spacing case not built"; exit 1; }
-	@grep '^case_spacing' $(GCD_CASE)/spacing.log
 	@TRUNKS_INPUT=$(GCD_RULE) TRUNKS_CLOCKS=clk $(OPENROAD) flow/report_trunks.tcl > $(GCD_CASE)/trunks_rule.log 2>&1 || true
-	@if TRUNKS_INPUT=$(GCD_CASE)/spacing.odb TRUNKS_CLOCKS=clk $(OPENROAD) flow/report_trunks.tcl \
-	    > $(GCD_CASE)/trunks_spacing.log 2>&1; then \
-	    cat $(GCD_CASE)/trunks_spacing.log; \
-	    echo "report_trunks passed the foreign wire"; \
-	    exit 1; \
-	fi
-	@grep -q 'trunk check failed' $(GCD_CASE)/trunks_spacing.log
-	@grep '^FAIL trunks.spacing' $(GCD_CASE)/trunks_spacing.log
 	@count() { sed -n "s/^[A-Z]* trunks\.$$1: \([0-9][0-9]*\) of .*/\1/p" $$2; }; \
+	for kind in $(SPACING_KINDS); do \
+	    CASE_KIND=$$kind CASE_INPUT=$(GCD_RULE) CASE_OUTPUT=$(GCD_CASE)/spacing_$$kind.odb $(OPENROAD) tests/cases/trunks_spacing.tcl \
+	        > $(GCD_CASE)/spacing_$$kind.log 2>&1 || { tail -n 30 $(GCD_CASE)/spacing_$$kind.log; echo "spacing case $$kind not built"; exit 1; }; \
+	    grep '^case_spacing' $(GCD_CASE)/spacing_$$kind.log; \
+	    log=$(GCD_CASE)/trunks_spacing_$$kind.log; \
+	    if TRUNKS_INPUT=$(GCD_CASE)/spacing_$$kind.odb TRUNKS_CLOCKS=clk $(OPENROAD) flow/report_trunks.tcl > $$log 2>&1; then \
+	        cat $$log; echo "report_trunks passed the foreign $$kind"; exit 1; \
+	    fi; \
+	    grep -q 'trunk check failed' $$log || { tail -n 30 $$log; echo "report_trunks stopped before its verdict"; exit 1; }; \
+	    grep '^FAIL trunks.spacing' $$log || { echo "no spacing verdict for the foreign $$kind"; exit 1; }; \
 	    base_space=$$(count spacing $(GCD_CASE)/trunks_rule.log); \
 	    base_width=$$(count layers_width $(GCD_CASE)/trunks_rule.log); \
-	    case_space=$$(count spacing $(GCD_CASE)/trunks_spacing.log); \
-	    case_width=$$(count layers_width $(GCD_CASE)/trunks_spacing.log); \
-	    echo "failing segments, unmodified and case: spacing $$base_space $$case_space, layers_width $$base_width $$case_width"; \
+	    case_space=$$(count spacing $$log); \
+	    case_width=$$(count layers_width $$log); \
+	    echo "$$kind: failing segments, unmodified and case: spacing $$base_space $$case_space, layers_width $$base_width $$case_width"; \
 	    [ -n "$$base_space" ] && [ -n "$$base_width" ] && [ -n "$$case_space" ] && [ -n "$$case_width" ] \
 	        || { echo "trunk report verdict lines missing"; exit 1; }; \
-	    [ $$case_space -gt $$base_space ] || { echo "the foreign wire added no spacing failure"; exit 1; }; \
-	    [ $$case_width -le $$base_width ] || { echo "the case added layer or width failures"; exit 1; }
-	@echo "report_trunks rejects the foreign wire beside a trunk"
+	    [ $$case_space -gt $$base_space ] || { echo "the foreign $$kind added no spacing failure"; exit 1; }; \
+	    [ $$case_width -le $$base_width ] || { echo "the foreign $$kind added layer or width failures"; exit 1; }; \
+	    echo "report_trunks rejects the foreign $$kind beside a trunk"; \
+	done
 
 early: stitch
 	signoff run $(SIGNOFF) --early $(BUILD)/8_stitch.odb

@@ -19,6 +19,8 @@ set eco_rounds             3
 set eco_slew_margin        10
 set eco_hold_margin        0.03
 set eco_setup_moves        sizeup,swap,buffer
+set eco_slew_buffer        sg13g2_buf_4
+set eco_buffers            0
 
 # ------------------------------------------------------------------------------
 #  Procedures
@@ -95,7 +97,8 @@ proc table_line {handle label figures changed rerouted} {
 # Drivers of the nets that the extraction reads over the slew limit.
 # Repair judges a net that it touches on placement estimates, which read
 # some of these detoured nets as clean, so a driver that repair leaves as
-# it was is sized up one step afterwards.
+# it was is sized up one step afterwards, or buffered where it is the
+# largest of its family.
 proc slew_drivers {file} {
     set block [ord::get_db_block]
     report_check_types -max_slew -violators > $file
@@ -151,18 +154,32 @@ proc size_up_drivers {drivers} {
         if {![regexp {^(.*)_([0-9]+)$} $master_name -> family size]} {
             continue
         }
+        set larger_master ""
         foreach larger {2 4 8 16} {
             if {$larger <= $size} {
                 continue
             }
             set master [[ord::get_db] findMaster ${family}_$larger]
             if {$master ne "NULL"} {
-                $driver swapMaster $master
-                incr sized
-                puts "eco: $driver_name sized up from $master_name to ${family}_$larger on $net_name"
+                set larger_master $master
                 break
             }
         }
+        if {$larger_master ne ""} {
+            $driver swapMaster $larger_master
+            incr sized
+            puts "eco: $driver_name sized up from $master_name to [$larger_master getName] on $net_name"
+            continue
+        }
+        # The largest of its family (run r09: a clock gate's enable behind
+        # sg13g2_nor2_2) gets a buffer beside it that drives the net.
+        lassign [$driver getLocation] x y
+        incr ::eco_buffers
+        insert_buffer -net [get_nets $net_name] -buffer_cell $::eco_slew_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_slew_buf_$::eco_buffers -net_name eco_slew_net_$::eco_buffers
+        incr sized
+        puts "eco: $driver_name ($master_name, the largest of its family) buffered by $::eco_slew_buffer on $net_name"
     }
     return $sized
 }

@@ -1,6 +1,6 @@
 # ==============================================================================
 #  trunks_spacing.tcl
-#  Foreign wire 0.25 um beside a clock trunk
+#  Foreign wire, or foreign patch alone, 0.25 um beside a clock trunk
 # ==============================================================================
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
@@ -35,11 +35,18 @@ if {$longest == 0} {
 }
 lassign $trunk trunk_net layer x0 y0 x1 y1
 
-# New net with a 2 um minimum-width wire along the middle of the segment,
-# its edge 0.25 um from the trunk's edge.
+# New net beside the middle of the segment, its edge 0.25 um from the
+# trunk's edge: a 2 um minimum-width wire, or with CASE_KIND=patch a single
+# point with a 0.4 um square patch (a RECT of the wire, which the path
+# iterator skips).
+set kind      wire
+if {[info exists ::env(CASE_KIND)]} {
+    set kind $::env(CASE_KIND)
+}
 set gap       250
 set half      [expr {[$layer getWidth] / 2}]
 set reach     1000
+set side      400
 set net       [odb::dbNet_create $block case_spacing]
 set wire      [odb::dbWire_create $net]
 set encoder   [odb::dbWireEncoder]
@@ -47,17 +54,27 @@ $encoder begin $wire
 $encoder newPath $layer ROUTED
 if {$x1 - $x0 > $y1 - $y0} {
     set middle [expr {($x0 + $x1) / 2}]
-    set track  [expr {$y1 + $gap + $half}]
-    $encoder addPoint [expr {$middle - $reach}] $track
-    $encoder addPoint [expr {$middle + $reach}] $track
+    if {$kind eq "patch"} {
+        $encoder addPoint $middle [expr {$y1 + $gap}]
+        $encoder addRect 0 0 $side $side
+    } else {
+        set track [expr {$y1 + $gap + $half}]
+        $encoder addPoint [expr {$middle - $reach}] $track
+        $encoder addPoint [expr {$middle + $reach}] $track
+    }
 } else {
     set middle [expr {($y0 + $y1) / 2}]
-    set track  [expr {$x1 + $gap + $half}]
-    $encoder addPoint $track [expr {$middle - $reach}]
-    $encoder addPoint $track [expr {$middle + $reach}]
+    if {$kind eq "patch"} {
+        $encoder addPoint [expr {$x1 + $gap}] $middle
+        $encoder addRect 0 0 $side $side
+    } else {
+        set track [expr {$x1 + $gap + $half}]
+        $encoder addPoint $track [expr {$middle - $reach}]
+        $encoder addPoint $track [expr {$middle + $reach}]
+    }
 }
 $encoder end
 
-puts [format "case_spacing on %s %.3f um beside %s at %.2f %.2f" [$layer getName] \
+puts [format "case_spacing %s on %s %.3f um beside %s at %.2f %.2f" $kind [$layer getName] \
     [ord::dbu_to_microns $gap] $trunk_net [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
 write_db $::env(CASE_OUTPUT)
