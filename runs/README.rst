@@ -35,4 +35,7 @@ layout, and DRC is the kit's deck on the GDS.
                                                                                                             met; 106 slew pins, die over
    r08    a018af2     sign-off    +0.303            0.000      -0.002     0          0         1,394,885   outline kept; 29 slew pins,
                                                                                                             one hold miss of 1.6 ps
+   r09    a018af2     sign-off    not read          not read   not read   0          not read  1,404,144   trunks held without their
+                      (partial)                                                                     patches: 100 shorts, 525
+                                                                                                            routing markers
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
