@@ -1344,9 +1344,14 @@ a trunk net, and it must lie on Metal4 or Metal5 at the rule's width and
 at least 0.42 um from every shape of another net on its layer. A cell
 pin on Metal1 is reached by a stack of Via1 to Via3, whose landing pads
 on Metal2 and Metal3 may be at most 1.0 um long on each side and lie
-within 1.0 um of the pin. The project's trunk report counts those pads
-apart and fails on every other wire of a trunk net. It runs on the
-database of the trunk stage and on the final one.
+within 1.0 um of the pin. The router's patches, rectangles that fill a
+via landing to the layer's minimum area, are wires of the net too: on
+Metal2 and Metal3 they follow the landing-pad rule, and on Metal4 and
+Metal5 they are landings of the vias between the trunk layers or down to
+a pin, held to the rule's spacing but not to its width. The project's
+trunk report counts pads and patches apart and fails on every other wire
+of a trunk net. It runs on the database of the trunk stage and on the
+final one.
 
 The trunks are routed in a stage of their own after global routing. In
 that stage every other signal net is set aside, and the router takes
@@ -1362,6 +1367,18 @@ Trunks held that way came out of a full route on the global route of run
 r03 with 15 trunk nets unrouted and 48 segments closer than 0.21 um to
 other nets (noia-PPD Runs, runs r07 and r09). A held trunk also gives up
 its global route, since the router stops on a special net that has one.
+The copies include the router's patches, which the database's path
+iterator skips and which are read from the wire's own RECT entries: held
+without them in run r09, the full route laid other nets over them (100
+shorts and 525 routing markers, each between a trunk and another net).
+
+The full route's antenna rounds never see a held trunk, and the global
+route's repair judges a trunk at the layer's minimum width, half the
+rule's. The trunks' diodes therefore go in in a stage of their own after
+the trunk pass, in a session of its own, with every other net set aside
+as in the trunk pass; each round repairs and routes the trunks again (run
+r09 left ``delaynet_51_clk`` at a ratio of 207.03 on Metal4 against
+200).
 
 Hold is repaired after the tree, one corner a session, as sign-off
 judges it: first the fast corner with 5% OCV and no ageing, then the

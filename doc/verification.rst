@@ -289,8 +289,9 @@ of them on the final database and netlist.
                                                             (``tests/cases/clock_late_gate.tcl``)
    Clock trunks           ``flow/report_trunks.tcl``        the routed clock of a stock flow run
                                                             (``tests/cases/trunks_gcd.sh``), and a
-                                                            foreign wire 0.25 um beside a trunk of
-                                                            a rerouted run
+                                                            foreign wire, and a foreign patch
+                                                            alone, 0.25 um beside a trunk of a
+                                                            rerouted run
                                                             (``tests/cases/trunks_spacing.tcl``)
    =====================  ================================  ==========================================
 
@@ -308,12 +309,20 @@ Metal4 and Metal5, narrower than twice the layer's minimum width, or
 closer than twice the layer's minimum spacing to a shape of another net on
 its layer (wires, vias, power straps, macro pins and obstructions, block
 obstructions and ports). Only a landing pad on Metal2 or Metal3 of at
-most 1.0 um within 1.0 um of a pin of the net is counted apart
-(specification 13.1). It runs on the trunk stage's database and on the
-final one. The spacing case adds the foreign wire to the gcd run whose
+most 1.0 um within 1.0 um of a pin of the net is counted apart, and the
+router's patches on Metal4 and Metal5 are counted apart and held to the
+spacing only (specification 13.1). Patches, of the trunks and of every
+other net, are read from the wires' RECT entries, which the database's
+path iterator skips; before commit c90e7ca the report read only that
+iterator and so passed run r09's trunks, where sign-off's routing check
+found 525 markers beside them. It runs on the trunk stage's database and
+on the final one. The spacing case adds the foreign wire, and in a second
+database a foreign net made of one patch alone, to the gcd run whose
 trunks were rerouted on Metal4 and Metal5, and passes only when the
-spacing failures rise above those of the unmodified database and the
-layer and width failures do not. The clock report
+spacing failures of each rise above those of the unmodified database and
+the layer and width failures do not. The report of commit 101c292, which
+did not read patches, passes the patch alone (2 spacing failures, as on
+the unmodified database; the current report finds 3). The clock report
 measures the tree after hold repair, one corner a session, against the
 targets of specification 13.1 (insertion, skew, gate-to-register skew,
 macro lead, depth and hold buffers).
