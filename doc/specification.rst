@@ -1534,6 +1534,11 @@ and reads the slow and fast copies of the SPEF. It then repairs, in this
 order:
 
 1. slew and capacitance with a 10% margin, with the slow role's derates;
+   repair judges the nets that it touches on placement estimates, so the
+   driver of each net that the extraction still reads over the limit and
+   that repair left as it was is sized up one step within its family, or,
+   where it is the largest of its family, given an ``sg13g2_buf_4`` beside
+   it that drives the net;
 2. setup with a 0.05 ns margin, by sizing cells up, swapping pins and
    adding buffers;
 3. hold with a 0.03 ns margin, with the fast role's derates and no
