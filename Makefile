@@ -86,14 +86,16 @@ grt: cts
 	$(call stage,10_grt,$(BUILD)/9_cts.sha256 $(BACKEND) flow/grt.tcl,$(OPENROAD) flow/grt.tcl,$(BUILD)/10_grt.odb)
 	$(call stage,10_image,$(BUILD)/10_grt.sha256 $(SETTINGS) flow/image.tcl,PPD_IMAGE=grt $(IMAGE) flow/image.tcl,$(BUILD)/reports/10_grt_congestion.png)
 
-# The trunks are routed alone first, given their antenna diodes in a session
-# of their own, and held through the full route.
+# The trunks are routed alone first, given their antenna diodes, and routed
+# again where two of them are closer than the rule, each in a session of its
+# own, and held through the full route.
 HOLD        := flow/trunk_hold.tcl flow/wire_patches.tcl
 
 route: grt
 	$(call stage,10_trunks,$(BUILD)/10_grt.sha256 $(BACKEND) $(HOLD) flow/trunks.tcl,$(OPENROAD) flow/trunks.tcl,$(BUILD)/10_trunks_pass.odb)
-	$(call stage,10_trunk_antennas,$(BUILD)/10_trunks.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/trunk_antennas.tcl,$(OPENROAD) flow/trunk_antennas.tcl,$(BUILD)/10_trunks.odb)
-	$(call stage,11_route,$(BUILD)/10_trunk_antennas.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
+	$(call stage,10_trunk_antennas,$(BUILD)/10_trunks.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/trunk_antennas.tcl,$(OPENROAD) flow/trunk_antennas.tcl,$(BUILD)/10_trunks_diodes.odb)
+	$(call stage,10_trunk_spacing,$(BUILD)/10_trunk_antennas.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/trunk_spacing.tcl,$(OPENROAD) flow/trunk_spacing.tcl,$(BUILD)/10_trunks.odb)
+	$(call stage,11_route,$(BUILD)/10_trunk_spacing.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)
 
 # Repair on the routed extraction, in rounds that are each rerouted and
 # extracted again.

@@ -287,7 +287,7 @@ foreach name $trunks {
                 lappend faults "width"
             }
             incr segments
-            lappend trunk_shapes [list $name $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend trunk_shapes [list $name $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] segment]
             set length [expr {$length + $span}]
             if {![info exists layer_length($layer_name)]} {
                 set layer_length($layer_name) 0
@@ -307,7 +307,7 @@ foreach name $trunks {
         set size [expr {max($x1 - $x0, $y1 - $y0)}]
         if {$layer_name in $trunk_layers} {
             incr patches
-            lappend trunk_shapes [list $name $layer_name $x0 $y0 $x1 $y1]
+            lappend trunk_shapes [list $name $layer_name $x0 $y0 $x1 $y1 patch]
             continue
         }
         if {$layer_name in $pad_layers && $size <= $pad_limit && [near_pin_box $x0 $y0 $x1 $y1 $boxes $pad_limit]} {
@@ -390,7 +390,7 @@ proc check_shape {layer_name x0 y0 x1 y1 owner object} {
                 }
                 incr offenders($index)
                 if {![info exists closest($index)] || $gap2 < [lindex $closest($index) 0]} {
-                    set closest($index) [list $gap2 $object $x0 $y0]
+                    set closest($index) [list $gap2 $object $x0 $y0 $x1 $y1]
                 }
             }
         }
@@ -585,12 +585,14 @@ foreach bterm [$block getBTerms] {
 
 array set spacing_kinds {}
 foreach index [lsort -integer [array names closest]] {
-    lassign $closest($index) gap2 object x y
-    lassign $segment_box($index) x0 y0
+    lassign $closest($index) gap2 object x y x_end y_end
     set layer_name [lindex $trunk_shapes $index 1]
-    puts [format "SPACE %s %s at %.2f %.2f gap %.3f to %s at %.2f %.2f, shapes within %.2f: %d" \
-        $segment_net($index) $layer_name [microns $x0] [microns $y0] [microns [expr {sqrt($gap2)}]] \
-        $object [microns $x] [microns $y] [microns $spacing_limit($layer_name)] $offenders($index)]
+    lassign $segment_box($index) x0 y0 x1 y1
+    puts [format "SPACE %s %s %s %.2f x %.2f at %.2f %.2f gap %.3f to %s %.2f x %.2f at %.2f %.2f, shapes within %.2f: %d" \
+        $segment_net($index) $layer_name [lindex $trunk_shapes $index 6] [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] \
+        [microns $x0] [microns $y0] [microns [expr {sqrt($gap2)}]] \
+        $object [microns [expr {$x_end - $x}]] [microns [expr {$y_end - $y}]] [microns $x] [microns $y] \
+        [microns $spacing_limit($layer_name)] $offenders($index)]
     set kind [lindex $object 0]
     if {$kind in {net special}} {
         set kind "$kind [lindex $object end]"

@@ -77,4 +77,4 @@ if {$rounds && [file size $report_dir/10_trunk_antennas_drc.rpt] > 0} {
 check_placement -verbose
 puts "trunk antennas: $rounds rounds, every trunk routed"
 
-write_db $build_dir/10_trunks.odb
+write_db $build_dir/10_trunks_diodes.odb
