@@ -1376,9 +1376,11 @@ The full route's antenna rounds never see a held trunk, and the global
 route's repair judges a trunk at the layer's minimum width, half the
 rule's. The trunks' diodes therefore go in in a stage of their own after
 the trunk pass, in a session of its own, with every other net set aside
-as in the trunk pass; each round repairs and routes the trunks again (run
-r09 left ``delaynet_51_clk`` at a ratio of 207.03 on Metal4 against
-200).
+as in the trunk pass (run r09 left ``delaynet_51_clk`` at a ratio of
+207.03 on Metal4 against 200). Each round routes again, from scratch,
+only the trunks that got a diode, with every other trunk held: a detailed
+route over the routed trunks, as run r10's diode round was, wrote back
+428 trunks in two pieces each, which sign-off's LVS check found open.
 
 Hold is repaired after the tree, one corner a session, as sign-off
 judges it: first the fast corner with 5% OCV and no ageing, then the

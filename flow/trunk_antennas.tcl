@@ -40,7 +40,43 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$violations == 0} {
         break
     }
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+    # Only the trunks that got a diode are routed again, from scratch, with
+    # every other trunk held: a detailed route over the routed trunks wrote
+    # back wires that the extraction reads as open (run r10: 429 trunks
+    # with partial parasitics, none after the trunk pass).
+    set repaired [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net in $trunks} {
+                dict set repaired [$net getName] $net
+            }
+        }
+    }
+    if {[dict size $repaired] == 0} {
+        error "trunk_antennas.tcl: repair put no diode on a trunk"
+    }
+    set held {}
+    foreach net $trunks {
+        if {![dict exists $repaired [$net getName]]} {
+            lappend held $net
+        }
+    }
+    hold_trunks $held
+    dict for {name net} $repaired {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "trunk antennas: $name routed again with its diodes"
+    }
     # Diodes are new cells: their pins need access points, and the other
     # nets that they sit beside keep their global routes in the guide file.
     clear_pin_access
@@ -51,6 +87,7 @@ for {set round 1} {$round <= 2} {incr round} {
         -or_seed 42 \
         -verbose 1
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+    release_trunks $held
     incr rounds
 }
 check_antennas -report_file $report_dir/10_trunk_antennas.txt
