@@ -329,12 +329,9 @@ sign-off and of the hand-off.
    ======================  ============================================================================
    Item                    State
    ======================  ============================================================================
-   electrical              run r07: 106 pins over the 0.6 ns slew limit at the slow corner, worst
-                           0.78 ns, and 2 at the typical corner
-   outline                 run r07: die 2371.68 x 1481.76 um, one site column over the frozen
-                           2370.24 x 1481.76 um; the flow now keeps the frozen core
-   trunks                  run r07: 3,748 of 11,779 trunk segments off Metal4/Metal5 at the rule's
-                           width
+   LVS, routing,           run r10: 428 clock trunks in two pieces after the trunk diode round, which
+   parasitics              routed again over every routed trunk; the flow now routes again only the
+                           trunk that gets a diode (not yet run through the flow)
    leak jitter             the leak cap plan of the RTL misses every DS3 jitter limit at every leak
                            cap; the spread plan meets every limit and sweep in the model through the
                            8 Hz smoothing (make jitter at commit 8cc69b1), but no storage for its

@@ -316,7 +316,9 @@ other net, are read from the wires' RECT entries, which the database's
 path iterator skips; before commit c90e7ca the report read only that
 iterator and so passed run r09's trunks, where sign-off's routing check
 found 525 markers beside them. It runs on the trunk stage's database and
-on the final one. The spacing case adds the foreign wire, and in a second
+on the final one. It does not check that a trunk's wires connect its
+pins: run r10's trunk report passed on a layout whose 428 open trunks
+only sign-off's LVS and routing checks found. The spacing case adds the foreign wire, and in a second
 database a foreign net made of one patch alone, to the gcd run whose
 trunks were rerouted on Metal4 and Metal5, and passes only when the
 spacing failures of each rise above those of the unmodified database and

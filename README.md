@@ -20,16 +20,21 @@ and the context macro in the south-east corner. The routed view is
 
 ## Status
 
-The design is not signed off. Run r07 is the closing run: `make signoff` in
-a fresh clone of main at commit ed3f962, with the RTL of the selectable
-time-slot order. Sign-off gave `SIGNOFF FAIL`, with 24 checks passed.
-Setup, hold, the clock tree, antennas, DRC, LVS, IR drop and power all pass.
-The remaining misses are 106 pins over the slew limit at the slow corner
-(electrical), a die 2,134 um2 larger than the frozen outline (goals), and
-the clock-trunk layer rule of the project's own trunk report. The checks
-antenna, slack and clocks failed only because their pending rows from run
-r03 no longer had anything to cover. Those rows are removed. Each figure
-names the run that made it (runs/README.rst).
+The design is not signed off. The latest run, r10 (runs/r10.rst), ran
+the flow of commit 9df4ef7: the trunks routed first and held with the
+router's patches, the trunk diode and trunk spacing stages, and the ECO
+on the routed extraction. In its sign-off run antenna, electrical, slack,
+clocks, IR drop, power, gate simulation and the other checks that had
+finished passed, and LVS, routing and parasitics failed on one cause:
+428 clock trunks in two pieces. The trunk diode round had routed again
+over every routed trunk, and that route wrote them back open. Commit
+f72b72a routes again only the trunk that gets a diode, with the others
+held. On run r10's trunk pass that left no trunk with partial parasitics,
+and the trunk report passed. The full flow has not been run on that
+commit yet. Since the trunks are open in run r10's layout, its timing
+figures rest on partial clock-net parasitics and are not given as
+sign-off figures. Each figure names the run that made it
+(runs/README.rst), and `signoff/pending` lists each miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,28 +45,30 @@ names the run that made it (runs/README.rst).
 | Throughput | one word in, one out per cycle | 1.0 egress word per ingress word | r07 (bench) |
 | Size | about 31,000 cells | 39,225 logic cells; 61,140 placed cells with tree, repair, ties and scan | r07 |
 | Starting utilization | 53% | 53.00% | r07 |
-| Outline | frozen at 2370.24 x 1481.76 um (3,512,127 um2) | 2371.68 x 1481.76 um (3,514,261 um2), over by one site column | r07 |
-| Maximum transition | 0.6 ns data, 0.4 ns clock | 106 pins over at slow (worst 0.78 ns), 2 at typical | r07 |
+| Outline | frozen at 2370.24 x 1481.76 um (3,512,127 um2) | 2370.24 x 1481.76 um (3,512,126.8 um2) | r08 |
+| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over after the ECO (27 before it); sign-off electrical passes, on partial trunk parasitics | r10 |
 | Clock slew at sign-off | 150 ps at typical | 117.9 ps | r07 |
-| Clock tree | targets of specification 13.1 | met at slow and fast; 660 hold buffers after the tree | r07 |
+| Clock tree | targets of specification 13.1 | met at slow and fast: clk skew 0.236 and 0.209 ns, insertion 2.663 and 1.281 ns; 688 hold buffers | r10 |
 | Static IR drop | within 3% per rail | 0.16% (1.86 mV), 310 feed points per rail | r07 |
 | Power | not a target | 137.0 mW on the workload | r07 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | 3,748 of 11,779 trunk segments off the rule | r07 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,089 segments, 0 of 14,707 segments and patches); 428 trunks open in the layout (LVS) | r10 |
 | Scan | 8 chains, balanced within 10% | 8 chains of 1,532 to 1,533, 2 lockup latches; shift simulation passes | r07 |
-| DRC, LVS, antennas | clean | clean | r07 |
+| DRC, LVS, antennas | clean | antennas clean; LVS and routing fail on the 428 open trunks | r10 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | r07 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r07 |
 | Pointer jitter | the standard's limits | every test sequence misses its DS3 limit | `make jitter`, 1758ae3 |
 
 Closed since run r03: setup and hold (-0.785 and -0.086 ns before), the
 clock slew of the `reg_clk` leaves (257 ps before), the antenna net, the
-mutation score, and the estimates, which now agree with sign-off (runs
-r06 and r07). Run r08, with the flow of this commit, keeps the frozen
-outline and cuts the slew misses to 29, but misses hold by 1.6 ps on one
-window data input, and its tree misses the clock report's skew target
-by 5 ps at slow. Open: the slew limit, that hold miss, the clock skew,
-the trunk rule and the pointer jitter, each in `signoff/pending` with its
-figure and cause.
+mutation score, and the estimates, which agree with sign-off (runs r06
+and r07). Run r08 kept the frozen outline. Since run r08, the clock
+report's skew targets are met at both corners (0.505 and 0.313 ns before,
+runs r09 and r10), the trunk report passes (3,667 of 11,532 segments off
+the rule before), and the ECO stage on the routed extraction clears the
+slew and hold misses of the routed design (27 slew pins and -0.006 ns
+hold before it in run r10). Open: the 428 open trunks of run r10, with
+their fix not yet run through the flow, and the pointer jitter, each in
+`signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
