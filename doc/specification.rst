@@ -1381,6 +1381,9 @@ as in the trunk pass (run r09 left ``delaynet_51_clk`` at a ratio of
 only the trunks that got a diode, with every other trunk held: a detailed
 route over the routed trunks, as run r10's diode round was, wrote back
 428 trunks in two pieces each, which sign-off's LVS check found open.
+A last trunk stage measures the spacing between trunks, wires and
+patches, and routes again, alone and with the other trunks held at the
+rule's spacing, one trunk of each pair closer than 0.42 um.
 
 Hold is repaired after the tree, one corner a session, as sign-off
 judges it: first the fast corner with 5% OCV and no ageing, then the

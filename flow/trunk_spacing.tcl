@@ -8,9 +8,12 @@ source flow/trunk_hold.tcl
 source flow/pin_access.tcl
 load_checkpoint $build_dir/10_trunks_diodes.odb 1
 
-# The router holds two wires of the trunk rule to the LEF's spacing in some
-# places: run r10's trunk pass left seven trunk segments 0.32 to 0.36 um
-# from another trunk on Metal4 and Metal5, against the rule's 0.42 um. Of
+# The router can hold two wires of the trunk rule to the LEF's spacing:
+# run r10's trunk diode round, which routed over every routed trunk, left
+# seven trunk segments 0.32 to 0.36 um from another trunk on Metal4 and
+# Metal5, against the rule's 0.42 um. The diode round now routes only the
+# trunks that get a diode, and on run r10's trunk pass this stage then
+# found no pair; it stays as the guard of the rule's spacing. Of
 # each such pair one trunk loses its wires and is routed again, alone,
 # while every other trunk is held with its copies grown by the rule's
 # extra spacing, so that the router keeps the rule's spacing from them.

@@ -38,4 +38,7 @@ layout, and DRC is the kit's deck on the GDS.
    r09    a018af2     sign-off    not read          not read   not read   0          not read  1,404,144   trunks held without their
                       (partial)                                                                     patches: 100 shorts, 525
                                                                                                             routing markers
+   r10    a018af2     sign-off    not given         not given  not given  0          DRC_R10   not read    428 trunks open after the trunk
+                                                                                                            diode round; patches held,
+                                                                                                            trunk report and ECO clean
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
