@@ -174,7 +174,7 @@ these feed points.
    ==============================  ==========  ===============  ===============
    Analysis                        Power       VDD              VSS
    ==============================  ==========  ===============  ===============
-   sign-off, run r07               137.0 mW    1.86 mV (0.16%), worst rail
+   sign-off, run r07, worst rail   137.0 mW    1.86 mV (0.16%)  -
    hand-off, slow corner, 1.08 V   default     2.11 mV (0.20%)  2.22 mV (0.21%)
    hand-off, fast corner, 1.32 V   default     2.46 mV (0.19%)  2.61 mV (0.20%)
    ==============================  ==========  ===============  ===============

@@ -18,27 +18,27 @@ layout, and DRC is the kit's deck on the GDS.
                                                                                                             enables found; RTL pipelined
    r02a   0c79c78     placement   -0.537            -6.696     -0.596      not run    not run   943,956     window read from macro (1, 2)
    r02b   0c79c78     placement   +0.661            0.000      -0.596      not run    not run   943,956     capture moved beside its macro
-   r03a   e8f42e0     global      not timed         not timed  not timed  3,095      not run   not timed   channel blockages, three rounds
+   r03a   e8f42e0     global      not timed         not timed  not timed   3,095      not run   not timed   channel blockages, three rounds
                       route
-   r03b   e8f42e0     global      not timed         not timed  not timed  3,323      not run   not timed   with routability-driven placement
+   r03b   e8f42e0     global      not timed         not timed  not timed   3,323      not run   not timed   with routability-driven placement
                       route
-   r03    e8f42e0     sign-off    -3.807            not read   -0.998     0          0         1,470,811   lockup crossing unbounded,
+   r03    e8f42e0     sign-off    -3.807            not read   -0.998      0          0         1,470,811   lockup crossing unbounded,
                                                                                                             estimates missed slews
-   r03b   e8f42e0     sign-off    -0.785            -8.890     -0.086     0          0         1,470,811   layout of r03 with the scan
-                      (partial)                                                                     exceptions and latch allowance
-   r04    e8f42e0     sign-off    -6.674            not read   -0.075     0          not run   not read    repair on the routed design;
-                      (partial)                                                                     unsized new nets, taken out
-   r05    e8f42e0     repair      +0.040 (est.)     0.000      +0.007     GRT-0232   not run   not read    estimates too fast; stopped
-   r06    e8f42e0     global      -0.148 (est.)     -0.305     +0.030     0          not run   1,496,381   the kit's parasitics in the
+   r03b   e8f42e0     sign-off    -0.785            -8.890     -0.086      0          0         1,470,811   layout of r03 with the scan
+                      (partial)                                                                             exceptions and latch allowance
+   r04    e8f42e0     sign-off    -6.674            not read   -0.075      0          not run   not read    repair on the routed design;
+                      (partial)                                                                             unsized new nets, taken out
+   r05    e8f42e0     repair      +0.040 (est.)     0.000      +0.007      GRT-0232   not run   not read    estimates too fast; stopped
+   r06    e8f42e0     global      -0.148 (est.)     -0.305     +0.030      0          not run   1,496,381   the kit's parasitics in the
                       route                                                                                 estimates; correlation
-   r07    a018af2     sign-off    +0.249            0.000      +0.033     0          0         1,390,090   setup, hold, clocks, antennas
+   r07    a018af2     sign-off    +0.249            0.000      +0.033      0          0         1,390,090   setup, hold, clocks, antennas
                                                                                                             met; 106 slew pins, die over
-   r08    a018af2     sign-off    +0.303            0.000      -0.002     0          0         1,394,885   outline kept; 29 slew pins,
+   r08    a018af2     sign-off    +0.303            0.000      -0.002      0          0         1,394,885   outline kept; 29 slew pins,
                                                                                                             one hold miss of 1.6 ps
-   r09    a018af2     sign-off    not read          not read   not read   0          not read  1,404,144   trunks held without their
-                      (partial)                                                                     patches: 100 shorts, 525
+   r09    a018af2     sign-off    not read          not read   not read    0          not read  1,404,144   trunks held without their
+                      (partial)                                                                             patches: 100 shorts, 525
                                                                                                             routing markers
-   r10    a018af2     sign-off    not given         not given  not given  0          DRC_R10   not read    428 trunks open after the trunk
+   r10    a018af2     sign-off    not given         not given  not given   0          611       not read    428 trunks open after the trunk
                                                                                                             diode round; patches held,
                                                                                                             trunk report and ECO clean
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================

@@ -19,7 +19,9 @@ stage from the trunk pass on ran at 9df4ef7. A second clone (run r11, at
 its full route and was stopped, since it could not finish inside the
 session; its stages equal this run's.
 
-Sign-off, as far as the session let it run:
+Sign-off gave ``SIGNOFF FAIL ppd (not signed off): 25 passed; failed:
+routing, drc, lvs, parasitics`` (the clone's pending list was still
+that of commit 101c292). Its failing checks:
 
 .. code-block:: text
 
@@ -39,7 +41,9 @@ Sign-off, as far as the session let it run:
          fail rules/Metal_Spacing/Metal4: 10; rules/Min_Area/Metal4: 211;
          rules/Min_Area/Metal5: 392, all on trunks
 
-DRC_R10_TEXT
+The kit's DRC (4,179 s) found the same trunk shapes: ``M4.b`` (Metal4
+space or notch, 0.21 um) 8, ``M4.d`` (Metal4 area 0.144 um2) 211 and
+``M5.d`` (Metal5 area) 392.
 
 Every other check that finished passed (lock, design, size, structure,
 placement, grid, crossings, equiv, bench, corners, coverage, macros,
@@ -133,4 +137,28 @@ router's pin access (7 to 8 minutes before each detailed route).
 The final reports read setup +0.188 ns and hold +0.095 ns at slow, hold
 +0.027 ns at fast, and no slew or capacitance miss.
 
-RESULT_OWN
+5. Own checks
+=============
+
+The own checks of ``tests/signoff.sh`` come after the sign-off run, which
+had not ended when the session closed, so they were run by hand on this
+run's databases, each as that script runs it:
+
+- Utilization: 53.03% (target 53% +- 1 point), aspect 1.600:1; pass.
+- Chain trace on the final database: 8 chains of 1,532 to 1,533 cells,
+  2 lockup latches, spread 0.07%; pass. Scan shift simulation of the
+  final netlist: every chain shifts without a mismatch; pass.
+- Four-state run of the final netlist: pass (18,177 ``clk`` cycles).
+- Clock report on the tree stage's database: pass at both corners, the
+  same figures as run r09 (``clk`` skew 0.236 ns at slow and 0.209 ns at
+  fast, insertion 2.663 and 1.281 ns, 688 hold buffers).
+- Trunk report: pass on the trunk stage's and on the final database, 0
+  of 12,089 segments off the rule and 0 of 14,707 segments and patches
+  closer than 0.42 um to another net. It does not check connectivity,
+  so it passed the 428 open trunks.
+- Trunk spacing case (wire and patch): pass, run at commit 3692be9.
+
+Not run in this session: the cases of the clock report, the trunk
+report's stock gcd case and the four-state run's case on this run's
+netlist; the utilization, chain and scan-shift cases passed in the CI
+run of commit 9df4ef7.

@@ -24,8 +24,7 @@ The design is not signed off. The latest run, r10 (runs/r10.rst), ran
 the flow of commit 9df4ef7: the trunks routed first and held with the
 router's patches, the trunk diode and trunk spacing stages, and the ECO
 on the routed extraction. In its sign-off run antenna, electrical, slack,
-clocks, IR drop, power, gate simulation and the other checks that had
-finished passed, and LVS, routing and parasitics failed on one cause:
+clocks, IR drop, power, gate simulation and the other checks passed, and LVS, routing, parasitics and DRC failed on one cause (`SIGNOFF FAIL ppd (not signed off): 25 passed; failed: routing, drc, lvs, parasitics`):
 428 clock trunks in two pieces. The trunk diode round had routed again
 over every routed trunk, and that route wrote them back open. Commit
 f72b72a routes again only the trunk that gets a diode, with the others
@@ -53,7 +52,7 @@ sign-off figures. Each figure names the run that made it
 | Power | not a target | 137.0 mW on the workload | r07 |
 | Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,089 segments, 0 of 14,707 segments and patches); 428 trunks open in the layout (LVS) | r10 |
 | Scan | 8 chains, balanced within 10% | 8 chains of 1,532 to 1,533, 2 lockup latches; shift simulation passes | r07 |
-| DRC, LVS, antennas | clean | antennas clean; LVS and routing fail on the 428 open trunks | r10 |
+| DRC, LVS, antennas | clean | antennas clean; LVS, routing and DRC (611 Metal4/Metal5 faults) fail on the 428 open trunks | r10 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | r07 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r07 |
 | Pointer jitter | the standard's limits | every test sequence misses its DS3 limit | `make jitter`, 1758ae3 |
