@@ -41,4 +41,6 @@ layout, and DRC is the kit's deck on the GDS.
    r10    a018af2     sign-off    not given         not given  not given   0          611       not read    428 trunks open after the trunk
                                                                                                             diode round; patches held,
                                                                                                             trunk report and ECO clean
+   r12    a018af2     sign-off    +0.209            0.000      +0.066      0          0         1,404,204   every trunk whole; fails only
+                                                                                                            on four stale pending rows
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
