@@ -76,4 +76,6 @@ if [ "$failed" -gt 0 ]; then
 fi
 echo "signoff: $verdict"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]
+
+# The verdict line goes on with the level's name and counts.
+[ "$failed" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS "* ]]
