@@ -10,12 +10,13 @@ the mapper, a flat block ``ppd`` on IHP SG13G2 at 138.24 MHz. It sits on
 the datapath spine between the line framer and the low-order demapper,
 both to its north. The die is 2370.24 x 1481.76 um, the outline fixed at
 RTL freeze (noia-PPD STS-192 Pointer Processor and Desynchronizer,
-section 12.1). Run r07 came out one site column wider (section 10). Signals use Metal1 to Metal5, the supply pins are on
+section 12.1). Signals use Metal1 to Metal5, the supply pins are on
 TopMetal1, and TopMetal2 is left to the chip.
 
-The block is not signed off. The figures below come from the routed
-database of run r07 (RTL a018af2, flow of commit ed3f962, noia-PPD Runs)
-and from the hand-off views written from it (section 9). Section 10 lists what is still open.
+The block is signed off at release 1.1. The figures below come from the
+routed database of run r13 (RTL a018af2, flow of commit 95e779b, noia-PPD
+Runs), whose sign-off gave ``SIGNOFF PASS``, and from the hand-off views
+written from it (section 9). Section 10 lists what is still open.
 
 2. Pins
 =======
@@ -128,9 +129,9 @@ synchronizers so that the reset pins reach every register. Both are 0 in
 function. Shift runs both clocks at 25 MHz with both controls at 1. The
 35 ``reg_clk`` flip-flops form one run inside a chain, with a lockup latch
 (``sg13g2_dllrq_1``) at each end of the run. Table 4 gives the chains of
-run r07 as the chain trace of its final database lists them.
+run r13 as the chain trace of its final database lists them.
 
-.. table:: Table 4. Scan chains of run r07
+.. table:: Table 4. Scan chains of run r13
 
    =====  ===========  ==============
    Chain  Flip-flops   Lockup latches
@@ -145,7 +146,7 @@ run r07 as the chain trace of its final database lists them.
    7      1533         0
    =====  ===========  ==============
 
-The chains hold 12,261 flip-flops (12,226 on ``clk``, 35 on ``reg_clk``),
+The chains hold 12,263 flip-flops (12,228 on ``clk``, 35 on ``reg_clk``),
 balanced to within 0.07%. The chip's scan router launches and captures a
 quarter of the clock period away from the block's edge.
 
@@ -174,15 +175,15 @@ these feed points.
    ==============================  ==========  ===============  ===============
    Analysis                        Power       VDD              VSS
    ==============================  ==========  ===============  ===============
-   sign-off, run r07, worst rail   137.0 mW    1.86 mV (0.16%)  -
-   hand-off, slow corner, 1.08 V   default     2.11 mV (0.20%)  2.22 mV (0.21%)
-   hand-off, fast corner, 1.32 V   default     2.46 mV (0.19%)  2.61 mV (0.20%)
+   sign-off, run r13, worst rail   140.1 mW    1.70 mV (0.14%)  -
+   hand-off, slow corner, 1.08 V   default     2.30 mV (0.21%)  2.08 mV (0.19%)
+   hand-off, fast corner, 1.32 V   default     2.70 mV (0.20%)  2.41 mV (0.18%)
    ==============================  ==========  ===============  ===============
 
 The hand-off figures are OpenROAD's own analysis (``analyze_power_grid``)
-of the run r07 database in func mode with OpenSTA's default switching
+of the run r13 database in func mode with OpenSTA's default switching
 activity, fed at the same 310 points of each rail, each 2.2 um wide
-(``make handoff-views`` at commit 5d5e6db on run r07's database). Their power and drop differ
+(``make handoff-views`` at commit 95e779b on run r13's database). Their power and drop differ
 from sign-off's, which remains the judged figure. Both stay well within
 the 3% share. A chip grid with a larger pitch raises the block's drop, and
 the analysis must then be repeated with the chip's own straps:
@@ -250,8 +251,8 @@ The SPEF files come from the kit's extraction rules, which hold one
 nominal corner, with the kit's via resistances as in the final stage.
 Capacitance is then scaled as sign-off scales it, by 1.12 at the slow
 corner and 0.88 at the fast one, with resistance as extracted. Sign-off's
-extraction of run r07 reads 896.8 pF of wire capacitance at the slow
-corner and 704.7 pF at the fast one, and each SPEF view holds 60,540
+extraction of run r13 reads 902.2 pF of wire capacitance at the slow
+corner and 708.9 pF at the fast one, and each SPEF view holds 61,426
 nets. The folder also holds two corner copies of each SPEF view
 (``ppd_slow_slow.spef`` and so on), which the final stage's extraction
 procedure writes. They are not views.
@@ -271,14 +272,14 @@ labels) and the pin order source with the LEF. OpenSTA links the netlist
 on the kit's Liberty with each SDC view, reads the SPEF of each corner,
 and times it. It then times each model in a wrapper of the block's ports
 with the SDC view's clock and port constraints. Table 8 gives the result
-on the views of run r07 (``make handoff-check`` at commit 5d5e6db).
+on the views of run r13 (``make handoff-check`` at commit 95e779b).
 
-.. table:: Table 8. Read-back of the views of run r07
+.. table:: Table 8. Read-back of the views of run r13
 
    ===========================  ================================================================
    View                         Result
    ===========================  ================================================================
-   LEF and GDS                  one cell ``ppd`` in both, outline 2371.68 x 1481.76 um in both,
+   LEF and GDS                  one cell ``ppd`` in both, outline 2370.24 x 1481.76 um in both,
                                 pin shapes equal on Metal2 (266), Metal3 (83) and TopMetal1
                                 (62), all 351 pins labelled in the GDS
    pin order source             349 rows, each at its LEF pin's centre on its layer
@@ -295,43 +296,42 @@ reader and the text check.
 9. Timing at the views
 ======================
 
-The hand-off reports time the run r07 database with each SDC view and
-the SPEF of its corner (``make handoff-views`` at commit 5d5e6db). Table 9
+The hand-off reports time the run r13 database with each SDC view and
+the SPEF of its corner (``make handoff-views`` at commit 95e779b). Table 9
 gives their summaries. Setup is judged at the slow corner and hold at
 the fast corner. The slew count is of pins over the SDC's limits.
 
-.. table:: Table 9. Timing at the views, run r07
+.. table:: Table 9. Timing at the views, run r13
 
    ========  ======  ==============  ==============  ===============  ===============
    Mode      Corner  Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)    Slew misses
    ========  ======  ==============  ==============  ===============  ===============
-   func      slow    +0.100          0.000           (not judged)     106
-   func      fast    +2.907          0.000           +0.011           0
-   shift     slow    +17.816         0.000           (not judged)     106
-   shift     fast    +18.998         0.000           +0.011           0
+   func      slow    +0.060          0.000           (not judged)     0
+   func      fast    +2.925          0.000           +0.032           0
+   shift     slow    +17.672         0.000           (not judged)     0
+   shift     fast    +18.942         0.000           +0.032           0
    ========  ======  ==============  ==============  ===============  ===============
 
-Sign-off of the same layout read setup +0.249 ns, hold +0.033 ns and 106
-slew misses at the slow corner (noia-PPD Runs, run r07). The flow's mode
+Sign-off of the same layout read setup +0.209 ns at the slow corner,
+hold +0.066 ns at the fast one and no slew miss (noia-PPD Runs, run
+r13). The flow's mode
 leaves the scan enable free and the SDC views hold it, so the two differ
 on scan flip-flops. Sign-off's figures are the judged ones. In the
-read-back wrapper, the slow func model gives the port paths +2.034 ns of
+read-back wrapper, the slow func model gives the port paths +2.177 ns of
 setup slack with the port budgets of section 3, without derates.
 
 10. Open items
 ==============
 
-The block does not yet sign off. Table 10 lists the open items of
-sign-off and of the hand-off.
+Sign-off passes. Table 10 lists the items that are still open, one
+target of the requirements that sign-off does not judge and one of the
+hand-off.
 
 .. table:: Table 10. Open items
 
    ======================  ============================================================================
    Item                    State
    ======================  ============================================================================
-   LVS, routing,           run r10: 428 clock trunks in two pieces after the trunk diode round, which
-   parasitics              routed again over every routed trunk; the flow now routes again only the
-                           trunk that gets a diode (not yet run through the flow)
    leak jitter             the leak cap plan of the RTL misses every DS3 jitter limit at every leak
                            cap; the spread plan meets every limit and sweep in the model through the
                            8 Hz smoothing (make jitter at commit 8cc69b1), but no storage for its

@@ -43,4 +43,9 @@ layout, and DRC is the kit's deck on the GDS.
                                                                                                             trunk report and ECO clean
    r12    a018af2     sign-off    +0.209            0.000      +0.066      0          0         1,404,204   every trunk whole; fails only
                                                                                                             on four stale pending rows
+   r13    a018af2     sign-off    +0.209            0.000      +0.066      0          0         1,404,204   SIGNOFF PASS, release 1.1
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
+
+``signoff.csv`` is written by ``signoff run`` and holds the main figures
+of run r13. Each later sign-off run compares its figures with it (the
+check ``record``, within 2%).

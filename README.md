@@ -9,65 +9,88 @@ justification over later frames. It is one flat block, `ppd`, on IHP SG13G2
 at 138.24 MHz under the long-life set-up (20 years at 125 C), with nine
 two-port window SRAMs and one single-port context SRAM.
 
-![Units of run r07](runs/r07_units.png)
+![Units of run r13](runs/r13_units.png)
 
-The placed cells of run r07 by unit (green ingress, yellow pointer capture,
+The placed cells of run r13 by unit (green ingress, yellow pointer capture,
 cyan window read capture, magenta read side, red aligners and egress, dark
 green loop, dark magenta registers and bridge, grey clock tree, repair and
 tie cells), with the window macros stacked on the west and east core edges
 and the context macro in the south-east corner. The routed view is
-`runs/r07_final.png`.
+`runs/r13_final.png`.
 
 ## Status
 
-The design is not signed off. The latest run, r10 (runs/r10.rst), ran
-the flow of commit 9df4ef7: the trunks routed first and held with the
-router's patches, the trunk diode and trunk spacing stages, and the ECO
-on the routed extraction. In its sign-off run antenna, electrical, slack,
-clocks, IR drop, power, gate simulation and the other checks passed, and LVS, routing, parasitics and DRC failed on one cause (`SIGNOFF FAIL ppd (not signed off): 25 passed; failed: routing, drc, lvs, parasitics`):
-428 clock trunks in two pieces. The trunk diode round had routed again
-over every routed trunk, and that route wrote them back open. Commit
-f72b72a routes again only the trunk that gets a diode, with the others
-held. On run r10's trunk pass that left no trunk with partial parasitics,
-and the trunk report passed. The full flow has not been run on that
-commit yet. Since the trunks are open in run r10's layout, its timing
-figures rest on partial clock-net parasitics and are not given as
-sign-off figures. Each figure names the run that made it
-(runs/README.rst), and `signoff/pending` lists each miss.
+Release 1.1 signs off at `ppd`. Run r13 (runs/r13.rst), `make signoff
+THREADS=8` in a fresh clone of main at commit 95e779b, gave `SIGNOFF
+PASS ppd`, and every own check of `make signoff` passed (`14 passed, 0
+failed`), the clock-trunk report included. One target of the
+requirements is still missed and is not judged by sign-off: the pointer
+jitter of the leak plan (`signoff/pending`, row `leak_jitter`). Its fix
+needs backlog storage that does not fit the ten macros and the frozen
+outline, so it waits on a change of the requirements (specification,
+section 7.6). Each figure names the run that made it (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.234 ns at slow, 1.08 V, 125 C, with end-of-life derate | setup +0.249 ns (func, slow) | r07 |
-| Hold | met at every corner | +0.033 ns (fast), +0.113 ns (slow) | r07 |
-| Register port, scan shift | 20 ns, 40 ns | met (shift setup +17.9 ns) | r07 |
-| Latency | constant, at most 384 words | 373 words, constant | r07 (bench) |
-| Throughput | one word in, one out per cycle | 1.0 egress word per ingress word | r07 (bench) |
-| Size | about 31,000 cells | 39,225 logic cells; 61,140 placed cells with tree, repair, ties and scan | r07 |
-| Starting utilization | 53% | 53.00% | r07 |
-| Outline | frozen at 2370.24 x 1481.76 um (3,512,127 um2) | 2370.24 x 1481.76 um (3,512,126.8 um2) | r08 |
-| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over after the ECO (27 before it); sign-off electrical passes, on partial trunk parasitics | r10 |
-| Clock slew at sign-off | 150 ps at typical | 117.9 ps | r07 |
-| Clock tree | targets of specification 13.1 | met at slow and fast: clk skew 0.236 and 0.209 ns, insertion 2.663 and 1.281 ns; 688 hold buffers | r10 |
-| Static IR drop | within 3% per rail | 0.16% (1.86 mV), 310 feed points per rail | r07 |
-| Power | not a target | 137.0 mW on the workload | r07 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,089 segments, 0 of 14,707 segments and patches); 428 trunks open in the layout (LVS) | r10 |
-| Scan | 8 chains, balanced within 10% | 8 chains of 1,532 to 1,533, 2 lockup latches; shift simulation passes | r07 |
-| DRC, LVS, antennas | clean | antennas clean; LVS, routing and DRC (611 Metal4/Metal5 faults) fail on the 428 open trunks | r10 |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | r07 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r07 |
+| Core clock | 7.234 ns at slow, 1.08 V, 125 C, with end-of-life derate | setup +0.209 ns (func, slow) | r13 |
+| Hold | met at every corner | +0.066 ns (fast), +0.100 ns (slow) | r13 |
+| Register port, scan shift | 20 ns, 40 ns | met (shift setup +17.714 ns) | r13 |
+| Latency | constant, at most 384 words | 373 words, constant | r13 (bench) |
+| Throughput | one word in, one out per cycle | 1.0 egress word per ingress word | r13 (bench) |
+| Size | about 31,000 cells | 39,225 logic cells; 61,998 placed cells with tree, repair, ties and scan | r13 |
+| Starting utilization | 53% | 53.03% | r13 |
+| Outline | frozen at 2370.24 x 1481.76 um (3,512,127 um2) | 2370.24 x 1481.76 um (3,512,126.8 um2) | r13 |
+| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over (29 before the ECO stage) | r13 |
+| Clock slew at sign-off | 150 ps at typical | 136.9 ps | r13 |
+| Clock tree | targets of specification 13.1 | met at slow and fast: clk skew 0.236 and 0.209 ns, insertion 2.663 and 1.281 ns; 688 hold buffers | r13 |
+| Static IR drop | within 3% per rail | 0.14% (1.70 mV), 310 feed points per rail | r13 |
+| Power | not a target | 140.1 mW on the workload | r13 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,439 segments, 0 of 14,924 segments and patches) | r13 |
+| Scan | 8 chains, balanced within 10% | 8 chains of 1,532 to 1,533, 2 lockup latches; shift simulation passes | r13 |
+| DRC, LVS, antennas | clean | clean (0 DRC faults in the kit's deck) | r13 |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | r13 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r13 |
 | Pointer jitter | the standard's limits | every test sequence misses its DS3 limit | `make jitter`, 1758ae3 |
 
-Closed since run r03: setup and hold (-0.785 and -0.086 ns before), the
-clock slew of the `reg_clk` leaves (257 ps before), the antenna net, the
-mutation score, and the estimates, which agree with sign-off (runs r06
-and r07). Run r08 kept the frozen outline. Since run r08, the clock
-report's skew targets are met at both corners (0.505 and 0.313 ns before,
-runs r09 and r10), the trunk report passes (3,667 of 11,532 segments off
-the rule before), and the ECO stage on the routed extraction clears the
-slew and hold misses of the routed design (27 slew pins and -0.006 ns
-hold before it in run r10). Open: the 428 open trunks of run r10, with
-their fix not yet run through the flow, and the pointer jitter, each in
-`signoff/pending` with its figure and cause.
+Closed since release 1.0 (run r07): the slew limit (106 pins over
+before), the hold miss of run r08, the clock report's skew targets
+(0.505 and 0.313 ns in run r08), the clock-trunk rule (3,667 of 11,532
+segments off the rule in run r08) and the frozen outline (one site column
+wider in run r07).
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section, and run r13 is its
+sign-off run: `make signoff THREADS=8` in a fresh clone of main at commit
+95e779b, with an empty build folder. The release commit differs from
+95e779b in documents and run records, in the sign-off figures that run
+r13 recorded (`runs/signoff.csv`), and in the last line of
+`tests/signoff.sh` (commit 27500e3), which had ended run r13's `make
+signoff` with an error although sign-off passed and every own check
+passed. No flow stage reads either file.
+
+- Verdict: `SIGNOFF PASS ppd: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`. Own checks: `14
+  passed, 0 failed` (utilization, chain trace, scan shift, four-state
+  run, clock report, trunk report on the trunk stage's and the final
+  database, each with its bad-input case).
+- Hand-off views from run r13's database (`make handoff-views
+  handoff-check`), read back in fresh sessions (runs/r13.rst and the
+  integration notes, section 8).
+- Changes since release 1.0 (commit 9ffbfd2), all in the flow and its
+  checks, on the same RTL, testbench and constraints: the clock tree is
+  trimmed against the skew targets of specification 13.1 at both
+  corners; the clock trunks are routed first and alone on Metal4 and
+  Metal5 at twice minimum width and spacing, in a stage of their own,
+  then given their antenna diodes and spaced to the rule, each trunk
+  that changes being routed again with the others held; the full route
+  and the ECO stage hold the trunks with the router's patches; a
+  scripted ECO stage on the routed extraction repairs slew and
+  capacitance, setup and hold in up to three rounds; and the trunk
+  report measures spacing and the router's patches. The model gained
+  the spread leak plan of specification 7.6 (`make jitter`), which the
+  RTL does not build.
+- Listed miss: the pointer jitter (`signoff/pending`, `leak_jitter`).
 
 ## Release 1.0
 
@@ -154,8 +177,9 @@ signoff/ppd.toml` whole, in both modes at every corner, and then the
 project's own checks on the final database and netlist: the scan chain trace
 and shift simulation through every chain, the four-state simulation in
 Icarus, the starting-utilization measure, the clock report and the
-clock-trunk report, each with its bad-input case. It takes about three
-hours. `make handoff` builds the hand-off views into `build/flow/handoff/`
+clock-trunk report, each with its bad-input case. At `THREADS=8` it
+takes about two and a half hours: 93 minutes of flow, 40 of sign-off and
+12 of own checks in run r12. `make handoff` builds the hand-off views into `build/flow/handoff/`
 and reads each back (integration notes, section on the views). `make
 jitter` runs the pointer jitter analysis, and `make clock-report` the clock
 report of the tree.
