@@ -1594,24 +1594,30 @@ check holds within 0.5 points. The window cut by lane adds 221,847 um2
 (59.5%) and changes the macro count from ten to fourteen (Table 11).
 
 The placed design has more cells than its logic. Table 24 gives the cells
-of the final database of run r07 by class, as the flow's cell report
-counts them from the names that each tool gives its cells.
+of the final database of run r13 by class, as the flow's cell report
+counts them from the names that each tool gives its cells. The skew
+trim's buffers (``clock_trim_*``) and the ECO's slew buffer, which the
+report counts as logic, are given apart.
 
-.. table:: Table 24. Placed cells by class, run r07
+.. table:: Table 24. Placed cells by class, run r13
 
    ===============  ======  ============  ==============================================
    Class            Cells   Area (um2)    Cause
    ===============  ======  ============  ==============================================
-   Logic            39,513  1,044,619     synthesis, with scan flip-flops swapped in
-   Design repair    13,862    146,575     the Liberty fanout limit of 8 and long nets
-   Clock tree        4,319    166,682     leaves of at most 8 sinks, 12,284 clock pins
-   Ties              1,684     12,222     reset pins of the flip-flops without a reset
-   Hold                745     12,166     hold repair after the tree and at global route
+   Logic            39,261  1,042,200     synthesis, with scan flip-flops swapped in
+   Design repair    14,249    152,217     the Liberty fanout limit of 8 and long nets
+   Clock tree        4,327    166,977     leaves of at most 8 sinks, 12,284 clock pins
+   Skew trim           729     10,582     buffers ahead of the early branches
+   Ties              1,690     12,265     reset pins of the flip-flops without a reset
+   Hold                748     12,215     hold repair after the tree, at global route
+                                          and in the ECO
    Macro inputs        450      4,082     one buffer in front of every switching pin
-   Port buffers        303      2,252     one at each switching port
-   Antenna diodes      261      1,421     antenna repair after global and detailed route
-   Other                 3         73     two lockup latches, one timing repair buffer
-   Total            61,140  1,390,090
+   Port buffers        303      2,277     one at each switching port
+   Antenna diodes      233      1,268     antenna repair at global route, of the
+                                          trunks and in the full route
+   Other                 8        120     two lockup latches, five timing repair
+                                          buffers, one ECO slew buffer
+   Total            61,998  1,404,204
    ===============  ======  ============  ==============================================
 
 Run r03 placed 72,027 cells (1,470,811 um2). The difference comes from

@@ -329,7 +329,8 @@ measures the tree after hold repair, one corner a session, against the
 targets of specification 13.1 (insertion, skew, gate-to-register skew,
 macro lead, depth and hold buffers).
 
-On run r07's database (``make signoff`` at commit ed3f962, own checks
-again at commit 5d5e6db) every check and case passes except the trunk
-report, which fails on 3,748 of 11,779 trunk segments (noia-PPD Runs,
-run r07).
+On run r13's database (``make signoff`` in a fresh clone at commit
+95e779b) sign-off passes and every own check and case passes, the trunk
+report included (noia-PPD Runs, run r13). The script's last line failed
+that run's ``make signoff`` on the passing verdict, and was fixed after it
+(commit 27500e3).
