@@ -10,7 +10,8 @@ with an empty build folder, so every stage ran. Commit 95e779b differs
 from run r12's commit 86103d5 only in the pending list, which lost the
 four rows that run r12 found with nothing under them, so every stage's
 key equals run r12's. The final database equals run r12's byte for byte
-and its reports are the same. The GDS differs only in its header's date.
+and its reports are the same. The GDS differs only in the dates of its
+library and cell headers (338 records of 8,922,135).
 The flow took 84 minutes to the GDS, beside run r12's sign-off and own
 checks and a CI run.
 
@@ -51,6 +52,18 @@ without a level, with the own checks passed, and the PASS line with one
 own check failed. Sign-off itself had been run with ``--record``, since
 the clone had no ``runs/signoff.csv``, and wrote the figures that are
 now committed there.
+
+To see the fixed script end a passing run with success, the clone was
+brought to commit 39364a5 (the fix and ``runs/signoff.csv``) and ``make
+signoff THREADS=8`` was run again on the same build. Every stage kept its
+checkpoint, sign-off now also compared the figures with the record, and
+``make`` ended without an error:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ppd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   14 passed, 0 failed
 
 2. Figures
 ==========
