@@ -83,10 +83,7 @@ follow toward the least significant bit, and unused low bits are 0.
    3           9       9L+8 to 9L                      leak, offset below 8
    ==========  ======  ==============================  ====================
 
-Under the spread leak plan, if it is built, a 7-bit field lowers the
-channel's backlog and a 9-bit field raises it, at any offset, a span
-holds leaks of one length only, and a span holds up to 8 leaks
-(specification, section 7.6.4). Egress words of transport overhead
+The leak rules of ``ppd_lane`` differ (section 6.2). Egress words of transport overhead
 columns (0 to 2 of each row) carry code 0 in every lane. Egress words of payload columns carry codes 1 to 3
 in every lane while the tracker is in frame, so that each channel has
 783 emissions per frame. A channel that is in AIS, LOP, AISC or LOPC, a
@@ -124,8 +121,9 @@ sections 7.5 and 7.6). The model takes a first-order transfer of any
 corner (``model/jitter.py sweep --smoothing``). A measured transfer of
 another form is not yet supported, so the third test is open until it
 is. The requirement belongs to the chip, and its owner and the
-demapper's owner accept it there. The leak cap plan that the block
-implements today misses the limits with or without the smoothing.
+demapper's owner accept it there. The leak cap plan of ``ppd`` misses
+the limits with or without the smoothing. ``ppd_lane`` carries the
+spread leak plan, whose figures rest on this requirement (section 6.2).
 
 4. Register port
 ================
@@ -173,8 +171,7 @@ are reset by ``rst_n``.
    Bits   Field       Function
    =====  ==========  ======================================================
    1:0    leak_cap    Leak slots per span at most, 1 to 3; 0 acts as 1.
-                      Reserved (read 0) under the spread leak plan, if it
-                      is built, and CONFIG then resets to 0x0000_0000
+                      Reserved in ppd_lane (section 6.3)
    4      force_ais   Every channel emits all ones from its next X
    5      slot_order  Time-slot numbering of the loop: 0 single-stage order
                       of STS-3s (SONET OC-192 line), 1 multi-stage
@@ -298,3 +295,111 @@ Full scan in 8 chains is inserted by the flow. In the RTL, ``scan_out``
 is tied to 0 and ``scan_in`` is unused. ``scan_en`` enables the clock
 gates' test input, and ``scan_mode`` bypasses the reset synchronizers.
 Both are 0 in function.
+
+6. Level ppd_lane
+=================
+
+``ppd_lane`` is the second memory configuration of the block, with the
+payload window cut by lane and the spread leak plan (noia-PPD ppd_lane:
+Lane-Cut Window Derivative, sections 1 and 5). It has the ports, clocks,
+resets, modes and register map of ``ppd`` given in sections 1 to 5.
+Table 10 lists what is seen differently at its ports and registers.
+Everything that the table does not name is the same at both levels.
+
+.. table:: Table 10. Differences between the levels
+
+   ==========================  =============================  ===================================
+   Item                        ppd                            ppd_lane
+   ==========================  =============================  ===================================
+   Latency (3.1)               373 words                      374 words (planned)
+   Leak plan                   leak cap (CONFIG.leak_cap)     spread leak plan
+   Leak fields (3.2)           7 bits above offset 8, 9       7 bits lower the backlog, 9 bits
+                               bits below                     raise it, at any backlog
+   Leaks in a span             up to leak_cap, 1 to 3         0 to 8, all of one length
+   Move of a channel's data    up to 1 byte either way        up to 4 bytes either way
+   CONFIG bits 1:0             leak_cap, read and write       reserved, read 0
+   CONFIG reset                0x0000_0002                    0x0000_0000
+   CHAN_STATUS bits 24:17      estimate F                     estimate of the spread plan
+   ==========================  =============================  ===================================
+
+6.1 Word timing
+---------------
+
+Egress word ``k`` is presented two cycles after the cycle in which
+ingress word ``k + 374`` is accepted, one word later than in ``ppd``,
+because the per-lane read row adds one stage. The latency is constant
+and ``egr_valid`` is ``ing_valid`` delayed by two cycles, as in section
+3.1. The low-order demapper's frame timing must take the level's own
+latency.
+
+6.2 Lane field
+--------------
+
+The field coding of Table 2 holds, but the leaks follow the spread leak
+plan (noia-PPD STS-192 Pointer Processor and Desynchronizer, section
+7.6). Each channel keeps a backlog of -32 to +32 bits, the bits that its
+read side owes the line: a justification adds 8 bits in its direction,
+and every leak moves the backlog one bit toward 0. A 7-bit field lowers
+the backlog and a 9-bit field raises it, whatever the backlog, so a leak
+may fall at a backlog of 0. A span carries 0 to 8 leaks, all of one
+length, at the span offsets ``783 (2 i + 1) / (2 k)`` (integer division,
+``i = 0`` to ``k - 1`` for ``k`` leaks). The first of them is at offset
+48 and the last at 734, so every emission at X and S keeps 8 bits.
+
+An isolated justification leaks at one bit every 2,048 frames. Once two
+intervals between justifications agree, the channel leaks at the rate of
+their running mean, so a periodic pattern leaks evenly through its gaps.
+The data of a channel therefore moves within the egress stream by up to
+four bytes (64 words) either way, where ``ppd`` moves it by up to one
+byte. The backlog at X stays within 24 bits either way. A justification
+that would take the backlog past 32 bits is refused as a slip, which adds
+or drops exactly one byte and raises ALARM.slip. The leak rule never
+leads there, so a slip shows a fault of the line or a forced state.
+
+The members of a concatenated group take their master's action and plan
+state, hold the same backlog and leak in the same slots, so
+``egr_count`` is equal across the members of a group in every word. A
+channel that joins a group emits eight ones (code 2) in the span in which
+it joins and carries its master's backlog from its next X. A result of
+action AIS and a missing result at X (ALARM.loop_overrun) centre the
+channel as in ``ppd``: the span is emitted as eight ones, the backlog
+returns to 0 and the estimate restarts.
+
+The block's pointer jitter figures hold only through the demapper
+smoothing of section 3.3, which applies to ``ppd_lane`` unchanged. At
+the block's output alone the periodic sequences with a change and the
+87-3 pattern exceed their limits.
+
+6.3 Registers
+-------------
+
+The register map of Table 3 holds, and so do the reset values of every
+register except CONFIG. Table 11 gives the fields of ``ppd_lane`` that
+differ from Tables 4 and 7.
+
+.. table:: Table 11. Register fields of ppd_lane
+
+   ===========  =======  ==========  =====================================================
+   Register     Bits     Field       Function in ppd_lane
+   ===========  =======  ==========  =====================================================
+   CONFIG       1:0      (reserved)  Read 0, writes ignored. The spread leak plan has no
+                                     leak cap
+   CONFIG       31:0     (reset)     0x0000_0000 (force_ais 0, slot_order 0)
+   CHAN_STATUS  23:17    frequency   Estimate ``P`` of frames per justification in steps
+                                     of 128 frames (``P`` div 128)
+   CHAN_STATUS  24       frequency   Direction ``s`` of the estimate: 0 increments, 1
+                                     decrements
+   ===========  =======  ==========  =====================================================
+
+Bits 24:17 read 0 while the channel has no estimate (``P`` = 0), after
+a reset, an AIS result, a loss of pointer, a new pointer or a missing
+result. The burst count of bits 16:13 counts a justification that comes
+fewer than 3 frames after the one before it, as in ``ppd``. A write to
+CHAN_STATUS clears the burst and slip counts and leaves the backlog and
+the estimate as they are. A CONFIG write that meets the loop changes
+only ``force_ais`` in the steps after it (Table 8), and the order
+against the loop remains free.
+
+``rst_n`` writes every channel's plan state with its context during
+initialization, backlog 0 and no estimate, and the outcomes of Tables 8
+and 9 hold unchanged.
