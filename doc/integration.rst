@@ -332,9 +332,100 @@ hand-off.
    ======================  ============================================================================
    Item                    State
    ======================  ============================================================================
-   leak jitter             the leak cap plan of the RTL misses every DS3 jitter limit at every leak
+   leak jitter             the leak cap plan of ``ppd`` misses every DS3 jitter limit at every leak
                            cap; the spread plan meets every limit and sweep in the model through the
                            8 Hz smoothing (make jitter at commit 8cc69b1), but no storage for its
-                           backlog fits the ten macros and the frozen outline, so it is not built
+                           backlog fits the ten macros and the frozen outline, so ``ppd`` does not
+                           carry it; level ``ppd_lane`` does (section 11)
    derated timing models   the models hold underated delays (section 8)
    ======================  ============================================================================
+
+11. Level ppd_lane
+==================
+
+11.1 Block
+----------
+
+``ppd_lane`` is the second memory configuration of the block, built
+for the same slot of the chip. Its window is cut by lane and it carries
+the spread leak plan, which meets the pointer jitter limits through the
+demapper smoothing of section 11.4 (noia-PPD ppd_lane: Lane-Cut Window
+Derivative). Its ports, port budgets, clocks, resets, modes, scan
+structure, power grid and long-life set-up are those of sections 3 to 7.
+What the chip sees differently is the pin positions of the register
+port (section 11.3), the latency of 374 words in place of 373 (planned,
+noia-PPD Interface, section 6.1), the register fields of interface
+section 6.3, and the macros and cell name below.
+
+The views of ``ppd_lane`` carry the cell name ``ppd_lane`` (files
+``ppd_lane.gds``, ``ppd_lane.lef``, ``ppd_lane.v`` and so on, as in
+Table 7), so that a chip library can hold both levels side by side. The
+level builds in its own folder, ``build/ppd_lane``. Its layout and
+hand-off views are not built yet. The measured figures of sections 5, 6,
+8 and 9 (chains, IR drop, views and their timing) belong to ``ppd``.
+
+11.2 Macros
+-----------
+
+``ppd_lane`` contains fourteen SRAM macros of the kit, against ten in
+``ppd``. Table 11 lists them with their LEF sizes.
+
+.. table:: Table 11. Macros of ppd_lane
+
+   =================================  =====  ===================  ==============================
+   Macro                              Count  Size (um)            Use
+   =================================  =====  ===================  ==============================
+   RM_IHPSG13_2P_256x16_c2_bm_bist    12     419.95 x 136.97      payload window, one per lane
+   RM_IHPSG13_1P_256x64_c2_bm_bist    1      784.48 x 118.78      channel contexts
+   RM_IHPSG13_1P_256x48_c2_bm_bist    1      596.48 x 118.78      plan state of the spread plan
+   =================================  =====  ===================  ==============================
+
+Every macro's read and write delay inputs (``A_DLY``, ``B_DLY``) are tied
+to 1, and the BIST inputs are tied inactive, as in ``ppd``. The macros
+take 854,277 um2 in place of 959,580 um2.
+
+11.3 Pins
+---------
+
+The north and south pins keep the positions, layers and order of Table
+1. The register port pins keep the west edge, Metal3 and their order,
+north to south, but move north at a finer pitch. The window's west
+stack of six strips with three channels reaches y = 1,148 um from the
+die's south edge (1,158 um with its keep-out), which would cover the
+lower 33 of the 83 pins of ``ppd`` (y = 994.14 to 1407.42 um at 5.04
+um). Table 12 gives the west pins of both levels.
+
+.. table:: Table 12. West pins by level
+
+   ========  =====  ==========  ==========================  ==================================
+   Level     Pins   Pitch (um)  Centres (um)                Order
+   ========  =====  ==========  ==========================  ==================================
+   ppd       83     5.04        y = 1407.42 to 994.14       north to south, requests first
+   ppd_lane  83     3.36        y = about 1,450 to 1,175    north to south, requests first
+                    (planned)   (planned)
+   ========  =====  ==========  ==========================  ==================================
+
+The planned pitch is 8 tracks of Metal3 (0.42 um), and the pins are
+centred between the top of the west stack and the die's north edge. The
+chip's register port route must reach the finer pitch on Metal3. A west
+stack that ends lower would let the pins keep more of the pitch of
+``ppd``. The pin order source of ``ppd_lane`` gives the final
+positions, and its LEF is read back against it as in section 8.
+
+11.4 Demapper smoothing
+-----------------------
+
+The demapper smoothing requirement of interface section 3.3 applies to
+``ppd_lane`` unchanged: a first-order low-pass of the phase of each
+channel's recovered SPE stream, a one-bit step reading at most 0.25 DS3
+UIpp in the 10 Hz to 400 kHz band, 6 Hz as the design target, and every
+test sequence through the model and the measured transfer within its
+limit with 10% margin. The jitter figures of ``ppd_lane`` are measured
+on its model's emitted byte stream through a first-order 8 Hz low-pass,
+the widest smoothing that they assume, and rest on this requirement. At
+the block's output alone the periodic sequences with a change and the
+87-3 pattern exceed their limits, so the smoothing is required. Each
+leak of ``ppd_lane`` is still a one-bit step of 0.893 DS3 UI, but the
+plan spreads an isolated justification over about two seconds, during
+which a channel's data stands up to four bytes (64 words) from where
+``ppd`` would emit it.
