@@ -145,9 +145,9 @@ compares the emissions of every STS-1 with the model's leak cap plan,
 one by one, with the filtered phase of each. The RTL does not implement
 the spread plan, so no RTL comparison covers it.
 
-If the spread plan is built, its RTL gets the bench tests that the
-design review names (noia-PPD Design Review, Table 5), none of which
-has run: ``spread_edges`` (a burst of four and one adjustment every
+The spread plan is built in level ``ppd_lane`` (section 7). Its RTL
+gets the bench tests that the design review names (noia-PPD Design
+Review, Table 5), none of which has run yet: ``spread_edges`` (a burst of four and one adjustment every
 fourth frame in both directions, the backlog at 32 bits after S),
 ``spread_states`` (regrouping and a slot order change in mid-leak,
 ``egr_count`` equal across the members of a group in every word), a
@@ -334,3 +334,170 @@ On run r13's database (``make signoff`` in a fresh clone at commit
 report included (noia-PPD Runs, run r13). The script's last line failed
 that run's ``make signoff`` on the passing verdict, and was fixed after it
 (commit 27500e3).
+
+7. Level ppd_lane
+=================
+
+7.1 Approach
+------------
+
+``ppd_lane`` is verified as ``ppd`` is, at the same three levels, and
+against its own specification (noia-PPD ppd_lane: Lane-Cut Window
+Derivative). Its top-level testbench ``ppd_lane_tb`` is written from
+that specification without reference to its RTL and shares what it can
+with ``ppd_tb``.
+Its checker rebuilds every channel's bit stream under the spread leak
+plan, with leaks of 7 and 9 bits at any backlog and up to 8 a span, and
+checks the latency of 374 words (planned) in every egress word. The
+sign-off configuration ``signoff/ppd_lane.toml`` runs it on the RTL and
+draws mutants from the RTL.
+
+7.2 Bench runs
+--------------
+
+Table 5 lists the planned runs. There are at most twelve, under 40 s of
+processor time together, so that the sign-off's gate-level and mutant
+checks stay within their time.
+
+.. table:: Table 5. Planned runs of ppd_lane_tb
+
+   ===========================  ==================================================================
+   Run                          Content
+   ===========================  ==================================================================
+   workload                     The sustained workload, with ``FIGURE throughput`` and ``FIGURE
+                                latency_words``
+   states                       Every interpreter state and transition, as in ``ppd``
+   concat                       Concatenated groups in both time-slot orders
+   resets, reset_phases         Each reset alone and both together at their minimum lengths, in
+                                every phase of a register transfer, with an access in the first
+                                cycle after each reset
+   reacquire, overrun           Reacquisition after a core reset, and the loop at full rate with
+                                the channels that miss their result
+   slip edges                   A slip at each backlog edge, each adding or dropping exactly one
+                                byte
+   bursts                       A burst of justifications in each direction
+   mid-leak                     Regrouping and AIS in mid-leak, and each reset in mid-leak with an
+                                access in the first cycle after it
+   byte-exact cases             A double adjustment, a burst each way, and justifications at
+                                backlogs -24, -16, +8, +16 and +24, byte for byte against the
+                                model (design review row L4)
+   jitter sequence              The RTL's egress equal to the model's on a jitter sequence, as
+                                ``jitter_bursts`` is for ``ppd``
+   ===========================  ==================================================================
+
+The run names and their grouping into at most twelve runs follow the
+bench as it lands.
+
+7.3 Bars
+--------
+
+Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``.
+
+.. table:: Table 6. Coverage and mutant bars
+
+   ====================================  ==============  ===============
+   Measure                               Bar             Result
+   ====================================  ==============  ===============
+   Line coverage of the RTL              90%             not run
+   Branch coverage of the RTL            90%             not run
+   Mutants over all modules              26 of 30        not run
+   Mutants in control logic              14 of 20        not run
+   ====================================  ==============  ===============
+
+Every surviving mutant gets a better test, and the RTL is not changed to
+remove one. A test that fails stays in the bench as a listed miss.
+
+7.4 Survivors of ppd
+--------------------
+
+The release run of ``ppd`` (sign-off of a fresh clone at commit c05768b)
+left five mutants alive within the bars, the mechanisms of Table 3.
+Table 7 gives them by source. Each gets a test that catches it, in
+``ppd_tb`` and, where the logic is shared, in ``ppd_lane_tb``, and the
+RTL stays as it is. None has its test yet.
+
+.. table:: Table 7. Survivors of the release run of ppd
+
+   ================================  ================================================  =========
+   Source                            Mutant                                            Test
+   ================================  ================================================  =========
+   ``rtl/ppd_capture.sv`` line 169   ``flag_q <= 1'b0`` inverted, lane 1 channel 0     planned
+   ``rtl/ppd_readside.sv`` line 289  ``leaks`` of lane 4 never reset                   planned
+   ``rtl/ppd_readside.sv`` line 315  bit 0 of ``J1_NONE`` inverted, ``span_j1`` of     planned
+                                     lane 5
+   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for ``missed_q``,      planned
+                                     lane 11 channel 10
+   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for ``missed_q``,      planned
+                                     lane 2 channel 1
+   ================================  ================================================  =========
+
+7.5 Model comparison and jitter
+-------------------------------
+
+``make model-check-lane`` runs the RTL of ``ppd_lane`` against the
+block model on the cases ``tests/cases/lane_*.json`` and compares every
+egress word and register read, with a case that alters the model and
+must fail. ``make jitter-lane`` gives the pointer jitter of ``ppd_lane``
+from the model's emitted byte stream, not from leak counts alone: every
+sequence of the specification's Table 8 in both directions, through the
+8 Hz first-order smoothing and at the block's output, with slips
+counted, and the sweep. Neither has run on ``ppd_lane`` yet.
+
+7.6 Loop deadline and unit bench
+--------------------------------
+
+``make loop-deadline`` gives the loop's margins with the read lead of 2
+bytes and the plan-state macro in the loop step, where the added depth
+comes in steps of two cycles (6, 4 and 2 cycles usable). The unit bench
+``tests/unit/ppd_lane_loop_tb.sv`` runs the loop at the depth of
+``ppd_lane`` against a model in the bench.
+
+7.7 ppd netlist
+---------------
+
+The shared units take parameters whose defaults must keep the netlist of
+``ppd``. ``make ppd-netlist`` synthesizes ``ppd`` and compares the
+netlist's checksum with that of run r13's synthesized netlist, and
+``make ppd-netlist-case`` must see the check reject ``ppd`` synthesized
+with a 17-bit capture result.
+
+7.8 Floorplan, scan and early sign-off
+--------------------------------------
+
+The checks of Table 4 run on ``ppd_lane`` with its own targets. Table 8
+gives those that differ from ``ppd``.
+
+.. table:: Table 8. Targets of the layout checks of ppd_lane
+
+   =====================  ================================  ==========================================
+   Check                  ppd                               ppd_lane
+   =====================  ================================  ==========================================
+   Starting utilization   53% in the frozen outline         the level's own figure, 57.4% planned in
+                                                            the outline of ``ppd`` (specification of
+                                                            ppd_lane, section 11.1)
+   Macros                 ten, two stacks of five           fourteen: two stacks of window macros,
+                                                            the 256 x 64 at the south end of the east
+                                                            stack, the 256 x 48 on the south edge
+   Pin sides and order    as in integration Table 1         the same sides and order, west pins at
+                                                            3.36 um (planned)
+   Scan chains            8 of 1,532 or 1,533               8 chains of about 2,000 flip-flops,
+                                                            balanced within 10%
+   =====================  ================================  ==========================================
+
+Keep-outs, macro orientation, routing layers and the scan shift
+simulation are held to the same rules as in ``ppd``. CI runs ``signoff
+run signoff/ppd_lane.toml --early`` on the placed database of
+``ppd_lane``, beside that of ``ppd``. The placement trial of the
+specification of ``ppd_lane`` (section 11.1) is judged by the global
+route's overflow (0), the placed density by region and the placed setup
+slack at the slow corner (-0.36 ns or better).
+
+7.9 Not run yet
+---------------
+
+At this time no check of ``ppd_lane`` has run: the bench, coverage and
+mutants, the model comparison and jitter measure, the loop deadline and
+unit bench, the netlist check of ``ppd``, the floorplan, scan and early
+sign-off checks, and the placement trial. The flow of ``ppd_lane``
+beyond global route (routing, timing with parasitics, IR drop, DRC and
+LVS) follows once the trial has chosen the outline.
