@@ -426,6 +426,6 @@ the widest smoothing that they assume, and rest on this requirement. At
 the block's output alone the periodic sequences with a change and the
 87-3 pattern exceed their limits, so the smoothing is required. Each
 leak of ``ppd_lane`` is still a one-bit step of 0.893 DS3 UI, but the
-plan spreads an isolated justification over about two seconds, during
-which a channel's data stands up to four bytes (64 words) from where
-``ppd`` would emit it.
+plan spreads an isolated justification over about two seconds, and a
+channel's data can stand up to four bytes (64 words) from where ``ppd``
+would emit it.
