@@ -3,7 +3,9 @@
 // Pointer capture registers, loop results, result and missed flags
 // ============================================================================
 
-module ppd_capture (
+module ppd_capture #(
+  parameter int RESULT_BITS = 16
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -26,12 +28,12 @@ module ppd_capture (
   // write, data in its cycle
   input  logic              loop_write_enable,
   input  logic [7:0]        loop_write_slot,
-  input  logic [15:0]       loop_write_data,
+  input  logic [RESULT_BITS-1:0] loop_write_data,
 
   // read-side fetch of one local channel in every lane
   input  logic [11:0][3:0]  fetch_channel,
   input  logic [11:0]       take,
-  output logic [191:0]      fetch_result,
+  output logic [12*RESULT_BITS-1:0] fetch_result,
   output logic [11:0]       fetch_flag,
   output logic [95:0]       fetch_h3
 );
@@ -190,6 +192,27 @@ module ppd_capture (
   end
 
   // --------------------------------------------------------------------------
+  // Result bits above 15
+  // --------------------------------------------------------------------------
+  // They exist only where RESULT_BITS is wider than H1 and H2, and load on
+  // their channel's H1 gate; an H1 capture clears them.
+  if (RESULT_BITS > 16) begin : g_upper
+    logic [RESULT_BITS-17:0] upper_bits [12][16];
+
+    for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+      for (genvar index = 0; index < 16; index++) begin : g_channel
+        logic [RESULT_BITS-17:0] upper_q;
+
+        always_ff @(posedge ppd_capture.g_lane[lane].g_channel[index].h1_clk) begin
+          upper_q <= loop_lane[lane] ? loop_write_data[RESULT_BITS-1:16] : '0;
+        end
+
+        assign upper_bits[lane][index] = upper_q;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // H3, gated per channel and three lanes
   // --------------------------------------------------------------------------
   for (genvar index = 0; index < 16; index++) begin : g_h3
@@ -284,7 +307,11 @@ module ppd_capture (
   // Read-side fetch
   // --------------------------------------------------------------------------
   for (genvar lane = 0; lane < 12; lane++) begin : g_fetch
-    assign fetch_result[16*lane +: 16] = {h1_byte[lane][fetch_channel[lane]], h2_byte[lane][fetch_channel[lane]]};
+    if (RESULT_BITS > 16) begin : g_wide
+      assign fetch_result[RESULT_BITS*lane +: RESULT_BITS] = {g_upper.upper_bits[lane][fetch_channel[lane]], h1_byte[lane][fetch_channel[lane]], h2_byte[lane][fetch_channel[lane]]};
+    end else begin : g_narrow
+      assign fetch_result[16*lane +: 16] = {h1_byte[lane][fetch_channel[lane]], h2_byte[lane][fetch_channel[lane]]};
+    end
     assign fetch_flag[lane]            = flag[lane][fetch_channel[lane]];
     assign fetch_h3[8*lane +: 8]       = h3_byte[lane][fetch_channel[lane]];
   end
