@@ -4,7 +4,8 @@
 // ============================================================================
 
 module ppd_ingress #(
-  parameter int STROBES = 1
+  parameter int STROBES   = 1,
+  parameter int POSITIONS = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -69,6 +70,11 @@ module ppd_ingress #(
   localparam logic [9:0]  LEAK_OFFSET_0    = 10'd130;
   localparam logic [9:0]  LEAK_OFFSET_1    = 10'd391;
   localparam logic [9:0]  LEAK_OFFSET_2    = 10'd652;
+
+  // The window ring holds POSITIONS stored positions of every channel, as
+  // 16 rows of three slots (48) or of two bytes (32).
+  localparam int          SLOTS            = POSITIONS / 16;
+  localparam logic [1:0]  LAST_SLOT        = 2'(SLOTS - 1);
 
   // --------------------------------------------------------------------------
   // Input register
@@ -192,7 +198,7 @@ module ppd_ingress #(
     store_row_next  = store_row;
     store_slot_next = store_slot;
     if (payload_column && column_end) begin
-      if (store_slot == 2'd2) begin
+      if (store_slot == LAST_SLOT) begin
         store_slot_next = 2'd0;
         store_row_next  = store_row + 4'd1;
       end else begin
