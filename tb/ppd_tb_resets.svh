@@ -3,13 +3,11 @@
 // Testbench runs of the resets against register transfers
 // ============================================================================
 
-  // Reset kinds and the CONFIG values of a sweep
+  // Reset kinds; the CONFIG values of a sweep, PHASE_OLD and PHASE_NEW, and
+  // CONFIG_AT_RESET are the level's own
   localparam int RESET_CORE = 0;
   localparam int RESET_PORT = 1;
   localparam int RESET_BOTH = 2;
-
-  localparam logic [31:0] PHASE_OLD = 32'h0000_0003;
-  localparam logic [31:0] PHASE_NEW = 32'h0000_0001;
 
   function automatic string reset_name(input int kind);
     string name;
@@ -178,13 +176,13 @@
 
     // Expected read data and CONFIG afterwards (interface Table 9)
     expect_rdata = PHASE_OLD;
-    expect_config = (kind == RESET_PORT) ? PHASE_OLD : CONFIG_RESET;
+    expect_config = (kind == RESET_PORT) ? PHASE_OLD : CONFIG_AT_RESET;
     if (write && ((outcome == "A") || (outcome == "H") || ((kind == RESET_PORT) && (outcome == "w")))) begin
-      expect_config = (kind == RESET_PORT) ? PHASE_NEW : CONFIG_RESET;
+      expect_config = (kind == RESET_PORT) ? PHASE_NEW : CONFIG_AT_RESET;
     end
     if ((kind != RESET_PORT) && ((outcome == "w") || (outcome == "r"))) begin
-      expect_rdata = CONFIG_RESET;
-      expect_config = write ? PHASE_NEW : CONFIG_RESET;
+      expect_rdata = CONFIG_AT_RESET;
+      expect_config = write ? PHASE_NEW : CONFIG_AT_RESET;
       if (phase_acked && (phase_ack_ns < phase_core_release + init_ns)) begin
         fail($sformatf("%s: acknowledged %0.1f ns after rst_n ended, before initialization", what, phase_ack_ns - phase_core_release));
       end
@@ -218,9 +216,7 @@
 
     // Back to PHASE_OLD for the next case
     phase_transfer(1'b1, ADDRESS_CONFIG, PHASE_OLD, data, ack_ns);
-    config_leak_cap = int'(PHASE_OLD[1:0]);
-    config_force_ais = 1'b0;
-    config_slot_order = ORDER_SINGLE;
+    load_config_model(PHASE_OLD);
   endtask
 
   // Sweep of one kind and transfer from reset_from_ns to reset_to_ns in
@@ -268,7 +264,7 @@
       default: pace = PACE_CONTRACT;
     endcase
     repeat (1 + $urandom % 1500) @(posedge clk);
-    config_value = 32'($urandom % 4);
+    config_value = random_config();
     write_config(config_value);
     case ($urandom % 6)
       0: address = ADDRESS_ID;
