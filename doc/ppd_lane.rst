@@ -24,41 +24,449 @@ document is silent, the specification of ``ppd`` applies.
 2. Payload window
 =================
 
+The window holds 32 stored positions of each of the 192 channels in
+twelve two-port macros ``RM_IHPSG13_2P_256x16_c2_bm_bist``, one per
+lane. Port A writes the bytes of every payload word into all twelve
+macros at one row. Port B reads one row per lane and word, at a row of
+the channel that the lane emits in that word, chosen from the channel's
+backlog. Together with the channel's pair register the row read gives
+four consecutive stored positions.
+
 2.1 Position map and byte write
 -------------------------------
+
+The stored-position counter ``p`` of the ingress counts modulo 32 (the
+``ppd`` specification, noia-PPD STS-192 Pointer Processor and
+Desynchronizer, section 3.3, with 32 in place of 48). Position ``p`` of
+local channel ``c`` of lane ``L`` is held in macro ``L`` at row
+``{c[3:0], p[4:1]}``. A row holds the two positions ``2R`` and ``2R +
+1`` of one channel (``R = p[4:1]``), so each channel has 16 rows. Table
+2.1 gives the map.
+
+.. table:: Table 2.1. Window map
+
+   ===========================  ===========================================
+   Item                         Value
+   ===========================  ===========================================
+   Macro of lane ``L``          window macro ``L`` (``u_window.g_lane[L]``)
+   Row of position ``p``        ``{c[3:0], p[4:1]}``
+   Byte of position ``p``       bits 7:0 for even ``p``, bits 15:8 for odd
+   Positions per channel        32, in 16 rows of two
+   Read data of row ``R``       ``{B[2R + 1], B[2R]}``
+   ===========================  ===========================================
+
+Port A writes every accepted word of a payload column at the edge that
+moves the word from the tag register to the address stage (section
+10.2). All twelve macros take the row of ``p`` and ``c``, each with its
+lane's byte on both halves of ``A_DIN``. The byte mask ``A_BM`` is
+0x00FF for an even ``p`` and 0xFF00 for an odd one, so the other
+position of the row is kept. Transport overhead words are not written.
+
+The read position of the word in the tag register is ``P = (p - N) mod
+32``, with ``N`` from 20 to 23 as in ``ppd`` specification 4.2, so the
+read side follows the ingress at ``W = 368`` words as in ``ppd``.
 
 2.2 Read rows
 -------------
 
+Each lane reads, for every payload word, the row ``{c, R}`` of the
+channel ``c`` that it emits. ``R`` follows from the first stored
+position ``lo`` that the emission's field needs (section 3.1), H3
+excluded:
+
+``R = (lo div 2) + 1`` (modulo 16).
+
+With the pair register, which holds row ``R - 1``, the emission sees
+the stored positions ``2R - 2`` to ``2R + 1``. They always contain
+``lo``, ``lo + 1`` and ``lo + 2``: two positions for any field, and a
+third for the field that skips the stuff byte of an increment. H3 comes
+from the pointer capture register. When H3 is the first byte of the
+field, ``lo`` is the position of S.
+
+The row of an emission is planned at the channel's previous emission,
+for position ``P + 1`` and the backlog after that emission, and is kept
+with the channel's state (section 10.2). The address stage only selects
+it, so no read address waits for a loop result. The row of the emission
+at X - 2 is planned as for action none, before the result is taken. It
+also serves the other actions: an increment needs ``lo + 1`` in place of
+``lo`` (at backlog +24, X + 2 in place of X + 1), which the row holds,
+and a decrement needs H3 in place of a stored position. From X - 1 on
+the plan uses the action taken at X - 2.
+
+Every position that an emission at ``P`` reads from the macro lies from
+``P - 3`` to ``P + 7``, since ``lo`` lies from ``P - 4`` to ``P + 4``
+(section 3.1). Table 2.2 gives the distances to the write position
+``p`` of the read word.
+
+.. table:: Table 2.2. Write and read distances, in stored positions
+
+   =====================================  ==============  ==========================================
+   Quantity                               Value           Derivation
+   =====================================  ==============  ==========================================
+   Read distance ``N``                    20 to 23        ``ppd`` specification 4.2
+   Positions read from the macro          ``P - 3`` to    ``2R`` from ``lo + 1``, ``2R + 1`` up
+                                          ``P + 7``       to ``lo + 3``
+   The same against the write position    ``p - 26`` to   ``P = p - N``
+                                          ``p - 13``
+   Newest position written at the read    ``p``           written one edge before the read
+   Oldest position intact at the read     ``p - 31``      the write at the read's edge is ``p + 1``
+                                                          at most
+   Spare before a position is             5 positions     ``p - 26`` against ``p - 31``
+   overwritten after its last read
+   Spare before a position is read        13 positions    ``p - 13`` against ``p``
+   =====================================  ==============  ==========================================
+
+Ports A and B never address one row in the same cycle. At an edge, port
+B reads for the word in the address stage and port A writes the word
+behind it, which is the next channel (``c + 1`` modulo 16), so the rows
+differ in their channel bits. Only after a moved frame start can both
+words carry channel 0. The rows then differ in their position bits,
+since the positions that the read row holds lie 12 to 29 positions
+behind the write position even with a row planned before the move, 6
+to 15 rows.
+
 2.3 Pair registers
 ------------------
+
+Every channel has a 16-bit pair register in its lane's read side, which
+holds row ``R - 1`` of the channel's next emission. After each emission
+the pair register takes the row just read when the row planned for the
+channel's next emission differs from it, and keeps its content
+otherwise. ``lo`` moves by 0, 1 or 2 positions from one emission of a
+channel to the next (Table 2.3), so the planned row moves by 0 or 1, and
+the row loaded is always the row before the next one. The pair register
+needs no read of its own.
+
+.. table:: Table 2.3. Step of ``lo`` from one emission of a channel to the next
+
+   ==================================================  ======
+   Emission and its successor                          Step
+   ==================================================  ======
+   Any 8-bit emission outside the junction             1
+   7-bit leak at ``b mod 8 = 0``                       0
+   9-bit leak at ``b mod 8 = 7``                       2
+   Other 7-bit and 9-bit leaks                         1
+   Increment: emission that takes X, then S + 1        2
+   Decrement: emission that starts with H3, then S     0
+   X - 2 (planned for none), then X - 1 (action)       0 to 2
+   ==================================================  ======
+
+The refill needs no port cycle and no spare word. The pair register is
+loaded from the read that its channel's own emission makes, at the edge
+that ends the emission's read capture stage, and the next emission of
+the channel selects it 16 accepted words later. It therefore works
+alike at the contract's fill of 3 words in 4 and at full rate, one word
+in every cycle.
+
+A row that moves by more than one, when an action-3 result sets the
+backlog, at a core reset or at a moved frame start, leaves the pair
+register on a wrong row until the channel's row next moves by one. In
+the first two cases the channel emits all ones until then (section
+4.4).
 
 3. Emission
 ===========
 
+Every egress payload word carries one emission per lane for the lane's
+channel, a field of 7, 8 or 9 bits, as in ``ppd`` (``ppd``
+specification 7.1). ``ppd_lane`` takes every field from the channel's
+data stream, so that the stuff byte removed in an increment frame and
+H3 inserted in a decrement frame stand in the field at every backlog,
+whichever emission reaches them.
+
 3.1 Window at every backlog
 ---------------------------
+
+The data stream of a channel is its SPE bytes in order: every stored
+position, except S in an increment frame, plus H3 after X in a
+decrement frame. Data bytes are numbered by stored position. Away from
+the junction of a frame, data byte ``n`` is the stored byte ``B[n]``. At
+the junction the bytes up to X keep their numbers and the bytes after X
+are numbered on from X, as Table 3.1 gives.
+
+.. table:: Table 3.1. Data byte X + m at the junction of a frame
+
+   =========  ==================  ==================  ==================
+   ``m``      Action none         Increment           Decrement
+   =========  ==================  ==================  ==================
+   0 or less  ``B[X + m]``        ``B[X + m]``        ``B[X + m]``
+   1          ``B[S]``            ``B[S + 1]``        H3
+   2 or more  ``B[S + m - 1]``    ``B[S + m]``        ``B[S + m - 2]``
+   =========  ==================  ==================  ==================
+
+The backlog ``b`` of a channel, -32 to +32 bits, places its fields. The
+emission at stored position ``P`` takes ``k`` bits (7, 8 or 9) of the
+data stream starting at bit ``r = b mod 8`` of data byte ``n = P +
+floor(b / 8)``, with bit 0 the most significant bit of a byte. Its field
+therefore lies in data bytes ``n`` and ``n + 1``, and the channel's next
+emission has the backlog ``b + k - 8``. A backlog of -32 to +32 bits
+keeps every field within data bytes ``P - 4`` to ``P + 4``.
+
+The emissions from X - 3 to S + 3 (span offsets 779 to 782 and 0 to 3)
+are the junction. They use the numbering of Table 3.1 and the backlog
+that the channel has at X, which no leak changes there (section 4.2).
+After the emission at S + 3 the backlog becomes ``b + 8`` after an
+increment and ``b - 8`` after a decrement, and data bytes are numbered
+by stored position again. The first stored position that a field needs
+is then ``lo = n`` away from the junction, and the stored position of
+data byte ``n`` (of ``n + 1`` when data byte ``n`` is H3) within it.
+
+Table 3.2 gives, for the backlogs that are whole bytes, the byte that
+each emission of the junction takes, and the backlog after S + 3. Its
+rows include the cases of the first two justifications of a burst (an
+increment at +8 after an increment four frames earlier), a decrement at
++16, an increment at -24, and justifications at -24, -16, +8, +16 and
++24. At other backlogs each field takes the last ``8 - r`` bits of the
+byte given and the first bits of the next byte of its row.
+
+.. table:: Table 3.2. Data byte taken by each emission of the junction at whole-byte backlogs
+
+   =======  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
+   ``b``    Act.   X - 3   X - 2   X - 1   X       S       S + 1   S + 2   S + 3   ``b``
+   at X                                                                            after
+   =======  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
+   +24      inc    X       S + 1   S + 2   S + 3   S + 4   S + 5   S + 6   S + 7   +32
+   +24      dec    X       H3      S       S + 1   S + 2   S + 3   S + 4   S + 5   +16
+   +16      inc    X - 1   X       S + 1   S + 2   S + 3   S + 4   S + 5   S + 6   +24
+   +16      dec    X - 1   X       H3      S       S + 1   S + 2   S + 3   S + 4   +8
+   +8       inc    X - 2   X - 1   X       S + 1   S + 2   S + 3   S + 4   S + 5   +16
+   +8       dec    X - 2   X - 1   X       H3      S       S + 1   S + 2   S + 3   0
+   0        inc    X - 3   X - 2   X - 1   X       S + 1   S + 2   S + 3   S + 4   +8
+   0        dec    X - 3   X - 2   X - 1   X       H3      S       S + 1   S + 2   -8
+   -8       inc    X - 4   X - 3   X - 2   X - 1   X       S + 1   S + 2   S + 3   0
+   -8       dec    X - 4   X - 3   X - 2   X - 1   X       H3      S       S + 1   -16
+   -16      inc    X - 5   X - 4   X - 3   X - 2   X - 1   X       S + 1   S + 2   -8
+   -16      dec    X - 5   X - 4   X - 3   X - 2   X - 1   X       H3      S       -24
+   -24      inc    X - 6   X - 5   X - 4   X - 3   X - 2   X - 1   X       S + 1   -16
+   -24      dec    X - 6   X - 5   X - 4   X - 3   X - 2   X - 1   X       H3      -32
+   =======  =====  ======  ======  ======  ======  ======  ======  ======  ======  =======
+
+With action none every emission takes the stored position of its own
+column shifted by ``b / 8``, and ``b`` is unchanged.
 
 3.2 X and S
 -----------
 
+Table 3.3 gives what the read side does at each emission of the
+junction.
+
+.. table:: Table 3.3. Emissions of the junction
+
+   ==========  ===========  ==============================================================
+   Emission    Span offset  Read side
+   ==========  ===========  ==============================================================
+   X - 3       779          No field reaches past X (``b`` at most +24 at X)
+   X - 2       780          Takes the loop result and the missed decision (section 4.1);
+                            the row was planned as for action none; the field uses the
+                            action and j1 just taken
+   X - 1       781          Row planned with the action taken
+   X           782
+   S           0
+   S + 1       1
+   S + 2       2
+   S + 3       3            Last emission that can take H3 (``b = -24``); after it the
+                            backlog moves by 8 bits in the direction of the action
+   ==========  ===========  ==============================================================
+
+Data bytes up to X belong to the span that ends at X, and H3 and the
+data bytes after X to the span that begins there. A field of the
+junction may hold bytes of both (section 4.3).
+
 3.3 Read lead
 -------------
+
+With a backlog ``b`` at X, the first emission whose field needs a data
+byte after X, and so the action, is the emission at X + u with the
+smallest ``u`` for which ``8u + b > 0``. Table 3.4 gives it.
+
+.. table:: Table 3.4. First emission that needs the action
+
+   ===============  ========================
+   ``b`` at X       Emission
+   ===============  ========================
+   +17 to +24       X - 2
+   +9 to +16        X - 1
+   +1 to +8         X
+   -7 to 0          S
+   -15 to -8        S + 1
+   -23 to -16       S + 2
+   -24              S + 3
+   ===============  ========================
+
+The loop holds the backlog within -24 to +24 at every X (``ppd``
+specification 7.6.3, step 6), so the action is needed two bytes before
+X at the earliest, a read lead of two bytes (``ppd`` specification 8.4),
+and the read side takes every channel's result at X - 2, whatever its
+backlog. The rows are planned so that the read address of X - 2 does
+not depend on the result (section 2.2), and the result is first used in
+the read capture stage of X - 2 (section 7).
 
 4. Loop result and read side
 ============================
 
+The read side keeps for each channel its backlog, the J1 offset, leak
+count and leak direction of its span, whether it emits all ones, a
+deferred-leak flag, the row of its next emission and its pair register
+(section 10.2). It takes the loop's result for the next span from the
+pointer capture register at the channel's emission at X - 2.
+
 4.1 Result coding
 -----------------
+
+The loop writes a 17-bit result into the H1 and H2 bits of the capture
+register and the bit beside them (capture parameter ``RESULT_BITS`` =
+17). Table 4.1 gives its fields. Bits 11:0 of actions 0 to 2 are those
+of ``ppd`` (``ppd`` specification, Table 3).
+
+.. table:: Table 4.1. Loop result
+
+   =======  ===========  ===========================================================
+   Bits     Field        Meaning
+   =======  ===========  ===========================================================
+   9:0      j1           Actions 0 to 2: J1 span offset 0 to 782; 783: J1 on H3 and
+                         at offset 782; 1023: no J1 in the span
+   6:0      backlog      Action 3: backlog held from X - 2 through the all-ones span
+                         and at the next X, two's complement, -24 to +24; bits 16:12
+                         and 9:7 are zero
+   11:10    action       0 none, 1 increment (S is stuff), 2 decrement (H3 is data),
+                         3 all ones
+   15:12    leaks        Number of leaks in the span, 0 to 8; 9 to 15 make no leak
+   16       direction    0: 7-bit leaks, which lower the backlog; 1: 9-bit leaks,
+                         which raise it
+   =======  ===========  ===========================================================
+
+A plain AIS result carries backlog 0 (result 0x00C00). A channel that
+joins a concatenated group gets action 3 with its master's backlog
+(section 5.3).
+
+The take happens at the edge that loads the channel's emission at X - 2
+into the read capture stage (section 10.2). At that edge the capture
+register clears the result flag and loads the missed flag with the
+inverse of the result flag, as in ``ppd`` (``ppd`` specification 5), and
+the read side registers the result, the result flag and H3. Table 4.2
+gives the outcome.
+
+.. table:: Table 4.2. Outcome of the take at X - 2
+
+   ===================  =============================================  ===================
+   At the take          Emissions from X - 2 to the next X - 3         Backlog
+   ===================  =============================================  ===================
+   Flag set, action     Data stream with the junction of the action    As at X; +8 or -8
+   0, 1 or 2            (section 3), the span's leaks (4.2), J1 flags  after S + 3
+                        by the new j1 (4.3)
+   Flag set, action 3   All ones                                       Bits 6:0 of the
+                                                                       result
+   Flag clear           All ones; missed flag set; LOOP_OVERRUN        0
+   ===================  =============================================  ===================
+
+An all-ones emission is the field 0x1FE with 8 bits (count code 2) and
+no SPE-start flag, as in ``ppd``. It makes no leak, even at a leak slot.
 
 4.2 Leak slots
 --------------
 
+A span whose result gives ``k`` leaks makes them at the emissions whose
+span offset is ``783 (2i + 1) / (2k)`` (integer division), ``i = 0`` to
+``k - 1``, listed in Table 4.3. With direction 0 each is a 7-bit field
+and with direction 1 a 9-bit field, at any backlog, 0 included. The
+count and direction taken at X - 2 hold for the emissions from that
+take to the next, which contain the span's offsets 0 to 782.
+
+.. table:: Table 4.3. Leak slots
+
+   =====  ================================================
+   Leaks  Span offsets of the slots
+   =====  ================================================
+   0      none
+   1      391
+   2      195, 587
+   3      130, 391, 652
+   4      97, 293, 489, 685
+   5      78, 234, 391, 548, 704
+   6      65, 195, 326, 456, 587, 717
+   7      55, 167, 279, 391, 503, 615, 727
+   8      48, 146, 244, 342, 440, 538, 636, 734
+   =====  ================================================
+
+A 9-bit leak at a backlog with ``b mod 8 = 0`` starts on a data byte
+boundary. When its ninth bit would be the first bit of a J1 byte, it is
+emitted as 8 bits, and the leak is made at the channel's next emission
+whatever its span offset. A flagged 9-bit field that starts on a byte
+boundary thus holds the first bit of J1 in its first bit, as in ``ppd``
+(``ppd`` specification 7.2). The last slot is at offset 734 and a
+deferred leak falls at 735 at the latest, so no leak falls in the
+junction and every emission from X - 3 to S + 3 has 8 bits.
+
 4.3 SPE-start flag
 ------------------
 
+``egr_spe`` of a lane is set on the emission whose field holds the
+first bit of a J1 byte of the data stream (``ppd`` specification 7.3).
+A data byte is J1 when its span offset equals its span's j1, or when
+that j1 is 783 and the byte is H3 or has span offset 782. Data bytes up
+to X belong to the span that ends at X and are judged by its j1, taken
+at the X - 2 before. H3 and the data bytes after X belong to the new
+span and are judged by the j1 taken at this X - 2. The new span of an
+increment frame begins with S + 1 (offset 1), so a j1 of 0 then marks
+no byte.
+
+The field of ``k`` bits from bit ``r`` of data byte ``n`` holds the
+first bit of byte ``n`` when ``r = 0``, and of byte ``n + 1`` when ``r
++ k`` is 9 or more. An all-ones emission carries no flag. The data
+bytes up to X of a span emitted as all ones carry no flag at the next
+junction, since that span's j1 is none.
+
 4.4 Slips, AIS and missed results
 ---------------------------------
+
+The read side never slips by itself. The loop refuses a justification
+that would take the backlog past -32 or +32 (``ppd`` specification
+7.6.3, step 2) and writes action none, so the data stream then carries
+S as data or leaves H3 out, one byte more or less than the line's
+justification would give, with the byte alignment kept. Because the
+plan holds the backlog within -24 to +24 at every X, a justification in
+the direction of a backlog of +24 or -24 is accepted and takes the
+backlog to +32 or -32 after S + 3, the edges of the window, where
+fields lie in stored positions ``P + 4`` and ``P - 4`` (Table 3.2,
+first and last rows). The loop's refusal is reached only with a backlog
+forced past 24 at X.
+
+An action-3 result and a clear result flag at X - 2 make every emission
+from X - 2 to the next frame's X - 3 all ones, and set the backlog to
+the result's bits 6:0, or to 0 when the flag was clear. A clear flag
+also sets the channel's missed flag and raises LOOP_OVERRUN (``ppd``
+specification 8.4). The loop then plans the next span from a centred
+plan state. Rows and pair registers go on through the all-ones span
+with the backlog set, so they hold the right rows when the next result
+is taken. A channel that leaves the all-ones span emits its data from
+X - 2 at the backlog set. A channel in AIS, a slave without a master
+in NORM and every channel under CONFIG.force_ais get action 3 with
+backlog 0 in every frame.
+
+A channel that joins a concatenated group in mid-leak gets action 3
+with its master's backlog at the next X. It emits that span as all ones
+and then holds its master's backlog, actions and leak slots.
+
+After a core reset every channel emits all ones with backlog 0 until
+its first take of a result with action 0 to 2. The read side emits for
+every payload word from the moment the tracker is in frame, and the
+rows of a channel follow its positions from its first emission, so the
+pair registers hold the right rows at the first take. A channel's
+fields are fixed from its first take.
+
+A moved frame start changes every channel's read position by a jump
+(``ppd`` specification 3.2). The row planned at a channel's previous
+emission then need not hold its field, and the pair register may stay
+on a wrong row until the row next moves by one, so the first four
+emissions of each channel after a moved frame start are not fixed. The
+read side otherwise follows its rules by span offset, so a junction cut
+by the move may lose or repeat its take or its backlog step after
+S + 3. A channel read again fewer than four accepted words after its
+previous read, which happens only at a moved frame start, is read at
+the row planned before that read; fewer than two words after it, it also
+uses its state from before that read, and a leak, take or backlog step
+of that read is lost. Its backlog can then differ from the loop's plan
+state until its next all-ones span.
 
 5. Spread leak plan as built
 ============================
@@ -86,6 +494,46 @@ document is silent, the specification of ``ppd`` applies.
 
 7. Latency and throughput
 =========================
+
+Every datapath stage from the ingress register to the egress register
+advances only on an accepted word, as in ``ppd`` (``ppd`` specification
+9), so the latency is constant in words. ``ppd_lane`` has one stage
+more than ``ppd``, the per-lane address stage that selects each lane's
+planned row (section 10.2). Egress word ``k`` is presented, with
+``egr_valid``, two cycles after the cycle in which ingress word ``k +
+374`` is accepted. The latency of 374 words is the window distance ``W
+= 368`` plus 6 pipeline words (tag register, address, window read, read
+capture, window assembly, bit select) and lies within the limit of 384.
+``egr_valid`` is ``ing_valid`` delayed by exactly two cycles, and the
+throughput is one egress word per ingress word at any fill. A channel's
+data moves within the egress stream by its backlog, up to four bytes
+(64 words) either way.
+
+The six egress words that leave the pipeline after the first frame
+start is accepted were tagged before it and carry eight ones in every
+lane. ``egr_frame`` marks egress word 0 of row 0.
+
+Table 7.1 gives when the read side uses the loop's result, for the
+loop's deadline (section 6.3). A word is accepted in the cycle in which
+``ing_valid`` is high, and a stage loads at the edge that ends a cycle
+in which the input register holds an accepted word.
+
+.. table:: Table 7.1. Need of the loop result of local channel ``c``
+
+   ==========================================  =========================================
+   Event                                       Edge
+   ==========================================  =========================================
+   Emission at X - 2 of channel ``c``          read word row 2, word ``1392 + c``
+                                               (column 87), in the tag register with
+                                               ingress word row 3, ``320 + c``
+   Take: result, result flag and H3            edge that ends the cycle after ingress
+   registered, result flag cleared             word row 3, ``323 + c`` is accepted
+   Same event in ``ppd`` at its X (R2)         after ingress word row 3, ``354 + c``
+   ==========================================  =========================================
+
+The need therefore lies 31 words before ``ppd``'s, one word later than a
+read lead of two bytes with the action used at ``ppd``'s stage R2,
+because the address stage comes before the read capture.
 
 8. Registers
 ============
