@@ -311,7 +311,7 @@ Everything that the table does not name is the same at both levels.
    ==========================  =============================  ===================================
    Item                        ppd                            ppd_lane
    ==========================  =============================  ===================================
-   Latency (3.1)               373 words                      374 words (planned)
+   Latency (3.1)               373 words                      374 words
    Leak plan                   leak cap (CONFIG.leak_cap)     spread leak plan
    Leak fields (3.2)           7 bits above offset 8, 9       7 bits lower the backlog, 9 bits
                                bits below                     raise it, at any backlog
@@ -320,6 +320,7 @@ Everything that the table does not name is the same at both levels.
    CONFIG bits 1:0             leak_cap, read and write       reserved, read 0
    CONFIG reset                0x0000_0002                    0x0000_0000
    CHAN_STATUS bits 24:17      estimate F                     estimate of the spread plan
+   CHAN_STATUS burst count     any justification event        timed by the spread plan (6.3)
    ==========================  =============================  ===================================
 
 6.1 Word timing
@@ -327,10 +328,10 @@ Everything that the table does not name is the same at both levels.
 
 Egress word ``k`` is presented two cycles after the cycle in which
 ingress word ``k + 374`` is accepted, one word later than in ``ppd``,
-because the per-lane read row adds one stage. The latency is constant
-and ``egr_valid`` is ``ing_valid`` delayed by two cycles, as in section
-3.1. The low-order demapper's frame timing must take the level's own
-latency.
+because the per-lane read address adds one stage. The latency is
+constant and ``egr_valid`` is ``ing_valid`` delayed by two cycles, as in
+section 3.1. The low-order demapper's frame timing must take the
+level's own latency.
 
 6.2 Lane field
 --------------
@@ -387,16 +388,24 @@ differ from Tables 4 and 7.
    CONFIG       31:0     (reset)     0x0000_0000 (force_ais 0, slot_order 0)
    CHAN_STATUS  23:17    frequency   Estimate ``P`` of frames per justification in steps
                                      of 128 frames (``P`` div 128)
-   CHAN_STATUS  24       frequency   Direction ``s`` of the estimate: 0 increments, 1
-                                     decrements
+   CHAN_STATUS  24       frequency   Direction ``s`` of the last accepted justification:
+                                     0 increment, 1 decrement
    ===========  =======  ==========  =====================================================
 
-Bits 24:17 read 0 while the channel has no estimate (``P`` = 0), after
+Bits 23:17 read 0 while the channel has no estimate (``P`` = 0): after
 a reset, an AIS result, a loss of pointer, a new pointer or a missing
-result. The burst count of bits 16:13 counts a justification that comes
-fewer than 3 frames after the one before it, as in ``ppd``. A write to
-CHAN_STATUS clears the burst and slip counts and leaves the backlog and
-the estimate as they are. A CONFIG write that meets the loop changes
+result, and until two intervals between justifications agree. An
+estimate below 128 frames also reads 0 there. Bit 24 keeps its value
+when an estimate is lost, and is cleared by a reset, an AIS result and a
+missing result.
+
+The burst count of bits 16:13 counts a justification that comes 1 to 3
+frames after the last accepted one, timed by the plan's count of frames
+since the last justification. An AIS result, a missing result and a new
+pointer restart that count, so the first justification after one of them
+is not counted, and while CONFIG.force_ais is set no justification is
+counted (``ppd`` counts them). A write to CHAN_STATUS clears the burst
+and slip counts and leaves the backlog and the estimate as they are. A CONFIG write that meets the loop changes
 only ``force_ais`` in the steps after it (Table 8), and the order
 against the loop remains free.
 
