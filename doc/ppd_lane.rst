@@ -17,8 +17,8 @@ STS-192 Pointer Processor and Desynchronizer, section 7.6), which turns
 each justification into one-bit leaks at the rate of a running estimate
 of the justification interval and keeps each channel's plan state in a
 single-port 256 x 48 macro, read and written with its context. The block
-has fourteen macros, a constant latency of 374 words (planned), and the
-ports, register map, clocks, modes and targets of ``ppd``. Where this
+has fourteen macros, a constant latency of 374 words, and the ports,
+register map, clocks, modes and targets of ``ppd``. Where this
 document is silent, the specification of ``ppd`` applies.
 
 2. Payload window
@@ -555,15 +555,20 @@ Table 8.1 gives the changes, and the interface gives their coding
    CONFIG       reset value        0x0000_0002                      0x0000_0000
    CHAN_STATUS  frequency (24:17)  ``F``, 8-bit two's complement    direction ``s`` (bit 24) and
                                                                     ``P`` div 128 (bits 23:17)
-   CHAN_STATUS  burst (16:13)      justifications fewer than 3      the same, timed by ``E``
-                                   frames apart                     (section 5.1)
+   CHAN_STATUS  burst (16:13)      justification events fewer       accepted justifications 1 to 3
+                                   than 3 frames apart, force_ais   frames apart by ``E`` (section
+                                   included                         5.1), none under force_ais
    CHAN_STATUS  write              clears burst and slip counts     the same; the plan state is kept
    ===========  =================  ===============================  ===================================
 
 Bits 23:17 give the estimate ``P`` in steps of 128 frames (16 ms), so
 the 7 bits cover every estimate that the rule keeps (up to 16,383
-frames). An estimate below 128 frames reads 0 there, and the field reads
-0 while the channel has no estimate.
+frames). An estimate below 128 frames reads 0 there, as does a channel
+without an estimate. Bit 24 is the stored direction ``s``. The burst
+count follows ``E``, which an AIS result, a missing result and a new
+pointer restart, so the first justification after one of them is not
+counted. The register file takes a parameter that removes ``leak_cap``,
+and at its default it keeps the netlist of ``ppd``.
 
 9. Pointer jitter
 =================
