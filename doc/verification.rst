@@ -220,8 +220,8 @@ catches mutant 16 on the RTL of commit aff33fb.
 
 Table 3 lists the survivors of commit aff33fb and why no input reaches a
 port with them. The loop step numbers are those of the multi-stage order
-in which the survivors were argued. The argument was not redone for the
-single-stage order, which is the reset value.
+in which the survivors were argued. The single-stage order, which is the
+reset value, was measured later (section 7.4).
 Loop step ``k`` writes its result ``2k + 6`` cycles after the loop start,
 and X of local channel ``c`` comes ``321 + c`` words after it, so the
 cycle counts below hold at a word in every cycle. A CHAN_STATUS access
@@ -348,7 +348,7 @@ that specification without reference to its RTL and shares what it can
 with ``ppd_tb``.
 Its checker rebuilds every channel's bit stream under the spread leak
 plan, with leaks of 7 and 9 bits at any backlog and up to 8 a span, and
-checks the latency of 374 words (planned) in every egress word. The
+checks the latency of 374 words in every egress word. The
 sign-off configuration ``signoff/ppd_lane.toml`` runs it on the RTL and
 draws mutants from the RTL.
 
@@ -411,25 +411,47 @@ remove one. A test that fails stays in the bench as a listed miss.
 --------------------
 
 The release run of ``ppd`` (sign-off of a fresh clone at commit c05768b)
-left five mutants alive within the bars, the mechanisms of Table 3.
-Table 7 gives them by source. Each gets a test that catches it, in
-``ppd_tb`` and, where the logic is shared, in ``ppd_lane_tb``, and the
-RTL stays as it is. None has its test yet.
+left five mutants alive within the bars, those of Table 3. None of them
+changes a port for any input sequence, so no test can catch them, and
+they stay listed as survivors with their reasons in Table 7. The
+mutation check leaves them alive because its bounded proof reaches its
+limit of time frames before the invariant that hides each one. The
+mutants in ``ppd_capture`` apply to ``ppd_lane`` as well, since it
+shares that unit.
 
 .. table:: Table 7. Survivors of the release run of ppd
 
-   ================================  ================================================  =========
-   Source                            Mutant                                            Test
-   ================================  ================================================  =========
-   ``rtl/ppd_capture.sv`` line 169   ``flag_q <= 1'b0`` inverted, lane 1 channel 0     planned
-   ``rtl/ppd_readside.sv`` line 289  ``leaks`` of lane 4 never reset                   planned
-   ``rtl/ppd_readside.sv`` line 315  bit 0 of ``J1_NONE`` inverted, ``span_j1`` of     planned
-                                     lane 5
-   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for ``missed_q``,      planned
-                                     lane 11 channel 10
-   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for ``missed_q``,      planned
-                                     lane 2 channel 1
-   ================================  ================================================  =========
+   ================================  ==============================  ==========================================
+   Source                            Mutant                          Why no port shows it
+   ================================  ==============================  ==========================================
+   ``rtl/ppd_capture.sv`` line 169   ``flag_q <= 1'b0`` inverted,    Differs only at a missed result of slot 1,
+                                     lane 1 channel 0 (slot 1)       whose result is written 219 cycles
+                                                                     (multi-stage order) or 309 cycles
+                                                                     (single-stage order) before its take
+   ``rtl/ppd_readside.sv`` line 289  ``leaks`` of lane 4 never       Reloaded at every lane advance and
+                                     reset                           stored only with a staged emission, which
+                                                                     first rises at the second lane advance
+                                                                     after reset
+   ``rtl/ppd_readside.sv`` line 315  bit 0 of ``J1_NONE`` inverted,  ``j1`` is compared only with span offsets
+                                     ``span_j1`` of lane 5           0 to 782 and with 783, which match
+                                                                     neither 1022 nor 1023
+   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for  Differs only at a missed result of slot
+                                     ``missed_q``, lane 11 channel   131, written 33 or 303 cycles before its
+                                     10 (slot 131)                   take
+   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for  Differs only at a missed result of slot
+                                     ``missed_q``, lane 2 channel 1  14, written 52 or 232 cycles before its
+                                     (slot 14)                       take
+   ================================  ==============================  ==========================================
+
+The take of local channel ``c`` comes ``315 + c - 2k`` cycles after the
+loop writes step ``k`` when every cycle carries a word, so these margins
+hold at full rate. The loop start can be held back by 3 cycles at most
+(a status access granted just before it), a loop cannot start twice
+within 390 cycles, and the ingress accepts one word a cycle at most, so
+slots 1, 14 and 131 never miss their results. The margins follow from
+the loop order and schedule (specification, sections 8.1 and 8.4), and a
+probe on the overrun and states runs, in a copy of the bench and RTL that
+is not committed, measured the same figures.
 
 7.5 Model comparison and jitter
 -------------------------------
@@ -447,8 +469,10 @@ counted, and the sweep. Neither has run on ``ppd_lane`` yet.
 --------------------------------
 
 ``make loop-deadline`` gives the loop's margins with the read lead of 2
-bytes and the plan-state macro in the loop step, where the added depth
-comes in steps of two cycles (6, 4 and 2 cycles usable). The unit bench
+bytes and the plan-state macro in the loop step (specification of
+``ppd_lane``, section 6.3). Since each single-port macro reads at cycle
+``1 + 2k`` and writes at ``6 + 2k`` in ``ppd``, added loop depth comes in
+steps of two cycles. The unit bench
 ``tests/unit/ppd_lane_loop_tb.sv`` runs the loop at the depth of
 ``ppd_lane`` against a model in the bench.
 
