@@ -353,8 +353,8 @@ demapper smoothing of section 11.4 (noia-PPD ppd_lane: Lane-Cut Window
 Derivative). Its ports, port budgets, clocks, resets, modes, scan
 structure, power grid and long-life set-up are those of sections 3 to 7.
 What the chip sees differently is the pin positions of the register
-port (section 11.3), the latency of 374 words in place of 373 (planned,
-noia-PPD Interface, section 6.1), the register fields of interface
+port (section 11.3), the latency of 374 words in place of 373
+(noia-PPD Interface, section 6.1), the register fields of interface
 section 6.3, and the macros and cell name below.
 
 The views of ``ppd_lane`` carry the cell name ``ppd_lane`` (files
