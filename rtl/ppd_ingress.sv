@@ -4,8 +4,9 @@
 // ============================================================================
 
 module ppd_ingress #(
-  parameter int STROBES   = 1,
-  parameter int POSITIONS = 48
+  parameter  int STROBES   = 1,
+  parameter  int POSITIONS = 48,
+  localparam int READ_BITS = (POSITIONS == 32) ? 108 : 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,9 +24,9 @@ module ppd_ingress #(
   output logic [7:0]  write_address,
   output logic [95:0] write_data,
 
-  // tag register: window port B
+  // tag register: window port B; with 32 positions, {c, P} for each lane
   output logic        read_enable,
-  output logic [23:0] read_address,
+  output logic [READ_BITS-1:0] read_address,
   output logic [1:0]  read_rotation,
 
   // tag register: pointer capture
@@ -303,7 +304,10 @@ module ppd_ingress #(
   assign row_before  = read_row - 4'd1;
 
   // slot addresses of P - 1, P and P + 1
+  // Used by the slot tags alone, not with 32 positions
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] slot_row [3];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign slot_row[0] = (rotation == 2'd2) ? row_after : read_row;
   assign slot_row[1] = read_row;
@@ -340,24 +344,76 @@ module ppd_ingress #(
   assign emission = tracking && read_payload;
 
   // window tags
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_slot    <= 3'd0;
-      write_address <= 8'd0;
-      read_enable   <= 1'b0;
-      read_address  <= 24'd0;
-      read_rotation <= 2'd0;
-    end else if (window_advance) begin
-      // window write
-      write_slot[0] <= tracking && payload_column && (store_slot == 2'd0);
-      write_slot[1] <= tracking && payload_column && (store_slot == 2'd1);
-      write_slot[2] <= tracking && payload_column && (store_slot == 2'd2);
-      write_address <= {local_channel, store_row};
+  if (POSITIONS == 48) begin : g_slot_tags
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_slot    <= 3'd0;
+        write_address <= 8'd0;
+        read_enable   <= 1'b0;
+        read_address  <= 24'd0;
+        read_rotation <= 2'd0;
+      end else if (window_advance) begin
+        // window write
+        write_slot[0] <= tracking && payload_column && (store_slot == 2'd0);
+        write_slot[1] <= tracking && payload_column && (store_slot == 2'd1);
+        write_slot[2] <= tracking && payload_column && (store_slot == 2'd2);
+        write_address <= {local_channel, store_row};
 
-      // window read
-      read_enable   <= emission;
-      read_address  <= {local_channel, slot_row[2], local_channel, slot_row[1], local_channel, slot_row[0]};
-      read_rotation <= rotation;
+        // window read
+        read_enable   <= emission;
+        read_address  <= {local_channel, slot_row[2], local_channel, slot_row[1], local_channel, slot_row[0]};
+        read_rotation <= rotation;
+      end
+    end
+  end else begin : g_lane_tags
+    // Read position P = (p - N) mod 32, with N as above
+    logic [4:0] write_position;
+    logic [4:0] distance;
+
+    assign write_position = {store_row, store_slot[0]};
+
+    always_comb begin
+      if (column <= 7'd2) begin
+        distance = 5'd23 - 5'(column);
+      end else if (column <= 7'd22) begin
+        distance = 5'd20;
+      end else begin
+        distance = 5'd23;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_slot    <= 3'd0;
+        write_address <= 8'd0;
+        read_enable   <= 1'b0;
+        read_rotation <= 2'd0;
+      end else if (window_advance) begin
+        write_slot[0] <= tracking && payload_column && (store_slot == 2'd0);
+        write_slot[1] <= tracking && payload_column && (store_slot == 2'd1);
+        write_slot[2] <= 1'b0;
+        write_address <= {local_channel, store_row};
+        read_enable   <= emission;
+        read_rotation <= 2'd0;
+      end
+    end
+
+    // Each lane loads its own copy of the channel and P, so that its row
+    // select needs no net across the die; keep stops synthesis merging
+    // the equal copies.
+    for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+      logic [8:0] position_q;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          position_q <= 9'd0;
+        end else if (window_advance) begin
+          position_q <= {local_channel, write_position - distance};
+        end
+      end
+
+      assign read_address[9*lane +: 9] = position_q;
     end
   end
 
