@@ -330,8 +330,9 @@ Egress word ``k`` is presented two cycles after the cycle in which
 ingress word ``k + 374`` is accepted, one word later than in ``ppd``,
 because the per-lane read address adds one stage. The latency is
 constant and ``egr_valid`` is ``ing_valid`` delayed by two cycles, as in
-section 3.1. The low-order demapper's frame timing must take the
-level's own latency.
+section 3.1. The six egress words that leave the pipeline after the
+first frame start is accepted carry eight ones in every lane. The
+low-order demapper's frame timing must take the level's own latency.
 
 6.2 Lane field
 --------------
@@ -359,12 +360,17 @@ leads there, so a slip shows a fault of the line or a forced state.
 
 The members of a concatenated group take their master's action and plan
 state, hold the same backlog and leak in the same slots, so
-``egr_count`` is equal across the members of a group in every word. A
-channel that joins a group emits eight ones (code 2) in the span in which
-it joins and carries its master's backlog from its next X. A result of
-action AIS and a missing result at X (ALARM.loop_overrun) centre the
-channel as in ``ppd``: the span is emitted as eight ones, the backlog
-returns to 0 and the estimate restarts.
+``egr_count`` is equal across the members of a group in every word.
+
+A result of action AIS, a missing result (ALARM.loop_overrun) and a
+channel's joining a group in mid-leak make every emission of the channel
+from X - 2 to the next frame's X - 3 eight ones (code 2, no
+``egr_spe``), where ``ppd`` starts such a span at X. After an AIS or a
+missing result the backlog returns to 0 and the estimate restarts. A
+joining channel then holds its master's backlog. The noia-PPD ppd_lane
+specification gives the emission rules (sections 3 and 4). The first
+four emissions of each channel after a moved frame start are not fixed
+by them.
 
 The block's pointer jitter figures hold only through the demapper
 smoothing of section 3.3, which applies to ``ppd_lane`` unchanged. At
