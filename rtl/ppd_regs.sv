@@ -3,7 +3,9 @@
 // Register file in the clk domain
 // =============================================================================
 
-module ppd_regs (
+module ppd_regs #(
+  parameter bit LEAK_CAP = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        acc_start,
@@ -47,7 +49,8 @@ module ppd_regs (
   localparam logic [15:0] ADDRESS_ALARM       = 16'h0003;
   localparam logic [15:0] ADDRESS_FRAME_COUNT = 16'h0004;
   localparam logic [31:0] ID_VALUE            = 32'h0050_5044;
-  localparam logic [1:0]  LEAK_CAP_RESET      = 2'd2;
+  // ppd_lane has no leak cap: CONFIG bits 1:0 reset to 0 and read 0
+  localparam logic [1:0]  LEAK_CAP_RESET      = LEAK_CAP ? 2'd2 : 2'd0;
 
   logic        select_chan;
   logic        write_config;
@@ -81,7 +84,7 @@ module ppd_regs (
       force_ais  <= 1'b0;
       slot_order <= 1'b0;
     end else if (write_config) begin
-      leak_cap   <= acc_wdata[1:0];
+      leak_cap   <= LEAK_CAP ? acc_wdata[1:0] : 2'd0;
       force_ais  <= acc_wdata[4];
       slot_order <= acc_wdata[5];
     end
