@@ -822,6 +822,11 @@ class SpanRecord:
 
 
 class PointerProcessor:
+    level = "ppd"
+    pipeline_words = PIPELINE_WORDS
+    take_position = POSITION_X
+    flag_reach = 2
+
     def __init__(self, options=None):
         self.options = dict(DEFAULT_OPTIONS)
         if options:
@@ -1046,8 +1051,8 @@ class PointerProcessor:
         reads = []
         pending = schedule_operations(operations, self.options)
         next_operation = 0
-        history = [Egress()] * PIPELINE_WORDS
-        history_positions = [None] * PIPELINE_WORDS
+        history = [Egress()] * self.pipeline_words
+        history_positions = [None] * self.pipeline_words
 
         for cycle, (valid, frame_flag, data) in enumerate(cycles):
 
@@ -1087,8 +1092,11 @@ class PointerProcessor:
                 reads.append((index, address, self.register_read(address, len(cycles))))
             next_operation += 1
 
-        care = compare_classes(egress, positions, first_in_frame)
+        care = compare_classes(egress, positions, first_in_frame, self.pipeline_words, self.take_position)
         return egress, positions, care, reads
+
+    def model_errors(self):
+        return []
 
 
 def schedule_operations(operations, options):
@@ -1113,17 +1121,19 @@ def schedule_operations(operations, options):
 # its reset state and the window holds unwritten positions, and the
 # words that leave the pipeline while the tracker goes in frame are a
 # pipeline detail.
-def compare_classes(egress, positions, first_in_frame):
+def compare_classes(egress, positions, first_in_frame, pipeline_words=PIPELINE_WORDS, take_position=POSITION_X):
     care = []
     fixed = False
+    take_row, take_column = divmod(take_position, PAYLOAD_COLUMNS)
+    take_column += OVERHEAD_COLUMNS
     for index, position in enumerate(positions):
         if position is None:
-            in_transition = first_in_frame is not None and first_in_frame <= index < first_in_frame + PIPELINE_WORDS
+            in_transition = first_in_frame is not None and first_in_frame <= index < first_in_frame + pipeline_words
             care.append("X" if in_transition else "F")
             continue
         frame, row, word = position
         column = word // LOCAL_CHANNELS
-        if not fixed and frame >= 0 and row == 2 and column == COLUMNS - 1:
+        if not fixed and frame >= 0 and row == take_row and column == take_column:
             fixed = True
         if fixed or column < OVERHEAD_COLUMNS:
             care.append("F")
@@ -1163,9 +1173,18 @@ def write_expected(directory, egress, positions, care, reads):
         "".join("%d %04x %08x\n" % read for read in reads))
 
 
-def run_files(directory, options=None):
+def make_processor(options=None, level="ppd"):
+    if level == "ppd_lane":
+        import ppd_lane_model
+        return ppd_lane_model.LaneProcessor(options)
+    if level != "ppd":
+        raise ValueError("unknown level %s" % level)
+    return PointerProcessor(options)
+
+
+def run_files(directory, options=None, level="ppd"):
     cycles, operations = read_stimulus(directory)
-    model = PointerProcessor(options)
+    model = make_processor(options, level)
     egress, positions, care, reads = model.run(cycles, operations)
     write_expected(directory, egress, positions, care, reads)
     return model, egress, positions, care, reads
@@ -1186,6 +1205,7 @@ def main(arguments=None):
     run = commands.add_parser("run", help="run the model on a stimulus directory")
     run.add_argument("directory")
     run.add_argument("--options", default=None, help="JSON object of model options")
+    run.add_argument("--level", default="ppd", choices=("ppd", "ppd_lane"))
 
     check = commands.add_parser("selfcheck", help="check the model's egress against the generated SPE content")
     check.add_argument("cases", nargs="+")
@@ -1201,7 +1221,7 @@ def main(arguments=None):
         return 0
     if arguments.command == "run":
         options = json.loads(arguments.options) if arguments.options else None
-        run_files(arguments.directory, options)
+        run_files(arguments.directory, options, arguments.level)
         return 0
     failures = 0
     for path in arguments.cases:

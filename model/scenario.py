@@ -43,6 +43,7 @@ def load_case(path):
     case.setdefault("registers", [])
     case.setdefault("model", {})
     case.setdefault("expect", "pass")
+    case.setdefault("level", "ppd")
     case.setdefault("slot_order", model.SINGLE_STAGE)
     if case["slot_order"] not in model.SLOT_ORDERS:
         raise ValueError("unknown slot order %s" % case["slot_order"])
@@ -393,7 +394,7 @@ def build_case(case, directory):
     directory = Path(directory)
     cycles, operations, generator, _ = build_stimulus(case)
     write_stimulus(directory, cycles, operations)
-    processor = model.PointerProcessor(case["model"])
+    processor = model.make_processor(case["model"], case["level"])
     egress, positions, care, reads = processor.run(cycles, operations)
     model.write_expected(directory, egress, positions, care, reads)
     return processor, generator, egress, positions, care
@@ -493,8 +494,10 @@ def check_slot(slot, generator, processor, egress, positions, care, case_counts_
 
     # Spans that the read side emits as all ones start at their X
     spans = {record.frame: record for record in processor.spans if record.slot == slot}
-    cuts = [stream_index(frame, POSITION_X) for frame, record in spans.items() if record.action == model.ACTION_AIS]
-    cuts += [stream_index(frame, POSITION_X) for frame, missed in processor.missed if missed == slot]
+    take = processor.take_position
+    reach = processor.flag_reach
+    cuts = [stream_index(frame, take) for frame, record in spans.items() if record.action == model.ACTION_AIS]
+    cuts += [stream_index(frame, take) for frame, missed in processor.missed if missed == slot]
     cut_data = []
     for cut in cuts:
         following = [data_index[index] for index in data_index if index >= cut]
@@ -504,13 +507,17 @@ def check_slot(slot, generator, processor, egress, positions, care, case_counts_
     if case_counts_only:
         return errors, 0, []
 
+    # Lane level: every run between all-ones spans is the data stream itself
+    if processor.level == "ppd_lane":
+        errors += stream_runs(emissions, entries, spans, processor, slot)
+
     # Each flag: J1 nearby, field holds its first bit, SPE content follows
     flagged = set()
     inner = []
     for number, (index, frame, q, bits, spe) in enumerate(emissions):
         if not spe:
             continue
-        near = [position for position in j1_positions if abs(position - index) <= 2]
+        near = [position for position in j1_positions if abs(position - index) <= reach]
         if not near:
             errors.append("frame %d q %d: flag without a J1 nearby" % (frame, q))
             continue
@@ -535,12 +542,12 @@ def check_slot(slot, generator, processor, egress, positions, care, case_counts_
 
     # Every J1 of a span with data is flagged
     if emissions:
-        first_index = emissions[0][0] + 2
-        last_index = emissions[-1][0] - 2
+        first_index = emissions[0][0] + reach
+        last_index = emissions[-1][0] - reach
         for position in j1_positions:
             if not first_index <= position <= last_index or position in flagged:
                 continue
-            if any(abs(position - cut) <= 1 for cut in cuts):
+            if any(abs(position - cut) <= reach - 1 for cut in cuts):
                 continue
             frame, offset = divmod(position, POSITIONS_PER_FRAME)
             span = frame if offset >= POSITION_S else frame - 1
@@ -548,6 +555,60 @@ def check_slot(slot, generator, processor, egress, positions, care, case_counts_
             if record is not None and record.action != model.ACTION_AIS:
                 errors.append("frame %d position %d: J1 not flagged" % (frame, offset))
     return errors, len(flagged), inner
+
+
+def stream_runs(emissions, entries, spans, processor, slot):
+    """Emitted bits of each run between all-ones spans against the transmitted data, bit for bit."""
+    errors = []
+    take = processor.take_position
+    data_index = {}
+    values = []
+    for index, value, is_data, _ in entries:
+        if is_data:
+            data_index[index] = len(values)
+            values.append(value)
+    data = bits_of(values)
+    silent = {frame for frame, record in spans.items() if record.action == model.ACTION_AIS}
+    silent |= {frame for frame, missed in processor.missed if missed == slot}
+
+    # Runs of emissions outside the all-ones spans
+    runs = []
+    current = []
+    for index, frame, q, bits, spe in emissions:
+        owner = frame if q >= take else frame - 1
+        if owner in silent or owner not in spans:
+            if current:
+                runs.append(current)
+            current = []
+            continue
+        current.append((index, frame, q, bits))
+    if current:
+        runs.append(current)
+
+    for run in runs:
+        index, frame, q, _ = run[0]
+        if index not in data_index:
+            errors.append("frame %d q %d: run starts on a position that is not data" % (frame, q))
+            continue
+        text = "".join(item[3] for item in run)
+        nominal = 8 * data_index[index]
+        head = text[:256]
+        starts = [start for start in range(max(0, nominal - 48), nominal + 49) if data.startswith(head, start)]
+        if len(starts) != 1:
+            errors.append("frame %d q %d: run of %d emissions found %d times in the data near its position" % (
+                frame, q, len(run), len(starts)))
+            continue
+        start = starts[0]
+        if data[start:start + len(text)] == text:
+            continue
+        done = 0
+        for index, frame, q, bits in run:
+            if data[start + done:start + done + len(bits)] != bits:
+                errors.append("frame %d q %d: emitted %s where the data stream holds %s (backlog %d at the run start)" % (
+                    frame, q, bits, data[start + done:start + done + len(bits)], start - nominal))
+                break
+            done += len(bits)
+    return errors
 
 
 def self_check(case, directory, limit=6):
@@ -572,6 +633,10 @@ def self_check(case, directory, limit=6):
     for frame, slot, seen, planned in processor.offset_errors[:limit]:
         failed = True
         print("%s: frame %d slot %d: read offset %d at X, loop planned %d" % (case["name"], frame, slot, seen, planned))
+    found = processor.model_errors()
+    for line in found[:limit]:
+        failed = True
+        print("%s: %s" % (case["name"], line))
     # A 9-bit leak at offsets 1 to 7 can hold J1 inside the field: the
     # emission rule defers only a J1 in the ninth bit.
     if inner:

@@ -3,11 +3,14 @@
 #  Reference model self-check, RTL comparison and jitter targets
 # ==============================================================================
 
-MODEL_BUILD  ?= build/model
-MODEL_CASES  ?= $(wildcard tests/cases/*.json)
-MODEL_PYTHON ?= python3
+MODEL_BUILD      ?= build/model
+MODEL_CASES      ?= $(filter-out tests/cases/lane_%,$(wildcard tests/cases/*.json))
+MODEL_LANE_CASES ?= $(wildcard tests/cases/lane_*.json)
+MODEL_PYTHON     ?= python3
+MODEL_JOBS       ?= 3
 
 .PHONY: model-self model-check jitter jitter-current jitter-case jitter-rtl loop-deadline
+.PHONY: model-self-lane model-check-lane jitter-lane jitter-lane-table jitter-lane-sweep
 
 # ------------------------------------------------------------------------------
 #  Model alone: flagged J1s against the generated SPE content
@@ -19,8 +22,12 @@ model-self:
 #  RTL under Verilator against the model, word by word
 # ------------------------------------------------------------------------------
 # A case with "expect": "fail" passes only when the comparison finds a difference.
+ifeq ($(LEVEL),ppd_lane)
+model-check: model-check-lane
+else
 model-check:
 	$(MODEL_PYTHON) tests/compare/run_compare.py --build $(MODEL_BUILD) --jobs 2 --threads 4 $(MODEL_CASES)
+endif
 
 # ------------------------------------------------------------------------------
 #  Pointer jitter of the emitted payload
@@ -29,10 +36,14 @@ model-check:
 # demapper smoothing, and the sweep while any family's worst case does.
 # jitter runs the spread plan, jitter-current the leak cap plan that the
 # RTL implements.
+ifeq ($(LEVEL),ppd_lane)
+jitter: jitter-lane
+else
 jitter:
 	@mkdir -p $(MODEL_BUILD)/jitter
 	$(MODEL_PYTHON) model/jitter.py table --plan spread --jobs 4 | tee $(MODEL_BUILD)/jitter/table.txt
 	$(MODEL_PYTHON) model/jitter.py sweep --jobs 4 | tee $(MODEL_BUILD)/jitter/sweep.txt
+endif
 
 jitter-current:
 	@mkdir -p $(MODEL_BUILD)/jitter
@@ -55,3 +66,27 @@ loop-deadline:
 jitter-rtl:
 	$(MODEL_PYTHON) tests/compare/run_compare.py --build $(MODEL_BUILD) --jobs 1 --threads 4 tests/cases/jitter_bursts.json
 	$(MODEL_PYTHON) model/jitter.py rtl $(MODEL_BUILD)/jitter_bursts --sts1 1-192
+
+# ------------------------------------------------------------------------------
+#  Level ppd_lane
+# ------------------------------------------------------------------------------
+model-self-lane:
+	$(MODEL_PYTHON) model/ppd_model.py selfcheck --build $(MODEL_BUILD)/lane_self $(MODEL_LANE_CASES)
+
+model-check-lane:
+	$(MODEL_PYTHON) tests/compare/run_compare.py --level ppd_lane --build $(MODEL_BUILD)/lane --jobs 2 --threads 2 \
+	    $(MODEL_LANE_CASES)
+
+# Table 9 of ppd_lane from each channel's emitted stream: every sequence in
+# both directions, then the sweep. The log keeps the exit status of the run.
+jitter-lane: jitter-lane-table jitter-lane-sweep
+
+jitter-lane-table:
+	@mkdir -p $(MODEL_BUILD)/jitter_lane
+	$(MODEL_PYTHON) model/lane_jitter.py table --jobs $(MODEL_JOBS) --build $(MODEL_BUILD)/jitter_lane \
+	    > $(MODEL_BUILD)/jitter_lane/table.txt 2>&1; status=$$?; cat $(MODEL_BUILD)/jitter_lane/table.txt; exit $$status
+
+jitter-lane-sweep:
+	@mkdir -p $(MODEL_BUILD)/jitter_lane
+	$(MODEL_PYTHON) model/lane_jitter.py sweep --jobs $(MODEL_JOBS) \
+	    > $(MODEL_BUILD)/jitter_lane/sweep.txt 2>&1; status=$$?; cat $(MODEL_BUILD)/jitter_lane/sweep.txt; exit $$status

@@ -1,16 +1,21 @@
 // ============================================================================
 // ppd_compare_tb.sv
-// Replays a stimulus file through ppd for model comparison
+// Replays a stimulus file through the block for model comparison
 // ============================================================================
 
 `timescale 1ps/1ps
+
+// Level under test: ppd unless the build defines DUT (ppd_lane has the same ports)
+`ifndef DUT
+`define DUT ppd
+`endif
 
 module ppd_compare_tb;
 
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam int MAX_CYCLES       = 1 << 19;
+  localparam int MAX_CYCLES       = 1 << 21;
   localparam int MAX_OPERATIONS   = 4096;
   localparam int RESET_CYCLES     = 16;
   localparam int SETTLE_CYCLES    = 400;
@@ -47,7 +52,7 @@ module ppd_compare_tb;
   logic [31:0]  reg_rdata;
   logic [7:0]   scan_out;
 
-  ppd dut (
+  `DUT dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .reg_clk   (reg_clk),

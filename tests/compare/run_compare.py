@@ -5,6 +5,7 @@
 # ==========================================================================
 
 import argparse
+import json
 import os
 import subprocess
 import sys
@@ -20,28 +21,39 @@ import scenario
 HARNESS = ROOT / "tests" / "compare" / "ppd_compare_tb.sv"
 SHOWN = 8
 
+# Design file and memory models of each level; the RTL files come from the design file
+LEVELS = {
+    "ppd":      {"design": ROOT / "design.json",
+                 "memories": ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v"]},
+    "ppd_lane": {"design": ROOT / "designs" / "ppd_lane.json",
+                 "memories": ["RM_IHPSG13_2P_256x16_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+                              "RM_IHPSG13_1P_256x48_c2_bm_bist.v"]},
+}
+
 
 # ==========================================================================
 # Harness build
 # ==========================================================================
 
-def sources():
+def sources(level):
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     sram = pdk / "sg13g2_sram" / "verilog"
     cells = pdk / "sg13g2_stdcell" / "verilog"
-    files = [HARNESS] + sorted((ROOT / "rtl").glob("*.sv"))
-    files += [sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-              sram / "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-              sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    design = LEVELS[level]["design"]
+    if not design.exists():
+        return [design]
+    files = [HARNESS] + [ROOT / name for name in json.loads(design.read_text())["files"]]
+    files += [sram / name for name in LEVELS[level]["memories"]]
+    files += [sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
               sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               cells / "sg13g2_stdcell.v",
               cells / "sg13g2_udp.v"]
     return files
 
 
-def build_harness(build, threads):
+def build_harness(build, threads, level):
     binary = build / "obj_dir" / "ppd_compare"
-    files = sources()
+    files = sources(level)
     missing = [str(path) for path in files if not path.exists()]
     if missing:
         print("harness: missing sources: %s" % " ".join(missing))
@@ -53,7 +65,7 @@ def build_harness(build, threads):
     command = ["verilator", "--binary", "--timing", "-j", str(threads),
                "--Mdir", str(build / "obj_dir"), "--top-module", "ppd_compare_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-INITIALDLY",
-               "+define+FUNCTIONAL", "-o", "ppd_compare"] + [str(path) for path in files]
+               "+define+FUNCTIONAL", "+define+DUT=%s" % level, "-o", "ppd_compare"] + [str(path) for path in files]
     log = build / "verilator.log"
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT).returncode
@@ -145,13 +157,20 @@ def compare_reads(expected_lines, seen_lines):
 # One case
 # ==========================================================================
 
-def run_case(path, build, binary):
+def run_case(path, build, binary, level):
     case = scenario.load_case(path)
     directory = build / case["name"]
+    lines = []
+    if case["level"] != level:
+        lines.append("case of level %s, harness of level %s" % (case["level"], level))
+        return case, False, lines
     for stale in ("egress.txt", "reads.txt"):
         (directory / stale).unlink(missing_ok=True)
-    scenario.build_case(case, directory)
-    lines = []
+    processor = scenario.build_case(case, directory)[0]
+    faults = processor.model_errors()
+    if faults:
+        lines.append("the model finds %d faults of its own rule, first: %s" % (len(faults), faults[0]))
+        return case, False, lines
 
     # Simulation
     result = subprocess.run([str(binary), "+stimulus=%s" % directory], capture_output=True, text=True, cwd=ROOT)
@@ -180,8 +199,9 @@ def run_case(path, build, binary):
 # ==========================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare ppd with the reference model")
-    parser.add_argument("cases", nargs="*", help="case files (default: tests/cases/*.json)")
+    parser = argparse.ArgumentParser(description="Compare the RTL with the reference model")
+    parser.add_argument("cases", nargs="*", help="case files (default: the level's cases in tests/cases)")
+    parser.add_argument("--level", default="ppd", choices=sorted(LEVELS))
     parser.add_argument("--build", default=str(ROOT / "build" / "model"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
@@ -189,8 +209,9 @@ def main():
 
     build = Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    cases = arguments.cases or sorted(str(path) for path in (ROOT / "tests" / "cases").glob("*.json"))
-    binary = build_harness(build, arguments.threads)
+    cases = arguments.cases or sorted(str(path) for path in (ROOT / "tests" / "cases").glob("*.json")
+                                      if path.name.startswith("lane_") == (arguments.level == "ppd_lane"))
+    binary = build_harness(build, arguments.threads, arguments.level)
     if binary is None:
         print("0 passed, %d failed" % len(cases))
         return 1
@@ -198,7 +219,7 @@ def main():
     passed = 0
     failed = 0
     with ProcessPoolExecutor(max_workers=max(1, min(arguments.jobs, 2))) as pool:
-        futures = [pool.submit(run_case, path, build, binary) for path in cases]
+        futures = [pool.submit(run_case, path, build, binary, arguments.level) for path in cases]
         for future in futures:
             case, matched, lines = future.result()
             wanted = case["expect"] != "fail"
