@@ -471,26 +471,213 @@ state until its next all-ones span.
 5. Spread leak plan as built
 ============================
 
+The loop plans every span by the spread leak plan of ``ppd``
+specification 7.6.3 in ``ppd_spread_planner``, one channel per loop
+step. Its arithmetic is that of the model's ``SpreadPlan``
+(``model/ppd_model.py``) bit for bit, and it uses no divider.
+
 5.1 Plan state
 --------------
+
+The plan state takes 70 bits. The plan word of the plan-state macro
+(section 6.1) holds 48 of them, and the context word holds E, n and s
+in the 23 bits that ``ppd`` gives to ``o_x``, F, the frames since an
+event and its spare byte. The other fields of the context word keep
+their ``ppd`` positions (``ppd`` specification, Table 12). Table 5.1
+gives the layout.
+
+.. table:: Table 5.1. Plan state
+
+   ========  ===========  ======================================================  ========
+   Word      Bits         Field                                                   Reset
+   ========  ===========  ======================================================  ========
+   plan      6:0          b, backlog at X, two's complement                       0
+   plan      26:7         P, 14 integer and 6 fractional bits, with flag 1;       0
+                          C in 20:7, integer, with flag 0
+   plan      27           flag: 1 while there is an estimate                      0
+   plan      47:28        R, rate phase in 1/64 frame                             0
+   context   37:33        E[4:0], frames since the last justification             31
+   context   49:42        E[12:5]                                                 255
+   context   55:54        E[14:13]                                                3
+   context   61:56        n, rate leaks since the last justification, 0 to 32     0
+   context   62           s, 0 increment, 1 decrement                             0
+   context   63           (zero)                                                  0
+   ========  ===========  ======================================================  ========
+
+The model's direction of 0, which it holds only until the first
+justification after a reset or an AIS result, reads as s = 0. It meets
+only a channel without an estimate and with E = 32,767, where both
+values plan alike.
 
 5.2 Rule
 --------
 
+Each step reads the plan state with the context. When the channel's
+missed flag is set, the plan starts from the reset state of Table 5.1.
+The planner then works in four stages beside the pointer interpreter
+and takes the span's action after two of them, so it computes every
+quantity that the action selects before the action is known. Table 5.2
+gives the stages.
+
+.. table:: Table 5.2. Planner stages
+
+   ======  ===================================================================
+   Stage   Work
+   ======  ===================================================================
+   0       Reset state on a missed flag; E + 1, saturating at 32,767 (the
+           interval I of a justification); I - C; 5 P; R + 512
+   1       8 \|I - C\| <= C; the mean (I + C) x 32; the moved estimate;
+           the timeout E x 64 >= 5 P or E = 32,767
+   2       Slip decision; the action's plan: b after S, E, P or C, s, R and
+           whether a rate leak is due
+   3       Rate leak (n below 32), centring, range
+   4       Leaks of the span, at most 8, and b at the next X
+   ======  ===================================================================
+
+The moved estimate ``P + round((64 I - P) / 64)``, with halves rounded
+away from zero as the model does, is computed as ``P - (P >> 6) + I``
+less one when the fraction of P exceeds 31, or 32 when ``64 I >= P``.
+With P = 0 the planner takes no rate leak and leaves R as it is.
+
+The planner computes, per span:
+
+1. A justification (increment +1, decrement -1) that would take ``|b +
+   8 j|`` past 32 is refused: the action becomes none, the slip count
+   increments and SLIP is raised. Otherwise ``b = b + 8 j``.
+2. A new pointer (every entry into NORM, an NDF in NORM, or a pointer
+   accepted in NORM without an action) sets E = 32,767 and P, C, n and
+   R to 0. The loop finds it from the interpreter's outputs and the
+   context word as read.
+3. After an accepted justification E = 0, n = 0 and s = j. The estimate
+   follows the interval I in the model's order: a turn of direction or
+   I above 16,383 clears P and C, I below 32 leaves them, two intervals
+   within one eighth set P to their mean and R to 0, another interval
+   without an estimate becomes C, and with an estimate P moves by
+   1/64 of the way toward I.
+4. Without a justification E = I, and the estimate ends (P = C = 0) at
+   the timeout.
+5. With an estimate R grows by 512 (8 frames), and when it reaches P it
+   loses P and, while n is below 32, n increments and one leak is made
+   in direction s.
+6. Centring uses the loop's own count of loops since the core reset
+   (11 bits, 0 in the first loop): without an estimate a backlog not 0
+   leaks one bit toward 0 when the count is a multiple of 2,048, and
+   with one a backlog beyond 16 bits leaks every 512 loops when it has
+   direction s, every 2,048 when it has the other.
+7. The backlog is brought within -24 to +24, and the span's leaks are
+   the difference from b after S, at most 8. A count above 0 lowers the
+   backlog (7-bit leaks, direction 0 in the result).
+
+An AIS result (state AIS or LOP, CONFIG.force_ais, a slave without a
+master in NORM, AISC, LOPC) writes the reset state of Table 5.1 and no
+leaks. The burst count of ``ppd`` specification 6.5 counts a
+justification when E before the span is below 3, so it counts none
+after an AIS result, a missed result or a new pointer, and none under
+CONFIG.force_ais.
+
 5.3 Groups
 ----------
+
+A slave whose master is in NORM, with CONFIG.force_ais clear, takes its
+master's j1, action, leaks and whole plan state after the master's
+span, which the loop holds from the master's last stage. Its burst and
+slip counts stay its own. It decides the slip from its own backlog and
+the master's action before the master's slip decision, so a slave that
+holds its master's backlog slips exactly when its master does.
+
+A slave joins when its backlog at X differs from its master's, taking
+0 for a channel whose missed flag is set. A joining slave writes the
+master's plan state and gets action 3 with the master's backlog at the
+next X (section 4.1), so its read side emits the span as all ones and
+then holds the master's backlog. A slave that already holds it follows
+without an all-ones span.
 
 6. Context loop
 ===============
 
+The loop of ``ppd_lane`` (``ppd_lane_loop``) keeps the order,
+sequencer, register access and pointer interpreter of ``ppd`` (``ppd``
+specification 8) and adds the plan-state macro and the spread planner.
+``ppd_loop`` stays as in ``ppd``.
+
 6.1 Plan-state macro
 --------------------
+
+One ``RM_IHPSG13_1P_256x48_c2_bm_bist`` behind ``ppd_plan_ram`` holds
+channel ``t``'s plan word at word ``t``, with A_DLY tied to 1 and the
+built-in self-test port unused, as the context macro. It takes the
+context macro's address, read enable and cycle in every access. Its
+read is 5.26 to 5.40 ns at the slow corner, 5.85 to 6.01 ns with the
+end-of-life derate, so its output goes straight into flip-flops, which
+the floorplan places in front of its pins as it does the context
+macro's.
+
+Initialization writes the reset plan word (all zeros) with the default
+context to words 0 to 191 in the same 194 cycles as ``ppd``. A
+CHAN_STATUS read reads both macros, and bits 24:17 return s and P div
+128 (``P[19:13]``, 0 without an estimate). A CHAN_STATUS write writes
+the context alone, so it clears the burst and slip counts and leaves
+the plan state.
 
 6.2 Schedule
 ------------
 
+The loop reads step ``k`` at cycle ``1 + 2k`` after its start, as
+``ppd``, and writes the context, the plan word and the capture result
+of that step at cycle ``8 + 2k``, two cycles later than ``ppd``. Each
+single-port macro reads on the odd cycles and writes on the even ones,
+so the read-to-write depth can only grow in steps of two cycles. Table
+6.1 gives the stages of one step.
+
+.. table:: Table 6.1. Stages of loop step ``k``
+
+   ============  ============================================================
+   Cycle         Work
+   ============  ============================================================
+   1 + 2k        Address to both macros and to the capture unit
+   2 + 2k        Macro outputs and H1, H2 and the missed flag
+   3 + 2k        Captured; interpreter stage 1; planner stage 0
+   4 + 2k        Interpreter stage 2; planner stage 1
+   5 + 2k        Result source, master, slip; planner stage 2
+   6 + 2k        Planner stage 3
+   7 + 2k        Planner stage 4; follow or join; capture write request
+   8 + 2k        Context, plan word and result written
+   ============  ============================================================
+
+The last write comes 390 cycles after the start in either order
+(``FIGURE loop_cycles`` of ``tests/unit/ppd_lane_loop_tb.sv`` at
+commit 531cf66, against 388 for ``ppd``).
+
 6.3 Deadline
 ------------
+
+The loop's result is needed at the take at X - 2 (section 7, Table
+7.1), one word later than a read lead of two bytes with the action used
+at ``ppd``'s stage R2. ``make loop-deadline`` (``model/deadline.py`` at
+commit bc4074d) repeats the step margins of ``ppd`` specification 8.4
+with the write at ``8 + 2k``. Table 6.2 gives the margin of the binding
+step, 189 (time slot 63) in both orders.
+
+.. table:: Table 6.2. Loop deadline with a read lead of two bytes
+
+   =================================  ===========  =================  ===============
+   Result used                        Margin       Loop end after     Full rate:
+                                      (cycles)     earliest need      channels missed
+   =================================  ===========  =================  ===============
+   one word after R2 (as built)       5            5 cycles           46 and 48
+   at R2                              4            7 cycles           47 and 48
+   one word before R2                 3            8 cycles           47 and 48
+   two words before R2                1            9 cycles           48
+   =================================  ===========  =================  ===============
+
+The depth of ``ppd`` with the result at R2 leaves 6 cycles, so a loop
+of the spread plan could add 6, 4 or 2 cycles with the result used 0, 1
+or 2 words before R2. The loop as built adds 2 and keeps 5 cycles at
+the binding step. The whole loop ends after the earliest need of any
+channel, which is harmless because each channel's own need is later.
+The full-rate figures are given for the single-stage and the
+multi-stage order, outside the contract, where a missed channel emits
+all ones and raises LOOP_OVERRUN (section 4.4).
 
 7. Latency and throughput
 =========================
