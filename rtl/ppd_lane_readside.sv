@@ -1,0 +1,268 @@
+// ============================================================================
+// ppd_lane_readside.sv
+// Lane read side: junction decode, leak slots, twelve lanes
+// ============================================================================
+
+module ppd_lane_readside (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              advance,
+  input  logic [11:0]       lane_advance,
+
+  // tag register
+  input  logic              emission,
+  input  logic [11:0][3:0]  lane_channel,
+  input  logic [4:0]        read_position,
+  input  logic [9:0]        offset_current,
+  input  logic              egress_frame,
+  input  logic              unframed,
+
+  // window port B and read capture
+  output logic [11:0]       read_enable,
+  output logic [11:0][7:0]  read_address,
+  input  logic [11:0][15:0] read_data,
+
+  // pointer capture fetch, per lane
+  output logic [11:0][3:0]  fetch_channel,
+  output logic [11:0]       take,
+  input  logic [203:0]      fetch_result,
+  input  logic [11:0]       fetch_flag,
+  input  logic [95:0]       fetch_h3,
+
+  // read capture stage, per lane, to the aligners
+  output logic [11:0][15:0] stage_pair,
+  output logic [11:0][7:0]  stage_h3,
+  output logic [11:0][2:0]  first_select,
+  output logic [11:0][2:0]  second_select,
+  output logic [11:0][2:0]  bit_offset,
+  output logic [11:0][1:0]  stage_count,
+  output logic [11:0]       stage_spe,
+  output logic [11:0]       stage_ones,
+  output logic              stage_frame,
+  output logic              stage_unframed,
+
+  output logic              loop_overrun
+);
+
+  // --------------------------------------------------------------------------
+  // Span figures
+  // --------------------------------------------------------------------------
+  localparam int          SPAN           = 783;
+  localparam int          SLOT_COUNTS    = 8;
+  localparam logic [9:0]  BEFORE_X_3     = 10'd778;
+  localparam logic [9:0]  AT_X_3         = 10'd779;
+  localparam logic [9:0]  AT_X_1         = 10'd781;
+  localparam logic [9:0]  AT_X           = 10'd782;
+  localparam logic [9:0]  AT_S_3         = 10'd3;
+  localparam logic [9:0]  SNAPSHOT       = 10'd756;
+  localparam logic [9:0]  NEAR_FIRST     = 10'd757;
+
+  // Slot i of a span with k leaks is at offset 783 (2i + 1) / (2k).
+  function automatic logic slot_of(input logic [9:0] offset, input int count);
+    slot_of = 1'b0;
+    for (int index = 0; index < count; index++) begin
+      if (offset == 10'((SPAN * (2 * index + 1)) / (2 * count))) begin
+        slot_of = 1'b1;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Junction decode of the tag register
+  // --------------------------------------------------------------------------
+  // The junction is the emissions X - 3 to S + 3, numbered -3 to 4 from X.
+  logic              junction;
+  logic signed [3:0] junction_step;
+  logic              before_junction;
+  logic [7:0]        slots;
+
+  assign junction        = (offset_current >= AT_X_3) || (offset_current <= AT_S_3);
+  assign junction_step   = (offset_current >= AT_X_3) ? offset_current[3:0] - 4'd14 : offset_current[3:0] + 4'd1;
+  assign before_junction = offset_current == BEFORE_X_3;
+
+  for (genvar count = 1; count <= SLOT_COUNTS; count++) begin : g_slots
+    assign slots[count - 1] = slot_of(offset_current, count);
+  end
+
+  // The capture register holds a span's result from its take at X - 2 to
+  // the next frame's H1, which the read side meets at offset 760. Its j1
+  // is measured against the anchor, which counts X - 1 and X as offsets -2
+  // and -1 of the new span. From offset 757 on, the span's own J1 is known
+  // by its distance back from X, kept at offset 756, and to_x is the
+  // distance from the read position forward to X.
+  logic        current;
+  logic        near_x;
+  logic        snapshot;
+  logic [10:0] anchor;
+  logic [5:0]  to_x;
+
+  assign current  = (offset_current < NEAR_FIRST) || (offset_current >= AT_X_1);
+  assign near_x   = (offset_current >= NEAR_FIRST) || (offset_current <= AT_S_3);
+  assign snapshot = offset_current == SNAPSHOT;
+  assign anchor   = (offset_current >= AT_X_1) ? {1'b0, offset_current} - 11'(SPAN) : {1'b0, offset_current};
+  assign to_x     = (offset_current >= NEAR_FIRST) ? 6'(AT_X - offset_current) : 6'd63 - 6'(offset_current);
+
+  // --------------------------------------------------------------------------
+  // Shared stage tags
+  // --------------------------------------------------------------------------
+  logic        tag_clk;
+  logic [7:0]  a2_slots;
+  logic        a2_current;
+  logic        a2_near_x;
+  logic        a2_snapshot;
+  logic [10:0] a2_anchor;
+  logic [5:0]  a2_to_x;
+  logic [4:0]  a2_position;
+  logic        a2_frame;
+  logic        a2_unframed;
+  logic [7:0]  m_slots;
+  logic        m_current;
+  logic        m_near_x;
+  logic        m_snapshot;
+  logic [10:0] m_anchor;
+  logic [5:0]  m_to_x;
+  logic [4:0]  m_position;
+  logic        m_frame;
+  logic        m_unframed;
+  logic [7:0]  r3_slots;
+  logic        r3_current;
+  logic        r3_near_x;
+  logic        r3_snapshot;
+  logic [10:0] r3_anchor;
+  logic [5:0]  r3_to_x;
+  logic [4:0]  r3_position;
+  logic [4:0]  r4_position;
+
+  ppd_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a2_slots       <= 8'd0;
+      a2_current     <= 1'b0;
+      a2_near_x      <= 1'b0;
+      a2_snapshot    <= 1'b0;
+      a2_anchor      <= 11'd0;
+      a2_to_x        <= 6'd0;
+      a2_position    <= 5'd0;
+      a2_frame       <= 1'b0;
+      a2_unframed    <= 1'b1;
+      m_slots        <= 8'd0;
+      m_current      <= 1'b0;
+      m_near_x       <= 1'b0;
+      m_snapshot     <= 1'b0;
+      m_anchor       <= 11'd0;
+      m_to_x         <= 6'd0;
+      m_position     <= 5'd0;
+      m_frame        <= 1'b0;
+      m_unframed     <= 1'b1;
+      r3_slots       <= 8'd0;
+      r3_current     <= 1'b0;
+      r3_near_x      <= 1'b0;
+      r3_snapshot    <= 1'b0;
+      r3_anchor      <= 11'd0;
+      r3_to_x        <= 6'd0;
+      r3_position    <= 5'd0;
+      stage_frame    <= 1'b0;
+      stage_unframed <= 1'b1;
+      r4_position    <= 5'd0;
+    end else begin
+      // address stage
+      a2_slots       <= slots;
+      a2_current     <= current;
+      a2_near_x      <= near_x;
+      a2_snapshot    <= snapshot;
+      a2_anchor      <= anchor;
+      a2_to_x        <= to_x;
+      a2_position    <= read_position;
+      a2_frame       <= egress_frame;
+      a2_unframed    <= unframed;
+
+      // macro stage
+      m_slots        <= a2_slots;
+      m_current      <= a2_current;
+      m_near_x       <= a2_near_x;
+      m_snapshot     <= a2_snapshot;
+      m_anchor       <= a2_anchor;
+      m_to_x         <= a2_to_x;
+      m_position     <= a2_position;
+      m_frame        <= a2_frame;
+      m_unframed     <= a2_unframed;
+
+      // read capture stage
+      r3_slots       <= m_slots;
+      r3_current     <= m_current;
+      r3_near_x      <= m_near_x;
+      r3_snapshot    <= m_snapshot;
+      r3_anchor      <= m_anchor;
+      r3_to_x        <= m_to_x;
+      r3_position    <= m_position;
+      stage_frame    <= m_frame;
+      stage_unframed <= m_unframed;
+
+      // update stage: position of each channel's next emission
+      r4_position    <= r3_position + 5'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+  logic [11:0] overrun;
+
+  for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+    ppd_lane_reader u_reader (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .advance         (lane_advance[lane]),
+      .emission        (emission),
+      .channel         (lane_channel[lane]),
+      .read_position   (read_position),
+      .junction        (junction),
+      .junction_step   (junction_step),
+      .before_junction (before_junction),
+      .stage_anchor    (r3_anchor),
+      .stage_to_x      (r3_to_x),
+      .stage_current   (r3_current),
+      .stage_near_x    (r3_near_x),
+      .stage_snapshot  (r3_snapshot),
+      .stage_slots     (r3_slots),
+      .next_position   (r4_position),
+      .read_enable     (read_enable[lane]),
+      .read_address    (read_address[lane]),
+      .read_data       (read_data[lane]),
+      .fetch_channel   (fetch_channel[lane]),
+      .take            (take[lane]),
+      .fetch_result    (fetch_result[17*lane +: 17]),
+      .fetch_flag      (fetch_flag[lane]),
+      .fetch_h3        (fetch_h3[8*lane +: 8]),
+      .stage_pair      (stage_pair[lane]),
+      .stage_h3        (stage_h3[lane]),
+      .first_select    (first_select[lane]),
+      .second_select   (second_select[lane]),
+      .bit_offset      (bit_offset[lane]),
+      .stage_count     (stage_count[lane]),
+      .stage_spe       (stage_spe[lane]),
+      .stage_ones      (stage_ones[lane]),
+      .overrun         (overrun[lane])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Loop overrun
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_overrun <= 1'b0;
+    end else begin
+      loop_overrun <= advance && (|overrun);
+    end
+  end
+
+endmodule
