@@ -1,6 +1,6 @@
 // ============================================================================
 // ppd_lane_pairs.sv
-// Pair registers of the sixteen channels of one lane
+// Pair registers of one lane, a ring of sixteen
 // ============================================================================
 
 module ppd_lane_pairs (
@@ -8,56 +8,58 @@ module ppd_lane_pairs (
   input  logic        scan_en,
   input  logic        advance,
 
-  // write, from the update stage of the read side
+  // update stage: the row just read replaces the pair register
   input  logic        write_enable,
-  input  logic [3:0]  write_channel,
   input  logic [15:0] write_data,
 
-  // select of the macro stage, registered for the read capture stage
-  input  logic [3:0]  select_channel,
+  // pair register of the word in the read capture stage
   output logic [15:0] pair
 );
 
-  // --------------------------------------------------------------------------
-  // One register and gate per channel
-  // --------------------------------------------------------------------------
-  logic [15:0] stored [16];
+  // A lane meets its sixteen channels in turn, one per accepted word, so
+  // the pair registers move one step per word around a ring of sixteen:
+  // read capture stage, update stage and fourteen more. Each comes back to
+  // the read capture stage with its channel's next word, and no channel
+  // select is needed.
+  localparam int RING = 14;
 
-  for (genvar index = 0; index < 16; index++) begin : g_channel
-    logic pair_clk;
-
-    ppd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (advance && write_enable && (write_channel == 4'(index))),
-      .scan_en   (scan_en),
-      .gated_clk (pair_clk)
-    );
-
-    logic [15:0] pair_q;
-
-    always_ff @(posedge pair_clk) begin
-      pair_q <= write_data;
-    end
-
-    assign stored[index] = pair_q;
-  end
+  logic [15:0] update_pair;
+  logic [15:0] ring [RING];
 
   // --------------------------------------------------------------------------
-  // Select register
+  // Read capture and update stages
   // --------------------------------------------------------------------------
-  // The select drives the register with no logic after it, so that its
-  // channel register stands next to the sixteen inputs.
-  logic select_clk;
+  logic stage_clk;
 
-  ppd_clock_gate u_select_gate (
+  ppd_clock_gate u_stage_gate (
     .clk       (clk),
     .enable    (advance),
     .scan_en   (scan_en),
-    .gated_clk (select_clk)
+    .gated_clk (stage_clk)
   );
 
-  always_ff @(posedge select_clk) begin
-    pair <= stored[select_channel];
+  always_ff @(posedge stage_clk) begin
+    pair        <= ring[RING - 1];
+    update_pair <= pair;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring
+  // --------------------------------------------------------------------------
+  logic ring_clk;
+
+  ppd_clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring[0] <= write_enable ? write_data : update_pair;
+    for (int step = 1; step < RING; step++) begin
+      ring[step] <= ring[step - 1];
+    end
   end
 
 endmodule

@@ -188,10 +188,9 @@ module ppd_lane_reader (
   // --------------------------------------------------------------------------
   // Macro stage
   // --------------------------------------------------------------------------
-  // The pair select and the capture fetch each have their own copy of the
-  // channel register next to their sixteen inputs, so that no buffer tree
-  // stands between register and select; keep stops synthesis merging the
-  // equal copies.
+  // The capture fetch has its own copy of the channel register next to the
+  // capture's selects, so that the lane's address register does not drive
+  // them across the die; keep stops synthesis merging the equal copies.
   logic              m_emission;
   logic [3:0]        m_channel;
   logic [3:0]        m_row;
@@ -200,7 +199,6 @@ module ppd_lane_reader (
   logic              m_junction;
   logic signed [3:0] m_step;
   logic              m_before;
-  logic [3:0]        pair_channel;
   logic [3:0]        capture_channel;
 
   always_ff @(posedge address_clk or negedge rst_n) begin
@@ -228,10 +226,8 @@ module ppd_lane_reader (
   (* keep *)
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_channel    <= 4'd0;
       capture_channel <= 4'd0;
     end else begin
-      pair_channel    <= read_address[7:4];
       capture_channel <= read_address[7:4];
     end
   end
@@ -612,14 +608,12 @@ module ppd_lane_reader (
   end
 
   ppd_lane_pairs u_pairs (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .advance        (advance),
-    .write_enable   (pair_write),
-    .write_channel  (r4_channel),
-    .write_data     (r4_word),
-    .select_channel (pair_channel),
-    .pair           (stage_pair)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .write_enable (pair_write),
+    .write_data   (r4_word),
+    .pair         (stage_pair)
   );
 
   // --------------------------------------------------------------------------

@@ -13,7 +13,7 @@ module ppd_lane_readside (
   // tag register
   input  logic              emission,
   input  logic [11:0][3:0]  lane_channel,
-  input  logic [4:0]        read_position,
+  input  logic [11:0][4:0]  read_position,
   input  logic [9:0]        offset_current,
   input  logic              egress_frame,
   input  logic              unframed,
@@ -179,7 +179,7 @@ module ppd_lane_readside (
       a2_snapshot    <= snapshot;
       a2_anchor      <= anchor;
       a2_to_x        <= to_x;
-      a2_position    <= read_position;
+      a2_position    <= read_position[0];
       a2_frame       <= egress_frame;
       a2_unframed    <= unframed;
 
@@ -223,7 +223,7 @@ module ppd_lane_readside (
       .advance         (lane_advance[lane]),
       .emission        (emission),
       .channel         (lane_channel[lane]),
-      .read_position   (read_position),
+      .read_position   (read_position[lane]),
       .junction        (junction),
       .junction_step   (junction_step),
       .before_junction (before_junction),

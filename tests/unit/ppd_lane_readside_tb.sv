@@ -132,7 +132,7 @@ module ppd_lane_readside_tb;
     .lane_advance   ({LANES{advance}}),
     .emission       (emission),
     .lane_channel   (lane_channel),
-    .read_position  (position[4:0]),
+    .read_position  ({LANES{position[4:0]}}),
     .offset_current (offset_current),
     .egress_frame   (1'b0),
     .unframed       (1'b0),
