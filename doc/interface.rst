@@ -363,14 +363,16 @@ state, hold the same backlog and leak in the same slots, so
 ``egr_count`` is equal across the members of a group in every word.
 
 A result of action AIS, a missing result (ALARM.loop_overrun) and a
-channel's joining a group in mid-leak make every emission of the channel
+join of a group in mid-leak make every emission of the channel
 from X - 2 to the next frame's X - 3 eight ones (code 2, no
 ``egr_spe``), where ``ppd`` starts such a span at X. After an AIS or a
 missing result the backlog returns to 0 and the estimate restarts. A
 joining channel then holds its master's backlog. The noia-PPD ppd_lane
-specification gives the emission rules (sections 3 and 4). The first
-four emissions of each channel after a moved frame start are not fixed
-by them.
+specification gives the emission rules (sections 3 and 4). After a moved
+frame start they leave the first two emissions of each channel unfixed,
+and a move that cuts a span between span offsets 757 and 780 leaves that
+channel's SPE-start flags and leaks unfixed until its next take of a
+result (section 4.4 of that specification).
 
 The block's pointer jitter figures hold only through the demapper
 smoothing of section 3.3, which applies to ``ppd_lane`` unchanged. At
