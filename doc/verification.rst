@@ -465,16 +465,45 @@ sequence of the specification's Table 8 in both directions, through the
 8 Hz first-order smoothing and at the block's output, with slips
 counted, and the sweep. Neither has run on ``ppd_lane`` yet.
 
-7.6 Loop deadline and unit bench
---------------------------------
+7.6 Loop deadline and unit benches
+----------------------------------
 
 ``make loop-deadline`` gives the loop's margins with the read lead of 2
 bytes and the plan-state macro in the loop step (specification of
 ``ppd_lane``, section 6.3). Since each single-port macro reads at cycle
 ``1 + 2k`` and writes at ``6 + 2k`` in ``ppd``, added loop depth comes in
-steps of two cycles. The unit bench
-``tests/unit/ppd_lane_loop_tb.sv`` runs the loop at the depth of
-``ppd_lane`` against a model in the bench.
+steps of two cycles. The loop of ``ppd_lane`` writes at ``8 + 2k``, and
+at commit bc4074d ``make loop-deadline`` gives it 5 cycles of margin at
+the binding step (specification of ``ppd_lane``, Table 6.2).
+
+Table 9 lists the unit benches of ``ppd_lane`` under ``tests/unit``.
+Like those of ``ppd`` they are run by hand and are not part of CI.
+
+.. table:: Table 9. Unit benches of ppd_lane
+
+   ========================  ===================================================  =============================
+   Bench                     Content                                              Result
+   ========================  ===================================================  =============================
+   ppd_lane_loop_tb          Every write of 4,200 loops against a plan model in   pass, ``FIGURE loop_cycles
+                             the bench: a single adjustment, a burst each way,    390`` (388 in ``ppd``), 6.7 s
+                             periodic confirmation, AIS restart, a slip at the    (commit 531cf66)
+                             range edge, a missed result and a concatenated
+                             group with a joining member
+   ppd_spread_planner_tb     The spread planner against the block model's plan,   300,000 vectors, 0
+                             on plan states drawn at the edges of its rule        differences (seed 1, commit
+                             (``spread_plan_vectors.py``)                         82b4088); 108 with the
+                                                                                  rounding of the 1/64 step
+                                                                                  broken
+   ppd_lane_readside_tb      The read side and aligners of the twelve lanes, 192  1,591,440 fields pass on 3
+                             channels over 12 frames, every field against the     seeds, and a corrupted stored
+                             data stream of the specification's sections 3 and    byte fails with 170 errors
+                             4 (cases from ``ppd_lane_readside_case.py``)         (commit befcbe5)
+   ========================  ===================================================  =============================
+
+The loop bench and the planner bench compare the RTL with models of the
+plan, and the loop's rules for missed results, joins, bursts and slaves
+are checked only against the loop bench's own model until the model
+comparison of section 7.5 runs.
 
 7.7 ppd netlist
 ---------------
@@ -483,7 +512,11 @@ The shared units take parameters whose defaults must keep the netlist of
 ``ppd``. ``make ppd-netlist`` synthesizes ``ppd`` and compares the
 netlist's checksum with that of run r13's synthesized netlist, and
 ``make ppd-netlist-case`` must see the check reject ``ppd`` synthesized
-with a 17-bit capture result.
+with a 17-bit capture result. At commit 8464133 the check passed and the
+case was rejected. At commit 82b4088, with the ingress, capture and
+register file parameters in, ``ppd`` synthesized from a clean copy of the
+commit again gives the netlist of run r13 (the same checksum), so the
+netlist of ``ppd`` is kept, not only proved equivalent.
 
 7.8 Floorplan, scan and early sign-off
 --------------------------------------
@@ -519,9 +552,10 @@ slack at the slow corner (-0.36 ns or better).
 7.9 Not run yet
 ---------------
 
-At this time no check of ``ppd_lane`` has run: the bench, coverage and
-mutants, the model comparison and jitter measure, the loop deadline and
-unit bench, the netlist check of ``ppd``, the floorplan, scan and early
-sign-off checks, and the placement trial. The flow of ``ppd_lane``
+Of the checks of ``ppd_lane``, the loop deadline, the three unit benches
+of Table 9 and the netlist check of ``ppd`` have run. The bench,
+coverage and mutants, the model comparison and jitter measure, the
+floorplan, scan and early sign-off checks and the placement trial have
+not run yet. The flow of ``ppd_lane``
 beyond global route (routing, timing with parasitics, IR drop, DRC and
 LVS) follows once the trial has chosen the outline.
