@@ -401,7 +401,7 @@ um). Table 12 gives the west pins of both levels.
    Level     Pins   Pitch (um)  Centres (um)                Order
    ========  =====  ==========  ==========================  ==================================
    ppd       83     5.04        y = 1407.42 to 994.14       north to south, requests first
-   ppd_lane  83     3.36        y = about 1,450 to 1,175    north to south, requests first
+   ppd_lane  83     3.36        y = about 1457.4 to 1181.9  north to south, requests first
                     (planned)   (planned)
    ========  =====  ==========  ==========================  ==================================
 
