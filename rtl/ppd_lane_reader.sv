@@ -72,7 +72,7 @@ module ppd_lane_reader (
 
   localparam logic [9:0] J1_ON_H3         = 10'd783;
   localparam logic [9:0] J1_LAST          = 10'd782;
-  localparam logic [4:0] NEAR_NONE        = 5'd31;
+  localparam logic [4:0] NEAR_NONE        = 5'd0;
   localparam logic [2:0] SELECT_H3        = 3'd4;
 
   // --------------------------------------------------------------------------
@@ -120,9 +120,10 @@ module ppd_lane_reader (
   // Channel state
   // --------------------------------------------------------------------------
   // Backlog, deferred leak, mode of the span and the distance from X back to
-  // the span's J1 when it lies within 29 bytes of X (31 for none). The j1,
-  // leak count and direction of a span are read from the capture register,
-  // which holds the result from the take to the next frame's H1.
+  // the span's J1 plus one, when J1 lies within 29 bytes of X (0 for none,
+  // so that the reset state has none). The j1, leak count and direction of
+  // a span are read from the capture register, which holds the result from
+  // the take to the next frame's H1.
   typedef struct packed {
     logic [4:0] x_distance;
     logic [1:0] mode;
@@ -384,7 +385,7 @@ module ppd_lane_reader (
 
   assign span_distance = 5'($signed(j1_distance[3:0])) + span_shift;
   assign span_valid    = stage_current && j1_close && !(after_take && (held_action == ACTION_INCREMENT) && (result_j1 == 10'd0));
-  assign old_distance  = 7'($signed(stage_to_x)) - 7'($signed({1'b0, r3_state.x_distance}));
+  assign old_distance  = 7'($signed(stage_to_x)) - 7'($signed({1'b0, r3_state.x_distance})) + 7'sd1;
   assign old_valid     = stage_near_x && (r3_state.x_distance != NEAR_NONE);
   assign h3_distance   = 5'sd1 - 5'(r3_step);
   assign h3_valid      = after_take && (held_action == ACTION_DECREMENT) && (result_j1 == J1_ON_H3);
@@ -508,7 +509,7 @@ module ppd_lane_reader (
   // overwrites the capture register
   logic [4:0] near_next;
 
-  assign near_next = (live && (j1_distance >= -11'sd3) && (j1_distance <= 11'sd26)) ? 5'd26 - j1_distance[4:0] : NEAR_NONE;
+  assign near_next = (live && (j1_distance >= -11'sd3) && (j1_distance <= 11'sd26)) ? 5'd27 - j1_distance[4:0] : NEAR_NONE;
 
   assign state_next.deferred   = defer;
   assign state_next.mode       = at_take ? (taken_live ? taken_action + 2'd1 : MODE_ONES) : r3_state.mode;
