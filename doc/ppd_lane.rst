@@ -83,15 +83,15 @@ third for the field that skips the stuff byte of an increment. H3 comes
 from the pointer capture register. When H3 is the first byte of the
 field, ``lo`` is the position of S.
 
-The row of an emission is planned at the channel's previous emission,
-for position ``P + 1`` and the backlog after that emission, and is kept
-with the channel's state (section 10.2). The address stage only selects
-it, so no read address waits for a loop result. The row of the emission
-at X - 2 is planned as for action none, before the result is taken. It
-also serves the other actions: an increment needs ``lo + 1`` in place of
-``lo`` (at backlog +24, X + 2 in place of X + 1), which the row holds,
-and a decrement needs H3 in place of a stored position. From X - 1 on
-the plan uses the action taken at X - 2.
+The address stage forms the row of each emission from the read
+position, the channel's backlog and the action of its span, all known
+before the word reaches it (section 10.2), so no read address waits for
+a loop result. The row of the emission at X - 2 is formed as for action
+none, before the result is taken. It also serves the other actions: an
+increment needs ``lo + 1`` in place of ``lo`` (at backlog +24, X + 2 in
+place of X + 1), which the row holds, and a decrement needs H3 in place
+of a stored position. From X - 1 on the row follows the action taken at
+X - 2.
 
 Every position that an emission at ``P`` reads from the macro lies from
 ``P - 3`` to ``P + 7``, since ``lo`` lies from ``P - 4`` to ``P + 4``
@@ -130,8 +130,8 @@ to 15 rows.
 
 Every channel has a 16-bit pair register in its lane's read side, which
 holds row ``R - 1`` of the channel's next emission. After each emission
-the pair register takes the row just read when the row planned for the
-channel's next emission differs from it, and keeps its content
+the pair register takes the row just read when the row of the channel's
+next emission (at ``P + 1``) differs from it, and keeps its content
 otherwise. ``lo`` moves by 0, 1 or 2 positions from one emission of a
 channel to the next (Table 2.3), so the planned row moves by 0 or 1, and
 the row loaded is always the row before the next one. The pair register
@@ -152,11 +152,15 @@ needs no read of its own.
    ==================================================  ======
 
 The refill needs no port cycle and no spare word. The pair register is
-loaded from the read that its channel's own emission makes, at the edge
-that ends the emission's read capture stage, and the next emission of
-the channel selects it 16 accepted words later. It therefore works
-alike at the contract's fill of 3 words in 4 and at full rate, one word
-in every cycle.
+loaded from the read that its channel's own emission makes, in the
+update stage that follows the read capture stage, and the channel's next
+emission uses it 16 accepted words later. It therefore works alike at
+the contract's fill of 3 words in 4 and at full rate, one word in every
+cycle. A lane meets its 16 channels in turn, one per accepted word, so
+its pair registers are built as a ring of sixteen that moves one step per
+accepted word, transport overhead words included, and brings each pair
+register to the read capture stage with its channel's next word (section
+10.2).
 
 A row that moves by more than one, when an action-3 result sets the
 backlog, at a core reset or at a moved frame start, leaves the pair
@@ -304,11 +308,13 @@ the read capture stage of X - 2 (section 7).
 4. Loop result and read side
 ============================
 
-The read side keeps for each channel its backlog, the J1 offset, leak
-count and leak direction of its span, whether it emits all ones, a
-deferred-leak flag, the row of its next emission and its pair register
-(section 10.2). It takes the loop's result for the next span from the
-pointer capture register at the channel's emission at X - 2.
+The read side keeps for each channel its backlog, the action of its
+span or all ones, a deferred-leak flag, the distance from X back to the
+J1 of its span, and its pair register (section 10.2). It takes the
+loop's result for the next span from the pointer capture register at
+the channel's emission at X - 2, and reads the j1, leak count and leak
+direction of the span from the capture register at every emission
+until span offset 756 (section 4.1).
 
 4.1 Result coding
 -----------------
@@ -339,14 +345,35 @@ A plain AIS result carries backlog 0 (result 0x00C00). A channel that
 joins a concatenated group gets action 3 with its master's backlog
 (section 5.3).
 
+The read side uses the result bits of the capture register beyond the
+take: the j1, leak count and direction of a span are read at every
+emission from the take to span offset 756. The result bits of a channel
+must therefore be written once per frame, after that frame's H1 and H2
+are captured and before its X - 2, and keep their value until the next
+frame's H1, which the read side meets at span offset 760. Table 4.2
+gives the capture events as the read side meets them.
+
+.. table:: Table 4.2. Capture events against the read side's span offset
+
+   ==============================  =========================================
+   Event                           Span offset of the read word
+   ==============================  =========================================
+   H1 written, result flag and     760
+   bit 16 cleared
+   H2 written                      761
+   H3 written                      762
+   Loop result written, flag set   after 761, before 780 (section 6.3)
+   Take                            780
+   ==============================  =========================================
+
 The take happens at the edge that loads the channel's emission at X - 2
 into the read capture stage (section 10.2). At that edge the capture
 register clears the result flag and loads the missed flag with the
 inverse of the result flag, as in ``ppd`` (``ppd`` specification 5), and
-the read side registers the result, the result flag and H3. Table 4.2
+the read side registers the result, the result flag and H3. Table 4.3
 gives the outcome.
 
-.. table:: Table 4.2. Outcome of the take at X - 2
+.. table:: Table 4.3. Outcome of the take at X - 2
 
    ===================  =============================================  ===================
    At the take          Emissions from X - 2 to the next X - 3         Backlog
@@ -367,12 +394,12 @@ no SPE-start flag, as in ``ppd``. It makes no leak, even at a leak slot.
 
 A span whose result gives ``k`` leaks makes them at the emissions whose
 span offset is ``783 (2i + 1) / (2k)`` (integer division), ``i = 0`` to
-``k - 1``, listed in Table 4.3. With direction 0 each is a 7-bit field
+``k - 1``, listed in Table 4.4. With direction 0 each is a 7-bit field
 and with direction 1 a 9-bit field, at any backlog, 0 included. The
 count and direction taken at X - 2 hold for the emissions from that
 take to the next, which contain the span's offsets 0 to 782.
 
-.. table:: Table 4.3. Leak slots
+.. table:: Table 4.4. Leak slots
 
    =====  ================================================
    Leaks  Span offsets of the slots
@@ -455,18 +482,20 @@ pair registers hold the right rows at the first take. A channel's
 fields are fixed from its first take.
 
 A moved frame start changes every channel's read position by a jump
-(``ppd`` specification 3.2). The row planned at a channel's previous
-emission then need not hold its field, and the pair register may stay
-on a wrong row until the row next moves by one, so the first four
-emissions of each channel after a moved frame start are not fixed. The
-read side otherwise follows its rules by span offset, so a junction cut
-by the move may lose or repeat its take or its backlog step after
-S + 3. A channel read again fewer than four accepted words after its
-previous read, which happens only at a moved frame start, is read at
-the row planned before that read; fewer than two words after it, it also
-uses its state from before that read, and a leak, take or backlog step
-of that read is lost. Its backlog can then differ from the loop's plan
-state until its next all-ones span.
+(``ppd`` specification 3.2). The row of each emission follows the new
+position, but the pair register may stay on a wrong row until the row
+next moves by one, so the first two emissions of each channel after a
+moved frame start are not fixed. The read side otherwise follows its
+rules by span offset, so a junction cut by the move may lose or repeat
+its take or its backlog step after S + 3. A move also shifts the
+capture of H1, H2 and H3 against the spans: a channel that then meets
+H1 in the capture register before offset 757, or its next result before
+its take, can make wrong leaks and J1 flags until its next take. A
+channel read again fewer than five accepted words after its previous
+read, which happens only at a moved frame start, takes its state from
+before that read, and a leak, take or backlog step of that read is
+lost. In these cases the channel's backlog can differ from the loop's
+plan state until its next all-ones span.
 
 5. Spread leak plan as built
 ============================
@@ -766,8 +795,136 @@ and at its default it keeps the netlist of ``ppd``.
 10.1 Units
 ----------
 
+Table 10.1 lists the units of ``ppd_lane`` in data-flow order. Each is
+one module in its own file. Units marked ``ppd`` are those of ``ppd``,
+with the parameter given where ``ppd_lane`` sets one.
+
+.. table:: Table 10.1. Units
+
+   ======================  ===================================================================
+   Module                  Function
+   ======================  ===================================================================
+   ppd_ingress             ``ppd``, POSITIONS = 32: input register, frame tracker, positions
+                           modulo 32, tag register with a copy of the channel and read
+                           position for each lane
+   ppd_capture             ``ppd``, RESULT_BITS = 17: H1, H2, H3 and the loop results of
+                           every channel, result and missed flags
+   ppd_lane_window         The twelve lane macros and their read capture
+   ppd_lane_window_ram     Wrapper of one two-port 256 x 16 macro
+   ppd_lane_loop           Context loop with the spread plan: order, schedule,
+                           initialization, status access
+   ppd_spread_planner      Spread plan of one channel a step
+   ppd_pointer             ``ppd``: pointer interpreter of one channel
+   ppd_context_ram         ``ppd``: wrapper of the single-port 256 x 64 context macro
+   ppd_plan_ram            Wrapper of the single-port 256 x 48 plan-state macro
+   ppd_lane_readside       Junction decode, leak slots and shared stage tags of the read
+                           side, the twelve lane readers, loop overrun
+   ppd_lane_reader         Read side of one lane: address stage, channel state, take,
+                           data byte selects, leaks, J1 flags, update of the channel state
+   ppd_lane_pairs          Pair registers of one lane, a ring of sixteen
+   ppd_lane_aligner        Data bytes and bit select of one lane
+   ppd_egress              ``ppd``: egress register
+   ppd_bridge              ``ppd``: register port handshake across the two clocks
+   ppd_regs                ``ppd``, LEAK_CAP = 0: register file
+   ppd_sync                ``ppd``: two-flop synchronizer
+   ppd_reset_sync          ``ppd``: reset synchronizer with test bypass
+   ppd_clock_gate          ``ppd``: wrapper of the integrated clock gate
+   ppd_lane                Top level
+   ======================  ===================================================================
+
 10.2 Datapath pipeline
 ----------------------
+
+Table 10.2 gives the stages that a word passes. Every stage register
+updates only on an accepted word, except the input register, and each
+lane has its own copy of the word strobe for its stages.
+
+.. table:: Table 10.2. Datapath stages
+
+   =====  ==================  ===============================================================
+   Stage  Register            Content
+   =====  ==================  ===============================================================
+   I0     Input               ing_data, ing_valid, ing_frame, every cycle
+   T1     Tag                 Write data, row and byte, capture enables, channel and read
+                              position (a copy per lane), span offset
+   A2     Address             Per lane: read row ``{c, R}`` and read enable, the channel's
+                              state, junction tags; shared: leak slots, J1 anchors
+   M      Window macros       Port A write of the word in A2, port B read of the word in M
+   R3     Read capture        Per lane: B_DOUT, pair register, loop result, result flag and
+                              H3 of the channel, state and tags
+   R4     Assembly, update    Per lane: two data bytes, bit offset, count, SPE-start flag;
+                              the channel's next state and the row just read
+   R5     Bit select          9-bit field per lane
+   E      Egress              egr_data, egr_count, egr_spe, egr_frame
+   =====  ==================  ===============================================================
+
+The macros read with an output register of their own, so the word in T1
+is six words ahead of the word in E, and with ``W = 368`` the latency is
+374 words (section 7). Port A writes the word of T1 at the edge that
+moves it to A2; port B reads at the edge that moves the word of A2 to M,
+with the address that A2 holds.
+
+The address stage forms each lane's row in one cycle: a select of the
+channel's state by the lane's own copy of the channel in T1, then the
+first stored position ``lo = P + floor(b / 8) + shift`` (section 2.2)
+and ``R = (lo div 2) + 1``. It registers the state with the row, so the
+channel state is selected once per word and carried down the stages.
+Each lane's capture fetch has its own copy of the channel register in M,
+loaded from the address register, so that no buffer tree of another
+select stands between it and the capture's selects.
+
+The read capture stage takes ``B_DOUT`` straight into flip-flops in
+front of the macro pins (the macro leaves about 1.2 ns of the cycle
+after its clock-to-output of 5.07 to 5.21 ns at the slow corner) and
+registers the fetched result, flag and H3 straight from the capture's
+selects. Everything else is chosen after these registers: the take, the
+data byte selects of Table 10.3, the leak, the J1 flags and the next
+state. The update stage then forms the row of the channel's next
+emission, at ``P + 1``, and decides the pair register's refill.
+
+.. table:: Table 10.3. Data byte selects of the aligner
+
+   ======  ==================================
+   Code    Byte
+   ======  ==================================
+   0       pair register bits 7:0, ``2R - 2``
+   1       pair register bits 15:8, ``2R - 1``
+   2       row read bits 7:0, ``2R``
+   3       row read bits 15:8, ``2R + 1``
+   4       H3 of the channel
+   ======  ==================================
+
+Each channel has the state of Table 10.4 behind one clock gate, written
+in the update stage of each of its emissions. The reset value of every
+field is 0, so a channel after reset emits all ones with no J1 near X.
+
+.. table:: Table 10.4. Channel state of the read side
+
+   ===========  ====  ==================================================================
+   Field        Bits  Content
+   ===========  ====  ==================================================================
+   backlog      7     ``b``, two's complement, -32 to +32
+   mode         2     0 all ones, 1 action none, 2 increment, 3 decrement (the action
+                      of the span, taken at X - 2)
+   deferred     1     A 9-bit leak waits for this emission (section 4.2)
+   x_distance   5     X minus the span offset of the span's J1, plus 1, when J1 lies
+                      from offset 753 to X (783 counting as X); 0 for none; taken at
+                      span offset 756 and used from 757 to S + 3
+   ===========  ====  ==================================================================
+
+The pair registers of a lane are a ring of sixteen 16-bit registers:
+the register of the word in R3, that of the word in R4, and fourteen
+more. The ring moves one step on every accepted word, so each register
+comes back to R3 with its channel's next word, 16 words later. At R4 the
+register takes the row just read when the row of the channel's next
+emission differs from the row just read. The ring needs no channel
+select, at the cost of clocking the lane's 256 pair flip-flops on every
+accepted word.
+
+A channel's state is written at the edge that loads the stage after R4
+with its word, and the address stage selects it for the channel's next
+word 16 words later. A channel read again fewer than five words after
+its previous read takes its state from before that read (section 4.4).
 
 10.3 Size by unit
 -----------------
