@@ -39,9 +39,9 @@ The stored-position counter ``p`` of the ingress counts modulo 32 (the
 ``ppd`` specification, noia-PPD STS-192 Pointer Processor and
 Desynchronizer, section 3.3, with 32 in place of 48). Position ``p`` of
 local channel ``c`` of lane ``L`` is held in macro ``L`` at row
-``{c[3:0], p[4:1]}``. A row holds the two positions ``2R`` and ``2R +
-1`` of one channel (``R = p[4:1]``), so each channel has 16 rows. Table
-2.1 gives the map.
+``{c[3:0], p[4:1]}``. A row holds the two positions ``2R`` and
+``2R + 1`` of one channel (``R = p[4:1]``), so each channel has 16 rows.
+Table 2.1 gives the map.
 
 .. table:: Table 2.1. Window map
 
