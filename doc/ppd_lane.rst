@@ -121,9 +121,9 @@ B reads for the word in the address stage and port A writes the word
 behind it, which is the next channel (``c + 1`` modulo 16), so the rows
 differ in their channel bits. Only after a moved frame start can both
 words carry channel 0. The rows then differ in their position bits,
-since the positions that the read row holds lie 12 to 29 positions
-behind the write position even with a row planned before the move, 6
-to 15 rows.
+since the read row is formed from the read position of its own word
+and its positions lie 12 to 26 positions behind the write position of
+the word behind it, 6 to 13 rows.
 
 2.3 Pair registers
 ------------------
