@@ -122,8 +122,8 @@ behind it, which is the next channel (``c + 1`` modulo 16), so the rows
 differ in their channel bits. Only after a moved frame start can both
 words carry channel 0. The rows then differ in their position bits,
 since the read row is formed from the read position of its own word
-and its positions lie 12 to 26 positions behind the write position of
-the word behind it, 6 to 13 rows.
+and its positions lie 13 to 27 positions behind the write position of
+the word behind it, 6 to 14 rows.
 
 2.3 Pair registers
 ------------------
