@@ -133,23 +133,23 @@ holds row ``R - 1`` of the channel's next emission. After each emission
 the pair register takes the row just read when the row of the channel's
 next emission (at ``P + 1``) differs from it, and keeps its content
 otherwise. ``lo`` moves by 0, 1 or 2 positions from one emission of a
-channel to the next (Table 2.3), so the planned row moves by 0 or 1, and
-the row loaded is always the row before the next one. The pair register
+channel to the next (Table 2.3), so the row moves by 0 or 1, and the
+row loaded is always the row before the next one. The pair register
 needs no read of its own.
 
 .. table:: Table 2.3. Step of ``lo`` from one emission of a channel to the next
 
-   ==================================================  ======
-   Emission and its successor                          Step
-   ==================================================  ======
-   Any 8-bit emission outside the junction             1
-   7-bit leak at ``b mod 8 = 0``                       0
-   9-bit leak at ``b mod 8 = 7``                       2
-   Other 7-bit and 9-bit leaks                         1
-   Increment: emission that takes X, then S + 1        2
-   Decrement: emission that starts with H3, then S     0
-   X - 2 (planned for none), then X - 1 (action)       0 to 2
-   ==================================================  ======
+   ============================================================  ======
+   Emission, followed by the channel's next emission             Step
+   ============================================================  ======
+   Any 8-bit emission outside the junction                       1
+   7-bit leak at ``b mod 8 = 0``                                 0
+   9-bit leak at ``b mod 8 = 7``                                 2
+   Other 7-bit and 9-bit leaks                                   1
+   Increment: the emission whose data bytes are X and S + 1      2
+   Decrement: the emission whose first data byte is H3           0
+   X - 2, whose row is formed for action none                    0 to 2
+   ============================================================  ======
 
 The refill needs no port cycle and no spare word. The pair register is
 loaded from the read that its channel's own emission makes, in the
@@ -211,9 +211,10 @@ are the junction. They use the numbering of Table 3.1 and the backlog
 that the channel has at X, which no leak changes there (section 4.2).
 After the emission at S + 3 the backlog becomes ``b + 8`` after an
 increment and ``b - 8`` after a decrement, and data bytes are numbered
-by stored position again. The first stored position that a field needs
-is then ``lo = n`` away from the junction, and the stored position of
-data byte ``n`` (of ``n + 1`` when data byte ``n`` is H3) within it.
+by stored position again. The first stored position ``lo`` that a field
+needs (section 2.2) is ``n`` away from the junction, and within it the
+stored position of data byte ``n``, or of ``n + 1`` when data byte ``n``
+is H3.
 
 Table 3.2 gives, for the backlogs that are whole bytes, the byte that
 each emission of the junction takes, and the backlog after S + 3. Its
@@ -221,7 +222,7 @@ rows include the cases of the first two justifications of a burst (an
 increment at +8 after an increment four frames earlier), a decrement at
 +16, an increment at -24, and justifications at -24, -16, +8, +16 and
 +24. At other backlogs each field takes the last ``8 - r`` bits of the
-byte given and the first bits of the next byte of its row.
+byte given and the first bits of the next data byte along the row.
 
 .. table:: Table 3.2. Data byte taken by each emission of the junction at whole-byte backlogs
 
@@ -261,9 +262,9 @@ junction.
    ==========  ===========  ==============================================================
    X - 3       779          No field reaches past X (``b`` at most +24 at X)
    X - 2       780          Takes the loop result and the missed decision (section 4.1);
-                            the row was planned as for action none; the field uses the
+                            the row was formed as for action none; the field uses the
                             action and j1 just taken
-   X - 1       781          Row planned with the action taken
+   X - 1       781          Row formed with the action taken
    X           782
    S           0
    S + 1       1
@@ -301,7 +302,7 @@ The loop holds the backlog within -24 to +24 at every X (``ppd``
 specification 7.6.3, step 6), so the action is needed two bytes before
 X at the earliest, a read lead of two bytes (``ppd`` specification 8.4),
 and the read side takes every channel's result at X - 2, whatever its
-backlog. The rows are planned so that the read address of X - 2 does
+backlog. The rows are formed so that the read address of X - 2 does
 not depend on the result (section 2.2), and the result is first used in
 the read capture stage of X - 2 (section 7).
 
@@ -714,8 +715,8 @@ all ones and raises LOOP_OVERRUN (section 4.4).
 Every datapath stage from the ingress register to the egress register
 advances only on an accepted word, as in ``ppd`` (``ppd`` specification
 9), so the latency is constant in words. ``ppd_lane`` has one stage
-more than ``ppd``, the per-lane address stage that selects each lane's
-planned row (section 10.2). Egress word ``k`` is presented, with
+more than ``ppd``, the per-lane address stage that forms each lane's
+read row (section 10.2). Egress word ``k`` is presented, with
 ``egr_valid``, two cycles after the cycle in which ingress word ``k +
 374`` is accepted. The latency of 374 words is the window distance ``W
 = 368`` plus 6 pipeline words (tag register, address, window read, read
