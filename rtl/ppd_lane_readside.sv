@@ -172,7 +172,7 @@ module ppd_lane_readside (
       stage_unframed <= 1'b1;
       r4_position    <= 5'd0;
     end else begin
-      // address stage
+      // address stage; lane 0's copy of P serves the shared stages
       a2_slots       <= slots;
       a2_current     <= current;
       a2_near_x      <= near_x;
