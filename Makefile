@@ -9,15 +9,36 @@ SHELL       := /bin/bash
 #  Tools and folders
 # ------------------------------------------------------------------------------
 THREADS     ?= 4
-BUILD       := build/flow
-SETTINGS    := flow/settings.tcl
 SDC         := constraints/ppd.sdc constraints/ppd_longlife.sdc
-SIGNOFF     := signoff/ppd.toml
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
 IMAGE       := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -gui -threads $(THREADS)
 YOSYS       := TMPDIR=/tmp yosys -c
 
-RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
+# ------------------------------------------------------------------------------
+#  Level
+# ------------------------------------------------------------------------------
+# ppd by default; make LEVEL=ppd_lane builds the derivative beside it. The
+# flow scripts read PPD_LEVEL, and a level's settings take ppd's and
+# override what differs.
+LEVEL       ?= ppd
+ifeq ($(LEVEL),ppd)
+BUILD       := build/flow
+SETTINGS    := flow/settings.tcl
+SIGNOFF     := signoff/ppd.toml
+DESIGN      := design.json
+PIN_SOURCE  := flow/pins.csv
+else ifeq ($(LEVEL),ppd_lane)
+BUILD       := build/ppd_lane
+SETTINGS    := flow/settings.tcl flow/settings_ppd_lane.tcl
+SIGNOFF     := signoff/ppd_lane.toml
+DESIGN      := designs/ppd_lane.json
+PIN_SOURCE  := flow/pins_ppd_lane.csv
+else
+$(error LEVEL is ppd or ppd_lane, not '$(LEVEL)')
+endif
+export PPD_LEVEL := $(LEVEL)
+
+RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 TOOLS       := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 
 # A stage fails on an error, and on any constraint that matches nothing.
@@ -56,12 +77,12 @@ endef
 .PHONY: synth floorplan place stitch cts grt route eco final gds power-sources signoff check-floorplan check-floorplan-case early validate ci clean-flow
 
 synth:
-	$(call stage,1_synth,$(RTL) $(wildcard design.json) $(SETTINGS) flow/synth.tcl,$(YOSYS) flow/synth.tcl,$(BUILD)/1_synth.v)
+	$(call stage,1_synth,$(RTL) $(wildcard $(DESIGN)) $(SETTINGS) flow/synth.tcl,$(YOSYS) flow/synth.tcl,$(BUILD)/1_synth.v)
 
 floorplan: synth
 	$(call stage,2_floorplan,$(BUILD)/1_synth.sha256 $(SETTINGS) $(SDC) flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl,$(BUILD)/2_floorplan.odb)
-	$(call stage,3_macros,$(BUILD)/2_floorplan.sha256 $(SETTINGS) flow/macros.tcl,$(OPENROAD) flow/macros.tcl,$(BUILD)/3_macros.odb)
-	$(call stage,4_pins,$(BUILD)/3_macros.sha256 $(SETTINGS) flow/pins.tcl flow/pins.csv,$(OPENROAD) flow/pins.tcl,$(BUILD)/4_pins.odb)
+	$(call stage,3_macros,$(BUILD)/2_floorplan.sha256 $(SETTINGS) flow/macros.tcl $(PIN_SOURCE),$(OPENROAD) flow/macros.tcl,$(BUILD)/3_macros.odb)
+	$(call stage,4_pins,$(BUILD)/3_macros.sha256 $(SETTINGS) flow/pins.tcl $(PIN_SOURCE),$(OPENROAD) flow/pins.tcl,$(BUILD)/4_pins.odb)
 	$(call stage,5_scan,$(BUILD)/4_pins.sha256 $(SETTINGS) $(SDC) flow/scan.tcl,$(OPENROAD) flow/scan.tcl,$(BUILD)/5_scan.odb)
 	$(call stage,6_pdn,$(BUILD)/5_scan.sha256 $(SETTINGS) flow/pdn.tcl,$(OPENROAD) flow/pdn.tcl,$(BUILD)/6_pdn.odb)
 
@@ -201,8 +222,15 @@ power-sources: floorplan
 #  Checks
 # ------------------------------------------------------------------------------
 check-floorplan: place
-	CHECK_SETTINGS=$(SETTINGS) CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb CHECK_PLACED=$(BUILD)/7_place.odb \
+	CHECK_SETTINGS=flow/settings.tcl CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb CHECK_PLACED=$(BUILD)/7_place.odb \
 	    $(OPENROAD) flow/check_floorplan.tcl
+
+# Placed density of the lane band, the stack columns, the centre column and
+# the channels.
+.PHONY: regions
+
+regions: place
+	$(OPENROAD) flow/report_regions.tcl
 
 # Scan chains: the shift simulation of the stitched netlist, and the cases
 # that the simulation and the chain check must reject.
@@ -217,10 +245,14 @@ scan-shift-case: stitch
 check-chains-case: stitch
 	tests/scan/run_stitch_case.sh $(BUILD)/8_stitch.odb $(BUILD)/check_chains_case
 
-# The hand-written case breaks the targets on purpose: the check must fail.
+# ppd's hand-written case breaks the targets on purpose: the check must fail.
+# ppd_lane's case is its placed database with one window macro turned, the
+# plan-state macro moved over the south pins and reg_req moved down onto
+# the west stack.
+ifeq ($(LEVEL),ppd)
 check-floorplan-case:
 	@mkdir -p $(BUILD)
-	@if CHECK_SETTINGS=$(SETTINGS) CHECK_FLOORPLAN=tests/cases/floorplan_wrong.def CHECK_PLACED=tests/cases/floorplan_wrong.def \
+	@if CHECK_SETTINGS=flow/settings.tcl CHECK_FLOORPLAN=tests/cases/floorplan_wrong.def CHECK_PLACED=tests/cases/floorplan_wrong.def \
 	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1; then \
 	    cat $(BUILD)/check_floorplan_case.log; \
 	    echo "check_floorplan passed a wrong floorplan"; \
@@ -229,6 +261,26 @@ check-floorplan-case:
 	@grep -E '^FAIL' $(BUILD)/check_floorplan_case.log
 	@grep -q 'floorplan check failed' $(BUILD)/check_floorplan_case.log
 	@echo "check_floorplan rejects the wrong floorplan"
+else
+check-floorplan-case: place
+	@mkdir -p $(BUILD)/check-floorplan-case
+	@CASE_INPUT=$(BUILD)/7_place.odb CASE_OUTPUT=$(BUILD)/check-floorplan-case/broken.odb \
+	    $(OPENROAD) tests/cases/floorplan_ppd_lane_break.tcl > $(BUILD)/check-floorplan-case/break.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/check-floorplan-case/break.log; echo "floorplan case not built"; exit 1; }
+	@grep '^broken:' $(BUILD)/check-floorplan-case/break.log
+	@if CHECK_SETTINGS=flow/settings.tcl CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb CHECK_PLACED=$(BUILD)/check-floorplan-case/broken.odb \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/check-floorplan-case/check.log 2>&1; then \
+	    cat $(BUILD)/check-floorplan-case/check.log; \
+	    echo "check_floorplan passed a wrong floorplan"; \
+	    exit 1; \
+	fi
+	@grep -q 'floorplan check failed' $(BUILD)/check-floorplan-case/check.log
+	@missed=0; for item in macro.lane3 pins.south_clear.plan pins.west_clear pins.west_order; do \
+	    grep "^FAIL $$item:" $(BUILD)/check-floorplan-case/check.log || { echo "no failure on $$item"; missed=1; }; \
+	done; \
+	[ $$missed -eq 0 ]
+	@echo "check_floorplan rejects the wrong floorplan"
+endif
 
 # ------------------------------------------------------------------------------
 #  Own checks: four-state run, starting utilization, clock tree, clock trunks
@@ -263,10 +315,12 @@ utilization: floorplan
 	    | tee $(BUILD)/reports/2_utilization.txt
 
 # One outline holds too little, the other stands on its short edge.
+UTILIZATION_CASE := $(if $(filter ppd,$(LEVEL)),utilization,utilization_$(LEVEL))
+
 utilization-case:
 	@mkdir -p $(BUILD)
 	@for outline in low tall; do \
-	    if UTILIZATION_INPUT=tests/cases/utilization_$$outline.def $(OPENROAD) flow/report_utilization.tcl \
+	    if UTILIZATION_INPUT=tests/cases/$(UTILIZATION_CASE)_$$outline.def $(OPENROAD) flow/report_utilization.tcl \
 	        > $(BUILD)/utilization_$$outline.log 2>&1; then \
 	        cat $(BUILD)/utilization_$$outline.log; \
 	        echo "report_utilization passed the $$outline outline"; \

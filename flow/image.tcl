@@ -6,10 +6,11 @@ source flow/settings.tcl
 
 set view [expr {[info exists ::env(PPD_IMAGE)] ? $::env(PPD_IMAGE) : "place"}]
 set views {
-    place {7_place.odb  7_place.png}
-    grt   {10_grt.odb   10_grt_congestion.png}
-    final {final.odb    12_final.png}
-    units {final.odb    12_final_units.png}
+    place       {7_place.odb  7_place.png}
+    grt         {10_grt.odb   10_grt_congestion.png}
+    final       {final.odb    12_final.png}
+    units       {final.odb    12_final_units.png}
+    place_units {7_place.odb  7_place_units.png}
 }
 if {![dict exists $views $view]} {
     error "image.tcl: unknown view '$view'"
@@ -50,7 +51,7 @@ if {$view eq "final"} {
 # cyan window read capture, magenta read side, red aligners and egress, dark
 # green loop, dark magenta registers and bridge), macros in blue and named,
 # no wires.
-if {$view eq "units"} {
+if {$view in {units place_units}} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     set unit_groups {
@@ -74,8 +75,12 @@ if {$view eq "units"} {
             set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
             if {[regexp {g_group\\?\[(\d)\\?\]\.g_slot\\?\[(\d)\\?\]} $name -> group slot]} {
                 set label "window ($group, $slot)"
-            } else {
+            } elseif {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+                set label "lane $lane"
+            } elseif {[[$inst getMaster] getName] eq $context_master} {
                 set label "context"
+            } else {
+                set label "plan state"
             }
             gui::add_label $x $y $label center white 28
             continue

@@ -22,29 +22,42 @@ set row_height  [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getH
 # ------------------------------------------------------------------------------
 #  Macros by name
 # ------------------------------------------------------------------------------
-# Window macros are keyed gGsS from their generate indices, the context macro
-# as context.
+# Each macro is keyed by its master's entry in macro_keys, for example g0s2
+# from the generate indices of a window macro, or context.
 set macros [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq $window_master} {
-        if {![regexp {g_group\\?\[(\d+)\\?\].*g_slot\\?\[(\d+)\\?\]} [$inst getName] -> group slot]} {
-            error "window macro [$inst getName] has no group and slot in its name"
+    if {![dict exists $macro_keys $master]} {
+        continue
+    }
+    lassign [dict get $macro_keys $master] pattern format
+    set key $format
+    if {$pattern ne ""} {
+        set indices [lrange [regexp -inline -- $pattern [$inst getName]] 1 end]
+        if {[llength $indices] == 0} {
+            error "macro [$inst getName] has no indices in its name"
         }
-        dict set macros g${group}s${slot} $inst
-    } elseif {$master eq $context_master} {
-        dict set macros context $inst
+        set key [format $format {*}$indices]
+    }
+    if {[dict exists $macros $key]} {
+        error "macros [$inst getName] and [[dict get $macros $key] getName] are both keyed $key"
+    }
+    dict set macros $key $inst
+}
+set planned [concat $west_stack $east_stack $south_macros]
+foreach entry $planned {
+    if {![dict exists $macros [lindex $entry 0]]} {
+        error "floorplan: no macro [lindex $entry 0] in the design"
     }
 }
-foreach {stack_name stack} [list west $west_stack east $east_stack] {
-    foreach entry $stack {
-        if {![dict exists $macros [lindex $entry 0]]} {
-            error "$stack_name stack: no macro [lindex $entry 0] in the design"
-        }
+set blocks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr blocks
     }
 }
-if {[dict size $macros] != [llength $west_stack] + [llength $east_stack]} {
-    error "design has [dict size $macros] SRAM macros, the stacks list [expr {[llength $west_stack] + [llength $east_stack]}]"
+if {$blocks != [llength $planned]} {
+    error "design has $blocks SRAM macros, the floorplan lists [llength $planned]"
 }
 
 # ------------------------------------------------------------------------------
@@ -78,11 +91,13 @@ lassign [stack_offsets $east_stack $macros $channel_width $back_to_back_gap $row
 
 # The shorter stack widens its lowest channel so that both stacks end level
 # within a row.
-set lift [expr {ceil(abs($west_top - $east_top) / $row_height) * $row_height}]
-if {$west_top < $east_top} {
-    set west_offsets [lmap offset $west_offsets { expr {$offset > 0 ? $offset + $lift : $offset} }]
-} else {
-    set east_offsets [lmap offset $east_offsets { expr {$offset > 0 ? $offset + $lift : $offset} }]
+if {$level_stacks} {
+    set lift [expr {ceil(abs($west_top - $east_top) / $row_height) * $row_height}]
+    if {$west_top < $east_top} {
+        set west_offsets [lmap offset $west_offsets { expr {$offset > 0 ? $offset + $lift : $offset} }]
+    } else {
+        set east_offsets [lmap offset $east_offsets { expr {$offset > 0 ? $offset + $lift : $offset} }]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -90,7 +105,7 @@ if {$west_top < $east_top} {
 # ------------------------------------------------------------------------------
 # Pins lie on the bottom edge in R0. West macros keep their pin order, east
 # macros are mirrored so that both stacks read the same from the centre.
-set orientations {west {up MX down R0} east {up R180 down MY}}
+set orientations {west {up MX down R0} east {up R180 down MY} south {up MX down R0}}
 
 foreach {side stack offsets} [list west $west_stack $west_offsets east $east_stack $east_offsets] {
     foreach entry $stack offset $offsets {
@@ -103,6 +118,38 @@ foreach {side stack offsets} [list west $west_stack $west_offsets east $east_sta
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus LOCKED
         puts [format "%-8s %-7s %-5s %-5s %9.3f %9.3f  %s" $key $side $pins $orient $x $y [$inst getName]]
+    }
+}
+
+# South macros stand east to west from the westmost south pin of the pin
+# order source, which the pin stage places later.
+if {[llength $south_macros]} {
+    set handle [open $pin_source]
+    set south_pins {}
+    foreach line [split [read $handle] "\n"] {
+        set fields [split $line ,]
+        if {[llength $fields] == 5 && [lindex $fields 1] eq "south"} {
+            lappend south_pins [lindex $fields 4]
+        }
+    }
+    close $handle
+    if {[llength $south_pins] == 0} {
+        error "$pin_source has no south pins"
+    }
+    set die_left   [ord::dbu_to_microns [[$block getDieArea] xMin]]
+    set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set right [expr {$die_left + [tcl::mathfunc::min {*}$south_pins] - $south_pin_clearance}]
+    foreach entry $south_macros {
+        lassign $entry key pins
+        set inst   [dict get $macros $key]
+        set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        set x      [expr {$core_left + floor(($right - $width - $core_left) / $site_width) * $site_width}]
+        set y      $core_bottom
+        set orient [dict get $orientations south $pins]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus LOCKED
+        puts [format "%-8s %-7s %-5s %-5s %9.3f %9.3f  %s" $key south $pins $orient $x $y [$inst getName]]
+        set right [expr {$x - $channel_width}]
     }
 }
 

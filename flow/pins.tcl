@@ -20,9 +20,8 @@ set core_left  [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 # ------------------------------------------------------------------------------
 #  Pin order source
 # ------------------------------------------------------------------------------
-# flow/pins.csv holds one row per pin (pin, side, layer, order, position in
-# um along the edge); flow/pins_order.py writes it.
-set pin_source flow/pins.csv
+# The pin order source holds one row per pin (pin, side, layer, order,
+# position in um along the edge); flow/pins_order.py writes it.
 set handle [open $pin_source]
 set rows {}
 foreach line [split [read $handle] "\n"] {

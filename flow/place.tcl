@@ -63,8 +63,8 @@ foreach lower $macro_boxes {
     }
 }
 puts "channels under soft blockages: $channels"
-if {$channels != 4} {
-    error "place.tcl: expected 4 macro channels, found $channels"
+if {$channels != $macro_channels} {
+    error "place.tcl: expected $macro_channels macro channels, found $channels"
 }
 
 # ------------------------------------------------------------------------------
@@ -137,13 +137,10 @@ set capture_offset [expr {int($capture_distance * [[ord::get_db_block] getDbUnit
 set captures_moved 0
 foreach macro [[ord::get_db_block] getInsts] {
     set master [[$macro getMaster] getName]
-    if {$master eq $window_master} {
-        set read_pins B_DOUT*
-    } elseif {$master eq $context_master} {
-        set read_pins A_DOUT*
-    } else {
+    if {![dict exists $capture_pins $master]} {
         continue
     }
+    set read_pins [dict get $capture_pins $master]
     set macro_box [$macro getBBox]
     set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
     foreach iterm [$macro getITerms] {
@@ -173,8 +170,8 @@ foreach macro [[ord::get_db_block] getInsts] {
     }
 }
 puts "read capture flip-flops moved beside their macros: $captures_moved"
-if {$captures_moved != 352} {
-    error "place.tcl: expected 352 read capture flip-flops, found $captures_moved"
+if {$captures_moved != $captures_expected} {
+    error "place.tcl: expected $captures_expected read capture flip-flops, found $captures_moved"
 }
 
 # ------------------------------------------------------------------------------
@@ -189,7 +186,7 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $macro_input_buffer]
 set macro_inputs 0
 foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $window_master} {
+    if {[[$macro getMaster] getName] ni $macro_input_masters} {
         continue
     }
     set macro_box [$macro getBBox]

@@ -12,7 +12,7 @@ foreach lef $sram_lefs {
 read_db $build_dir/6_pdn.odb
 
 set block  [ord::get_db_block]
-set output signoff/ppd.power.toml
+set output signoff/$design_top.power.toml
 
 # ------------------------------------------------------------------------------
 #  Block straps
@@ -37,7 +37,7 @@ proc strap_spans {net_name} {
 # ------------------------------------------------------------------------------
 set handle [open $output w]
 puts $handle "# =============================================================================="
-puts $handle "#  ppd.power.toml"
+puts $handle "#  $design_top.power.toml"
 puts $handle "#  Supply feed points, written by flow/power_sources.tcl"
 puts $handle "# =============================================================================="
 puts $handle "\[power\]"

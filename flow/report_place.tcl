@@ -68,10 +68,12 @@ report_tns -min -digits 3                                           >> $timing
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 3                     >> $timing
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $timing
-# window read, from each macro's B_DOUT to its capture register
-foreach macro [get_cells -filter "ref_name == $window_master"] {
-    report_checks -path_delay max -through [get_pins -of_objects $macro -filter "name =~ B_DOUT*"] \
-        -format end                                                 >> $timing
+# macro reads, from each macro's read data to its capture register
+dict for {master read_pins} $capture_pins {
+    foreach macro [get_cells -filter "ref_name == $master"] {
+        report_checks -path_delay max -through [get_pins -of_objects $macro -filter "name =~ $read_pins"] \
+            -format end                                             >> $timing
+    }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 

@@ -12,6 +12,7 @@ if {[info exists ::env(PPD_BUILD_DIR)]} {
     set build_dir          $::env(PPD_BUILD_DIR)
 }
 set report_dir             $build_dir/reports
+set design_file            design.json
 set sdc_file               constraints/ppd.sdc
 
 set kit_cells              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -73,6 +74,20 @@ set channel_width          100.0
 set back_to_back_gap       7.56
 set macro_keepout          10.0
 
+# Macro keys: the numbers that a master's pattern takes from the instance
+# name fill the key's format; a master without a pattern has one instance.
+set macro_keys [dict create \
+    $window_master         {{g_group\\?\[(\d+)\\?\].*g_slot\\?\[(\d+)\\?\]} g%ss%s} \
+    $context_master        {{} context}]
+
+# The shorter stack widens its lowest channel so that both stacks end level.
+set level_stacks           1
+
+# Macros flush with the south edge, listed east to west as {macro pins},
+# the first one its clearance west of the south pins.
+set south_macros           {}
+set south_pin_clearance    20.0
+
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
@@ -80,6 +95,7 @@ set pin_layer_vertical     Metal2
 set pin_layer_horizontal   Metal3
 set pin_width              0.20
 set pin_length             1.00
+set pin_source             flow/pins.csv
 set north_pin_margin       20.0
 set south_pin_pitch        9.60
 set west_pin_pitch         5.04
@@ -127,7 +143,11 @@ set port_buffer_pattern    sg13g2_buf_*
 set port_buffer_inset      4.0
 set port_buffers_expected  300
 set tie_bin                40.0
+set macro_channels         4
+set capture_pins           [list $window_master B_DOUT* $context_master A_DOUT*]
+set captures_expected      352
 set macro_input_buffer     sg13g2_buf_2
+set macro_input_masters    [list $window_master]
 set macro_input_pins       {A_MEN A_ADDR* A_DIN* B_MEN B_ADDR*}
 set macro_inputs_expected  450
 set tie_max_loads          8
@@ -192,3 +212,11 @@ set cell_gds               $kit_cells/gds/sg13g2_stdcell.gds
 set sram_gds               [lmap master $sram_masters { string cat $kit_sram/gds/$master.gds }]
 set klayout_tech           $platform_dir/sg13g2.lyt
 set klayout_layer_map      $platform_dir/sg13g2.map
+
+# ------------------------------------------------------------------------------
+#  Level
+# ------------------------------------------------------------------------------
+# Another level's settings take these and override what differs.
+if {[info exists ::env(PPD_LEVEL)] && $::env(PPD_LEVEL) ne "ppd"} {
+    source flow/settings_$::env(PPD_LEVEL).tcl
+}

@@ -12,8 +12,8 @@ file mkdir $build_dir $report_dir
 # ------------------------------------------------------------------------------
 set files    [lsort [glob rtl/*.sv]]
 set includes {}
-if {[file exists design.json]} {
-    set handle [open design.json]
+if {[file exists $design_file]} {
+    set handle [open $design_file]
     set design [json::json2dict [read $handle]]
     close $handle
     set files [dict get $design files]
