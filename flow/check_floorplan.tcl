@@ -10,9 +10,8 @@ set placed_file    $::env(CHECK_PLACED)
 # ------------------------------------------------------------------------------
 #  Targets
 # ------------------------------------------------------------------------------
-# Starting utilization may differ from 53% by the rounding of the outline to
-# whole rows and sites, which stays well inside half a point.
-set target_utilization   53.0
+# Starting utilization may differ from its target by the rounding of the
+# outline to whole rows and sites, which stays well inside half a point.
 set utilization_tolerance 0.5
 set target_aspect        1.6
 set aspect_tolerance     0.01
@@ -23,19 +22,59 @@ set top_signal_layer     Metal5
 set supply_layer         TopMetal1
 set chip_layer           TopMetal2
 
-# Pin side of each window macro and the context macro, and its stack.
-set macro_plan {
-    g0s0    {west up}
-    g0s1    {west down}
-    g0s2    {west up}
-    g1s0    {west down}
-    g1s1    {west up}
-    g1s2    {east down}
-    g2s0    {east up}
-    g2s1    {east down}
-    g2s2    {east up}
-    context {east up}
+# Each level's starting utilization, its macros by key with the pattern that
+# takes the key from an instance name, and each macro's edge and pin side.
+set level_targets {
+    ppd {
+        utilization 53.0
+        keys {
+            RM_IHPSG13_2P_256x32_c2_bm_bist {{g_group\\?\[(\d+)\\?\].*g_slot\\?\[(\d+)\\?\]} g%ss%s}
+            RM_IHPSG13_1P_256x64_c2_bm_bist {{} context}
+        }
+        plan {
+            g0s0    {west up}
+            g0s1    {west down}
+            g0s2    {west up}
+            g1s0    {west down}
+            g1s1    {west up}
+            g1s2    {east down}
+            g2s0    {east up}
+            g2s1    {east down}
+            g2s2    {east up}
+            context {east up}
+        }
+    }
+    ppd_lane {
+        utilization 57.4
+        keys {
+            RM_IHPSG13_2P_256x16_c2_bm_bist {{g_lane\\?\[(\d+)\\?\]} lane%s}
+            RM_IHPSG13_1P_256x64_c2_bm_bist {{} context}
+            RM_IHPSG13_1P_256x48_c2_bm_bist {{} plan}
+        }
+        plan {
+            lane0   {west up}
+            lane1   {west down}
+            lane2   {west up}
+            lane3   {west down}
+            lane4   {west up}
+            lane5   {west down}
+            context {east up}
+            lane11  {east down}
+            lane10  {east up}
+            lane9   {east down}
+            lane8   {east up}
+            lane7   {east down}
+            lane6   {east up}
+            plan    {south up}
+        }
+    }
 }
+if {![dict exists $level_targets $design_top]} {
+    error "check_floorplan.tcl: no targets for level $design_top"
+}
+set target_utilization [dict get $level_targets $design_top utilization]
+set macro_keys_target  [dict get $level_targets $design_top keys]
+set macro_plan         [dict get $level_targets $design_top plan]
 
 set failures 0
 proc verdict {item passed detail} {
@@ -104,21 +143,30 @@ set core_area [expr {[microns $floorplan_block [$floorplan_core dx]] * [microns 
 set utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($utilization_pct - $target_utilization) <= $utilization_tolerance}] \
     [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization_pct $cell_area $macro_area $core_area]
-verdict settings.utilization [expr {100.0 * $utilization == $target_utilization}] "utilization $utilization"
+verdict settings.utilization [expr {abs(100.0 * $utilization - $target_utilization) < 1e-6}] "utilization $utilization"
 
 # ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 set macros [dict create]
+set blocks 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq $window_master && [regexp {g_group\\?\[(\d+)\\?\].*g_slot\\?\[(\d+)\\?\]} [$inst getName] -> group slot]} {
-        dict set macros g${group}s${slot} $inst
-    } elseif {$master eq $context_master} {
-        dict set macros context $inst
+    if {[[$inst getMaster] isBlock]} {
+        incr blocks
+    }
+    if {![dict exists $macro_keys_target $master]} {
+        continue
+    }
+    lassign [dict get $macro_keys_target $master] pattern format
+    if {$pattern eq ""} {
+        dict set macros $format $inst
+    } elseif {[llength [set indices [lrange [regexp -inline -- $pattern [$inst getName]] 1 end]]]} {
+        dict set macros [format $format {*}$indices] $inst
     }
 }
-verdict macros.count [expr {[dict size $macros] == [dict size $macro_plan]}] "[dict size $macros] of [dict size $macro_plan] SRAM macros"
+verdict macros.count [expr {[dict size $macros] == [dict size $macro_plan] && $blocks == [dict size $macro_plan]}] \
+    "[dict size $macros] of [dict size $macro_plan] SRAM macros found by name, $blocks in the design"
 
 # The pin edge faces the open side: rows within the keep-out band are gone,
 # and the next macro across the channel is far enough.
@@ -132,7 +180,11 @@ dict for {key plan} $macro_plan {
     set box    [$inst getBBox]
     set orient [$inst getOrient]
     set facing [expr {$orient in {MX R180} ? "up" : "down"}]
-    set flush  [expr {$side eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
+    switch $side {
+        west    { set flush [expr {[$box xMin] == [$core xMin]}] }
+        east    { set flush [expr {[$box xMax] == [$core xMax]}] }
+        south   { set flush [expr {[$box yMin] == [$core yMin]}] }
+    }
     verdict macro.$key [expr {$facing eq $pins && $flush}] "$orient, pins $facing (plan $pins), $side edge [expr {$flush ? "flush" : "not flush"}]"
 
     if {$facing eq "up"} {
@@ -182,6 +234,8 @@ verdict settings.channel [expr {$channel_width >= $min_channel}] "channel_width 
 # ------------------------------------------------------------------------------
 set edges [dict create]
 set north_pins {}
+set south_pins {}
+set west_pins  {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -193,8 +247,10 @@ foreach bterm [$block getBTerms] {
         lappend north_pins [list [$box xMin] $name]
     } elseif {[$box yMin] == [$die yMin]} {
         dict set edges $name south
+        lappend south_pins [list [$box xMin] [$box xMax] $name]
     } elseif {[$box xMin] == [$die xMin]} {
         dict set edges $name west
+        lappend west_pins [list [$box yMin] $name]
     } elseif {[$box xMax] == [$die xMax]} {
         dict set edges $name east
     } else {
@@ -238,6 +294,46 @@ foreach actual $north_order expected $expected_north {
 }
 verdict pins.north_order [expr {$first_difference < 0}] \
     [expr {$first_difference < 0 ? "[llength $north_order] pins in lane order" : "[llength $north_order] pins, first out of order at position $first_difference"}]
+
+# The register port keeps its order, north to south, above the west stack
+# and its keep-out.
+set expected_west [list reg_req reg_we]
+for {set bit 0} {$bit < 16} {incr bit} { lappend expected_west "reg_addr\[$bit\]" }
+for {set bit 0} {$bit < 32} {incr bit} { lappend expected_west "reg_wdata\[$bit\]" }
+lappend expected_west reg_ack
+for {set bit 0} {$bit < 32} {incr bit} { lappend expected_west "reg_rdata\[$bit\]" }
+set west_order [lmap pin [lsort -integer -decreasing -index 0 $west_pins] { lindex $pin 1 }]
+verdict pins.west_order [expr {$west_order eq $expected_west}] \
+    "[llength $west_order] pins, [expr {$west_order eq $expected_west ? "in register port order" : "not in register port order"}]"
+
+set stack_top [$core yMin]
+dict for {key plan} $macro_plan {
+    if {[lindex $plan 0] eq "west" && [dict exists $macros $key]} {
+        set stack_top [expr {max($stack_top, [[[dict get $macros $key] getBBox] yMax])}]
+    }
+}
+set lowest [expr {[llength $west_pins] ? [tcl::mathfunc::min {*}[lmap pin $west_pins { lindex $pin 0 }]] : 0}]
+verdict pins.west_clear [expr {[llength $west_pins] && [microns $block $lowest] >= [microns $block $stack_top] + $min_keepout}] \
+    [format "lowest west pin at %.2f um, west stack top %.2f um" [microns $block $lowest] [microns $block $stack_top]]
+
+# A macro on the south edge leaves the south pins free, with its keep-out.
+dict for {key plan} $macro_plan {
+    if {[lindex $plan 0] ne "south" || ![dict exists $macros $key]} {
+        continue
+    }
+    set box [[dict get $macros $key] getBBox]
+    set covered 0
+    foreach pin $south_pins {
+        lassign $pin low high
+        if {[microns $block $high] > [microns $block [$box xMin]] - $min_keepout \
+            && [microns $block $low] < [microns $block [$box xMax]] + $min_keepout} {
+            incr covered
+        }
+    }
+    verdict pins.south_clear.$key [expr {$covered == 0 && [llength $south_pins] > 0}] \
+        [format "%d of %d south pins within %.0f um of %s (x %.2f to %.2f um)" $covered [llength $south_pins] \
+            $min_keepout $key [microns $block [$box xMin]] [microns $block [$box xMax]]]
+}
 
 # ------------------------------------------------------------------------------
 #  Layers

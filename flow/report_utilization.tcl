@@ -9,7 +9,13 @@ set floorplan_file $::env(UTILIZATION_INPUT)
 # ------------------------------------------------------------------------------
 #  Targets
 # ------------------------------------------------------------------------------
-set target_utilization    53.0
+# Starting utilization by level: ppd's fixed its outline at 1.6:1, and
+# ppd_lane's is derived for ppd's outline.
+set level_utilization     {ppd 53.0 ppd_lane 57.4}
+if {![dict exists $level_utilization $design_top]} {
+    error "report_utilization.tcl: no target for level $design_top"
+}
+set target_utilization    [dict get $level_utilization $design_top]
 set utilization_tolerance 1.0
 set target_aspect         1.6
 set aspect_tolerance      0.02
@@ -132,7 +138,7 @@ puts [format "%-26s %12.2f x %.2f" "die minus sized die um" \
 #  Verdicts
 # ------------------------------------------------------------------------------
 verdict utilization [expr {abs($utilization_pct - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%%, target %.0f%% +- %.0f point" $utilization_pct $target_utilization $utilization_tolerance]
+    [format "%.2f%%, target %.1f%% +- %.0f point" $utilization_pct $target_utilization $utilization_tolerance]
 verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "%.3f:1, target %.1f +- %.2f" $aspect $target_aspect $aspect_tolerance]
 verdict long_edge [expr {$die_width > $die_height}] \

@@ -5,6 +5,11 @@
 
 `timescale 1ns / 1ps
 
+// The level under test; run_shift.sh defines it.
+`ifndef SHIFT_DUT
+`define SHIFT_DUT ppd
+`endif
+
 module ppd_shift_tb;
 
   // ---------------------------------------------------------------------------
@@ -29,7 +34,7 @@ module ppd_shift_tb;
   logic [CHAINS-1:0] scan_in   = '0;
   logic [CHAINS-1:0] scan_out;
 
-  ppd dut (
+  `SHIFT_DUT dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .reg_clk   (reg_clk),

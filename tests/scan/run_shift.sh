@@ -69,9 +69,11 @@ TMPDIR=/tmp yosys -q -p "$macro_libs write_verilog -noattr -blackboxes $out/mode
 # ------------------------------------------------------------------------------
 #  Compile
 # ------------------------------------------------------------------------------
-# The model is built again only when the netlist or a source changes.
+# The model is built again only when the level, the netlist or a source
+# changes. The level's name is its top module.
+top=${PPD_LEVEL:-ppd}
 sources=(tests/scan/ppd_shift_tb.sv tests/scan/sg13g2_slgcp_1.v "$out/models/cells.v" "$out/models/macros.v" "$netlist")
-stamp=$(cat "${sources[@]}" | sha256sum | cut -c1-64)
+stamp=$( { echo "$top"; cat "${sources[@]}"; } | sha256sum | cut -c1-64)
 binary=$out/obj/Vppd_shift_tb
 start=$SECONDS
 if [ -x "$binary" ] && [ "$stamp" = "$(cat "$out/obj/stamp" 2>/dev/null)" ]; then
@@ -80,7 +82,7 @@ else
     rm -rf "$out/obj"
     if ! timeout "$COMPILE_LIMIT" verilator --binary --timing -j "$THREADS" -O1 \
         -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-UNOPTFLAT -Wno-LATCH -Wno-MULTIDRIVEN \
-        --top-module ppd_shift_tb --Mdir "$out/obj" -CFLAGS -O1 \
+        --top-module ppd_shift_tb --Mdir "$out/obj" -CFLAGS -O1 "+define+SHIFT_DUT=$top" \
         "${sources[@]}" > "$out/compile.log" 2>&1; then
         tail -n 20 "$out/compile.log"
         fail "compile failed or passed $COMPILE_LIMIT s, see $out/compile.log"
