@@ -14,6 +14,7 @@ NETLIST_CASE ?= $(BUILD)/ppd-netlist-case
 # synthesize to run r13's netlist. The synth stage reuses its netlist while
 # its inputs are unchanged.
 ppd-netlist: synth
+	@[ "$(or $(LEVEL),ppd)" = ppd ] || { echo "FAIL ppd-netlist: the check holds level ppd, not $(LEVEL)"; exit 1; }
 	tests/equivalence/ppd_netlist.sh $(BUILD)/1_synth.v
 
 # ppd with a 17-bit capture result, synthesized from a patched copy of the
@@ -24,7 +25,7 @@ ppd-netlist-case:
 	@cp -r rtl flow design.json $(NETLIST_CASE)/tree/
 	@patch -p1 -s -d $(NETLIST_CASE)/tree < tests/cases/ppd_netlist_result17.patch
 	@echo "ppd-netlist-case: synthesizing ppd with RESULT_BITS 17"
-	@cd $(NETLIST_CASE)/tree && PPD_BUILD_DIR=out $(YOSYS) flow/synth.tcl > ../synth.log 2>&1 \
+	@cd $(NETLIST_CASE)/tree && PPD_LEVEL=ppd PPD_BUILD_DIR=out $(YOSYS) flow/synth.tcl > ../synth.log 2>&1 \
 	    || { tail -n 30 $(NETLIST_CASE)/synth.log; echo "ppd-netlist-case: synthesis failed"; exit 1; }
 	@if tests/equivalence/ppd_netlist.sh $(NETLIST_CASE)/tree/out/1_synth.v > $(NETLIST_CASE)/check.log 2>&1; then \
 	    cat $(NETLIST_CASE)/check.log; \
