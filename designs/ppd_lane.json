@@ -50,12 +50,25 @@
   "bench": {
     "top": "ppd_lane_tb",
     "files": [
+      "tb/ppd_tb_pkg.sv",
       "tb/ppd_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=states",
+      "+test=concat",
+      "+test=concat +order=multi",
+      "+test=resets",
+      "+test=reset_phases",
+      "+test=reacquire",
+      "+test=overrun",
+      "+test=edges",
+      "+test=mid_leak",
+      "+test=jitter_bursts"
+    ]
   },
   "spec": "doc/ppd_lane.rst",
   "model": "model/ppd_lane_model.py",

@@ -175,6 +175,35 @@ package ppd_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Spread leak plan of ppd_lane
+  // --------------------------------------------------------------------------
+  localparam int BACKLOG_RANGE   = 32;
+  localparam int BACKLOG_AT_X    = 24;
+  localparam int SPAN_LEAKS      = 8;
+  localparam int SINCE_LIMIT     = 32767;
+  localparam int BURST_SPACING   = 3;
+  localparam int BURST_INTERVAL  = 32;
+  localparam int PERIOD_LIMIT    = 16383;
+  localparam int PERIOD_FRACTION = 6;
+  localparam int RATE_LEAKS      = 32;
+  localparam int TIMEOUT_PERIODS = 5;
+  localparam int DRAIN_FRAMES    = 2048;
+  localparam int CENTRE_FRAMES   = 512;
+  localparam int CENTRE_BAND     = 16;
+
+  // Leak slots of a span with a signed count: offsets 783 (2 i + 1) / (2 k)
+  function automatic bit is_spread_slot(input int leaks, input int offset);
+    int count;
+    count = (leaks < 0) ? -leaks : leaks;
+    for (int i = 0; i < count; i++) begin
+      if (offset == (POSITIONS * (2 * i + 1)) / (2 * count)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Content
   // --------------------------------------------------------------------------
 

@@ -136,8 +136,8 @@
     for (int t = 0; t < CHANNELS; t++) begin
       register_read(ADDRESS_CHANNEL + 16'(t), data);
       if (data !== channel_status(t)) begin
-        fail($sformatf("CHAN_STATUS slot %0d (%s) read %08h, expected %08h (pointer %0d state %0d burst %0d F %0d slips %0d)",
-                       t, when, data, channel_status(t), m_pointer[t], m_state[t], m_burst[t], m_frequency[t], m_slips[t]));
+        fail($sformatf("CHAN_STATUS slot %0d (%s) read %08h, expected %08h (pointer %0d state %0d burst %0d slips %0d)",
+                       t, when, data, channel_status(t), m_pointer[t], m_state[t], m_burst[t], m_slips[t]));
       end
     end
   endtask
