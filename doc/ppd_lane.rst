@@ -933,10 +933,10 @@ its previous read takes its state from before that read (section 4.4).
 The size was planned from that of ``ppd``, whose release RTL synthesizes
 to 39,235 logic cells (noia-PPD STS-192 Pointer Processor and
 Desynchronizer, section 15), with what the lane-cut window and the
-spread plan add. Table 10.3 gives the additions by unit. The locked cell
+spread plan add. Table 10.5 gives the additions by unit. The locked cell
 ceiling of ``ppd_lane`` is 90,000, twice the planned 45,000 logic cells.
 
-.. table:: Table 10.3. Planned size by unit
+.. table:: Table 10.5. Planned size by unit
 
    =============================  ==========  ============  ==================================
    Unit                           Flip-flops  Cells         Addition
@@ -963,44 +963,51 @@ is a lower bound for the read side. At the growth of ``ppd`` from
 synthesis to placement (61,998 placed cells for 39,261 logic cells, run
 r13) the plan gives about 71,000 placed cells.
 
-The first synthesis of ``ppd_lane`` (``make synth LEVEL=ppd_lane`` on the
-first RTL that elaborated whole, before its commit) gives 65,096 logic
-cells and 18,526 flip-flops, 45% above the planned 45,000. It replaces
-the plan as the size of the level. Table 10.4 gives it by unit beside
-``ppd``, from a synthesis of each unit alone with the flow's mapping, so
-that its total exceeds the flat figure by the optimization across units
-that the flat synthesis makes.
+The synthesis of the committed RTL (commit 683fa6c, ``make synth
+LEVEL=ppd_lane``) gives 49,871 logic cells and 16,030 flip-flops, 10.8%
+above the plan, and replaces the plan as the size of the level. The
+first synthesis, of the same units before the read side was reduced,
+gave 65,096 logic cells and 18,526 flip-flops. Table 10.6 gives both by
+unit beside ``ppd``. Each unit is synthesized alone with the flow's
+mapping, so the totals by unit exceed the flat figures by the
+optimization across units that the flat synthesis makes.
 
-.. table:: Table 10.4. Size by unit at the first synthesis
+.. table:: Table 10.6. Logic cells by unit
 
-   ======================  ==========  ============  ==========  ============  ================
-   Unit                    ppd logic   ppd flip-     ppd_lane    ppd_lane      Planned change
-                                       flops         logic       flip-flops    of logic
-   ======================  ==========  ============  ==========  ============  ================
-   Read side               16,439      4,998         39,348      10,561        +5,440
-   Pointer capture         19,039      5,328         19,427      5,520         (in read side)
-   Context loop            1,775       474           4,750       1,151         about +330
-   Aligners                4,836       540           2,664       420           (in read side)
-   Ingress                 882         342           1,101       428           0
-   Egress                  391         155           391         155           0
-   Register bridge         356         93            356         93            0
-   Registers               319         72            336         72            0
-   Window capture          321         288           253         192           0
-   Reset synchronizers     12          4             12          4             0
-   Total by unit           44,370      12,294        68,638      18,596        +5,770
-   Total, flat             39,235      12,263        65,096      18,526        about +5,765
-   ======================  ==========  ============  ==========  ============  ================
+   ====================  ==========  ===========  ===========  ==========  ===========
+   Unit                  ppd         Planned      First        683fa6c     683fa6c
+                                     change       synthesis                flip-flops
+   ====================  ==========  ===========  ===========  ==========  ===========
+   Read side             16,439      +5,440       39,348       22,436      8,067
+   Pointer capture       19,039      (read side)  19,427       19,434      5,520
+   Context loop          1,775       +330         4,750        4,750       1,151
+   Aligners              4,836       (read side)  2,664        2,664       420
+   Ingress               882         0            1,101        1,098       428
+   Egress                391         0            391          391         155
+   Register bridge       356         0            356          356         93
+   Registers             319         0            336          302         70
+   Window capture        321         0            253          253         192
+   Reset synchronizers   12          0            12           12          4
+   Total by unit         44,370      +5,770       68,638       51,696      16,100
+   Total, flat           39,235      +5,765       65,096       49,871      16,030
+   ====================  ==========  ===========  ===========  ==========  ===========
 
-The read side takes 22,909 logic cells more than that of ``ppd``, where
-the plan gave it the 3,072 pair flip-flops, the 768 flip-flops of the
-wider result and leak count and the 1,600 selects. Its twelve readers
-hold 7,224 flip-flops (602 a lane) and 28,225 logic cells, and its
-twelve pair registers 3,264 flip-flops and 10,896 logic cells. The
-context loop grows by 2,975 cells, of which the spread planner is
-2,431. The sign-off size check counts every synthesized cell, the
-buffers of the mapping included, and reads 132,350 cells on this
-netlist against its limit of 135,000 (1.5 times the locked 90,000), a
-margin of 2%.
+The read side of commit 683fa6c takes 5,997 logic cells more than that of
+``ppd``, against the 5,440 that the plan gave it with the capture and
+the aligners, and the aligners take 2,172 fewer. It reads the span's
+j1, leak count and direction from the capture register at every
+emission, selects a channel's state once in the address stage, and
+turns its pair registers in a ring of sixteen in step with the lane's
+channels, so that no 16-to-1 select remains on them (section 10.2). The
+first synthesis kept those fields per channel and selected them at the
+macro stage, which cost 16,912 more logic cells and 2,494 more
+flip-flops. The context loop grows by 2,975 cells, of which the spread
+planner is 2,431, against about 330 planned.
+
+The sign-off size check counts every synthesized cell, the buffers of
+the mapping included. On the netlist of commit 683fa6c it reads 62,443
+cells against its limit of 135,000 (1.5 times the locked 90,000). On the
+first synthesis it read 132,350.
 
 11. Floorplan
 =============
@@ -1048,11 +1055,11 @@ floorplan's measure does not yet see. The floorplan check of
 ``ppd_lane`` holds the level to its own measured figure, not to the 53%
 of ``ppd``.
 
-The first synthesis (section 10.3) replaces the planned cells. Without
-its buffers and macros it holds 65,084 cells of 1,335,230 um2, of which
-907,567 um2 are its 18,526 flip-flops, and with the macros that reads
-63.9% in the core of ``ppd``, against 57.4% planned. The floorplan of
-the trial measures the figure itself.
+The synthesis of commit 683fa6c (section 10.3) replaces the planned
+cells. Without its buffers and macros it holds 49,859 cells of 1,100,865
+um2, of which 785,290 um2 are its 16,030 flip-flops, and with the macros
+that reads 57.09% in the core of ``ppd``, against 57.4% planned. The
+first synthesis read 63.9% (1,335,230 um2 of cells).
 
 The placed design grows beyond its synthesized cells by scan flip-flops,
 design repair, the clock tree, hold buffers and ties. In run r13 the
@@ -1067,34 +1074,29 @@ of ``ppd`` (40,000 um2). The stacks of ``ppd_lane`` are those of section
 
 .. table:: Table 11.2. Placed density outside the macro stacks
 
-   =================================  ==============  =====================
-   Item                               ppd, run r13    ppd_lane, planned
-   =================================  ==============  =====================
-   Cells at the floorplan (um2)       856,671         1,113,024
-   Placed cells (um2)                 1,404,204       1,824,403
-   Macro stacks (um2)                 1,319,399       1,208,809
-   Core outside the stacks (um2)      2,105,353       2,215,943
-   Placed density outside stacks      64.8%           80.5%
-   =================================  ==============  =====================
+   ==============================  ============  ============  ============
+   Item                            ppd, run      ppd_lane,     ppd_lane,
+                                   r13           planned       683fa6c
+   ==============================  ============  ============  ============
+   Cells at the floorplan (um2)    856,671       1,113,024     1,100,865
+   Placed cells (um2)              1,404,204     1,824,403     1,804,473
+   Macro stacks (um2)              1,319,399     1,208,809     1,208,809
+   Core outside the stacks (um2)   2,105,353     2,215,943     2,215,943
+   Placed density outside stacks   64.8%         80.5%         79.6%
+   ==============================  ============  ============  ============
 
-At the first synthesis the same measure gives 2,188,630 um2 of placed
-cells and 96.9% placed density outside the stacks in the outline of
-``ppd``.
-
-Either density is well above the 65% at which ``ppd`` closed, so the
-outline is decided by a trial before the rest of the flow:
+About 80% is well above the 65% at which ``ppd`` closed, so the outline
+is decided by a trial before the rest of the flow:
 synthesis, floorplan, placement and global route in the outline of
 ``ppd``, judged by the global route's overflow (0), the placed density
 by region and the placed setup slack at the slow corner, which must be
 -0.36 ns or better (5% of the period). If the outline of ``ppd`` cannot
 close, ``ppd_lane`` takes the outline that 53% starting utilization
-gives at 1.6:1 with the long edge north. With the planned cells that
-would be a core of 2442.72 x 1519.56 um (402 rows) in a die of 2465.76 x
-1542.24 um. With the cells of the first synthesis it is a core of
-2577.60 x 1602.72 um (424 rows, 4,131,171 um2) in a die of 2600.64 x
-1625.40 um, where the same measure gives 73.5% placed density outside
-the stacks. The trial has not been run, and the outline joins the locked
-limits of ``ppd_lane`` at its RTL freeze.
+gives at 1.6:1 with the long edge north. With the cells of commit
+683fa6c that is a core of 2433.60 x 1515.78 um (401 rows, 3,688,802 um2)
+in a die of 2456.64 x 1538.46 um, where the same measure gives 71.1%
+placed density outside the stacks. The outline joins the locked limits
+of ``ppd_lane`` at its RTL freeze.
 
 11.2 Macros and channels
 ------------------------
