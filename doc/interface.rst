@@ -410,10 +410,12 @@ missing result.
 The burst count of bits 16:13 counts a justification that comes 1 to 3
 frames after the last accepted one, timed by the plan's count of frames
 since the last justification. An AIS result, a missing result and a new
-pointer restart that count, so the first justification after one of them
-is not counted, and while CONFIG.force_ais is set no justification is
-counted (``ppd`` counts them). A write to CHAN_STATUS clears the burst
-and slip counts and leaves the backlog and the estimate as they are. A CONFIG write that meets the loop changes
+pointer restart that count, so the first justification in a later frame
+is not counted. CONFIG.force_ais gives every channel an AIS result in
+every frame, so while it is set only a justification in its first frame
+can be counted, where ``ppd`` counts them all. A write to CHAN_STATUS
+clears the burst and slip counts and leaves the backlog and the estimate
+as they are. A CONFIG write that meets the loop changes
 only ``force_ais`` in the steps after it (Table 8), and the order
 against the loop remains free.
 
