@@ -772,9 +772,9 @@ Table 8.1 gives the changes, and the interface gives their coding
    CONFIG       reset value        0x0000_0002                      0x0000_0000
    CHAN_STATUS  frequency (24:17)  ``F``, 8-bit two's complement    direction ``s`` (bit 24) and
                                                                     ``P`` div 128 (bits 23:17)
-   CHAN_STATUS  burst (16:13)      justification events fewer       accepted justifications 1 to 3
-                                   than 3 frames apart, force_ais   frames apart by ``E`` (section
-                                   included                         5.1), none under force_ais
+   CHAN_STATUS  burst (16:13)      justification events fewer       justifications 1 to 3 frames
+                                   than 3 frames apart, force_ais   after the last accepted one, by
+                                   included                         ``E`` (section 5.1)
    CHAN_STATUS  write              clears burst and slip counts     the same; the plan state is kept
    ===========  =================  ===============================  ===================================
 
@@ -783,8 +783,9 @@ the 7 bits cover every estimate that the rule keeps (up to 16,383
 frames). An estimate below 128 frames reads 0 there, as does a channel
 without an estimate. Bit 24 is the stored direction ``s``. The burst
 count follows ``E``, which an AIS result, a missing result and a new
-pointer restart, so the first justification after one of them is not
-counted. The register file takes a parameter that removes ``leak_cap``,
+pointer restart, so the first justification in a later frame is not
+counted, and under CONFIG.force_ais only a justification in its first
+frame can be. The register file takes a parameter that removes ``leak_cap``,
 and at its default it keeps the netlist of ``ppd``.
 
 9. Pointer jitter
