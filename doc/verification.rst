@@ -88,6 +88,10 @@ selectable time-slot order, all eight runs pass and take 42 s of
 processor time together on a loaded machine (``signoff run
 signoff/ppd.toml --only lock,design,bench,coverage,mutants``). The
 command notes that over 40 s makes its gate-level and mutant checks slow.
+The bench check of commit c78d8e5 reports 46 s for the runs, and run one
+at a time with one thread under Verilator 5.046 they take 54.9 s together
+on the bench of commit c05768b. The bench is over its time budget, and
+this stays listed as a weakness.
 
 On the bench of commit aff33fb the sign-off coverage check reads 100% of
 the RTL's lines (955) and 99.7% of its branches (380 of 381). Two
@@ -355,43 +359,64 @@ draws mutants from the RTL.
 7.2 Bench runs
 --------------
 
-Table 5 lists the planned runs. There are at most twelve, under 40 s of
-processor time together, so that the sign-off's gate-level and mutant
-checks stay within their time.
+Table 5 lists the runs of ``ppd_lane_tb`` (commit 9349fc5). Each checks
+every emission of every channel byte for byte against the bench's own
+spread leak plan and data streams, so none reads a model file.
 
-.. table:: Table 5. Planned runs of ppd_lane_tb
+.. table:: Table 5. Runs of ppd_lane_tb
 
-   ===========================  ==================================================================
-   Run                          Content
-   ===========================  ==================================================================
-   workload                     The sustained workload, with ``FIGURE throughput`` and ``FIGURE
-                                latency_words``
-   states                       Every interpreter state and transition, as in ``ppd``
-   concat                       Concatenated groups in both time-slot orders
-   resets, reset_phases         Each reset alone and both together at their minimum lengths, in
-                                every phase of a register transfer, with an access in the first
-                                cycle after each reset
-   reacquire, overrun           Reacquisition after a core reset, and the loop at full rate with
-                                the channels that miss their result
-   slip edges                   A slip at each backlog edge, each adding or dropping exactly one
-                                byte
-   bursts                       A burst of justifications in each direction
-   mid-leak                     Regrouping and AIS in mid-leak, and each reset in mid-leak with an
-                                access in the first cycle after it
-   byte-exact cases             A double adjustment, a burst each way, and justifications at
-                                backlogs -24, -16, +8, +16 and +24, byte for byte against the
-                                model (design review row L4)
-   jitter sequence              The RTL's egress equal to the model's on a jitter sequence, as
-                                ``jitter_bursts`` is for ``ppd``
-   ===========================  ==================================================================
+   ===================  ==================================================================
+   Run                  Content
+   ===================  ==================================================================
+   workload             The sustained workload, with ``FIGURE throughput`` and ``FIGURE
+                        latency_words``
+   states               Every interpreter state and transition as in ``ppd``, with the
+                        burst count under the plan and under CONFIG.force_ais
+   concat               Concatenated groups in the single-stage order, and with
+                        ``+order=multi`` in the multi-stage order (two runs)
+   resets               Each reset alone at its minimum length in mid-traffic with an
+                        access in the first cycle after it, in every phase of a transfer,
+                        both from random states, and released in test mode
+   reset_phases         Each reset and both together in every ``clk`` cycle around a
+                        register transfer (interface Table 9)
+   reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access
+                        in the first cycle after it, then two frames cut by a moved frame
+                        start between the loop start and X - 2
+   overrun              The loop at full rate, with the channels that miss their results
+   edges                The backlog taken to +32 and -32 after S, a burst each way after
+                        an edge, and the junction cases of the specification of
+                        ``ppd_lane`` (Table 3.2): two increments four frames apart and
+                        justifications at backlogs -24, -16, +8, +16 and +24
+   mid_leak             Regrouping and AIS in mid-leak: joins of a leaking group and of a
+                        centred one, CONFIG.force_ais while a span leaks, AIS with 24
+                        bits held and the return by a new data flag
+   jitter_bursts        The sequence of the case ``jitter_bursts``: increments on STS-1
+                        1 to 96 and decrements on 97 to 192 in frames 4, 8 and 12
+   ===================  ==================================================================
 
-The run names and their grouping into at most twelve runs follow the
-bench as it lands.
+A slip cannot be reached from the ports, since the plan holds the
+backlog within 24 bits at X (specification of ``ppd_lane``, section
+4.4), so no run slips a justification. ``edges`` covers the backlog at
++32 and -32, where a slip would be decided. The slip itself is covered
+only by the loop's unit bench (section 7.6), with a forced backlog.
+
+On a work tree at commit 683fa6c (Verilator 5.046, one thread a run)
+every run except ``reset_phases`` fails on one fault, a listed miss:
+after the first accepted frame start, egress words 1 and 2 carry eight
+ones in every lane, but words 3, 4 and 5 carry no emission
+(``egr_count`` 0), where the specification gives eight ones in all six
+words (36 failures, three words in twelve lanes). Apart from it every
+check passes. The eleven runs take 103 s together, over the 40 s at
+which the sign-off notes that its gate-level and mutant checks slow
+down, because eleven frames of 192 channels take about 1 s each with
+every byte checked.
 
 7.3 Bars
 --------
 
 Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``.
+Coverage and mutants need every run to pass, so they give no figure
+while the miss of section 7.2 stands.
 
 .. table:: Table 6. Coverage and mutant bars
 
@@ -417,7 +442,9 @@ they stay listed as survivors with their reasons in Table 7. The
 mutation check leaves them alive because its bounded proof reaches its
 limit of time frames before the invariant that hides each one. The
 mutants in ``ppd_capture`` apply to ``ppd_lane`` as well, since it
-shares that unit.
+shares that unit. The sign-off mutation check on the bench and RTL of
+commit c78d8e5 passes with the same five survivors, the capture's lines
+being 171 and 186 since commit a50b14e.
 
 .. table:: Table 7. Survivors of the release run of ppd
 
@@ -463,7 +490,16 @@ must fail. ``make jitter-lane`` gives the pointer jitter of ``ppd_lane``
 from the model's emitted byte stream, not from leak counts alone: every
 sequence of the specification's Table 8 in both directions, through the
 8 Hz first-order smoothing and at the block's output, with slips
-counted, and the sweep. Neither has run on ``ppd_lane`` yet.
+counted, and the sweep. The cases cover a double adjustment, a burst
+each way, the backlog at +24 and -24 taken to +32 and -32
+(``lane_range_edge``), justifications against the backlog
+(``lane_opposite``), AIS in mid-leak, regrouping, the sequence of
+``jitter_bursts``, the loop at full rate, the multi-stage slot order and
+a rate from an estimate over 84 frames (``lane_rate``). On a work tree
+at commit 683fa6c nine of them gave every egress word and register read
+equal to the model's, between 103,680 and 362,880 words a case, the
+full-rate case with the same 368 missed results in 8 frames.
+``lane_rate`` and ``make jitter-lane`` had not finished.
 
 7.6 Loop deadline and unit benches
 ----------------------------------
@@ -553,9 +589,11 @@ slack at the slow corner (-0.36 ns or better).
 ---------------
 
 Of the checks of ``ppd_lane``, the loop deadline, the three unit benches
-of Table 9 and the netlist check of ``ppd`` have run. The bench,
-coverage and mutants, the model comparison and jitter measure, the
-floorplan, scan and early sign-off checks and the placement trial have
-not run yet. The flow of ``ppd_lane``
+of Table 9, the netlist check of ``ppd``, the bench (with the miss of
+section 7.2) and nine cases of the model comparison have run. Coverage
+and mutants, ``lane_rate`` and the jitter measure, the floorplan, scan
+and early sign-off checks and the placement trial have not run yet. The
+bench takes 103 s, over its time budget, and no run reaches a slip from
+the ports. The flow of ``ppd_lane``
 beyond global route (routing, timing with parasitics, IR drop, DRC and
 LVS) follows once the trial has chosen the outline.
