@@ -121,8 +121,10 @@ foreach {side stack offsets} [list west $west_stack $west_offsets east $east_sta
     }
 }
 
-# South macros stand east to west from the westmost south pin of the pin
-# order source, which the pin stage places later.
+# South macros stand back to back east of the west stack, flush with the
+# south edge, so that no strip of rows is left between them, and must stay
+# clear of the south pins, which the pin stage places later from the pin
+# order source.
 if {[llength $south_macros]} {
     set handle [open $pin_source]
     set south_pins {}
@@ -138,18 +140,25 @@ if {[llength $south_macros]} {
     }
     set die_left   [ord::dbu_to_microns [[$block getDieArea] xMin]]
     set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-    set right [expr {$die_left + [tcl::mathfunc::min {*}$south_pins] - $south_pin_clearance}]
+    set left $core_left
+    foreach entry $west_stack {
+        set width [ord::dbu_to_microns [[[dict get $macros [lindex $entry 0]] getMaster] getWidth]]
+        set left  [expr {max($left, $core_left + $width)}]
+    }
     foreach entry $south_macros {
         lassign $entry key pins
         set inst   [dict get $macros $key]
         set width  [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-        set x      [expr {$core_left + floor(($right - $width - $core_left) / $site_width) * $site_width}]
+        set x      [expr {$core_left + ceil(($left + $back_to_back_gap - $core_left) / $site_width) * $site_width}]
         set y      $core_bottom
         set orient [dict get $orientations south $pins]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus LOCKED
         puts [format "%-8s %-7s %-5s %-5s %9.3f %9.3f  %s" $key south $pins $orient $x $y [$inst getName]]
-        set right [expr {$x - $channel_width}]
+        set left [expr {$x + $width}]
+    }
+    if {$left + $macro_keepout > $die_left + [tcl::mathfunc::min {*}$south_pins]} {
+        error "south macros reach the south pins"
     }
 }
 

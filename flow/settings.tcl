@@ -83,10 +83,9 @@ set macro_keys [dict create \
 # The shorter stack widens its lowest channel so that both stacks end level.
 set level_stacks           1
 
-# Macros flush with the south edge, listed east to west as {macro pins},
-# the first one its clearance west of the south pins.
+# Macros flush with the south edge, listed west to east as {macro pins},
+# back to back from the west stack.
 set south_macros           {}
-set south_pin_clearance    20.0
 
 # ------------------------------------------------------------------------------
 #  Pins

@@ -31,9 +31,9 @@ set sram_gds               [lmap master $sram_masters { string cat $kit_sram/gds
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
-# The trial keeps ppd's outline; its starting utilization is the derived
-# target of the floorplan check.
-set utilization            0.574
+# The trial keeps ppd's outline, in which the first synthesis measures
+# 57.09% starting utilization.
+set utilization            0.571
 
 # ------------------------------------------------------------------------------
 #  Macros
