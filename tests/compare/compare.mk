@@ -10,7 +10,7 @@ MODEL_PYTHON     ?= python3
 MODEL_JOBS       ?= 3
 
 .PHONY: model-self model-check jitter jitter-current jitter-case jitter-rtl loop-deadline
-.PHONY: model-self-lane model-check-lane jitter-lane jitter-lane-table jitter-lane-sweep
+.PHONY: model-self-lane model-check-lane jitter-lane jitter-lane-table jitter-lane-sweep jitter-rtl-lane
 
 # ------------------------------------------------------------------------------
 #  Model alone: flagged J1s against the generated SPE content
@@ -90,3 +90,12 @@ jitter-lane-sweep:
 	@mkdir -p $(MODEL_BUILD)/jitter_lane
 	$(MODEL_PYTHON) model/lane_jitter.py sweep --jobs $(MODEL_JOBS) \
 	    > $(MODEL_BUILD)/jitter_lane/sweep.txt 2>&1; status=$$?; cat $(MODEL_BUILD)/jitter_lane/sweep.txt; exit $$status
+
+# Jitter sequences on the RTL, compared emission by emission on every
+# STS-1: the bursts leak nothing within their frames, lane_rate leaks four
+# bits a channel at the rate of its estimate.
+jitter-rtl-lane:
+	$(MODEL_PYTHON) tests/compare/run_compare.py --level ppd_lane --build $(MODEL_BUILD)/lane --jobs 2 --threads 2 \
+	    tests/cases/lane_jitter_bursts.json tests/cases/lane_rate.json
+	$(MODEL_PYTHON) model/jitter.py rtl $(MODEL_BUILD)/lane/lane_jitter_bursts --sts1 1-192
+	$(MODEL_PYTHON) model/jitter.py rtl $(MODEL_BUILD)/lane/lane_rate --sts1 1-192
