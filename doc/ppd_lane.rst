@@ -1059,8 +1059,10 @@ of ``ppd``.
 The synthesis of commit 683fa6c (section 10.3) replaces the planned
 cells. Without its buffers and macros it holds 49,859 cells of 1,100,865
 um2, of which 785,290 um2 are its 16,030 flip-flops, and with the macros
-that reads 57.09% in the core of ``ppd``, against 57.4% planned. The
-first synthesis read 63.9% (1,335,230 um2 of cells).
+that reads 57.09% in the core of ``ppd``, against 57.4% planned, the
+figure that the floorplan of the trial measures too. The floorplan check
+of ``ppd_lane`` therefore holds 57.1%. The first synthesis read 63.9%
+(1,335,230 um2 of cells).
 
 The placed design grows beyond its synthesized cells by scan flip-flops,
 design repair, the clock tree, hold buffers and ties. In run r13 the
@@ -1070,8 +1072,9 @@ compares the placed density with that of ``ppd``, taken over the core
 outside the macro stacks (macros, channels, gaps and the 10 um keep-out
 around every macro). The cells in the channels (read capture
 flip-flops and macro input buffers) are taken out at the channel budget
-of ``ppd`` (40,000 um2). The stacks of ``ppd_lane`` are those of section
-11.2.
+of ``ppd`` (40,000 um2). The planned column takes the plan-state macro
+20 um west of the south pins, and the column of commit 683fa6c the
+macros of the trial floorplan (section 11.2).
 
 .. table:: Table 11.2. Placed density outside the macro stacks
 
@@ -1081,8 +1084,8 @@ of ``ppd`` (40,000 um2). The stacks of ``ppd_lane`` are those of section
    ==============================  ============  ============  ============
    Cells at the floorplan (um2)    856,671       1,113,024     1,100,865
    Placed cells (um2)              1,404,204     1,824,403     1,804,473
-   Macro stacks (um2)              1,319,399     1,208,809     1,208,809
-   Core outside the stacks (um2)   2,105,353     2,215,943     2,215,943
+   Macro stacks (um2)              1,319,399     1,208,809     1,207,229
+   Core outside the stacks (um2)   2,105,353     2,215,943     2,217,524
    Placed density outside stacks   64.8%         80.5%         79.6%
    ==============================  ============  ============  ============
 
@@ -1108,48 +1111,59 @@ byte, read row and read data stay on the side of its north pins. The
 lanes follow the north pins clockwise, up the west stack and down the
 east stack, so that the lanes whose pins lie nearest the die's centre
 sit at the top of their stacks and the longest wire from a lane's pins
-to its macro is as short as the stacks allow. The 256 x 64 context macro does
-not fit beside the south pins in the centre column, so it sits at the
-south end of the east stack with its pins north, where the east edge has
-no pins. The 256 x 48 plan-state macro stands on the south edge west of
-the south pins, pins north, with its east edge 20 um west of
-``scan_in[0]`` (x = 1,064 um), clear of the west stack's keep-out. Table
-11.3 gives the stacks from south to north.
+to its macro is as short as the stacks allow. The 256 x 64 context
+macro does not fit beside the south pins in the centre column, so it
+sits at the south end of the east stack with its pins north, where the
+east edge has no pins. The 256 x 48 plan-state macro stands on the south
+edge, pins north, back to back with the west stack, so that no strip of
+rows is left between them that the power grid cannot reach. Its east
+edge is 48.6 um west of ``scan_in[0]``. Table 11.3 gives the macros as
+the floorplan of the trial in the outline of ``ppd`` places them, from
+south to north.
 
-.. table:: Table 11.3. Macro stacks, south to north (planned)
+.. table:: Table 11.3. Macros in the outline of ppd, trial floorplan
 
-   =====  ======================  ======================
-   Level  West stack              East stack
-   =====  ======================  ======================
-   1      lane 0, pins north      context, pins north
-   2      lane 1, pins south      lane 11, pins south
-   3      lane 2, pins north      lane 10, pins north
-   4      lane 3, pins south      lane 9, pins south
-   5      lane 4, pins north      lane 8, pins north
-   6      lane 5, pins south      lane 7, pins south
-   7                              lane 6, pins north
-   =====  ======================  ======================
+   ==========  =====  ===========  =======  ========  ========  ===========
+   Macro       Stack  Pins         Orient.  x (um)    y (um)    Top y (um)
+   ==========  =====  ===========  =======  ========  ========  ===========
+   lane 0      west   north        MX       11.52     11.34     148.31
+   lane 1      west   south        R0       11.52     249.48    386.45
+   lane 2      west   north        MX       11.52     396.90    533.87
+   lane 3      west   south        R0       11.52     635.04    772.01
+   lane 4      west   north        MX       11.52     782.46    919.43
+   lane 5      west   south        R0       11.52     1020.60   1157.57
+   plan state  south  north        MX       439.20    11.34     130.12
+   context     east   north        R180     1574.24   11.34     130.12
+   lane 11     east   south        MY       1938.77   230.58    367.55
+   lane 10     east   north        R180     1938.77   378.00    514.97
+   lane 9      east   south        MY       1938.77   616.14    753.11
+   lane 8      east   north        R180     1938.77   763.56    900.53
+   lane 7      east   south        MY       1938.77   1001.70   1138.67
+   lane 6      east   north        R180     1938.77   1149.12   1286.09
+   ==========  =====  ===========  =======  ========  ========  ===========
 
-As in ``ppd``, facing pin edges share a channel of 100 um with a
-keep-out of 10 um at each pin edge, back-to-back macros are 7.56 um
-apart, and each level starts on a row. The west stack has three channels
-and two gaps and reaches 1,146.23 um above the south core edge (y =
-1,157.57 um in the die). The east stack has three channels and three
-gaps and reaches 1,274.75 um (y = 1,286.09 um). The centre column
-between the stacks is 1,487 um wide, against about 914 um in ``ppd``,
-and the lane band north of the stacks is 303 um deep on the west side
-and 174 um on the east side, against about 540 um.
+Facing pin edges share a channel of at least 100 um with a keep-out of
+10 um at each pin edge, and back-to-back macros stand at least 7.56 um
+apart, as in ``ppd``. Each level starts on a row, so the channels are
+101.17 um wide (100.46 um between the context macro and lane 11) and the
+gaps 10.45 um. The west stack has three channels and two gaps and
+reaches y = 1,157.57 um. The east stack has three channels and three
+gaps and reaches y = 1,286.09 um. The centre column between the stacks
+is 1,487 um wide, against about 914 um in ``ppd``, and the lane band
+north of the stacks is 303 um deep on the west side and 174 um on the
+east side, against about 540 um.
 
-Every read capture flip-flop is placed in front of its macro pin, and
-every switching macro input has a buffer of its own 20 um in front of
-its pin, as in ``ppd``. This holds for the plan-state macro too: its
-read takes 5.85 to 6.01 ns derated at the slow corner, as much as the
-window read of ``ppd``, so its capture must sit at its pins. The window
-macro of ``ppd_lane`` reads in 5.07 to 5.21 ns at the slow corner, about
-0.18 ns faster than the 256 x 32, and its read data is 192 bits in all
+The 304 read capture flip-flops (192 on the window outputs, 64 on the
+context and 48 on the plan state) sit directly on the macro outputs and
+are placed in front of their pins, and each of the 600 switching window
+inputs (50 a macro, the byte mask included) has a buffer of its own 20
+um in front of its pin, as in ``ppd``. The plan-state macro's capture
+must sit at its pins because its read takes 5.85 to 6.01 ns derated at
+the slow corner, as much as the window read of ``ppd``. The window macro
+of ``ppd_lane`` reads in 5.07 to 5.21 ns at the slow corner, about 0.18
+ns faster than the 256 x 32, and its read data is 192 bits in all
 against 288. Soft placement blockages keep global placement out of the
-channels, as in ``ppd``. The positions above are planned and follow
-from the stack rules. The floorplan of the trial gives the placed ones.
+channels, as in ``ppd``.
 
 11.3 Pins
 ---------
@@ -1164,23 +1178,24 @@ window macro. Above the stack 302.9 um of edge remains below the core's
 north edge (y = 1,470.42 um). The pitch must be a whole number of Metal3
 tracks (0.42 um), and 82 steps of 9 tracks (3.78 um) take 310.0 um,
 while 8 tracks (3.36 um) take 275.5 um. Table 11.4 gives the pins by
-edge.
+edge in the outline of ``ppd``, as the trial floorplan places them.
 
-.. table:: Table 11.4. Pins by edge (planned)
+.. table:: Table 11.4. Pins by edge
 
    =====  =====  ======  ==========  ==============================  ===================================
    Edge   Pins   Layer   Pitch (um)  Centres (um)                    Change against ppd
    =====  =====  ======  ==========  ==============================  ===================================
    North  244    Metal2  9.12        x = 76.80 to 2292.96            none
-   West   83     Metal3  3.36        y = about 1,457.4 to 1,181.9    pitch and positions; order kept
+   West   83     Metal3  3.36        y = 1457.40 to 1181.88          pitch and positions; order kept
    South  22     Metal2  9.60        x = 1084.32 to 1285.92          none
    =====  =====  ======  ==========  ==============================  ===================================
 
 The west pins are centred between the top of the west stack and the
 die's north edge, ``reg_req`` northmost and ``reg_rdata[31]``
-southmost. The register port region, which holds every ``reg_clk``
-register beside the pins, moves north with them. Six strips need three
+southmost, and the lowest stands 24.3 um above the top of the stack. The
+register port region, which holds every ``reg_clk`` register beside the
+pins, moves north with them. Six strips need three
 channels of 100 um and two gaps, at least 1,136.94 um, so no shorter
 west stack keeps the channel rule of ``ppd``. The pin order source of
-the level gives the final positions, and the pin order is read back from
+the level holds these positions, and the pin order is read back from
 its LEF.
