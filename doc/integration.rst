@@ -401,16 +401,18 @@ um). Table 12 gives the west pins of both levels.
    Level     Pins   Pitch (um)  Centres (um)                Order
    ========  =====  ==========  ==========================  ==================================
    ppd       83     5.04        y = 1407.42 to 994.14       north to south, requests first
-   ppd_lane  83     3.36        y = about 1457.4 to 1181.9  north to south, requests first
-                    (planned)   (planned)
+   ppd_lane  83     3.36        y = 1457.40 to 1181.88      north to south, requests first
    ========  =====  ==========  ==========================  ==================================
 
-The planned pitch is 8 tracks of Metal3 (0.42 um), and the pins are
-centred between the top of the west stack and the die's north edge. The
-chip's register port route must reach the finer pitch on Metal3. A west
-stack that ends lower would let the pins keep more of the pitch of
-``ppd``. The pin order source of ``ppd_lane`` gives the final
-positions, and its LEF is read back against it as in section 8.
+The pitch is 8 tracks of Metal3 (0.42 um), the coarsest that fits, and
+the pins are centred between the top of the west stack and the die's
+north edge, the lowest 24.3 um above the stack. The positions are those
+of the trial floorplan in the outline of ``ppd`` (noia-PPD ppd_lane:
+Lane-Cut Window Derivative, section 11.3), and they move with the west
+edge if the trial gives the level another outline. The chip's register
+port route must reach the finer pitch on Metal3. The pin order source of
+``ppd_lane`` holds the positions, and its LEF will be read back against
+it as in section 8.
 
 11.4 Demapper smoothing
 -----------------------

@@ -497,9 +497,12 @@ each way, the backlog at +24 and -24 taken to +32 and -32
 ``jitter_bursts``, the loop at full rate, the multi-stage slot order and
 a rate from an estimate over 84 frames (``lane_rate``). On a work tree
 at commit 683fa6c nine of them gave every egress word and register read
-equal to the model's, between 103,680 and 362,880 words a case, the
-full-rate case with the same 368 missed results in 8 frames.
-``lane_rate`` and ``make jitter-lane`` had not finished.
+equal to the model's, the full-rate case with the same 368 missed
+results in 8 frames. On a work tree with the read side of commit 1c9e33d
+all ten cases passed with no egress word or register read different,
+between 103,680 (``lane_full_rate``) and 1,088,640 (``lane_rate``) words
+a case (``run_compare.py --level ppd_lane``). ``make jitter-lane`` had
+not finished.
 
 7.6 Loop deadline and unit benches
 ----------------------------------
@@ -565,14 +568,14 @@ gives those that differ from ``ppd``.
    =====================  ================================  ==========================================
    Check                  ppd                               ppd_lane
    =====================  ================================  ==========================================
-   Starting utilization   53% in the frozen outline         the level's own figure, 57.4% planned in
-                                                            the outline of ``ppd`` (specification of
-                                                            ppd_lane, section 11.1)
+   Starting utilization   53% in the frozen outline         57.1%, the figure of its first floorplan
+                                                            in the outline of ``ppd`` (specification
+                                                            of ppd_lane, section 11.1)
    Macros                 ten, two stacks of five           fourteen: two stacks of window macros,
                                                             the 256 x 64 at the south end of the east
                                                             stack, the 256 x 48 on the south edge
    Pin sides and order    as in integration Table 1         the same sides and order, west pins at
-                                                            3.36 um (planned)
+                                                            3.36 um (integration Table 12)
    Scan chains            8 of 1,532 or 1,533               8 chains of about 2,000 flip-flops,
                                                             balanced within 10%
    =====================  ================================  ==========================================
@@ -590,9 +593,9 @@ slack at the slow corner (-0.36 ns or better).
 
 Of the checks of ``ppd_lane``, the loop deadline, the three unit benches
 of Table 9, the netlist check of ``ppd``, the bench (with the miss of
-section 7.2) and nine cases of the model comparison have run. Coverage
-and mutants, ``lane_rate`` and the jitter measure, the floorplan, scan
-and early sign-off checks and the placement trial have not run yet. The
+section 7.2) and the model comparison have run. Coverage and mutants,
+the jitter measure of ``ppd_lane``, the floorplan, scan and early
+sign-off checks and the placement trial have not finished yet. The
 bench takes 103 s, over its time budget, and no run reaches a slip from
 the ports. The flow of ``ppd_lane``
 beyond global route (routing, timing with parasitics, IR drop, DRC and
