@@ -2875,9 +2875,12 @@ module ppd_lane_tb;
   // ==========================================================================
   real watchdog_us;
 
+  // Both resets start high, so that the first reset of a run is an edge:
+  // registers behind a clock gate that is closed in reset take their reset
+  // value only from that edge.
   initial begin
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     scan_mode = 1'b0;
     if (!$value$plusargs("shown=%d", shown_limit)) begin
       shown_limit = 40;
