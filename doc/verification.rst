@@ -406,7 +406,12 @@ after the first accepted frame start, egress words 1 and 2 carry eight
 ones in every lane, but words 3, 4 and 5 carry no emission
 (``egr_count`` 0), where the specification gives eight ones in all six
 words (36 failures, three words in twelve lanes). Apart from it every
-check passes. The eleven runs take 103 s together, over the 40 s at
+check passes. The words come from the read side's shared tag stages of
+the unframed state, whose reset value is 1 and whose clock is gated. In
+simulation the internal core reset starts low and never falls, so a
+register with an asynchronous reset sees no reset edge, and behind a
+clock gate that is closed during reset it keeps its start value of 0.
+The read side of ``ppd`` keeps such tags on the ungated clock. The eleven runs take 103 s together, over the 40 s at
 which the sign-off notes that its gate-level and mutant checks slow
 down, because eleven frames of 192 channels take about 1 s each with
 every byte checked.
@@ -501,7 +506,11 @@ equal to the model's, the full-rate case with the same 368 missed
 results in 8 frames. On a work tree with the read side of commit 1c9e33d
 all ten cases passed with no egress word or register read different,
 between 103,680 (``lane_full_rate``) and 1,088,640 (``lane_rate``) words
-a case (``run_compare.py --level ppd_lane``). ``make jitter-lane`` had
+a case (``run_compare.py --level ppd_lane``). ``make jitter-rtl-lane``
+runs the burst and rate sequences of the lane cases on the RTL and
+compares every emission of every STS-1 with the model's, with the
+filtered phase of each, and at commit 34ef34f both sequences agree on
+every emission with the RTL of commit 683fa6c. ``make jitter-lane`` had
 not finished.
 
 7.6 Loop deadline and unit benches
