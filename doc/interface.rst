@@ -345,8 +345,9 @@ and every leak moves the backlog one bit toward 0. A 7-bit field lowers
 the backlog and a 9-bit field raises it, whatever the backlog, so a leak
 may fall at a backlog of 0. A span carries 0 to 8 leaks, all of one
 length, at the span offsets ``783 (2 i + 1) / (2 k)`` (integer division,
-``i = 0`` to ``k - 1`` for ``k`` leaks). The first of them is at offset
-48 and the last at 734, so every emission at X and S keeps 8 bits.
+``i = 0`` to ``k - 1`` for ``k`` leaks). No slot lies before offset 48
+or after 734, and a leak deferred from a J1 byte falls at 735 at the
+latest, so every emission from X - 3 to S + 3 keeps 8 bits.
 
 An isolated justification leaks at one bit every 2,048 frames. Once two
 intervals between justifications agree, the channel leaks at the rate of
@@ -354,9 +355,11 @@ their running mean, so a periodic pattern leaks evenly through its gaps.
 The data of a channel therefore moves within the egress stream by up to
 four bytes (64 words) either way, where ``ppd`` moves it by up to one
 byte. The backlog at X stays within 24 bits either way. A justification
-that would take the backlog past 32 bits is refused as a slip, which adds
-or drops exactly one byte and raises ALARM.slip. The leak rule never
-leads there, so a slip shows a fault of the line or a forced state.
+that would take the backlog past 32 bits would be refused as a slip,
+which adds or drops exactly one byte and raises ALARM.slip. Since the
+backlog at X is never beyond 24 bits, no sequence at the ports reaches
+a slip, and the slip counts and ALARM.slip stay 0 unless the state is
+forced.
 
 The members of a concatenated group take their master's action and plan
 state, hold the same backlog and leak in the same slots, so
@@ -415,9 +418,9 @@ is not counted. CONFIG.force_ais gives every channel an AIS result in
 every frame, so while it is set only a justification in its first frame
 can be counted, where ``ppd`` counts them all. A write to CHAN_STATUS
 clears the burst and slip counts and leaves the backlog and the estimate
-as they are. A CONFIG write that meets the loop changes
-only ``force_ais`` in the steps after it (Table 8), and the order
-against the loop remains free.
+as they are. A CONFIG write that meets the loop changes only
+``force_ais`` in the steps after it (Table 8), and the order against
+the loop remains free.
 
 ``rst_n`` writes every channel's plan state with its context during
 initialization, backlog 0 and no estimate, and the outcomes of Tables 8
