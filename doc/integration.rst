@@ -347,12 +347,14 @@ hand-off.
 ----------
 
 ``ppd_lane`` is the second memory configuration of the block, built
-for the same slot of the chip. Its window is cut by lane and it carries
-the spread leak plan, which meets the pointer jitter limits through the
-demapper smoothing of section 11.4 (noia-PPD ppd_lane: Lane-Cut Window
-Derivative). Its ports, port budgets, clocks, resets, modes, scan
-structure, power grid and long-life set-up are those of sections 3 to 7.
-What the chip sees differently is the pin positions of the register
+for the same slot of the chip. Its outline is that of ``ppd`` if the
+placement trial closes there, and otherwise the one that 53% starting
+utilization gives at 1.6:1, about 2.46 x 1.54 mm (noia-PPD ppd_lane:
+Lane-Cut Window Derivative, section 11.1). Its window is cut by lane,
+and it carries the spread leak plan, which meets the pointer jitter
+limits in the model through the demapper smoothing of section 11.4. Its
+ports, port budgets, clocks, resets, modes, scan structure, power grid
+and long-life set-up are those of sections 3 to 7. What the chip sees differently is the pin positions of the register
 port (section 11.3), the latency of 374 words in place of 373
 (noia-PPD Interface, section 6.1), the register fields of interface
 section 6.3, and the macros and cell name below.
@@ -390,8 +392,8 @@ take 854,277 um2 in place of 959,580 um2.
 The north and south pins keep the positions, layers and order of Table
 1. The register port pins keep the west edge, Metal3 and their order,
 north to south, but move north at a finer pitch. The window's west
-stack of six strips with three channels reaches y = 1,148 um from the
-die's south edge (1,158 um with its keep-out), which would cover the
+stack of six strips with three channels reaches y = 1,157.57 um from the
+die's south edge (1,167.57 um with its keep-out), which would cover the
 lower 33 of the 83 pins of ``ppd`` (y = 994.14 to 1407.42 um at 5.04
 um). Table 12 gives the west pins of both levels.
 
