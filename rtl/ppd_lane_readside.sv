@@ -114,8 +114,6 @@ module ppd_lane_readside (
   logic [10:0] a2_anchor;
   logic [5:0]  a2_to_x;
   logic [4:0]  a2_position;
-  logic        a2_frame;
-  logic        a2_unframed;
   logic [7:0]  m_slots;
   logic        m_current;
   logic        m_near_x;
@@ -123,8 +121,6 @@ module ppd_lane_readside (
   logic [10:0] m_anchor;
   logic [5:0]  m_to_x;
   logic [4:0]  m_position;
-  logic        m_frame;
-  logic        m_unframed;
   logic [7:0]  r3_slots;
   logic        r3_current;
   logic        r3_near_x;
@@ -150,8 +146,6 @@ module ppd_lane_readside (
       a2_anchor      <= 11'd0;
       a2_to_x        <= 6'd0;
       a2_position    <= 5'd0;
-      a2_frame       <= 1'b0;
-      a2_unframed    <= 1'b1;
       m_slots        <= 8'd0;
       m_current      <= 1'b0;
       m_near_x       <= 1'b0;
@@ -159,8 +153,6 @@ module ppd_lane_readside (
       m_anchor       <= 11'd0;
       m_to_x         <= 6'd0;
       m_position     <= 5'd0;
-      m_frame        <= 1'b0;
-      m_unframed     <= 1'b1;
       r3_slots       <= 8'd0;
       r3_current     <= 1'b0;
       r3_near_x      <= 1'b0;
@@ -168,8 +160,6 @@ module ppd_lane_readside (
       r3_anchor      <= 11'd0;
       r3_to_x        <= 6'd0;
       r3_position    <= 5'd0;
-      stage_frame    <= 1'b0;
-      stage_unframed <= 1'b1;
       r4_position    <= 5'd0;
     end else begin
       // address stage; lane 0's copy of P serves the shared stages
@@ -180,8 +170,6 @@ module ppd_lane_readside (
       a2_anchor      <= anchor;
       a2_to_x        <= to_x;
       a2_position    <= read_position[0];
-      a2_frame       <= egress_frame;
-      a2_unframed    <= unframed;
 
       // macro stage
       m_slots        <= a2_slots;
@@ -191,8 +179,6 @@ module ppd_lane_readside (
       m_anchor       <= a2_anchor;
       m_to_x         <= a2_to_x;
       m_position     <= a2_position;
-      m_frame        <= a2_frame;
-      m_unframed     <= a2_unframed;
 
       // read capture stage
       r3_slots       <= m_slots;
@@ -202,11 +188,38 @@ module ppd_lane_readside (
       r3_anchor      <= m_anchor;
       r3_to_x        <= m_to_x;
       r3_position    <= m_position;
-      stage_frame    <= m_frame;
-      stage_unframed <= m_unframed;
 
       // update stage: position of each channel's next emission
       r4_position    <= r3_position + 5'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame tags of the egress
+  // --------------------------------------------------------------------------
+  // The unframed tag resets to 1, so it is held on the free clock with an
+  // enable: a gated flip-flop that sees no clock edge during reset would
+  // start a two-state simulation at 0.
+  logic a2_frame;
+  logic a2_unframed;
+  logic m_frame;
+  logic m_unframed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a2_frame       <= 1'b0;
+      a2_unframed    <= 1'b1;
+      m_frame        <= 1'b0;
+      m_unframed     <= 1'b1;
+      stage_frame    <= 1'b0;
+      stage_unframed <= 1'b1;
+    end else if (advance) begin
+      a2_frame       <= egress_frame;
+      a2_unframed    <= unframed;
+      m_frame        <= a2_frame;
+      m_unframed     <= a2_unframed;
+      stage_frame    <= m_frame;
+      stage_unframed <= m_unframed;
     end
   end
 
