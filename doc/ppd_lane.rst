@@ -600,10 +600,13 @@ The planner computes, per span:
 
 An AIS result (state AIS or LOP, CONFIG.force_ais, a slave without a
 master in NORM, AISC, LOPC) writes the reset state of Table 5.1 and no
-leaks. The burst count of ``ppd`` specification 6.5 counts a
-justification when E before the span is below 3, so it counts none
-after an AIS result, a missed result or a new pointer, and none under
-CONFIG.force_ais.
+leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
+justification (the channel's own in NORM, its master's for a slave in
+CONC with a master in NORM), also under CONFIG.force_ais, when the
+channel's E before the span is below 3. An AIS result, a missed result
+and a new pointer leave E at 32,767, so no justification counts in the
+frame after them, and under CONFIG.force_ais only a justification in
+its first frame can count.
 
 5.3 Groups
 ----------
@@ -616,7 +619,8 @@ the master's action before the master's slip decision, so a slave that
 holds its master's backlog slips exactly when its master does.
 
 A slave joins when its backlog at X differs from its master's, taking
-0 for a channel whose missed flag is set. A joining slave writes the
+0 for either of them whose missed flag is set, so a slave that missed
+its result while its master also missed, or holds 0, does not join. A joining slave writes the
 master's plan state and gets action 3 with the master's backlog at the
 next X (section 4.1), so its read side emits the span as all ones and
 then holds the master's backlog. A slave that already holds it follows
