@@ -401,7 +401,7 @@ backlog within 24 bits at X (specification of ``ppd_lane``, section
 only by the loop's unit bench (section 7.6), with a forced backlog.
 
 On a work tree at commit 683fa6c (Verilator 5.046, one thread a run)
-every run except ``reset_phases`` fails on one fault, a listed miss:
+every run except ``reset_phases`` failed on one fault:
 after the first accepted frame start, egress words 1 and 2 carry eight
 ones in every lane, but words 3, 4 and 5 carry no emission
 (``egr_count`` 0), where the specification gives eight ones in all six
@@ -411,7 +411,11 @@ the unframed state, whose reset value is 1 and whose clock is gated. In
 simulation the internal core reset starts low and never falls, so a
 register with an asynchronous reset sees no reset edge, and behind a
 clock gate that is closed during reset it keeps its start value of 0.
-The read side of ``ppd`` keeps such tags on the ungated clock. The eleven runs take 103 s together, over the 40 s at
+Commit bd32164 puts these tags on the free clock with an enable, as the
+read side of ``ppd`` has them. On a work tree with it all eleven runs
+pass, and ``workload`` prints ``FIGURE throughput 1.0000`` and ``FIGURE
+latency_words 374``. The sign-off bench check of that RTL is not yet
+recorded. The eleven runs take 103 s together, over the 40 s at
 which the sign-off notes that its gate-level and mutant checks slow
 down, because eleven frames of 192 channels take about 1 s each with
 every byte checked.
@@ -420,8 +424,9 @@ every byte checked.
 --------
 
 Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``.
-Coverage and mutants need every run to pass, so they give no figure
-while the miss of section 7.2 stands.
+Coverage and mutants need every run to pass, so they gave no figure
+while the miss of section 7.2 stood, and their run on the fixed RTL is
+not yet recorded.
 
 .. table:: Table 6. Coverage and mutant bars
 
@@ -602,10 +607,10 @@ slack at the slow corner (-0.36 ns or better).
 
 Of the checks of ``ppd_lane``, the loop deadline, the three unit benches
 of Table 9, the netlist check of ``ppd``, the bench (with the miss of
-section 7.2) and the model comparison have run. Coverage and mutants,
-the jitter measure of ``ppd_lane``, the floorplan, scan and early
-sign-off checks and the placement trial have not finished yet. The
+section 7.2, since fixed) and the model comparison have run. Coverage
+and mutants, the jitter measure of ``ppd_lane``, the floorplan, scan and
+early sign-off checks and the placement trial have not finished yet. The
 bench takes 103 s, over its time budget, and no run reaches a slip from
-the ports. The flow of ``ppd_lane``
-beyond global route (routing, timing with parasitics, IR drop, DRC and
-LVS) follows once the trial has chosen the outline.
+the ports. The flow of ``ppd_lane`` beyond global route (routing, timing
+with parasitics, IR drop, DRC and LVS) follows once the trial has chosen
+the outline.
