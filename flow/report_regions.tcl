@@ -29,13 +29,15 @@ proc area_um2 {dx dy} {
 # ------------------------------------------------------------------------------
 #  Regions from the macros
 # ------------------------------------------------------------------------------
-# Macros flush with the west or east core edge form the stacks; a stack's
-# column reaches its widest macro and its top, each with the keep-out. The
-# lane band lies above the lower stack top; the centre column lies between
-# the columns below it. Channels are the spaces between facing macros.
+# Macros flush with the west or east core edge form the stacks. The west
+# column reaches the widest west macro and the east column the narrowest
+# east one, so that the open rows beside a wider macro at the foot of a
+# stack count with the centre. The lane band lies above the lower stack
+# top, split at the same columns. Channels are the soft blockages between
+# facing macros.
 set west_right  [$core xMin]
 set west_top    [$core yMin]
-set east_left   [$core xMax]
+set east_left   [$core xMin]
 set east_top    [$core yMin]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -49,14 +51,16 @@ foreach inst [$block getInsts] {
         set west_right [expr {max($west_right, [$box xMax] + $halo)}]
         set west_top   [expr {max($west_top, [$box yMax] + $halo)}]
     } elseif {[$box xMax] == [$core xMax]} {
-        set east_left  [expr {min($east_left, [$box xMin] - $halo)}]
+        set east_left  [expr {max($east_left, [$box xMin] - $halo)}]
         set east_top   [expr {max($east_top, [$box yMax] + $halo)}]
     }
 }
 set band_bottom [expr {min($west_top, $east_top)}]
 
 set regions [list \
-    "lane band"     [list [$core xMin] $band_bottom [$core xMax] [$core yMax]] \
+    "band west"     [list [$core xMin] $band_bottom $west_right [$core yMax]] \
+    "band centre"   [list $west_right $band_bottom $east_left [$core yMax]] \
+    "band east"     [list $east_left $band_bottom [$core xMax] [$core yMax]] \
     "west column"   [list [$core xMin] [$core yMin] $west_right $band_bottom] \
     "centre column" [list $west_right [$core yMin] $east_left $band_bottom] \
     "east column"   [list $east_left [$core yMin] [$core xMax] $band_bottom]]
@@ -129,19 +133,14 @@ foreach box $channels {
 puts $handle [format "%-16s %-34s %12.0f %12.0f %7.1f%%" channels "[llength $channels] soft blockages" \
     $channel_free $channel_used [expr {$channel_free > 0 ? 100.0 * $channel_used / $channel_free : 0.0}]]
 
-# Outside the stacks: the lane band and the centre column, as the
-# specification compares the levels.
-set outside_free 0.0
-set outside_used 0.0
-foreach name {"lane band" "centre column"} {
-    lassign [region_figures [dict get $regions $name]] free used
-    set outside_free [expr {$outside_free + $free}]
-    set outside_used [expr {$outside_used + $used}]
-}
-puts $handle [format "%-16s %-34s %12.0f %12.0f %7.1f%%" "outside stacks" "lane band and centre column" \
+# Outside the channels: every row that the macros and their keep-outs
+# leave, less the channels.
+lassign [region_figures [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] core_free core_used
+set outside_free [expr {$core_free - $channel_free}]
+set outside_used [expr {$core_used - $channel_used}]
+puts $handle [format "%-16s %-34s %12.0f %12.0f %7.1f%%" "outside channels" "" \
     $outside_free $outside_used [expr {100.0 * $outside_used / $outside_free}]]
 
-lassign [region_figures [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] free used
-puts $handle [format "%-16s %-34s %12.0f %12.0f %7.1f%%" core "" $free $used [expr {100.0 * $used / $free}]]
+puts $handle [format "%-16s %-34s %12.0f %12.0f %7.1f%%" core "" $core_free $core_used [expr {100.0 * $core_used / $core_free}]]
 close $handle
 puts [exec cat $report]
