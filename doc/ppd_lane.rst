@@ -903,6 +903,12 @@ emission, at ``P + 1``, and decides the pair register's refill.
 Each channel has the state of Table 10.4 behind one clock gate, written
 in the update stage of each of its emissions. The reset value of every
 field is 0, so a channel after reset emits all ones with no J1 near X.
+The clock gates of the read side and the aligners stay open while the
+core reset is asserted, so that every register behind them takes its
+reset value at a clock edge even when the reset begins without an edge,
+as in a simulation from a random start. The frame tags of the egress,
+whose unframed tag resets to 1, are held on the free clock with an
+enable.
 
 .. table:: Table 10.4. Channel state of the read side
 

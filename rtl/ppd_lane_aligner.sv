@@ -65,9 +65,12 @@ module ppd_lane_aligner (
   logic        window_ones;
   logic        align_clk;
 
+  // The gates stay open during reset, so that every register behind them
+  // takes its reset value at a clock edge even when the reset starts
+  // without a falling edge, as in a simulation from a random start.
   ppd_clock_gate u_align_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (align_clk)
   );
@@ -121,7 +124,7 @@ module ppd_lane_aligner (
 
   ppd_clock_gate u_select_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (select_clk)
   );

@@ -159,9 +159,12 @@ module ppd_lane_reader (
   logic signed [3:0] a2_step;
   logic              a2_before;
 
+  // The gates stay open during reset, so that every register behind them
+  // takes its reset value at a clock edge even when the reset starts
+  // without a falling edge, as in a simulation from a random start.
   ppd_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
@@ -255,7 +258,7 @@ module ppd_lane_reader (
 
   ppd_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
@@ -539,7 +542,7 @@ module ppd_lane_reader (
 
   ppd_clock_gate u_update_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (update_clk)
   );
@@ -590,7 +593,7 @@ module ppd_lane_reader (
 
     ppd_clock_gate u_gate (
       .clk       (clk),
-      .enable    (advance && r4_emission && (r4_channel == 4'(index))),
+      .enable    ((advance && r4_emission && (r4_channel == 4'(index))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (state_clk)
     );

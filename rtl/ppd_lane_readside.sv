@@ -130,9 +130,12 @@ module ppd_lane_readside (
   logic [4:0]  r3_position;
   logic [4:0]  r4_position;
 
+  // The gates stay open during reset, so that every register behind them
+  // takes its reset value at a clock edge even when the reset starts
+  // without a falling edge, as in a simulation from a random start.
   ppd_clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (advance || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );

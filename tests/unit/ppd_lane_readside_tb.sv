@@ -315,7 +315,10 @@ module ppd_lane_readside_tb;
   // The check above reads the bit select stage after the edge: stage R5
   // holds the word that the tag register held five edges earlier.
   initial begin
+    // Released after a falling edge, as the core reset synchronizer
+    // releases it after a rising edge.
     repeat (4) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     wait (index >= word_count);
     repeat (8) @(posedge clk);
