@@ -1112,6 +1112,37 @@ in a die of 2456.64 x 1538.46 um, where the same measure gives 71.1%
 placed density outside the stacks. The outline joins the locked limits
 of ``ppd_lane`` at its RTL freeze.
 
+The first trial placed the RTL of commit 3ded0ea in the outline of
+``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
+the end-of-life derate and the uncertainty, with ideal clocks and
+placement parasitics. Table 11.3 gives its placed density by region
+(rows outside macros and keep-outs, at placement, before the clock tree
+and repair) beside that of ``ppd`` at the same stage.
+
+.. table:: Table 11.3. Placed density by region at placement
+
+   =====================================  ============  ============
+   Region                                 ppd           ppd_lane,
+                                                        first trial
+   =====================================  ============  ============
+   Core outside the channels              54.4%         64.5%
+   Centre column                          53.0%         65.1%
+   Lane band, west / centre / east        50.8 / 64.3   57.2 / 66.1
+                                          / 48.3%       / 57.5%
+   Channels                               13.9%         13.7%
+   Whole core                             50.3%         60.4%
+   =====================================  ============  ============
+
+Its placed setup slack at the slow corner is -2.484 ns (TNS -280.0 ns,
+331 endpoints), against the -0.36 ns that the trial must reach. The
+worst paths are the per-lane read address, which runs from the ingress
+tag through the read side's shared decode and a die-wide repair tree to
+each lane's address arithmetic (all 48 bits, -2.48 ns at the lanes at
+the foot of each stack), and the spread planner's phase and period stage
+behind CONFIG.force_ais (-2.17 ns). Both need changes of the RTL before
+the trial is run again, so the outline is not yet decided. The global route
+of this trial has not been recorded.
+
 11.2 Macros and channels
 ------------------------
 
@@ -1127,11 +1158,11 @@ sits at the south end of the east stack with its pins north, where the
 east edge has no pins. The 256 x 48 plan-state macro stands on the south
 edge, pins north, back to back with the west stack, so that no strip of
 rows is left between them that the power grid cannot reach. Its east
-edge is 48.6 um west of ``scan_in[0]``. Table 11.3 gives the macros as
+edge is 48.6 um west of ``scan_in[0]``. Table 11.4 gives the macros as
 the floorplan of the trial in the outline of ``ppd`` places them, from
 south to north.
 
-.. table:: Table 11.3. Macros in the outline of ppd, trial floorplan
+.. table:: Table 11.4. Macros in the outline of ppd, trial floorplan
 
    ==========  =====  ===========  =======  ========  ========  ===========
    Macro       Stack  Pins         Orient.  x (um)    y (um)    Top y (um)
@@ -1187,10 +1218,10 @@ but not their positions: the west stack of ``ppd_lane`` reaches y =
 window macro. Above the stack 302.9 um of edge remains below the core's
 north edge (y = 1,470.42 um). The pitch must be a whole number of Metal3
 tracks (0.42 um), and 82 steps of 9 tracks (3.78 um) take 310.0 um,
-while 8 tracks (3.36 um) take 275.5 um. Table 11.4 gives the pins by
+while 8 tracks (3.36 um) take 275.5 um. Table 11.5 gives the pins by
 edge in the outline of ``ppd``, as the trial floorplan places them.
 
-.. table:: Table 11.4. Pins by edge
+.. table:: Table 11.5. Pins by edge
 
    =====  =====  ======  ==========  ==============================  ===================================
    Edge   Pins   Layer   Pitch (um)  Centres (um)                    Change against ppd
