@@ -414,10 +414,10 @@ clock gate that is closed during reset it keeps its start value of 0.
 Commit bd32164 puts these tags on the free clock with an enable, as the
 read side of ``ppd`` has them. On a work tree with it all eleven runs
 pass, and ``workload`` prints ``FIGURE throughput 1.0000`` and ``FIGURE
-latency_words 374``. The same holds in a simulation that starts every
-register at random, which the sign-off's gate-level runs use: a gated
-register with a reset value of 0 then also kept its random start.
-Commit 27921c4 opens the read side's and aligners' clock gates while the
+latency_words 374``. A simulation that starts every register at
+random, as the sign-off's gate-level runs do, showed the same fault in
+the other gated registers of the read side, which kept their random
+start values although their reset value is 0. Commit 27921c4 opens the read side's and aligners' clock gates while the
 core reset is asserted, and with it all eleven runs pass from zeros and
 ``resets`` passes from two random starts. The sign-off bench check of
 that RTL is not yet recorded. The eleven runs take 103 s together, over the 40 s at
