@@ -65,10 +65,17 @@ class ZeroSource:
 # One channel through the loop and the lane read side
 # ==========================================================================
 
-def run_lane_channel(events, frames, full=False, pointer=jitter.POINTER):
+class WithoutH3(lane.LaneReadChannel):
+    """A read side that leaves H3 out of a decrement frame, for the check's bad input."""
+
+    def resolve(self, x_count, action, frame):
+        super().resolve(x_count, ACTION_NONE if action == model.ACTION_DECREMENT else action, frame)
+
+
+def run_lane_channel(events, frames, full=False, pointer=jitter.POINTER, read_side=lane.LaneReadChannel):
     """Phase steps of one channel's emitted stream: (sample, SPE UI), with its counts."""
     context = lane.LaneContext()
-    read = lane.LaneReadChannel()
+    read = read_side()
     source = ZeroSource()
     line = Transmitted()
     steps = []
@@ -116,7 +123,9 @@ def run_lane_channel(events, frames, full=False, pointer=jitter.POINTER):
                 if action != ACTION_AIS and read.all_ones is False:
                     backlog = read.backlog(SPAN * frame + position, position)
                     if backlog != at_x:
-                        raise AssertionError("frame %d: read backlog %d, loop planned %d" % (frame, backlog, at_x))
+                        found["faults"] += 1
+                        if found["first_fault"] is None:
+                            found["first_fault"] = "frame %d: read backlog %d, loop planned %d" % (frame, backlog, at_x)
                 read.take(frame, SPAN * frame + position, j1, action, leaks, at_x)
             count = SPAN * frame + position
             read.reference = (count, count)
@@ -162,14 +171,14 @@ def run_lane_channel(events, frames, full=False, pointer=jitter.POINTER):
 # Table and sweep
 # ==========================================================================
 
-def measure(item):
+def measure(item, smoothing_hz=SMOOTHING_HZ, read_side=lane.LaneReadChannel):
     events = {frame: item["polarity"] for frame in item["frames"]}
-    steps, found = run_lane_channel(events, item["total"])
+    steps, found = run_lane_channel(events, item["total"], read_side=read_side)
     samples = item["total"] * COLUMNS_PER_FRAME
     first = item["from"] * COLUMNS_PER_FRAME
     slope = jitter.slope_of(item) / COLUMNS_PER_FRAME
     block = stream_peak_to_peak(steps, samples, first, slope)
-    smoothed = stream_peak_to_peak(steps, samples, first, slope, SMOOTHING_HZ)
+    smoothed = stream_peak_to_peak(steps, samples, first, slope, smoothing_hz)
     limit = LIMITS[item["limit"]]
     good = smoothed * DS3_PER_SPE_UI <= limit and found["slips"] == 0 and found["faults"] == 0
     return {"sequence": item["name"], "ds3": block * DS3_PER_SPE_UI, "smoothed": smoothed * DS3_PER_SPE_UI,
@@ -359,6 +368,21 @@ def sweep(arguments):
     return 0 if failed == 0 else 1
 
 
+def check_case(path):
+    """Lines: 'sequence NAME', 'smoothing HZ', 'read_side normal|without_h3', 'expect pass|FAIL'."""
+    case = jitter.read_sweep_case(path)
+    items = [item for item in jitter.spread_sequences() if item["name"] == case["sequence"]]
+    if len(items) != 1:
+        print("%s: no sequence %r" % (Path(path).name, case.get("sequence")))
+        return False
+    read_side = {"normal": lane.LaneReadChannel, "without_h3": WithoutH3}[case.get("read_side", "normal")]
+    row = measure(items[0], float(case.get("smoothing", SMOOTHING_HZ)), read_side)
+    print("%s: %s, %.3f DS3 UIpp smoothed against %.1f, %d faults, %d slips: %s, expected %s" % (
+        Path(path).name, row["sequence"], row["smoothed"], row["limit"], row["faults"], row["slips"], row["verdict"],
+        case["expect"]))
+    return row["verdict"] == case["expect"]
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Pointer jitter of ppd_lane from its emitted stream")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -371,12 +395,18 @@ def main(arguments=None):
     swept.add_argument("--jobs", type=int, default=3)
     swept.add_argument("--family", default=None, help="run one family only")
     commands.add_parser("cross", help="the fast channel run against every emission")
+    checked = commands.add_parser("case", help="sequences from files against their expected verdict")
+    checked.add_argument("cases", nargs="+")
     arguments = parser.parse_args(arguments)
 
     if arguments.command == "table":
         return table(arguments)
     if arguments.command == "sweep":
         return sweep(arguments)
+    if arguments.command == "case":
+        good = sum(1 for path in arguments.cases if check_case(path))
+        print("%d passed, %d failed" % (good, len(arguments.cases) - good))
+        return 0 if good == len(arguments.cases) else 1
     return 0 if fast_against_full() else 1
 
 

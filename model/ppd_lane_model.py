@@ -122,7 +122,8 @@ class LaneReadChannel:
     earlier is reported. `pointer` is the bit position of the next field on
     the stream's index axis."""
 
-    def __init__(self):
+    def __init__(self, slots=None):
+        self.slots = slots or SPREAD_SLOTS
         self.all_ones = True
         self.load = 0
         self.pointer = 0
@@ -274,7 +275,7 @@ class LaneReadChannel:
             self.deferred = False
             return 9
         leaks = self.span_leaks.get(span, 0)
-        if leaks and offset in SPREAD_SLOTS[abs(leaks)]:
+        if leaks and offset in self.slots[abs(leaks)]:
             return 7 if leaks > 0 else 9
         return 8
 
@@ -356,7 +357,10 @@ class LaneProcessor(model.PointerProcessor):
         super().__init__(merged)
         self.config = LANE_CONFIG_RESET
         self.contexts = [LaneContext() for _ in range(SLOTS)]
-        self.read_side = [LaneReadChannel() for _ in range(SLOTS)]
+        slots = dict(SPREAD_SLOTS)
+        for leaks, offsets in (self.options["leak_slots"] or {}).items():
+            slots[int(leaks)] = tuple(offsets)
+        self.read_side = [LaneReadChannel(slots) for _ in range(SLOTS)]
         self.sources = [WindowSource(slot, self.capture[slot]) for slot in range(SLOTS)]
         self.window = None
         self.column_count = 0

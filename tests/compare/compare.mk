@@ -10,7 +10,7 @@ MODEL_PYTHON     ?= python3
 MODEL_JOBS       ?= 3
 
 .PHONY: model-self model-check jitter jitter-current jitter-case jitter-rtl loop-deadline
-.PHONY: model-self-lane model-check-lane jitter-lane jitter-lane-table jitter-lane-sweep jitter-rtl-lane
+.PHONY: model-self-lane model-check-lane jitter-lane jitter-lane-table jitter-lane-sweep jitter-rtl-lane jitter-lane-case
 
 # ------------------------------------------------------------------------------
 #  Model alone: flagged J1s against the generated SPE content
@@ -99,3 +99,9 @@ jitter-rtl-lane:
 	    tests/cases/lane_jitter_bursts.json tests/cases/lane_rate.json
 	$(MODEL_PYTHON) model/jitter.py rtl $(MODEL_BUILD)/lane/lane_jitter_bursts --sts1 1-192
 	$(MODEL_PYTHON) model/jitter.py rtl $(MODEL_BUILD)/lane/lane_rate --sts1 1-192
+
+# The lane measure must fail behind a smoothing wider than 8.39 Hz and on a
+# read side that leaves H3 out, and pass one decrement at 8 Hz.
+jitter-lane-case:
+	$(MODEL_PYTHON) model/lane_jitter.py case tests/cases/lane_jitter_wide.txt tests/cases/lane_jitter_no_h3.txt \
+	    tests/cases/lane_jitter_single.txt
