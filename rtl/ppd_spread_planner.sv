@@ -51,39 +51,16 @@ module ppd_spread_planner (
   localparam logic [7:0]  BACKLOG_RANGE   = 8'd32;
 
   // ==========================================================================
-  // Stage 0: state after a missing result, interval and its differences
+  // Stage 0: interval and its differences, from the state as read
   // ==========================================================================
 
-  // A result missing at X centred the channel, which restarts the plan.
-  logic [6:0]  backlog_0;
-  logic [14:0] frames_0;
-  logic        estimate_0;
-  logic [19:0] period_0;
-  logic [13:0] candidate_0;
-  logic        direction_0;
-  logic [5:0]  rate_leaks_0;
-  logic [19:0] phase_0;
-  logic [14:0] interval_0;
-  logic [16:0] candidate_distance_0;
-  logic [22:0] timeout_0;
-
-  assign backlog_0    = missed ? 7'd0 : backlog;
-  assign frames_0     = missed ? FRAMES_MAX : frames;
-  assign estimate_0   = !missed && estimate;
-  assign period_0     = estimate_0 ? period : 20'd0;
-  assign candidate_0  = (missed || estimate) ? 14'd0 : period[13:0];
-  assign direction_0  = !missed && direction;
-  assign rate_leaks_0 = missed ? 6'd0 : rate_leaks;
-  assign phase_0      = missed ? 20'd0 : phase;
-
-  assign interval_0           = frames_0 == FRAMES_MAX ? FRAMES_MAX : frames_0 + 15'd1;
-  assign candidate_distance_0 = {2'b00, frames_0} + 17'd1 - {3'b000, candidate_0};
-  assign timeout_0            = {1'b0, period_0, 2'b00} + {3'b000, period_0};
-
+  // The state comes from two macros at opposite ends of the loop, so this
+  // stage only adds and compares. A missed flag is applied in stage 1, where
+  // its fanout stays local.
+  logic        missed_1;
   logic [6:0]  backlog_1;
   logic        estimate_1;
   logic [19:0] period_1;
-  logic [13:0] candidate_1;
   logic        direction_1;
   logic [5:0]  rate_leaks_1;
   logic [19:0] phase_1;
@@ -93,58 +70,94 @@ module ppd_spread_planner (
   logic        recent_1;
   logic        long_1;
   logic [16:0] candidate_distance_1;
-  logic [22:0] timeout_1;
+  logic        borrow_1;
+
+  // P + round((64 I - P) / 64), halves away from zero, without a divider:
+  // P - (P >> 6) + I, less one when the fraction exceeds 31, or 32 when
+  // 64 I >= P. The borrow compares E + 1 with P >> 6 here, so that the sum
+  // in stage 1 has no late carry input.
+  logic [13:0] period_whole;
+  logic [5:0]  period_fraction;
+  logic        interval_above;
+
+  assign period_whole    = period[19:6];
+  assign period_fraction = period[5:0];
+  assign interval_above  = period_fraction == 6'd0 ? {1'b0, frames} + 16'd1 >= {2'b00, period_whole}
+                                                   : {1'b0, frames} >= {2'b00, period_whole};
 
   always_ff @(posedge clk) begin
-    backlog_1            <= backlog_0;
-    estimate_1           <= estimate_0;
-    period_1             <= period_0;
-    candidate_1          <= candidate_0;
-    direction_1          <= direction_0;
-    rate_leaks_1         <= rate_leaks_0;
-    phase_1              <= phase_0;
-    phase_step_1         <= {1'b0, phase_0} + PHASE_STEP;
-    interval_1           <= interval_0;
-    short_1              <= frames_0 < SHORT_INTERVAL - 15'd1;
-    recent_1             <= frames_0 < 15'd3;
-    long_1               <= frames_0 >= LONG_INTERVAL;
-    candidate_distance_1 <= candidate_distance_0;
-    timeout_1            <= timeout_0;
+    missed_1             <= missed;
+    backlog_1            <= backlog;
+    estimate_1           <= estimate;
+    period_1             <= period;
+    direction_1          <= direction;
+    rate_leaks_1         <= rate_leaks;
+    phase_1              <= phase;
+    phase_step_1         <= {1'b0, phase} + PHASE_STEP;
+    interval_1           <= frames == FRAMES_MAX ? FRAMES_MAX : frames + 15'd1;
+    short_1              <= frames < SHORT_INTERVAL - 15'd1;
+    recent_1             <= frames < 15'd3;
+    long_1               <= frames >= LONG_INTERVAL;
+    candidate_distance_1 <= {2'b00, frames} + 17'd1 - {3'b000, period[13:0]};
+    borrow_1             <= period_fraction[5] && (!interval_above || period_fraction[4:0] != 5'd0);
   end
 
   // ==========================================================================
-  // Stage 1: estimate candidates
+  // Stage 1: missed flag, estimate candidates, slip and kept rate phase
   // ==========================================================================
+
+  // A result missing at X centred the channel, which restarts the plan.
+  // Period, interval, rate phase step and the differences stay raw: every
+  // use of them needs an estimate or a candidate, which the flag clears.
+  logic       estimate_kept;
+  logic       candidate_valid;
+  logic [6:0] backlog_kept;
+
+  assign estimate_kept   = estimate_1 && !missed_1;
+  assign candidate_valid = !missed_1 && !estimate_1 && period_1[13:0] != 14'd0;
+  assign backlog_kept    = missed_1 ? 7'd0 : backlog_1;
 
   // Two intervals agree when 8 |I - C| <= C
   logic [16:0] distance;
   logic        agree;
 
   assign distance = candidate_distance_1[16] ? 17'd0 - candidate_distance_1 : candidate_distance_1;
-  assign agree    = candidate_1 != 14'd0 && {distance, 3'b000} <= {6'd0, candidate_1};
+  assign agree    = candidate_valid && {distance, 3'b000} <= {6'd0, period_1[13:0]};
 
-  // P + round((64 I - P) / 64), halves away from zero, without a divider:
-  // P - (P >> 6) + I, less one when the fraction exceeds 31, or 32 when
-  // 64 I >= P.
-  logic [13:0] period_whole;
-  logic [5:0]  period_fraction;
-  logic        interval_above;
-  logic        borrow;
+  // Moved estimate
   logic [19:0] period_moved;
 
-  assign period_whole    = period_1[19:6];
-  assign period_fraction = period_1[5:0];
-  assign interval_above  = {1'b0, interval_1} > {2'b00, period_whole}
-                        || ({1'b0, interval_1} == {2'b00, period_whole} && period_fraction == 6'd0);
-  assign borrow          = period_fraction[5] && (!interval_above || period_fraction[4:0] != 5'd0);
-  assign period_moved    = period_1 - {6'd0, period_whole} + {5'd0, interval_1} - {19'd0, borrow};
+  assign period_moved = period_1 - {6'd0, period_1[19:6]} + {5'd0, interval_1} - {19'd0, borrow_1};
 
   // Timeout: E reaching 5 P, or 32,767
+  logic [23:0] timeout_margin;
   logic        timeout;
 
-  assign timeout = estimate_1 && (interval_1 == FRAMES_MAX || {2'b00, interval_1, 6'd0} >= timeout_1);
+  assign timeout_margin = {3'b000, interval_1, 6'd0} - {2'b00, period_1, 2'b00} - {4'b0000, period_1};
+  assign timeout        = estimate_kept && (interval_1 == FRAMES_MAX || !timeout_margin[23]);
+
+  // Backlog after either justification and whether it would slip: a
+  // justification that would take the backlog past 32 bits is refused
+  logic [7:0] stepped_up;
+  logic [7:0] stepped_down;
+  logic [7:0] size_up;
+  logic [7:0] size_down;
+
+  assign stepped_up   = {backlog_kept[6], backlog_kept} + 8'd8;
+  assign stepped_down = {backlog_kept[6], backlog_kept} - 8'd8;
+  assign size_up      = stepped_up[7] ? 8'd0 - stepped_up : stepped_up;
+  assign size_down    = stepped_down[7] ? 8'd0 - stepped_down : stepped_down;
+
+  // Rate phase against the kept estimate, whose sign is the comparison
+  logic [21:0] phase_less_kept;
+
+  assign phase_less_kept = {1'b0, phase_step_1} - {2'b00, period_1};
 
   logic [6:0]  backlog_2;
+  logic [7:0]  stepped_up_2;
+  logic [7:0]  stepped_down_2;
+  logic        slip_up_2;
+  logic        slip_down_2;
   logic        estimate_2;
   logic [19:0] period_2;
   logic [13:0] candidate_2;
@@ -152,6 +165,8 @@ module ppd_spread_planner (
   logic [5:0]  rate_leaks_2;
   logic [19:0] phase_2;
   logic [20:0] phase_step_2;
+  logic [19:0] phase_less_kept_2;
+  logic        rate_kept_2;
   logic [14:0] interval_2;
   logic        short_2;
   logic        recent_2;
@@ -162,119 +177,108 @@ module ppd_spread_planner (
   logic        timeout_2;
 
   always_ff @(posedge clk) begin
-    backlog_2      <= backlog_1;
-    estimate_2     <= estimate_1;
-    period_2       <= period_1;
-    candidate_2    <= candidate_1;
-    direction_2    <= direction_1;
-    rate_leaks_2   <= rate_leaks_1;
-    phase_2        <= phase_1;
-    phase_step_2   <= phase_step_1;
-    interval_2     <= interval_1;
-    short_2        <= short_1;
-    recent_2       <= recent_1;
-    long_2         <= long_1;
-    agree_2        <= agree;
-    period_mean_2  <= {{1'b0, interval_1[13:0]} + {1'b0, candidate_1}, 5'd0};
-    period_moved_2 <= period_moved;
-    timeout_2      <= timeout;
+    backlog_2         <= backlog_kept;
+    stepped_up_2      <= stepped_up;
+    stepped_down_2    <= stepped_down;
+    slip_up_2         <= size_up > BACKLOG_RANGE;
+    slip_down_2       <= size_down > BACKLOG_RANGE;
+    estimate_2        <= estimate_kept;
+    period_2          <= period_1;
+    candidate_2       <= candidate_valid ? period_1[13:0] : 14'd0;
+    direction_2       <= direction_1 && !missed_1;
+    rate_leaks_2      <= missed_1 ? 6'd0 : rate_leaks_1;
+    phase_2           <= missed_1 ? 20'd0 : phase_1;
+    phase_step_2      <= phase_step_1;
+    phase_less_kept_2 <= phase_less_kept[19:0];
+    rate_kept_2       <= !phase_less_kept[21];
+    interval_2        <= missed_1 ? FRAMES_MAX : interval_1;
+    short_2           <= short_1 && !missed_1;
+    recent_2          <= recent_1 && !missed_1;
+    long_2            <= long_1 || missed_1;
+    agree_2           <= agree;
+    period_mean_2     <= {{1'b0, interval_1[13:0]} + {1'b0, period_1[13:0]}, 5'd0};
+    period_moved_2    <= period_moved;
+    timeout_2         <= timeout;
   end
 
   assign start_backlog = backlog_2;
   assign recent        = recent_2;
 
   // ==========================================================================
-  // Stage 2: slip decision and plan by action
+  // Stage 2: plan by action
   // ==========================================================================
 
-  // A justification that would take the backlog past 32 bits is refused
-  logic [7:0]  stepped;
-  logic [7:0]  stepped_size;
-  logic        justified;
-  logic        step_down;
-  logic        turned;
-
-  assign stepped      = action == ACTION_DECREMENT ? {backlog_2[6], backlog_2} - 8'd8 : {backlog_2[6], backlog_2} + 8'd8;
-  assign stepped_size = stepped[7] ? 8'd0 - stepped : stepped;
-  assign slip         = (action == ACTION_INCREMENT || action == ACTION_DECREMENT) && stepped_size > BACKLOG_RANGE;
-  assign final_action = slip ? ACTION_NONE : action;
-  assign justified    = final_action == ACTION_INCREMENT || final_action == ACTION_DECREMENT;
-  assign step_down    = final_action == ACTION_DECREMENT;
-  assign turned       = direction_2 != step_down;
+  // The action comes late in this stage, so every plan that it can select
+  // is formed from the stage registers first.
 
   // Rate phase against the kept and the moved estimate
-  logic        phase_over_kept;
+  logic [19:0] phase_kept;
+  logic [21:0] phase_less_moved;
   logic        phase_over_moved;
-  logic [19:0] phase_less_kept;
-  logic [19:0] phase_less_moved;
+  logic [19:0] phase_moved;
 
-  assign phase_over_kept  = phase_step_2 >= {1'b0, period_2};
-  assign phase_over_moved = phase_step_2 >= {1'b0, period_moved_2};
-  assign phase_less_kept  = phase_step_2[19:0] - period_2;
-  assign phase_less_moved = phase_step_2[19:0] - period_moved_2;
+  assign phase_kept       = rate_kept_2 ? phase_less_kept_2 : phase_step_2[19:0];
+  assign phase_less_moved = {1'b0, phase_step_2} - {2'b00, period_moved_2};
+  assign phase_over_moved = !phase_less_moved[21];
+  assign phase_moved      = phase_over_moved ? phase_less_moved[19:0] : phase_step_2[19:0];
 
-  logic [7:0]  after_s;
-  logic [14:0] frames_s;
-  logic        estimate_s;
-  logic [19:0] period_s;
-  logic        direction_s;
-  logic [5:0]  rate_leaks_s;
-  logic [19:0] phase_s;
-  logic        rate_s;
+  // Plan without a justification: the estimate ends at the timeout
+  logic        hold_estimate;
+  logic [19:0] hold_period;
+  logic [19:0] hold_phase;
+  logic        hold_rate;
+
+  assign hold_estimate = estimate_2 && !timeout_2;
+  assign hold_period   = estimate_2 ? (timeout_2 ? 20'd0 : period_2) : {6'd0, candidate_2};
+  assign hold_phase    = hold_estimate ? phase_kept : phase_2;
+  assign hold_rate     = hold_estimate && rate_kept_2 && rate_leaks_2 < RATE_LEAKS_MAX;
+
+  // Plan after a justification in direction s
+  logic        along_estimate;
+  logic [19:0] along_period;
+  logic [19:0] along_phase;
+  logic        along_rate;
 
   always_comb begin
-    after_s      = {backlog_2[6], backlog_2};
-    frames_s     = interval_2;
-    estimate_s   = estimate_2 && !timeout_2;
-    period_s     = estimate_2 ? (timeout_2 ? 20'd0 : period_2) : {6'd0, candidate_2};
-    direction_s  = direction_2;
-    rate_leaks_s = rate_leaks_2;
-    phase_s      = phase_2;
-    rate_s       = 1'b0;
-    if (estimate_s) begin
-      phase_s = phase_over_kept ? phase_less_kept : phase_step_2[19:0];
-      rate_s  = phase_over_kept;
-    end
-
-    if (renew) begin
-      frames_s     = FRAMES_MAX;
-      estimate_s   = 1'b0;
-      period_s     = 20'd0;
-      rate_leaks_s = 6'd0;
-      phase_s      = 20'd0;
-      rate_s       = 1'b0;
-    end else if (justified) begin
-      after_s      = stepped;
-      frames_s     = 15'd0;
-      direction_s  = step_down;
-      rate_leaks_s = 6'd0;
-      estimate_s   = estimate_2;
-      period_s     = estimate_2 ? period_2 : {6'd0, candidate_2};
-      phase_s      = phase_2;
-      rate_s       = 1'b0;
-      if (turned || long_2) begin
-        estimate_s = 1'b0;
-        period_s   = 20'd0;
-      end else if (short_2) begin
-        if (estimate_2) begin
-          phase_s = phase_over_kept ? phase_less_kept : phase_step_2[19:0];
-          rate_s  = phase_over_kept;
-        end
-      end else if (!estimate_2) begin
-        if (agree_2) begin
-          estimate_s = 1'b1;
-          period_s   = period_mean_2;
-          phase_s    = PHASE_STEP[19:0];
-        end else begin
-          period_s = {5'd0, interval_2};
-        end
-      end else begin
-        period_s = period_moved_2;
-        phase_s  = phase_over_moved ? phase_less_moved : phase_step_2[19:0];
-        rate_s   = phase_over_moved;
+    along_estimate = estimate_2;
+    along_period   = estimate_2 ? period_2 : {6'd0, candidate_2};
+    along_phase    = phase_2;
+    along_rate     = 1'b0;
+    if (long_2) begin
+      along_estimate = 1'b0;
+      along_period   = 20'd0;
+    end else if (short_2) begin
+      if (estimate_2) begin
+        along_phase = phase_kept;
+        along_rate  = rate_kept_2;
       end
+    end else if (!estimate_2) begin
+      if (agree_2) begin
+        along_estimate = 1'b1;
+        along_period   = period_mean_2;
+        along_phase    = PHASE_STEP[19:0];
+      end else begin
+        along_period = {5'd0, interval_2};
+      end
+    end else begin
+      along_period = period_moved_2;
+      along_phase  = phase_moved;
+      along_rate   = phase_over_moved;
     end
   end
+
+  // Action, slip and selection
+  logic increment;
+  logic decrement;
+  logic justified;
+  logic turned;
+
+  assign increment    = action == ACTION_INCREMENT;
+  assign decrement    = action == ACTION_DECREMENT;
+  assign slip         = (increment && slip_up_2) || (decrement && slip_down_2);
+  assign final_action = slip ? ACTION_NONE : action;
+  assign justified    = (increment && !slip_up_2) || (decrement && !slip_down_2);
+  assign turned       = direction_2 != decrement;
 
   logic        clear_3;
   logic [7:0]  after_s_3;
@@ -284,33 +288,61 @@ module ppd_spread_planner (
   logic        direction_3;
   logic [5:0]  rate_leaks_3;
   logic [19:0] phase_3;
-  logic        rate_3;
+  logic        rate_leak_3;
 
   always_ff @(posedge clk) begin
-    clear_3      <= final_action == ACTION_AIS;
-    after_s_3    <= after_s;
-    frames_3     <= frames_s;
-    estimate_3   <= estimate_s;
-    period_3     <= period_s;
-    direction_3  <= direction_s;
-    rate_leaks_3 <= rate_leaks_s;
-    phase_3      <= phase_s;
-    rate_3       <= rate_s;
+    clear_3 <= action == ACTION_AIS;
+
+    if (justified && !renew) begin
+      after_s_3 <= decrement ? stepped_down_2 : stepped_up_2;
+    end else begin
+      after_s_3 <= {backlog_2[6], backlog_2};
+    end
+
+    if (renew) begin
+      frames_3 <= FRAMES_MAX;
+    end else if (justified) begin
+      frames_3 <= 15'd0;
+    end else begin
+      frames_3 <= interval_2;
+    end
+
+    if (renew) begin
+      estimate_3  <= 1'b0;
+      period_3    <= 20'd0;
+      phase_3     <= 20'd0;
+      rate_leak_3 <= 1'b0;
+    end else if (justified && turned) begin
+      estimate_3  <= 1'b0;
+      period_3    <= 20'd0;
+      phase_3     <= phase_2;
+      rate_leak_3 <= 1'b0;
+    end else if (justified) begin
+      estimate_3  <= along_estimate;
+      period_3    <= along_period;
+      phase_3     <= along_phase;
+      rate_leak_3 <= along_rate;
+    end else begin
+      estimate_3  <= hold_estimate;
+      period_3    <= hold_period;
+      phase_3     <= hold_phase;
+      rate_leak_3 <= hold_rate;
+    end
+
+    direction_3  <= justified && !renew ? decrement : direction_2;
+    rate_leaks_3 <= justified || renew ? 6'd0 : rate_leaks_2;
   end
 
   // ==========================================================================
-  // Stage 3: rate, centring and range
+  // Stage 3: rate leak, centring and range
   // ==========================================================================
 
   // Up to 32 rate leaks after a justification, in direction s
-  logic       rate_leak;
   logic [7:0] rated;
-
-  assign rate_leak = rate_3 && rate_leaks_3 < RATE_LEAKS_MAX;
 
   always_comb begin
     rated = after_s_3;
-    if (rate_leak) begin
+    if (rate_leak_3) begin
       rated = direction_3 ? after_s_3 + 8'd1 : after_s_3 - 8'd1;
     end
   end
@@ -353,6 +385,8 @@ module ppd_spread_planner (
 
   logic        clear_4;
   logic [7:0]  after_s_4;
+  logic [7:0]  lowest_4;
+  logic [7:0]  highest_4;
   logic [7:0]  ranged_4;
   logic [14:0] frames_4;
   logic        estimate_4;
@@ -364,12 +398,14 @@ module ppd_spread_planner (
   always_ff @(posedge clk) begin
     clear_4      <= clear_3;
     after_s_4    <= after_s_3;
+    lowest_4     <= after_s_3 - SPAN_LEAKS;
+    highest_4    <= after_s_3 + SPAN_LEAKS;
     ranged_4     <= ranged;
     frames_4     <= frames_3;
     estimate_4   <= estimate_3;
     period_4     <= period_3;
     direction_4  <= direction_3;
-    rate_leaks_4 <= rate_leak ? rate_leaks_3 + 6'd1 : rate_leaks_3;
+    rate_leaks_4 <= rate_leak_3 ? rate_leaks_3 + 6'd1 : rate_leaks_3;
     phase_4      <= phase_3;
   end
 
@@ -377,23 +413,33 @@ module ppd_spread_planner (
   // Stage 4: leaks of the span, at most 8 in one direction
   // ==========================================================================
 
+  // The backlog at the next X is the ranged one, or b after S less the
+  // largest span in either direction, so it needs no second subtraction.
   logic [7:0] planned;
+  logic       planned_over;
+  logic       planned_under;
   logic [7:0] leaks;
+  logic [7:0] kept;
 
-  assign planned = after_s_4 - ranged_4;
+  assign planned       = after_s_4 - ranged_4;
+  assign planned_over  = !planned[7] && planned > SPAN_LEAKS;
+  assign planned_under = planned[7] && planned < 8'd0 - SPAN_LEAKS;
 
   always_comb begin
     leaks = planned;
-    if (!planned[7] && planned > SPAN_LEAKS) begin
+    kept  = ranged_4;
+    if (planned_over) begin
       leaks = SPAN_LEAKS;
-    end else if (planned[7] && planned < 8'd0 - SPAN_LEAKS) begin
+      kept  = lowest_4;
+    end else if (planned_under) begin
       leaks = 8'd0 - SPAN_LEAKS;
+      kept  = highest_4;
     end
   end
 
   // An AIS result restarts the plan with the channel centred
   always_comb begin
-    next_backlog    = after_s_4[6:0] - leaks[6:0];
+    next_backlog    = kept[6:0];
     next_frames     = frames_4;
     next_estimate   = estimate_4;
     next_period     = period_4;
