@@ -500,28 +500,36 @@ is not committed, measured the same figures.
 
 ``make model-check-lane`` runs the RTL of ``ppd_lane`` against the
 block model on the cases ``tests/cases/lane_*.json`` and compares every
-egress word and register read, with a case that alters the model and
-must fail. ``make jitter-lane`` gives the pointer jitter of ``ppd_lane``
-from the model's emitted byte stream, not from leak counts alone: every
-sequence of the specification's Table 8 in both directions, through the
-8 Hz first-order smoothing and at the block's output, with slips
-counted, and the sweep. The cases cover a double adjustment, a burst
-each way, the backlog at +24 and -24 taken to +32 and -32
+egress word and register read. The cases cover a double adjustment, a
+burst each way, the backlog at +24 and -24 taken to +32 and -32
 (``lane_range_edge``), justifications against the backlog
-(``lane_opposite``), AIS in mid-leak, regrouping, the sequence of
-``jitter_bursts``, the loop at full rate, the multi-stage slot order and
-a rate from an estimate over 84 frames (``lane_rate``). On a work tree
-at commit 683fa6c nine of them gave every egress word and register read
-equal to the model's, the full-rate case with the same 368 missed
-results in 8 frames. On a work tree with the read side of commit 1c9e33d
-all ten cases passed with no egress word or register read different,
-between 103,680 (``lane_full_rate``) and 1,088,640 (``lane_rate``) words
-a case (``run_compare.py --level ppd_lane``). ``make jitter-rtl-lane``
-runs the burst and rate sequences of the lane cases on the RTL and
-compares every emission of every STS-1 with the model's, with the
-filtered phase of each, and at commit 34ef34f both sequences agree on
-every emission with the RTL of commit 683fa6c. ``make jitter-lane`` had
-not finished.
+(``lane_opposite``), AIS in mid-leak, regrouping, the burst sequence of
+``jitter_bursts``, the loop at full rate, irregular ``ing_valid``, the
+multi-stage slot order and a rate from an estimate over 84 frames
+(``lane_rate``). In ``lane_altered_slots`` the model makes its leaks one
+emission late, and the comparison must fail (160 words differ at commit
+143f359).
+
+On a work tree at commit 683fa6c nine of the cases gave every egress
+word and register read equal to the model's, the full-rate case with the
+same 368 missed results in 8 frames. On a work tree with the read side
+of commit 1c9e33d all ten cases of that time passed with no egress word
+or register read different, between 103,680 (``lane_full_rate``) and
+1,088,640 (``lane_rate``) words a case (``run_compare.py --level
+ppd_lane``).
+
+``make jitter-lane`` gives the pointer jitter of ``ppd_lane`` from the
+model's emitted byte stream, not from leak counts alone: every sequence
+of the specification's Table 8 in both directions, through the 8 Hz
+first-order smoothing and at the block's output, with slips counted, and
+the sweep. ``make jitter-lane-case`` must see that measure fail behind a
+smoothing of 9 Hz and on a read side without H3, and pass one
+decrement. ``make jitter-rtl-lane`` runs the burst and rate sequences of
+the lane cases on the RTL and compares every emission of every STS-1
+with the model's, with the filtered phase of each. At commit 34ef34f
+both sequences agreed on every emission with the RTL of commit 683fa6c.
+The figures of ``make jitter-lane`` are given in the specification of
+``ppd_lane`` (section 9) once it has run.
 
 7.6 Loop deadline and unit benches
 ----------------------------------
