@@ -397,13 +397,26 @@ module ppd_lane_loop (
     end
   end
 
+  // Local copy of CONFIG.force_ais, so that the wire from the register file
+  // is a path of its own. A write still reaches the step whose stage 2 comes
+  // one cycle after it, and the interface leaves the first step free.
+  logic force_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_q <= 1'b0;
+    end else begin
+      force_q <= force_ais;
+    end
+  end
+
   // Result source: own pointer, master's, or all ones
   logic [9:0] result_j1;
   logic [1:0] result_action;
   logic [1:0] justification;
   logic       follow;
 
-  assign follow = next_state == STATE_CONC && master_norm_q && !force_ais;
+  assign follow = next_state == STATE_CONC && master_norm_q && !force_q;
 
   always_comb begin
     result_j1     = J1_NONE;
@@ -418,7 +431,7 @@ module ppd_lane_loop (
       result_action = master_action_q;
       justification = master_action_q;
     end
-    if (force_ais) begin
+    if (force_q) begin
       result_j1     = J1_NONE;
       result_action = ACTION_AIS;
     end
