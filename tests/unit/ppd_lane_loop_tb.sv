@@ -343,14 +343,16 @@ module ppd_lane_loop_tb;
       bit slipped;
       bit recent;
       bit follow;
+      bit forced;
       slot = loop_slot[step];
+      forced = step >= force_step ? force_after : force_ais;
       action = interpret(slot, renew);
       if (missed[slot]) begin
         plans[slot] = plan_default();
       end
       start_backlog = plans[slot].backlog;
       recent = plans[slot].since < 3;
-      follow = state[slot] == CONC && master_norm && !force_ais;
+      follow = state[slot] == CONC && master_norm && !forced;
 
       // Justification of a member is its master's
       if (state[slot] == CONC && master_norm) begin
@@ -360,7 +362,7 @@ module ppd_lane_loop_tb;
         burst[slot] = burst[slot] + 1;
       end
 
-      if (state[slot] == NORM && !force_ais) begin
+      if (state[slot] == NORM && !forced) begin
         span_plan = plans[slot];
         leaks = plan_span(span_plan, action, frame, renew, slipped);
         plans[slot] = span_plan;
@@ -414,6 +416,12 @@ module ppd_lane_loop_tb;
   int          last_write_cycle = 0;
   int          writes = 0;
   int          slip_pulses = 0;
+
+  // CONFIG writes during a loop: force_ais from step force_step on, and
+  // slot_order set and cleared again before the next start
+  int          force_step = 192;
+  bit          force_after = 1'b0;
+  bit          order_write = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -500,13 +508,39 @@ module ppd_lane_loop_tb;
     start_cycle = cycle;
     @(negedge clk);
     start = 1'b0;
+    fork
+      config_writes();
+    join_none
     wait (!busy);
     @(negedge clk);
+    disable fork;
+    slot_order = 1'b0;
     check(writes == 192, $sformatf("frame %0d: %0d writes", frame, writes));
     for (int slot = 0; slot < 192; slot++) begin
       kind[slot] = SEND_NORMAL;
       missed[slot] = 1'b0;
     end
+  endtask
+
+  // A force_ais write lands in the read cycle of step force_step + 1, so
+  // every step read after it must see it. Step force_step, read two cycles
+  // earlier, reaches its stage 2 after the write and sees it too, which the
+  // interface leaves free.
+  task automatic config_writes();
+    if (order_write) begin
+      wait_read(48);
+      slot_order = 1'b1;
+    end
+    if (force_step < 192) begin
+      wait_read(force_step + 1);
+      force_ais = force_after;
+    end
+  endtask
+
+  task automatic wait_read(input int step);
+    do begin
+      @(negedge clk);
+    end while (!(dut.read_request_q && dut.read_slot_q == 8'(slot_of_step(step))));
   endtask
 
   // ==========================================================================
@@ -649,7 +683,17 @@ module ppd_lane_loop_tb;
       if (frame == 30) begin
         force_plan(slot_of_step(EDGE), 28, 272 << 6, 1, 100);
       end
-      force_ais = frame == FRAMES - 1;
+      force_ais   = frame >= FRAMES - 2;
+      force_step  = 192;
+      order_write = frame == FRAMES - 3;
+      if (frame == FRAMES - 3) begin
+        force_step  = 95;
+        force_after = 1'b1;
+      end
+      if (frame == FRAMES - 2) begin
+        force_step  = 129;
+        force_after = 1'b0;
+      end
       run_loop(frame);
       if (frame == 0) begin
         loop_cycles = last_write_cycle - start_cycle;
