@@ -544,23 +544,27 @@ values plan alike.
 
 Each step reads the plan state with the context. When the channel's
 missed flag is set, the plan starts from the reset state of Table 5.1.
-The planner then works in four stages beside the pointer interpreter
-and takes the span's action after two of them, so it computes every
-quantity that the action selects before the action is known. Table 5.2
-gives the stages.
+The planner works in five stages beside the pointer interpreter and
+takes the span's action in its stage 2, so it computes every quantity
+that the action selects before the action is known, and the action
+only selects among them. Stage 0 takes its inputs from the two macros,
+which stand at opposite ends of the loop, so it only adds and compares,
+and the missed flag is applied in stage 1. Table 5.2 gives the stages.
 
 .. table:: Table 5.2. Planner stages
 
    ======  ===================================================================
    Stage   Work
    ======  ===================================================================
-   0       Reset state on a missed flag; E + 1, saturating at 32,767 (the
-           interval I of a justification); I - C; 5 P; R + 512
-   1       8 \|I - C\| <= C; the mean (I + C) x 32; the moved estimate;
-           the timeout E x 64 >= 5 P or E = 32,767
-   2       Slip decision; the action's plan: b after S, E, P or C, s, R and
-           whether a rate leak is due
-   3       Rate leak (n below 32), centring, range
+   0       E + 1, saturating at 32,767 (the interval I of a justification);
+           I - C; R + 512; E below 3, below 31, from 16,383; I against
+           P >> 6
+   1       Reset state on a missed flag; 8 \|I - C\| <= C; the mean
+           (I + C) x 32; the moved estimate; the timeout 64 E >= 5 P or
+           E = 32,767; b + 8 and b - 8 and whether each slips; R + 512 - P
+   2       R + 512 against the moved estimate; slip decision; the action's
+           plan: b after S, E, P or C, s, R and whether a rate leak is due
+   3       Rate leak (n below 32), centring, range; b after S +- 8
    4       Leaks of the span, at most 8, and b at the next X
    ======  ===================================================================
 
@@ -661,7 +665,10 @@ The loop reads step ``k`` at cycle ``1 + 2k`` after its start, as
 of that step at cycle ``8 + 2k``, two cycles later than ``ppd``. Each
 single-port macro reads on the odd cycles and writes on the even ones,
 so the read-to-write depth can only grow in steps of two cycles. Table
-6.1 gives the stages of one step.
+6.1 gives the stages of one step. CONFIG.force_ais reaches the loop
+through a register of its own, so a write takes effect from the step
+whose stage 2 begins at least one cycle after it, which covers every
+step read after the write.
 
 .. table:: Table 6.1. Stages of loop step ``k``
 
