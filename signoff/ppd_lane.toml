@@ -131,7 +131,7 @@ reason = "every register reads zero in bits 31 to 29 (interface, register map)"
 #  Coverage exclusions
 # ------------------------------------------------------------------------------
 [[coverage.exclude]]
-module = "ppd_loop"
+module = "ppd_lane_loop"
 text   = ["default: begin"]
 reason = "mode_q leaves reset as MODE_WAKE and is only ever loaded with one of the five mode codes, so codes 5 to 7 never occur"
 
