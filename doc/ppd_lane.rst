@@ -1146,9 +1146,33 @@ worst paths are the per-lane read address, which runs from the ingress
 tag through the read side's shared decode and a die-wide repair tree to
 each lane's address arithmetic (all 48 bits, -2.48 ns at the lanes at
 the foot of each stack), and the spread planner's phase and period stage
-behind CONFIG.force_ais (-2.17 ns). Both need changes of the RTL before
-the trial is run again, so the outline is not yet decided. The global route
-of this trial has not been recorded.
+behind CONFIG.force_ais (-2.17 ns). Clock tree, setup repair and hold
+repair at both corners leave setup at -3.588 ns (TNS -106.4 ns) with
+hold at +0.052 ns and no slew miss, where ``ppd`` read +0.042 ns at the
+same stage, so repair cannot close paths this deep.
+
+The first global route of the trial, before its repairs, ends with no
+overflow after 5 of its 50 extra iterations, on 6,886,152 um of wire.
+Table 11.4 gives its use of the routing layers beside that of ``ppd``
+(run r13).
+
+.. table:: Table 11.4. Routing layer use at the first global route
+
+   ==========  ============  ============
+   Layer       ppd, r13      ppd_lane,
+                             first trial
+   ==========  ============  ============
+   Metal2      56.31%        62.86%
+   Metal3      57.17%        61.14%
+   Metal4      30.76%        29.85%
+   Metal5      23.17%        22.90%
+   All         36.80%        38.17%
+   ==========  ============  ============
+
+The outline of ``ppd`` therefore routes the level at this density, and
+its placed timing is what remains open. The worst paths need changes of
+the RTL before the trial is run again, so the outline is not yet
+decided.
 
 11.2 Macros and channels
 ------------------------
@@ -1165,11 +1189,11 @@ sits at the south end of the east stack with its pins north, where the
 east edge has no pins. The 256 x 48 plan-state macro stands on the south
 edge, pins north, back to back with the west stack, so that no strip of
 rows is left between them that the power grid cannot reach. Its east
-edge is 48.6 um west of ``scan_in[0]``. Table 11.4 gives the macros as
+edge is 48.6 um west of ``scan_in[0]``. Table 11.5 gives the macros as
 the floorplan of the trial in the outline of ``ppd`` places them, from
 south to north.
 
-.. table:: Table 11.4. Macros in the outline of ppd, trial floorplan
+.. table:: Table 11.5. Macros in the outline of ppd, trial floorplan
 
    ==========  =====  ===========  =======  ========  ========  ===========
    Macro       Stack  Pins         Orient.  x (um)    y (um)    Top y (um)
@@ -1225,10 +1249,10 @@ but not their positions: the west stack of ``ppd_lane`` reaches y =
 window macro. Above the stack 302.9 um of edge remains below the core's
 north edge (y = 1,470.42 um). The pitch must be a whole number of Metal3
 tracks (0.42 um), and 82 steps of 9 tracks (3.78 um) take 310.0 um,
-while 8 tracks (3.36 um) take 275.5 um. Table 11.5 gives the pins by
+while 8 tracks (3.36 um) take 275.5 um. Table 11.6 gives the pins by
 edge in the outline of ``ppd``, as the trial floorplan places them.
 
-.. table:: Table 11.5. Pins by edge
+.. table:: Table 11.6. Pins by edge
 
    =====  =====  ======  ==========  ==============================  ===================================
    Edge   Pins   Layer   Pitch (um)  Centres (um)                    Change against ppd
