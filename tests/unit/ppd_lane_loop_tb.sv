@@ -34,7 +34,7 @@ module ppd_lane_loop_tb;
   // ==========================================================================
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        start = 1'b0;
   logic        force_ais = 1'b0;
   logic        slot_order = 1'b0;
@@ -674,6 +674,10 @@ module ppd_lane_loop_tb;
       capture[slot] = 16'd0;
     end
 
+    // The reset falls before the first clock edge, as the synchronizer's
+    // output does, so that it acts from any start state
+    #1;
+    rst_n = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     wait (init_done);
