@@ -6,7 +6,7 @@
 module ppd_ingress #(
   parameter  int STROBES   = 1,
   parameter  int POSITIONS = 48,
-  localparam int READ_BITS = (POSITIONS == 32) ? 108 : 24
+  localparam int READ_BITS = (POSITIONS == 32) ? 372 : 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,7 +24,8 @@ module ppd_ingress #(
   output logic [7:0]  write_address,
   output logic [95:0] write_data,
 
-  // tag register: window port B; with 32 positions, {c, P} for each lane
+  // tag register: window port B; with 32 positions, the channel one-hot,
+  // the junction tags and {c, P} for each lane
   output logic        read_enable,
   output logic [READ_BITS-1:0] read_address,
   output logic [1:0]  read_rotation,
@@ -398,22 +399,57 @@ module ppd_ingress #(
       end
     end
 
-    // Each lane loads its own copy of the channel and P, so that its row
-    // select needs no net across the die; keep stops synthesis merging
-    // the equal copies.
+    // Junction tags of the read position: the emissions X - 3 to S + 3
+    // (span offsets 779 to 3), their step from X, and X - 4.
+    localparam logic [9:0] OFFSET_AT_X_3 = 10'd779;
+    localparam logic [9:0] OFFSET_AT_S_3 = 10'd3;
+    localparam logic [9:0] OFFSET_X_4    = 10'd778;
+
+    function automatic logic [5:0] junction_tags(input logic [9:0] offset);
+      logic       junction;
+      logic [3:0] step;
+      logic       ahead;
+      junction      = (offset >= OFFSET_AT_X_3) || (offset <= OFFSET_AT_S_3);
+      step          = (offset >= OFFSET_AT_X_3) ? offset[3:0] - 4'd14 : offset[3:0] + 4'd1;
+      ahead         = offset == OFFSET_X_4;
+      junction_tags = {junction, step, ahead};
+    endfunction
+
+    // The tags are decoded from the span counter as it is loaded, one word
+    // ahead of the tag register, so that each lane copy below is loaded
+    // through wire and one select alone.
+    logic [5:0] span_tags;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        span_tags <= junction_tags(10'd0);
+      end else if (tracker_advance && tracking) begin
+        span_tags <= junction_tags(span_next);
+      end
+    end
+
+    // Each lane loads its own copy of the channel (binary and one-hot), the
+    // junction tags and P, so that its row select needs no net across the
+    // die; keep stops synthesis merging the equal copies.
     for (genvar lane = 0; lane < 12; lane++) begin : g_lane
-      logic [8:0] position_q;
+      logic [15:0] select_q;
+      logic [5:0]  tags_q;
+      logic [8:0]  position_q;
 
       (* keep *)
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          select_q   <= 16'd1;
+          tags_q     <= junction_tags(10'd0);
           position_q <= 9'd0;
         end else if (window_advance) begin
+          select_q   <= 16'd1 << local_channel;
+          tags_q     <= input_frame ? junction_tags(OFFSET_AT_START) : span_tags;
           position_q <= {local_channel, write_position - distance};
         end
       end
 
-      assign read_address[9*lane +: 9] = position_q;
+      assign read_address[31*lane +: 31] = {select_q, tags_q, position_q};
     end
   end
 

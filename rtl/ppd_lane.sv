@@ -77,7 +77,7 @@ module ppd_lane (
   logic [7:0]   write_address;
   logic [95:0]  write_data;
   logic         read_enable;
-  logic [107:0] lane_position;
+  logic [371:0] lane_position;
   logic         h1_write;
   logic         h2_write;
   logic         h3_write;
@@ -179,6 +179,10 @@ module ppd_lane (
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
+  logic [11:0][15:0] lane_select;
+  logic [11:0]       lane_junction;
+  logic [11:0][3:0]  lane_step;
+  logic [11:0]       lane_before;
   logic [11:0][3:0]  lane_channel;
   logic [11:0][4:0]  read_position;
   logic [11:0]       window_read_enable;
@@ -197,8 +201,12 @@ module ppd_lane (
   logic              loop_overrun;
 
   for (genvar lane = 0; lane < 12; lane++) begin : g_position
-    assign lane_channel[lane]  = lane_position[9*lane + 5 +: 4];
-    assign read_position[lane] = lane_position[9*lane +: 5];
+    assign lane_select[lane]   = lane_position[31*lane + 15 +: 16];
+    assign lane_junction[lane] = lane_position[31*lane + 14];
+    assign lane_step[lane]     = lane_position[31*lane + 10 +: 4];
+    assign lane_before[lane]   = lane_position[31*lane + 9];
+    assign lane_channel[lane]  = lane_position[31*lane + 5 +: 4];
+    assign read_position[lane] = lane_position[31*lane +: 5];
   end
 
   ppd_lane_readside u_readside (
@@ -208,6 +216,10 @@ module ppd_lane (
     .advance        (advance_copy[STROBE_READSIDE]),
     .lane_advance   (advance_copy[STROBE_LANE +: 12]),
     .emission       (read_enable),
+    .lane_select    (lane_select),
+    .lane_junction  (lane_junction),
+    .lane_step      (lane_step),
+    .lane_before    (lane_before),
     .lane_channel   (lane_channel),
     .read_position  (read_position),
     .offset_current (offset_current),

@@ -55,9 +55,18 @@ module ppd_lane_pairs (
     .gated_clk (ring_clk)
   );
 
+  // The refill is registered and enters the ring one step further on, so
+  // that the update stage's row comparison drives one flip-flop and not
+  // the sixteen selects of the ring.
+  logic        refill;
+  logic [15:0] refill_data;
+
   always_ff @(posedge ring_clk) begin
-    ring[0] <= write_enable ? write_data : update_pair;
-    for (int step = 1; step < RING; step++) begin
+    refill      <= write_enable;
+    refill_data <= write_data;
+    ring[0]     <= update_pair;
+    ring[1]     <= refill ? refill_data : ring[0];
+    for (int step = 2; step < RING; step++) begin
       ring[step] <= ring[step - 1];
     end
   end

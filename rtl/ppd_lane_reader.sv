@@ -9,22 +9,23 @@ module ppd_lane_reader (
   input  logic              scan_en,
   input  logic              advance,
 
-  // tag register and its junction decode
+  // tag register, the lane's own copy
   input  logic              emission,
   input  logic [3:0]        channel,
+  input  logic [15:0]       channel_select,
   input  logic [4:0]        read_position,
   input  logic              junction,
   input  logic signed [3:0] junction_step,
   input  logic              before_junction,
 
-  // shared tags of the read capture and update stages
-  input  logic [10:0]       stage_anchor,
-  input  logic [5:0]        stage_to_x,
-  input  logic              stage_current,
-  input  logic              stage_near_x,
-  input  logic              stage_snapshot,
-  input  logic [7:0]        stage_slots,
-  input  logic [4:0]        next_position,
+  // shared tags of the address and macro stages
+  input  logic [10:0]       address_anchor,
+  input  logic [5:0]        macro_to_x,
+  input  logic              macro_current,
+  input  logic              macro_near_x,
+  input  logic              macro_snapshot,
+  input  logic [7:0]        macro_slots,
+  input  logic [4:0]        macro_position,
 
   // window port B and read capture
   output logic              read_enable,
@@ -73,6 +74,7 @@ module ppd_lane_reader (
   localparam logic [9:0] J1_ON_H3         = 10'd783;
   localparam logic [9:0] J1_LAST          = 10'd782;
   localparam logic [4:0] NEAR_NONE        = 5'd0;
+  localparam logic [9:0] NEAR_FIRST       = 10'd753;
   localparam logic [2:0] SELECT_H3        = 3'd4;
 
   // --------------------------------------------------------------------------
@@ -137,20 +139,53 @@ module ppd_lane_reader (
   // Address stage
   // --------------------------------------------------------------------------
   channel_state_t    address_state;
+  logic [1:0]        address_mode;
   logic [1:0]        address_action;
   logic signed [3:0] address_whole;
   logic signed [1:0] address_shift;
-  logic [4:0]        address_first;
+  logic [4:0]        address_base;
   logic [3:0]        address_row;
   logic [1:0]        address_origin;
 
-  assign address_state  = state[channel];
-  assign address_action = (junction && (junction_step >= -4'sd1)) ? mode_action(address_state.mode) : ACTION_NONE;
-  assign address_whole  = address_state.backlog[6:3];
+  // Only the rows of the shifted positions are needed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]        address_lower;
+  logic [4:0]        address_upper;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The row needs the backlog and mode alone, selected by the one-hot copy
+  // of the channel, which loads each of its bits with six gates. The whole
+  // state is selected by the binary copy and registered.
+  assign address_state = state[channel];
+
+  always_comb begin
+    address_whole = 4'sd0;
+    address_mode  = 2'd0;
+    for (int index = 0; index < 16; index++) begin
+      address_whole = address_whole | ({4{channel_select[index]}} & state[index].backlog[6:3]);
+      address_mode  = address_mode | ({2{channel_select[index]}} & state[index].mode);
+    end
+  end
+
+  assign address_action = (junction && (junction_step >= -4'sd1)) ? mode_action(address_mode) : ACTION_NONE;
   assign address_shift  = adjustment(junction, junction_step, address_whole, address_action);
-  assign address_first  = first_position(read_position, address_whole, address_shift);
-  assign address_row    = address_first[4:1] + 4'd1;
-  assign address_origin = {1'b0, address_first[0]} - 2'(address_shift);
+
+  // R = (lo div 2) + 1 is formed for each shift beside the shift itself.
+  assign address_base   = first_position(read_position, address_whole, 2'sd0) + 5'd2;
+  assign address_lower  = address_base - 5'd1;
+  assign address_upper  = address_base + 5'd1;
+
+  always_comb begin
+    if (address_shift == -2'sd1) begin
+      address_row = address_lower[4:1];
+    end else if (address_shift == 2'sd1) begin
+      address_row = address_upper[4:1];
+    end else begin
+      address_row = address_base[4:1];
+    end
+  end
+
+  assign address_origin = {1'b0, address_base[0] ^ address_shift[0]} - 2'(address_shift);
 
   logic              address_clk;
   channel_state_t    a2_state;
@@ -203,6 +238,7 @@ module ppd_lane_reader (
   logic              m_junction;
   logic signed [3:0] m_step;
   logic              m_before;
+  logic [10:0]       m_anchor;
   logic [3:0]        capture_channel;
 
   always_ff @(posedge address_clk or negedge rst_n) begin
@@ -215,6 +251,7 @@ module ppd_lane_reader (
       m_junction <= 1'b0;
       m_step     <= 4'sd0;
       m_before   <= 1'b0;
+      m_anchor   <= 11'd0;
     end else begin
       m_emission <= read_enable;
       m_channel  <= read_address[7:4];
@@ -224,6 +261,7 @@ module ppd_lane_reader (
       m_junction <= a2_junction;
       m_step     <= a2_step;
       m_before   <= a2_before;
+      m_anchor   <= address_anchor;
     end
   end
 
@@ -241,6 +279,31 @@ module ppd_lane_reader (
   assign fetch_channel = capture_channel;
   assign take          = m_emission && m_junction && (m_step == -4'sd2);
 
+  // The span's J1, shifted by the action after the take, falls on data
+  // byte k of the field when j1 = anchor + floor(b / 8) + k - shift. Both
+  // anchors are formed here, so that the read capture stage only compares
+  // them with the j1 that it fetches.
+  logic [1:0]         m_held_action;
+  logic signed [3:0]  m_whole;
+  logic signed [4:0]  m_span_first;
+  logic signed [10:0] target_first;
+  logic signed [10:0] target_second;
+
+  assign m_held_action = mode_action(m_state.mode);
+  assign m_whole       = m_state.backlog[6:3];
+
+  always_comb begin
+    m_span_first = 5'(m_whole);
+    if (m_junction && (m_step >= -4'sd1) && (m_held_action == ACTION_INCREMENT)) begin
+      m_span_first = 5'(m_whole) + 5'sd1;
+    end else if (m_junction && (m_step >= -4'sd1) && (m_held_action == ACTION_DECREMENT)) begin
+      m_span_first = 5'(m_whole) - 5'sd1;
+    end
+  end
+
+  assign target_first  = $signed(m_anchor) + 11'(m_span_first);
+  assign target_second = $signed(m_anchor) + 11'(m_span_first) + 11'sd1;
+
   // --------------------------------------------------------------------------
   // Read capture stage
   // --------------------------------------------------------------------------
@@ -255,6 +318,14 @@ module ppd_lane_reader (
   logic              r3_before;
   logic [16:0]       r3_result;
   logic              r3_flag;
+  logic [10:0]       r3_target_first;
+  logic [10:0]       r3_target_second;
+  logic [5:0]        stage_to_x;
+  logic              stage_current;
+  logic              stage_near_x;
+  logic              stage_snapshot;
+  logic [7:0]        stage_slots;
+  logic [4:0]        stage_position;
 
   ppd_clock_gate u_capture_gate (
     .clk       (clk),
@@ -291,6 +362,29 @@ module ppd_lane_reader (
 
   always_ff @(posedge capture_clk) begin
     stage_h3 <= fetch_h3;
+  end
+
+  // J1 targets and the lane's own copy of the span tags
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r3_target_first  <= 11'd0;
+      r3_target_second <= 11'd0;
+      stage_to_x       <= 6'd0;
+      stage_current    <= 1'b0;
+      stage_near_x     <= 1'b0;
+      stage_snapshot   <= 1'b0;
+      stage_slots      <= 8'd0;
+      stage_position   <= 5'd0;
+    end else begin
+      r3_target_first  <= target_first;
+      r3_target_second <= target_second;
+      stage_to_x       <= macro_to_x;
+      stage_current    <= macro_current;
+      stage_near_x     <= macro_near_x;
+      stage_snapshot   <= macro_snapshot;
+      stage_slots      <= macro_slots;
+      stage_position   <= macro_position;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -360,10 +454,8 @@ module ppd_lane_reader (
   // first byte after X judged by the j1 just taken.
   logic [9:0]         result_j1;
   logic [9:0]         nearest_j1;
-  logic signed [10:0] j1_distance;
-  logic               j1_close;
-  logic signed [4:0]  span_shift;
-  logic signed [4:0]  span_distance;
+  logic               span_first;
+  logic               span_second;
   logic               span_valid;
   logic signed [6:0]  old_distance;
   logic               old_valid;
@@ -373,21 +465,10 @@ module ppd_lane_reader (
 
   assign result_j1   = r3_result[9:0];
   assign nearest_j1  = (result_j1 == J1_ON_H3) ? J1_LAST : result_j1;
-  assign j1_distance = $signed({1'b0, nearest_j1}) - $signed(stage_anchor);
-  assign j1_close    = (j1_distance >= -11'sd8) && (j1_distance <= 11'sd7);
+  assign span_first  = {1'b0, nearest_j1} == r3_target_first;
+  assign span_second = {1'b0, nearest_j1} == r3_target_second;
 
-  always_comb begin
-    if (after_take && (held_action == ACTION_INCREMENT)) begin
-      span_shift = -5'sd1;
-    end else if (after_take && (held_action == ACTION_DECREMENT)) begin
-      span_shift = 5'sd1;
-    end else begin
-      span_shift = 5'sd0;
-    end
-  end
-
-  assign span_distance = 5'($signed(j1_distance[3:0])) + span_shift;
-  assign span_valid    = stage_current && j1_close && !(after_take && (held_action == ACTION_INCREMENT) && (result_j1 == 10'd0));
+  assign span_valid    = stage_current && !(after_take && (held_action == ACTION_INCREMENT) && (result_j1 == 10'd0));
   assign old_distance  = 7'($signed(stage_to_x)) - 7'($signed({1'b0, r3_state.x_distance})) + 7'sd1;
   assign old_valid     = stage_near_x && (r3_state.x_distance != NEAR_NONE);
   assign h3_distance   = 5'sd1 - 5'(r3_step);
@@ -412,11 +493,11 @@ module ppd_lane_reader (
 
   assign first_byte  = 5'(whole);
   assign second_byte = first_byte + 5'sd1;
-  assign first_j1    = (span_valid && (span_distance == first_byte))
+  assign first_j1    = (span_valid && span_first)
                        || (old_valid && (old_distance == 7'(first_byte)))
                        || (h3_valid && (h3_distance == first_byte))
                        || (taken_valid && (first_byte == 5'sd3));
-  assign second_j1   = (span_valid && (span_distance == second_byte))
+  assign second_j1   = (span_valid && span_second)
                        || (old_valid && (old_distance == 7'(second_byte)))
                        || (h3_valid && (h3_distance == second_byte))
                        || (taken_valid && (second_byte == 5'sd3));
@@ -509,10 +590,11 @@ module ppd_lane_reader (
   end
 
   // J1 of the span within 29 bytes of X, kept before the next frame's H1
-  // overwrites the capture register
+  // overwrites the capture register. It is taken at span offset 756 alone,
+  // so X - j1 + 1 is 783 - j1.
   logic [4:0] near_next;
 
-  assign near_next = (live && (j1_distance >= -11'sd3) && (j1_distance <= 11'sd26)) ? 5'd27 - j1_distance[4:0] : NEAR_NONE;
+  assign near_next = (live && (nearest_j1 >= NEAR_FIRST) && (nearest_j1 <= J1_LAST)) ? 5'(J1_ON_H3 - nearest_j1) : NEAR_NONE;
 
   assign state_next.deferred   = defer;
   assign state_next.mode       = at_take ? (taken_live ? taken_action + 2'd1 : MODE_ONES) : r3_state.mode;
@@ -538,6 +620,7 @@ module ppd_lane_reader (
   channel_state_t    r4_state;
   logic              r4_junction;
   logic signed [3:0] r4_step;
+  logic [4:0]        next_position;
   logic [15:0]       r4_word;
 
   ppd_clock_gate u_update_gate (
@@ -549,19 +632,21 @@ module ppd_lane_reader (
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
-      r4_emission <= 1'b0;
-      r4_channel  <= 4'd0;
-      r4_row      <= 4'd0;
-      r4_state    <= '0;
-      r4_junction <= 1'b0;
-      r4_step     <= 4'sd0;
+      r4_emission   <= 1'b0;
+      r4_channel    <= 4'd0;
+      r4_row        <= 4'd0;
+      r4_state      <= '0;
+      r4_junction   <= 1'b0;
+      r4_step       <= 4'sd0;
+      next_position <= 5'd0;
     end else begin
-      r4_emission <= r3_emission;
-      r4_channel  <= r3_channel;
-      r4_row      <= r3_row;
-      r4_state    <= state_next;
-      r4_junction <= next_junction;
-      r4_step     <= next_step;
+      r4_emission   <= r3_emission;
+      r4_channel    <= r3_channel;
+      r4_row        <= r3_row;
+      r4_state      <= state_next;
+      r4_junction   <= next_junction;
+      r4_step       <= next_step;
+      next_position <= stage_position + 5'd1;
     end
   end
 

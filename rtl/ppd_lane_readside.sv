@@ -10,8 +10,13 @@ module ppd_lane_readside (
   input  logic              advance,
   input  logic [11:0]       lane_advance,
 
-  // tag register
+  // tag register, with a copy for each lane of the channel (one-hot and
+  // binary), the junction tags and P
   input  logic              emission,
+  input  logic [11:0][15:0] lane_select,
+  input  logic [11:0]       lane_junction,
+  input  logic [11:0][3:0]  lane_step,
+  input  logic [11:0]       lane_before,
   input  logic [11:0][3:0]  lane_channel,
   input  logic [11:0][4:0]  read_position,
   input  logic [9:0]        offset_current,
@@ -69,17 +74,9 @@ module ppd_lane_readside (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Junction decode of the tag register
+  // Leak slots of the tag register
   // --------------------------------------------------------------------------
-  // The junction is the emissions X - 3 to S + 3, numbered -3 to 4 from X.
-  logic              junction;
-  logic signed [3:0] junction_step;
-  logic              before_junction;
-  logic [7:0]        slots;
-
-  assign junction        = (offset_current >= AT_X_3) || (offset_current <= AT_S_3);
-  assign junction_step   = (offset_current >= AT_X_3) ? offset_current[3:0] - 4'd14 : offset_current[3:0] + 4'd1;
-  assign before_junction = offset_current == BEFORE_X_3;
+  logic [7:0] slots;
 
   for (genvar count = 1; count <= SLOT_COUNTS; count++) begin : g_slots
     assign slots[count - 1] = slot_of(offset_current, count);
@@ -106,6 +103,9 @@ module ppd_lane_readside (
   // --------------------------------------------------------------------------
   // Shared stage tags
   // --------------------------------------------------------------------------
+  // Each lane loads its own copy of these tags (of the anchor in the macro
+  // stage, of the others in the read capture stage), so that the nets
+  // across the die run from register to register.
   logic        tag_clk;
   logic [7:0]  a2_slots;
   logic        a2_current;
@@ -118,17 +118,8 @@ module ppd_lane_readside (
   logic        m_current;
   logic        m_near_x;
   logic        m_snapshot;
-  logic [10:0] m_anchor;
   logic [5:0]  m_to_x;
   logic [4:0]  m_position;
-  logic [7:0]  r3_slots;
-  logic        r3_current;
-  logic        r3_near_x;
-  logic        r3_snapshot;
-  logic [10:0] r3_anchor;
-  logic [5:0]  r3_to_x;
-  logic [4:0]  r3_position;
-  logic [4:0]  r4_position;
 
   // The gates stay open during reset, so that every register behind them
   // takes its reset value at a clock edge even when the reset starts
@@ -153,17 +144,8 @@ module ppd_lane_readside (
       m_current      <= 1'b0;
       m_near_x       <= 1'b0;
       m_snapshot     <= 1'b0;
-      m_anchor       <= 11'd0;
       m_to_x         <= 6'd0;
       m_position     <= 5'd0;
-      r3_slots       <= 8'd0;
-      r3_current     <= 1'b0;
-      r3_near_x      <= 1'b0;
-      r3_snapshot    <= 1'b0;
-      r3_anchor      <= 11'd0;
-      r3_to_x        <= 6'd0;
-      r3_position    <= 5'd0;
-      r4_position    <= 5'd0;
     end else begin
       // address stage; lane 0's copy of P serves the shared stages
       a2_slots       <= slots;
@@ -179,21 +161,8 @@ module ppd_lane_readside (
       m_current      <= a2_current;
       m_near_x       <= a2_near_x;
       m_snapshot     <= a2_snapshot;
-      m_anchor       <= a2_anchor;
       m_to_x         <= a2_to_x;
       m_position     <= a2_position;
-
-      // read capture stage
-      r3_slots       <= m_slots;
-      r3_current     <= m_current;
-      r3_near_x      <= m_near_x;
-      r3_snapshot    <= m_snapshot;
-      r3_anchor      <= m_anchor;
-      r3_to_x        <= m_to_x;
-      r3_position    <= m_position;
-
-      // update stage: position of each channel's next emission
-      r4_position    <= r3_position + 5'd1;
     end
   end
 
@@ -239,17 +208,18 @@ module ppd_lane_readside (
       .advance         (lane_advance[lane]),
       .emission        (emission),
       .channel         (lane_channel[lane]),
+      .channel_select  (lane_select[lane]),
       .read_position   (read_position[lane]),
-      .junction        (junction),
-      .junction_step   (junction_step),
-      .before_junction (before_junction),
-      .stage_anchor    (r3_anchor),
-      .stage_to_x      (r3_to_x),
-      .stage_current   (r3_current),
-      .stage_near_x    (r3_near_x),
-      .stage_snapshot  (r3_snapshot),
-      .stage_slots     (r3_slots),
-      .next_position   (r4_position),
+      .junction        (lane_junction[lane]),
+      .junction_step   (lane_step[lane]),
+      .before_junction (lane_before[lane]),
+      .address_anchor  (a2_anchor),
+      .macro_to_x      (m_to_x),
+      .macro_current   (m_current),
+      .macro_near_x    (m_near_x),
+      .macro_snapshot  (m_snapshot),
+      .macro_slots     (m_slots),
+      .macro_position  (m_position),
       .read_enable     (read_enable[lane]),
       .read_address    (read_address[lane]),
       .read_data       (read_data[lane]),
@@ -278,6 +248,28 @@ module ppd_lane_readside (
       loop_overrun <= 1'b0;
     end else begin
       loop_overrun <= advance && (|overrun);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  logic              junction;
+  logic signed [3:0] junction_step;
+  logic              before_junction;
+
+  assign junction        = (offset_current >= AT_X_3) || (offset_current <= AT_S_3);
+  assign junction_step   = (offset_current >= AT_X_3) ? offset_current[3:0] - 4'd14 : offset_current[3:0] + 4'd1;
+  assign before_junction = offset_current == BEFORE_X_3;
+
+  for (genvar lane = 0; lane < 12; lane++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        lane_tags : assert ({lane_junction[lane], lane_step[lane], lane_before[lane]} == {junction, junction_step, before_junction})
+          else $error("lane %0d: junction tags %b%b%b at span offset %0d", lane, lane_junction[lane], lane_step[lane], lane_before[lane], offset_current);
+        lane_one_hot : assert (lane_select[lane] == (16'd1 << lane_channel[lane]))
+          else $error("lane %0d: channel one-hot %h for channel %0d", lane, lane_select[lane], lane_channel[lane]);
+      end
     end
   end
 

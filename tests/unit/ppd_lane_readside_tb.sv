@@ -101,6 +101,15 @@ module ppd_lane_readside_tb;
   assign offset_current = words[index][9:0];
   assign lane_channel   = {LANES{channel}};
 
+  // junction tags, loaded beside the span offset in each lane's copy
+  logic       junction;
+  logic [3:0] junction_step;
+  logic       before_junction;
+
+  assign junction        = (offset_current >= 10'd779) || (offset_current <= 10'd3);
+  assign junction_step   = (offset_current >= 10'd779) ? offset_current[3:0] - 4'd14 : offset_current[3:0] + 4'd1;
+  assign before_junction = offset_current == 10'd778;
+
   // ==========================================================================
   // Units under test
   // ==========================================================================
@@ -131,6 +140,10 @@ module ppd_lane_readside_tb;
     .advance        (advance),
     .lane_advance   ({LANES{advance}}),
     .emission       (emission),
+    .lane_select    ({LANES{16'd1 << channel}}),
+    .lane_junction  ({LANES{junction}}),
+    .lane_step      ({LANES{junction_step}}),
+    .lane_before    ({LANES{before_junction}}),
     .lane_channel   (lane_channel),
     .read_position  ({LANES{position[4:0]}}),
     .offset_current (offset_current),
