@@ -818,8 +818,8 @@ with the parameter given where ``ppd_lane`` sets one.
    Module                  Function
    ======================  ===================================================================
    ppd_ingress             ``ppd``, POSITIONS = 32: input register, frame tracker, positions
-                           modulo 32, tag register with a copy of the channel and read
-                           position for each lane
+                           modulo 32, tag register with a copy for each lane of the
+                           channel (binary and one-hot), junction tags and read position
    ppd_capture             ``ppd``, RESULT_BITS = 17: H1, H2, H3 and the loop results of
                            every channel, result and missed flags
    ppd_lane_window         The twelve lane macros and their read capture
@@ -830,8 +830,8 @@ with the parameter given where ``ppd_lane`` sets one.
    ppd_pointer             ``ppd``: pointer interpreter of one channel
    ppd_context_ram         ``ppd``: wrapper of the single-port 256 x 64 context macro
    ppd_plan_ram            Wrapper of the single-port 256 x 48 plan-state macro
-   ppd_lane_readside       Junction decode, leak slots and shared stage tags of the read
-                           side, the twelve lane readers, loop overrun
+   ppd_lane_readside       Leak slots, J1 anchor and shared stage tags of the read side,
+                           the twelve lane readers, loop overrun
    ppd_lane_reader         Read side of one lane: address stage, channel state, take,
                            data byte selects, leaks, J1 flags, update of the channel state
    ppd_lane_pairs          Pair registers of one lane, a ring of sixteen
@@ -858,15 +858,17 @@ lane has its own copy of the word strobe for its stages.
    Stage  Register            Content
    =====  ==================  ===============================================================
    I0     Input               ing_data, ing_valid, ing_frame, every cycle
-   T1     Tag                 Write data, row and byte, capture enables, channel and read
-                              position (a copy per lane), span offset
+   T1     Tag                 Write data, row and byte, capture enables, span offset; per
+                              lane: channel (binary and one-hot), junction tags, read
+                              position
    A2     Address             Per lane: read row ``{c, R}`` and read enable, the channel's
-                              state, junction tags; shared: leak slots, J1 anchors
-   M      Window macros       Port A write of the word in A2, port B read of the word in M
+                              state, junction tags; shared: leak slots, J1 anchor
+   M      Window macros       Port A write of the word in A2, port B read of the word in M;
+                              per lane: J1 anchor
    R3     Read capture        Per lane: B_DOUT, pair register, loop result, result flag and
-                              H3 of the channel, state and tags
+                              H3 of the channel, state and tags, J1 targets, span tags
    R4     Assembly, update    Per lane: two data bytes, bit offset, count, SPE-start flag;
-                              the channel's next state and the row just read
+                              the channel's next state, the row just read and the refill
    R5     Bit select          9-bit field per lane
    E      Egress              egr_data, egr_count, egr_spe, egr_frame
    =====  ==================  ===============================================================
@@ -877,14 +879,25 @@ is six words ahead of the word in E, and with ``W = 368`` the latency is
 moves it to A2; port B reads at the edge that moves the word of A2 to M,
 with the address that A2 holds.
 
-The address stage forms each lane's row in one cycle: a select of the
-channel's state by the lane's own copy of the channel in T1, then the
-first stored position ``lo = P + floor(b / 8) + shift`` (section 2.2)
-and ``R = (lo div 2) + 1``. It registers the state with the row, so the
-channel state is selected once per word and carried down the stages.
-Each lane's capture fetch has its own copy of the channel register in M,
-loaded from the address register, so that no buffer tree of another
-select stands between it and the capture's selects.
+Every tag that the twelve lanes use is loaded into a register of each
+lane before any logic reads it, so that each net across the die runs
+from one register to another. The ingress loads each lane's copy of the
+channel, the junction tags (X - 3 to S + 3, the step from X, and X - 4)
+and ``P`` in T1, the junction tags decoded from the span counter one
+word ahead. The J1 anchor is copied into each lane in M and the other
+span tags (leak slots, distance to X, the snapshot and near-X flags and
+the read position) in R3.
+
+The address stage forms each lane's row in one cycle. The backlog and
+mode of the channel are selected by the lane's one-hot copy of the
+channel in T1. The rows for the three shifts, ``(P + floor(b / 8) + 2 +
+shift) div 2``, are formed beside the shift itself, which gives ``R =
+(lo div 2) + 1`` with ``lo = P + floor(b / 8) + shift`` (section 2.2).
+The whole state is selected by the binary copy and registered with the
+row, so the channel state is selected once per word and carried down
+the stages. Each lane's capture fetch has its own copy of the channel
+register in M, loaded from the address register, so that no buffer tree
+of another select stands between it and the capture's selects.
 
 The read capture stage takes ``B_DOUT`` straight into flip-flops in
 front of the macro pins (the macro leaves about 1.2 ns of the cycle
@@ -892,8 +905,13 @@ after its clock-to-output of 5.07 to 5.21 ns at the slow corner) and
 registers the fetched result, flag and H3 straight from the capture's
 selects. Everything else is chosen after these registers: the take, the
 data byte selects of Table 10.3, the leak, the J1 flags and the next
-state. The update stage then forms the row of the channel's next
-emission, at ``P + 1``, and decides the pair register's refill.
+state. The span's J1 falls on data byte ``k`` of the field when ``j1 =
+anchor + floor(b / 8) + k - shift`` (shift -1 after the take of an
+increment, +1 of a decrement, else 0), so the macro stage forms both
+targets (``k`` = 0 and 1) from the state and the anchor, and the read
+capture stage compares the fetched j1 with them. The update stage then
+forms the row of the channel's next emission, at ``P + 1``, and decides
+the pair register's refill.
 
 .. table:: Table 10.3. Data byte selects of the aligner
 
@@ -936,9 +954,11 @@ the register of the word in R3, that of the word in R4, and fourteen
 more. The ring moves one step on every accepted word, so each register
 comes back to R3 with its channel's next word, 16 words later. At R4 the
 register takes the row just read when the row of the channel's next
-emission differs from the row just read. The ring needs no channel
-select, at the cost of clocking the lane's 256 pair flip-flops on every
-accepted word.
+emission differs from the row just read. That decision and the row are
+registered and take effect one step further round the ring, so that the
+row comparison drives one flip-flop and not sixteen selects. The ring
+needs no channel select, at the cost of clocking the lane's 256 pair
+flip-flops and the 17 refill flip-flops on every accepted word.
 
 A channel's state is written at the edge that loads the stage after R4
 with its word, and the address stage selects it for the channel's next
