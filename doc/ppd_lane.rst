@@ -802,6 +802,89 @@ and at its default it keeps the netlist of ``ppd``.
 9. Pointer jitter
 =================
 
+The pointer jitter of ``ppd_lane`` is measured on the stream that each
+channel emits, with the sequences, limits, measuring band and demapper
+smoothing of the ``ppd`` specification, section 7.5 (Table 8). A
+channel runs through the model's pointer interpreter, the spread plan
+as built (section 5) and the read side of sections 3 and 4, and every
+emission is placed at its column time. The phase of an emission is the
+position of its first bit in the data stream that the line sent (S
+removed in an increment frame, H3 added in a decrement frame) less the
+position of an ideal clock at the long-term rate of the sequence. A
+field that starts elsewhere than where the previous field ended, or
+that takes a byte that the line did not send as data, counts as a
+stream fault and fails the sequence, and so does a slip. The phase is
+therefore not the sum of the leaks alone, and a junction that skipped
+or repeated a byte would show as a step of 8 bits.
+
+The channel run evaluates the emissions from X - 3 to S + 3 of every
+frame with a justification or an all-ones change, every leak slot and
+the emission after it, and counts every other emission as a plain
+8-bit field. Before the table, five sequences of 600 to 3,000 frames
+are run once in this way and once with every emission evaluated, and
+give the same phase steps. The block model gives the same field
+lengths as the channel run on 135,558 emissions (16 leaks) of eight
+STS-1s.
+
+``make jitter-lane`` (``model/lane_jitter.py``, table and sweep) at
+commit 34ef34f gave Table 9.1. The sweep families are those of the
+``ppd`` specification, section 7.5, 984 runs in all, judged on their
+worst run through the smoothing. Block figures are taken without the
+smoothing.
+
+.. table:: Table 9.1. Pointer jitter of ppd_lane
+
+   ==============================  ==============  ==============  =======  ========  ======
+   Sequence                        Block, DS3      Smoothed, DS3   Limit,   Backlog,  Result
+                                   UIpp, inc /     UIpp, inc /     UIpp     bits
+                                   dec             dec
+   ==============================  ==============  ==============  =======  ========  ======
+   Single                          0.969 / 0.969   0.293 / 0.293   0.3      8         pass
+   Double                          0.969 / 0.969   0.293 / 0.293   1.3      16        pass
+   Burst                           0.969 / 0.969   0.293 / 0.293   1.3      24        pass
+   Periodic                        0.969 / 0.969   0.024 / 0.024   1.0      24        pass
+   Periodic, one added             1.816 / 1.816   0.358 / 0.358   1.3      24        pass
+   Periodic, one cancelled         1.901 / 1.901   0.364 / 0.364   1.3      24        pass
+   87-3                            2.012 / 2.012   0.507 / 0.507   1.0      24        pass
+   87-3, one added                 2.640 / 2.640   0.755 / 0.755   1.3      24        pass
+   87-3, one cancelled             2.020 / 2.020   0.511 / 0.511   1.3      24        pass
+   Sweep: periodic, 30 runs        not run         0.340 (T =      1.0                pass
+                                                   100)
+   Sweep: cancelled, 256 runs      not run         0.366 (k =      1.3                pass
+                                                   119)
+   Sweep: added, 256 runs          not run         0.366 (k =      1.3                pass
+                                                   139)
+   Sweep: 87-3, 10 runs            not run         0.587 (T =      1.0                pass
+                                                   8,000)
+   Sweep: 87-3 added, 10 runs      not run         0.755 (T =      1.3                pass
+                                                   272)
+   Sweep: 87-3 cancelled, 10 runs  not run         0.587 (T =      1.3                pass
+                                                   8,000)
+   Sweep: pairs, 28 runs           not run         0.293 (S = 4)   1.3                pass
+   Sweep: single, 128 runs         not run         0.293           0.3                pass
+   Sweep: double, burst, 256 runs  not run         0.293           1.3                pass
+   ==============================  ==============  ==============  =======  ========  ======
+
+Every sequence and every family meets its limit through the 8 Hz
+smoothing, in both directions, with no slip and no stream fault. The
+figures equal those of the spread plan in the ``ppd`` specification
+(Table 9), which places each leak at its slot: the read side of
+``ppd_lane`` emits every leak where the plan puts it and adds no phase
+step at the junction. At the block's output the periodic sequences
+with a change and the 87-3 pattern exceed their limits, so the
+demapper smoothing of the interface (noia-PPD Interface, section 3.3)
+is required.
+
+The RTL was compared with the model on two jitter sequences,
+``lane_jitter_bursts`` (the burst of Table 8 on every STS-1) and
+``lane_rate`` (justifications 32 frames apart, an estimate and four
+rate leaks a channel). ``make jitter-rtl-lane`` in a clone of commit
+143f359 found every emission of all 192 STS-1s equal in both, with the
+same filtered phase. The burst sequence leaks nothing within its 18
+frames, so the leaks that the RTL has shown are those of ``lane_rate``
+and of the range step in the comparison cases. The slip of the plan cannot be
+reached from the ports (section 4.4) and was run in the model only.
+
 10. Implementation
 ==================
 

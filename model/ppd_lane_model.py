@@ -98,10 +98,10 @@ class LaneContext(model.Context):
         plan = self.plan
         if missed:
             plan.reset_to_ais()
+        self.count_burst(event)
         if action == ACTION_AIS:
             plan.reset_to_ais()
             return ACTION_AIS, 0, 0, False
-        self.count_burst(event)
         at_x = plan.backlog
         action, signed, slipped = plan.span(action, frame, event == EVENT_NEW_POINTER)
         if slipped:
@@ -442,17 +442,20 @@ class LaneProcessor(model.PointerProcessor):
         plan = context.plan
         event = master["event"]
         step = {EVENT_INCREMENT: 1, EVENT_DECREMENT: -1}.get(event, 0)
-        context.count_burst(event)
+        if not missed:
+            context.count_burst(event)
 
         # Slip from its own backlog and the master's action before the slip
+        own = 0 if missed else plan.backlog
         slipped = master["requested"] in (ACTION_INCREMENT, ACTION_DECREMENT) and \
-            abs(plan.backlog + 8 * step) > model.BACKLOG_RANGE
+            abs(own + 8 * step) > model.BACKLOG_RANGE
         if slipped:
             context.slips = min(context.slips + 1, 15)
             self.alarm |= ALARM_SLIP
 
-        # A slave whose backlog differs from the master's joins: a span of ones, then the master's backlog
-        joining = missed or plan.backlog != master["at_x"]
+        # A slave whose backlog differs from the master's joins: a span of ones, then the master's backlog.
+        # A missed result counts as backlog 0 on either side.
+        joining = own != master["at_x"]
         plan.follow(master["plan"])
         if joining:
             bits = lane_result_bits(NO_J1, ACTION_AIS, 0, plan.backlog)

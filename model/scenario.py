@@ -525,6 +525,14 @@ def check_slot(slot, generator, processor, egress, positions, care, case_counts_
         following = [value for value in j1_data if value > start] + [value for value in cut_data if value > start]
         end = min(following + [len(data_values), start + SPAN])
         expected = bits_of(data_values[start:end])
+        # The lane level checks its whole stream in stream_runs, so a flag needs only its bits up to the
+        # next all-ones span, which begins at X - 2 whatever the backlog
+        if processor.level == "ppd_lane":
+            later = [cut for cut in cuts if cut > index]
+            stop = next((other for other in range(number, len(emissions))
+                         if later and emissions[other][0] >= min(later)), len(emissions))
+            available = (starts[stop] if stop < len(emissions) else len(text)) - starts[number] - 8
+            expected = expected[:max(8, min(64, available))]
         found = []
         for first in range(len(bits)):
             seen = text[starts[number] + first:starts[number] + first + len(expected)]
