@@ -560,8 +560,9 @@ and the missed flag is applied in stage 1. Table 5.2 gives the stages.
            I - C; R + 512; E below 3, below 31, from 16,383; I against
            P >> 6
    1       Reset state on a missed flag; 8 \|I - C\| <= C; the mean
-           (I + C) x 32; the moved estimate; the timeout 64 E >= 5 P or
-           E = 32,767; b + 8 and b - 8 and whether each slips; R + 512 - P
+           (I + C) x 32; the moved estimate; with an estimate, the timeout
+           64 I >= 5 P or I = 32,767; b + 8 and b - 8 and whether each
+           slips; R + 512 - P
    2       R + 512 against the moved estimate; slip decision; the action's
            plan: b after S, E, P or C, s, R and whether a rate leak is due
    3       Rate leak (n below 32), centring, range; b after S +- 8
@@ -588,8 +589,11 @@ The planner computes, per span:
    within one eighth set P to their mean and R to 0, another interval
    without an estimate becomes C, and with an estimate P moves by
    1/64 of the way toward I.
-4. Without a justification E = I, and the estimate ends (P = C = 0) at
-   the timeout.
+4. Without a justification E = I. A channel with an estimate loses it
+   (P = C = 0) at the timeout, when 64 I reaches 5 P or I reaches
+   32,767. Without an estimate nothing times out: C stays until the next
+   justification, whose interval agrees with it, replaces it or, above
+   16,383 frames, clears it.
 5. With an estimate R grows by 512 (8 frames), and when it reaches P it
    loses P and, while n is below 32, n increments and one leak is made
    in direction s.
@@ -602,9 +606,10 @@ The planner computes, per span:
    the difference from b after S, at most 8. A count above 0 lowers the
    backlog (7-bit leaks, direction 0 in the result).
 
-An AIS result (state AIS or LOP, CONFIG.force_ais, a slave without a
-master in NORM, AISC, LOPC) writes the reset state of Table 5.1 and no
-leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
+A channel gets an AIS result (action 3 with backlog 0) in state AIS,
+LOP, AISC or LOPC, as a slave in CONC whose master is not in NORM, and
+under CONFIG.force_ais. Its plan state returns to the reset state of
+Table 5.1, s included, and its span has no leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
 justification (the channel's own in NORM, its master's for a slave in
 CONC with a master in NORM), also under CONFIG.force_ais, when the
 channel's E before the span is below 3. An AIS result, a missed result
@@ -624,11 +629,11 @@ holds its master's backlog slips exactly when its master does.
 
 A slave joins when its backlog at X differs from its master's, taking
 0 for either of them whose missed flag is set, so a slave that missed
-its result while its master also missed, or holds 0, does not join. A joining slave writes the
-master's plan state and gets action 3 with the master's backlog at the
-next X (section 4.1), so its read side emits the span as all ones and
-then holds the master's backlog. A slave that already holds it follows
-without an all-ones span.
+its result while its master also missed, or holds 0, does not join. A
+joining slave writes the master's plan state and gets action 3 with the
+master's backlog at the next X (section 4.1), so its read side emits
+the span as all ones and then holds the master's backlog. A slave that
+already holds it follows without an all-ones span.
 
 6. Context loop
 ===============
