@@ -341,9 +341,11 @@ The field coding of Table 2 holds, but the leaks follow the spread leak
 plan (noia-PPD STS-192 Pointer Processor and Desynchronizer, section
 7.6). Each channel keeps a backlog of -32 to +32 bits, the bits that its
 read side owes the line: a justification adds 8 bits in its direction,
-and every leak moves the backlog one bit toward 0. A 7-bit field lowers
-the backlog and a 9-bit field raises it, whatever the backlog, so a leak
-may fall at a backlog of 0. A span carries 0 to 8 leaks, all of one
+and each leak moves the backlog by one bit. A 7-bit field lowers the
+backlog and a 9-bit field raises it, whatever the backlog. Centring and
+range leaks move it toward 0, but the rate leaks of an estimate go on
+in the estimate's direction through a gap in the justifications, so
+they may cross 0 and move the backlog away from it. A span carries 0 to 8 leaks, all of one
 length, at the span offsets ``783 (2 i + 1) / (2 k)`` (integer division,
 ``i = 0`` to ``k - 1`` for ``k`` leaks). No slot lies before offset 48
 or after 734, and a leak deferred from a J1 byte falls at 735 at the
@@ -361,9 +363,11 @@ backlog at X is never beyond 24 bits, no sequence at the ports reaches
 a slip, and the slip counts and ALARM.slip stay 0 unless the state is
 forced.
 
-The members of a concatenated group take their master's action and plan
-state, hold the same backlog and leak in the same slots, so
-``egr_count`` is equal across the members of a group in every word.
+The members of a concatenated group that follow their master take its
+action and plan state, hold the same backlog and leak in the same slots,
+so ``egr_count`` is equal across them in every word. A member that joins
+in mid-leak, and one in AISC or LOPC, emits all ones while its master
+leaks.
 
 A result of action AIS, a missing result (ALARM.loop_overrun) and a
 join of a group in mid-leak make every emission of the channel
@@ -403,11 +407,14 @@ differ from Tables 4 and 7.
                                      0 increment, 1 decrement
    ===========  =======  ==========  =====================================================
 
-Bits 23:17 read 0 while the channel has no estimate (``P`` = 0): after
-a reset, an AIS result, a loss of pointer, a new pointer or a missing
-result, and until two intervals between justifications agree. An
-estimate below 128 frames also reads 0 there. Bit 24 keeps its value
-when an estimate is lost, and is cleared by a reset, an AIS result and a
+An AIS result is the result of a channel in state AIS, LOP, AISC or
+LOPC, of a slave whose master is not in NORM, and of every channel
+while CONFIG.force_ais is set. Bits 23:17 read 0 while the channel has
+no estimate (``P`` = 0): after a reset, an AIS result, a new pointer or
+a missing result, and until two intervals between justifications agree.
+An estimate below 128 frames also reads 0 there. Bit 24 keeps its value
+when the estimate times out or a new pointer restarts it, and is
+cleared by a reset, an AIS result (a loss of pointer included) and a
 missing result.
 
 The burst count of bits 16:13 counts a justification that comes 1 to 3
