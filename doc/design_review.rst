@@ -300,3 +300,127 @@ D12 at commit 75391fb (``model/jitter.py sweep``).
                                                                         backlog.
    =====  ========  ==================================================  ==================================================  ======================================
 
+
+6. Derivative ppd_lane
+======================
+
+The derivative level ``ppd_lane`` (noia-PPD ppd_lane: Lane-Cut Window
+Derivative) answers finding D14 with a second memory configuration of
+the block: twelve two-port 256 x 16 window macros, one per lane, and a
+second context macro for the plan state, fourteen macros in all, while
+``ppd`` keeps its ten. Finding D25 is answered by its position map, byte
+write and pair registers (specification of ``ppd_lane``, section 2).
+
+Its plan was reviewed against the requirements by working the lane-cut
+window at its limits and against its budgets. Table 6 gives the cases
+with the fixes taken and the checks that cover them.
+
+.. table:: Table 6. Plan review of ppd_lane
+
+   =====  ========  ==================================================  ==================================================  ======================================
+   No.    Severity  Failing case                                        Fix                                                 Covered by
+   =====  ========  ==================================================  ==================================================  ======================================
+   L1     serious   Six window macros of 136.97 um with three 100 um    The register port pins keep the west edge and       pin script's stack check on the trial
+                    channels reach y = 1,157.57 um (1,167.57 um with    their order and move north at 3.36 um, 8 tracks of  floorplan of ppd_lane; LEF read-back
+                    the keep-out), where the 83 register port pins of   Metal3, from y = 1,457.40 to 1,181.88 um. Six       of the pin order (not yet run, no
+                    ppd run from y = 994.14 to 1,407.42 um at 5.04 um,  strips need at least 1,136.94 um, so no shorter     views built)
+                    so 33 of them face the top macro and the pin        west stack was found (specification of ppd_lane
+                    script's stack check stops the flow.                11.3; integration notes 11.3).
+   L2     serious   The 256 x 64 context macro (784.48 um) fits on      The 256 x 64 stands at the south end of the east    trial floorplan and placement of
+                    neither side of the south pins (x = 1,084 to 1,286  stack, pins north. The 256 x 48 stands on the       ppd_lane (macros legal); floorplan
+                    um) in the centre column.                           south edge, pins north, back to back with the west  check with the level's targets (result
+                                                                        stack, since 20 um west of the south pins it left   not yet recorded)
+                                                                        a strip of rows that the power grid could not
+                                                                        reach (specification of ppd_lane 11.2).
+   L3     serious   The ingress counts positions modulo 48 and the      Parameters whose defaults keep the netlist of ppd:  make ppd-netlist: the netlist of ppd
+                    capture register holds a 16-bit result, so a        the ingress counts modulo 32 with the row {c,       equals run r13's (8464133, 3ded0ea,
+                    32-position ring reads position 3 where 35 was      p[4:1]}, the byte select p[0] and per-lane copies   55af491); make ppd-netlist-case
+                    wanted and the spread plan's result does not fit.   of the read position, and the capture register      rejects the 17-bit result;
+                                                                        carries a 17-bit result (commits a4c3b77, 78c4e50,  ppd_lane_tb, 11 runs pass
+                                                                        a50b14e).
+   L4     serious   The emission rule of ppd specification 7.6.4        Every emission from X - 3 to S + 3 takes its bytes  bench edges (the junction cases byte
+                    changes its window only at X and S: increments at   from the data stream (S removed, or H3 inserted     for byte); model comparison of the
+                    frames 40 and 44 emit X, S and S + 2 at frame 44,   after X), the result and the missed decision are    lane cases, every egress word equal;
+                    a decrement at +16 emits B[S] where H3 belongs, an  taken at X - 2, and the row of X + 2 is read        read-side unit bench, 1,591,440 fields
+                    increment at -24 skips X - 1. The jitter model      whatever the action (specification of ppd_lane 3
+                    counts leaks, not bytes.                            and 4, Table 3.2).
+   L5     minor     The estimate of 40,000 cells left out at least      Planned 45,000 logic cells. The first synthesis     synthesis of commits 683fa6c and
+                    3,840 flip-flops and 1,600 selects.                 gave 65,096 and, after the read side was reduced,   55af491 by unit (Table 10.6); run
+                                                                        the committed RTL 49,871 (specification of          record of the first trial (not yet
+                                                                        ppd_lane 10.3).                                     committed)
+   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         trial of ppd_lane in the outline of
+                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09%), and  ppd: placed density by region (64.5%
+                    growth of ppd, against 65% in ppd, while the        its floorplan check holds 57.1%. A trial in the     outside the channels), global route
+                    floorplan check holds 53 +- 0.5%.                   outline of ppd decides the outline, with 53% at     with no overflow; setup open (V7)
+                                                                        1.6:1 as the fall-back (specification of ppd_lane
+                                                                        11.1).
+   L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  placed timing of the loop read in the
+                    at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     trial rerun (not yet run)
+                    ppd.                                                for the window (specification of ppd_lane 11.2).
+   L8     minor     Each single-port macro reads at cycle 1 + 2k and    The loop writes at 8 + 2k, two cycles deeper, and   make loop-deadline (bc4074d); loop
+                    writes at 6 + 2k, so added loop depth comes in      keeps 5 cycles at the binding step 189 with the     unit bench, FIGURE loop_cycles 390
+                    steps of two cycles (6, 4 and 2 usable).            take one word after R2 (specification of ppd_lane   (531cf66, 81e891c)
+                                                                        6.3).
+   =====  ========  ==================================================  ==================================================  ======================================
+
+The changed specification sections and the interface and integration
+sections of ``ppd_lane`` were then reviewed as they were written,
+beside the RTL, hunting faults at the limits: each backlog edge and its
+slip, bursts in opposite directions, regrouping and AIS in mid-leak,
+resets in mid-leak, the loop at full rate, the rows of ports A and B, a
+position overwritten before its last read, and the refill of the pair
+registers. Table 7 gives the findings. Those worked through and found
+sound include the emission at every backlog of the junction, rows and
+pair registers at every step, the ring of 32 positions, the ports'
+rows, the leak slots and the deferred leak, the SPE-start flag, the
+result coding, the loop schedule and deadline, groups, resets, and the
+floorplan and pin arithmetic. Checks marked as planned or not yet run
+have not run.
+
+.. table:: Table 7. Specification review of ppd_lane
+
+   =====  ========  ==================================================  ==================================================  ======================================
+   No.    Severity  Failing case                                        Fix                                                 Covered by
+   =====  ========  ==================================================  ==================================================  ======================================
+   V1     serious   A moved frame start right after a decrement reads   Open. To be taken: the next take of every channel   planned: a case with a moved frame
+                    a channel in two consecutive words, so its step of  after a moved frame start acts as a missed result   start right after a justification,
+                    -8 bits after S + 3 is lost and its read side       (all ones to the next X - 3, backlog 0, the plan    then a burst to the range edge
+                    stays 8 bits above the loop's plan. A later burst   restarted from its reset state).
+                    to +24 at X then takes the read side to +32 at X
+                    and +40 after S + 3: a payload byte is replaced by
+                    the stuff byte, the window is left, and nothing
+                    resynchronizes in NORM.
+   V2     minor     The timeout of the plan (64 E >= 5 P or E =         The text gives the planner's rule: only a channel   planner unit bench against the model's
+                    32,767) read as written applies without an          with an estimate times out; without one C stays     plan, 300,000 vectors, 0 differences;
+                    estimate too, so it erases the candidate interval   until the next justification (specification of      lane_rate comparison case
+                    C every frame and no estimate ever forms.           ppd_lane 5.2).
+   V3     minor     The interface gave egr_count equal across the       Equal only across the members that follow their     bench mid_leak (joins while the master
+                    members of a group in every word, but a member      master (interface 6.2).                             leaks); model comparison lane_regroup
+                    that joins in mid-leak, or one in AISC or LOPC,
+                    emits all ones while its master leaks.
+   V4     minor     The interface said that every leak moves the        A 7-bit field lowers the backlog and a 9-bit field  model comparison lane_rate (rate leaks
+                    backlog toward 0, but rate leaks go on in the       raises it; only centring and range leaks move it    from an estimate)
+                    estimate's direction through a gap and cross 0.     toward 0 (interface 6.2).
+   V5     minor     The interface kept CHAN_STATUS bit 24 over a loss   The interface lists the AIS results (AIS, LOP,      none yet: a CHAN_STATUS read after LOP
+                    of pointer, while the loop writes the reset state,  AISC, LOPC, a slave without a master in NORM,       that follows a decrement is planned
+                    s = 0, on every AIS result, LOP included.           force_ais) and says that they clear bit 24
+                                                                        (interface 6.3).
+   V6     minor     The integration notes gave the top of the west      Corrected to y = 1,157.57 um (1,167.57 um with the  text; trial floorplan of ppd_lane
+                    stack in core coordinates as the die's, about 10    keep-out).
+                    um low.
+   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   trial of ppd_lane in the outline of
+                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     ppd and its rerun after the RTL fixes
+                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      (placed setup -2.484 ns on the first,
+                                                                        cannot close there. The choice is stated with its   rerun not yet run)
+                                                                        figures when the trial decides, and the outline
+                                                                        joins the level's limits at its RTL freeze.
+   V8     minor     After a moved frame start a channel's third         Open. To be taken with V1: the text gives three     planned: the case of V1
+                    emission can also be wrong: a 7-bit leak at b mod   emissions, or the pair register is reloaded.
+                    8 = 0 keeps the row, and the pair register still
+                    holds a stale row.
+   V9     minor     The channels that get an AIS result were listed     One list in section 5.2 (4.4 to follow it); the     text
+                    differently in sections 4.4 and 5.2, the planner's  stage count, the burst count and the slip text
+                    stage count and the burst count under force_ais     were corrected.
+                    differed between sections, and the interface
+                    called a slip a fault of the line.
+   =====  ========  ==================================================  ==================================================  ======================================
