@@ -65,6 +65,7 @@
       "+test=reset_phases",
       "+test=reacquire",
       "+test=overrun",
+      "+test=overrun +order=multi",
       "+test=edges",
       "+test=mid_leak",
       "+test=jitter_bursts"

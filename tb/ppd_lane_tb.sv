@@ -1674,7 +1674,8 @@ module ppd_lane_tb;
   // missed its result emits all ones for the span and is centred, so the
   // second justification leaves it at 8 bits, any other at 16. Which
   // channels miss follows from the loop order alone, so every channel
-  // carries the same schedule.
+  // carries the same schedule; +order=multi runs it in the multi-stage
+  // order, whose late steps lie in other slots.
   // --------------------------------------------------------------------------
   task automatic test_overrun();
     int missed;
@@ -1687,9 +1688,10 @@ module ppd_lane_tb;
       set_schedule(t, 5, (t % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
     end
     tolerant_frame[3] = 1'b1;
+    config_slot_order = order_selected;
 
     // Acquisition in frames 0 to 2, of which 0 and 1 end before X
-    start_traffic(PACE_FAST);
+    start_traffic_in_order(PACE_FAST);
     cut_frame(0);
     cut_frame(1);
     alarm_monitor = 1'b1;
@@ -1698,8 +1700,8 @@ module ppd_lane_tb;
     wait_word(3, 3, 520);
     pace = PACE_FAST;
 
-    // Slips of the second justification, one for each channel that took
-    // its result in frame 3
+    // Backlogs after the second justification, and the slots that must
+    // miss or take their result by the loop's schedule
     wait_word(5, 5, 0);
     missed = 0;
     wrong = 0;
@@ -1709,6 +1711,12 @@ module ppd_lane_tb;
       end
       if ((m_slips[t] != 0) || (m_backlog[t] != ((t % 2) ? 1 : -1) * ((missed_frame[t] == 3) ? 8 : 16))) begin
         wrong++;
+      end
+      if ((loop_margin(t) >= 24) && (missed_frame[t] != 3)) begin
+        fail($sformatf("slot %0d, written %0d cycles after its take at full rate, did not miss its result", t, loop_margin(t)));
+      end
+      if ((loop_margin(t) <= -24) && (missed_frame[t] == 3)) begin
+        fail($sformatf("slot %0d, written %0d cycles before its take at full rate, missed its result", t, -loop_margin(t)));
       end
     end
     $display("results missed at the full-rate row 3: %0d", missed);
@@ -2106,8 +2114,8 @@ module ppd_lane_tb;
     string run_test;
     if (!$value$plusargs("order=%s", order_name)) begin
       order_name = "single";
-    end else if (!$value$plusargs("test=%s", run_test) || (run_test != "concat")) begin
-      fail("+order applies to test concat only; the other tests run in the reset order");
+    end else if (!$value$plusargs("test=%s", run_test) || ((run_test != "concat") && (run_test != "overrun"))) begin
+      fail("+order applies to tests concat and overrun only; the other tests run in the reset order");
     end
     case (order_name)
       "single": order_selected = ORDER_SINGLE;
@@ -2658,56 +2666,58 @@ module ppd_lane_tb;
   // and +24; after an edge a burst runs the other way. The pointers put J1
   // at and around X, S and H3. No justification slips.
   // --------------------------------------------------------------------------
-  localparam int EDGE_CASES = 12;
+  localparam int EDGE_CASES = 16;
 
-  task automatic schedule_edge_case(input int t, input int index, input int copy);
+  // Case c of lane L; the pointers move with the lane so that every lane
+  // meets J1 at and around X, S and H3 at the edges
+  task automatic schedule_edge_case(input int t, input int index, input int lane);
     case (index)
       0: begin
-        set_pointer(t, 776 + copy % 7);
+        set_pointer(t, 776 + lane % 7);
         schedule_run(t, 3, 7, KIND_INCREMENT);
       end
       1: begin
-        set_pointer(t, 1 + copy % 7);
+        set_pointer(t, 1 + lane % 7);
         schedule_run(t, 3, 7, KIND_DECREMENT);
       end
       2: begin
-        set_pointer(t, 777 + copy % 6);
+        set_pointer(t, 777 + lane % 6);
         set_schedule(t, 3, KIND_INCREMENT, 0);
         set_schedule(t, 7, KIND_INCREMENT, 0);
       end
       3: begin
-        set_pointer(t, 778 + copy % 5);
+        set_pointer(t, 778 + lane % 5);
         schedule_run(t, 3, 4, KIND_INCREMENT);
         set_schedule(t, 5, KIND_DECREMENT, 0);
       end
       4: begin
-        set_pointer(t, 2 + copy % 5);
+        set_pointer(t, 2 + lane % 5);
         schedule_run(t, 3, 5, KIND_DECREMENT);
         set_schedule(t, 6, KIND_INCREMENT, 0);
       end
       5: begin
-        set_pointer(t, 779 + copy % 4);
+        set_pointer(t, 779 + lane % 4);
         schedule_run(t, 3, 5, KIND_INCREMENT);
         set_schedule(t, 6, KIND_DECREMENT, 0);
       end
       6: begin
-        set_pointer(t, 3 + copy % 4);
+        set_pointer(t, 3 + lane % 4);
         schedule_run(t, 3, 4, KIND_DECREMENT);
         set_schedule(t, 5, KIND_INCREMENT, 0);
         set_schedule(t, 6, KIND_DECREMENT, 0);
       end
       7: begin
-        set_pointer(t, 780 + copy % 3);
+        set_pointer(t, 780 + lane % 3);
         set_schedule(t, 3, KIND_INCREMENT, 0);
         set_schedule(t, 4, KIND_DECREMENT, 0);
       end
       8: begin
-        set_pointer(t, 775 + copy % 6);
+        set_pointer(t, 775 + lane % 6);
         schedule_run(t, 3, 6, KIND_INCREMENT);
         schedule_run(t, 7, 8, KIND_DECREMENT);
       end
       9: begin
-        set_pointer(t, 4 + copy % 6);
+        set_pointer(t, 4 + lane % 6);
         schedule_run(t, 3, 6, KIND_DECREMENT);
         schedule_run(t, 7, 8, KIND_INCREMENT);
       end
@@ -2715,9 +2725,34 @@ module ppd_lane_tb;
         set_pointer(t, 49);
         schedule_run(t, 3, 6, KIND_DECREMENT);
       end
+
+      // The fourth increment meets +24 with J1 at S + 1, the first byte of
+      // the new span
+      11: begin
+        set_pointer(t, 780);
+        schedule_run(t, 3, 6, KIND_INCREMENT);
+      end
+
+      // The fourth decrement meets -24 with J1 on H3
+      12: begin
+        set_pointer(t, 3);
+        schedule_run(t, 3, 6, KIND_DECREMENT);
+      end
+
+      // No justification at +24 with J1 at S
+      13: begin
+        set_pointer(t, 780);
+        schedule_run(t, 3, 5, KIND_INCREMENT);
+      end
+
+      // J1 a few bytes after S at +32 and -32
+      14: begin
+        set_pointer(t, 2 + (3 * lane) % 30);
+        schedule_run(t, 3, 6, KIND_INCREMENT);
+      end
       default: begin
-        set_pointer(t, 100 + 37 * copy);
-        schedule_run(t, 3, 8, (copy % 2) ? KIND_INCREMENT : KIND_DECREMENT);
+        set_pointer(t, 9 + (3 * lane) % 30);
+        schedule_run(t, 3, 6, KIND_DECREMENT);
       end
     endcase
   endtask
@@ -2725,7 +2760,7 @@ module ppd_lane_tb;
   task automatic test_edges();
     watchdog_us = 1500.0;
     for (int t = 0; t < CHANNELS; t++) begin
-      schedule_edge_case(t, t % EDGE_CASES, t / EDGE_CASES);
+      schedule_edge_case(t, t / LANES, t % LANES);
     end
 
     start_traffic(PACE_FAST);
