@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
 #  ci.sh
-#  Function, model, placement and early checks of every landing
+#  Function, model, placement and early checks of both levels
 # ==============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,73 +9,110 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+start_all=$SECONDS
 
-# $1 name, rest the command; output to build/ci/NAME.log
+# $1 name, rest the command; output to build/ci/NAME.log, verdict and
+# seconds to build/ci/NAME.status
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $((SECONDS - start))" > "$out/$name.status"
         echo "ci: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "fail $((SECONDS - start))" > "$out/$name.status"
         echo "ci: $name FAILED in $((SECONDS - start)) s"
-        tail -n 40 "$out/$name.log"
     fi
 }
 
+# Flow through placement and scan stitching, its checks and the early
+# sign-off run of one level; $1 level, $2 its build folder.
+level_flow() {
+    local level=$1
+    local build=$2
+    step "$level.place"                make LEVEL="$level" stitch THREADS=4
+    step "$level.check-floorplan"      make LEVEL="$level" check-floorplan THREADS=4
+    step "$level.check-floorplan-case" make LEVEL="$level" check-floorplan-case THREADS=4
+    step "$level.check-chains-case"    make LEVEL="$level" check-chains-case THREADS=4
+    step "$level.scan-shift"           make LEVEL="$level" scan-shift
+    step "$level.scan-shift-case"      make LEVEL="$level" scan-shift-case
+    step "$level.utilization"          make LEVEL="$level" utilization THREADS=4
+    step "$level.utilization-case"     make LEVEL="$level" utilization-case THREADS=4
+    step "$level.early"                signoff run "signoff/$level.toml" --early "$build/8_stitch.odb" \
+                                           --out "$out/$level.signoff-early" -j 4
+}
+
 # ------------------------------------------------------------------------------
-#  Function: lock, design, bench, coverage and mutants, beside the flow
+#  Both levels side by side
 # ------------------------------------------------------------------------------
+# Each chain runs in the background; the sign-off runs keep their own
+# output folders under build/ci.
+jobs=()
+
+step ppd.function signoff run signoff/ppd.toml --only lock,design,bench,coverage,mutants \
+    --out "$out/ppd.signoff-function" -j 4 &
+jobs+=($!)
+
+step ppd_lane.function signoff run signoff/ppd_lane.toml --only lock,design,bench,coverage,mutants \
+    --out "$out/ppd_lane.signoff-function" -j 4 &
+jobs+=($!)
+
 (
-    step_start=$SECONDS
-    if signoff run signoff/ppd.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function" -j 6 \
-        > "$out/function.log" 2>&1; then
-        echo pass > "$out/function.status"
-    else
-        echo fail > "$out/function.status"
-    fi
-    echo $((SECONDS - step_start)) > "$out/function.seconds"
+    step ppd.model-check      make model-check MODEL_BUILD="$out/model"
+    step ppd_lane.model-check make model-check-lane MODEL_BUILD="$out/model_lane"
 ) &
-function_job=$!
+jobs+=($!)
+
+(
+    level_flow ppd build/flow
+    step ppd.netlist      make ppd-netlist
+    step ppd.netlist-case make ppd-netlist-case
+) &
+jobs+=($!)
+
+level_flow ppd_lane build/ppd_lane &
+jobs+=($!)
+
+wait "${jobs[@]}"
 
 # ------------------------------------------------------------------------------
-#  Reference model against the RTL
+#  Verdicts
 # ------------------------------------------------------------------------------
-step model-check make model-check MODEL_BUILD="$out/model"
+# A step that left no verdict failed.
+expected=(ppd.netlist ppd.netlist-case)
+for level in ppd ppd_lane; do
+    for name in function model-check place check-floorplan check-floorplan-case check-chains-case \
+        scan-shift scan-shift-case utilization utilization-case early; do
+        expected+=("$level.$name")
+    done
+done
 
-# ------------------------------------------------------------------------------
-#  Flow through placement and scan stitching, then its checks
-# ------------------------------------------------------------------------------
-step place make stitch THREADS=4
-step check-floorplan make check-floorplan THREADS=4
-step check-floorplan-case make check-floorplan-case THREADS=4
-step check-chains-case make check-chains-case THREADS=4
-step scan-shift make scan-shift
-step scan-shift-case make scan-shift-case
-step utilization make utilization THREADS=4
-step utilization-case make utilization-case THREADS=4
-step early signoff run signoff/ppd.toml --early build/flow/8_stitch.odb --out "$out/signoff-early" -j 4
+passed=0
+failed=0
+failures=()
+for name in "${expected[@]}"; do
+    verdict=none
+    if [ -f "$out/$name.status" ]; then
+        read -r verdict seconds < "$out/$name.status"
+    fi
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "---- $name, last lines of $out/$name.log"
+        tail -n 40 "$out/$name.log" 2>/dev/null || echo "ci: $name left no log"
+    fi
+done
+for level in ppd ppd_lane; do
+    if [ -f "$out/$level.function.log" ]; then
+        echo "---- $level function"
+        grep -E '^(PASS|FAIL|OPEN|N/A) ' "$out/$level.function.log" | tail -n 10
+    fi
+done
 
-# ------------------------------------------------------------------------------
-#  Collect the function run
-# ------------------------------------------------------------------------------
-wait "$function_job"
-tail -n 25 "$out/function.log"
-if [ "$(cat "$out/function.status" 2>/dev/null)" = pass ]; then
-    passed=$((passed + 1))
-    echo "ci: function passed in $(cat "$out/function.seconds") s"
-else
-    failed=$((failed + 1))
-    failures+=(function)
-    echo "ci: function FAILED"
-fi
-
+echo "ci: $((SECONDS - start_all)) s in all"
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"
 fi
