@@ -359,9 +359,9 @@ draws mutants from the RTL.
 7.2 Bench runs
 --------------
 
-Table 5 lists the runs of ``ppd_lane_tb`` (commit 9349fc5). Each checks
-every emission of every channel byte for byte against the bench's own
-spread leak plan and data streams, so none reads a model file.
+Table 5 lists the twelve runs of ``ppd_lane_tb`` (commit 5afd56c). Each
+checks every emission of every channel byte for byte against the bench's
+own spread leak plan and data streams, so none reads a model file.
 
 .. table:: Table 5. Runs of ppd_lane_tb
 
@@ -382,11 +382,16 @@ spread leak plan and data streams, so none reads a model file.
    reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access
                         in the first cycle after it, then two frames cut by a moved frame
                         start between the loop start and X - 2
-   overrun              The loop at full rate, with the channels that miss their results
+   overrun              The loop at full rate, with the channels that miss their results,
+                        in the single-stage order and with ``+order=multi`` in the
+                        multi-stage order (two runs); every slot written 24 or more
+                        cycles after its take must miss, and none written 24 or more
+                        before it
    edges                The backlog taken to +32 and -32 after S, a burst each way after
-                        an edge, and the junction cases of the specification of
-                        ``ppd_lane`` (Table 3.2): two increments four frames apart and
-                        justifications at backlogs -24, -16, +8, +16 and +24
+                        an edge, and in every lane all sixteen junction cases of the
+                        specification of ``ppd_lane`` (Table 3.2): two increments four
+                        frames apart and justifications at backlogs -24, -16, +8, +16
+                        and +24, with J1 at and around X, S and H3
    mid_leak             Regrouping and AIS in mid-leak: joins of a leaking group and of a
                         centred one, CONFIG.force_ais while a span leaks, AIS with 24
                         bits held and the return by a new data flag
@@ -401,51 +406,84 @@ backlog within 24 bits at X (specification of ``ppd_lane``, section
 only by the loop's unit bench (section 7.6), with a forced backlog.
 
 On a work tree at commit 683fa6c (Verilator 5.046, one thread a run)
-every run except ``reset_phases`` failed on one fault:
-after the first accepted frame start, egress words 1 and 2 carry eight
-ones in every lane, but words 3, 4 and 5 carry no emission
-(``egr_count`` 0), where the specification gives eight ones in all six
-words (36 failures, three words in twelve lanes). Apart from it every
-check passes. The words come from the read side's shared tag stages of
-the unframed state, whose reset value is 1 and whose clock is gated. In
-simulation the internal core reset starts low and never falls, so a
-register with an asynchronous reset sees no reset edge, and behind a
-clock gate that is closed during reset it keeps its start value of 0.
-Commit bd32164 puts these tags on the free clock with an enable, as the
-read side of ``ppd`` has them. On a work tree with it all eleven runs
-pass, and ``workload`` prints ``FIGURE throughput 1.0000`` and ``FIGURE
-latency_words 374``. A simulation that starts every register at
-random, as the sign-off's gate-level runs do, showed the same fault in
-the other gated registers of the read side, which kept their random
-start values although their reset value is 0. Commit 27921c4 opens the read side's and aligners' clock gates while the
-core reset is asserted, and with it all eleven runs pass from zeros and
-``resets`` passes from two random starts. The sign-off bench check of
-that RTL is not yet recorded. The eleven runs take 103 s together, over the 40 s at
-which the sign-off notes that its gate-level and mutant checks slow
-down, because eleven frames of 192 channels take about 1 s each with
-every byte checked.
+every run except ``reset_phases`` failed on one fault: after the first
+accepted frame start, egress words 1 and 2 carried eight ones in every
+lane, but words 3, 4 and 5 carried no emission (``egr_count`` 0), where
+the specification gives eight ones in all six words (36 failures, three
+words in twelve lanes). Apart from it every check passed. The words
+came from the read side's shared tag stages of the unframed state,
+whose reset value is 1 and whose clock is gated. In simulation the
+internal core reset starts low and never falls, so a register with an
+asynchronous reset sees no reset edge, and behind a clock gate that is
+closed during reset it keeps its start value of 0. Commit bd32164 puts
+these tags on the free clock with an enable, as the read side of
+``ppd`` has them. On a work tree with it all eleven runs of that time
+passed, and ``workload`` printed ``FIGURE throughput 1.0000`` and
+``FIGURE latency_words 374``. A simulation that starts every register
+at random, as the sign-off's gate-level runs do, showed the same fault
+in the other gated registers of the read side, which kept their random
+start values although their reset value is 0. Commit 27921c4 opens the
+read side's and aligners' clock gates while the core reset is asserted,
+and with it all eleven runs passed from zeros and ``resets`` from two
+random starts.
+
+The runs take 103 to 113 s together, over the 40 s at which the
+sign-off notes that its gate-level and mutant checks slow down, because
+every frame of 192 channels takes about 1 s with every byte checked.
+This stays listed as a weakness.
 
 7.3 Bars
 --------
 
-Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``.
-Coverage and mutants need every run to pass, so they gave no figure
-while the miss of section 7.2 stood, and their run on the fixed RTL is
-not yet recorded.
+Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``, and
+the first sign-off coverage and mutation checks of the level, run on the
+bench and RTL of commit d17811b with read-side edits that were committed
+later, so the figures are not those of a commit. The bench's eleven runs
+of that time passed there and took 113 s together.
 
 .. table:: Table 6. Coverage and mutant bars
 
-   ====================================  ==============  ===============
-   Measure                               Bar             Result
-   ====================================  ==============  ===============
-   Line coverage of the RTL              90%             not run
-   Branch coverage of the RTL            90%             not run
-   Mutants over all modules              26 of 30        not run
-   Mutants in control logic              14 of 20        not run
-   ====================================  ==============  ===============
+   ====================================  ==============  =================
+   Measure                               Bar             First check
+   ====================================  ==============  =================
+   Line coverage of the RTL              90%             97.58% (1,129 of
+                                                         1,157)
+   Branch coverage of the RTL            90%             93.82% (440 of
+                                                         469)
+   Mutants over all modules              26 of 30        24 of 30, missed
+   Mutants in control logic              14 of 20        18 of 20
+   ====================================  ==============  =================
 
-Every surviving mutant gets a better test, and the RTL is not changed to
-remove one. A test that fails stays in the bench as a listed miss.
+Table 7 gives the six survivors of the 30 and what followed. Every
+surviving mutant gets a better test, and the RTL is not changed to
+remove one. A test that fails stays in the bench as a listed miss. Three
+of the survivors need a rate estimate, which needs three justifications
+at least 32 frames apart and about 70 s of simulation, so no run of the
+bench reaches the planner's estimate, rate, centring and slip paths. The
+loop's unit bench exercises them (section 7.6), and this stays listed as
+a weakness of the bench. The checks of the clean commit 5afd56c are not
+yet recorded.
+
+.. table:: Table 7. Survivors of the first mutant check of ppd_lane
+
+   ======  ================================================  ==============================================
+   Number  Mutant                                            Outcome
+   ======  ================================================  ==============================================
+   22      Reader, ``taken_action == ACTION_INCREMENT`` in   Caught by ``edges`` since commit 5afd56c, which
+           lane 10                                           gives every lane all sixteen junction cases
+   98      Capture, missed flag of slot 131 (lane 11,        Caught by ``overrun +order=multi``: slot 131 is
+           channel 10)                                       written at its take's cycle in that order
+   25      Reader, ``j1_distance <= 7`` with bit 0 stuck     Equivalent: a value with bit 0 cleared is at
+           at 0, lane 5                                      most 7 exactly when the value is
+   1, 100  Capture, result flag of slot 1 and missed flag    No port shows them: slot 1 is written at least
+           of slot 14                                        186 cycles and slot 14 at least 19 cycles
+                                                             before its take in either order (as in section 7.4)
+   24      Loop, bit 31 of the plan word (a bit of R)        Needs a rate estimate, which no bench run
+                                                             reaches (weakness)
+   26      Planner, ``renew`` held constant                  Needs a rate estimate (weakness)
+   28      Loop, the leaks of a follower taken from its      Needs a rate estimate, since without one a
+           own plan                                          slave's plan equals its master's (weakness)
+   ======  ================================================  ==============================================
 
 7.4 Survivors of ppd
 --------------------
@@ -453,7 +491,7 @@ remove one. A test that fails stays in the bench as a listed miss.
 The release run of ``ppd`` (sign-off of a fresh clone at commit c05768b)
 left five mutants alive within the bars, those of Table 3. None of them
 changes a port for any input sequence, so no test can catch them, and
-they stay listed as survivors with their reasons in Table 7. The
+they stay listed as survivors with their reasons in Table 8. The
 mutation check leaves them alive because its bounded proof reaches its
 limit of time frames before the invariant that hides each one. The
 mutants in ``ppd_capture`` apply to ``ppd_lane`` as well, since it
@@ -461,7 +499,7 @@ shares that unit. The sign-off mutation check on the bench and RTL of
 commit c78d8e5 passes with the same five survivors, the capture's lines
 being 171 and 186 since commit a50b14e.
 
-.. table:: Table 7. Survivors of the release run of ppd
+.. table:: Table 8. Survivors of the release run of ppd
 
    ================================  ==============================  ==========================================
    Source                            Mutant                          Why no port shows it
@@ -510,13 +548,17 @@ multi-stage slot order and a rate from an estimate over 84 frames
 emission late, and the comparison must fail (160 words differ at commit
 143f359).
 
-On a work tree at commit 683fa6c nine of the cases gave every egress
-word and register read equal to the model's, the full-rate case with the
-same 368 missed results in 8 frames. On a work tree with the read side
-of commit 1c9e33d all ten cases of that time passed with no egress word
-or register read different, between 103,680 (``lane_full_rate``) and
-1,088,640 (``lane_rate``) words a case (``run_compare.py --level
-ppd_lane``).
+In a clean clone of commit fea3e1d ``make model-check-lane`` gave ``13
+passed, 0 failed``: every egress word and register read equal in the
+twelve cases that must pass, between 103,680 (``lane_full_rate``) and
+1,088,640 (``lane_rate``) words a case, and 160 words different in
+``lane_altered_slots``. ``lane_regroup`` covers a join (STS-1 14 to 20
+at frame 11, with an all-ones span) and ``lane_force_ais`` the plan under
+CONFIG.force_ais. The comparison does not cover a moved frame start
+(the specification leaves the emissions after it unfixed and the model
+does not mark them), a reset in mid-leak (the harness resets once), the
+centring every 2,048 and 512 frames (beyond the harness's run length)
+or a slip (not reachable from the ports).
 
 ``make jitter-lane`` gives the pointer jitter of ``ppd_lane`` from the
 model's emitted byte stream, not from leak counts alone: every sequence
@@ -526,10 +568,14 @@ the sweep. ``make jitter-lane-case`` must see that measure fail behind a
 smoothing of 9 Hz and on a read side without H3, and pass one
 decrement. ``make jitter-rtl-lane`` runs the burst and rate sequences of
 the lane cases on the RTL and compares every emission of every STS-1
-with the model's, with the filtered phase of each. At commit 34ef34f
-both sequences agreed on every emission with the RTL of commit 683fa6c.
-The figures of ``make jitter-lane`` are given in the specification of
-``ppd_lane`` (section 9) once it has run.
+with the model's, with the filtered phase of each, and in a clean clone
+of commit 143f359 it agrees on every emission of all 192 STS-1s in both
+sequences. ``make jitter-lane`` at commit 34ef34f passes every one of
+the 18 sequences and the 10 sweep families through the 8 Hz smoothing,
+with no slip and no fault of the emitted stream, and its figures equal
+those of the specification's Table 9 (specification of ``ppd_lane``,
+section 9). It takes about an hour, so it runs outside CI. ``make
+jitter-lane-case`` gave ``3 passed``.
 
 7.6 Loop deadline and unit benches
 ----------------------------------
@@ -587,10 +633,10 @@ netlist of ``ppd`` is kept, not only proved equivalent.
 7.8 Floorplan, scan and early sign-off
 --------------------------------------
 
-The checks of Table 4 run on ``ppd_lane`` with its own targets. Table 8
+The checks of Table 4 run on ``ppd_lane`` with its own targets. Table 10
 gives those that differ from ``ppd``.
 
-.. table:: Table 8. Targets of the layout checks of ppd_lane
+.. table:: Table 10. Targets of the layout checks of ppd_lane
 
    =====================  ================================  ==========================================
    Check                  ppd                               ppd_lane
@@ -620,10 +666,12 @@ slack at the slow corner (-0.36 ns or better).
 
 Of the checks of ``ppd_lane``, the loop deadline, the three unit benches
 of Table 9, the netlist check of ``ppd``, the bench (with the miss of
-section 7.2, since fixed) and the model comparison have run. Coverage
-and mutants, the jitter measure of ``ppd_lane``, the floorplan, scan and
-early sign-off checks and the placement trial have not finished yet. The
-bench takes 103 s, over its time budget, and no run reaches a slip from
-the ports. The flow of ``ppd_lane`` beyond global route (routing, timing
+section 7.2, since fixed), a first coverage and mutation check on a
+work tree (section 7.3), the model comparison and the jitter measure
+have run. The coverage and mutation checks of a clean commit, the
+floorplan, scan and early sign-off checks and the placement trial have
+not finished yet. The bench takes over 100 s against its budget of 40
+s, no run reaches a slip or a rate estimate from the ports, and the
+mutant bar of 26 of 30 was missed in the first check. The flow of ``ppd_lane`` beyond global route (routing, timing
 with parasitics, IR drop, DRC and LVS) follows once the trial has chosen
 the outline.
