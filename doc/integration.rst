@@ -426,7 +426,11 @@ UIpp in the 10 Hz to 400 kHz band, 6 Hz as the design target, and every
 test sequence through the model and the measured transfer within its
 limit with 10% margin. The jitter figures of ``ppd_lane`` are measured
 on its model's emitted byte stream through a first-order 8 Hz low-pass,
-the widest smoothing that they assume, and rest on this requirement. At
+the widest smoothing that they assume, and rest on this requirement.
+Every sequence and sweep family meets its limit there, with the figures
+of the specification's Table 9 (``make jitter-lane`` at commit 34ef34f;
+noia-PPD ppd_lane: Lane-Cut Window Derivative, section 9), and the RTL
+emits the model's stream on the burst and rate sequences. At
 the block's output alone the periodic sequences with a change and the
 87-3 pattern exceed their limits, so the smoothing is required. Each
 leak of ``ppd_lane`` is still a one-bit step of 0.893 DS3 UI, but the
