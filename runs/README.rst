@@ -46,6 +46,20 @@ layout, and DRC is the kit's deck on the GDS.
    r13    a018af2     sign-off    +0.209            0.000      +0.066      0          0         1,404,204   SIGNOFF PASS, release 1.1
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
+Table 2 lists the runs of the level ``ppd_lane``, with the same columns.
+Its trials stop at global route, so WNS is taken at placement with ideal
+clocks and overflow at the first global route.
+
+.. table:: Table 2. Runs of ppd_lane
+
+   =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
+   Run    RTL         Stage       WNS (ns)          TNS (ns)   Hold (ns)   Overflow   DRC       Area (um2)  Result
+   =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
+   r14    3ded0ea     global      -2.484            -280.0     -0.646      0          not run   1,479,017   outline of ppd routes; read
+                      route                                                                                 address broadcast and spread
+                                                                                                            planner too deep
+   =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
+
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
 of run r13. Each later sign-off run compares its figures with it (the
 check ``record``, within 2%).
