@@ -1227,8 +1227,8 @@ in a die of 2456.64 x 1538.46 um, where the same measure gives 71.1%
 placed density outside the stacks. The outline joins the locked limits
 of ``ppd_lane`` at its RTL freeze.
 
-The first trial placed the RTL of commit 3ded0ea in the outline of
-``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
+The first trial (run r14) placed the RTL of commit 3ded0ea in the
+outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
 the end-of-life derate and the uncertainty, with ideal clocks and
 placement parasitics. Table 11.3 gives its placed density by region
 (rows outside macros and keep-outs, at placement, before the clock tree
@@ -1257,7 +1257,11 @@ the foot of each stack), and the spread planner's phase and period stage
 behind CONFIG.force_ais (-2.17 ns). Clock tree, setup repair and hold
 repair at both corners leave setup at -3.588 ns (TNS -106.4 ns) with
 hold at +0.052 ns and no slew miss, where ``ppd`` read +0.042 ns at the
-same stage, so repair cannot close paths this deep.
+same stage, so repair cannot close paths this deep. At route
+parasitics, before the global route's repair, setup reads -4.433 ns
+(TNS -364.4 ns), against -0.471 ns for ``ppd`` (run r13) at the same
+point, and the planner's stage from ``phase_2`` to ``phase_3`` binds
+alone.
 
 The first global route of the trial, before its repairs, ends with no
 overflow after 5 of its 50 extra iterations, on 6,886,152 um of wire.
@@ -1278,9 +1282,12 @@ Table 11.4 gives its use of the routing layers beside that of ``ppd``
    ==========  ============  ============
 
 The outline of ``ppd`` therefore routes the level at this density, and
-its placed timing is what remains open. The worst paths need changes of
-the RTL before the trial is run again, so the outline is not yet
-decided.
+its placed timing is what remains open. The misses are logic too deep
+for one cycle and broadcasts across the die, which the RTL must fix:
+each lane takes its own registered copy of the tags that its address
+stage decodes, and the spread planner's stages are rebalanced with a
+local copy of CONFIG.force_ais. A second trial on that RTL decides the
+outline, and the fall-back outline is not taken on run r14.
 
 11.2 Macros and channels
 ------------------------
