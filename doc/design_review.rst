@@ -320,16 +320,16 @@ with the fixes taken and the checks that cover them.
    =====  ========  ==================================================  ==================================================  ======================================
    No.    Severity  Failing case                                        Fix                                                 Covered by
    =====  ========  ==================================================  ==================================================  ======================================
-   L1     serious   Six window macros of 136.97 um with three 100 um    The register port pins keep the west edge and       pin script's stack check on the trial
-                    channels reach y = 1,157.57 um (1,167.57 um with    their order and move north at 3.36 um, 8 tracks of  floorplan of ppd_lane; LEF read-back
-                    the keep-out), where the 83 register port pins of   Metal3, from y = 1,457.40 to 1,181.88 um. Six       of the pin order (not yet run, no
-                    ppd run from y = 994.14 to 1,407.42 um at 5.04 um,  strips need at least 1,136.94 um, so no shorter     views built)
+   L1     serious   Six window macros of 136.97 um with three 100 um    The register port pins keep the west edge and       pin script's stack check in run r14;
+                    channels reach y = 1,157.57 um (1,167.57 um with    their order and move north at 3.36 um, 8 tracks of  LEF read-back of the pin order (not
+                    the keep-out), where the 83 register port pins of   Metal3, from y = 1,457.40 to 1,181.88 um. Six       yet run, no views built)
+                    ppd run from y = 994.14 to 1,407.42 um at 5.04 um,  strips need at least 1,136.94 um, so no shorter
                     so 33 of them face the top macro and the pin        west stack was found (specification of ppd_lane
                     script's stack check stops the flow.                11.3; integration notes 11.3).
-   L2     serious   The 256 x 64 context macro (784.48 um) fits on      The 256 x 64 stands at the south end of the east    trial floorplan and placement of
-                    neither side of the south pins (x = 1,084 to 1,286  stack, pins north. The 256 x 48 stands on the       ppd_lane (macros legal); floorplan
-                    um) in the centre column.                           south edge, pins north, back to back with the west  check with the level's targets (result
-                                                                        stack, since 20 um west of the south pins it left   not yet recorded)
+   L2     serious   The 256 x 64 context macro (784.48 um) fits on      The 256 x 64 stands at the south end of the east    run r14 (macros legal at placement);
+                    neither side of the south pins (x = 1,084 to 1,286  stack, pins north. The 256 x 48 stands on the       floorplan check with the level's
+                    um) in the centre column.                           south edge, pins north, back to back with the west  targets (result not yet recorded)
+                                                                        stack, since 20 um west of the south pins it left
                                                                         a strip of rows that the power grid could not
                                                                         reach (specification of ppd_lane 11.2).
    L3     serious   The ingress counts positions modulo 48 and the      Parameters whose defaults keep the netlist of ppd:  make ppd-netlist: the netlist of ppd
@@ -344,14 +344,14 @@ with the fixes taken and the checks that cover them.
                     a decrement at +16 emits B[S] where H3 belongs, an  taken at X - 2, and the row of X + 2 is read        read-side unit bench, 1,591,440 fields
                     increment at -24 skips X - 1. The jitter model      whatever the action (specification of ppd_lane 3
                     counts leaks, not bytes.                            and 4, Table 3.2).
-   L5     minor     The estimate of 40,000 cells left out at least      Planned 45,000 logic cells. The first synthesis     synthesis of commits 683fa6c and
-                    3,840 flip-flops and 1,600 selects.                 gave 65,096 and, after the read side was reduced,   55af491 by unit (Table 10.6); run
-                                                                        the committed RTL 49,871 (specification of          record of the first trial (not yet
-                                                                        ppd_lane 10.3).                                     committed)
-   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         trial of ppd_lane in the outline of
-                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09%), and  ppd: placed density by region (64.5%
-                    growth of ppd, against 65% in ppd, while the        its floorplan check holds 57.1%. A trial in the     outside the channels), global route
-                    floorplan check holds 53 +- 0.5%.                   outline of ppd decides the outline, with 53% at     with no overflow; setup open (V7)
+   L5     minor     The estimate of 40,000 cells left out at least      Planned 45,000 logic cells. The first synthesis     synthesis of commit 683fa6c by unit
+                    3,840 flip-flops and 1,600 selects.                 gave 65,096 and, after the read side was reduced,   (specification of ppd_lane, Table
+                                                                        the committed RTL 49,871 (specification of          10.6); run r14
+                                                                        ppd_lane 10.3).
+   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         run r14 in the outline of ppd: placed
+                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09%), and  density by region (64.5% outside the
+                    growth of ppd, against 65% in ppd, while the        its floorplan check holds 57.1%. A trial in the     channels), global route with no
+                    floorplan check holds 53 +- 0.5%.                   outline of ppd decides the outline, with 53% at     overflow; setup open (V7)
                                                                         1.6:1 as the fall-back (specification of ppd_lane
                                                                         11.1).
    L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  placed timing of the loop read in the
@@ -408,10 +408,10 @@ have not run.
    V6     minor     The integration notes gave the top of the west      Corrected to y = 1,157.57 um (1,167.57 um with the  text; trial floorplan of ppd_lane
                     stack in core coordinates as the die's, about 10    keep-out).
                     um low.
-   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   trial of ppd_lane in the outline of
-                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     ppd and its rerun after the RTL fixes
-                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      (placed setup -2.484 ns on the first,
-                                                                        cannot close there. The choice is stated with its   rerun not yet run)
+   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   run r14 in the outline of ppd (placed
+                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     setup -2.484 ns) and its rerun on the
+                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      fixed RTL (not yet run)
+                                                                        cannot close there. The choice is stated with its
                                                                         figures when the trial decides, and the outline
                                                                         joins the level's limits at its RTL freeze.
    V8     minor     After a moved frame start a channel's third         Open. To be taken with V1: the text gives three     planned: the case of V1
