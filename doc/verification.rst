@@ -654,12 +654,18 @@ gives those that differ from ``ppd``.
    =====================  ================================  ==========================================
 
 Keep-outs, macro orientation, routing layers and the scan shift
-simulation are held to the same rules as in ``ppd``. CI runs ``signoff
-run signoff/ppd_lane.toml --early`` on the placed database of
-``ppd_lane``, beside that of ``ppd``. The placement trial of the
-specification of ``ppd_lane`` (section 11.1) is judged by the global
-route's overflow (0), the placed density by region and the placed setup
-slack at the slow corner (-0.36 ns or better).
+simulation are held to the same rules as in ``ppd``. Since commit
+b4a95f1 CI runs both levels side by side, each with its bench, its
+model comparison, its flow through placement and stitching with the
+floorplan, scan and utilization checks and their bad inputs, and
+``signoff run --early`` on its placed database, and runs the netlist
+check of ``ppd`` and its case after the flow of ``ppd``. A step that
+leaves no verdict counts as failed. No CI run of that commit is recorded
+yet. The placement trial of the specification of ``ppd_lane`` (section
+11.1) is judged by the global route's overflow (0), the placed density
+by region and the placed setup slack at the slow corner (-0.36 ns or
+better). Its first run, r14, routed without overflow and placed at
+-2.484 ns (noia-PPD Runs, run r14).
 
 7.9 Not run yet
 ---------------
