@@ -165,7 +165,8 @@ register to the read capture stage with its channel's next word (section
 A row that moves by more than one, when an action-3 result sets the
 backlog, at a core reset or at a moved frame start, leaves the pair
 register on a wrong row until the channel's row next moves by one. In
-each case the channel emits all ones until then (section 4.4).
+the first two cases the channel emits all ones until then (section
+4.4).
 
 3. Emission
 ===========
@@ -370,9 +371,8 @@ The take happens at the edge that loads the channel's emission at X - 2
 into the read capture stage (section 10.2). At that edge the capture
 register clears the result flag and loads the missed flag with the
 inverse of the result flag, as in ``ppd`` (``ppd`` specification 5), and
-the read side registers the result, the result flag and H3. The first
-take of a channel after a moved frame start sets the missed flag
-whatever the result flag (section 4.4). Table 4.3 gives the outcome.
+the read side registers the result, the result flag and H3. Table 4.3
+gives the outcome.
 
 .. table:: Table 4.3. Outcome of the take at X - 2
 
@@ -385,8 +385,6 @@ whatever the result flag (section 4.4). Table 4.3 gives the outcome.
    Flag set, action 3   All ones                                       Bits 6:0 of the
                                                                        result
    Flag clear           All ones; missed flag set; LOOP_OVERRUN        0
-   First take after a   All ones; missed flag set; LOOP_OVERRUN only   0
-   moved frame start    if the flag is clear
    ===================  =============================================  ===================
 
 An all-ones emission is the field 0x1FE with 8 bits (count code 2) and
@@ -469,10 +467,9 @@ specification 8.4). The loop then plans the next span from a centred
 plan state. Rows and pair registers go on through the all-ones span
 with the backlog set, so they hold the right rows when the next result
 is taken. A channel that leaves the all-ones span emits its data from
-X - 2 at the backlog set. A channel in AIS, LOP, AISC or LOPC, a slave
-in CONC whose master is not in NORM and every channel under
-CONFIG.force_ais get action 3 with backlog 0 in every frame (section
-5.2).
+X - 2 at the backlog set. A channel in AIS, a slave without a master
+in NORM and every channel under CONFIG.force_ais get action 3 with
+backlog 0 in every frame.
 
 A channel that joins a concatenated group in mid-leak gets action 3
 with its master's backlog at the next X. It emits that span as all ones
@@ -485,27 +482,21 @@ rows of a channel follow its positions from its first emission, so the
 pair registers hold the right rows at the first take. A channel's
 fields are fixed from its first take.
 
-A moved frame start (FRAME_MOVED) changes every channel's read position
-by a jump (``ppd`` specification 3.2). The jump can drop or repeat a
-channel's take, leak slots and backlog step after S + 3, leave its pair
-register on a wrong row, shift the capture of H1, H2 and H3 against the
-spans, and read a channel again fewer than five accepted words after its
-previous read, before that read's state is written back. The read side
-therefore resynchronizes every channel with the loop. From the word that
-carries the moved frame start on, every channel emits all ones, and its
-next take counts as missed whatever the result flag: the capture sets
-the channel's missed flag, the backlog is set to 0, and the channel
-emits all ones to the next frame's X - 3. The loop plans the next span
-from the reset plan state, as for any missed result, so the read side
-and the plan both start it at backlog 0, and the channel's fields are
-fixed again from that take on. LOOP_OVERRUN is raised only when the
-result flag was clear. The J1 of the span whose result was
-dropped is not known to the read side, so the bytes of that span that
-are emitted from the next take on carry no SPE-start flag. Words already
-in the read side's stages when the moved frame start arrives keep their
-emissions. A further moved frame start before the take sets the channel
-to wait again, so each channel resynchronizes at its first take after
-the last move.
+A moved frame start changes every channel's read position by a jump
+(``ppd`` specification 3.2). The row of each emission follows the new
+position, but the pair register may stay on a wrong row until the row
+next moves by one, so the first two emissions of each channel after a
+moved frame start are not fixed. The read side otherwise follows its
+rules by span offset, so a junction cut by the move may lose or repeat
+its take or its backlog step after S + 3. A move also shifts the
+capture of H1, H2 and H3 against the spans: a channel that then meets
+H1 in the capture register before offset 757, or its next result before
+its take, can make wrong leaks and J1 flags until its next take. A
+channel read again fewer than five accepted words after its previous
+read, which happens only at a moved frame start, takes its state from
+before that read, and a leak, take or backlog step of that read is
+lost. In these cases the channel's backlog can differ from the loop's
+plan state until its next all-ones span.
 
 5. Spread leak plan as built
 ============================
@@ -569,9 +560,8 @@ and the missed flag is applied in stage 1. Table 5.2 gives the stages.
            I - C; R + 512; E below 3, below 31, from 16,383; I against
            P >> 6
    1       Reset state on a missed flag; 8 \|I - C\| <= C; the mean
-           (I + C) x 32; the moved estimate; with an estimate, the timeout
-           64 I >= 5 P or I = 32,767; b + 8 and b - 8 and whether each
-           slips; R + 512 - P
+           (I + C) x 32; the moved estimate; the timeout 64 E >= 5 P or
+           E = 32,767; b + 8 and b - 8 and whether each slips; R + 512 - P
    2       R + 512 against the moved estimate; slip decision; the action's
            plan: b after S, E, P or C, s, R and whether a rate leak is due
    3       Rate leak (n below 32), centring, range; b after S +- 8
@@ -598,11 +588,8 @@ The planner computes, per span:
    within one eighth set P to their mean and R to 0, another interval
    without an estimate becomes C, and with an estimate P moves by
    1/64 of the way toward I.
-4. Without a justification E = I. A channel with an estimate loses it
-   (P = C = 0) at the timeout, when 64 I reaches 5 P or I reaches
-   32,767. Without an estimate nothing times out: C stays until the next
-   justification, whose interval agrees with it, replaces it or, above
-   16,383 frames, clears it.
+4. Without a justification E = I, and the estimate ends (P = C = 0) at
+   the timeout.
 5. With an estimate R grows by 512 (8 frames), and when it reaches P it
    loses P and, while n is below 32, n increments and one leak is made
    in direction s.
@@ -615,10 +602,9 @@ The planner computes, per span:
    the difference from b after S, at most 8. A count above 0 lowers the
    backlog (7-bit leaks, direction 0 in the result).
 
-A channel gets an AIS result (action 3 with backlog 0) in state AIS,
-LOP, AISC or LOPC, as a slave in CONC whose master is not in NORM, and
-under CONFIG.force_ais. Its plan state returns to the reset state of
-Table 5.1, s included, and its span has no leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
+An AIS result (state AIS or LOP, CONFIG.force_ais, a slave without a
+master in NORM, AISC, LOPC) writes the reset state of Table 5.1 and no
+leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
 justification (the channel's own in NORM, its master's for a slave in
 CONC with a master in NORM), also under CONFIG.force_ais, when the
 channel's E before the span is below 3. An AIS result, a missed result
@@ -638,11 +624,11 @@ holds its master's backlog slips exactly when its master does.
 
 A slave joins when its backlog at X differs from its master's, taking
 0 for either of them whose missed flag is set, so a slave that missed
-its result while its master also missed, or holds 0, does not join. A
-joining slave writes the master's plan state and gets action 3 with the
-master's backlog at the next X (section 4.1), so its read side emits
-the span as all ones and then holds the master's backlog. A slave that
-already holds it follows without an all-ones span.
+its result while its master also missed, or holds 0, does not join. A joining slave writes the
+master's plan state and gets action 3 with the master's backlog at the
+next X (section 4.1), so its read side emits the span as all ones and
+then holds the master's backlog. A slave that already holds it follows
+without an all-ones span.
 
 6. Context loop
 ===============
@@ -816,89 +802,6 @@ and at its default it keeps the netlist of ``ppd``.
 9. Pointer jitter
 =================
 
-The pointer jitter of ``ppd_lane`` is measured on the stream that each
-channel emits, with the sequences, limits, measuring band and demapper
-smoothing of the ``ppd`` specification, section 7.5 (Table 8). A
-channel runs through the model's pointer interpreter, the spread plan
-as built (section 5) and the read side of sections 3 and 4, and every
-emission is placed at its column time. The phase of an emission is the
-position of its first bit in the data stream that the line sent (S
-removed in an increment frame, H3 added in a decrement frame) less the
-position of an ideal clock at the long-term rate of the sequence. A
-field that starts elsewhere than where the previous field ended, or
-that takes a byte that the line did not send as data, counts as a
-stream fault and fails the sequence, and so does a slip. The phase is
-therefore not the sum of the leaks alone, and a junction that skipped
-or repeated a byte would show as a step of 8 bits.
-
-The channel run evaluates the emissions from X - 3 to S + 3 of every
-frame with a justification or an all-ones change, every leak slot and
-the emission after it, and counts every other emission as a plain
-8-bit field. Before the table, five sequences of 600 to 3,000 frames
-are run once in this way and once with every emission evaluated, and
-give the same phase steps. The block model gives the same field
-lengths as the channel run on 135,558 emissions (16 leaks) of eight
-STS-1s.
-
-``make jitter-lane`` (``model/lane_jitter.py``, table and sweep) at
-commit 34ef34f gave Table 9.1. The sweep families are those of the
-``ppd`` specification, section 7.5, 984 runs in all, judged on their
-worst run through the smoothing. Block figures are taken without the
-smoothing.
-
-.. table:: Table 9.1. Pointer jitter of ppd_lane
-
-   ==============================  ==============  ==============  =======  ========  ======
-   Sequence                        Block, DS3      Smoothed, DS3   Limit,   Backlog,  Result
-                                   UIpp, inc /     UIpp, inc /     UIpp     bits
-                                   dec             dec
-   ==============================  ==============  ==============  =======  ========  ======
-   Single                          0.969 / 0.969   0.293 / 0.293   0.3      8         pass
-   Double                          0.969 / 0.969   0.293 / 0.293   1.3      16        pass
-   Burst                           0.969 / 0.969   0.293 / 0.293   1.3      24        pass
-   Periodic                        0.969 / 0.969   0.024 / 0.024   1.0      24        pass
-   Periodic, one added             1.816 / 1.816   0.358 / 0.358   1.3      24        pass
-   Periodic, one cancelled         1.901 / 1.901   0.364 / 0.364   1.3      24        pass
-   87-3                            2.012 / 2.012   0.507 / 0.507   1.0      24        pass
-   87-3, one added                 2.640 / 2.640   0.755 / 0.755   1.3      24        pass
-   87-3, one cancelled             2.020 / 2.020   0.511 / 0.511   1.3      24        pass
-   Sweep: periodic, 30 runs        not run         0.340 (T =      1.0                pass
-                                                   100)
-   Sweep: cancelled, 256 runs      not run         0.366 (k =      1.3                pass
-                                                   119)
-   Sweep: added, 256 runs          not run         0.366 (k =      1.3                pass
-                                                   139)
-   Sweep: 87-3, 10 runs            not run         0.587 (T =      1.0                pass
-                                                   8,000)
-   Sweep: 87-3 added, 10 runs      not run         0.755 (T =      1.3                pass
-                                                   272)
-   Sweep: 87-3 cancelled, 10 runs  not run         0.587 (T =      1.3                pass
-                                                   8,000)
-   Sweep: pairs, 28 runs           not run         0.293 (S = 4)   1.3                pass
-   Sweep: single, 128 runs         not run         0.293           0.3                pass
-   Sweep: double, burst, 256 runs  not run         0.293           1.3                pass
-   ==============================  ==============  ==============  =======  ========  ======
-
-Every sequence and every family meets its limit through the 8 Hz
-smoothing, in both directions, with no slip and no stream fault. The
-figures equal those of the spread plan in the ``ppd`` specification
-(Table 9), which places each leak at its slot: the read side of
-``ppd_lane`` emits every leak where the plan puts it and adds no phase
-step at the junction. At the block's output the periodic sequences
-with a change and the 87-3 pattern exceed their limits, so the
-demapper smoothing of the interface (noia-PPD Interface, section 3.3)
-is required.
-
-The RTL was compared with the model on two jitter sequences,
-``lane_jitter_bursts`` (the burst of Table 8 on every STS-1) and
-``lane_rate`` (justifications 32 frames apart, an estimate and four
-rate leaks a channel). ``make jitter-rtl-lane`` in a clone of commit
-143f359 found every emission of all 192 STS-1s equal in both, with the
-same filtered phase. The burst sequence leaks nothing within its 18
-frames, so the leaks that the RTL has shown are those of ``lane_rate``
-and of the range step in the comparison cases. The slip of the plan cannot be
-reached from the ports (section 4.4) and was run in the model only.
-
 10. Implementation
 ==================
 
@@ -916,11 +819,9 @@ with the parameter given where ``ppd_lane`` sets one.
    ======================  ===================================================================
    ppd_ingress             ``ppd``, POSITIONS = 32: input register, frame tracker, positions
                            modulo 32, tag register with a copy for each lane of the
-                           moved frame start flag, channel (binary and one-hot),
-                           junction tags and read position
+                           channel (binary and one-hot), junction tags and read position
    ppd_capture             ``ppd``, RESULT_BITS = 17: H1, H2, H3 and the loop results of
-                           every channel, result and missed flags, a take that counts as
-                           missed
+                           every channel, result and missed flags
    ppd_lane_window         The twelve lane macros and their read capture
    ppd_lane_window_ram     Wrapper of one two-port 256 x 16 macro
    ppd_lane_loop           Context loop with the spread plan: order, schedule,
@@ -958,8 +859,8 @@ lane has its own copy of the word strobe for its stages.
    =====  ==================  ===============================================================
    I0     Input               ing_data, ing_valid, ing_frame, every cycle
    T1     Tag                 Write data, row and byte, capture enables, span offset; per
-                              lane: moved frame start, channel (binary and one-hot),
-                              junction tags, read position
+                              lane: channel (binary and one-hot), junction tags, read
+                              position
    A2     Address             Per lane: read row ``{c, R}`` and read enable, the channel's
                               state, junction tags; shared: leak slots, J1 anchor
    M      Window macros       Port A write of the word in A2, port B read of the word in M;
@@ -1063,14 +964,6 @@ A channel's state is written at the edge that loads the stage after R4
 with its word, and the address stage selects it for the channel's next
 word 16 words later. A channel read again fewer than five words after
 its previous read takes its state from before that read (section 4.4).
-
-Each lane holds a resynchronization bit for each of its channels. The
-word that carries a moved frame start (a tag of the lane's own copy in
-T1) sets all sixteen as it enters A2, and the channel's next take clears
-its bit. The bit travels down the stages with each word read while it
-is set, makes that word's emission all ones, and at the take drives the
-lane's second take line to the capture, which then loads the missed
-flag with 1.
 
 10.3 Size by unit
 -----------------
@@ -1246,8 +1139,8 @@ in a die of 2456.64 x 1538.46 um, where the same measure gives 71.1%
 placed density outside the stacks. The outline joins the locked limits
 of ``ppd_lane`` at its RTL freeze.
 
-The first trial (run r14) placed the RTL of commit 3ded0ea in the
-outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
+The first trial placed the RTL of commit 3ded0ea in the outline of
+``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
 the end-of-life derate and the uncertainty, with ideal clocks and
 placement parasitics. Table 11.3 gives its placed density by region
 (rows outside macros and keep-outs, at placement, before the clock tree
@@ -1276,11 +1169,7 @@ the foot of each stack), and the spread planner's phase and period stage
 behind CONFIG.force_ais (-2.17 ns). Clock tree, setup repair and hold
 repair at both corners leave setup at -3.588 ns (TNS -106.4 ns) with
 hold at +0.052 ns and no slew miss, where ``ppd`` read +0.042 ns at the
-same stage, so repair cannot close paths this deep. At route
-parasitics, before the global route's repair, setup reads -4.433 ns
-(TNS -364.4 ns), against -0.471 ns for ``ppd`` (run r13) at the same
-point, and the planner's stage from ``phase_2`` to ``phase_3`` binds
-alone.
+same stage, so repair cannot close paths this deep.
 
 The first global route of the trial, before its repairs, ends with no
 overflow after 5 of its 50 extra iterations, on 6,886,152 um of wire.
@@ -1301,12 +1190,9 @@ Table 11.4 gives its use of the routing layers beside that of ``ppd``
    ==========  ============  ============
 
 The outline of ``ppd`` therefore routes the level at this density, and
-its placed timing is what remains open. The misses are logic too deep
-for one cycle and broadcasts across the die, which the RTL must fix:
-each lane takes its own registered copy of the tags that its address
-stage decodes, and the spread planner's stages are rebalanced with a
-local copy of CONFIG.force_ais. A second trial on that RTL decides the
-outline, and the fall-back outline is not taken on run r14.
+its placed timing is what remains open. The worst paths need changes of
+the RTL before the trial is run again, so the outline is not yet
+decided.
 
 11.2 Macros and channels
 ------------------------
