@@ -560,8 +560,9 @@ and the missed flag is applied in stage 1. Table 5.2 gives the stages.
            I - C; R + 512; E below 3, below 31, from 16,383; I against
            P >> 6
    1       Reset state on a missed flag; 8 \|I - C\| <= C; the mean
-           (I + C) x 32; the moved estimate; the timeout 64 E >= 5 P or
-           E = 32,767; b + 8 and b - 8 and whether each slips; R + 512 - P
+           (I + C) x 32; the moved estimate; with an estimate, the timeout
+           64 I >= 5 P or I = 32,767; b + 8 and b - 8 and whether each
+           slips; R + 512 - P
    2       R + 512 against the moved estimate; slip decision; the action's
            plan: b after S, E, P or C, s, R and whether a rate leak is due
    3       Rate leak (n below 32), centring, range; b after S +- 8
@@ -588,8 +589,11 @@ The planner computes, per span:
    within one eighth set P to their mean and R to 0, another interval
    without an estimate becomes C, and with an estimate P moves by
    1/64 of the way toward I.
-4. Without a justification E = I, and the estimate ends (P = C = 0) at
-   the timeout.
+4. Without a justification E = I. A channel with an estimate loses it
+   (P = C = 0) at the timeout, when 64 I reaches 5 P or I reaches
+   32,767. Without an estimate nothing times out: C stays until the next
+   justification, whose interval agrees with it, replaces it or, above
+   16,383 frames, clears it.
 5. With an estimate R grows by 512 (8 frames), and when it reaches P it
    loses P and, while n is below 32, n increments and one leak is made
    in direction s.
@@ -602,9 +606,10 @@ The planner computes, per span:
    the difference from b after S, at most 8. A count above 0 lowers the
    backlog (7-bit leaks, direction 0 in the result).
 
-An AIS result (state AIS or LOP, CONFIG.force_ais, a slave without a
-master in NORM, AISC, LOPC) writes the reset state of Table 5.1 and no
-leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
+A channel gets an AIS result (action 3 with backlog 0) in state AIS,
+LOP, AISC or LOPC, as a slave in CONC whose master is not in NORM, and
+under CONFIG.force_ais. Its plan state returns to the reset state of
+Table 5.1, s included, and its span has no leaks. The burst count of ``ppd`` specification 6.5 counts the frame's
 justification (the channel's own in NORM, its master's for a slave in
 CONC with a master in NORM), also under CONFIG.force_ais, when the
 channel's E before the span is below 3. An AIS result, a missed result
@@ -624,11 +629,11 @@ holds its master's backlog slips exactly when its master does.
 
 A slave joins when its backlog at X differs from its master's, taking
 0 for either of them whose missed flag is set, so a slave that missed
-its result while its master also missed, or holds 0, does not join. A joining slave writes the
-master's plan state and gets action 3 with the master's backlog at the
-next X (section 4.1), so its read side emits the span as all ones and
-then holds the master's backlog. A slave that already holds it follows
-without an all-ones span.
+its result while its master also missed, or holds 0, does not join. A
+joining slave writes the master's plan state and gets action 3 with the
+master's backlog at the next X (section 4.1), so its read side emits
+the span as all ones and then holds the master's backlog. A slave that
+already holds it follows without an all-ones span.
 
 6. Context loop
 ===============
@@ -801,6 +806,89 @@ and at its default it keeps the netlist of ``ppd``.
 
 9. Pointer jitter
 =================
+
+The pointer jitter of ``ppd_lane`` is measured on the stream that each
+channel emits, with the sequences, limits, measuring band and demapper
+smoothing of the ``ppd`` specification, section 7.5 (Table 8). A
+channel runs through the model's pointer interpreter, the spread plan
+as built (section 5) and the read side of sections 3 and 4, and every
+emission is placed at its column time. The phase of an emission is the
+position of its first bit in the data stream that the line sent (S
+removed in an increment frame, H3 added in a decrement frame) less the
+position of an ideal clock at the long-term rate of the sequence. A
+field that starts elsewhere than where the previous field ended, or
+that takes a byte that the line did not send as data, counts as a
+stream fault and fails the sequence, and so does a slip. The phase is
+therefore not the sum of the leaks alone, and a junction that skipped
+or repeated a byte would show as a step of 8 bits.
+
+The channel run evaluates the emissions from X - 3 to S + 3 of every
+frame with a justification or an all-ones change, every leak slot and
+the emission after it, and counts every other emission as a plain
+8-bit field. Before the table, five sequences of 600 to 3,000 frames
+are run once in this way and once with every emission evaluated, and
+give the same phase steps. The block model gives the same field
+lengths as the channel run on 135,558 emissions (16 leaks) of eight
+STS-1s.
+
+``make jitter-lane`` (``model/lane_jitter.py``, table and sweep) at
+commit 34ef34f gave Table 9.1. The sweep families are those of the
+``ppd`` specification, section 7.5, 984 runs in all, judged on their
+worst run through the smoothing. Block figures are taken without the
+smoothing.
+
+.. table:: Table 9.1. Pointer jitter of ppd_lane
+
+   ==============================  ==============  ==============  =======  ========  ======
+   Sequence                        Block, DS3      Smoothed, DS3   Limit,   Backlog,  Result
+                                   UIpp, inc /     UIpp, inc /     UIpp     bits
+                                   dec             dec
+   ==============================  ==============  ==============  =======  ========  ======
+   Single                          0.969 / 0.969   0.293 / 0.293   0.3      8         pass
+   Double                          0.969 / 0.969   0.293 / 0.293   1.3      16        pass
+   Burst                           0.969 / 0.969   0.293 / 0.293   1.3      24        pass
+   Periodic                        0.969 / 0.969   0.024 / 0.024   1.0      24        pass
+   Periodic, one added             1.816 / 1.816   0.358 / 0.358   1.3      24        pass
+   Periodic, one cancelled         1.901 / 1.901   0.364 / 0.364   1.3      24        pass
+   87-3                            2.012 / 2.012   0.507 / 0.507   1.0      24        pass
+   87-3, one added                 2.640 / 2.640   0.755 / 0.755   1.3      24        pass
+   87-3, one cancelled             2.020 / 2.020   0.511 / 0.511   1.3      24        pass
+   Sweep: periodic, 30 runs        not run         0.340 (T =      1.0                pass
+                                                   100)
+   Sweep: cancelled, 256 runs      not run         0.366 (k =      1.3                pass
+                                                   119)
+   Sweep: added, 256 runs          not run         0.366 (k =      1.3                pass
+                                                   139)
+   Sweep: 87-3, 10 runs            not run         0.587 (T =      1.0                pass
+                                                   8,000)
+   Sweep: 87-3 added, 10 runs      not run         0.755 (T =      1.3                pass
+                                                   272)
+   Sweep: 87-3 cancelled, 10 runs  not run         0.587 (T =      1.3                pass
+                                                   8,000)
+   Sweep: pairs, 28 runs           not run         0.293 (S = 4)   1.3                pass
+   Sweep: single, 128 runs         not run         0.293           0.3                pass
+   Sweep: double, burst, 256 runs  not run         0.293           1.3                pass
+   ==============================  ==============  ==============  =======  ========  ======
+
+Every sequence and every family meets its limit through the 8 Hz
+smoothing, in both directions, with no slip and no stream fault. The
+figures equal those of the spread plan in the ``ppd`` specification
+(Table 9), which places each leak at its slot: the read side of
+``ppd_lane`` emits every leak where the plan puts it and adds no phase
+step at the junction. At the block's output the periodic sequences
+with a change and the 87-3 pattern exceed their limits, so the
+demapper smoothing of the interface (noia-PPD Interface, section 3.3)
+is required.
+
+The RTL was compared with the model on two jitter sequences,
+``lane_jitter_bursts`` (the burst of Table 8 on every STS-1) and
+``lane_rate`` (justifications 32 frames apart, an estimate and four
+rate leaks a channel). ``make jitter-rtl-lane`` in a clone of commit
+143f359 found every emission of all 192 STS-1s equal in both, with the
+same filtered phase. The burst sequence leaks nothing within its 18
+frames, so the leaks that the RTL has shown are those of ``lane_rate``
+and of the range step in the comparison cases. The slip of the plan cannot be
+reached from the ports (section 4.4) and was run in the model only.
 
 10. Implementation
 ==================
@@ -1139,8 +1227,8 @@ in a die of 2456.64 x 1538.46 um, where the same measure gives 71.1%
 placed density outside the stacks. The outline joins the locked limits
 of ``ppd_lane`` at its RTL freeze.
 
-The first trial placed the RTL of commit 3ded0ea in the outline of
-``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
+The first trial (run r14) placed the RTL of commit 3ded0ea in the
+outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
 the end-of-life derate and the uncertainty, with ideal clocks and
 placement parasitics. Table 11.3 gives its placed density by region
 (rows outside macros and keep-outs, at placement, before the clock tree
@@ -1169,7 +1257,11 @@ the foot of each stack), and the spread planner's phase and period stage
 behind CONFIG.force_ais (-2.17 ns). Clock tree, setup repair and hold
 repair at both corners leave setup at -3.588 ns (TNS -106.4 ns) with
 hold at +0.052 ns and no slew miss, where ``ppd`` read +0.042 ns at the
-same stage, so repair cannot close paths this deep.
+same stage, so repair cannot close paths this deep. At route
+parasitics, before the global route's repair, setup reads -4.433 ns
+(TNS -364.4 ns), against -0.471 ns for ``ppd`` (run r13) at the same
+point, and the planner's stage from ``phase_2`` to ``phase_3`` binds
+alone.
 
 The first global route of the trial, before its repairs, ends with no
 overflow after 5 of its 50 extra iterations, on 6,886,152 um of wire.
@@ -1190,9 +1282,12 @@ Table 11.4 gives its use of the routing layers beside that of ``ppd``
    ==========  ============  ============
 
 The outline of ``ppd`` therefore routes the level at this density, and
-its placed timing is what remains open. The worst paths need changes of
-the RTL before the trial is run again, so the outline is not yet
-decided.
+its placed timing is what remains open. The misses are logic too deep
+for one cycle and broadcasts across the die, which the RTL must fix:
+each lane takes its own registered copy of the tags that its address
+stage decodes, and the spread planner's stages are rebalanced with a
+local copy of CONFIG.force_ais. A second trial on that RTL decides the
+outline, and the fall-back outline is not taken on run r14.
 
 11.2 Macros and channels
 ------------------------
