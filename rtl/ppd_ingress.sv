@@ -4,8 +4,9 @@
 // ============================================================================
 
 module ppd_ingress #(
-  parameter  int STROBES   = 1,
-  parameter  int POSITIONS = 48,
+  parameter  int STROBES     = 1,
+  parameter  int POSITIONS   = 48,
+  parameter  int LANE_STROBE = 0,
   localparam int READ_BITS = (POSITIONS == 32) ? 372 : 24
 ) (
   input  logic        clk,
@@ -430,7 +431,8 @@ module ppd_ingress #(
 
     // Each lane loads its own copy of the channel (binary and one-hot), the
     // junction tags and P, so that its row select needs no net across the
-    // die; keep stops synthesis merging the equal copies.
+    // die; keep stops synthesis merging the equal copies. Each copy loads
+    // on the lane's own strobe copy (LANE_STROBE + lane of advance_copy).
     for (genvar lane = 0; lane < 12; lane++) begin : g_lane
       logic [15:0] select_q;
       logic [5:0]  tags_q;
@@ -442,7 +444,7 @@ module ppd_ingress #(
           select_q   <= 16'd1;
           tags_q     <= junction_tags(10'd0);
           position_q <= 9'd0;
-        end else if (window_advance) begin
+        end else if (strobe[OWN + LANE_STROBE + lane]) begin
           select_q   <= 16'd1 << local_channel;
           tags_q     <= input_frame ? junction_tags(OFFSET_AT_START) : span_tags;
           position_q <= {local_channel, write_position - distance};

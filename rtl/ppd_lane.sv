@@ -96,8 +96,9 @@ module ppd_lane (
   // The slot tags and read-side tags of ppd are not used with the lane window.
   /* verilator lint_off PINCONNECTEMPTY */
   ppd_ingress #(
-    .STROBES   (STROBES),
-    .POSITIONS (32)
+    .STROBES     (STROBES),
+    .POSITIONS   (32),
+    .LANE_STROBE (STROBE_LANE)
   ) u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),

@@ -204,24 +204,24 @@ module ppd_lane_reader (
     .gated_clk (address_clk)
   );
 
+  // Only the emission bits of the stages are reset. Every other stage
+  // register is loaded with its word before anything uses it, and leaving
+  // its reset out keeps the core reset net to the lanes smaller.
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_enable  <= 1'b0;
-      read_address <= 8'd0;
-      a2_state     <= '0;
-      a2_origin    <= 2'd0;
-      a2_junction  <= 1'b0;
-      a2_step      <= 4'sd0;
-      a2_before    <= 1'b0;
+      read_enable <= 1'b0;
     end else begin
-      read_enable  <= emission;
-      read_address <= {channel, address_row};
-      a2_state     <= address_state;
-      a2_origin    <= address_origin;
-      a2_junction  <= junction;
-      a2_step      <= junction_step;
-      a2_before    <= before_junction;
+      read_enable <= emission;
     end
+  end
+
+  always_ff @(posedge address_clk) begin
+    read_address <= {channel, address_row};
+    a2_state     <= address_state;
+    a2_origin    <= address_origin;
+    a2_junction  <= junction;
+    a2_step      <= junction_step;
+    a2_before    <= before_junction;
   end
 
   // --------------------------------------------------------------------------
@@ -244,34 +244,25 @@ module ppd_lane_reader (
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_emission <= 1'b0;
-      m_channel  <= 4'd0;
-      m_row      <= 4'd0;
-      m_state    <= '0;
-      m_origin   <= 2'd0;
-      m_junction <= 1'b0;
-      m_step     <= 4'sd0;
-      m_before   <= 1'b0;
-      m_anchor   <= 11'd0;
     end else begin
       m_emission <= read_enable;
-      m_channel  <= read_address[7:4];
-      m_row      <= read_address[3:0];
-      m_state    <= a2_state;
-      m_origin   <= a2_origin;
-      m_junction <= a2_junction;
-      m_step     <= a2_step;
-      m_before   <= a2_before;
-      m_anchor   <= address_anchor;
     end
   end
 
+  always_ff @(posedge address_clk) begin
+    m_channel  <= read_address[7:4];
+    m_row      <= read_address[3:0];
+    m_state    <= a2_state;
+    m_origin   <= a2_origin;
+    m_junction <= a2_junction;
+    m_step     <= a2_step;
+    m_before   <= a2_before;
+    m_anchor   <= address_anchor;
+  end
+
   (* keep *)
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_channel <= 4'd0;
-    end else begin
-      capture_channel <= read_address[7:4];
-    end
+  always_ff @(posedge address_clk) begin
+    capture_channel <= read_address[7:4];
   end
 
   // The result is taken, and its flag cleared, at the edge that loads the
@@ -337,27 +328,21 @@ module ppd_lane_reader (
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       r3_emission <= 1'b0;
-      r3_channel  <= 4'd0;
-      r3_row      <= 4'd0;
-      r3_state    <= '0;
-      r3_origin   <= 2'd0;
-      r3_junction <= 1'b0;
-      r3_step     <= 4'sd0;
-      r3_before   <= 1'b0;
-      r3_result   <= 17'd0;
-      r3_flag     <= 1'b0;
     end else begin
       r3_emission <= m_emission;
-      r3_channel  <= m_channel;
-      r3_row      <= m_row;
-      r3_state    <= m_state;
-      r3_origin   <= m_origin;
-      r3_junction <= m_junction;
-      r3_step     <= m_step;
-      r3_before   <= m_before;
-      r3_result   <= fetch_result;
-      r3_flag     <= fetch_flag;
     end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    r3_channel  <= m_channel;
+    r3_row      <= m_row;
+    r3_state    <= m_state;
+    r3_origin   <= m_origin;
+    r3_junction <= m_junction;
+    r3_step     <= m_step;
+    r3_before   <= m_before;
+    r3_result   <= fetch_result;
+    r3_flag     <= fetch_flag;
   end
 
   always_ff @(posedge capture_clk) begin
@@ -365,26 +350,15 @@ module ppd_lane_reader (
   end
 
   // J1 targets and the lane's own copy of the span tags
-  always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r3_target_first  <= 11'd0;
-      r3_target_second <= 11'd0;
-      stage_to_x       <= 6'd0;
-      stage_current    <= 1'b0;
-      stage_near_x     <= 1'b0;
-      stage_snapshot   <= 1'b0;
-      stage_slots      <= 8'd0;
-      stage_position   <= 5'd0;
-    end else begin
-      r3_target_first  <= target_first;
-      r3_target_second <= target_second;
-      stage_to_x       <= macro_to_x;
-      stage_current    <= macro_current;
-      stage_near_x     <= macro_near_x;
-      stage_snapshot   <= macro_snapshot;
-      stage_slots      <= macro_slots;
-      stage_position   <= macro_position;
-    end
+  always_ff @(posedge capture_clk) begin
+    r3_target_first  <= target_first;
+    r3_target_second <= target_second;
+    stage_to_x       <= macro_to_x;
+    stage_current    <= macro_current;
+    stage_near_x     <= macro_near_x;
+    stage_snapshot   <= macro_snapshot;
+    stage_slots      <= macro_slots;
+    stage_position   <= macro_position;
   end
 
   // --------------------------------------------------------------------------
@@ -632,22 +606,19 @@ module ppd_lane_reader (
 
   always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
-      r4_emission   <= 1'b0;
-      r4_channel    <= 4'd0;
-      r4_row        <= 4'd0;
-      r4_state      <= '0;
-      r4_junction   <= 1'b0;
-      r4_step       <= 4'sd0;
-      next_position <= 5'd0;
+      r4_emission <= 1'b0;
     end else begin
-      r4_emission   <= r3_emission;
-      r4_channel    <= r3_channel;
-      r4_row        <= r3_row;
-      r4_state      <= state_next;
-      r4_junction   <= next_junction;
-      r4_step       <= next_step;
-      next_position <= stage_position + 5'd1;
+      r4_emission <= r3_emission;
     end
+  end
+
+  always_ff @(posedge update_clk) begin
+    r4_channel    <= r3_channel;
+    r4_row        <= r3_row;
+    r4_state      <= state_next;
+    r4_junction   <= next_junction;
+    r4_step       <= next_step;
+    next_position <= stage_position + 5'd1;
   end
 
   always_ff @(posedge update_clk) begin

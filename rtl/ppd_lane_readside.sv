@@ -121,49 +121,30 @@ module ppd_lane_readside (
   logic [5:0]  m_to_x;
   logic [4:0]  m_position;
 
-  // The gates stay open during reset, so that every register behind them
-  // takes its reset value at a clock edge even when the reset starts
-  // without a falling edge, as in a simulation from a random start.
   ppd_clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    (advance || !rst_n),
+    .enable    (advance),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );
 
-  always_ff @(posedge tag_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a2_slots       <= 8'd0;
-      a2_current     <= 1'b0;
-      a2_near_x      <= 1'b0;
-      a2_snapshot    <= 1'b0;
-      a2_anchor      <= 11'd0;
-      a2_to_x        <= 6'd0;
-      a2_position    <= 5'd0;
-      m_slots        <= 8'd0;
-      m_current      <= 1'b0;
-      m_near_x       <= 1'b0;
-      m_snapshot     <= 1'b0;
-      m_to_x         <= 6'd0;
-      m_position     <= 5'd0;
-    end else begin
-      // address stage; lane 0's copy of P serves the shared stages
-      a2_slots       <= slots;
-      a2_current     <= current;
-      a2_near_x      <= near_x;
-      a2_snapshot    <= snapshot;
-      a2_anchor      <= anchor;
-      a2_to_x        <= to_x;
-      a2_position    <= read_position[0];
+  always_ff @(posedge tag_clk) begin
+    // address stage; lane 0's copy of P serves the shared stages
+    a2_slots       <= slots;
+    a2_current     <= current;
+    a2_near_x      <= near_x;
+    a2_snapshot    <= snapshot;
+    a2_anchor      <= anchor;
+    a2_to_x        <= to_x;
+    a2_position    <= read_position[0];
 
-      // macro stage
-      m_slots        <= a2_slots;
-      m_current      <= a2_current;
-      m_near_x       <= a2_near_x;
-      m_snapshot     <= a2_snapshot;
-      m_to_x         <= a2_to_x;
-      m_position     <= a2_position;
-    end
+    // macro stage
+    m_slots        <= a2_slots;
+    m_current      <= a2_current;
+    m_near_x       <= a2_near_x;
+    m_snapshot     <= a2_snapshot;
+    m_to_x         <= a2_to_x;
+    m_position     <= a2_position;
   end
 
   // --------------------------------------------------------------------------
