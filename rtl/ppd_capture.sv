@@ -4,7 +4,8 @@
 // ============================================================================
 
 module ppd_capture #(
-  parameter int RESULT_BITS = 16
+  parameter  int RESULT_BITS = 16,
+  localparam int TAKE_BITS   = (RESULT_BITS > 16) ? 24 : 12
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -30,9 +31,10 @@ module ppd_capture #(
   input  logic [7:0]        loop_write_slot,
   input  logic [RESULT_BITS-1:0] loop_write_data,
 
-  // read-side fetch of one local channel in every lane
+  // read-side fetch of one local channel in every lane; with the wider
+  // result, take bits 23:12 make a lane's take count as missed
   input  logic [11:0][3:0]  fetch_channel,
-  input  logic [11:0]       take,
+  input  logic [TAKE_BITS-1:0] take,
   output logic [12*RESULT_BITS-1:0] fetch_result,
   output logic [11:0]       fetch_flag,
   output logic [95:0]       fetch_h3
@@ -179,11 +181,23 @@ module ppd_capture #(
       // ones for the span and centred the channel.
       logic missed_q;
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          missed_q <= 1'b0;
-        end else if (take_select) begin
-          missed_q <= !flag_q;
+      // With the wider result, take bit 12 + lane marks a take that counts
+      // as missed whatever the result flag, as after a moved frame start.
+      if (RESULT_BITS > 16) begin : g_forced
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            missed_q <= 1'b0;
+          end else if (take_select) begin
+            missed_q <= !flag_q || take[12 + lane];
+          end
+        end
+      end else begin : g_plain
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            missed_q <= 1'b0;
+          end else if (take_select) begin
+            missed_q <= !flag_q;
+          end
         end
       end
 

@@ -7,7 +7,7 @@ module ppd_ingress #(
   parameter  int STROBES     = 1,
   parameter  int POSITIONS   = 48,
   parameter  int LANE_STROBE = 0,
-  localparam int READ_BITS = (POSITIONS == 32) ? 372 : 24
+  localparam int READ_BITS = (POSITIONS == 32) ? 384 : 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,8 +25,8 @@ module ppd_ingress #(
   output logic [7:0]  write_address,
   output logic [95:0] write_data,
 
-  // tag register: window port B; with 32 positions, the channel one-hot,
-  // the junction tags and {c, P} for each lane
+  // tag register: window port B; with 32 positions, the moved frame start
+  // flag, the channel one-hot, the junction tags and {c, P} for each lane
   output logic        read_enable,
   output logic [READ_BITS-1:0] read_address,
   output logic [1:0]  read_rotation,
@@ -429,11 +429,13 @@ module ppd_ingress #(
       end
     end
 
-    // Each lane loads its own copy of the channel (binary and one-hot), the
-    // junction tags and P, so that its row select needs no net across the
-    // die; keep stops synthesis merging the equal copies. Each copy loads
-    // on the lane's own strobe copy (LANE_STROBE + lane of advance_copy).
+    // Each lane loads its own copy of the moved frame start flag, the
+    // channel (binary and one-hot), the junction tags and P, so that its
+    // row select needs no net across the die; keep stops synthesis merging
+    // the equal copies. Each copy loads on the lane's own strobe copy
+    // (LANE_STROBE + lane of advance_copy).
     for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+      logic        moved_q;
       logic [15:0] select_q;
       logic [5:0]  tags_q;
       logic [8:0]  position_q;
@@ -441,17 +443,19 @@ module ppd_ingress #(
       (* keep *)
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          moved_q    <= 1'b0;
           select_q   <= 16'd1;
           tags_q     <= junction_tags(10'd0);
           position_q <= 9'd0;
         end else if (strobe[OWN + LANE_STROBE + lane]) begin
+          moved_q    <= input_frame && tracking_q && !expected_start;
           select_q   <= 16'd1 << local_channel;
           tags_q     <= input_frame ? junction_tags(OFFSET_AT_START) : span_tags;
           position_q <= {local_channel, write_position - distance};
         end
       end
 
-      assign read_address[31*lane +: 31] = {select_q, tags_q, position_q};
+      assign read_address[32*lane +: 32] = {moved_q, select_q, tags_q, position_q};
     end
   end
 

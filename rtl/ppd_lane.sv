@@ -77,7 +77,7 @@ module ppd_lane (
   logic [7:0]   write_address;
   logic [95:0]  write_data;
   logic         read_enable;
-  logic [371:0] lane_position;
+  logic [383:0] lane_position;
   logic         h1_write;
   logic         h2_write;
   logic         h3_write;
@@ -148,6 +148,7 @@ module ppd_lane (
   logic [16:0]  cap_wr_data;
   logic [11:0][3:0] fetch_channel;
   logic [11:0]  take;
+  logic [11:0]  take_missed;
   logic [203:0] fetch_result;
   logic [11:0]  fetch_flag;
   logic [95:0]  fetch_h3;
@@ -171,7 +172,7 @@ module ppd_lane (
     .loop_write_slot   (cap_wr_slot),
     .loop_write_data   (cap_wr_data),
     .fetch_channel     (fetch_channel),
-    .take              (take),
+    .take              ({take_missed, take}),
     .fetch_result      (fetch_result),
     .fetch_flag        (fetch_flag),
     .fetch_h3          (fetch_h3)
@@ -180,6 +181,7 @@ module ppd_lane (
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
+  logic [11:0]       lane_moved;
   logic [11:0][15:0] lane_select;
   logic [11:0]       lane_junction;
   logic [11:0][3:0]  lane_step;
@@ -202,12 +204,13 @@ module ppd_lane (
   logic              loop_overrun;
 
   for (genvar lane = 0; lane < 12; lane++) begin : g_position
-    assign lane_select[lane]   = lane_position[31*lane + 15 +: 16];
-    assign lane_junction[lane] = lane_position[31*lane + 14];
-    assign lane_step[lane]     = lane_position[31*lane + 10 +: 4];
-    assign lane_before[lane]   = lane_position[31*lane + 9];
-    assign lane_channel[lane]  = lane_position[31*lane + 5 +: 4];
-    assign read_position[lane] = lane_position[31*lane +: 5];
+    assign lane_moved[lane]    = lane_position[32*lane + 31];
+    assign lane_select[lane]   = lane_position[32*lane + 15 +: 16];
+    assign lane_junction[lane] = lane_position[32*lane + 14];
+    assign lane_step[lane]     = lane_position[32*lane + 10 +: 4];
+    assign lane_before[lane]   = lane_position[32*lane + 9];
+    assign lane_channel[lane]  = lane_position[32*lane + 5 +: 4];
+    assign read_position[lane] = lane_position[32*lane +: 5];
   end
 
   ppd_lane_readside u_readside (
@@ -217,6 +220,7 @@ module ppd_lane (
     .advance        (advance_copy[STROBE_READSIDE]),
     .lane_advance   (advance_copy[STROBE_LANE +: 12]),
     .emission       (read_enable),
+    .lane_moved     (lane_moved),
     .lane_select    (lane_select),
     .lane_junction  (lane_junction),
     .lane_step      (lane_step),
@@ -231,6 +235,7 @@ module ppd_lane (
     .read_data      (window_data),
     .fetch_channel  (fetch_channel),
     .take           (take),
+    .take_missed    (take_missed),
     .fetch_result   (fetch_result),
     .fetch_flag     (fetch_flag),
     .fetch_h3       (fetch_h3),

@@ -11,6 +11,7 @@ module ppd_lane_reader (
 
   // tag register, the lane's own copy
   input  logic              emission,
+  input  logic              moved,
   input  logic [3:0]        channel,
   input  logic [15:0]       channel_select,
   input  logic [4:0]        read_position,
@@ -35,6 +36,7 @@ module ppd_lane_reader (
   // pointer capture fetch
   output logic [3:0]        fetch_channel,
   output logic              take,
+  output logic              take_missed,
   input  logic [16:0]       fetch_result,
   input  logic              fetch_flag,
   input  logic [7:0]        fetch_h3,
@@ -135,6 +137,9 @@ module ppd_lane_reader (
 
   channel_state_t state [16];
 
+  // channels waiting for the take after a moved frame start
+  logic [15:0]    resync;
+
   // --------------------------------------------------------------------------
   // Address stage
   // --------------------------------------------------------------------------
@@ -193,6 +198,7 @@ module ppd_lane_reader (
   logic              a2_junction;
   logic signed [3:0] a2_step;
   logic              a2_before;
+  logic              a2_resync;
 
   // The gates stay open during reset, so that every register behind them
   // takes its reset value at a clock edge even when the reset starts
@@ -222,6 +228,7 @@ module ppd_lane_reader (
     a2_junction  <= junction;
     a2_step      <= junction_step;
     a2_before    <= before_junction;
+    a2_resync    <= resync[channel] || moved;
   end
 
   // --------------------------------------------------------------------------
@@ -238,6 +245,7 @@ module ppd_lane_reader (
   logic              m_junction;
   logic signed [3:0] m_step;
   logic              m_before;
+  logic              m_resync;
   logic [10:0]       m_anchor;
   logic [3:0]        capture_channel;
 
@@ -257,6 +265,7 @@ module ppd_lane_reader (
     m_junction <= a2_junction;
     m_step     <= a2_step;
     m_before   <= a2_before;
+    m_resync   <= a2_resync;
     m_anchor   <= address_anchor;
   end
 
@@ -269,6 +278,26 @@ module ppd_lane_reader (
   // read capture stage with the emission at X - 2.
   assign fetch_channel = capture_channel;
   assign take          = m_emission && m_junction && (m_step == -4'sd2);
+  assign take_missed   = take && m_resync;
+
+  // --------------------------------------------------------------------------
+  // Resynchronization after a moved frame start
+  // --------------------------------------------------------------------------
+  // A moved frame start can drop or repeat a channel's take, leak slots and
+  // X or S step, or read a channel again before its state is written back,
+  // so every channel emits all ones from the moved word on, and its next
+  // take counts as missed at the capture and here. The loop then plans the
+  // next span from its reset state and both restart at backlog 0. The word
+  // that carries the move sets every bit; a later move wins over a take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync <= 16'd0;
+    end else if (advance && moved) begin
+      resync <= 16'hFFFF;
+    end else if (advance && take_missed) begin
+      resync[m_channel] <= 1'b0;
+    end
+  end
 
   // The span's J1, shifted by the action after the take, falls on data
   // byte k of the field when j1 = anchor + floor(b / 8) + k - shift. Both
@@ -307,6 +336,7 @@ module ppd_lane_reader (
   logic              r3_junction;
   logic signed [3:0] r3_step;
   logic              r3_before;
+  logic              r3_resync;
   logic [16:0]       r3_result;
   logic              r3_flag;
   logic [10:0]       r3_target_first;
@@ -341,6 +371,7 @@ module ppd_lane_reader (
     r3_junction <= m_junction;
     r3_step     <= m_step;
     r3_before   <= m_before;
+    r3_resync   <= m_resync;
     r3_result   <= fetch_result;
     r3_flag     <= fetch_flag;
   end
@@ -369,6 +400,7 @@ module ppd_lane_reader (
   logic       at_step;
   logic [1:0] held_action;
   logic [1:0] taken_action;
+  logic       taken_flag;
   logic       taken_live;
   logic       live;
   logic [1:0] action;
@@ -378,8 +410,9 @@ module ppd_lane_reader (
   assign at_step      = r3_junction && (r3_step == 4'sd4);
   assign held_action  = mode_action(r3_state.mode);
   assign taken_action = r3_result[11:10];
-  assign taken_live   = r3_flag && (taken_action != ACTION_ONES);
-  assign live         = at_take ? taken_live : (r3_state.mode != MODE_ONES);
+  assign taken_flag   = r3_flag && !r3_resync;
+  assign taken_live   = taken_flag && (taken_action != ACTION_ONES);
+  assign live         = !r3_resync && (at_take ? taken_live : (r3_state.mode != MODE_ONES));
 
   always_comb begin
     if (at_take) begin
@@ -549,7 +582,7 @@ module ppd_lane_reader (
 
   always_comb begin
     if (at_take && !taken_live) begin
-      state_next.backlog = r3_flag ? r3_result[6:0] : 7'd0;
+      state_next.backlog = taken_flag ? r3_result[6:0] : 7'd0;
     end else if (at_step && (action == ACTION_INCREMENT)) begin
       state_next.backlog = r3_state.backlog + 7'd8;
     end else if (at_step && (action == ACTION_DECREMENT)) begin

@@ -10,9 +10,10 @@ module ppd_lane_readside (
   input  logic              advance,
   input  logic [11:0]       lane_advance,
 
-  // tag register, with a copy for each lane of the channel (one-hot and
-  // binary), the junction tags and P
+  // tag register, with a copy for each lane of the moved frame start flag,
+  // the channel (one-hot and binary), the junction tags and P
   input  logic              emission,
+  input  logic [11:0]       lane_moved,
   input  logic [11:0][15:0] lane_select,
   input  logic [11:0]       lane_junction,
   input  logic [11:0][3:0]  lane_step,
@@ -31,6 +32,7 @@ module ppd_lane_readside (
   // pointer capture fetch, per lane
   output logic [11:0][3:0]  fetch_channel,
   output logic [11:0]       take,
+  output logic [11:0]       take_missed,
   input  logic [203:0]      fetch_result,
   input  logic [11:0]       fetch_flag,
   input  logic [95:0]       fetch_h3,
@@ -188,6 +190,7 @@ module ppd_lane_readside (
       .scan_en         (scan_en),
       .advance         (lane_advance[lane]),
       .emission        (emission),
+      .moved           (lane_moved[lane]),
       .channel         (lane_channel[lane]),
       .channel_select  (lane_select[lane]),
       .read_position   (read_position[lane]),
@@ -206,6 +209,7 @@ module ppd_lane_readside (
       .read_data       (read_data[lane]),
       .fetch_channel   (fetch_channel[lane]),
       .take            (take[lane]),
+      .take_missed     (take_missed[lane]),
       .fetch_result    (fetch_result[17*lane +: 17]),
       .fetch_flag      (fetch_flag[lane]),
       .fetch_h3        (fetch_h3[8*lane +: 8]),

@@ -5,7 +5,10 @@
 # =============================================================================
 """Writes the word stream, the capture events and the expected fields of the
 lane read side bench, from the data stream of every channel (ppd_lane
-specification, sections 3 and 4)."""
+specification, sections 3 and 4). With a moved frame start, the word after
+the emission at S + 3 of local channel 0 restarts at channel 0 and span
+offset 499; every channel then emits all ones up to X - 3 after its next
+take, which counts as missed, and its plan restarts at backlog 0."""
 
 import argparse
 import random
@@ -24,6 +27,10 @@ H3_OFFSET = 762
 RESULT_OFFSET = 770
 TAKE_OFFSET = 780
 
+# Moved frame start: last offset before it and first offset after it
+MOVE_LAST_OFFSET = 3
+MOVE_FIRST_OFFSET = 499
+
 
 def stored_byte(lane, channel, position):
     return (position * 151 + lane * 37 + channel * 11 + (position >> 3) * 7) & 0xFF
@@ -33,13 +40,18 @@ def stored_byte(lane, channel, position):
 # Plan of one channel
 # =============================================================================
 
-def plan_channel(rnd, frames, style):
+def plan_channel(rnd, frames, style, missed_frame=None):
     """Result of each junction f (the take at X - 2 of span f): a dict with
-    flag, action, j1, leaks (signed, positive lowers), backlog load."""
+    flag, action, j1, leaks (signed, positive lowers), backlog load. The
+    take of `missed_frame` counts as missed whatever its result, so the
+    plan after it starts from backlog 0."""
     plans = []
     backlog = 0
     live = False
     for frame in range(frames):
+        if missed_frame is not None and frame == missed_frame + 1:
+            backlog = 0
+            live = False
         entry = {"h1": rnd.randrange(256), "h2": rnd.randrange(256), "h3": rnd.randrange(256)}
         draw = rnd.random()
         if frame == 0 or draw < 0.05:
@@ -103,13 +115,17 @@ def result_word(entry):
 # Data stream and fields of one channel
 # =============================================================================
 
-def channel_fields(lane, channel, plans, positions, tally):
-    """Expected (field, count code, spe) for each position of `positions`;
-    `tally` counts the cases met."""
+def channel_fields(lane, channel, plans, positions, tally, move=None):
+    """Expected (field, count code, spe) for each position of `positions`,
+    the channel's emissions in order; `tally` counts the cases met. `move`
+    gives the first position after a moved frame start and the position of
+    the next take, which counts as missed."""
     frames = len(plans)
 
     # Data stream: junction f lies between X of span f (position 783 f + 782)
-    # and S of span f + 1.
+    # and S of span f + 1. The J1 of a span whose result the read side
+    # dropped after a moved frame start is not known to it, so not marked.
+    dropped = move[1] // SPAN + 1 if move is not None else None
     data = []
     marks = []
     index_of = {}
@@ -120,13 +136,13 @@ def channel_fields(lane, channel, plans, positions, tally):
             live = entry["flag"] and entry["action"] != 3
             if live and entry["action"] == 2:
                 data.append(entry["h3"])
-                marks.append(entry["j1"] == 783)
+                marks.append(entry["j1"] == 783 and span != dropped)
             if live and entry["action"] == 1:
                 continue
         index_of[position] = len(data)
         data.append(stored_byte(lane, channel, position))
         j1 = 1023
-        if span >= 1 and plans[span - 1]["flag"] and plans[span - 1]["action"] != 3:
+        if span >= 1 and plans[span - 1]["flag"] and plans[span - 1]["action"] != 3 and span != dropped:
             j1 = plans[span - 1]["j1"]
         marks.append(offset == j1 or (j1 == 783 and offset == 782))
 
@@ -137,14 +153,22 @@ def channel_fields(lane, channel, plans, positions, tally):
     deferred = False
     for position in positions:
         span, offset = divmod(position, SPAN)
+        resync = move is not None and move[0] <= position <= move[1]
         if offset == TAKE_OFFSET:
             entry = plans[span]
-            now_live = bool(entry["flag"]) and entry["action"] != 3
+            now_live = bool(entry["flag"]) and entry["action"] != 3 and not resync
             if not now_live:
-                backlog = entry["load"] if entry["flag"] else 0
+                backlog = entry["load"] if entry["flag"] and not resync else 0
                 pointer = 8 * index_of[position] + backlog
                 live = False
                 leaks = 0
+                deferred = False
+                if resync:
+                    # The read side holds backlog 0 through the all-ones
+                    # span, also across the junction of the result that it
+                    # dropped, so its next take starts at byte P.
+                    pointer = None
+                    tally["take after a moved frame start"] = tally.get("take after a moved frame start", 0) + 1
             else:
                 if pointer is None:
                     pointer = 8 * index_of[position]
@@ -153,7 +177,7 @@ def channel_fields(lane, channel, plans, positions, tally):
                                           pointer - 8 * index_of[position])
                 tally[key] = tally.get(key, 0) + 1
                 leaks = entry["leaks"]
-        if not live:
+        if resync or not live:
             expected[position] = (ONES_FIELD, 2, 0)
             if pointer is not None:
                 pointer += 8
@@ -190,6 +214,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frames", type=int, default=10)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--move-span", type=int, default=5,
+                        help="span whose S + 3 of channel 0 is followed by a moved frame start (-1: none)")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -198,33 +224,50 @@ def main():
     styles = ["mixed", "increment", "decrement"]
 
     # Words: one column of 16 words per stored position, and a column without
-    # emission after every 29 positions, from offset 700 of span 0 on.
+    # emission after every 29 positions, from offset 700 of span 0 on. A
+    # moved frame start cuts the column of S + 3 after channel 0, so that
+    # channel 0 is read in two words in a row.
+    move_span = arguments.move_span
+    move = None
+    missed_frame = None
+    if 1 <= move_span <= frames - 3:
+        move = (SPAN * move_span + MOVE_FIRST_OFFSET, SPAN * move_span + TAKE_OFFSET)
+        missed_frame = move_span
     first = 700
     last = SPAN * (frames - 1) + 100
     words = []
-    for position in range(first, last):
-        for channel in range(CHANNELS):
-            words.append((1, channel, position))
+    position = first
+    while position < last:
+        if move is not None and position == move[0] - MOVE_FIRST_OFFSET + MOVE_LAST_OFFSET:
+            words.append((1, 0, position, 0))
+            position = move[0]
+            words.append((1, 0, position, 1))
+            for channel in range(1, CHANNELS):
+                words.append((1, channel, position, 0))
+        else:
+            for channel in range(CHANNELS):
+                words.append((1, channel, position, 0))
         if position % 29 == 0:
             for channel in range(CHANNELS):
-                words.append((0, channel, position + 1))
+                words.append((0, channel, position + 1, 0))
+        position += 1
 
     plans = {}
     expected = {}
     tally = {}
-    positions = list(range(first, last))
     for lane in range(LANES):
         for channel in range(CHANNELS):
-            plans[lane, channel] = plan_channel(rnd, frames, styles[(lane + channel) % 3])
-            expected[lane, channel] = channel_fields(lane, channel, plans[lane, channel], positions, tally)
+            positions = [word[2] for word in words if word[0] and word[1] == channel]
+            plans[lane, channel] = plan_channel(rnd, frames, styles[(lane + channel) % 3], missed_frame)
+            expected[lane, channel] = channel_fields(lane, channel, plans[lane, channel], positions, tally, move)
 
     out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
     lines = []
     check = []
-    for emission, channel, position in words:
+    for emission, channel, position, moved in words:
         span, offset = divmod(position, SPAN)
-        lines.append("%x" % (emission << 35 | channel << 31 | position << 10 | offset))
+        lines.append("%x" % (emission << 35 | channel << 31 | moved << 30 | position << 10 | offset))
         value = 0
         for lane in reversed(range(LANES)):
             field, code, spe = expected[lane, channel][position] if emission else (0, 0, 0)
@@ -244,6 +287,7 @@ def main():
                                       | result_word(entry)))
     (out / "events.hex").write_text("\n".join(events) + "\n")
     (out / "counts.txt").write_text("%d %d %d\n" % (len(words), len(events), frames))
+    (out / "move.txt").write_text("%d\n" % (move[1] if move else -1))
     (out / "tally.txt").write_text("".join("%-28s %8d\n" % item for item in sorted(tally.items())))
 
 

@@ -34,6 +34,7 @@ module ppd_lane_readside_tb;
   int           event_count;
   int           frame_count;
   int           fault_position;
+  int           resync_position;
   string        case_dir;
 
   initial begin
@@ -58,6 +59,11 @@ module ppd_lane_readside_tb;
     $readmemh({case_dir, "/words.hex"}, words, 0, word_count - 1);
     $readmemh({case_dir, "/expected.hex"}, expected, 0, word_count - 1);
     $readmemh({case_dir, "/events.hex"}, events, 0, event_count - 1);
+    handle = $fopen({case_dir, "/move.txt"}, "r");
+    if ((handle == 0) || ($fscanf(handle, "%d", resync_position) != 1)) begin
+      $fatal(1, "missing or unreadable %s/move.txt", case_dir);
+    end
+    $fclose(handle);
   end
 
   // ==========================================================================
@@ -90,12 +96,14 @@ module ppd_lane_readside_tb;
   // Tag register
   // ==========================================================================
   logic             emission;
+  logic             moved;
   logic [3:0]       channel;
   logic [19:0]      position;
   logic [9:0]       offset_current;
   logic [11:0][3:0] lane_channel;
 
   assign emission       = words[index][35];
+  assign moved          = words[index][30];
   assign channel        = words[index][34:31];
   assign position       = words[index][29:10];
   assign offset_current = words[index][9:0];
@@ -118,6 +126,7 @@ module ppd_lane_readside_tb;
   logic [11:0][15:0] read_data;
   logic [11:0][3:0]  fetch_channel;
   logic [11:0]       take;
+  logic [11:0]       take_missed;
   logic [203:0]      fetch_result;
   logic [11:0]       fetch_flag;
   logic [95:0]       fetch_h3;
@@ -140,6 +149,7 @@ module ppd_lane_readside_tb;
     .advance        (advance),
     .lane_advance   ({LANES{advance}}),
     .emission       (emission),
+    .lane_moved     ({LANES{moved}}),
     .lane_select    ({LANES{16'd1 << channel}}),
     .lane_junction  ({LANES{junction}}),
     .lane_step      ({LANES{junction_step}}),
@@ -154,6 +164,7 @@ module ppd_lane_readside_tb;
     .read_data      (read_data),
     .fetch_channel  (fetch_channel),
     .take           (take),
+    .take_missed    (take_missed),
     .fetch_result   (fetch_result),
     .fetch_flag     (fetch_flag),
     .fetch_h3       (fetch_h3),
@@ -213,6 +224,7 @@ module ppd_lane_readside_tb;
   endfunction
 
   logic [19:0]       a2_position;
+  logic [19:0]       m_position;
   logic [11:0][15:0] macro_data;
 
   always @(posedge clk) begin
@@ -235,6 +247,7 @@ module ppd_lane_readside_tb;
       end
       read_data   <= macro_data;
       a2_position <= position;
+      m_position  <= a2_position;
     end
   end
 
@@ -263,11 +276,23 @@ module ppd_lane_readside_tb;
 
   // H1, H2 and H3 arrive, and the loop writes its result, at fixed span
   // offsets of the word in the tag register; the take clears the flag.
+  // After a moved frame start, the first take of every channel, and no
+  // other, counts as missed.
+  int resync_takes = 0;
+
   always @(posedge clk) begin
     if (advance) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (take[lane]) begin
           flag_q[lane][fetch_channel[lane]] <= 1'b0;
+        end
+        if (take_missed[lane]) begin
+          resync_takes++;
+        end
+        if (take_missed[lane] != (take[lane] && (int'(m_position) == resync_position))) begin
+          errors++;
+          $display("ERROR word %0d lane %0d channel %0d position %0d: take %0d counted as missed %0d",
+                   index, lane, fetch_channel[lane], m_position, take[lane], take_missed[lane]);
         end
       end
       if (emission) begin
@@ -335,6 +360,10 @@ module ppd_lane_readside_tb;
     rst_n = 1'b1;
     wait (index >= word_count);
     repeat (8) @(posedge clk);
+    if ((resync_position >= 0) && (resync_takes != LANES * CHANNELS)) begin
+      errors++;
+      $display("ERROR %0d takes counted as missed after the moved frame start, expected %0d", resync_takes, LANES * CHANNELS);
+    end
     if ((errors == 0) && (checked > 0)) begin
       $display("PASS ppd_lane_readside_tb: %0d fields of %0d words", checked, word_count);
     end else begin
