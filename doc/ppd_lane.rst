@@ -165,8 +165,7 @@ register to the read capture stage with its channel's next word (section
 A row that moves by more than one, when an action-3 result sets the
 backlog, at a core reset or at a moved frame start, leaves the pair
 register on a wrong row until the channel's row next moves by one. In
-the first two cases the channel emits all ones until then (section
-4.4).
+each case the channel emits all ones until then (section 4.4).
 
 3. Emission
 ===========
@@ -371,8 +370,9 @@ The take happens at the edge that loads the channel's emission at X - 2
 into the read capture stage (section 10.2). At that edge the capture
 register clears the result flag and loads the missed flag with the
 inverse of the result flag, as in ``ppd`` (``ppd`` specification 5), and
-the read side registers the result, the result flag and H3. Table 4.3
-gives the outcome.
+the read side registers the result, the result flag and H3. The first
+take of a channel after a moved frame start sets the missed flag
+whatever the result flag (section 4.4). Table 4.3 gives the outcome.
 
 .. table:: Table 4.3. Outcome of the take at X - 2
 
@@ -385,6 +385,8 @@ gives the outcome.
    Flag set, action 3   All ones                                       Bits 6:0 of the
                                                                        result
    Flag clear           All ones; missed flag set; LOOP_OVERRUN        0
+   First take after a   All ones; missed flag set; LOOP_OVERRUN only   0
+   moved frame start    if the flag is clear
    ===================  =============================================  ===================
 
 An all-ones emission is the field 0x1FE with 8 bits (count code 2) and
@@ -467,9 +469,10 @@ specification 8.4). The loop then plans the next span from a centred
 plan state. Rows and pair registers go on through the all-ones span
 with the backlog set, so they hold the right rows when the next result
 is taken. A channel that leaves the all-ones span emits its data from
-X - 2 at the backlog set. A channel in AIS, a slave without a master
-in NORM and every channel under CONFIG.force_ais get action 3 with
-backlog 0 in every frame.
+X - 2 at the backlog set. A channel in AIS, LOP, AISC or LOPC, a slave
+in CONC whose master is not in NORM and every channel under
+CONFIG.force_ais get action 3 with backlog 0 in every frame (section
+5.2).
 
 A channel that joins a concatenated group in mid-leak gets action 3
 with its master's backlog at the next X. It emits that span as all ones
@@ -482,21 +485,27 @@ rows of a channel follow its positions from its first emission, so the
 pair registers hold the right rows at the first take. A channel's
 fields are fixed from its first take.
 
-A moved frame start changes every channel's read position by a jump
-(``ppd`` specification 3.2). The row of each emission follows the new
-position, but the pair register may stay on a wrong row until the row
-next moves by one, so the first two emissions of each channel after a
-moved frame start are not fixed. The read side otherwise follows its
-rules by span offset, so a junction cut by the move may lose or repeat
-its take or its backlog step after S + 3. A move also shifts the
-capture of H1, H2 and H3 against the spans: a channel that then meets
-H1 in the capture register before offset 757, or its next result before
-its take, can make wrong leaks and J1 flags until its next take. A
-channel read again fewer than five accepted words after its previous
-read, which happens only at a moved frame start, takes its state from
-before that read, and a leak, take or backlog step of that read is
-lost. In these cases the channel's backlog can differ from the loop's
-plan state until its next all-ones span.
+A moved frame start (FRAME_MOVED) changes every channel's read position
+by a jump (``ppd`` specification 3.2). The jump can drop or repeat a
+channel's take, leak slots and backlog step after S + 3, leave its pair
+register on a wrong row, shift the capture of H1, H2 and H3 against the
+spans, and read a channel again fewer than five accepted words after its
+previous read, before that read's state is written back. The read side
+therefore resynchronizes every channel with the loop. From the word that
+carries the moved frame start on, every channel emits all ones, and its
+next take counts as missed whatever the result flag: the capture sets
+the channel's missed flag, the backlog is set to 0, and the channel
+emits all ones to the next frame's X - 3. The loop plans the next span
+from the reset plan state, as for any missed result, so the read side
+and the plan both start it at backlog 0, and the channel's fields are
+fixed again from that take on. LOOP_OVERRUN is raised only when the
+result flag was clear. The J1 of the span whose result was
+dropped is not known to the read side, so the bytes of that span that
+are emitted from the next take on carry no SPE-start flag. Words already
+in the read side's stages when the moved frame start arrives keep their
+emissions. A further moved frame start before the take sets the channel
+to wait again, so each channel resynchronizes at its first take after
+the last move.
 
 5. Spread leak plan as built
 ============================
@@ -907,9 +916,11 @@ with the parameter given where ``ppd_lane`` sets one.
    ======================  ===================================================================
    ppd_ingress             ``ppd``, POSITIONS = 32: input register, frame tracker, positions
                            modulo 32, tag register with a copy for each lane of the
-                           channel (binary and one-hot), junction tags and read position
+                           moved frame start flag, channel (binary and one-hot),
+                           junction tags and read position
    ppd_capture             ``ppd``, RESULT_BITS = 17: H1, H2, H3 and the loop results of
-                           every channel, result and missed flags
+                           every channel, result and missed flags, a take that counts as
+                           missed
    ppd_lane_window         The twelve lane macros and their read capture
    ppd_lane_window_ram     Wrapper of one two-port 256 x 16 macro
    ppd_lane_loop           Context loop with the spread plan: order, schedule,
@@ -947,8 +958,8 @@ lane has its own copy of the word strobe for its stages.
    =====  ==================  ===============================================================
    I0     Input               ing_data, ing_valid, ing_frame, every cycle
    T1     Tag                 Write data, row and byte, capture enables, span offset; per
-                              lane: channel (binary and one-hot), junction tags, read
-                              position
+                              lane: moved frame start, channel (binary and one-hot),
+                              junction tags, read position
    A2     Address             Per lane: read row ``{c, R}`` and read enable, the channel's
                               state, junction tags; shared: leak slots, J1 anchor
    M      Window macros       Port A write of the word in A2, port B read of the word in M;
@@ -1052,6 +1063,14 @@ A channel's state is written at the edge that loads the stage after R4
 with its word, and the address stage selects it for the channel's next
 word 16 words later. A channel read again fewer than five words after
 its previous read takes its state from before that read (section 4.4).
+
+Each lane holds a resynchronization bit for each of its channels. The
+word that carries a moved frame start (a tag of the lane's own copy in
+T1) sets all sixteen as it enters A2, and the channel's next take clears
+its bit. The bit travels down the stages with each word read while it
+is set, makes that word's emission all ones, and at the take drives the
+lane's second take line to the capture, which then loads the missed
+flag with 1.
 
 10.3 Size by unit
 -----------------
