@@ -65,10 +65,10 @@
       "+test=reset_phases",
       "+test=reacquire",
       "+test=overrun",
-      "+test=overrun +order=multi",
       "+test=edges",
       "+test=mid_leak",
-      "+test=jitter_bursts"
+      "+test=jitter_bursts",
+      "+test=estimate"
     ]
   },
   "spec": "doc/ppd_lane.rst",

@@ -113,6 +113,7 @@ module ppd_lane_tb;
   localparam int TEST_EDGES     = 7;
   localparam int TEST_MID_LEAK  = 8;
   localparam int TEST_JITTER    = 9;
+  localparam int TEST_ESTIMATE  = 10;
 
   string test_name;
   int    test_id;
@@ -155,8 +156,8 @@ module ppd_lane_tb;
   int         spe_sequence [CHANNELS];
   int         spe_index [CHANNELS];
 
-  // Per-channel schedule of pointer kinds, frames 0 to 15
-  localparam int SCHEDULE_FRAMES = 16;
+  // Per-channel schedule of pointer kinds, frames 0 to 79
+  localparam int SCHEDULE_FRAMES = 80;
   int         schedule_kind [CHANNELS][SCHEDULE_FRAMES];
   int         schedule_value [CHANNELS][SCHEDULE_FRAMES];
   int         initial_pointer [CHANNELS];
@@ -242,6 +243,11 @@ module ppd_lane_tb;
   // The read side takes a result at TAKE_POSITION, two bytes before X
   // for the read lead, and an AIS or missing result shows from there.
   localparam int TAKE_POSITION = POSITION_X - 2;
+
+  // Loop step k reads its channel at 2k + 1 and writes it at 2k + LOOP_DEPTH
+  // cycles after the loop start
+  localparam int LOOP_DEPTH = 8;
+  localparam int LOOP_READ_LEAD = LOOP_DEPTH - 1;
 
   bit undecided [CHANNELS];
 
@@ -794,7 +800,12 @@ module ppd_lane_tb;
           undecided[t] = 1'b0;
         end
 
-        // A missed result centred the read side and restarts the estimate
+        // A missed result centred the read side and restarts the estimate.
+        // At full rate a late step is read after its own take, so the
+        // loop sees that frame's miss already.
+        if (tolerant && (loop_margin(t) - LOOP_READ_LEAD >= 24)) begin
+          m_missed[t] = 1'b1;
+        end
         if (m_missed[t]) begin
           centre_plan(t);
           m_missed[t] = 1'b0;
@@ -873,7 +884,7 @@ module ppd_lane_tb;
   endfunction
 
   // ==========================================================================
-  // Emission check of one lane (ppd_lane specification, sections 3 and 4)
+  // Emission check of one lane (Lane-Cut Window Derivative, sections 3 and 4)
   // ==========================================================================
   function automatic void report_channel(input int t, input int frame, input int q, input string what);
     shown_channel_faults++;
@@ -1082,7 +1093,7 @@ module ppd_lane_tb;
     end
 
     // A moved frame start leaves the first emissions of every channel after
-    // it open (ppd_lane specification 4.4), and one a word late repeats one
+    // it open (Lane-Cut Window Derivative, 4.4), and one a word late repeats one
     // read position
     if ((last_egress_frame != -100) && ((frame != last_egress_frame) || (position != last_egress_position + 1)) &&
         ((frame != last_egress_frame + 1) || (position != 0) || (last_egress_position != WORDS_PER_FRAME - 1))) begin
@@ -1473,8 +1484,7 @@ module ppd_lane_tb;
 
   // Loop step k writes its result 2k + LOOP_DEPTH cycles after the loop
   // start, and the take at X - 2 of local channel c comes 290 + c words
-  // after it (Table 7.1 of the ppd_lane specification).
-  localparam int LOOP_DEPTH = 8;
+  // after it (Lane-Cut Window Derivative, Table 7.1).
 
   function automatic int loop_margin(input int t);
     return 2 * (sts1_of_slot(t) - 1) + LOOP_DEPTH - (290 + t / 12);
@@ -1668,30 +1678,64 @@ module ppd_lane_tb;
 
 
   // --------------------------------------------------------------------------
-  // overrun: every channel justifies in frame 3, whose row 3 arrives at
-  // full rate, so that the channels late in the loop miss that result at
-  // X - 2, and every channel justifies again in frame 5. A channel that
-  // missed its result emits all ones for the span and is centred, so the
-  // second justification leaves it at 8 bits, any other at 16. Which
-  // channels miss follows from the loop order alone, so every channel
-  // carries the same schedule; +order=multi runs it in the multi-stage
-  // order, whose late steps lie in other slots.
+  // overrun: every channel justifies in frames 3 and 5 in the single-stage
+  // order, then in frames 9 and 11 in the multi-stage order, and rows 3 of
+  // frames 3 and 9 arrive at full rate, so that the channels late in the
+  // loop miss that result at X - 2. The justifications lie four frames
+  // apart across the full-rate frame, so that no burst count depends on
+  // whether a channel near the deadline missed. A channel that missed its result emits
+  // all ones for the span and is centred, so after frame 5 it holds 8 bits
+  // where the others hold 16, and after frame 11, with the justifications in
+  // the other direction, it holds -8 where one that missed neither holds 0.
+  // Which channels miss follows from the loop order alone, so every channel
+  // carries the same schedule.
   // --------------------------------------------------------------------------
-  task automatic test_overrun();
+  task automatic check_full_rate(input int frame, input bit second, input string order);
     int missed;
     int wrong;
+    int expected;
+    missed = 0;
+    wrong = 0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      if (missed_frame[t] == frame) begin
+        missed++;
+      end
+      if (second) begin
+        expected = ((missed_frame[t] == frame) || (missed_frame[t] == 3)) ? -8 : 0;
+      end else begin
+        expected = (missed_frame[t] == frame) ? 8 : 16;
+      end
+      if ((m_slips[t] != 0) || (m_backlog[t] != ((t % 2) ? expected : -expected))) begin
+        wrong++;
+      end
+      if ((loop_margin(t) >= 24) && (missed_frame[t] != frame)) begin
+        fail($sformatf("slot %0d, written %0d cycles after its take at full rate in the %s order, did not miss its result", t, loop_margin(t), order));
+      end
+      if ((loop_margin(t) <= -24) && (missed_frame[t] == frame)) begin
+        fail($sformatf("slot %0d, written %0d cycles before its take at full rate in the %s order, missed its result", t, -loop_margin(t), order));
+      end
+    end
+    $display("results missed at the full-rate row 3 in the %s order: %0d", order, missed);
+    if ((missed < 16) || (wrong != 0)) begin
+      fail($sformatf("bench: %0d results missed in the %s order, %0d channels with an unexpected backlog or slip count", missed, order, wrong));
+    end
+    check_all_channels($sformatf("after the full-rate row 3 in the %s order", order));
+  endtask
 
-    watchdog_us = 900.0;
+  task automatic test_overrun();
+    watchdog_us = 1300.0;
     for (int t = 0; t < CHANNELS; t++) begin
       set_pointer(t, 100 + $urandom % 580);
       set_schedule(t, 3, (t % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
       set_schedule(t, 5, (t % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
+      set_schedule(t, 9, (t % 2) ? KIND_DECREMENT : KIND_INCREMENT, 0);
+      set_schedule(t, 11, (t % 2) ? KIND_DECREMENT : KIND_INCREMENT, 0);
     end
     tolerant_frame[3] = 1'b1;
-    config_slot_order = order_selected;
+    tolerant_frame[9] = 1'b1;
 
     // Acquisition in frames 0 to 2, of which 0 and 1 end before X
-    start_traffic_in_order(PACE_FAST);
+    start_traffic(PACE_FAST);
     cut_frame(0);
     cut_frame(1);
     alarm_monitor = 1'b1;
@@ -1699,31 +1743,18 @@ module ppd_lane_tb;
     pace = PACE_FULL;
     wait_word(3, 3, 520);
     pace = PACE_FAST;
-
-    // Backlogs after the second justification, and the slots that must
-    // miss or take their result by the loop's schedule
     wait_word(5, 5, 0);
-    missed = 0;
-    wrong = 0;
-    for (int t = 0; t < CHANNELS; t++) begin
-      if (missed_frame[t] == 3) begin
-        missed++;
-      end
-      if ((m_slips[t] != 0) || (m_backlog[t] != ((t % 2) ? 1 : -1) * ((missed_frame[t] == 3) ? 8 : 16))) begin
-        wrong++;
-      end
-      if ((loop_margin(t) >= 24) && (missed_frame[t] != 3)) begin
-        fail($sformatf("slot %0d, written %0d cycles after its take at full rate, did not miss its result", t, loop_margin(t)));
-      end
-      if ((loop_margin(t) <= -24) && (missed_frame[t] == 3)) begin
-        fail($sformatf("slot %0d, written %0d cycles before its take at full rate, missed its result", t, -loop_margin(t)));
-      end
-    end
-    $display("results missed at the full-rate row 3: %0d", missed);
-    if ((missed < 16) || (wrong != 0)) begin
-      fail($sformatf("bench: %0d results missed, %0d channels with an unexpected backlog or slip count", missed, wrong));
-    end
-    check_all_channels("after the full-rate row 3");
+    check_full_rate(3, 1'b0, "single-stage");
+
+    // The multi-stage order from the loop of frame 6 on, and the second
+    // pair of justifications in the other direction
+    write_config(32'h1 << CONFIG_SLOT_ORDER);
+    wait_word(9, 2, 1000);
+    pace = PACE_FULL;
+    wait_word(9, 3, 520);
+    pace = PACE_FAST;
+    wait_word(11, 5, 0);
+    check_full_rate(9, 1'b1, "multi-stage");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2114,8 +2145,8 @@ module ppd_lane_tb;
     string run_test;
     if (!$value$plusargs("order=%s", order_name)) begin
       order_name = "single";
-    end else if (!$value$plusargs("test=%s", run_test) || ((run_test != "concat") && (run_test != "overrun"))) begin
-      fail("+order applies to tests concat and overrun only; the other tests run in the reset order");
+    end else if (!$value$plusargs("test=%s", run_test) || (run_test != "concat")) begin
+      fail("+order applies to test concat only; the other tests run in the reset order");
     end
     case (order_name)
       "single": order_selected = ORDER_SINGLE;
@@ -2659,7 +2690,7 @@ module ppd_lane_tb;
 
   // --------------------------------------------------------------------------
   // edges: the backlog at each edge of its range and the junction cases of
-  // the ppd_lane specification, Table 3.2. Runs of five justifications take
+  // the Lane-Cut Window Derivative, Table 3.2. Runs of five justifications take
   // the backlog to +32 and -32 after S twice, with eight leaks back to 24;
   // two increments four frames apart meet a backlog of +8; a decrement
   // meets +16, an increment -24, and justifications meet -24, -16, +8, +16
@@ -2765,8 +2796,6 @@ module ppd_lane_tb;
 
     start_traffic(PACE_FAST);
     alarm_monitor = 1'b1;
-    wait_word(3, 0, 0);
-    pace = PACE_CONTRACT;
     wait_word(6, 4, 0);
     check_all_channels("after the first edges");
     wait_word(8, 4, 0);
@@ -2835,8 +2864,6 @@ module ppd_lane_tb;
 
     start_traffic(PACE_FAST);
     alarm_monitor = 1'b1;
-    wait_word(3, 0, 0);
-    pace = PACE_CONTRACT;
 
     // All ones forced for the results of frame 7, while the span of frame
     // 6 leaks
@@ -2889,8 +2916,6 @@ module ppd_lane_tb;
     end
     start_traffic(PACE_FAST);
     alarm_monitor = 1'b1;
-    wait_word(3, 0, 0);
-    pace = PACE_CONTRACT;
     wait_word(12, 5, 0);
     check_all_channels("after the third justification");
     wait_word(13, 3, 520);
@@ -2901,6 +2926,90 @@ module ppd_lane_tb;
       end
     end
     check_flags_checked(2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // estimate: justifications 32 frames apart confirm an estimate of the
+  // interval at the third, and the channel then leaks at its rate, one bit
+  // every four frames from frame 70. Local channels 0 to 2 increment and 3
+  // to 5 decrement in frames 3, 35 and 67; 6 and 7 increment in 3, 35 and
+  // 68 (intervals 32 and 33); 8 turns to decrements in frame 67, which
+  // drops the estimate; 9 and 10 take a burst in frame 36 between two
+  // agreeing intervals. STS-1 181 to 189 form three STS-3c whose masters
+  // decrement in frames 3, 35 and 67: the second member follows from the
+  // start, the third holds -24 bits of its own without an estimate and
+  // joins in frame 70, the master's first rate leak, with an equal backlog.
+  // --------------------------------------------------------------------------
+  localparam int ESTIMATE_FRAMES = 71;
+
+  task automatic schedule_estimate(input int t, input int first, input int second, input int third, input int kind);
+    set_schedule(t, first, kind, 0);
+    set_schedule(t, second, kind, 0);
+    set_schedule(t, third, kind, 0);
+  endtask
+
+  task automatic test_estimate();
+    int estimated;
+    int member;
+
+    watchdog_us = 9000.0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      set_pointer(t, 200 + (7 * t) % 380);
+      case (t / LANES)
+        0, 1, 2: schedule_estimate(t, 3, 35, 67, KIND_INCREMENT);
+        3, 4, 5: schedule_estimate(t, 3, 35, 67, KIND_DECREMENT);
+        6, 7:    schedule_estimate(t, 3, 35, 68, KIND_INCREMENT);
+        8: begin
+          set_schedule(t, 3, KIND_INCREMENT, 0);
+          set_schedule(t, 35, KIND_INCREMENT, 0);
+          set_schedule(t, 67, KIND_DECREMENT, 0);
+        end
+        9, 10: begin
+          schedule_estimate(t, 3, 35, 36, KIND_DECREMENT);
+          set_schedule(t, 68, KIND_DECREMENT, 0);
+        end
+        default: ;
+      endcase
+    end
+    for (int first = 181; first <= 187; first += 3) begin
+      for (int number = first; number <= first + 2; number++) begin
+        for (int frame = 0; frame < SCHEDULE_FRAMES; frame++) begin
+          schedule_number(number, frame, frame, KIND_NORMAL, 0);
+        end
+        slave_member[slot_of_sts1(number)] = 1'b0;
+      end
+      schedule_estimate(slot_of_sts1(first), 3, 35, 67, KIND_DECREMENT);
+      make_slave(first + 1);
+      schedule_number(first + 2, 3, 5, KIND_DECREMENT, 0);
+      schedule_number(first + 2, 68, SCHEDULE_FRAMES - 1, KIND_CONC, 0);
+      slave_member[slot_of_sts1(first + 2)] = 1'b1;
+    end
+
+    start_traffic(PACE_FAST);
+    alarm_monitor = 1'b1;
+    wait_word(67, 5, 0);
+    check_all_channels("after the third justification");
+    estimated = 0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      if (m_period[t] != 0) begin
+        estimated++;
+      end
+    end
+    if (estimated < 6 * LANES) begin
+      fail($sformatf("bench: only %0d channels hold an estimate after frame 67", estimated));
+    end
+    wait_word(ESTIMATE_FRAMES, 3, 520);
+    repeat (8) @(posedge clk);
+    check_all_channels("after the first rate leaks");
+    for (int first = 181; first <= 187; first += 3) begin
+      member = slot_of_sts1(first + 2);
+      if ((m_state[member] != STATE_CONC) || (m_rate_leaks[slot_of_sts1(first)] == 0)) begin
+        fail($sformatf("bench: STS-1 %0d is not a member of a leaking group after frame 70", first + 2));
+      end
+    end
+    if ((m_rate_leaks[0] == 0) || (m_rate_leaks[3 * LANES] == 0)) begin
+      fail("bench: no rate leak in either direction");
+    end
   endtask
 
 `include "ppd_tb_resets.svh"
@@ -2938,6 +3047,7 @@ module ppd_lane_tb;
       "edges":     test_id = TEST_EDGES;
       "mid_leak":  test_id = TEST_MID_LEAK;
       "jitter_bursts": test_id = TEST_JITTER;
+      "estimate":  test_id = TEST_ESTIMATE;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = -1;
@@ -2955,6 +3065,7 @@ module ppd_lane_tb;
       TEST_EDGES:     test_edges();
       TEST_MID_LEAK:  test_mid_leak();
       TEST_JITTER:    test_jitter_bursts();
+      TEST_ESTIMATE:  test_estimate();
       default: ;
     endcase
     finish_run();
