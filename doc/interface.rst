@@ -375,11 +375,18 @@ from X - 2 to the next frame's X - 3 eight ones (code 2, no
 ``egr_spe``), where ``ppd`` starts such a span at X. After an AIS or a
 missing result the backlog returns to 0 and the estimate restarts. A
 joining channel then holds its master's backlog. The noia-PPD ppd_lane
-specification gives the emission rules (sections 3 and 4). After a moved
-frame start they leave the first two emissions of each channel unfixed,
-and a move that cuts a span between span offsets 757 and 780 leaves that
-channel's SPE-start flags and leaks unfixed until its next take of a
-result (section 4.4 of that specification).
+specification gives the emission rules (sections 3 and 4).
+
+After a moved frame start (ALARM.frame_moved) every channel emits eight
+ones from the word accepted with ``ing_frame`` to the X - 3 after its
+next take of a result, whatever the result, and that take counts as a
+missed result: the backlog returns to 0 and the plan restarts, so the
+read side and the loop start the next span together. Words already in
+the read side's stages keep their emissions. ALARM.loop_overrun is
+raised only when the result was really missing. The bytes of the
+dropped span that are emitted after the all-ones span carry no
+``egr_spe``, and a further moved frame start before the take makes the
+channel wait for the next one (section 4.4 of that specification).
 
 The block's pointer jitter figures hold only through the demapper
 smoothing of section 3.3, which applies to ``ppd_lane`` unchanged. At
