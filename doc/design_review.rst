@@ -382,14 +382,15 @@ have not run.
    =====  ========  ==================================================  ==================================================  ======================================
    No.    Severity  Failing case                                        Fix                                                 Covered by
    =====  ========  ==================================================  ==================================================  ======================================
-   V1     serious   A moved frame start right after a decrement reads   Open. Prepared in commit 7d7ff49 and taken back in  read-side unit bench: a moved frame
-                    a channel in two consecutive words, so its step of  3a2fbe6 until the level's bench follows it: after   start right after S + 3, then bursts
-                    -8 bits after S + 3 is lost and its read side       a moved frame start every channel emits all ones    to the range edge, byte-exact after
-                    stays 8 bits above the loop's plan. A later burst   to the X - 3 after its next take, and that take     the resynchronizing take (passed with
-                    to +24 at X then takes the read side to +32 at X    counts as missed, so the loop restarts the plan     7d7ff49, fails with the
-                    and +40 after S + 3: a payload byte is replaced by  and both sides hold backlog 0.                      resynchronization disabled); bench
-                    the stuff byte, the window is left, and nothing                                                         runs states, reacquire and overrun to
-                    resynchronizes in NORM.                                                                                 follow
+   V1     serious   A moved frame start right after a decrement reads   After a moved frame start every channel emits all   read-side unit bench: a moved frame
+                    a channel in two consecutive words, so its step of  ones to the X - 3 after its next take, and that     start right after S + 3, then bursts
+                    -8 bits after S + 3 is lost and its read side       take counts as missed, so the loop restarts the     to the range edge, byte-exact after
+                    stays 8 bits above the loop's plan. A later burst   plan and both sides hold backlog 0 (commits         the resynchronizing take, 192 takes
+                    to +24 at X then takes the read side to +32 at X    24f1842 and 8f7cfcb; specification of ppd_lane      counted as missed (passes at 8f7cfcb,
+                    and +40 after S + 3: a payload byte is replaced by  4.4; interface 6.2).                                fails with the resynchronization
+                    the stuff byte, the window is left, and nothing                                                         disabled); bench runs states,
+                    resynchronizes in NORM.                                                                                 reacquire and overrun and a model case
+                                                                                                                            to follow
    V2     minor     The timeout of the plan (64 E >= 5 P or E =         The text gives the planner's rule: only a channel   planner unit bench against the model's
                     32,767) read as written applies without an          with an estimate times out; without one C stays     plan, 300,000 vectors, 0 differences;
                     estimate too, so it erases the candidate interval   until the next justification (specification of      lane_rate comparison case
@@ -414,12 +415,12 @@ have not run.
                                                                         cannot close there. The choice is stated with its
                                                                         figures when the trial decides, and the outline
                                                                         joins the level's limits at its RTL freeze.
-   V8     minor     After a moved frame start a channel's third         Open. Taken with V1 when it returns: the all-ones   the unit bench case of V1
-                    emission can also be wrong: a 7-bit leak at b mod   span after a moved frame start lasts until the
-                    8 = 0 keeps the row, and the pair register still    pair register holds the right row.
-                    holds a stale row.
-   V9     minor     The channels that get an AIS result were listed     One list in section 5.2, which section 4.4 follows  text
-                    differently in sections 4.4 and 5.2, the planner's  with V1; the stage count, the burst count and the
+   V8     minor     After a moved frame start a channel's third         Taken with V1: the all-ones span after a moved      the unit bench case of V1
+                    emission can also be wrong: a 7-bit leak at b mod   frame start lasts until the pair register holds
+                    8 = 0 keeps the row, and the pair register still    the right row, so no emission after a move is left
+                    holds a stale row.                                  unfixed.
+   V9     minor     The channels that get an AIS result were listed     One list in sections 4.4 and 5.2 (67b5d41,          text
+                    differently in sections 4.4 and 5.2, the planner's  8f7cfcb); the stage count, the burst count and the
                     stage count and the burst count under force_ais     slip text were corrected.
                     differed between sections, and the interface
                     called a slip a fault of the line.
