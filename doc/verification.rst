@@ -660,8 +660,15 @@ model comparison, its flow through placement and stitching with the
 floorplan, scan and utilization checks and their bad inputs, and
 ``signoff run --early`` on its placed database, and runs the netlist
 check of ``ppd`` and its case after the flow of ``ppd``. A step that
-leaves no verdict counts as failed. No CI run of that commit is recorded
-yet. The placement trial of the specification of ``ppd_lane`` (section
+leaves no verdict counts as failed. In a fresh clone of commit 39c18ff
+it took 1,668 s and gave 21 steps passed and 3 failed. Every step of
+``ppd`` passed. Of ``ppd_lane`` the model comparison, the flow through
+placement, the chain, scan shift and utilization cases and the early
+sign-off passed, and three failed: the function run, whose mutation
+check caught 25 of 30 against the bar of 26, and the floorplan and
+utilization checks, which measured 59.40% against their target of
+57.1%. The target follows the RTL's measured figure when the level
+lands. The placement trial of the specification of ``ppd_lane`` (section
 11.1) is judged by the global route's overflow (0), the placed density
 by region and the placed setup slack at the slow corner (-0.36 ns or
 better). Its first run, r14, routed without overflow and placed at
