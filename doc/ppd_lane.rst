@@ -1149,6 +1149,11 @@ macro stage, which cost 16,912 more logic cells and 2,494 more
 flip-flops. The context loop grows by 2,975 cells, of which the spread
 planner is 2,431, against about 330 planned.
 
+The RTL of commit 54c7199 gives 53,593 logic cells (synthesis of run
+r15), since every lane takes its own registered copies of the tags that
+its address stage decodes, which shortens the paths that failed in run
+r14 (section 11.1).
+
 The sign-off size check counts every synthesized cell, the buffers of
 the mapping included. On the netlist of commit 683fa6c it reads 62,443
 cells against its limit of 135,000 (1.5 times the locked 90,000). On the
@@ -1204,9 +1209,12 @@ The synthesis of commit 683fa6c (section 10.3) replaces the planned
 cells. Without its buffers and macros it holds 49,859 cells of 1,100,865
 um2, of which 785,290 um2 are its 16,030 flip-flops, and with the macros
 that reads 57.09% in the core of ``ppd``, against 57.4% planned, the
-figure that the floorplan of the trial measures too. The floorplan check
-of ``ppd_lane`` therefore holds 57.1%. The first synthesis read 63.9%
-(1,335,230 um2 of cells).
+figure that the floorplan of run r14 measures too. The first synthesis
+read 63.9% (1,335,230 um2 of cells). The RTL of commit 54c7199, whose
+lanes take their own registered copies of the shared tags, measures
+59.44% (1,181,296 um2 of cells, floorplan of run r15). The floorplan
+check of ``ppd_lane`` holds the figure that the RTL measures when the
+level lands.
 
 The placed design grows beyond its synthesized cells by scan flip-flops,
 design repair, the clock tree, hold buffers and ties. In run r13 the
