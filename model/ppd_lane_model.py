@@ -7,8 +7,8 @@
 from dataclasses import dataclass, field
 
 import ppd_model as model
-from ppd_model import (ACTION_AIS, ACTION_DECREMENT, ACTION_INCREMENT, ACTION_NONE, ALARM_AIS, ALARM_LOOP_OVERRUN,
-                       ALARM_LOP, ALARM_SLIP, ALL_ONES_FIELD, CODE_8, CODE_OF_BITS, EVENT_DECREMENT,
+from ppd_model import (ACTION_AIS, ACTION_DECREMENT, ACTION_INCREMENT, ACTION_NONE, ALARM_AIS, ALARM_FRAME_MOVED,
+                       ALARM_LOOP_OVERRUN, ALARM_LOP, ALARM_SLIP, ALL_ONES_FIELD, CODE_8, CODE_OF_BITS, EVENT_DECREMENT,
                        EVENT_INCREMENT, EVENT_NEW_POINTER, J1_ON_H3, LANES, LOCAL_CHANNELS, NO_J1,
                        OVERHEAD_COLUMNS, POINTER_ROW, POSITION_S, POSITION_X, SLOTS, SPAN, SPREAD_SLOTS, STATE_AIS,
                        STATE_CONC, STATE_LOP, STATE_LOPC, STATE_AISC, STATE_NORM, LAST_H2_WORD)
@@ -366,6 +366,8 @@ class LaneProcessor(model.PointerProcessor):
         self.column_count = 0
         self.loop_runs = 0
         self.backlogs = []
+        self.resync = [False] * SLOTS
+        self.dropped = []
 
     # ----------------------------------------------------------------------
     # Registers
@@ -481,6 +483,20 @@ class LaneProcessor(model.PointerProcessor):
         channel = self.read_side[slot]
         register = self.capture[slot]
         register.settle(self.take_cycle(cycle))
+
+        # First take after a moved frame start: missed whatever the flag
+        if self.resync[slot]:
+            self.resync[slot] = False
+            if register.flag:
+                self.dropped.append((frame, slot))
+            else:
+                self.alarm |= ALARM_LOOP_OVERRUN
+                self.missed.append((frame, slot))
+            register.flag = False
+            register.missed = True
+            channel.take(frame, count, NO_J1, ACTION_AIS, 0, 0)
+            return
+
         if register.flag:
             j1, action, leaks, load = lane_result_fields(register.bits)
             if not register.from_loop:
@@ -522,7 +538,10 @@ class LaneProcessor(model.PointerProcessor):
             slot = 12 * channel + lane
             if q == TAKE_POSITION:
                 self.take_at_x(slot, cycle, read_frame, count)
-            data, code, spe = self.read_side[slot].emit(count, read_frame, q, self.sources[slot])
+            if self.resync[slot]:
+                data, code, spe = ALL_ONES_FIELD, CODE_8, 0
+            else:
+                data, code, spe = self.read_side[slot].emit(count, read_frame, q, self.sources[slot])
             egress.data |= data << (9 * lane)
             egress.count |= code << (2 * lane)
             egress.spe |= spe << lane
@@ -536,7 +555,8 @@ class LaneProcessor(model.PointerProcessor):
     def accept(self, data, frame_flag, cycle):
         self.word_index += 1
         tracker = self.tracker
-        self.alarm |= tracker.accept(frame_flag)
+        alarms = tracker.accept(frame_flag)
+        self.alarm |= alarms
         if not tracker.in_frame:
             return model.Egress(), None, None
 
@@ -552,6 +572,12 @@ class LaneProcessor(model.PointerProcessor):
         if column >= OVERHEAD_COLUMNS:
             for lane in range(LANES):
                 self.sources[12 * channel + lane].write(self.column_count, (data >> (8 * lane)) & 0xFF)
+
+        # Every channel waits for its next take from the word with a moved
+        # frame start on, so that its read side and the loop's plan restart
+        # together at backlog 0. Words accepted before it keep their emissions.
+        if alarms & ALARM_FRAME_MOVED:
+            self.resync = [True] * SLOTS
 
         # Read side
         egress, position, q = self.read_emissions(row, column, channel, cycle, frame)

@@ -332,23 +332,33 @@ def build_stimulus(case):
     cycles = [(0, 0, 0)] * case["lead_cycles"]
     word_cycles = []
     pattern = valid_pattern(case)
+    # A frame may be cut short or end with filler words, so that the next
+    # frame start moves the tracker and the line keeps its frame phase
+    lengths = {int(frame): words for frame, words in case.get("frame_words", {}).items()}
+    full_rate = set(case.get("full_rate_frames", []))
+    frame_words = []
     for frame in range(case["frames"]):
         content = generator.frame(frame)
-        for word in range(WORDS_PER_FRAME):
-            while not next(pattern):
+        frame_words.append(len(word_cycles))
+        filler = random.Random(case["seed"] * 65537 + frame)
+        for word in range(lengths.get(frame, WORDS_PER_FRAME)):
+            while frame not in full_rate and not next(pattern):
                 cycles.append((0, 0, 0))
-            data = int.from_bytes(content[word * LANES:(word + 1) * LANES], "little")
+            if word < WORDS_PER_FRAME:
+                data = int.from_bytes(content[word * LANES:(word + 1) * LANES], "little")
+            else:
+                data = filler.getrandbits(8 * LANES)
             flag = 1 if word == 0 and frame not in case.get("drop_frame_flag", []) else 0
             if [frame, word] in case.get("extra_frame_flag", []):
                 flag = 1
             word_cycles.append(len(cycles))
             cycles.append((1, flag, data))
     cycles += [(0, 0, 0)] * 8
-    operations = register_operations(case, word_cycles)
+    operations = register_operations(case, word_cycles, frame_words)
     return cycles, operations, generator, word_cycles
 
 
-def register_operations(case, word_cycles):
+def register_operations(case, word_cycles, frame_words):
     operations = []
 
     # The multi-stage order is set before the first loop and kept by every
@@ -358,7 +368,7 @@ def register_operations(case, word_cycles):
         operations.append((word_cycles[0], 1, model.ADDRESS_CONFIG, model.CONFIG_RESET | order_bit))
 
     for item in case["registers"]:
-        word = item["frame"] * WORDS_PER_FRAME + item.get("row", 5) * WORDS_PER_ROW + item.get("word", 0)
+        word = frame_words[item["frame"]] + item.get("row", 5) * WORDS_PER_ROW + item.get("word", 0)
         cycle = word_cycles[min(word, len(word_cycles) - 1)]
         if "write" in item:
             address = ADDRESSES.get(item["write"])
@@ -624,6 +634,24 @@ def self_check(case, directory, limit=6):
     if case.get("selfcheck") == "none":
         print("%s: not checked, the ingress breaks the frame" % case["name"])
         return True
+
+    # Moved frame starts break the generated streams: only the model's own faults
+    # and its read side's backlog at every take against the loop's plan are checked
+    if case.get("selfcheck") == "model":
+        failed = False
+        for frame, slot, seen, planned in processor.offset_errors[:limit]:
+            failed = True
+            print("%s: frame %d slot %d: read offset %d at X, loop planned %d" % (case["name"], frame, slot, seen,
+                                                                                 planned))
+        for line in processor.model_errors()[:limit]:
+            failed = True
+            print("%s: %s" % (case["name"], line))
+        print("%s: %s, streams not checked, %d takes at backlogs checked, %d missed results, %d takes dropped "
+              "after a moved frame start, ALARM %02x" % (
+                  case["name"], "FAIL" if failed else "pass", len(getattr(processor, "backlogs", [])),
+                  len(processor.missed), len(getattr(processor, "dropped", [])), processor.alarm))
+        return not failed
+
     failed = False
     total_flags = 0
     inner = []
