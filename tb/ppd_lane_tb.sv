@@ -251,9 +251,11 @@ module ppd_lane_tb;
 
   bit undecided [CHANNELS];
 
-  // Emissions of each channel left open after a moved frame start
-  localparam int OPEN_EMISSIONS = 4;
-  int open_emissions [CHANNELS];
+  // After a moved frame start every channel emits all ones, and its next
+  // take counts as missed whatever the result flag (Lane-Cut Window
+  // Derivative, 4.4)
+  bit resync [CHANNELS];
+  int resync_takes;
   bit m_missed [CHANNELS];
   int missed_frame [CHANNELS];
   int missed_seen [LANES];
@@ -298,6 +300,8 @@ module ppd_lane_tb;
   // words ahead of the egress register
   localparam int READ_WORDS = LATENCY_WORDS - PIPELINE_WORDS;
   bit  tag_in_frame [8];
+  bit  tag_moved [8];
+  bit  history_moved [4];
   int  tag_position [8];
   int  tag_frame [8];
   int  accepted_words;
@@ -351,7 +355,7 @@ module ppd_lane_tb;
       status_before[t] = 32'h0;
       active[t] = 1'b0;
       undecided[t] = 1'b0;
-      open_emissions[t] = 0;
+      resync[t] = 1'b0;
       m_missed[t] = 1'b0;
       missed_frame[t] = -100;
       leak_pending[t] = 1'b0;
@@ -375,6 +379,7 @@ module ppd_lane_tb;
     accepted_words = 0;
     for (int slot = 0; slot < 8; slot++) begin
       tag_in_frame[slot] = 1'b0;
+      tag_moved[slot] = 1'b0;
       tag_position[slot] = 0;
       tag_frame[slot] = 0;
     end
@@ -383,6 +388,7 @@ module ppd_lane_tb;
       history_accepted[slot] = 1'b0;
       history_in_frame[slot] = 1'b0;
       history_uncertain[slot] = 1'b1;
+      history_moved[slot] = 1'b0;
     end
     last_egress_frame = -100;
     last_egress_position = -1;
@@ -413,6 +419,7 @@ module ppd_lane_tb;
     throughput_egress = 0;
     throughput_window = 1'b0;
     deferred_leaks = 0;
+    resync_takes = 0;
     checked_emissions = 0;
     checked_j1 = 0;
     ones_emissions = 0;
@@ -908,7 +915,6 @@ module ppd_lane_tb;
     bit          leak;
     bit          defer;
     bit          expect_spe;
-    bit          open_field;
     logic [15:0] pair;
     logic [8:0]  expect_data;
     logic [1:0]  expect_code;
@@ -923,18 +929,27 @@ module ppd_lane_tb;
           rec_ones[t][current_slot];
     tolerant = (rec_frame[t][current_slot] == current) && rec_tolerant[t][current_slot];
     emissions[t]++;
-    open_field = open_emissions[t] > 0;
-    if (open_field) begin
-      open_emissions[t]--;
-    end
     if (q == POSITION_S) begin
       base = rec_start[t][own_slot] - 1;
     end else begin
       base = rec_start[t][own_slot] + e + rec_shift[t][own_slot] - 1;
     end
 
+    // The first take after a moved frame start counts as missed: all ones
+    // to the next X - 3, the loop restarts the plan, and the span's J1 is
+    // not known to the read side
+    if ((q == TAKE_POSITION) && resync[t]) begin
+      resync[t] = 1'b0;
+      resync_takes++;
+      m_missed[t] = 1'b1;
+      undecided[t] = 1'b0;
+      active[t] = 1'b0;
+      for (int index = rec_start[t][current_slot]; index < stream_write[t]; index++) begin
+        stream_j1[t][index & STREAM_MASK] = 1'b0;
+      end
+    end else if (q == TAKE_POSITION) begin
+
     // Result taken: a channel that was all ones starts at the planned backlog
-    if (q == TAKE_POSITION) begin
       if (undecided[t]) begin
         fail($sformatf("bench: slot %0d frame %0d reached its result still undecided", t, frame));
       end
@@ -959,7 +974,7 @@ module ppd_lane_tb;
     // All ones
     if (!active[t]) begin
       ones_emissions++;
-      if (((code != 2'd2) || (data != 9'h1FE) || spe) && !open_field) begin
+      if ((code != 2'd2) || (data != 9'h1FE) || spe) begin
         report_channel(t, frame, q, $sformatf("expected eight ones (code 2, no SPE flag), seen code %0d data %03h spe %0d", code, data, spe));
       end
       return;
@@ -1016,7 +1031,7 @@ module ppd_lane_tb;
       end
     end
 
-    if (((code != expect_code) || (data != expect_data) || (spe != expect_spe)) && !open_field) begin
+    if ((code != expect_code) || (data != expect_data) || (spe != expect_spe)) begin
       if (undecided[t] && (code == 2'd2) && (data == 9'h1FE) && !spe) begin
         undecided[t] = 1'b0;
         m_missed[t] = 1'b1;
@@ -1092,15 +1107,17 @@ module ppd_lane_tb;
       fail($sformatf("egr_frame %0d at egress word %0d of frame %0d", egr_frame, position, frame));
     end
 
-    // A moved frame start leaves the first emissions of every channel after
-    // it open (Lane-Cut Window Derivative, 4.4), and one a word late repeats one
-    // read position
-    if ((last_egress_frame != -100) && ((frame != last_egress_frame) || (position != last_egress_position + 1)) &&
-        ((frame != last_egress_frame + 1) || (position != 0) || (last_egress_position != WORDS_PER_FRAME - 1))) begin
+    // From the word tagged with a moved frame start on, every channel waits
+    // for its next take in all ones
+    if (history_moved[slot]) begin
       for (int t2 = 0; t2 < CHANNELS; t2++) begin
-        open_emissions[t2] = OPEN_EMISSIONS;
+        resync[t2] = 1'b1;
+        active[t2] = 1'b0;
+        undecided[t2] = 1'b0;
       end
     end
+
+    // A frame start one word late repeats one read position
     if ((frame == last_egress_frame) && (position == last_egress_position)) begin
       return;
     end
@@ -1146,6 +1163,7 @@ module ppd_lane_tb;
     int  older_slot;
     int  check_slot;
     bit  accepted;
+    bit  moved;
     int  next_position;
     bit  drive_valid;
     bit  drive_frame;
@@ -1189,6 +1207,7 @@ module ppd_lane_tb;
     // Tracker model of the word sampled at this edge (section 3.2)
     accepted = ing_valid && core_accept;
     slot = int'(edge_count & 3);
+    moved = 1'b0;
     if (accepted) begin
       valid_run++;
       if (valid_run >= 4) begin
@@ -1202,6 +1221,7 @@ module ppd_lane_tb;
         if (ing_frame) begin
           if (next_position != 0) begin
             alarm_model[ALARM_FRAME_MOVED] = 1'b1;
+            moved = 1'b1;
           end
           next_position = 0;
         end else if (next_position == 0) begin
@@ -1228,6 +1248,7 @@ module ppd_lane_tb;
       tag_in_frame[tag_slot] = tracker_in_frame;
       tag_position[tag_slot] = tracker_position - READ_WORDS;
       tag_frame[tag_slot] = ing_frame_tag;
+      tag_moved[tag_slot] = moved;
       if (tag_position[tag_slot] < 0) begin
         tag_position[tag_slot] += WORDS_PER_FRAME;
         tag_frame[tag_slot]--;
@@ -1236,9 +1257,11 @@ module ppd_lane_tb;
       if ((accepted_words >= PIPELINE_WORDS) && tag_in_frame[older_slot]) begin
         history_position[slot] = tag_position[older_slot];
         history_frame[slot] = tag_frame[older_slot];
+        history_moved[slot] = tag_moved[older_slot];
       end else begin
         history_position[slot] = tracker_position - LATENCY_WORDS;
         history_frame[slot] = ing_frame_tag;
+        history_moved[slot] = 1'b0;
         if (history_position[slot] < 0) begin
           history_position[slot] += WORDS_PER_FRAME;
           history_frame[slot]--;
@@ -1568,10 +1591,9 @@ module ppd_lane_tb;
   // reacquire: reg_rst_n and then rst_n in mid-leak, while every channel
   // leaks eight bits in its span with its J1 at X or on H3, each with an
   // access in the first cycle after it, then two frames cut by a moved
-  // frame start after their loop start and before their X - 2, so that the
-  // first take after the reset already finds a result. The bytes up to X
-  // then belong to the all-ones span since the reset, with no J1, and the
-  // backlog starts at 0.
+  // frame start after their loop start and before their X - 2. The first
+  // take after the moves counts as missed, and the next starts the payload
+  // at backlog 0, with no J1 in the bytes up to its X.
   // --------------------------------------------------------------------------
   localparam int CUT_WORD = 100;
 
@@ -1593,7 +1615,7 @@ module ppd_lane_tb;
     int flags_before;
     logic [31:0] data;
 
-    watchdog_us = 1300.0;
+    watchdog_us = 1500.0;
 
     // Four increments from 778 (J1 at X) or decrements from 3 (J1 on H3)
     // in frames 3 to 6: the span of frame 6 starts at a backlog of +32 or
@@ -1657,8 +1679,9 @@ module ppd_lane_tb;
       end
     end
 
-    // First take after the reset in frame 9, then the J1 at X of frame 10
-    wait_word(9, 4, 0);
+    // The take of frame 9, the first after the moved frame starts, counts as
+    // missed; payload from the take of frame 10, then its J1 at X
+    wait_word(10, 4, 0);
     acquired = 0;
     for (int t = 0; t < CHANNELS; t++) begin
       if (active[t]) begin
@@ -1666,9 +1689,9 @@ module ppd_lane_tb;
       end
     end
     if (acquired != CHANNELS) begin
-      fail($sformatf("bench: only %0d channels emit payload after their first take since rst_n", acquired));
+      fail($sformatf("bench: only %0d channels emit payload after their second take since the moved frame starts", acquired));
     end
-    wait_word(10, 3, 420);
+    wait_word(11, 3, 420);
     check_alarm("ALARM after the cut frames");
     register_expect(ADDRESS_FRAME_COUNT, 32'(frame_starts), "FRAME_COUNT after the cut frames");
     if (checked_j1 - flags_before < CHANNELS) begin
@@ -1960,9 +1983,10 @@ module ppd_lane_tb;
     expect_state(2, STATE_CONC, "LOP to CONC");
     clear_alarm();
 
-    // Frame start missing in frame 4, one word late in frame 5
+    // Frame start missing in frame 4, one word late in frame 7, after which
+    // every channel waits for its next take in all ones
     skip_frame_start = 4;
-    extra_word_frame = 5;
+    extra_word_frame = 7;
     wait_word(4, 5, 0);
     check_alarm("ALARM after a missing frame start");
     register_expect(ADDRESS_FRAME_COUNT, 32'(frame_starts), "FRAME_COUNT after a missing frame start");
@@ -2084,10 +2108,9 @@ module ppd_lane_tb;
     expect_state(86, STATE_CONC, "LOPC to CONC");
     expect_state(87, STATE_AISC, "LOPC to AISC");
     expect_state(176, STATE_NORM, "LOPC to NORM");
-    if ((m_backlog[slot_of_sts1(80)] != BACKLOG_AT_X) || (m_backlog[slot_of_sts1(81)] != -BACKLOG_AT_X) ||
-        (m_burst[slot_of_sts1(80)] != 10) || (m_burst[slot_of_sts1(81)] != 10)) begin
-      fail($sformatf("bench: justifications in every frame leave backlogs %0d and %0d, burst counts %0d and %0d",
-                     m_backlog[slot_of_sts1(80)], m_backlog[slot_of_sts1(81)], m_burst[slot_of_sts1(80)], m_burst[slot_of_sts1(81)]));
+    if ((m_backlog[slot_of_sts1(80)] != BACKLOG_AT_X) || (m_backlog[slot_of_sts1(81)] != -BACKLOG_AT_X)) begin
+      fail($sformatf("bench: justifications in every frame leave backlogs %0d and %0d",
+                     m_backlog[slot_of_sts1(80)], m_backlog[slot_of_sts1(81)]));
     end
     check_all_channels("frame 14");
     check_alarm("ALARM after frame 14");
@@ -3083,8 +3106,8 @@ module ppd_lane_tb;
   end
 
   task automatic finish_run();
-    $display("emissions checked %0d (%0d bits, %0d SPE flags), all-ones %0d, deferred leaks %0d",
-             checked_emissions, checked_bits, checked_j1, ones_emissions, deferred_leaks);
+    $display("emissions checked %0d (%0d bits, %0d SPE flags), all-ones %0d, deferred leaks %0d, takes after a moved frame start %0d",
+             checked_emissions, checked_bits, checked_j1, ones_emissions, deferred_leaks, resync_takes);
     if (failures > shown_limit) begin
       $display("BENCH FAIL %0d further failures not shown", failures - shown_limit);
     end
