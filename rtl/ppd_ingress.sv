@@ -368,22 +368,6 @@ module ppd_ingress #(
       end
     end
   end else begin : g_lane_tags
-    // Read position P = (p - N) mod 32, with N as above
-    logic [4:0] write_position;
-    logic [4:0] distance;
-
-    assign write_position = {store_row, store_slot[0]};
-
-    always_comb begin
-      if (column <= 7'd2) begin
-        distance = 5'd23 - 5'(column);
-      end else if (column <= 7'd22) begin
-        distance = 5'd20;
-      end else begin
-        distance = 5'd23;
-      end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_slot    <= 3'd0;
@@ -416,16 +400,46 @@ module ppd_ingress #(
       junction_tags = {junction, step, ahead};
     endfunction
 
-    // The tags are decoded from the span counter as it is loaded, one word
-    // ahead of the tag register, so that each lane copy below is loaded
-    // through wire and one select alone.
-    logic [5:0] span_tags;
+    // Read position P = (p - N) mod 32, with N as above
+    function automatic logic [4:0] distance_of(input logic [6:0] at_column);
+      if (at_column <= 7'd2) begin
+        distance_of = 5'd23 - 5'(at_column);
+      end else if (at_column <= 7'd22) begin
+        distance_of = 5'd20;
+      end else begin
+        distance_of = 5'd23;
+      end
+    endfunction
+
+    // The lane copies below are loaded from registers that hold the tags
+    // and P of the next word, formed with the tracker's own registers, and
+    // from the input register's frame flag alone, so that each copy is
+    // loaded through wire and one select. The span tags hold the junction
+    // tags of span_q.
+    logic [5:0]  span_tags;
+    logic [9:0]  span_after;
+    logic        span_steps;
+    logic [10:0] word_after;
+    logic [4:0]  position_ahead;
+    logic [4:0]  position_start;
+
+    assign span_after = (span_q == LAST_OFFSET) ? 10'd0 : span_q + 10'd1;
+    assign span_steps = (next_word[3:0] == 4'd15) && ((next_word[10:4] < 7'd23) || (next_word[10:4] > 7'd25));
+    assign word_after = row_end ? 11'd0 : word + 11'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        span_tags <= junction_tags(10'd0);
+        span_tags      <= junction_tags(10'd0);
+        position_ahead <= 5'd0 - distance_of(7'd0);
+        position_start <= 5'd0 - distance_of(7'd0);
       end else if (tracker_advance && tracking) begin
-        span_tags <= junction_tags(span_next);
+        if (input_frame) begin
+          span_tags <= junction_tags(OFFSET_AT_START);
+        end else if (span_steps) begin
+          span_tags <= junction_tags(span_after);
+        end
+        position_ahead <= {store_row_next, store_slot_next[0]} - distance_of(word_after[10:4]);
+        position_start <= {store_row_next, store_slot_next[0]} - distance_of(7'd0);
       end
     end
 
@@ -449,9 +463,9 @@ module ppd_ingress #(
           position_q <= 9'd0;
         end else if (strobe[OWN + LANE_STROBE + lane]) begin
           moved_q    <= input_frame && tracking_q && !expected_start;
-          select_q   <= 16'd1 << local_channel;
+          select_q   <= input_frame ? 16'd1 : 16'd1 << next_word[3:0];
           tags_q     <= input_frame ? junction_tags(OFFSET_AT_START) : span_tags;
-          position_q <= {local_channel, write_position - distance};
+          position_q <= input_frame ? {4'd0, position_start} : {next_word[3:0], position_ahead};
         end
       end
 
