@@ -378,6 +378,7 @@ module ppd_lane_loop (
   logic       master_norm_q;
   logic [9:0] master_j1_q;
   logic [1:0] master_action_q;
+  logic [1:0] master_plan_action_q;
   logic       master_state;
 
   assign master_state = next_state == STATE_NORM || next_state == STATE_AIS || next_state == STATE_LOP;
@@ -385,15 +386,18 @@ module ppd_lane_loop (
   // A slave is two cycles behind its master, which has been stored by then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      master_norm_q   <= 1'b0;
-      master_j1_q     <= J1_NONE;
-      master_action_q <= ACTION_NONE;
+      master_norm_q        <= 1'b0;
+      master_j1_q          <= J1_NONE;
+      master_action_q      <= ACTION_NONE;
+      master_plan_action_q <= ACTION_AIS;
     end else if (loop_go) begin
-      master_norm_q <= 1'b0;
+      master_norm_q        <= 1'b0;
+      master_plan_action_q <= ACTION_AIS;
     end else if (stage2_valid_q && master_state) begin
-      master_norm_q   <= next_state == STATE_NORM;
-      master_j1_q     <= own_j1;
-      master_action_q <= own_action;
+      master_norm_q        <= next_state == STATE_NORM;
+      master_j1_q          <= own_j1;
+      master_action_q      <= own_action;
+      master_plan_action_q <= next_state == STATE_NORM ? own_action : ACTION_AIS;
     end
   end
 
@@ -434,6 +438,21 @@ module ppd_lane_loop (
     if (force_q) begin
       result_j1     = J1_NONE;
       result_action = ACTION_AIS;
+    end
+  end
+
+  // Action of the plan, decoded apart from the result: the planner's stage 2
+  // takes it late, so the master's part is stored ready to use.
+  logic [1:0] plan_action;
+
+  always_comb begin
+    plan_action = ACTION_AIS;
+    if (force_q) begin
+      plan_action = ACTION_AIS;
+    end else if (next_state == STATE_NORM) begin
+      plan_action = own_action;
+    end else if (next_state == STATE_CONC) begin
+      plan_action = master_plan_action_q;
     end
   end
 
@@ -495,7 +514,7 @@ module ppd_lane_loop (
     .rate_leaks      (rate_leaks),
     .phase           (phase),
     .frame_number    (loop_count_q),
-    .action          (result_action),
+    .action          (plan_action),
     .renew           (renew),
     .final_action    (final_action),
     .slip            (slip),

@@ -267,75 +267,140 @@ module ppd_spread_planner (
     end
   end
 
+  // Outcome of either justification, taken or refused, from the stage
+  // registers alone. Increment turns the direction when s is 1, decrement
+  // when it is 0.
+  logic       up_taken;
+  logic       down_taken;
+  logic [7:0] backlog_wide;
+  logic [7:0] after_up;
+  logic [7:0] after_down;
+  logic       estimate_up;
+  logic       estimate_down;
+  logic       rate_up;
+  logic       rate_down;
+  logic       direction_up;
+  logic       direction_down;
+
+  assign up_taken       = !slip_up_2;
+  assign down_taken     = !slip_down_2;
+  assign backlog_wide   = {backlog_2[6], backlog_2};
+  assign after_up       = up_taken ? stepped_up_2 : backlog_wide;
+  assign after_down     = down_taken ? stepped_down_2 : backlog_wide;
+  assign estimate_up    = up_taken ? along_estimate && !direction_2 : hold_estimate;
+  assign estimate_down  = down_taken ? along_estimate && direction_2 : hold_estimate;
+  assign rate_up        = up_taken ? along_rate && !direction_2 : hold_rate;
+  assign rate_down      = down_taken ? along_rate && direction_2 : hold_rate;
+  assign direction_up   = up_taken ? 1'b0 : direction_2;
+  assign direction_down = down_taken ? 1'b1 : direction_2;
+
   // Action, slip and selection
+  // The action and the new pointer are decoded late from the interpreter, so
+  // they select only b after S and s, which stage 3 needs first. Every other
+  // field waits in stage 3 with each value that it can take, and each field
+  // has its own registered selection.
   logic increment;
   logic decrement;
   logic justified;
-  logic turned;
+  logic along_taken;
+  logic turn_taken;
 
   assign increment    = action == ACTION_INCREMENT;
   assign decrement    = action == ACTION_DECREMENT;
   assign slip         = (increment && slip_up_2) || (decrement && slip_down_2);
   assign final_action = slip ? ACTION_NONE : action;
-  assign justified    = (increment && !slip_up_2) || (decrement && !slip_down_2);
-  assign turned       = direction_2 != decrement;
+  assign justified    = (increment && up_taken) || (decrement && down_taken);
+  assign along_taken  = (increment && up_taken && !direction_2) || (decrement && down_taken && direction_2);
+  assign turn_taken   = (increment && up_taken && direction_2) || (decrement && down_taken && !direction_2);
 
   logic        clear_3;
   logic [7:0]  after_s_3;
-  logic [14:0] frames_3;
-  logic        estimate_3;
-  logic [19:0] period_3;
+  logic        up_3;
+  logic        down_3;
+  logic        estimate_up_3;
+  logic        estimate_down_3;
+  logic        estimate_hold_3;
+  logic        rate_up_3;
+  logic        rate_down_3;
+  logic        rate_hold_3;
   logic        direction_3;
+  logic        renew_3;
+  logic        justified_3;
+  logic        restart_3;
+  logic        period_along_3;
+  logic        period_zero_3;
+  logic        phase_hold_3;
+  logic [14:0] interval_3;
+  logic [19:0] hold_period_3;
+  logic [19:0] along_period_3;
+  logic [19:0] hold_phase_3;
+  logic [19:0] along_phase_3;
+  logic [19:0] turn_phase_3;
   logic [5:0]  rate_leaks_3;
-  logic [19:0] phase_3;
-  logic        rate_leak_3;
 
   always_ff @(posedge clk) begin
     clear_3 <= action == ACTION_AIS;
 
-    if (justified && !renew) begin
-      after_s_3 <= decrement ? stepped_down_2 : stepped_up_2;
-    end else begin
-      after_s_3 <= {backlog_2[6], backlog_2};
-    end
-
     if (renew) begin
-      frames_3 <= FRAMES_MAX;
-    end else if (justified) begin
-      frames_3 <= 15'd0;
+      after_s_3   <= backlog_wide;
+      direction_3 <= direction_2;
+    end else if (increment) begin
+      after_s_3   <= after_up;
+      direction_3 <= direction_up;
+    end else if (decrement) begin
+      after_s_3   <= after_down;
+      direction_3 <= direction_down;
     end else begin
-      frames_3 <= interval_2;
+      after_s_3   <= backlog_wide;
+      direction_3 <= direction_2;
     end
 
-    if (renew) begin
-      estimate_3  <= 1'b0;
-      period_3    <= 20'd0;
-      phase_3     <= 20'd0;
-      rate_leak_3 <= 1'b0;
-    end else if (justified && turned) begin
-      estimate_3  <= 1'b0;
-      period_3    <= 20'd0;
-      phase_3     <= phase_2;
-      rate_leak_3 <= 1'b0;
-    end else if (justified) begin
-      estimate_3  <= along_estimate;
-      period_3    <= along_period;
-      phase_3     <= along_phase;
-      rate_leak_3 <= along_rate;
-    end else begin
-      estimate_3  <= hold_estimate;
-      period_3    <= hold_period;
-      phase_3     <= hold_phase;
-      rate_leak_3 <= hold_rate;
-    end
+    up_3             <= increment && !renew;
+    down_3           <= decrement && !renew;
+    estimate_up_3    <= estimate_up;
+    estimate_down_3  <= estimate_down;
+    estimate_hold_3  <= hold_estimate;
+    rate_up_3        <= rate_up;
+    rate_down_3      <= rate_down;
+    rate_hold_3      <= hold_rate;
 
-    direction_3  <= justified && !renew ? decrement : direction_2;
-    rate_leaks_3 <= justified || renew ? 6'd0 : rate_leaks_2;
+    renew_3        <= renew;
+    justified_3    <= justified && !renew;
+    restart_3      <= turn_taken && !renew;
+    period_along_3 <= along_taken && !renew;
+    period_zero_3  <= turn_taken || renew;
+    phase_hold_3   <= !justified && !renew;
+
+    interval_3     <= interval_2;
+    hold_period_3  <= hold_period;
+    along_period_3 <= along_period;
+    hold_phase_3   <= hold_phase;
+    along_phase_3  <= along_phase;
+    turn_phase_3   <= phase_2;
+    rate_leaks_3   <= rate_leaks_2;
   end
 
   // ==========================================================================
   // Stage 3: rate leak, centring and range
   // ==========================================================================
+
+  // Estimate and rate leak by the registered action. They act after the
+  // adder of the rate leak, so their selection costs little time.
+  logic estimate_3;
+  logic rate_leak_3;
+
+  always_comb begin
+    if (up_3) begin
+      estimate_3  = estimate_up_3;
+      rate_leak_3 = rate_up_3;
+    end else if (down_3) begin
+      estimate_3  = estimate_down_3;
+      rate_leak_3 = rate_down_3;
+    end else begin
+      estimate_3  = estimate_hold_3 && !renew_3;
+      rate_leak_3 = rate_hold_3 && !renew_3;
+    end
+  end
 
   // Up to 32 rate leaks after a justification, in direction s
   logic [7:0] rated;
@@ -383,6 +448,39 @@ module ppd_spread_planner (
     end
   end
 
+  // Plan selected by the registered action
+  logic [14:0] frames_3;
+  logic [19:0] period_3;
+  logic [19:0] phase_3;
+  logic [5:0]  rate_leaks_kept;
+
+  always_comb begin
+    frames_3 = interval_3;
+    if (renew_3) begin
+      frames_3 = FRAMES_MAX;
+    end else if (justified_3) begin
+      frames_3 = 15'd0;
+    end
+
+    period_3 = hold_period_3;
+    if (period_along_3) begin
+      period_3 = along_period_3;
+    end else if (period_zero_3) begin
+      period_3 = 20'd0;
+    end
+
+    phase_3 = along_phase_3;
+    if (phase_hold_3) begin
+      phase_3 = hold_phase_3;
+    end else if (restart_3) begin
+      phase_3 = turn_phase_3;
+    end else if (renew_3) begin
+      phase_3 = 20'd0;
+    end
+  end
+
+  assign rate_leaks_kept = justified_3 || renew_3 ? 6'd0 : rate_leaks_3;
+
   logic        clear_4;
   logic [7:0]  after_s_4;
   logic [7:0]  lowest_4;
@@ -405,7 +503,7 @@ module ppd_spread_planner (
     estimate_4   <= estimate_3;
     period_4     <= period_3;
     direction_4  <= direction_3;
-    rate_leaks_4 <= rate_leak_3 ? rate_leaks_3 + 6'd1 : rate_leaks_3;
+    rate_leaks_4 <= rate_leak_3 ? rate_leaks_kept + 6'd1 : rate_leaks_kept;
     phase_4      <= phase_3;
   end
 
