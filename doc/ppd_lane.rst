@@ -556,9 +556,14 @@ missed flag is set, the plan starts from the reset state of Table 5.1.
 The planner works in five stages beside the pointer interpreter and
 takes the span's action in its stage 2, so it computes every quantity
 that the action selects before the action is known, and the action
-only selects among them. Stage 0 takes its inputs from the two macros,
-which stand at opposite ends of the loop, so it only adds and compares,
-and the missed flag is applied in stage 1. Table 5.2 gives the stages.
+only selects among them. In stage 2 the action and the new pointer
+select only b after S and s, which stage 3 computes with first. Every
+other field passes into stage 3 with each value that it can take and a
+registered selection of its own, so that the action, which is decoded
+late from the interpreter's outputs, loads a few flip-flops only. Stage
+0 takes its inputs from the two macros, which stand at opposite ends of
+the loop, so it only adds and compares, and the missed flag is applied
+in stage 1. Table 5.2 gives the stages.
 
 .. table:: Table 5.2. Planner stages
 
@@ -572,9 +577,11 @@ and the missed flag is applied in stage 1. Table 5.2 gives the stages.
            (I + C) x 32; the moved estimate; with an estimate, the timeout
            64 I >= 5 P or I = 32,767; b + 8 and b - 8 and whether each
            slips; R + 512 - P
-   2       R + 512 against the moved estimate; slip decision; the action's
-           plan: b after S, E, P or C, s, R and whether a rate leak is due
-   3       Rate leak (n below 32), centring, range; b after S +- 8
+   2       R + 512 against the moved estimate; slip decision; b after S
+           and s by the action; the plans of E, P or C, R and the rate
+           leak, held for stage 3 with their selections
+   3       E, P or C, R, n and the rate leak by the registered selections;
+           rate leak (n below 32), centring, range; b after S +- 8
    4       Leaks of the span, at most 8, and b at the next X
    ======  ===================================================================
 
