@@ -58,6 +58,9 @@ clocks and overflow at the first global route.
    r14    3ded0ea     global      -2.484            -280.0     -0.646      0          not run   1,479,017   outline of ppd routes; read
                       route                                                                                 address broadcast and spread
                                                                                                             planner too deep
+   r15    54c7199     global      -1.169            -25.65     -0.639      0          not run   1,577,563   outline of ppd kept; -0.316 ns
+                      route                                                                                 after repair at route; planner
+                                                                                                            and frame decode left
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
