@@ -10,8 +10,8 @@ set floorplan_file $::env(UTILIZATION_INPUT)
 #  Targets
 # ------------------------------------------------------------------------------
 # Starting utilization by level: ppd's fixed its outline at 1.6:1, and
-# ppd_lane's is its first synthesis measured in ppd's outline.
-set level_utilization     {ppd 53.0 ppd_lane 57.1}
+# ppd_lane's is measured in ppd's outline (run r16).
+set level_utilization     {ppd 53.0 ppd_lane 60.3}
 if {![dict exists $level_utilization $design_top]} {
     error "report_utilization.tcl: no target for level $design_top"
 }

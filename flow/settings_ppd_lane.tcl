@@ -31,9 +31,9 @@ set sram_gds               [lmap master $sram_masters { string cat $kit_sram/gds
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
-# The trial keeps ppd's outline, in which the first synthesis measures
-# 57.09% starting utilization.
-set utilization            0.571
+# ppd_lane keeps ppd's outline, in which run r16's synthesis measures
+# 60.26% starting utilization.
+set utilization            0.603
 
 # ------------------------------------------------------------------------------
 #  Macros
