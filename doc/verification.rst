@@ -359,9 +359,10 @@ draws mutants from the RTL.
 7.2 Bench runs
 --------------
 
-Table 5 lists the twelve runs of ``ppd_lane_tb`` (commit 5afd56c). Each
-checks every emission of every channel byte for byte against the bench's
-own spread leak plan and data streams, so none reads a model file.
+Table 5 lists the twelve runs of ``ppd_lane_tb`` at commit 2609b6e,
+the most that the sign-off allows. Each checks every emission of every
+channel byte for byte against the bench's own spread leak plan and data
+streams, so none reads a model file.
 
 .. table:: Table 5. Runs of ppd_lane_tb
 
@@ -371,7 +372,8 @@ own spread leak plan and data streams, so none reads a model file.
    workload             The sustained workload, with ``FIGURE throughput`` and ``FIGURE
                         latency_words``
    states               Every interpreter state and transition as in ``ppd``, with the
-                        burst count under the plan and under CONFIG.force_ais
+                        burst count under the plan and under CONFIG.force_ais, and a
+                        frame start one word late in frame 7
    concat               Concatenated groups in the single-stage order, and with
                         ``+order=multi`` in the multi-stage order (two runs)
    resets               Each reset alone at its minimum length in mid-traffic with an
@@ -382,11 +384,9 @@ own spread leak plan and data streams, so none reads a model file.
    reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access
                         in the first cycle after it, then two frames cut by a moved frame
                         start between the loop start and X - 2
-   overrun              The loop at full rate, with the channels that miss their results,
-                        in the single-stage order and with ``+order=multi`` in the
-                        multi-stage order (two runs); every slot written 24 or more
-                        cycles after its take must miss, and none written 24 or more
-                        before it
+   overrun              The loop at full rate in both time-slot orders, with the channels
+                        that miss their results: every slot written 24 or more cycles
+                        after its take must miss, and none written 24 or more before it
    edges                The backlog taken to +32 and -32 after S, a burst each way after
                         an edge, and in every lane all sixteen junction cases of the
                         specification of ``ppd_lane`` (Table 3.2): two increments four
@@ -397,93 +397,125 @@ own spread leak plan and data streams, so none reads a model file.
                         bits held and the return by a new data flag
    jitter_bursts        The sequence of the case ``jitter_bursts``: increments on STS-1
                         1 to 96 and decrements on 97 to 192 in frames 4, 8 and 12
+   estimate             Justifications 32 and 33 frames apart confirm the interval
+                        estimate at frame 67, and the channels leak at its rate from
+                        frame 70 in both directions, with a burst between agreeing
+                        intervals, a turn of direction, and a member that joins a
+                        leaking master with an equal backlog but no estimate
    ===================  ==================================================================
+
+After a moved frame start the bench expects every channel to emit all
+ones from the word tagged with the move to the X - 3 after its next
+take, and that take to count as missed without ALARM.loop_overrun
+(specification of ``ppd_lane``, section 4.4). In ``states``,
+``reacquire`` and ``overrun`` 192, 384 and 192 takes count as missed.
 
 A slip cannot be reached from the ports, since the plan holds the
 backlog within 24 bits at X (specification of ``ppd_lane``, section
 4.4), so no run slips a justification. ``edges`` covers the backlog at
 +32 and -32, where a slip would be decided. The slip itself is covered
-only by the loop's unit bench (section 7.6), with a forced backlog.
+only by the loop's unit bench (section 7.6), with a forced backlog. The
+centring every 2,048 and 512 frames lies beyond the length of every
+run.
 
-On a work tree at commit 683fa6c (Verilator 5.046, one thread a run)
-every run except ``reset_phases`` failed on one fault: after the first
-accepted frame start, egress words 1 and 2 carried eight ones in every
-lane, but words 3, 4 and 5 carried no emission (``egr_count`` 0), where
-the specification gives eight ones in all six words (36 failures, three
-words in twelve lanes). Apart from it every check passed. The words
-came from the read side's shared tag stages of the unframed state,
-whose reset value is 1 and whose clock is gated. In simulation the
-internal core reset starts low and never falls, so a register with an
-asynchronous reset sees no reset edge, and behind a clock gate that is
-closed during reset it keeps its start value of 0. Commit bd32164 puts
-these tags on the free clock with an enable, as the read side of
-``ppd`` has them. On a work tree with it all eleven runs of that time
-passed, and ``workload`` printed ``FIGURE throughput 1.0000`` and
-``FIGURE latency_words 374``. A simulation that starts every register
-at random, as the sign-off's gate-level runs do, showed the same fault
-in the other gated registers of the read side, which kept their random
-start values although their reset value is 0. Commit 27921c4 opens the
-read side's and aligners' clock gates while the core reset is asserted,
-and with it all eleven runs passed from zeros and ``resets`` from two
-random starts.
+The sign-off bench check on a clean checkout of commit 2609b6e
+(``signoff run signoff/ppd_lane.toml --only design,bench,coverage``)
+passes. All twelve runs print ``BENCH PASS``, and ``workload`` prints
+``FIGURE throughput 1.0000`` and ``FIGURE latency_words 374``. The runs
+took 158 s together, of which ``estimate`` took 66 s and every other
+run 3 to 13 s. The requirement of 40 s for all runs together is not
+met, and the sign-off notes that its gate-level and mutant checks slow
+down beyond it. Every frame of 192 channels with every byte checked
+costs about 1 s, and ``estimate`` needs 70 frames to reach a rate.
+The bench of ``ppd`` misses the same requirement (section 7.4).
 
-The runs take 103 to 113 s together, over the 40 s at which the
-sign-off notes that its gate-level and mutant checks slow down, because
-every frame of 192 channels takes about 1 s with every byte checked.
-This stays listed as a weakness.
+Two faults of the RTL were found by the bench on the way. On a work
+tree at commit 683fa6c every run except ``reset_phases`` failed because
+egress words 3, 4 and 5 after the first accepted frame start carried no
+emission where the specification gives eight ones. The read side's
+unframed tags, whose reset value is 1, sat behind a clock gate that is
+closed during reset, and in simulation the internal core reset starts
+low and never falls, so they kept their start value of 0. Commit bd32164
+puts these tags on the free clock with an enable. A simulation from
+random register values then showed the same fault in the other gated
+registers of the read side, and commit 27921c4 opens the read side's
+and aligners' clock gates while the core reset is asserted.
 
 7.3 Bars
 --------
 
-Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``, and
-the first sign-off coverage and mutation checks of the level, run on the
-bench and RTL of commit d17811b with read-side edits that were committed
-later, so the figures are not those of a commit. The bench's eleven runs
-of that time passed there and took 113 s together.
+Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``,
+with the first sign-off coverage and mutation checks of the level and
+the checks of commit 2609b6e. The first checks ran on the bench and RTL
+of commit d17811b with read-side edits that were committed later, so
+their figures are not those of a commit. The checks of commit 2609b6e
+ran on a clean checkout of it, with ``signoff run
+signoff/ppd_lane.toml --only design,bench,coverage`` and ``--only
+mutants``. Their RTL holds the resynchronization after a moved frame
+start (commit 24f1842) but not the timing changes of commits 237f9ab
+and cda30da, on which these checks have not run again.
 
-.. table:: Table 6. Coverage and mutant bars
+.. table:: Table 6. Bench, coverage and mutant bars
 
-   ====================================  ==============  =================
-   Measure                               Bar             First check
-   ====================================  ==============  =================
-   Line coverage of the RTL              90%             97.58% (1,129 of
-                                                         1,157)
-   Branch coverage of the RTL            90%             93.82% (440 of
-                                                         469)
-   Mutants over all modules              26 of 30        24 of 30, missed
-   Mutants in control logic              14 of 20        18 of 20
-   ====================================  ==============  =================
+   ====================================  ==============  =================  =================
+   Measure                               Bar             First check        Commit 2609b6e
+   ====================================  ==============  =================  =================
+   Bench runs passing                    all, at most    11 of 11           12 of 12
+                                         12
+   Run time of all runs                  40 s            113 s, not met     158 s, not met
+   Line coverage of the RTL              90%             97.58% (1,129 of   98.97% (1,156 of
+                                                         1,157)             1,168)
+   Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of
+                                                         469)               489)
+   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30
+   Mutants in control logic              14 of 20        18 of 20           20 of 20
+   ====================================  ==============  =================  =================
 
-Table 7 gives the six survivors of the 30 and what followed. Every
-surviving mutant gets a better test, and the RTL is not changed to
-remove one. A test that fails stays in the bench as a listed miss. Three
-of the survivors need a rate estimate, which needs three justifications
-at least 32 frames apart and about 70 s of simulation, so no run of the
-bench reaches the planner's estimate, rate, centring and slip paths. The
-loop's unit bench exercises them (section 7.6), and this stays listed as
-a weakness of the bench. The checks of the clean commit 5afd56c are not
-yet recorded.
+Every bar of Table 6 is met at commit 2609b6e except the run time. The
+points left uncovered are the slip count of the loop
+(``ppd_lane_loop.sv`` line 524) and the spread planner's timeout of an
+estimate (line 232), a moved estimate (255), the slip (279), a centring
+leak upward (375) and a netted count beyond 8 leaks (431, 434).
 
-.. table:: Table 7. Survivors of the first mutant check of ppd_lane
+Of the mutants drawn at commit 2609b6e, 4 more were proved equivalent,
+1 was set aside, and 12 that change only a macro's idle pins, unused
+reads, the order of words or scan mode were set aside by the check's
+rule and drawn again. Table 7 gives the three survivors. Every surviving
+mutant gets a better test, and the RTL is not changed to remove one.
+
+.. table:: Table 7. Survivors of the mutant check of commit 2609b6e
 
    ======  ================================================  ==============================================
    Number  Mutant                                            Outcome
    ======  ================================================  ==============================================
-   22      Reader, ``taken_action == ACTION_INCREMENT`` in   Caught by ``edges`` since commit 5afd56c, which
-           lane 10                                           gives every lane all sixteen junction cases
-   98      Capture, missed flag of slot 131 (lane 11,        Caught by ``overrun +order=multi``: slot 131 is
-           channel 10)                                       written at its take's cycle in that order
-   25      Reader, ``j1_distance <= 7`` with bit 0 stuck     Equivalent: a value with bit 0 cleared is at
-           at 0, lane 5                                      most 7 exactly when the value is
-   1, 100  Capture, result flag of slot 1 and missed flag    No port shows them: slot 1 is written at least
-           of slot 14                                        186 cycles and slot 14 at least 19 cycles
-                                                             before its take in either order (as in section 7.4)
-   24      Loop, bit 31 of the plan word (a bit of R)        Needs a rate estimate, which no bench run
-                                                             reaches (weakness)
-   26      Planner, ``renew`` held constant                  Needs a rate estimate (weakness)
-   28      Loop, the leaks of a follower taken from its      Needs a rate estimate, since without one a
-           own plan                                          slave's plan equals its master's (weakness)
+   1       ``rtl/ppd_capture.sv`` line 173, ``flag_q <=      No port shows it: slot 1 is written at least
+           1'b0`` inverted, lane 1 channel 0 (slot 1)        186 cycles before its take in either order,
+                                                             and the loop start moves by 3 cycles at most
+   26      ``rtl/ppd_lane_loop.sv`` line 309, bit 31 of      Open: bit 3 of the rate phase R, an eighth of a
+           the plan word stuck at 0                          frame, is set only by an estimate whose mean
+                                                             is not a whole number of frames, which needs a
+                                                             fourth justification. The estimate run takes
+                                                             the mean of two whole intervals, so no run
+                                                             reaches it yet
+   33      ``rtl/ppd_spread_planner.sv`` line 184, ``size    No port shows it: the slip is not reachable
+           _down > BACKLOG_RANGE`` stuck at 0                from the ports (interface section 6.2); the
+           (``slip_down_2``)                                 loop's unit bench covers the slip
    ======  ================================================  ==============================================
+
+The earlier checks left survivors that now fail. The first check's
+survivor in the read side's take of an increment (lane 10) fails
+``edges`` since commit 5afd56c, which gives every lane all sixteen
+junction cases, and the missed flag of slot 131 fails ``overrun`` in the
+multi-stage order, where slot 131 is written in its take's cycle. The
+survivors of the first check and of the CI check of commit 39c18ff in
+the planner's renewal and timeout terms, in the leaks of a follower and
+in the bit of R of mutant 26 needed a rate estimate, and ``estimate``
+(commit 364de3b) was added for them. At commit 2609b6e the timeout
+term (``long_1 || missed_1`` stuck at 1) and the follower's leaks
+(``follow_4_q`` stuck at 0) were drawn again and fail ``estimate``, and
+the bit of R survives. One mutant of the first check, a bit of ``j1_distance <= 7``
+stuck at 0, is equivalent, since a value with bit 0 cleared is at most
+7 exactly when the value is.
 
 7.4 Survivors of ppd
 --------------------
@@ -496,8 +528,8 @@ mutation check leaves them alive because its bounded proof reaches its
 limit of time frames before the invariant that hides each one. The
 mutants in ``ppd_capture`` apply to ``ppd_lane`` as well, since it
 shares that unit. The sign-off mutation check on the bench and RTL of
-commit c78d8e5 passes with the same five survivors, the capture's lines
-being 171 and 186 since commit a50b14e.
+commit c78d8e5 catches 27 of 30 and 18 of 20 with the same five
+survivors, the capture's lines being 171 and 186 since commit a50b14e.
 
 .. table:: Table 8. Survivors of the release run of ppd
 
@@ -533,6 +565,14 @@ the loop order and schedule (specification, sections 8.1 and 8.4), and a
 probe on the overrun and states runs, in a copy of the bench and RTL that
 is not committed, measured the same figures.
 
+The bench of ``ppd`` shares its package and its pointer, port and reset
+files with ``ppd_lane_tb``. On the work tree of commit 43df139, whose
+RTL of ``ppd`` is unchanged, ``signoff run signoff/ppd.toml --only
+bench,coverage`` passes: the 8 runs pass in 46 s together, and coverage
+reads 100% of lines (955 of 955) and 99.74% of branches (381 of 382,
+``ppd_planner.sv`` line 109). The requirement of 40 s is not met there
+either.
+
 7.5 Model comparison and jitter
 -------------------------------
 
@@ -543,22 +583,42 @@ burst each way, the backlog at +24 and -24 taken to +32 and -32
 (``lane_range_edge``), justifications against the backlog
 (``lane_opposite``), AIS in mid-leak, regrouping, the burst sequence of
 ``jitter_bursts``, the loop at full rate, irregular ``ing_valid``, the
-multi-stage slot order and a rate from an estimate over 84 frames
-(``lane_rate``). In ``lane_altered_slots`` the model makes its leaks one
-emission late, and the comparison must fail (160 words differ at commit
-143f359).
+multi-stage slot order, a rate from an estimate over 84 frames
+(``lane_rate``), the plan under CONFIG.force_ais and moved frame starts
+(``lane_frame_moved``). In ``lane_altered_slots`` the model makes its
+leaks one emission late, and the comparison must fail.
 
-In a clean clone of commit fea3e1d ``make model-check-lane`` gave ``13
-passed, 0 failed``: every egress word and register read equal in the
-twelve cases that must pass, between 103,680 (``lane_full_rate``) and
-1,088,640 (``lane_rate``) words a case, and 160 words different in
-``lane_altered_slots``. ``lane_regroup`` covers a join (STS-1 14 to 20
-at frame 11, with an all-ones span) and ``lane_force_ais`` the plan under
-CONFIG.force_ais. The comparison does not cover a moved frame start
-(the specification leaves the emissions after it unfixed and the model
-does not mark them), a reset in mid-leak (the harness resets once), the
-centring every 2,048 and 512 frames (beyond the harness's run length)
-or a slip (not reachable from the ports).
+``lane_frame_moved`` runs 30 frames. Frame 4 is cut so that frame 5
+starts just after S + 3 of local channel 0, following a justification
+at backlog 0, and bursts of four the other way take the backlog to the
+range edge. A frame start comes one word late in frame 24, frame 25 is
+cut before a full-rate frame, so that 46 first takes after that move
+find the result flag clear and raise ALARM.loop_overrun, and frame 27 is
+cut while the takes of local channels 0 and 1 are still in the read
+side's stages. J1 falls at span offset 781 or 782 in four dropped spans,
+so the missing SPE-start flag of their bytes is compared.
+
+On an archive of commit 7157684, whose RTL is that of commit 24f1842,
+``make model-check-lane`` gave ``14 passed, 0 failed``: every egress
+word and register read equal in the thirteen cases that must pass
+(``lane_frame_moved`` 377,007 words and 788 reads), and 160 words
+different in ``lane_altered_slots``. The case as commit d12379d gives it
+equals the model on all 368,689 egress words and 788 register reads on
+the same RTL. On the RTL of commit 54c7199, without the
+resynchronization, 28,735 of the first 268,629 words of the case differ,
+from the first all-ones word on, until the reader's own assertion stops
+the run with a backlog of 32 at X. The comparison of ``ppd`` on the same
+archive gave ``23 passed, 0 failed``. ``lane_regroup`` covers a join
+(STS-1 14 to 20 at frame 11, with an all-ones span).
+
+The comparison does not cover a reset in mid-leak (the harness resets
+once), the centring every 2,048 and 512 frames (beyond the harness's
+run length), a slip (not reachable from the ports), two moved frame
+starts with no take of a channel between them, or a register read that
+overlaps the loop, whose order against the loop the model does not
+decide. The self-check of ``lane_frame_moved`` checks the model's own
+faults and its backlog at every take, not the emitted streams against
+the transmitted SPEs.
 
 ``make jitter-lane`` gives the pointer jitter of ``ppd_lane`` from the
 model's emitted byte stream, not from leak counts alone: every sequence
@@ -575,7 +635,8 @@ the 18 sequences and the 10 sweep families through the 8 Hz smoothing,
 with no slip and no fault of the emitted stream, and its figures equal
 those of the specification's Table 9 (specification of ``ppd_lane``,
 section 9). It takes about an hour, so it runs outside CI. ``make
-jitter-lane-case`` gave ``3 passed``.
+jitter-lane-case`` gave ``3 passed``. No jitter sequence contains a
+moved frame start, so these figures do not change with it.
 
 7.6 Loop deadline and unit benches
 ----------------------------------
@@ -586,7 +647,8 @@ bytes and the plan-state macro in the loop step (specification of
 ``1 + 2k`` and writes at ``6 + 2k`` in ``ppd``, added loop depth comes in
 steps of two cycles. The loop of ``ppd_lane`` writes at ``8 + 2k``, and
 at commit bc4074d ``make loop-deadline`` gives it 5 cycles of margin at
-the binding step (specification of ``ppd_lane``, Table 6.2).
+the binding step (specification of ``ppd_lane``, Table 6.2). The
+planner changes of commits 4182c72 and cda30da keep that depth.
 
 Table 9 lists the unit benches of ``ppd_lane`` under ``tests/unit``.
 Like those of ``ppd`` they are run by hand and are not part of CI.
@@ -598,24 +660,31 @@ Like those of ``ppd`` they are run by hand and are not part of CI.
    ========================  ===================================================  =============================
    ppd_lane_loop_tb          Every write of 4,200 loops against a plan model in   pass, ``FIGURE loop_cycles
                              the bench: a single adjustment, a burst each way,    390`` (388 in ``ppd``), 6.7 s
-                             periodic confirmation, AIS restart, a slip at the    (commit 531cf66)
-                             range edge, a missed result and a concatenated
-                             group with a joining member
+                             periodic confirmation, AIS restart, a slip at the    (commit 531cf66); from zeros
+                             range edge, a missed result, a concatenated group    and from random starts with
+                             with a joining member, and CONFIG writes during a    seeds 1 to 4 (commit 81e891c,
+                             loop                                                 and with the loop of commit
+                                                                                  cda30da)
    ppd_spread_planner_tb     The spread planner against the block model's plan,   300,000 vectors, 0
-                             on plan states drawn at the edges of its rule        differences (seed 1, commit
-                             (``spread_plan_vectors.py``)                         82b4088); 108 with the
-                                                                                  rounding of the 1/64 step
-                                                                                  broken
+                             on plan states drawn at the edges of its rule        differences (seed 1, commits
+                             (``spread_plan_vectors.py``)                         82b4088 and cda30da); 108
+                                                                                  with the rounding of the 1/64
+                                                                                  step broken
    ppd_lane_readside_tb      The read side and aligners of the twelve lanes, 192  1,591,440 fields pass on 3
                              channels over 12 frames, every field against the     seeds, and a corrupted stored
                              data stream of the specification's sections 3 and    byte fails with 170 errors
-                             4 (cases from ``ppd_lane_readside_case.py``)         (commit befcbe5)
+                             4 (cases from ``ppd_lane_readside_case.py``), and a  (commit befcbe5); the move
+                             moved frame start right after S + 3 of channel 0     passes on seeds 1 to 3 and
+                             followed by bursts to the range edge                 from random starts with seeds
+                             (``tests/unit/run_lane_readside.sh BUILD SEED 12``)  1 to 4 with exactly 192 takes
+                                                                                  counted as missed (commit
+                                                                                  24f1842), and fails with the
+                                                                                  resynchronization disabled
    ========================  ===================================================  =============================
 
 The loop bench and the planner bench compare the RTL with models of the
-plan, and the loop's rules for missed results, joins, bursts and slaves
-are checked only against the loop bench's own model until the model
-comparison of section 7.5 runs.
+plan. The loop's rules for missed results, joins, bursts and slaves are
+compared with the block model by the model comparison (section 7.5).
 
 7.7 ppd netlist
 ---------------
@@ -628,7 +697,10 @@ with a 17-bit capture result. At commit 8464133 the check passed and the
 case was rejected. At commit 82b4088, with the ingress, capture and
 register file parameters in, ``ppd`` synthesized from a clean copy of the
 commit again gives the netlist of run r13 (the same checksum), so the
-netlist of ``ppd`` is kept, not only proved equivalent.
+netlist of ``ppd`` is kept, not only proved equivalent. The check
+passes again on copies of commits 55af491, 4dcc6fe, 24f1842 and
+237f9ab, which change the shared ingress and capture inside their
+``ppd_lane`` parameters only.
 
 7.8 Floorplan, scan and early sign-off
 --------------------------------------
@@ -641,9 +713,10 @@ gives those that differ from ``ppd``.
    =====================  ================================  ==========================================
    Check                  ppd                               ppd_lane
    =====================  ================================  ==========================================
-   Starting utilization   53% in the frozen outline         57.1%, the figure of its first floorplan
-                                                            in the outline of ``ppd`` (specification
-                                                            of ppd_lane, section 11.1)
+   Starting utilization   53% in the frozen outline         60.26%, the figure that run r16 measures
+                                                            for the RTL of commit 0caa17e in the
+                                                            outline of ``ppd`` (commit 3cbf5b9;
+                                                            specification of ppd_lane, section 11.1)
    Macros                 ten, two stacks of five           fourteen: two stacks of window macros,
                                                             the 256 x 64 at the south end of the east
                                                             stack, the 256 x 48 on the south edge
@@ -667,24 +740,43 @@ placement, the chain, scan shift and utilization cases and the early
 sign-off passed, and three failed: the function run, whose mutation
 check caught 25 of 30 against the bar of 26, and the floorplan and
 utilization checks, which measured 59.40% against their target of
-57.1%. The target follows the RTL's measured figure when the level
-lands. The placement trial of the specification of ``ppd_lane`` (section
-11.1) is judged by the global route's overflow (0), the placed density
+57.1%. The mutant bar is met at commit 2609b6e (section 7.3), and the
+target follows the RTL since commit 3cbf5b9. No CI run of a commit that
+holds both is recorded here.
+
+The placement trial of the specification of ``ppd_lane`` (section 11.1)
+is judged by the first global route's overflow (0), the placed density
 by region and the placed setup slack at the slow corner (-0.36 ns or
-better). Its first run, r14, routed without overflow and placed at
--2.484 ns (noia-PPD Runs, run r14).
+better). Table 11 gives the trials (noia-PPD Runs, runs r14 and r15).
+Run r16 on the RTL of commit 0caa17e measures 60.26% starting
+utilization, and its placement and global route are not recorded yet.
 
-7.9 Not run yet
----------------
+.. table:: Table 11. Placement trials of ppd_lane in the outline of ppd
 
-Of the checks of ``ppd_lane``, the loop deadline, the three unit benches
-of Table 9, the netlist check of ``ppd``, the bench (with the miss of
-section 7.2, since fixed), a first coverage and mutation check on a
-work tree (section 7.3), the model comparison and the jitter measure
-have run. The coverage and mutation checks of a clean commit, the
-floorplan, scan and early sign-off checks and the placement trial have
-not finished yet. The bench takes over 100 s against its budget of 40
-s, no run reaches a slip or a rate estimate from the ports, and the
-mutant bar of 26 of 30 was missed in the first check. The flow of ``ppd_lane`` beyond global route (routing, timing
-with parasitics, IR drop, DRC and LVS) follows once the trial has chosen
-the outline.
+   ======  ==========  ===========  ================  ===========  =====================
+   Run     RTL         Starting     Density outside   Overflow,    Placed setup at slow
+                       utilization  the channels      first route  (ideal clocks)
+   ======  ==========  ===========  ================  ===========  =====================
+   r14     3ded0ea     57.09%       64.5%             0            -2.484 ns
+   r15     54c7199     59.44%       68.9%             0            -1.169 ns
+   ======  ==========  ===========  ================  ===========  =====================
+
+7.9 Not run and not met
+-----------------------
+
+Every bar of the bench, coverage and mutants is met at commit 2609b6e
+but the run time, which is 158 s against 40 s for ``ppd_lane`` and 46 s
+for ``ppd``. The RTL changed after that commit (237f9ab in the ingress,
+cda30da in the spread planner). Their authors ran all twelve runs of
+``ppd_lane_tb`` on them, and each passed, but the sign-off bench,
+coverage and mutation checks have not run on them again.
+
+These have not run: a gate-level simulation of ``ppd_lane``, a run that
+reaches the centring every 2,048 or 512 frames, a slip from the ports,
+two moved frame starts with no take of a channel between them, a
+register read that overlaps the loop in the model comparison, and the
+CHAN_STATUS read of bit 24 after a loss of pointer that follows a
+decrement (review finding V5). The flow of ``ppd_lane`` beyond global
+route (detailed routing, extraction, sign-off timing, IR drop, DRC and
+LVS) and its hand-off views have not run, so the read-back of the pin
+order from its LEF has not run either.
