@@ -334,29 +334,33 @@ with the fixes taken and the checks that cover them.
                                                                         reach (specification of ppd_lane 11.2).
    L3     serious   The ingress counts positions modulo 48 and the      Parameters whose defaults keep the netlist of ppd:  make ppd-netlist: the netlist of ppd
                     capture register holds a 16-bit result, so a        the ingress counts modulo 32 with the row {c,       equals run r13's (8464133, 3ded0ea,
-                    32-position ring reads position 3 where 35 was      p[4:1]}, the byte select p[0] and per-lane copies   55af491); make ppd-netlist-case
-                    wanted and the spread plan's result does not fit.   of the read position, and the capture register      rejects the 17-bit result;
-                                                                        carries a 17-bit result (commits a4c3b77, 78c4e50,  ppd_lane_tb, 11 runs pass
-                                                                        a50b14e).
+                    32-position ring reads position 3 where 35 was      p[4:1]}, the byte select p[0] and per-lane copies   55af491, 237f9ab); make
+                    wanted and the spread plan's result does not fit.   of the read position, and the capture register      ppd-netlist-case rejects the 17-bit
+                                                                        carries a 17-bit result (commits a4c3b77, 78c4e50,  result; ppd_lane_tb, 12 runs pass
+                                                                        a50b14e).                                           (2609b6e)
    L4     serious   The emission rule of ppd specification 7.6.4        Every emission from X - 3 to S + 3 takes its bytes  bench edges (the junction cases byte
                     changes its window only at X and S: increments at   from the data stream (S removed, or H3 inserted     for byte); model comparison of the
                     frames 40 and 44 emit X, S and S + 2 at frame 44,   after X), the result and the missed decision are    lane cases, every egress word equal;
                     a decrement at +16 emits B[S] where H3 belongs, an  taken at X - 2, and the row of X + 2 is read        read-side unit bench, 1,591,440 fields
                     increment at -24 skips X - 1. The jitter model      whatever the action (specification of ppd_lane 3
                     counts leaks, not bytes.                            and 4, Table 3.2).
-   L5     minor     The estimate of 40,000 cells left out at least      Planned 45,000 logic cells. The first synthesis     synthesis of commit 683fa6c by unit
-                    3,840 flip-flops and 1,600 selects.                 gave 65,096 and, after the read side was reduced,   (specification of ppd_lane, Table
-                                                                        the committed RTL 49,871 (specification of          10.6); run r14
+   L5     minor     The estimate of 40,000 cells left out at least      Planned 45,000 logic cells. The first synthesis     synthesis by unit of commits 683fa6c,
+                    3,840 flip-flops and 1,600 selects.                 gave 65,096 and, after the read side was reduced,   54c7199 and 0caa17e (specification of
+                                                                        the committed RTL 49,871; the per-lane tag copies   ppd_lane, Table 10.6); runs r14, r15
+                                                                        and the resynchronization of V1 bring it to 53,593  and r16
+                                                                        (run r15) and 55,254 (run r16) (specification of
                                                                         ppd_lane 10.3).
-   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         run r14 in the outline of ppd: placed
-                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09%), and  density by region (64.5% outside the
-                    growth of ppd, against 65% in ppd, while the        its floorplan check holds 57.1%. A trial in the     channels), global route with no
-                    floorplan check holds 53 +- 0.5%.                   outline of ppd decides the outline, with 53% at     overflow; setup open (V7)
-                                                                        1.6:1 as the fall-back (specification of ppd_lane
-                                                                        11.1).
-   L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  placed timing of the loop read in the
-                    at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     trial rerun (not yet run)
-                    ppd.                                                for the window (specification of ppd_lane 11.2).
+   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         runs r14 and r15 in the outline of
+                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09% in     ppd: placed density outside the
+                    growth of ppd, against 65% in ppd, while the        run r14, 59.44% in r15, 60.26% in r16), and its     channels 64.5% and 68.9% (54.4% in
+                    floorplan check holds 53 +- 0.5%.                   floorplan check holds the measured figure of the    ppd), first global route with no
+                                                                        RTL. A trial in the outline of ppd decides the      overflow in both; run r16 not yet
+                                                                        outline, with 53% at 1.6:1 as the fall-back         recorded
+                                                                        (specification of ppd_lane 11.1).
+   L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  run r15 at placement, ideal clocks:
+                    at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     plan-state A_DOUT to u_loop.phase[13]
+                    ppd.                                                for the window (specification of ppd_lane 11.2).    +0.81 ns (context +0.93 ns, window
+                                                                                                                            +1.01 ns)
    L8     minor     Each single-port macro reads at cycle 1 + 2k and    The loop writes at 8 + 2k, two cycles deeper, and   make loop-deadline (bc4074d); loop
                     writes at 6 + 2k, so added loop depth comes in      keeps 5 cycles at the binding step 189 with the     unit bench, FIGURE loop_cycles 390
                     steps of two cycles (6, 4 and 2 usable).            take one word after R2 (specification of ppd_lane   (531cf66, 81e891c)
@@ -382,15 +386,18 @@ have not run.
    =====  ========  ==================================================  ==================================================  ======================================
    No.    Severity  Failing case                                        Fix                                                 Covered by
    =====  ========  ==================================================  ==================================================  ======================================
-   V1     serious   A moved frame start right after a decrement reads   After a moved frame start every channel emits all   read-side unit bench: a moved frame
-                    a channel in two consecutive words, so its step of  ones to the X - 3 after its next take, and that     start right after S + 3, then bursts
-                    -8 bits after S + 3 is lost and its read side       take counts as missed, so the loop restarts the     to the range edge, byte-exact after
-                    stays 8 bits above the loop's plan. A later burst   plan and both sides hold backlog 0 (commits         the resynchronizing take, 192 takes
-                    to +24 at X then takes the read side to +32 at X    24f1842 and 8f7cfcb; specification of ppd_lane      counted as missed (passes at 8f7cfcb,
-                    and +40 after S + 3: a payload byte is replaced by  4.4; interface 6.2).                                fails with the resynchronization
-                    the stuff byte, the window is left, and nothing                                                         disabled); bench runs states,
-                    resynchronizes in NORM.                                                                                 reacquire and overrun and a model case
-                                                                                                                            to follow
+   V1     serious   A moved frame start right after a decrement reads   Fixed in commits 24f1842 (RTL) and 8f7cfcb          read-side unit bench at 24f1842: a
+                    a channel in two consecutive words, so its step of  (specification): after a moved frame start every    moved frame start right after S + 3,
+                    -8 bits after S + 3 is lost and its read side       channel emits all ones to the X - 3 after its next  then bursts to the range edge,
+                    stays 8 bits above the loop's plan. A later burst   take, and that take counts as missed, so the loop   byte-exact, 192 takes counted as
+                    to +24 at X then takes the read side to +32 at X    restarts the plan and both sides hold backlog 0     missed, fails with the
+                    and +40 after S + 3: a payload byte is replaced by  (specification of ppd_lane 4.4; interface 6.2).     resynchronization disabled;
+                    the stuff byte, the window is left, and nothing                                                         ppd_lane_tb states, reacquire and
+                    resynchronizes in NORM.                                                                                 overrun at 2609b6e (192, 384 and 192
+                                                                                                                            takes missed); model case
+                                                                                                                            lane_frame_moved (7157684, d12379d),
+                                                                                                                            every word equal, 28,735 words differ
+                                                                                                                            without the fix
    V2     minor     The timeout of the plan (64 E >= 5 P or E =         The text gives the planner's rule: only a channel   planner unit bench against the model's
                     32,767) read as written applies without an          with an estimate times out; without one C stays     plan, 300,000 vectors, 0 differences;
                     estimate too, so it erases the candidate interval   until the next justification (specification of      lane_rate comparison case
@@ -409,17 +416,16 @@ have not run.
    V6     minor     The integration notes gave the top of the west      Corrected to y = 1,157.57 um (1,167.57 um with the  text; trial floorplan of ppd_lane
                     stack in core coordinates as the die's, about 10    keep-out).
                     um low.
-   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   run r14 in the outline of ppd (placed
-                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     setup -2.484 ns) and its rerun on the
-                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      fixed RTL (not yet run)
-                                                                        cannot close there. The choice is stated with its
-                                                                        figures when the trial decides, and the outline
-                                                                        joins the level's limits at its RTL freeze.
-   V8     minor     After a moved frame start a channel's third         Taken with V1: the all-ones span after a moved      the unit bench case of V1
-                    emission can also be wrong: a 7-bit leak at b mod   frame start lasts until the pair register holds
-                    8 = 0 keeps the row, and the pair register still    the right row, so no emission after a move is left
-                    holds a stale row.                                  unfixed.
-   V9     minor     The channels that get an AIS result were listed     One list in sections 4.4 and 5.2 (67b5d41,          text
+   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   run r14 (placed -2.484 ns) and run r15
+                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     (59.44%, 68.9% placed density, 0
+                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      overflow, placed -1.169 ns, -0.316 ns
+                                                                        cannot close there. The outline joins the level's   after repair at route); run r16 not
+                                                                        limits at its RTL freeze.                           yet recorded
+   V8     minor     After a moved frame start a channel's third         Fixed with V1 (24f1842, 8f7cfcb): the all-ones      the unit bench case of V1; model case
+                    emission can also be wrong: a 7-bit leak at b mod   span after a moved frame start lasts until the      lane_frame_moved, every word after
+                    8 = 0 keeps the row, and the pair register still    pair register holds the right row, so no emission   each move compared
+                    holds a stale row.                                  after a move is left unfixed.
+   V9     minor     The channels that get an AIS result were listed     Fixed: one list in sections 4.4 and 5.2 (67b5d41,   text
                     differently in sections 4.4 and 5.2, the planner's  8f7cfcb); the stage count, the burst count and the
                     stage count and the burst count under force_ais     slip text were corrected.
                     differed between sections, and the interface
