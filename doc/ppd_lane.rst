@@ -1130,23 +1130,31 @@ optimization across units that the flat synthesis makes.
 
 .. table:: Table 10.6. Logic cells by unit
 
-   ====================  ==========  ===========  ===========  ==========  ===========
-   Unit                  ppd         Planned      First        683fa6c     683fa6c
-                                     change       synthesis                flip-flops
-   ====================  ==========  ===========  ===========  ==========  ===========
-   Read side             16,439      +5,440       39,348       22,436      8,067
-   Pointer capture       19,039      (read side)  19,427       19,434      5,520
-   Context loop          1,775       +330         4,750        4,750       1,151
-   Aligners              4,836       (read side)  2,664        2,664       420
-   Ingress               882         0            1,101        1,098       428
-   Egress                391         0            391          391         155
-   Register bridge       356         0            356          356         93
-   Registers             319         0            336          302         70
-   Window capture        321         0            253          253         192
-   Reset synchronizers   12          0            12           12          4
-   Total by unit         44,370      +5,770       68,638       51,696      16,100
-   Total, flat           39,235      +5,765       65,096       49,871      16,030
-   ====================  ==========  ===========  ===========  ==========  ===========
+   ====================  ==========  ===========  ===========  ==========  ==========  ==========
+   Unit                  ppd         Planned      First        683fa6c     54c7199     0caa17e
+                                     change       synthesis                (run r15)   (run r16)
+   ====================  ==========  ===========  ===========  ==========  ==========  ==========
+   Read side             16,439      +5,440       39,348       22,436      25,440      26,631
+   Pointer capture       19,039      (read side)  19,427       19,434      19,415      19,669
+   Context loop          1,775       +330         4,750        4,750       4,765       4,894
+   Aligners              4,836       (read side)  2,664        2,664       2,676       2,676
+   Ingress               882         0            1,101        1,098       2,058       2,193
+   Egress                391         0            391          391         391         391
+   Register bridge       356         0            356          356         356         356
+   Registers             319         0            336          302         303         311
+   Window capture        321         0            253          253         253         253
+   Reset synchronizers   12          0            12           12          12          12
+   Total by unit         44,370      +5,770       68,638       51,696      55,669      57,386
+   Total, flat           39,235      +5,765       65,096       49,871      53,593      55,254
+   Flip-flops by unit    12,294      +3,840       18,596       16,100      17,265      17,589
+   Flip-flops, flat      12,263      +3,840       18,526       16,030      17,195      17,519
+   ====================  ==========  ===========  ===========  ==========  ==========  ==========
+
+The flat totals of commits 54c7199 and 0caa17e are those of the
+synthesis of runs r15 and r16 (``make LEVEL=ppd_lane grt`` in fresh
+clones). Their columns by unit come from clean archives of the two
+commits synthesized with the hierarchy kept and the flow's mapping, the
+method of the other columns.
 
 The read side of commit 683fa6c takes 5,997 logic cells more than that of
 ``ppd``, against the 5,440 that the plan gave it with the capture and
@@ -1160,15 +1168,28 @@ macro stage, which cost 16,912 more logic cells and 2,494 more
 flip-flops. The context loop grows by 2,975 cells, of which the spread
 planner is 2,431, against about 330 planned.
 
-The RTL of commit 54c7199 gives 53,593 logic cells (synthesis of run
-r15), since every lane takes its own registered copies of the tags that
-its address stage decodes, which shortens the paths that failed in run
-r14 (section 11.1).
+The RTL of commit 54c7199 gives 53,593 logic cells (run r15). Every
+lane takes its own registered copies of the tags that its address stage
+decodes, which shortens the paths that failed in run r14 (section 11.1),
+so the read side grows by 3,004 logic cells and the ingress by 960. The
+RTL of commit 0caa17e gives 55,254 logic cells (run r16). It adds the
+resynchronization after a moved frame start (section 4.4), the
+ingress's registers of the next word's tags (section 10.2) and the
+planner's registered selections (section 5.2), so the read side grows
+by 1,191 logic cells, the capture by 254, the ingress by 135 and the
+loop by 129.
 
 The sign-off size check counts every synthesized cell, the buffers of
 the mapping included. On the netlist of commit 683fa6c it reads 62,443
 cells against its limit of 135,000 (1.5 times the locked 90,000). On the
-first synthesis it read 132,350.
+first synthesis it read 132,350. The synthesis of run r16 holds 109,753
+cells, of which 54,497 are buffers, against 68,062 cells with 14,467
+buffers in run r15. The area that the mapping sees, 327,109 um2
+against 316,215 um2 in run r15, passes the step of the kit's wire load
+table at 317,520 um2 from the 50k to the 100k table, so the mapping
+assumes longer wires and buffers far more. The floorplan removes those buffers, so placement
+sees the same kind of netlist, but the size check counts them. It has
+not run on that netlist.
 
 11. Floorplan
 =============
@@ -1223,9 +1244,10 @@ that reads 57.09% in the core of ``ppd``, against 57.4% planned, the
 figure that the floorplan of run r14 measures too. The first synthesis
 read 63.9% (1,335,230 um2 of cells). The RTL of commit 54c7199, whose
 lanes take their own registered copies of the shared tags, measures
-59.44% (1,181,296 um2 of cells, floorplan of run r15). The floorplan
-check of ``ppd_lane`` holds the figure that the RTL measures when the
-level lands.
+59.44% (1,181,296 um2 of cells, floorplan of run r15), and that of
+commit 0caa17e 60.26% (1,209,383 um2 of cells, floorplan of run r16).
+The floorplan check of ``ppd_lane`` holds the figure that the RTL
+measures, 60.26% since commit 3cbf5b9.
 
 The placed design grows beyond its synthesized cells by scan flip-flops,
 design repair, the clock tree, hold buffers and ties. In run r13 the
@@ -1266,66 +1288,87 @@ placed density outside the stacks. The outline joins the locked limits
 of ``ppd_lane`` at its RTL freeze.
 
 The first trial (run r14) placed the RTL of commit 3ded0ea in the
-outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock gates, OCV,
-the end-of-life derate and the uncertainty, with ideal clocks and
-placement parasitics. Table 11.3 gives its placed density by region
-(rows outside macros and keep-outs, at placement, before the clock tree
-and repair) beside that of ``ppd`` at the same stage.
+outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock
+gates, OCV, the end-of-life derate and the uncertainty, with ideal
+clocks and placement parasitics. The second (run r15) placed the RTL of
+commit 54c7199 with the same set-up, and both went on through global
+route. Table 11.3 gives their placed density by region (rows outside
+macros and keep-outs, at placement, before the clock tree and repair)
+beside that of ``ppd`` at the same stage.
 
 .. table:: Table 11.3. Placed density by region at placement
 
-   =====================================  ============  ============
-   Region                                 ppd           ppd_lane,
-                                                        first trial
-   =====================================  ============  ============
-   Core outside the channels              54.4%         64.5%
-   Centre column                          53.0%         65.1%
-   Lane band, west / centre / east        50.8 / 64.3   57.2 / 66.1
-                                          / 48.3%       / 57.5%
-   Channels                               13.9%         13.7%
-   Whole core                             50.3%         60.4%
-   =====================================  ============  ============
+   =====================================  ============  ============  ============
+   Region                                 ppd           ppd_lane,     ppd_lane,
+                                                        run r14       run r15
+   =====================================  ============  ============  ============
+   Core outside the channels              54.4%         64.5%         68.9%
+   Centre column                          53.0%         65.1%         69.0%
+   Lane band, west / centre / east        50.8 / 64.3   57.2 / 66.1   66.5 / 69.7
+                                          / 48.3%       / 57.5%       / 69.5%
+   Channels                               13.9%         13.7%         13.3%
+   Whole core                             50.3%         60.4%         64.4%
+   =====================================  ============  ============  ============
 
-Its placed setup slack at the slow corner is -2.484 ns (TNS -280.0 ns,
-331 endpoints), against the -0.36 ns that the trial must reach. The
+In run r14 placed setup at the slow corner reads -2.484 ns (TNS -280.0
+ns, 331 endpoints), against the -0.36 ns that the trial must reach. The
 worst paths are the per-lane read address, which runs from the ingress
 tag through the read side's shared decode and a die-wide repair tree to
 each lane's address arithmetic (all 48 bits, -2.48 ns at the lanes at
 the foot of each stack), and the spread planner's phase and period stage
-behind CONFIG.force_ais (-2.17 ns). Clock tree, setup repair and hold
-repair at both corners leave setup at -3.588 ns (TNS -106.4 ns) with
-hold at +0.052 ns and no slew miss, where ``ppd`` read +0.042 ns at the
-same stage, so repair cannot close paths this deep. At route
-parasitics, before the global route's repair, setup reads -4.433 ns
-(TNS -364.4 ns), against -0.471 ns for ``ppd`` (run r13) at the same
-point, and the planner's stage from ``phase_2`` to ``phase_3`` binds
-alone.
+behind CONFIG.force_ais (-2.17 ns). Repair cannot close paths this deep:
+after the clock tree and hold repair setup reads -3.588 ns, and at route
+parasitics -4.433 ns, against -0.471 ns for ``ppd`` (run r13) at the
+same point. Each lane therefore takes its own registered copy of the
+tags that its address stage decodes, and the spread planner's stages
+are rebalanced with a local copy of CONFIG.force_ais.
 
-The first global route of the trial, before its repairs, ends with no
-overflow after 5 of its 50 extra iterations, on 6,886,152 um of wire.
-Table 11.4 gives its use of the routing layers beside that of ``ppd``
-(run r13).
+In run r15 placed setup reads -1.169 ns (TNS -25.65 ns, 67 endpoints).
+The read side, the aligners and the pair rings meet timing. Two groups
+fail: the planner's third stage, which the pointer's next state reaches
+through twelve fanout buffers (``period_3`` -1.17 ns, ``estimate_3``
+-0.65 ns, ``rate_leak_3`` -0.40 ns, ``phase_3`` -0.36 ns), and the
+ingress's lane copies of the tags, which load from one decode of
+``input_frame`` across the die (``lane_position`` -0.81 ns,
+``span_tags`` -0.66 ns). The macro reads meet timing at placement: the
+plan-state macro's ``A_DOUT`` to ``u_loop.phase[13]`` +0.81 ns, the
+context macro +0.93 ns and every window's ``B_DOUT`` +1.01 ns. After the
+clock tree and hold repair setup reads +0.055 ns and hold +0.051 ns. At
+route parasitics setup reads -1.019 ns (TNS -44.7 ns) before the global
+route's repair and -0.316 ns (TNS -2.48 ns) after it, with hold at
++0.001 ns and 9 slew pins, where ``ppd`` reads +0.073 ns (run r13).
+The worst path after repair is the same decode of ``input_frame``
+through a string of eleven buffers that repair left behind. Commit
+237f9ab loads every lane copy from registers that hold the next word's
+tags, and commit cda30da lets the pointer's late action select only two
+fields in the planner's second stage, with the others selected in the
+third by registered selections of their own.
+
+The first global route of both trials ends with no overflow, in run r14
+after 5 and in run r15 after 6 of its 50 extra iterations, on 6,886,152
+and 7,260,933 um of wire. Table 11.4 gives the use of the routing
+layers beside that of ``ppd`` (run r13).
 
 .. table:: Table 11.4. Routing layer use at the first global route
 
-   ==========  ============  ============
-   Layer       ppd, r13      ppd_lane,
-                             first trial
-   ==========  ============  ============
-   Metal2      56.31%        62.86%
-   Metal3      57.17%        61.14%
-   Metal4      30.76%        29.85%
-   Metal5      23.17%        22.90%
-   All         36.80%        38.17%
-   ==========  ============  ============
+   ==========  ============  ============  ============
+   Layer       ppd, r13      ppd_lane,     ppd_lane,
+                             run r14       run r15
+   ==========  ============  ============  ============
+   Metal2      56.31%        62.86%        65.16%
+   Metal3      57.17%        61.14%        63.66%
+   Metal4      30.76%        29.85%        31.16%
+   Metal5      23.17%        22.90%        25.12%
+   All         36.80%        38.17%        40.19%
+   ==========  ============  ============  ============
 
-The outline of ``ppd`` therefore routes the level at this density, and
-its placed timing is what remains open. The misses are logic too deep
-for one cycle and broadcasts across the die, which the RTL must fix:
-each lane takes its own registered copy of the tags that its address
-stage decodes, and the spread planner's stages are rebalanced with a
-local copy of CONFIG.force_ais. A second trial on that RTL decides the
-outline, and the fall-back outline is not taken on run r14.
+The outline of ``ppd`` therefore routes the level at 59.44% starting
+utilization and 68.9% placed density outside the channels, and its
+placed timing is what remains open. The third trial (run r16) places
+the RTL of commit 0caa17e, which holds both fixes, and decides the
+outline: ``ppd_lane`` keeps the outline of ``ppd`` if its first global
+route has no overflow and its placed setup at the slow corner is -0.36
+ns or better.
 
 11.2 Macros and channels
 ------------------------
