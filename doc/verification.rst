@@ -767,9 +767,11 @@ utilization, and its placement and global route are not recorded yet.
 Every bar of the bench, coverage and mutants is met at commit 2609b6e
 but the run time, which is 158 s against 40 s for ``ppd_lane`` and 46 s
 for ``ppd``. The RTL changed after that commit (237f9ab in the ingress,
-cda30da in the spread planner). Their authors ran all twelve runs of
-``ppd_lane_tb`` on them, and each passed, but the sign-off bench,
-coverage and mutation checks have not run on them again.
+cda30da in the spread planner and loop). All twelve runs of
+``ppd_lane_tb`` pass on the RTL of commit 237f9ab and on that of commit
+d12379d with the planner and loop of commit cda30da, each built by hand
+with Verilator. The sign-off bench, coverage and mutation checks have
+not run on either, nor on commit 0caa17e, which holds both.
 
 These have not run: a gate-level simulation of ``ppd_lane``, a run that
 reaches the centring every 2,048 or 512 frames, a slip from the ports,
