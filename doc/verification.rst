@@ -497,9 +497,9 @@ mutant gets a better test, and the RTL is not changed to remove one.
                                                              fourth justification. The estimate run takes
                                                              the mean of two whole intervals, so no run
                                                              reaches it yet
-   33      ``rtl/ppd_spread_planner.sv`` line 184, ``size    No port shows it: the slip is not reachable
-           _down > BACKLOG_RANGE`` stuck at 0                from the ports (interface section 6.2); the
-           (``slip_down_2``)                                 loop's unit bench covers the slip
+   33      ``rtl/ppd_spread_planner.sv`` line 184, the       No port shows it: the slip is not reachable
+           compare ``size_down > BACKLOG_RANGE`` stuck at    from the ports (interface section 6.2); the
+           0 (``slip_down_2``)                               loop's unit bench covers the slip
    ======  ================================================  ==============================================
 
 The earlier checks left survivors that now fail. The first check's
@@ -513,8 +513,8 @@ in the bit of R of mutant 26 needed a rate estimate, and ``estimate``
 (commit 364de3b) was added for them. At commit 2609b6e the timeout
 term (``long_1 || missed_1`` stuck at 1) and the follower's leaks
 (``follow_4_q`` stuck at 0) were drawn again and fail ``estimate``, and
-the bit of R survives. One mutant of the first check, a bit of ``j1_distance <= 7``
-stuck at 0, is equivalent, since a value with bit 0 cleared is at most
+the bit of R survives. One mutant of the first check, a bit of
+``j1_distance <= 7`` stuck at 0, is equivalent, since a value with bit 0 cleared is at most
 7 exactly when the value is.
 
 7.4 Survivors of ppd
