@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     incr gates_moved
 }
 puts "clock gates placed at their registers: $gates_moved"
-detailed_placement
+legalize
 
 # The macro clock pins leave the clock net until the tree is built; they are
 # tapped from it afterwards at an earlier arrival (useful skew).
@@ -181,7 +181,7 @@ dict for {macro pins} $by_macro {
     puts [format "macro %s: tap %s at %.3f ns, %.0f um away" $macro [$tap_net getName] $tap_arrival \
         [expr {double($best_distance) / $dbu}]]
 }
-detailed_placement
+legalize
 
 # ------------------------------------------------------------------------------
 #  Skew trim
@@ -366,7 +366,7 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$early == 0} {
         break
     }
-    detailed_placement
+    legalize
 }
 
 # ------------------------------------------------------------------------------
@@ -390,7 +390,7 @@ write_db $build_dir/9_cts_tree.odb
 # Hold is repaired in the next stage, one corner a session.
 repair_design -slew_margin $repair_margin_pct -cap_margin $repair_margin_pct
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 

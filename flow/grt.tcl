@@ -26,7 +26,7 @@ write_summary $report_dir/10_grt_before_repair.txt
 
 repair_design -slew_margin $repair_margin_pct -cap_margin $repair_margin_pct
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -48,7 +48,7 @@ source constraints/ppd_longlife.sdc
 # last pass leaves that margin.
 repair_design -slew_margin $route_slew_margin -cap_margin $repair_margin_pct
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion_timing.rpt
 
 # ------------------------------------------------------------------------------

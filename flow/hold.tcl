@@ -25,7 +25,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 }
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 

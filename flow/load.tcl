@@ -39,6 +39,18 @@ proc load_checkpoint {database {propagated 0} {corners {slow fast}}} {
     set_dont_use $synth_dont_use
 }
 
+# Legal placement. A cell in a corner of the core can find no site within
+# the legalizer's default search although one lies a few rows away (ppd_lane,
+# run r16), so a level may widen the search.
+proc legalize {} {
+    global legalize_displacement
+    if {[llength $legalize_displacement]} {
+        detailed_placement -max_displacement $legalize_displacement
+    } else {
+        detailed_placement
+    }
+}
+
 # Worst slack, total negative slack and design-rule counts, in one table.
 # The fanout count is left to sign-off: after global routing OpenSTA's
 # fanout check crashes on this design (signal 11 in CheckFanouts).

@@ -149,6 +149,7 @@ set macro_input_buffer     sg13g2_buf_2
 set macro_input_masters    [list $window_master]
 set macro_input_pins       {A_MEN A_ADDR* A_DIN* B_MEN B_ADDR*}
 set macro_inputs_expected  450
+set legalize_displacement  {}
 set tie_max_loads          8
 
 # ------------------------------------------------------------------------------

@@ -70,3 +70,7 @@ set captures_expected      304
 set macro_input_masters    [list $window_master]
 set macro_input_pins       {A_MEN A_ADDR* A_DIN* A_BM* B_MEN B_ADDR*}
 set macro_inputs_expected  600
+
+# The legalizer's default search failed on a cell in the core's north-west
+# corner after hold repair (run r16); sites, rows.
+set legalize_displacement  {2000 400}
