@@ -561,6 +561,9 @@ select only b after S and s, which stage 3 computes with first. Every
 other field passes into stage 3 with each value that it can take and a
 registered selection of its own, so that the action, which is decoded
 late from the interpreter's outputs, loads a few flip-flops only. Stage
+3 moves b after S by at most one rate leak and one centring leak, so
+stage 2 ranges all five results for each b after S that the action can
+give, and stage 3 only selects one. Stage
 0 takes its inputs from the two macros, which stand at opposite ends of
 the loop, so it only adds and compares, and the missed flag is applied
 in stage 1. Table 5.2 gives the stages.
@@ -576,12 +579,14 @@ in stage 1. Table 5.2 gives the stages.
    1       Reset state on a missed flag; 8 \|I - C\| <= C; the mean
            (I + C) x 32; the moved estimate; with an estimate, the timeout
            64 I >= 5 P or I = 32,767; b + 8 and b - 8 and whether each
-           slips; R + 512 - P
-   2       R + 512 against the moved estimate; slip decision; b after S
-           and s by the action; the plans of E, P or C, R and the rate
-           leak, held for stage 3 with their selections
+           slips; R + 512 - P; R + 512 less the moved estimate
+   2       Slip decision; b after S and s by the action, with the ranged
+           results of b after S +- 2 and the sign and size of b after S
+           +- 1; the plans of E, P or C, R and the rate leak, held for
+           stage 3 with their selections
    3       E, P or C, R, n and the rate leak by the registered selections;
-           rate leak (n below 32), centring, range; b after S +- 8
+           rate leak (n below 32), centring and range as a selection among
+           the ranged results; b after S +- 8
    4       Leaks of the span, at most 8, and b at the next X
    ======  ===================================================================
 
@@ -1291,24 +1296,24 @@ The first trial (run r14) placed the RTL of commit 3ded0ea in the
 outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock
 gates, OCV, the end-of-life derate and the uncertainty, with ideal
 clocks and placement parasitics. The second (run r15) placed the RTL of
-commit 54c7199 with the same set-up, and both went on through global
-route. Table 11.3 gives their placed density by region (rows outside
-macros and keep-outs, at placement, before the clock tree and repair)
-beside that of ``ppd`` at the same stage.
+commit 54c7199 and the third (run r16) that of commit 0caa17e with the
+same set-up. Table 11.3 gives their placed density by region (rows
+outside macros and keep-outs, at placement, before the clock tree and
+repair) beside that of ``ppd`` at the same stage.
 
 .. table:: Table 11.3. Placed density by region at placement
 
-   =====================================  ============  ============  ============
-   Region                                 ppd           ppd_lane,     ppd_lane,
-                                                        run r14       run r15
-   =====================================  ============  ============  ============
-   Core outside the channels              54.4%         64.5%         68.9%
-   Centre column                          53.0%         65.1%         69.0%
-   Lane band, west / centre / east        50.8 / 64.3   57.2 / 66.1   66.5 / 69.7
-                                          / 48.3%       / 57.5%       / 69.5%
-   Channels                               13.9%         13.7%         13.3%
-   Whole core                             50.3%         60.4%         64.4%
-   =====================================  ============  ============  ============
+   =====================================  ============  ============  ============  ============
+   Region                                 ppd           ppd_lane,     ppd_lane,     ppd_lane,
+                                                        run r14       run r15       run r16
+   =====================================  ============  ============  ============  ============
+   Core outside the channels              54.4%         64.5%         68.9%         70.5%
+   Centre column                          53.0%         65.1%         69.0%         70.4%
+   Lane band, west / centre / east        50.8 / 64.3   57.2 / 66.1   66.5 / 69.7   70.1 / 71.3
+                                          / 48.3%       / 57.5%       / 69.5%       / 71.8%
+   Channels                               13.9%         13.7%         13.3%         13.3%
+   Whole core                             50.3%         60.4%         64.4%         65.9%
+   =====================================  ============  ============  ============  ============
 
 In run r14 placed setup at the slow corner reads -2.484 ns (TNS -280.0
 ns, 331 endpoints), against the -0.36 ns that the trial must reach. The
@@ -1369,6 +1374,17 @@ the RTL of commit 0caa17e, which holds both fixes, and decides the
 outline: ``ppd_lane`` keeps the outline of ``ppd`` if its first global
 route has no overflow and its placed setup at the slow corner is -0.36
 ns or better.
+
+In run r16 placed setup reads -0.892 ns (TNS -13.68 ns, 27 endpoints),
+0.53 ns short of the target. The lane copies of the tags and the
+planner's third stage of run r15 now meet timing, and the macro reads
+keep their margins (plan state +0.81 ns, context +0.92 ns, every window
++1.01 ns). Three groups fail. The ingress's register of the next word's
+position (``position_ahead`` -0.89 ns, 5 endpoints) is formed by a ripple
+of gates and an adder of about 3.5 ns behind 1.9 ns of wire from the
+decode of ``next_word``, which is placed far from it. The planner's
+``along_phase_3`` (-0.72 ns, 18 endpoints) is reached from
+``phase_step_2``, and ``ranged_4`` fails by 0.15 ns (4 endpoints).
 
 11.2 Macros and channels
 ------------------------
