@@ -749,7 +749,9 @@ is judged by the first global route's overflow (0), the placed density
 by region and the placed setup slack at the slow corner (-0.36 ns or
 better). Table 11 gives the trials (noia-PPD Runs, runs r14 and r15).
 Run r16 on the RTL of commit 0caa17e measures 60.26% starting
-utilization, and its placement and global route are not recorded yet.
+utilization, 70.5% placed density outside the channels and placed setup
+of -0.892 ns, which misses the target by 0.53 ns. Its first global
+route is not recorded yet.
 
 .. table:: Table 11. Placement trials of ppd_lane in the outline of ppd
 
