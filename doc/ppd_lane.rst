@@ -1381,6 +1381,28 @@ decode of ``next_word``, which is placed far from it. The planner's
 ``along_phase_3`` (-0.72 ns, 18 endpoints) is reached from
 ``phase_step_2``, and ``ranged_4`` fails by 0.15 ns (4 endpoints).
 
+After the clock tree and hold repair at both corners run r16 reads
+-1.047 ns of setup (TNS -19.6 ns) with 293 slew pins, against +0.055 ns
+in run r15, and the placed density outside the channels has risen to
+83.5% (81.4% in run r15). The legalizer moved cells by up to 430 um
+during hold repair, because the north-west of the core is full. The
+first global route of run r16 does not clear its overflow in its 50
+extra iterations, where run r15 at 59.44% cleared it in 6. The router
+then took the non-default rule off a clock net of the read side to
+reduce congestion and started another 50 iterations, whose result is
+not recorded here.
+
+By the rule of the trial the outline of ``ppd`` is therefore not
+confirmed for the RTL of commit 0caa17e. Both targets are missed: the
+placed setup by 0.53 ns (-0.892 ns against -0.36 ns), and the global
+route's overflow, which is not 0 after the 50 extra iterations. At
+59.44% starting utilization (run r15) the outline of ``ppd`` routed the
+level, so it is at its limit at 60.26%. The fall-back outline of 53%
+starting utilization at 1.6:1 was not run, so no trial shows whether it
+meets either target. Until one does, the outline of ``ppd`` stays the
+only outline in which ``ppd_lane`` has been placed (Table 11.5), and the
+outline joins the level's limits only at its RTL freeze.
+
 11.2 Macros and channels
 ------------------------
 
