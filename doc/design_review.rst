@@ -350,12 +350,12 @@ with the fixes taken and the checks that cover them.
                                                                         and the resynchronization of V1 bring it to 53,593  and r16
                                                                         (run r15) and 55,254 (run r16) (specification of
                                                                         ppd_lane 10.3).
-   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         runs r14 and r15 in the outline of
-                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09% in     ppd: placed density outside the
-                    growth of ppd, against 65% in ppd, while the        run r14, 59.44% in r15, 60.26% in r16), and its     channels 64.5% and 68.9% (54.4% in
-                    floorplan check holds 53 +- 0.5%.                   floorplan check holds the measured figure of the    ppd), first global route with no
-                                                                        RTL. A trial in the outline of ppd decides the      overflow in both; run r16 not yet
-                                                                        outline, with 53% at 1.6:1 as the fall-back         recorded
+   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         runs r14, r15 and r16 in the outline
+                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09% in     of ppd: placed density outside the
+                    growth of ppd, against 65% in ppd, while the        run r14, 59.44% in r15, 60.26% in r16), and its     channels 64.5%, 68.9% and 70.5% (54.4%
+                    floorplan check holds 53 +- 0.5%.                   floorplan check holds the measured figure of the    in ppd); first global route with no
+                                                                        RTL. A trial in the outline of ppd decides the      overflow in r14 and r15, overflow left
+                                                                        outline, with 53% at 1.6:1 as the fall-back         after 50 extra rounds in r16
                                                                         (specification of ppd_lane 11.1).
    L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  run r15 at placement, ideal clocks:
                     at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     plan-state A_DOUT to u_loop.phase[13]
@@ -416,11 +416,13 @@ have not run.
    V6     minor     The integration notes gave the top of the west      Corrected to y = 1,157.57 um (1,167.57 um with the  text; trial floorplan of ppd_lane
                     stack in core coordinates as the die's, about 10    keep-out).
                     um low.
-   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   run r14 (placed -2.484 ns) and run r15
-                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     (59.44%, 68.9% placed density, 0
-                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      overflow, placed -1.169 ns, -0.316 ns
-                                                                        cannot close there. The outline joins the level's   after repair at route); run r16 not
-                                                                        limits at its RTL freeze.                           yet recorded
+   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   runs r14 (placed -2.484 ns), r15
+                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     (59.44%, 0 overflow, placed -1.169 ns)
+                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      and r16 (60.26%, 70.5% placed density,
+                                                                        cannot close there. Run r16 misses both targets in  overflow left after 50 extra rounds,
+                                                                        the outline of ppd and the fall-back was not run,   placed -0.892 ns, 0.53 ns short);
+                                                                        so the outline is not yet chosen. It joins the      fall-back outline not run
+                                                                        level's limits at its RTL freeze.
    V8     minor     After a moved frame start a channel's third         Fixed with V1 (24f1842, 8f7cfcb): the all-ones      the unit bench case of V1; model case
                     emission can also be wrong: a 7-bit leak at b mod   span after a moved frame start lasts until the      lane_frame_moved, every word after
                     8 = 0 keeps the row, and the pair register still    pair register holds the right row, so no emission   each move compared

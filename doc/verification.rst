@@ -747,11 +747,7 @@ holds both is recorded here.
 The placement trial of the specification of ``ppd_lane`` (section 11.1)
 is judged by the first global route's overflow (0), the placed density
 by region and the placed setup slack at the slow corner (-0.36 ns or
-better). Table 11 gives the trials (noia-PPD Runs, runs r14 and r15).
-Run r16 on the RTL of commit 0caa17e measures 60.26% starting
-utilization, 70.5% placed density outside the channels and placed setup
-of -0.892 ns, which misses the target by 0.53 ns. Its first global
-route is not recorded yet.
+better). Table 11 gives the trials (noia-PPD Runs, runs r14 to r16).
 
 .. table:: Table 11. Placement trials of ppd_lane in the outline of ppd
 
@@ -761,7 +757,15 @@ route is not recorded yet.
    ======  ==========  ===========  ================  ===========  =====================
    r14     3ded0ea     57.09%       64.5%             0            -2.484 ns
    r15     54c7199     59.44%       68.9%             0            -1.169 ns
+   r16     0caa17e     60.26%       70.5%             not 0 after  -0.892 ns
+                                                      50 rounds
    ======  ==========  ===========  ================  ===========  =====================
+
+Run r16, on the RTL that holds the fixes of run r15's paths, misses
+both targets: placed setup by 0.53 ns, and the first global route does
+not clear its overflow in its 50 extra iterations. The fall-back outline
+of 53% starting utilization was not run, so the outline of ``ppd_lane``
+is not confirmed (specification of ppd_lane, section 11.1).
 
 7.9 Not run and not met
 -----------------------
@@ -773,7 +777,9 @@ cda30da in the spread planner and loop). All twelve runs of
 ``ppd_lane_tb`` pass on the RTL of commit 237f9ab and on that of commit
 d12379d with the planner and loop of commit cda30da, each built by hand
 with Verilator. The sign-off bench, coverage and mutation checks have
-not run on either, nor on commit 0caa17e, which holds both.
+not run on either, nor on commit 0caa17e, which holds both. The
+placement trial's targets are not met (section 7.8), and the fall-back
+outline has not been tried.
 
 These have not run: a gate-level simulation of ``ppd_lane``, a run that
 reaches the centring every 2,048 or 512 frames, a slip from the ports,
