@@ -419,27 +419,101 @@ module ppd_ingress #(
     logic [5:0]  span_tags;
     logic [9:0]  span_after;
     logic        span_steps;
-    logic [10:0] word_after;
-    logic [4:0]  position_ahead;
-    logic [4:0]  position_start;
 
     assign span_after = (span_q == LAST_OFFSET) ? 10'd0 : span_q + 10'd1;
     assign span_steps = (next_word[3:0] == 4'd15) && ((next_word[10:4] < 7'd23) || (next_word[10:4] > 7'd25));
-    assign word_after = row_end ? 11'd0 : word + 11'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        span_tags      <= junction_tags(10'd0);
-        position_ahead <= 5'd0 - distance_of(7'd0);
-        position_start <= 5'd0 - distance_of(7'd0);
+        span_tags <= junction_tags(10'd0);
       end else if (tracker_advance && tracking) begin
         if (input_frame) begin
           span_tags <= junction_tags(OFFSET_AT_START);
         end else if (span_steps) begin
           span_tags <= junction_tags(span_after);
         end
-        position_ahead <= {store_row_next, store_slot_next[0]} - distance_of(word_after[10:4]);
-        position_start <= {store_row_next, store_slot_next[0]} - distance_of(7'd0);
+      end
+    end
+
+    // P of the next word and of a frame start
+    // P changes only after the last word of a column, so the values that
+    // the column's last word loads are formed two and one words ahead (the
+    // column's step of N, then the sum with the store position). Both are
+    // taken from next_word without the frame flag, which is harmless since
+    // a frame start is never one of the last three words of a column.
+    logic [4:0] store_position;
+    logic [4:0] turn_step;
+    logic [4:0] turn_ahead;
+    logic [4:0] turn_start;
+    logic       turn_last;
+    logic       turn_payload;
+
+    assign store_position = {store_row, store_slot[0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        turn_step    <= 5'd0;
+        turn_ahead   <= 5'd0;
+        turn_start   <= 5'd0;
+        turn_last    <= 1'b0;
+        turn_payload <= 1'b0;
+      end else if (tracker_advance && tracking) begin
+        // step to the next column: payload count less its N
+        if (next_word[10:4] <= 7'd2) begin
+          turn_step <= 5'd10 + 5'(next_word[5:4]);
+        end else if (next_word[10:4] <= 7'd21) begin
+          turn_step <= 5'd13;
+        end else begin
+          turn_step <= 5'd10;
+        end
+
+        turn_ahead   <= store_position + turn_step;
+        turn_start   <= store_position + 5'd10;
+        turn_last    <= !input_frame && (next_word[3:0] == 4'd14);
+        turn_payload <= !input_frame && (next_word[3:0] == 4'd14) && (next_word[10:4] >= 7'd3);
+      end
+    end
+
+    // The two position registers take their own copies of the strobe and
+    // of the accepted frame flag, placed beside them. They leave out the
+    // tracking condition, because before the first frame start the frame
+    // flag and both turn flags are low and the registers hold.
+    logic       position_advance;
+    logic       position_frame;
+    logic [4:0] position_ahead;
+    logic [4:0] position_start;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_advance <= 1'b0;
+      end else begin
+        position_advance <= ing_valid;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_frame <= 1'b0;
+      end else begin
+        position_frame <= ing_valid && ing_frame;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_ahead <= 5'd0 - distance_of(7'd0);
+        position_start <= 5'd0 - distance_of(7'd0);
+      end else begin
+        if (position_frame) begin
+          position_ahead <= position_start;
+        end else if (position_advance && turn_last) begin
+          position_ahead <= turn_ahead;
+        end
+
+        if (position_advance && turn_payload && !position_frame) begin
+          position_start <= turn_start;
+        end
       end
     end
 
