@@ -561,6 +561,10 @@ select only b after S and s, which stage 3 computes with first. Every
 other field passes into stage 3 with each value that it can take and a
 registered selection of its own, so that the action, which is decoded
 late from the interpreter's outputs, loads a few flip-flops only. Stage
+3 moves b after S by at most one rate leak and one centring leak, so it
+ranges all five results of b after S +- 2 side by side, each by a
+comparison of b after S with a constant, and the centring and the rate
+leak only select among them. Stage
 0 takes its inputs from the two macros, which stand at opposite ends of
 the loop, so it only adds and compares, and the missed flag is applied
 in stage 1. Table 5.2 gives the stages.
@@ -576,12 +580,13 @@ in stage 1. Table 5.2 gives the stages.
    1       Reset state on a missed flag; 8 \|I - C\| <= C; the mean
            (I + C) x 32; the moved estimate; with an estimate, the timeout
            64 I >= 5 P or I = 32,767; b + 8 and b - 8 and whether each
-           slips; R + 512 - P
-   2       R + 512 against the moved estimate; slip decision; b after S
-           and s by the action; the plans of E, P or C, R and the rate
-           leak, held for stage 3 with their selections
+           slips; R + 512 - P; R + 512 less the moved estimate
+   2       Slip decision; b after S and s by the action; the plans of E,
+           P or C, R and the rate leak, held for stage 3 with their
+           selections
    3       E, P or C, R, n and the rate leak by the registered selections;
-           rate leak (n below 32), centring, range; b after S +- 8
+           b after S +- 2, each ranged; rate leak (n below 32) and
+           centring as selections among them; b after S +- 8
    4       Leaks of the span, at most 8, and b at the next X
    ======  ===================================================================
 

@@ -153,6 +153,14 @@ module ppd_spread_planner (
 
   assign phase_less_kept = {1'b0, phase_step_1} - {2'b00, period_1};
 
+  // Rate phase against the moved estimate, summed here from the terms of
+  // the moved estimate. The moved estimate is used only below 16,383
+  // frames, where it stays within 20 bits, so the sum is exact.
+  logic [21:0] phase_less_moved;
+
+  assign phase_less_moved = {1'b0, phase_step_1} - {2'b00, period_1} + {8'd0, period_1[19:6]}
+                            - {7'd0, interval_1} + {21'd0, borrow_1};
+
   logic [6:0]  backlog_2;
   logic [7:0]  stepped_up_2;
   logic [7:0]  stepped_down_2;
@@ -167,6 +175,8 @@ module ppd_spread_planner (
   logic [20:0] phase_step_2;
   logic [19:0] phase_less_kept_2;
   logic        rate_kept_2;
+  logic [19:0] phase_less_moved_2;
+  logic        phase_over_moved_2;
   logic [14:0] interval_2;
   logic        short_2;
   logic        recent_2;
@@ -177,28 +187,30 @@ module ppd_spread_planner (
   logic        timeout_2;
 
   always_ff @(posedge clk) begin
-    backlog_2         <= backlog_kept;
-    stepped_up_2      <= stepped_up;
-    stepped_down_2    <= stepped_down;
-    slip_up_2         <= size_up > BACKLOG_RANGE;
-    slip_down_2       <= size_down > BACKLOG_RANGE;
-    estimate_2        <= estimate_kept;
-    period_2          <= period_1;
-    candidate_2       <= candidate_valid ? period_1[13:0] : 14'd0;
-    direction_2       <= direction_1 && !missed_1;
-    rate_leaks_2      <= missed_1 ? 6'd0 : rate_leaks_1;
-    phase_2           <= missed_1 ? 20'd0 : phase_1;
-    phase_step_2      <= phase_step_1;
-    phase_less_kept_2 <= phase_less_kept[19:0];
-    rate_kept_2       <= !phase_less_kept[21];
-    interval_2        <= missed_1 ? FRAMES_MAX : interval_1;
-    short_2           <= short_1 && !missed_1;
-    recent_2          <= recent_1 && !missed_1;
-    long_2            <= long_1 || missed_1;
-    agree_2           <= agree;
-    period_mean_2     <= {{1'b0, interval_1[13:0]} + {1'b0, period_1[13:0]}, 5'd0};
-    period_moved_2    <= period_moved;
-    timeout_2         <= timeout;
+    backlog_2          <= backlog_kept;
+    stepped_up_2       <= stepped_up;
+    stepped_down_2     <= stepped_down;
+    slip_up_2          <= size_up > BACKLOG_RANGE;
+    slip_down_2        <= size_down > BACKLOG_RANGE;
+    estimate_2         <= estimate_kept;
+    period_2           <= period_1;
+    candidate_2        <= candidate_valid ? period_1[13:0] : 14'd0;
+    direction_2        <= direction_1 && !missed_1;
+    rate_leaks_2       <= missed_1 ? 6'd0 : rate_leaks_1;
+    phase_2            <= missed_1 ? 20'd0 : phase_1;
+    phase_step_2       <= phase_step_1;
+    phase_less_kept_2  <= phase_less_kept[19:0];
+    rate_kept_2        <= !phase_less_kept[21];
+    phase_less_moved_2 <= phase_less_moved[19:0];
+    phase_over_moved_2 <= !phase_less_moved[21];
+    interval_2         <= missed_1 ? FRAMES_MAX : interval_1;
+    short_2            <= short_1 && !missed_1;
+    recent_2           <= recent_1 && !missed_1;
+    long_2             <= long_1 || missed_1;
+    agree_2            <= agree;
+    period_mean_2      <= {{1'b0, interval_1[13:0]} + {1'b0, period_1[13:0]}, 5'd0};
+    period_moved_2     <= period_moved;
+    timeout_2          <= timeout;
   end
 
   assign start_backlog = backlog_2;
@@ -213,14 +225,12 @@ module ppd_spread_planner (
 
   // Rate phase against the kept and the moved estimate
   logic [19:0] phase_kept;
-  logic [21:0] phase_less_moved;
   logic        phase_over_moved;
   logic [19:0] phase_moved;
 
   assign phase_kept       = rate_kept_2 ? phase_less_kept_2 : phase_step_2[19:0];
-  assign phase_less_moved = {1'b0, phase_step_2} - {2'b00, period_moved_2};
-  assign phase_over_moved = !phase_less_moved[21];
-  assign phase_moved      = phase_over_moved ? phase_less_moved[19:0] : phase_step_2[19:0];
+  assign phase_over_moved = phase_over_moved_2;
+  assign phase_moved      = phase_over_moved ? phase_less_moved_2 : phase_step_2[19:0];
 
   // Plan without a justification: the estimate ends at the timeout
   logic        hold_estimate;
@@ -384,8 +394,8 @@ module ppd_spread_planner (
   // Stage 3: rate leak, centring and range
   // ==========================================================================
 
-  // Estimate and rate leak by the registered action. They act after the
-  // adder of the rate leak, so their selection costs little time.
+  // Estimate and rate leak by the registered action. They only select
+  // among ranged results, so their selection costs little time.
   logic estimate_3;
   logic rate_leak_3;
 
@@ -402,49 +412,62 @@ module ppd_spread_planner (
     end
   end
 
-  // Up to 32 rate leaks after a justification, in direction s
-  logic [7:0] rated;
+  // Rate leak, centring and range
+  // b after S moves by at most one rate leak and one centring leak. Every
+  // ranged result is formed from b after S directly for each rate leak,
+  // and the rate leak selects last. b after S lies within 72 of zero, so
+  // every bound below is a comparison with a constant.
+  int              after_s;
+  logic [4:0][7:0] ranged_choice;
+  logic [2:0][7:0] ranged_by_rate;
+  logic [2:0]      positive_by_rate;
+  logic [2:0]      negative_by_rate;
+  logic [2:0]      wide_by_rate;
+  logic            drain_frame;
+  logic            centre_frame;
+
+  assign after_s      = int'($signed(after_s_3));
+  assign drain_frame  = frame_number == 11'd0;
+  assign centre_frame = frame_number[8:0] == 9'd0;
 
   always_comb begin
-    rated = after_s_3;
-    if (rate_leak_3) begin
-      rated = direction_3 ? after_s_3 + 8'd1 : after_s_3 - 8'd1;
+    for (int k = 0; k < 5; k++) begin
+      ranged_choice[k] = after_s_3 + 8'(k) - 8'd2;
+      if (after_s > int'(BACKLOG_AT_X) + 2 - k) begin
+        ranged_choice[k] = BACKLOG_AT_X;
+      end else if (after_s < 2 - k - int'(BACKLOG_AT_X)) begin
+        ranged_choice[k] = 8'd0 - BACKLOG_AT_X;
+      end
+    end
+
+    // Centring on the frame count: every 2,048 frames without an
+    // estimate, beyond 16 bits with one, every 512 frames along s
+    for (int r = 0; r < 3; r++) begin
+      logic along;
+      logic centre;
+
+      positive_by_rate[r] = after_s > 1 - r;
+      negative_by_rate[r] = after_s < 1 - r;
+      wide_by_rate[r]     = after_s > int'(CENTRE_BAND) + 1 - r || after_s < 1 - r - int'(CENTRE_BAND);
+      along               = positive_by_rate[r] ? !direction_3 : direction_3;
+      centre              = estimate_3 ? wide_by_rate[r] && (along ? centre_frame : drain_frame)
+                                       : drain_frame;
+      ranged_by_rate[r]   = ranged_choice[r + 1];
+      if (centre && positive_by_rate[r]) begin
+        ranged_by_rate[r] = ranged_choice[r];
+      end else if (centre && negative_by_rate[r]) begin
+        ranged_by_rate[r] = ranged_choice[r + 2];
+      end
     end
   end
 
-  // Centring on the frame count: every 2,048 frames without an estimate,
-  // beyond 16 bits with one, every 512 frames along s
-  logic       positive;
-  logic       negative;
-  logic [7:0] magnitude;
-  logic       along;
-  logic       drain_frame;
-  logic       centre_frame;
-  logic       centre;
-  logic [7:0] centred;
+  // Up to 32 rate leaks after a justification, in direction s
   logic [7:0] ranged;
 
-  assign positive     = !rated[7] && rated != 8'd0;
-  assign negative     = rated[7];
-  assign magnitude    = negative ? 8'd0 - rated : rated;
-  assign along        = positive ? !direction_3 : direction_3;
-  assign drain_frame  = frame_number == 11'd0;
-  assign centre_frame = frame_number[8:0] == 9'd0;
-  assign centre       = estimate_3 ? magnitude > CENTRE_BAND && (along ? centre_frame : drain_frame)
-                                   : drain_frame;
-
   always_comb begin
-    centred = rated;
-    if (centre && positive) begin
-      centred = rated - 8'd1;
-    end else if (centre && negative) begin
-      centred = rated + 8'd1;
-    end
-    ranged = centred;
-    if (!centred[7] && centred > BACKLOG_AT_X) begin
-      ranged = BACKLOG_AT_X;
-    end else if (centred[7] && centred < 8'd0 - BACKLOG_AT_X) begin
-      ranged = 8'd0 - BACKLOG_AT_X;
+    ranged = ranged_by_rate[1];
+    if (rate_leak_3) begin
+      ranged = direction_3 ? ranged_by_rate[2] : ranged_by_rate[0];
     end
   end
 
