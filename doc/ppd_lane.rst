@@ -1352,20 +1352,20 @@ third by registered selections of their own.
 The first global route of both trials ends with no overflow, in run r14
 after 5 and in run r15 after 6 of its 50 extra iterations, on 6,886,152
 and 7,260,933 um of wire. Table 11.4 gives the use of the routing
-layers beside that of ``ppd`` (run r13).
+layers in the three trials beside that of ``ppd`` (run r13).
 
 .. table:: Table 11.4. Routing layer use at the first global route
 
-   ==========  ============  ============  ============
-   Layer       ppd, r13      ppd_lane,     ppd_lane,
-                             run r14       run r15
-   ==========  ============  ============  ============
-   Metal2      56.31%        62.86%        65.16%
-   Metal3      57.17%        61.14%        63.66%
-   Metal4      30.76%        29.85%        31.16%
-   Metal5      23.17%        22.90%        25.12%
-   All         36.80%        38.17%        40.19%
-   ==========  ============  ============  ============
+   ==========  ============  ============  ============  ============
+   Layer       ppd, r13      ppd_lane,     ppd_lane,     ppd_lane,
+                             run r14       run r15       run r16
+   ==========  ============  ============  ============  ============
+   Metal2      56.31%        62.86%        65.16%        66.98%
+   Metal3      57.17%        61.14%        63.66%        66.31%
+   Metal4      30.76%        29.85%        31.16%        35.45%
+   Metal5      23.17%        22.90%        25.12%        29.08%
+   All         36.80%        38.17%        40.19%        43.70%
+   ==========  ============  ============  ============  ============
 
 The outline of ``ppd`` therefore routes the level at 59.44% starting
 utilization and 68.9% placed density outside the channels, and its
@@ -1393,16 +1393,21 @@ in run r15, and the placed density outside the channels has risen to
 during hold repair, because the north-west of the core is full. The
 first global route of run r16 does not clear its overflow in its 50
 extra iterations, where run r15 at 59.44% cleared it in 6. The router
-then took the non-default rule off a clock net of the read side to
-reduce congestion and started another 50 iterations, whose result is
-not recorded here.
+then took the non-default rule off one clock net of the read side
+(``clknet_0_u_readside.g_lane[4].u_reader.g_channel[11].state_clk``) to
+reduce congestion, and 40 further iterations end with no overflow, on
+7,859,426 um of wire and 43.70% of the routing resources (Metal2
+66.98%, Metal3 66.31%, Metal4 35.45%, Metal5 29.08%; the route log of
+run r16). Whether that clock net still meets the clock-trunk rule was
+not checked. At route parasitics, before repair, setup reads -3.363 ns.
 
 By the rule of the trial the outline of ``ppd`` is therefore not
-confirmed for the RTL of commit 0caa17e. Both targets are missed: the
-placed setup by 0.53 ns (-0.892 ns against -0.36 ns), and the global
-route's overflow, which is not 0 after the 50 extra iterations. At
-59.44% starting utilization (run r15) the outline of ``ppd`` routed the
-level, so it is at its limit at 60.26%. The fall-back outline of 53%
+confirmed for the RTL of commit 0caa17e. The global route reaches 0
+overflow, but only after 90 extra iterations and with one clock net's
+rule dropped, and the placed setup misses its target by 0.53 ns
+(-0.892 ns against -0.36 ns). At 59.44% starting utilization (run r15)
+the outline of ``ppd`` routed the level without either, so it is at its
+limit at 60.26%. The fall-back outline of 53%
 starting utilization at 1.6:1 was not run, so no trial shows whether it
 meets either target. Until one does, the outline of ``ppd`` stays the
 only outline in which ``ppd_lane`` has been placed (Table 11.5), and the
