@@ -354,9 +354,9 @@ with the fixes taken and the checks that cover them.
                     placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09% in     of ppd: placed density outside the
                     growth of ppd, against 65% in ppd, while the        run r14, 59.44% in r15, 60.26% in r16), and its     channels 64.5%, 68.9% and 70.5% (54.4%
                     floorplan check holds 53 +- 0.5%.                   floorplan check holds the measured figure of the    in ppd); first global route with no
-                                                                        RTL. A trial in the outline of ppd decides the      overflow in r14 and r15, overflow left
-                                                                        outline, with 53% at 1.6:1 as the fall-back         after 50 extra rounds in r16
-                                                                        (specification of ppd_lane 11.1).
+                                                                        RTL. A trial in the outline of ppd decides the      overflow, in r16 only after 90 extra
+                                                                        outline, with 53% at 1.6:1 as the fall-back         rounds with one clock net's rule
+                                                                        (specification of ppd_lane 11.1).                   dropped
    L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  run r15 at placement, ideal clocks:
                     at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     plan-state A_DOUT to u_loop.phase[13]
                     ppd.                                                for the window (specification of ppd_lane 11.2).    +0.81 ns (context +0.93 ns, window
@@ -419,10 +419,11 @@ have not run.
    V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   runs r14 (placed -2.484 ns), r15
                     utilization in the outline of ppd, where the        so that the level drops into the same slot, and     (59.44%, 0 overflow, placed -1.169 ns)
                     requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      and r16 (60.26%, 70.5% placed density,
-                                                                        cannot close there. Run r16 misses both targets in  overflow left after 50 extra rounds,
-                                                                        the outline of ppd and the fall-back was not run,   placed -0.892 ns, 0.53 ns short);
-                                                                        so the outline is not yet chosen. It joins the      fall-back outline not run
-                                                                        level's limits at its RTL freeze.
+                                                                        cannot close there. Run r16 misses the placed       0 overflow only after 90 extra rounds,
+                                                                        setup target in the outline of ppd and the          placed -0.892 ns, 0.53 ns short);
+                                                                        fall-back was not run, so the outline is not yet    fall-back outline not run
+                                                                        chosen. It joins the level's limits at its RTL
+                                                                        freeze.
    V8     minor     After a moved frame start a channel's third         Fixed with V1 (24f1842, 8f7cfcb): the all-ones      the unit bench case of V1; model case
                     emission can also be wrong: a 7-bit leak at b mod   span after a moved frame start lasts until the      lane_frame_moved, every word after
                     8 = 0 keeps the row, and the pair register still    pair register holds the right row, so no emission   each move compared

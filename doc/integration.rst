@@ -352,8 +352,9 @@ placement trial closes there, and otherwise the one that 53% starting
 utilization gives at 1.6:1, about 2.46 x 1.54 mm (noia-PPD ppd_lane:
 Lane-Cut Window Derivative, section 11.1). The outline is not chosen
 yet. In the outline of ``ppd`` the RTL of commit 0caa17e (run r16)
-misses both targets of the trial, and the fall-back outline has not
-been tried. Its window is cut by lane,
+misses the trial's placed setup target by 0.53 ns and routes only
+after 90 extra iterations, and the fall-back outline has not been
+tried. Its window is cut by lane,
 and it carries the spread leak plan, which meets the pointer jitter
 limits in the model through the demapper smoothing of section 11.4. Its
 ports, port budgets, clocks, resets, modes, scan structure, power grid

@@ -757,13 +757,14 @@ better). Table 11 gives the trials (noia-PPD Runs, runs r14 to r16).
    ======  ==========  ===========  ================  ===========  =====================
    r14     3ded0ea     57.09%       64.5%             0            -2.484 ns
    r15     54c7199     59.44%       68.9%             0            -1.169 ns
-   r16     0caa17e     60.26%       70.5%             not 0 after  -0.892 ns
-                                                      50 rounds
+   r16     0caa17e     60.26%       70.5%             0 after 90   -0.892 ns
+                                                      rounds
    ======  ==========  ===========  ================  ===========  =====================
 
 Run r16, on the RTL that holds the fixes of run r15's paths, misses
-both targets: placed setup by 0.53 ns, and the first global route does
-not clear its overflow in its 50 extra iterations. The fall-back outline
+the placed setup target by 0.53 ns. Its first global route does not
+clear its overflow in 50 extra iterations, and reaches 0 only after 40
+more, with the non-default rule taken off one clock net. The fall-back outline
 of 53% starting utilization was not run, so the outline of ``ppd_lane``
 is not confirmed (specification of ppd_lane, section 11.1).
 
