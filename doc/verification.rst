@@ -778,7 +778,9 @@ cda30da in the spread planner and loop). All twelve runs of
 ``ppd_lane_tb`` pass on the RTL of commit 237f9ab and on that of commit
 d12379d with the planner and loop of commit cda30da, each built by hand
 with Verilator. The sign-off bench, coverage and mutation checks have
-not run on either, nor on commit 0caa17e, which holds both. The
+not run on either, nor on commit 0caa17e, which holds both, nor on the
+later changes of the ingress and the planner (commits 9cdb691 and
+a77ac62), whose authors report all twelve runs passing. The
 placement trial's targets are not met (section 7.8), and the fall-back
 outline has not been tried.
 
