@@ -61,6 +61,9 @@ clocks and overflow at the first global route.
    r15    54c7199     global      -1.169            -25.65     -0.639      0          not run   1,577,563   outline of ppd kept; -0.316 ns
                       route                                                                                 after repair at route; planner
                                                                                                             and frame decode left
+   r16    0caa17e     global      -0.892            -13.68     -0.595      0 (89      not run   1,614,255   ppd's outline at its limit: a
+                      route                                                rounds)                          trunk NDR dropped, 430 um moves,
+                                                                                                            -3.363 ns at route
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
