@@ -7,7 +7,11 @@ from the line framer as 12-byte words, interprets the pointer of each of the
 demapper as a bit stream whose one-bit leaks spread every pointer
 justification over later frames. It is one flat block, `ppd`, on IHP SG13G2
 at 138.24 MHz under the long-life set-up (20 years at 125 C), with nine
-two-port window SRAMs and one single-port context SRAM.
+two-port window SRAMs and one single-port context SRAM. A derivative,
+`ppd_lane`, cuts the window by lane (twelve two-port macros, one per lane,
+and a second single-port macro for the plan state), so that each channel
+can hold the backlog of the spread leak plan that meets the pointer jitter
+limits. It builds beside `ppd` from the same repository.
 
 ![Units of run r13](runs/r13_units.png)
 
@@ -27,8 +31,8 @@ failed`), the clock-trunk report included. One target of the
 requirements is still missed and is not judged by sign-off: the pointer
 jitter of the leak plan (`signoff/pending`, row `leak_jitter`). Its fix
 needs backlog storage that does not fit the ten macros and the frozen
-outline, so it waits on a change of the requirements (specification,
-section 7.6). Each figure names the run that made it (runs/README.rst).
+outline, so it stays open at `ppd` (specification, section 7.6). The derivative
+`ppd_lane` below carries that storage and the spread plan. Each figure names the run that made it (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,6 +61,52 @@ before), the hold miss of run r08, the clock report's skew targets
 (0.505 and 0.313 ns in run r08), the clock-trunk rule (3,667 of 11,532
 segments off the rule in run r08) and the frozen outline (one site column
 wider in run r07).
+
+## Derivative ppd_lane
+
+`ppd_lane` is a second memory configuration of the block for the same slot
+of the chip (specification noia-PPD ppd_lane, `doc/ppd_lane.rst`). Its
+window is twelve `RM_IHPSG13_2P_256x16_c2_bm_bist`, one per lane, each read
+at a row that follows its channel's backlog of -32 to +32 bits, with a
+16-bit pair register per channel. Its loop carries the spread leak plan,
+whose plan state sits in an `RM_IHPSG13_1P_256x48_c2_bm_bist` beside the
+context macro. Ports, registers (two fields change, interface section 6),
+clocks, modes, pins but the west stack's register pins, and every target
+are those of `ppd`. `ppd` with its parameters at their defaults still
+synthesizes to run r13's netlist, byte for byte (`make ppd-netlist`).
+
+The derivative is not signed off. It has its specification, a review of
+it (design review, section 6), the reference model, the RTL, a testbench
+and trial placements with global route. It has not been routed. The table
+below gives its state against the targets that the trials can judge.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Pointer jitter | the standard's limits (specification Table 8), through the demapper's smoothing | every sequence and sweep family passes through 8 Hz, no slip (single 0.293 UIpp against 0.3) | `make jitter-lane`, model, 34ef34f |
+| RTL against model | equal | every egress word and register read equal in 14 cases | `make model-check-lane`, 7157684 |
+| Latency | constant, at most 384 words | 374 words, constant | bench, 2609b6e |
+| Throughput | one word in, one out per cycle | 1.0000 | bench, 2609b6e |
+| Bench time | 40 s for all runs | 158 s (missed) | bench, 2609b6e |
+| Coverage | 90% lines and branches | 98.97% lines, 98.57% branches | clean checkout of 2609b6e |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; 90% and 100% in CI of a77ac62 | clean checkout of 2609b6e |
+| Size | 45,000 logic cells planned, ceiling 90,000 | 55,254 logic cells (first synthesis 65,096) | r16 (0caa17e) |
+| Starting utilization | its own, in `ppd`'s outline (53% for a new outline) | 60.26% in `ppd`'s outline | r16 |
+| Global route | no overflow | 0 only after 89 extra rounds, with one clock net's non-default rule dropped (missed) | r16 |
+| Placed setup, slow | within 5% of the period (-0.36 ns) | -0.892 ns (missed by 0.53 ns) | r16 |
+
+Run r14 (RTL 3ded0ea) placed at -2.484 ns from the read-address broadcast
+and the planner, and run r15 (54c7199) at -1.169 ns from the planner and
+the frame decode of the ingress copies, both with a first global route
+without overflow in `ppd`'s outline (runs/r14.rst, runs/r15.rst).
+Run r16 (0caa17e, with the resynchronization after a moved frame start
+of review finding V1) shows `ppd`'s outline at its limit: 70.5% placed
+density outside the channels, 83.5% after the clock tree, legalizer moves
+of up to 430 um and a global route that clears its overflow only by
+dropping a trunk's rule (runs/r16.rst). Its two failing path groups, the
+ingress's next-word position and the planner's rate phase, were taken out
+of the RTL after it (9cdb691, a77ac62) and have not been placed yet. The
+outline is not chosen: the fallback outline for 53% starting utilization
+at 1.6:1 is the next trial.
 
 ## Release 1.1
 
@@ -138,10 +188,11 @@ logic cells).
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file (top `ppd`) |
-| `tb/` | Self-checking top-level testbench (runs `workload`, `states`, `concat` in both time-slot orders, `resets`, `reset_phases`, `reacquire`, `overrun`) |
+| `rtl/` | SystemVerilog RTL, one module per file (tops `ppd` and `ppd_lane`) |
+| `designs/` | Design file of `ppd_lane` (`ppd`'s is `design.json`) |
+| `tb/` | Self-checking top-level testbenches of both levels, sharing a package and include files |
 | `model/` | Word-level reference model, SONET frame generator and pointer jitter analysis (Python) |
-| `tests/` | RTL-to-model comparison, unit benches, scan shift and four-state simulations, hand-off read-back, test cases, the CI and sign-off scripts |
+| `tests/` | RTL-to-model comparison, unit benches, scan shift and four-state simulations, the check of `ppd`'s netlist, hand-off read-back, test cases, the CI and sign-off scripts |
 | `constraints/` | SDC for the modes `func` and `shift`, the long-life set-up, and the exceptions of the inserted scan chains |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the pin order and the own reports |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending misses |
@@ -163,12 +214,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/ppd.toml --only lock,design,bench,coverage,mutants`,
-the comparison of the RTL with the reference model (`make model-check`), the
-flow through placement and scan stitching (`make stitch`), the floorplan,
-chain, scan shift and starting-utilization checks with the bad inputs that
-each must reject, and `signoff run --early` on the stitched database. It ends
-with a line `N passed, N failed`.
+It runs, for each level side by side, `signoff run signoff/LEVEL.toml
+--only lock,design,bench,coverage,mutants`, the comparison of the RTL with
+the reference model (`make model-check`, `make model-check-lane`), the flow
+through placement and scan stitching (`make LEVEL=... stitch`), the
+floorplan, chain, scan shift and starting-utilization checks with the bad
+inputs that each must reject, and `signoff run --early` on the stitched
+database, and for `ppd` the check that its netlist is run r13's (`make
+ppd-netlist`) with its bad input (`make ppd-netlist-case`). It ends with a
+line `N passed, N failed`.
+
+`LEVEL` selects the level of every flow target (`ppd` by default, or
+`ppd_lane`, which builds into `build/ppd_lane/`). `make jitter-lane` gives
+the pointer jitter table and sweep of `ppd_lane` from its model's emitted
+stream (about an hour), and `make jitter-rtl-lane` compares the RTL's
+emissions with the model's on two jitter sequences.
 
     make signoff
 
