@@ -64,6 +64,8 @@ clocks and overflow at the first global route.
    r16    0caa17e     global      -0.892            -13.68     -0.595      0 (89      not run   1,614,255   ppd's outline at its limit: a
                       route                                                rounds)                          trunk NDR dropped, 430 um moves,
                                                                                                             -3.363 ns at route
+   r17    0caa17e     placement   -0.883            -11.73     -0.657      not run    not run   1,621,408   53% outline: 58.6% outside
+                                                                                                            channels against 70.5% in r16
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
