@@ -105,8 +105,11 @@ of up to 430 um and a global route that clears its overflow only by
 dropping a trunk's rule (runs/r16.rst). Its two failing path groups, the
 ingress's next-word position and the planner's rate phase, were taken out
 of the RTL after it (9cdb691, a77ac62) and have not been placed yet. The
-outline is not chosen: the fallback outline for 53% starting utilization
-at 1.6:1 is the next trial.
+outline is not chosen. Run r17 placed r16's netlist in the fallback
+outline for 53% starting utilization at 1.6:1 (die 2523.36 x 1580.04 um):
+58.6% placed density outside the channels against 70.5%, and the same
+setup (-0.883 ns), which the RTL sets; its clock tree and global route
+did not finish (runs/r17.rst).
 
 ## Release 1.1
 
