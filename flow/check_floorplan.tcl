@@ -45,7 +45,7 @@ set level_targets {
         }
     }
     ppd_lane {
-        utilization 60.3
+        utilization 53.0
         keys {
             RM_IHPSG13_2P_256x16_c2_bm_bist {{g_lane\\?\[(\d+)\\?\]} lane%s}
             RM_IHPSG13_1P_256x64_c2_bm_bist {{} context}

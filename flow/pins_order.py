@@ -10,19 +10,22 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Settings files, outline and the top of the west macro stack in the
-# level's floorplan, in nm. ppd's outline is fixed at its RTL freeze and
-# its west stack top is macro (0, 0)'s; ppd_lane's trial keeps that
-# outline, and its stack top is lane 5's.
+# level's floorplan, in nm. Each outline is fixed at its level's RTL
+# freeze. ppd's west stack top is macro (0, 0)'s, ppd_lane's is lane 5's.
+# ppd_lane's wider die keeps ppd's north pitch, centred, so that the north
+# pins keep ppd's spacing and order.
 LEVELS = {
     "ppd": {
         "settings": ["flow/settings.tcl"],
         "die": (2370240, 1481760),
         "west_stack_top": 919430,
+        "north_pitch": None,
     },
     "ppd_lane": {
         "settings": ["flow/settings.tcl", "flow/settings_ppd_lane.tcl"],
-        "die": (2370240, 1481760),
+        "die": (2525280, 1580040),
         "west_stack_top": 1157570,
+        "north_pitch": 9120,
     },
 }
 
@@ -95,6 +98,8 @@ def rows(values, level):
     north = north_order()
     span = die_width - 2 * nm(values["north_pin_margin"])
     pitch = span // (len(north) - 1) // track_x * track_x
+    if LEVELS[level]["north_pitch"]:
+        pitch = LEVELS[level]["north_pitch"]
     start = nearest_track((die_width - pitch * (len(north) - 1)) // 2, track_x)
     for order, pin in enumerate(north):
         yield pin, "north", values["pin_layer_vertical"], order, start + order * pitch

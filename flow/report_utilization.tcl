@@ -11,7 +11,7 @@ set floorplan_file $::env(UTILIZATION_INPUT)
 # ------------------------------------------------------------------------------
 # Starting utilization by level: ppd's fixed its outline at 1.6:1, and
 # ppd_lane's is measured in ppd's outline (run r16).
-set level_utilization     {ppd 53.0 ppd_lane 60.3}
+set level_utilization     {ppd 53.0 ppd_lane 53.0}
 if {![dict exists $level_utilization $design_top]} {
     error "report_utilization.tcl: no target for level $design_top"
 }

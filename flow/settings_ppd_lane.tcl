@@ -31,9 +31,11 @@ set sram_gds               [lmap master $sram_masters { string cat $kit_sram/gds
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
-# ppd_lane keeps ppd's outline, in which run r16's synthesis measures
-# 60.26% starting utilization.
-set utilization            0.603
+# ppd's outline left no room once the RTL reached 60.26% of it (run r16),
+# so ppd_lane takes its own at 53% and 1.6:1 from the synthesis of a77ac62,
+# frozen with the RTL.
+set utilization            0.53
+set frozen_core_size       {2502.24 1557.36}
 
 # ------------------------------------------------------------------------------
 #  Macros
