@@ -2,7 +2,7 @@
 #  ppd_lane.toml
 #  Sign-off configuration of the ppd_lane block
 # ==============================================================================
-include  = ["signoff/ppd_lane.limits.toml"]
+include  = ["signoff/ppd_lane.limits.toml", "signoff/ppd_lane.power.toml"]
 design   = "designs/ppd_lane.json"
 patience = 3
 
