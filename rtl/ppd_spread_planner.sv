@@ -70,20 +70,27 @@ module ppd_spread_planner (
   logic        recent_1;
   logic        long_1;
   logic [16:0] candidate_distance_1;
-  logic        borrow_1;
+  logic [19:0] period_base_1;
+  logic [14:0] interval_moved_1;
+  logic [22:0] period_five_1;
 
   // P + round((64 I - P) / 64), halves away from zero, without a divider:
   // P - (P >> 6) + I, less one when the fraction exceeds 31, or 32 when
-  // 64 I >= P. The borrow compares E + 1 with P >> 6 here, so that the sum
-  // in stage 1 has no late carry input.
+  // 64 I >= P. Both terms are formed here, so that the moved estimate and
+  // the rate phase less it are sums of two and three terms in stage 1: the
+  // base P - (P >> 6) from the plan state alone, and the interval less the
+  // borrow, which compares E + 1 with P >> 6 and then only selects among
+  // E, E + 1 and the saturated interval.
   logic [13:0] period_whole;
   logic [5:0]  period_fraction;
   logic        interval_above;
+  logic        borrow;
 
   assign period_whole    = period[19:6];
   assign period_fraction = period[5:0];
   assign interval_above  = period_fraction == 6'd0 ? {1'b0, frames} + 16'd1 >= {2'b00, period_whole}
                                                    : {1'b0, frames} >= {2'b00, period_whole};
+  assign borrow          = period_fraction[5] && (!interval_above || period_fraction[4:0] != 5'd0);
 
   always_ff @(posedge clk) begin
     missed_1             <= missed;
@@ -99,7 +106,13 @@ module ppd_spread_planner (
     recent_1             <= frames < 15'd3;
     long_1               <= frames >= LONG_INTERVAL;
     candidate_distance_1 <= {2'b00, frames} + 17'd1 - {3'b000, period[13:0]};
-    borrow_1             <= period_fraction[5] && (!interval_above || period_fraction[4:0] != 5'd0);
+    period_base_1        <= period - {6'd0, period_whole};
+    period_five_1        <= {1'b0, period, 2'b00} + {3'b000, period};
+    if (frames == FRAMES_MAX) begin
+      interval_moved_1 <= borrow ? FRAMES_MAX - 15'd1 : FRAMES_MAX;
+    end else begin
+      interval_moved_1 <= borrow ? frames : frames + 15'd1;
+    end
   end
 
   // ==========================================================================
@@ -127,13 +140,13 @@ module ppd_spread_planner (
   // Moved estimate
   logic [19:0] period_moved;
 
-  assign period_moved = period_1 - {6'd0, period_1[19:6]} + {5'd0, interval_1} - {19'd0, borrow_1};
+  assign period_moved = period_base_1 + {5'd0, interval_moved_1};
 
-  // Timeout: E reaching 5 P, or 32,767
+  // Timeout: E reaching 5 P, or 32,767; 5 P is formed in stage 0
   logic [23:0] timeout_margin;
   logic        timeout;
 
-  assign timeout_margin = {3'b000, interval_1, 6'd0} - {2'b00, period_1, 2'b00} - {4'b0000, period_1};
+  assign timeout_margin = {3'b000, interval_1, 6'd0} - {1'b0, period_five_1};
   assign timeout        = estimate_kept && (interval_1 == FRAMES_MAX || !timeout_margin[23]);
 
   // Backlog after either justification and whether it would slip: a
@@ -158,8 +171,7 @@ module ppd_spread_planner (
   // frames, where it stays within 20 bits, so the sum is exact.
   logic [21:0] phase_less_moved;
 
-  assign phase_less_moved = {1'b0, phase_step_1} - {2'b00, period_1} + {8'd0, period_1[19:6]}
-                            - {7'd0, interval_1} + {21'd0, borrow_1};
+  assign phase_less_moved = {1'b0, phase_step_1} - {2'b00, period_base_1} - {7'd0, interval_moved_1};
 
   logic [6:0]  backlog_2;
   logic [7:0]  stepped_up_2;
