@@ -2962,8 +2962,42 @@ module ppd_lane_tb;
   // decrement in frames 3, 35 and 67: the second member follows from the
   // start, the third holds -24 bits of its own without an estimate and
   // joins in frame 70, the master's first rate leak, with an equal backlog.
+  // Local channel 11 decrements in frame 3 and then loses its pointer by
+  // eight invalid pointers or eight NDF, or goes to AIS, so that CHAN_STATUS
+  // bit 24 is read set before and clear after the AIS result.
   // --------------------------------------------------------------------------
   localparam int ESTIMATE_FRAMES = 71;
+  localparam int CLEAR_CHANNEL = 11;
+
+  task automatic schedule_direction_clear(input int t, input int lane);
+    set_schedule(t, 3, KIND_DECREMENT, 0);
+    case (lane % 3)
+      0: schedule_invalid(sts1_of_slot(t), 4, 11);
+      1: begin
+        for (int frame = 4; frame <= 11; frame++) begin
+          set_schedule(t, frame, KIND_NDF, 100 + 90 * (frame % 2) + lane);
+        end
+      end
+      default: schedule_run(t, 4, 6, KIND_AIS);
+    endcase
+  endtask
+
+  // Bit 24 (s) of the lanes of one variant against the model, which must
+  // hold the intended state and direction
+  task automatic check_direction_clear(input int variant, input int state, input bit direction, input string when);
+    int t;
+    logic [31:0] data;
+    for (int lane = variant; lane < LANES; lane += 3) begin
+      t = LANES * CLEAR_CHANNEL + lane;
+      if ((m_state[t] != state) || (channel_status(t)[24] != direction)) begin
+        fail($sformatf("bench: slot %0d %s in state %0d with s = %0d, intended %0d and %0d", t, when, m_state[t], channel_status(t)[24], state, direction));
+      end
+      register_read(ADDRESS_CHANNEL + 16'(t), data);
+      if (data !== channel_status(t)) begin
+        fail($sformatf("CHAN_STATUS slot %0d %s read %08h, expected %08h (state %0d, s %0d)", t, when, data, channel_status(t), m_state[t], channel_status(t)[24]));
+      end
+    end
+  endtask
 
   task automatic schedule_estimate(input int t, input int first, input int second, input int third, input int kind);
     set_schedule(t, first, kind, 0);
@@ -2991,6 +3025,7 @@ module ppd_lane_tb;
           schedule_estimate(t, 3, 35, 36, KIND_DECREMENT);
           set_schedule(t, 68, KIND_DECREMENT, 0);
         end
+        CLEAR_CHANNEL: schedule_direction_clear(t, t % LANES);
         default: ;
       endcase
     end
@@ -3010,6 +3045,21 @@ module ppd_lane_tb;
 
     start_traffic(PACE_FAST);
     alarm_monitor = 1'b1;
+
+    // s set by the decrement, cleared by AIS in frame 6 and by LOP in frame 11
+    wait_word(5, 5, 0);
+    for (int variant = 0; variant < 3; variant++) begin
+      check_direction_clear(variant, STATE_NORM, 1'b1, "after a decrement");
+    end
+    wait_word(6, 5, 0);
+    check_direction_clear(2, STATE_AIS, 1'b0, "after AIS that follows a decrement");
+    wait_word(10, 5, 0);
+    check_direction_clear(0, STATE_NORM, 1'b1, "after seven invalid pointers");
+    check_direction_clear(1, STATE_NORM, 1'b1, "after seven NDF");
+    wait_word(11, 5, 0);
+    check_direction_clear(0, STATE_LOP, 1'b0, "after LOP by invalid pointers that follows a decrement");
+    check_direction_clear(1, STATE_LOP, 1'b0, "after LOP by NDF that follows a decrement");
+
     wait_word(67, 5, 0);
     check_all_channels("after the third justification");
     estimated = 0;
