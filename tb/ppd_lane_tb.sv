@@ -156,8 +156,8 @@ module ppd_lane_tb;
   int         spe_sequence [CHANNELS];
   int         spe_index [CHANNELS];
 
-  // Per-channel schedule of pointer kinds, frames 0 to 79
-  localparam int SCHEDULE_FRAMES = 80;
+  // Per-channel schedule of pointer kinds, frames 0 to 127
+  localparam int SCHEDULE_FRAMES = 128;
   int         schedule_kind [CHANNELS][SCHEDULE_FRAMES];
   int         schedule_value [CHANNELS][SCHEDULE_FRAMES];
   int         initial_pointer [CHANNELS];
@@ -2969,6 +2969,16 @@ module ppd_lane_tb;
   localparam int ESTIMATE_FRAMES = 71;
   localparam int CLEAR_CHANNEL = 11;
 
+  // With +moved, local channels 6 and 7 increment again in frame 108. The
+  // interval of 40 frames moves their estimate of 32.5 frames by 8/64 to
+  // 32.625 (2088), so that bit 3 of the rate phase R is set from the first
+  // rate leak after it, and a rate leak that depends on that bit falls in
+  // the span of frame 124. The run then lasts 54 frames longer, about
+  // 40 s, so the move is made only when asked for.
+  localparam int MOVED_FRAME = 108;
+  localparam int MOVED_FRAMES = 125;
+  localparam longint MOVED_PERIOD = 2088;
+
   task automatic schedule_direction_clear(input int t, input int lane);
     set_schedule(t, 3, KIND_DECREMENT, 0);
     case (lane % 3)
@@ -3008,14 +3018,21 @@ module ppd_lane_tb;
   task automatic test_estimate();
     int estimated;
     int member;
+    bit moved;
 
-    watchdog_us = 9000.0;
+    moved = $test$plusargs("moved");
+    watchdog_us = moved ? 15000.0 : 9000.0;
     for (int t = 0; t < CHANNELS; t++) begin
       set_pointer(t, 200 + (7 * t) % 380);
       case (t / LANES)
         0, 1, 2: schedule_estimate(t, 3, 35, 67, KIND_INCREMENT);
         3, 4, 5: schedule_estimate(t, 3, 35, 67, KIND_DECREMENT);
-        6, 7:    schedule_estimate(t, 3, 35, 68, KIND_INCREMENT);
+        6, 7: begin
+          schedule_estimate(t, 3, 35, 68, KIND_INCREMENT);
+          if (moved) begin
+            set_schedule(t, MOVED_FRAME, KIND_INCREMENT, 0);
+          end
+        end
         8: begin
           set_schedule(t, 3, KIND_INCREMENT, 0);
           set_schedule(t, 35, KIND_INCREMENT, 0);
@@ -3083,6 +3100,21 @@ module ppd_lane_tb;
     if ((m_rate_leaks[0] == 0) || (m_rate_leaks[3 * LANES] == 0)) begin
       fail("bench: no rate leak in either direction");
     end
+    if (!moved) begin
+      return;
+    end
+
+    // Moved estimate
+    wait_word(MOVED_FRAME + 1, 5, 0);
+    check_all_channels("after the fourth justification");
+    for (int t = 6 * LANES; t < 8 * LANES; t++) begin
+      if (m_period[t] != MOVED_PERIOD) begin
+        fail($sformatf("bench: slot %0d holds the estimate %0d after the fourth justification, intended %0d", t, m_period[t], MOVED_PERIOD));
+      end
+    end
+    wait_word(MOVED_FRAMES, 3, 520);
+    repeat (8) @(posedge clk);
+    check_all_channels("after the leaks at the moved rate");
   endtask
 
 `include "ppd_tb_resets.svh"
