@@ -79,8 +79,10 @@ module ppd_spread_planner (
   // 64 I >= P. Both terms are formed here, so that the moved estimate and
   // the rate phase less it are sums of two and three terms in stage 1: the
   // base P - (P >> 6) from the plan state alone, and the interval less the
-  // borrow, which compares E + 1 with P >> 6 and then only selects among
-  // E, E + 1 and the saturated interval.
+  // borrow, which compares E + 1 with P >> 6 and then only selects between
+  // E and E + 1. The moved terms are not used from 16,383 frames on, so
+  // this interval does not saturate, and the saturation of I keeps its
+  // fanout.
   logic [13:0] period_whole;
   logic [5:0]  period_fraction;
   logic        interval_above;
@@ -108,11 +110,7 @@ module ppd_spread_planner (
     candidate_distance_1 <= {2'b00, frames} + 17'd1 - {3'b000, period[13:0]};
     period_base_1        <= period - {6'd0, period_whole};
     period_five_1        <= {1'b0, period, 2'b00} + {3'b000, period};
-    if (frames == FRAMES_MAX) begin
-      interval_moved_1 <= borrow ? FRAMES_MAX - 15'd1 : FRAMES_MAX;
-    end else begin
-      interval_moved_1 <= borrow ? frames : frames + 15'd1;
-    end
+    interval_moved_1     <= borrow ? frames : frames + 15'd1;
   end
 
   // ==========================================================================
