@@ -66,6 +66,9 @@ clocks and overflow at the first global route.
                                                                                                             -3.363 ns at route
    r17    0caa17e     placement   -0.883            -11.73     -0.657      not run    not run   1,621,408   53% outline: 58.6% outside
                                                                                                             channels against 70.5% in r16
+   r18    a77ac62     global      -0.511            -2.969     -0.667      0 (5       not run   1,621,954   53% outline routes; -0.248 ns
+                      route                                                rounds)                          after repair at route, planner
+                                                                                                            sum left
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures

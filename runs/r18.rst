@@ -86,8 +86,7 @@ where run r16 in the outline of ppd needed 89 and 43.70%:
    Total          2252680        789149           35.03%             0 /  0 /  0
 
 The congestion map shows the centre column at 60 to 90% of its
-resources, with spots up to 100% between the stacks and none at the
-stack tops, where run r16 had its overflow.
+resources, with spots up to 100% between the stacks.
 
 .. image:: r18_congestion.png
    :width: 600
