@@ -12,6 +12,16 @@ odb   = "build/ppd_lane/final.odb"
 gds   = "build/ppd_lane/final.gds"
 
 # ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+# Fixed at the RTL freeze of commit e59c3c9: 2525.28 x 1580.04 um, 53% starting
+# utilization at 1.6:1, since the outline of ppd routed the level only after
+# 89 extra rounds in run r16, and this one after 5 in run r18.
+[[goal]]
+figure = "die_area_um2"
+max    = 3990044
+
+# ------------------------------------------------------------------------------
 #  Modes
 # ------------------------------------------------------------------------------
 [[mode]]
