@@ -2314,7 +2314,10 @@ module ppd_lane_tb;
       set_schedule(slot_of_sts1(number), 7, KIND_NDF, 781 + (number % 2));
     end
 
+    // Acquisition in frames 0 to 2, of which 0 and 1 end before X
     start_traffic_in_order(PACE_FAST);
+    cut_frame(0);
+    cut_frame(1);
     alarm_monitor = 1'b1;
     wait_word(2, 6, 0);
     expect_group(1, 192, "STS-192c acquired");
@@ -2817,7 +2820,10 @@ module ppd_lane_tb;
       schedule_edge_case(t, t / LANES, t % LANES);
     end
 
+    // Acquisition in frames 0 to 2, of which 0 and 1 end before X
     start_traffic(PACE_FAST);
+    cut_frame(0);
+    cut_frame(1);
     alarm_monitor = 1'b1;
     wait_word(6, 4, 0);
     check_all_channels("after the first edges");
@@ -2885,7 +2891,10 @@ module ppd_lane_tb;
     schedule_number(181, 9, 9, KIND_NDF, 400);
     schedule_number(181, 10, SCHEDULE_FRAMES - 1, KIND_NORMAL, 0);
 
+    // Acquisition in frames 0 to 2, of which 0 and 1 end before X
     start_traffic(PACE_FAST);
+    cut_frame(0);
+    cut_frame(1);
     alarm_monitor = 1'b1;
 
     // All ones forced for the results of frame 7, while the span of frame
@@ -3060,7 +3069,10 @@ module ppd_lane_tb;
       slave_member[slot_of_sts1(first + 2)] = 1'b1;
     end
 
+    // Acquisition in frames 0 to 2, of which 0 and 1 end before X
     start_traffic(PACE_FAST);
+    cut_frame(0);
+    cut_frame(1);
     alarm_monitor = 1'b1;
 
     // s set by the decrement, cleared by AIS in frame 6 and by LOP in frame 11
