@@ -1202,17 +1202,25 @@ not run on that netlist.
 11.1 Outline and utilization
 ----------------------------
 
-The aim is the outline of ``ppd``: a core of 2347.20 x 1459.08 um
-(3,424,753 um2) in a die of 2370.24 x 1481.76 um, so that ``ppd_lane``
-drops into the same slot of the chip. Starting utilization is measured
-as in ``ppd`` (noia-PPD STS-192 Pointer Processor and Desynchronizer,
-section 12.1): the synthesized cells, without the buffers that the
-floorplan stage removes and before the scan flip-flops are swapped in,
-plus the macros, over the core area. Measured this way, run r13's
-synthesized netlist holds 39,227 cells of 856,671 um2, which with the
-959,580 um2 of its ten macros reads 53.03%, the figure of its floorplan.
-Table 11.1 derives the planned figure of ``ppd_lane`` from the kit's
-LEF sizes.
+``ppd_lane`` has an outline of its own: a core of 2502.24 x 1557.36 um
+(412 rows, 3,896,888 um2) in a die of 2525.28 x 1580.04 um, 1.598:1 with
+the long edge north (commit e59c3c9). It is the outline that 53%
+starting utilization gives at 1.6:1 with the cells of commit a77ac62,
+and its core size is frozen with the RTL in the level's flow settings.
+The die is 155.04 um wider and 98.28 um taller than that of ``ppd``
+(2370.24 x 1481.76 um), so ``ppd_lane`` does not drop into the slot of
+``ppd`` (noia-PPD Integration Notes, section 11.1). The outline of
+``ppd`` was the aim until run r16 showed it at its limit, and the trials
+that decided between the two are given below.
+
+Starting utilization is measured as in ``ppd`` (noia-PPD STS-192
+Pointer Processor and Desynchronizer, section 12.1): the synthesized
+cells, without the buffers that the floorplan stage removes and before
+the scan flip-flops are swapped in, plus the macros, over the core area.
+Measured this way, run r13's synthesized netlist holds 39,227 cells of
+856,671 um2, which with the 959,580 um2 of its ten macros reads 53.03%,
+the figure of its floorplan. Table 11.1 derives the planned figure of
+``ppd_lane`` in the outline of ``ppd`` from the kit's LEF sizes.
 
 .. table:: Table 11.1. Planned starting utilization in the outline of ppd
 
@@ -1238,35 +1246,28 @@ The planned starting utilization is 57.4% (57.2% without the spread
 planner). The storage study of ``ppd`` gave 58.8% for the same structure
 with the 256 x 48 (59.5% with a second 256 x 64), because it counted the
 added flip-flops at the area of the scan flip-flop (63.50 um2), which the
-floorplan's measure does not yet see. The floorplan check of
-``ppd_lane`` holds the level to its own measured figure, not to the 53%
-of ``ppd``.
+floorplan's measure does not yet see.
 
-The synthesis of commit 683fa6c (section 10.3) replaces the planned
-cells. Without its buffers and macros it holds 49,859 cells of 1,100,865
-um2, of which 785,290 um2 are its 16,030 flip-flops, and with the macros
-that reads 57.09% in the core of ``ppd``, against 57.4% planned, the
-figure that the floorplan of run r14 measures too. The first synthesis
-read 63.9% (1,335,230 um2 of cells). The RTL of commit 54c7199, whose
-lanes take their own registered copies of the shared tags, measures
-59.44% (1,181,296 um2 of cells, floorplan of run r15), and that of
-commit 0caa17e 60.26% (1,209,383 um2 of cells, floorplan of run r16).
-The floorplan check of ``ppd_lane`` holds the figure that the RTL
-measures, 60.26% since commit 3cbf5b9.
+In the core of ``ppd`` the measured figure rose with the RTL: 57.09% for
+commit 683fa6c (1,100,865 um2 of cells, floorplan of run r14), 59.44%
+for commit 54c7199 (1,181,296 um2, run r15) and 60.26% for commit
+0caa17e (1,209,383 um2, run r16). In its own outline the synthesis of
+commit a77ac62 holds 1,211,030 um2 of cells, which with the 854,277 um2
+of macros reads 53.00% (commit e59c3c9, floorplan of run r18). The
+floorplan check and the utilization report of ``ppd_lane`` hold 53.0
++- 0.5% since commit e59c3c9, and they held the measured 60.26% before.
 
 The placed design grows beyond its synthesized cells by scan flip-flops,
 design repair, the clock tree, hold buffers and ties. In run r13 the
 856,671 um2 at the floorplan became 1,404,204 um2 of placed cells, 1.64
-times as much. Table 11.2 applies that growth to ``ppd_lane`` and
-compares the placed density with that of ``ppd``, taken over the core
-outside the macro stacks (macros, channels, gaps and the 10 um keep-out
-around every macro). The cells in the channels (read capture
-flip-flops and macro input buffers) are taken out at the channel budget
-of ``ppd`` (40,000 um2). The planned column takes the plan-state macro
-20 um west of the south pins, and the column of commit 683fa6c the
-macros of the trial floorplan (section 11.2).
+times as much. Table 11.2 applies that growth to ``ppd_lane`` in the
+outline of ``ppd`` and compares the placed density with that of
+``ppd``, taken over the core outside the macro stacks (macros, channels,
+gaps and the 10 um keep-out around every macro). The cells in the
+channels (read capture flip-flops and macro input buffers) are taken out
+at the channel budget of ``ppd`` (40,000 um2).
 
-.. table:: Table 11.2. Placed density outside the macro stacks
+.. table:: Table 11.2. Placed density outside the macro stacks, outline of ppd
 
    ==============================  ============  ============  ============
    Item                            ppd, run      ppd_lane,     ppd_lane,
@@ -1280,138 +1281,119 @@ macros of the trial floorplan (section 11.2).
    ==============================  ============  ============  ============
 
 About 80% is well above the 65% at which ``ppd`` closed, so the outline
-is decided by a trial before the rest of the flow:
-synthesis, floorplan, placement and global route in the outline of
-``ppd``, judged by the global route's overflow (0), the placed density
-by region and the placed setup slack at the slow corner, which must be
--0.36 ns or better (5% of the period). If the outline of ``ppd`` cannot
-close, ``ppd_lane`` takes the outline that 53% starting utilization
-gives at 1.6:1 with the long edge north. With the cells of commit
-683fa6c that is a core of 2433.60 x 1515.78 um (401 rows, 3,688,802 um2)
-in a die of 2456.64 x 1538.46 um, where the same measure gives 71.1%
-placed density outside the stacks. The outline joins the locked limits
-of ``ppd_lane`` at its RTL freeze.
+was decided by a trial of synthesis, floorplan, placement and global
+route in the outline of ``ppd``. It was judged by the global route's
+overflow (0), the placed density by region and the placed setup slack
+at the slow corner, which must be -0.36 ns or better (5% of the period).
+If the outline of ``ppd`` could not close, the level was to take the
+outline that 53% starting utilization gives at 1.6:1 with the long edge
+north.
 
-The first trial (run r14) placed the RTL of commit 3ded0ea in the
-outline of ``ppd`` with the clock at 7.234 ns, scan flip-flops, clock
-gates, OCV, the end-of-life derate and the uncertainty, with ideal
-clocks and placement parasitics. The second (run r15) placed the RTL of
-commit 54c7199 and the third (run r16) that of commit 0caa17e with the
-same set-up. Table 11.3 gives their placed density by region (rows
-outside macros and keep-outs, at placement, before the clock tree and
-repair) beside that of ``ppd`` at the same stage.
+Runs r14, r15 and r16 placed the RTL of commits 3ded0ea, 54c7199 and
+0caa17e in the outline of ``ppd``, run r17 the netlist of run r16 in
+the 53% outline, and run r18 the RTL of commit a77ac62 in the level's
+own outline. Every trial ran with the clock at 7.234 ns, scan
+flip-flops, clock gates, OCV, the end-of-life derate and the
+uncertainty, with ideal clocks and placement parasitics at placement.
+Table 11.3 gives the placed density by region (rows outside macros and
+keep-outs, at placement, before the clock tree and repair) beside that
+of ``ppd`` at the same stage, with the placed setup at the slow corner.
+The regions of run r18 are those of its own outline, with a centre
+column 155 um wider and lane bands 98 um deeper than in the outline of
+``ppd``.
 
-.. table:: Table 11.3. Placed density by region at placement
+.. table:: Table 11.3. Placed density by region and setup at placement
 
-   =====================================  ============  ============  ============  ============
-   Region                                 ppd           ppd_lane,     ppd_lane,     ppd_lane,
-                                                        run r14       run r15       run r16
-   =====================================  ============  ============  ============  ============
-   Core outside the channels              54.4%         64.5%         68.9%         70.5%
-   Centre column                          53.0%         65.1%         69.0%         70.4%
-   Lane band, west / centre / east        50.8 / 64.3   57.2 / 66.1   66.5 / 69.7   70.1 / 71.3
-                                          / 48.3%       / 57.5%       / 69.5%       / 71.8%
-   Channels                               13.9%         13.7%         13.3%         13.3%
-   Whole core                             50.3%         60.4%         64.4%         65.9%
-   =====================================  ============  ============  ============  ============
+   =================================  ==========  ==========  ==========  ==========  ==========
+   Region                             ppd         ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,
+                                                  run r14     run r15     run r16     run r18
+   =================================  ==========  ==========  ==========  ==========  ==========
+   Outline                            ppd         ppd         ppd         ppd         own, 53%
+   Core outside the channels          54.4%       64.5%       68.9%       70.5%       58.6%
+   Centre column                      53.0%       65.1%       69.0%       70.4%       60.6%
+   Lane band, west                    50.8%       57.2%       66.5%       70.1%       42.4%
+   Lane band, centre                  64.3%       66.1%       69.7%       71.3%       61.0%
+   Lane band, east                    48.3%       57.5%       69.5%       71.8%       40.2%
+   Channels                           13.9%       13.7%       13.3%       13.3%       13.4%
+   Whole core                         50.3%       60.4%       64.4%       65.9%       55.5%
+   Setup WNS, slow (ns)               +0.185      -2.484      -1.169      -0.892      -0.511
+   Setup TNS, slow (ns)                           -280.0      -25.65      -13.68      -2.969
+   =================================  ==========  ==========  ==========  ==========  ==========
 
-In run r14 placed setup at the slow corner reads -2.484 ns (TNS -280.0
-ns, 331 endpoints), against the -0.36 ns that the trial must reach. The
-worst paths are the per-lane read address, which runs from the ingress
-tag through the read side's shared decode and a die-wide repair tree to
-each lane's address arithmetic (all 48 bits, -2.48 ns at the lanes at
-the foot of each stack), and the spread planner's phase and period stage
-behind CONFIG.force_ais (-2.17 ns). Repair cannot close paths this deep:
-after the clock tree and hold repair setup reads -3.588 ns, and at route
-parasitics -4.433 ns, against -0.471 ns for ``ppd`` (run r13) at the
-same point. Each lane therefore takes its own registered copy of the
-tags that its address stage decodes, and the spread planner's stages
-are rebalanced with a local copy of CONFIG.force_ais.
+In the outline of ``ppd`` placed setup at the slow corner rose from
+-2.484 ns (run r14) through -1.169 ns (run r15) to -0.892 ns (run r16)
+as the RTL took out the long paths of each trial. After run r14 each
+lane took its own registered copy of the tags that its address stage
+decodes, in place of a die-wide repair tree from the read side's shared
+decode, and the planner's stages were rebalanced. After run r15 every
+lane copy was loaded from registers of the next word's tags (commit
+237f9ab), and the pointer's late action selected fewer planner fields
+(commit cda30da). Run r16 failed on the ingress's next-word position
+(-0.89 ns) and the planner's ``along_phase_3`` (-0.72 ns), which
+commits 9cdb691 and a77ac62 take out. The macro reads met timing in
+every trial (run r16: plan state +0.81 ns, context +0.92 ns, every
+window +1.01 ns).
 
-In run r15 placed setup reads -1.169 ns (TNS -25.65 ns, 67 endpoints).
-The read side, the aligners and the pair rings meet timing. Two groups
-fail: the planner's third stage, which the pointer's next state reaches
-through twelve fanout buffers (``period_3`` -1.17 ns, ``estimate_3``
--0.65 ns, ``rate_leak_3`` -0.40 ns, ``phase_3`` -0.36 ns), and the
-ingress's lane copies of the tags, which load from one decode of
-``input_frame`` across the die (``lane_position`` -0.81 ns,
-``span_tags`` -0.66 ns). The macro reads meet timing at placement: the
-plan-state macro's ``A_DOUT`` to ``u_loop.phase[13]`` +0.81 ns, the
-context macro +0.93 ns and every window's ``B_DOUT`` +1.01 ns. After the
-clock tree and hold repair setup reads +0.055 ns and hold +0.051 ns. At
-route parasitics setup reads -1.019 ns (TNS -44.7 ns) before the global
-route's repair and -0.316 ns (TNS -2.48 ns) after it, with hold at
-+0.001 ns and 9 slew pins, where ``ppd`` reads +0.073 ns (run r13).
-The worst path after repair is the same decode of ``input_frame``
-through a string of eleven buffers that repair left behind. Commit
-237f9ab loads every lane copy from registers that hold the next word's
-tags, and commit cda30da lets the pointer's late action select only two
-fields in the planner's second stage, with the others selected in the
-third by registered selections of their own.
+The first global route ended with no overflow after 5 (run r14) and 6
+(run r15) of its 50 extra iterations. In run r16, at 60.26%, hold repair
+left the north-west corner of the core so full that the legalizer moved
+cells by up to 430 um, and the global route cleared its overflow only
+after 89 extra iterations, with the non-default rule taken off one clock
+net of the read side. Table 11.4 gives the timing after the clock tree
+and at the global route, and the use of the routing layers at the end of
+the first global route, beside those of ``ppd`` (run r13, whose layer use is that of its final
+global route).
 
-The first global route of both trials ends with no overflow, in run r14
-after 5 and in run r15 after 6 of its 50 extra iterations, on 6,886,152
-and 7,260,933 um of wire. Table 11.4 gives the use of the routing
-layers in the three trials beside that of ``ppd`` (run r13).
+.. table:: Table 11.4. Clock tree and first global route
 
-.. table:: Table 11.4. Routing layer use at the first global route
+   =================================  ==========  ==========  ==========  ==========  ==========
+   Figure                             ppd, r13    ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,
+                                                  run r14     run r15     run r16     run r18
+   =================================  ==========  ==========  ==========  ==========  ==========
+   Setup after hold repair (ns)       +0.042      -3.588      +0.055      -1.047      +0.053
+   Hold after hold repair (ns)                    +0.052      +0.051      +0.051      +0.051
+   Legalization after hold repair                                         430 um      38.5 um
+   Extra iterations to 0 overflow                 5           6           89          5
+   Setup at route, before repair      -0.471      -4.433      -1.019      -3.363      -0.904
+   Setup at route, after repair       +0.073      not run     -0.316      not run     -0.248
+   Metal2 use                         56.31%      62.86%      65.16%      66.98%      58.11%
+   Metal3 use                         57.17%      61.14%      63.66%      66.31%      57.85%
+   Metal4 use                         30.76%      29.85%      31.16%      35.45%      26.56%
+   Metal5 use                         23.17%      22.90%      25.12%      29.08%      20.48%
+   All layers, use                    36.80%      38.17%      40.19%      43.70%      35.03%
+   =================================  ==========  ==========  ==========  ==========  ==========
 
-   ==========  ============  ============  ============  ============
-   Layer       ppd, r13      ppd_lane,     ppd_lane,     ppd_lane,
-                             run r14       run r15       run r16
-   ==========  ============  ============  ============  ============
-   Metal2      56.31%        62.86%        65.16%        66.98%
-   Metal3      57.17%        61.14%        63.66%        66.31%
-   Metal4      30.76%        29.85%        31.16%        35.45%
-   Metal5      23.17%        22.90%        25.12%        29.08%
-   All         36.80%        38.17%        40.19%        43.70%
-   ==========  ============  ============  ============  ============
+The outline of ``ppd`` is therefore not kept. At 59.44% (run r15) it
+routed the level in 6 extra iterations, but at 60.26% (run r16) only by
+dropping a clock trunk's rule, and it leaves no room in the north-west
+corner, where the register port, the read side of lane 5 and the lane
+band meet. In run r17 the same netlist as run r16 places in the 53%
+outline with the same setup (-0.883 ns, set by the RTL) and 58.6%
+density outside the channels against 70.5%, and the west lane band at
+42.5% against 70.1%. The level takes the 53% outline from commit
+e59c3c9, sized with the cells of commit a77ac62.
 
-The outline of ``ppd`` therefore routes the level at 59.44% starting
-utilization and 68.9% placed density outside the channels, and its
-placed timing is what remains open. The third trial (run r16) places
-the RTL of commit 0caa17e, which holds both fixes, and decides the
-outline: ``ppd_lane`` keeps the outline of ``ppd`` if its first global
-route has no overflow and its placed setup at the slow corner is -0.36
-ns or better.
+Run r18 places the RTL of commit a77ac62 in that outline (a fresh clone
+of commit a6a56d0). The floorplan check passes on its placed database.
+The first global route ends with no overflow after 5 of its 50 extra
+iterations, on 7,450,178 um of wire and 35.03% of the routing resources
+(43.70% in run r16), and legalization after hold repair moves cells by
+38.5 um at most. After the clock tree and hold repair at both corners
+setup reads +0.053 ns and hold +0.051 ns (Table 11.4).
 
-In run r16 placed setup reads -0.892 ns (TNS -13.68 ns, 27 endpoints),
-0.53 ns short of the target. The lane copies of the tags and the
-planner's third stage of run r15 now meet timing, and the macro reads
-keep their margins (plan state +0.81 ns, context +0.92 ns, every window
-+1.01 ns). Three groups fail. The ingress's register of the next word's
-position (``position_ahead`` -0.89 ns, 5 endpoints) is formed by a ripple
-of gates and an adder of about 3.5 ns behind 1.9 ns of wire from the
-decode of ``next_word``, which is placed far from it. The planner's
-``along_phase_3`` (-0.72 ns, 18 endpoints) is reached from
-``phase_step_2``, and ``ranged_4`` fails by 0.15 ns (4 endpoints).
-
-After the clock tree and hold repair at both corners run r16 reads
--1.047 ns of setup (TNS -19.6 ns) with 293 slew pins, against +0.055 ns
-in run r15, and the placed density outside the channels has risen to
-83.5% (81.4% in run r15). The legalizer moved cells by up to 430 um
-during hold repair, because the north-west of the core is full. The
-first global route of run r16 does not clear its overflow in its 50
-extra iterations, where run r15 at 59.44% cleared it in 6. The router
-then took the non-default rule off one clock net of the read side
-(``clknet_0_u_readside.g_lane[4].u_reader.g_channel[11].state_clk``) to
-reduce congestion, and 40 further iterations end with no overflow, on
-7,859,426 um of wire and 43.70% of the routing resources (Metal2
-66.98%, Metal3 66.31%, Metal4 35.45%, Metal5 29.08%; the route log of
-run r16). Whether that clock net still meets the clock-trunk rule was
-not checked. At route parasitics, before repair, setup reads -3.363 ns.
-
-By the rule of the trial the outline of ``ppd`` is therefore not
-confirmed for the RTL of commit 0caa17e. The global route reaches 0
-overflow, but only after 90 extra iterations and with one clock net's
-rule dropped, and the placed setup misses its target by 0.53 ns
-(-0.892 ns against -0.36 ns). At 59.44% starting utilization (run r15)
-the outline of ``ppd`` routed the level without either, so it is at its
-limit at 60.26%. The fall-back outline of 53%
-starting utilization at 1.6:1 was not run, so no trial shows whether it
-meets either target. Until one does, the outline of ``ppd`` stays the
-only outline in which ``ppd_lane`` has been placed (Table 11.5), and the
-outline joins the level's limits only at its RTL freeze.
+Placed setup in run r18 misses the trial's target of -0.36 ns by 0.15
+ns, on three endpoints of the spread planner (``phase_over_moved``
+-0.511 ns, ``phase_less_moved_2[19]`` -0.448 ns and
+``phase_less_moved_2[18]`` -0.264 ns), and every other path meets
+-0.21 ns. The path runs from ``period_1[0]`` through the five-term sum
+of the rate phase less the moved estimate in the planner's stage 1,
+about 20 gates deep, and the same three endpoints are the only ones
+below zero after the global route's repair. Commits 316eb3a and bfacbd3
+form two of the five terms in stage 0, with the planner's outputs
+proved equal to those of commit a6a56d0 by temporal induction. That
+RTL has not been placed yet, so the level's placed setup target is
+still missed. The outline's die area is not yet a sign-off goal in the
+level's configuration (run r18).
 
 11.2 Macros and channels
 ------------------------
@@ -1428,11 +1410,11 @@ sits at the south end of the east stack with its pins north, where the
 east edge has no pins. The 256 x 48 plan-state macro stands on the south
 edge, pins north, back to back with the west stack, so that no strip of
 rows is left between them that the power grid cannot reach. Its east
-edge is 48.6 um west of ``scan_in[0]``. Table 11.5 gives the macros as
-the floorplan of the trial in the outline of ``ppd`` places them, from
-south to north.
+edge is 125.9 um west of ``scan_in[0]``. Table 11.5 gives the macros in
+the level's own outline as the floorplan of run r18 places them
+(lower-left corners in die coordinates), from south to north.
 
-.. table:: Table 11.5. Macros in the outline of ppd, trial floorplan
+.. table:: Table 11.5. Macros in the outline of ppd_lane, floorplan of run r18
 
    ==========  =====  ===========  =======  ========  ========  ===========
    Macro       Stack  Pins         Orient.  x (um)    y (um)    Top y (um)
@@ -1444,25 +1426,31 @@ south to north.
    lane 4      west   north        MX       11.52     782.46    919.43
    lane 5      west   south        R0       11.52     1020.60   1157.57
    plan state  south  north        MX       439.20    11.34     130.12
-   context     east   north        R180     1574.24   11.34     130.12
-   lane 11     east   south        MY       1938.77   230.58    367.55
-   lane 10     east   north        R180     1938.77   378.00    514.97
-   lane 9      east   south        MY       1938.77   616.14    753.11
-   lane 8      east   north        R180     1938.77   763.56    900.53
-   lane 7      east   south        MY       1938.77   1001.70   1138.67
-   lane 6      east   north        R180     1938.77   1149.12   1286.09
+   context     east   north        R180     1729.28   11.34     130.12
+   lane 11     east   south        MY       2093.81   230.58    367.55
+   lane 10     east   north        R180     2093.81   378.00    514.97
+   lane 9      east   south        MY       2093.81   616.14    753.11
+   lane 8      east   north        R180     2093.81   763.56    900.53
+   lane 7      east   south        MY       2093.81   1001.70   1138.67
+   lane 6      east   north        R180     2093.81   1149.12   1286.09
    ==========  =====  ===========  =======  ========  ========  ===========
 
 Facing pin edges share a channel of at least 100 um with a keep-out of
 10 um at each pin edge, and back-to-back macros stand at least 7.56 um
 apart, as in ``ppd``. Each level starts on a row, so the channels are
 101.17 um wide (100.46 um between the context macro and lane 11) and the
-gaps 10.45 um. The west stack has three channels and two gaps and
-reaches y = 1,157.57 um. The east stack has three channels and three
-gaps and reaches y = 1,286.09 um. The centre column between the stacks
-is 1,487 um wide, against about 914 um in ``ppd``, and the lane band
-north of the stacks is 303 um deep on the west side and 174 um on the
-east side, against about 540 um.
+gaps 10.45 um. The stacks stand on the south core edge, so their heights
+do not depend on the outline. The west stack has three channels and two
+gaps and reaches y = 1,157.57 um. The east stack has three channels and
+three gaps and reaches y = 1,286.09 um. Against the trial floorplan in
+the outline of ``ppd`` the east stack and the context macro move 155.04
+um east with the core's east edge, and the west stack and the plan-state
+macro keep their positions. The centre column between the stacks'
+keep-outs is therefore 1,642 um wide (x = 441.47 to 2,083.81 um), against
+1,487 um in the outline of ``ppd`` and about 914 um in ``ppd``. The lane
+band north of the stacks, up to the core's north edge at y = 1,568.70
+um, is 401 um deep on the west side and 273 um on the east side, against
+303 and 174 um in the outline of ``ppd`` and about 540 um in ``ppd``.
 
 The 304 read capture flip-flops (192 on the window outputs, 64 on the
 context and 48 on the plan state) sit directly on the macro outputs and
@@ -1480,33 +1468,42 @@ channels, as in ``ppd``.
 ---------
 
 The pins keep the sides, order and layers of ``ppd`` (noia-PPD
-Integration Notes, section 2), and the north and south pins keep their
-positions. The register port pins keep the west edge and their order,
-but not their positions: the west stack of ``ppd_lane`` reaches y =
-1,167.6 um with its keep-out, where the 83 pins of ``ppd`` run from y =
-994.14 to 1,407.42 um at 5.04 um, so 33 of them would face the top
-window macro. Above the stack 302.9 um of edge remains below the core's
-north edge (y = 1,470.42 um). The pitch must be a whole number of Metal3
-tracks (0.42 um), and 82 steps of 9 tracks (3.78 um) take 310.0 um,
-while 8 tracks (3.36 um) take 275.5 um. Table 11.6 gives the pins by
-edge in the outline of ``ppd``, as the trial floorplan places them.
+Integration Notes, section 2), and the north and south pins keep its
+pitch. Their positions change: the die of ``ppd_lane`` is 155.04 um
+wider, and the pins of each edge are centred on it, so the north pins
+stand 77.76 um and the south pins 77.28 um east of those of ``ppd``
+(each edge rounded to its own track grid). The register port pins keep
+the west edge and their order, but not their pitch or positions. The
+west stack reaches y = 1,167.57 um with its keep-out, where the 83 pins
+of ``ppd`` run from y = 994.14 to 1,407.42 um at 5.04 um, so 33 of them
+would face the top window macro. Table 11.6 gives the pins by edge from
+the level's pin order source (commit e59c3c9), which the floorplan of
+run r18 places.
 
 .. table:: Table 11.6. Pins by edge
 
    =====  =====  ======  ==========  ==============================  ===================================
    Edge   Pins   Layer   Pitch (um)  Centres (um)                    Change against ppd
    =====  =====  ======  ==========  ==============================  ===================================
-   North  244    Metal2  9.12        x = 76.80 to 2292.96            none
-   West   83     Metal3  3.36        y = 1457.40 to 1181.88          pitch and positions; order kept
-   South  22     Metal2  9.60        x = 1084.32 to 1285.92          none
+   North  244    Metal2  9.12        x = 154.56 to 2370.72           positions, 77.76 um east; pitch
+                                                                     and order kept
+   West   83     Metal3  3.36        y = 1506.54 to 1231.02          pitch and positions; order kept
+   South  22     Metal2  9.60        x = 1161.60 to 1363.20          positions, 77.28 um east; pitch
+                                                                     and order kept
    =====  =====  ======  ==========  ==============================  ===================================
 
 The west pins are centred between the top of the west stack and the
 die's north edge, ``reg_req`` northmost and ``reg_rdata[31]``
-southmost, and the lowest stands 24.3 um above the top of the stack. The
-register port region, which holds every ``reg_clk`` register beside the
-pins, moves north with them. Six strips need three
+southmost, so that the lowest stands 73.5 um above the top of the stack
+and the highest 73.5 um below the die's north edge. The register port
+region, which holds every ``reg_clk`` register beside the pins, moves
+north with them. The pitch must be a whole number of Metal3 tracks
+(0.42 um). It was set to 8 tracks (3.36 um, 275.5 um for the 82 steps)
+in the outline of ``ppd``, where 302.9 um of edge remained above the
+stack and 9 tracks (3.78 um) would have taken 310.0 um. The level keeps
+it in its own outline, although the 401.1 um of edge there would take
+up to 11 tracks (4.62 um, 378.8 um in all). Six strips need three
 channels of 100 um and two gaps, at least 1,136.94 um, so no shorter
 west stack keeps the channel rule of ``ppd``. The pin order source of
-the level holds these positions, and the pin order is read back from
-its LEF.
+the level holds these positions, and the pin order is to be read back
+from its LEF when the level's views are built.
