@@ -6,9 +6,10 @@ noia-PPD ppd_lane: Lane-Cut Window Derivative
 =========
 
 ``ppd_lane`` is a second memory configuration of noia-PPD, the STS-192
-receive pointer processor and desynchronizer, for the same slot of the
-chip. Its payload window is cut by lane: twelve two-port 256 x 16
-macros, one per lane, each hold 32 positions of the lane's 16 channels,
+receive pointer processor and desynchronizer, for the same place on the
+chip's datapath spine in a wider die of its own (section 11.1). Its
+payload window is cut by lane: twelve two-port 256 x 16 macros, one per
+lane, each hold 32 positions of the lane's 16 channels,
 and each lane reads its own macro at a row that follows the backlog of
 the channel that it emits. A 16-bit pair register per channel keeps the
 two bytes read before, so that every field at a backlog of -32 to +32
@@ -1184,17 +1185,23 @@ planner's registered selections (section 5.2), so the read side grows
 by 1,191 logic cells, the capture by 254, the ingress by 135 and the
 loop by 129.
 
-The sign-off size check counts every synthesized cell, the buffers of
-the mapping included. On the netlist of commit 683fa6c it reads 62,443
-cells against its limit of 135,000 (1.5 times the locked 90,000). On the
-first synthesis it read 132,350. The synthesis of run r16 holds 109,753
-cells, of which 54,497 are buffers, against 68,062 cells with 14,467
-buffers in run r15. The area that the mapping sees, 327,109 um2
-against 316,215 um2 in run r15, passes the step of the kit's wire load
-table at 317,520 um2 from the 50k to the 100k table, so the mapping
-assumes longer wires and buffers far more. The floorplan removes those buffers, so placement
-sees the same kind of netlist, but the size check counts them. It has
-not run on that netlist.
+The RTL of commit a77ac62 gives 55,388 logic cells of 110,091 cells in
+all in the flow's count (run r18), after the ingress's next-word position and the planner's
+rate phase were reformed (section 11.1).
+
+The sign-off size check holds the synthesized netlist, buffers and ties
+aside, to 1.5 times the locked ceiling of 90,000 cells, at most 135,000.
+On the synthesis of commit a77ac62 (the netlist of run r18) it passes
+with 55,374 cells, and it counts 110,080 cells in all and 17,556
+registers (``signoff run signoff/ppd_lane.toml --only size``, sign-off
+1.6d). Earlier readings were 62,443 cells on the netlist of commit
+683fa6c and 132,350 on the first synthesis. The synthesis of run r16
+holds 109,753 cells, of which 54,497 are buffers, against 68,062 cells
+with 14,467 buffers in run r15. The area that the mapping sees, 327,109
+um2 against 316,215 um2 in run r15, passes the step of the kit's wire
+load table at 317,520 um2 from the 50k to the 100k table, so the mapping
+assumes longer wires and buffers far more. The floorplan removes those
+buffers, so placement sees the same kind of netlist.
 
 11. Floorplan
 =============
