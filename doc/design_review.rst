@@ -320,12 +320,13 @@ with the fixes taken and the checks that cover them.
    =====  ========  ==================================================  ==================================================  ======================================
    No.    Severity  Failing case                                        Fix                                                 Covered by
    =====  ========  ==================================================  ==================================================  ======================================
-   L1     serious   Six window macros of 136.97 um with three 100 um    The register port pins keep the west edge and       pin script's stack check in run r14;
-                    channels reach y = 1,157.57 um (1,167.57 um with    their order and move north at 3.36 um, 8 tracks of  LEF read-back of the pin order (not
-                    the keep-out), where the 83 register port pins of   Metal3, from y = 1,457.40 to 1,181.88 um. Six       yet run, no views built)
-                    ppd run from y = 994.14 to 1,407.42 um at 5.04 um,  strips need at least 1,136.94 um, so no shorter
-                    so 33 of them face the top macro and the pin        west stack was found (specification of ppd_lane
-                    script's stack check stops the flow.                11.3; integration notes 11.3).
+   L1     serious   Six window macros of 136.97 um with three 100 um    The register port pins keep the west edge and       pin script's stack check in runs r14
+                    channels reach y = 1,157.57 um (1,167.57 um with    their order and move north at 3.36 um, 8 tracks of  to r18 (r18 in the level's outline,
+                    the keep-out), where the 83 register port pins of   Metal3, centred above the west stack: y = 1,506.54  pins placed as the pin order source
+                    ppd run from y = 994.14 to 1,407.42 um at 5.04 um,  to 1,231.02 um in the level's own outline           gives them); LEF read-back of the pin
+                    so 33 of them face the top macro and the pin        (e59c3c9). Six strips need at least 1,136.94 um,    order (not yet run, no views built)
+                    script's stack check stops the flow.                so no shorter west stack was found (specification
+                                                                        of ppd_lane 11.3; integration notes 11.3).
    L2     serious   The 256 x 64 context macro (784.48 um) fits on      The 256 x 64 stands at the south end of the east    run r14 (macros legal at placement);
                     neither side of the south pins (x = 1,084 to 1,286  stack, pins north. The 256 x 48 stands on the       floorplan check with the level's
                     um) in the centre column.                           south edge, pins north, back to back with the west  targets (result not yet recorded)
@@ -350,13 +351,15 @@ with the fixes taken and the checks that cover them.
                                                                         and the resynchronization of V1 bring it to 53,593  and r16
                                                                         (run r15) and 55,254 (run r16) (specification of
                                                                         ppd_lane 10.3).
-   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         runs r14, r15 and r16 in the outline
-                    placed density outside macros and channels at the   derived (57.4% planned) and measured (57.09% in     of ppd: placed density outside the
-                    growth of ppd, against 65% in ppd, while the        run r14, 59.44% in r15, 60.26% in r16), and its     channels 64.5%, 68.9% and 70.5% (54.4%
-                    floorplan check holds 53 +- 0.5%.                   floorplan check holds the measured figure of the    in ppd); first global route with no
-                                                                        RTL. A trial in the outline of ppd decides the      overflow, in r16 only after 90 extra
-                                                                        outline, with 53% at 1.6:1 as the fall-back         rounds with one clock net's rule
-                                                                        (specification of ppd_lane 11.1).                   dropped
+   L6     minor     About 58.8% starting utilization gives about 83%    The level has its own starting utilization,         runs r14 to r16 in the outline of ppd
+                    placed density outside macros and channels at the   derived (57.4% planned) and measured (60.26% in     (70.5% outside the channels in r16, 0
+                    growth of ppd, against 65% in ppd, while the        the outline of ppd, run r16). The trial in the      overflow only after 89 extra rounds);
+                    floorplan check holds 53 +- 0.5%.                   outline of ppd did not close, so the level takes    run r18 in the level's outline: 58.6%
+                                                                        the outline of 53% at 1.6:1: core 2502.24 x         outside the channels, 0 overflow after
+                                                                        1557.36 um, die 2525.28 x 1580.04 um, 53.00% with   5 rounds at 35.03%, floorplan check
+                                                                        the cells of a77ac62, and its floorplan check       passes; placed setup -0.511 ns, 0.15
+                                                                        holds 53.0 +- 0.5% (e59c3c9; specification of       ns short (missed)
+                                                                        ppd_lane 11.1).
    L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  run r15 at placement, ideal clocks:
                     at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     plan-state A_DOUT to u_loop.phase[13]
                     ppd.                                                for the window (specification of ppd_lane 11.2).    +0.81 ns (context +0.93 ns, window
@@ -416,14 +419,13 @@ have not run.
    V6     minor     The integration notes gave the top of the west      Corrected to y = 1,157.57 um (1,167.57 um with the  text; trial floorplan of ppd_lane
                     stack in core coordinates as the die's, about 10    keep-out).
                     um low.
-   V7     minor     The floorplan check holds 57.1% starting            The derivative's plan aims at the outline of ppd,   runs r14 (placed -2.484 ns), r15
-                    utilization in the outline of ppd, where the        so that the level drops into the same slot, and     (59.44%, 0 overflow, placed -1.169 ns)
-                    requirements give 53%.                              takes the outline of 53% at 1.6:1 if the trial      and r16 (60.26%, 70.5% placed density,
-                                                                        cannot close there. Run r16 misses the placed       0 overflow only after 90 extra rounds,
-                                                                        setup target in the outline of ppd and the          placed -0.892 ns, 0.53 ns short);
-                                                                        fall-back was not run, so the outline is not yet    fall-back outline not run
-                                                                        chosen. It joins the level's limits at its RTL
-                                                                        freeze.
+   V7     minor     The floorplan check holds 57.1% starting            The trial in the outline of ppd (runs r14 to r16)   runs r16 (60.26%, 0 overflow only
+                    utilization in the outline of ppd, where the        did not close, so the level takes the outline of    after 89 extra rounds, placed -0.892
+                    requirements give 53%.                              53% at 1.6:1, die 2525.28 x 1580.04 um, frozen      ns), r17 (r16's netlist at 53%: 58.6%
+                                                                        with the RTL (e59c3c9), and does not drop into the  against 70.5% outside the channels)
+                                                                        slot of ppd. The floorplan check holds 53.0%        and r18 (53.00%, 0 overflow after 5
+                                                                        (specification of ppd_lane 11.1; integration notes  rounds, placed -0.511 ns, floorplan
+                                                                        11.1).                                              check passes)
    V8     minor     After a moved frame start a channel's third         Fixed with V1 (24f1842, 8f7cfcb): the all-ones      the unit bench case of V1; model case
                     emission can also be wrong: a 7-bit leak at b mod   span after a moved frame start lasts until the      lane_frame_moved, every word after
                     8 = 0 keeps the row, and the pair register still    pair register holds the right row, so no emission   each move compared
