@@ -346,22 +346,37 @@ hand-off.
 11.1 Block
 ----------
 
-``ppd_lane`` is the second memory configuration of the block, built
-for the same slot of the chip. Its outline is that of ``ppd`` if the
-placement trial closes there, and otherwise the one that 53% starting
-utilization gives at 1.6:1, about 2.46 x 1.54 mm (noia-PPD ppd_lane:
-Lane-Cut Window Derivative, section 11.1). The outline is not chosen
-yet. In the outline of ``ppd`` the RTL of commit 0caa17e (run r16)
-misses the trial's placed setup target by 0.53 ns and routes only
-after 90 extra iterations, and the fall-back outline has not been
-tried. Its window is cut by lane,
-and it carries the spread leak plan, which meets the pointer jitter
-limits in the model through the demapper smoothing of section 11.4. Its
-ports, port budgets, clocks, resets, modes, scan structure, power grid
-and long-life set-up are those of sections 3 to 7. What the chip sees differently is the pin positions of the register
-port (section 11.3), the latency of 374 words in place of 373
-(noia-PPD Interface, section 6.1), the register fields of interface
-section 6.3, and the macros and cell name below.
+``ppd_lane`` is the second memory configuration of the block, for the
+same place on the datapath spine, but it does not drop into the slot of
+``ppd``. Its die is 2525.28 x 1580.04 um (core 2502.24 x 1557.36 um),
+155.04 um wider and 98.28 um taller than the die of section 1, and the
+chip must reserve that outline for it. The outline gives 53% starting
+utilization at 1.6:1 with the cells of commit a77ac62 and is frozen
+with the RTL (commit e59c3c9; noia-PPD ppd_lane: Lane-Cut Window
+Derivative, section 11.1). The outline of ``ppd`` was tried first and
+was at its limit at 60.26%, where the first global route cleared its
+overflow only after 89 extra iterations and with one clock net's
+non-default rule dropped (run r16). In its own outline the level's
+first global route ends with no overflow after 5 extra iterations, and
+placed setup at the slow corner reads -0.511 ns, still short of the
+trial's -0.36 ns (run r18).
+
+Its window is cut by lane, and it carries the spread leak plan, which
+meets the pointer jitter limits in the model through the demapper
+smoothing of section 11.4. Its ports, port budgets, clocks, resets,
+modes, scan structure and long-life set-up are those of sections 3 to
+7. What the chip sees differently is the outline, the positions of
+every pin and the pitch of the register port (section 11.3), the supply
+feed points below, the latency of 374 words in place of 373 (noia-PPD
+Interface, section 6.1), the register fields of interface section 6.3,
+and the macros and cell name below.
+
+The power grid is that of section 6 over the wider die: 33 TopMetal1
+straps of each net at the same pitch and offsets, in place of 31. Fed
+by the chip's TopMetal2 straps that section 6 assumes, it has 363 feed
+points on VDD and 330 on VSS, in place of 310 each, which the level's IR
+analysis takes from its own feed point file (commit a6a56d0). Its drop
+has not been analysed yet.
 
 The views of ``ppd_lane`` carry the cell name ``ppd_lane`` (files
 ``ppd_lane.gds``, ``ppd_lane.lef``, ``ppd_lane.v`` and so on, as in
@@ -393,32 +408,40 @@ take 854,277 um2 in place of 959,580 um2.
 11.3 Pins
 ---------
 
-The north and south pins keep the positions, layers and order of Table
-1. The register port pins keep the west edge, Metal3 and their order,
-north to south, but move north at a finer pitch. The window's west
-stack of six strips with three channels reaches y = 1,157.57 um from the
-die's south edge (1,167.57 um with its keep-out), which would cover the
-lower 33 of the 83 pins of ``ppd`` (y = 994.14 to 1407.42 um at 5.04
-um). Table 12 gives the west pins of both levels.
+Every pin keeps the edge, layer and order of Table 1, but no pin keeps
+its position. The pins of each edge are centred on the wider die, so the
+north pins keep their pitch of 9.12 um and stand 77.76 um east of those
+of ``ppd``, and the south pins keep 9.60 um and stand 77.28 um east. The
+register port pins keep the west edge, Metal3 and their order, north to
+south, but move north at a finer pitch. The window's west stack of six
+strips with three channels reaches y = 1,157.57 um from the die's south
+edge (1,167.57 um with its keep-out), which would cover the lower 33 of
+the 83 pins of ``ppd`` (y = 994.14 to 1407.42 um at 5.04 um). Table 12
+gives the pins of both levels.
 
-.. table:: Table 12. West pins by level
+.. table:: Table 12. Pins by level
 
-   ========  =====  ==========  ==========================  ==================================
-   Level     Pins   Pitch (um)  Centres (um)                Order
-   ========  =====  ==========  ==========================  ==================================
-   ppd       83     5.04        y = 1407.42 to 994.14       north to south, requests first
-   ppd_lane  83     3.36        y = 1457.40 to 1181.88      north to south, requests first
-   ========  =====  ==========  ==========================  ==================================
+   =====  ========  =====  ==========  ==========================  ==============================
+   Edge   Level     Pins   Pitch (um)  Centres (um)                Change against ppd
+   =====  ========  =====  ==========  ==========================  ==============================
+   North  ppd       244    9.12        x = 76.80 to 2292.96
+   North  ppd_lane  244    9.12        x = 154.56 to 2370.72       77.76 um east, pitch kept
+   West   ppd       83     5.04        y = 1407.42 to 994.14
+   West   ppd_lane  83     3.36        y = 1506.54 to 1231.02      pitch and positions
+   South  ppd       22     9.60        x = 1084.32 to 1285.92
+   South  ppd_lane  22     9.60        x = 1161.60 to 1363.20      77.28 um east, pitch kept
+   =====  ========  =====  ==========  ==========================  ==============================
 
-The pitch is 8 tracks of Metal3 (0.42 um), the coarsest that fits, and
-the pins are centred between the top of the west stack and the die's
-north edge, the lowest 24.3 um above the stack. The positions are those
-of the trial floorplan in the outline of ``ppd`` (noia-PPD ppd_lane:
-Lane-Cut Window Derivative, section 11.3), and they move with the west
-edge if the trial gives the level another outline. The chip's register
-port route must reach the finer pitch on Metal3. The pin order source of
-``ppd_lane`` holds the positions, and its LEF will be read back against
-it as in section 8.
+The west pitch is 8 tracks of Metal3 (0.42 um), and the pins are centred
+between the top of the west stack and the die's north edge, the lowest
+73.5 um above the stack and the highest 73.5 um below the die's edge.
+The chip's register port route must reach that pitch on Metal3. Each
+edge's order, lane by lane on the north edge, is that of section 2, so a
+chip route planned for ``ppd`` moves with the edge but keeps its
+sequence. The positions are those of the pin order source of
+``ppd_lane`` (commit e59c3c9), which the floorplan of run r18 places,
+and its LEF will be read back against it as in section 8 once the
+level's views are built.
 
 11.4 Demapper smoothing
 -----------------------
