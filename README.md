@@ -64,16 +64,19 @@ wider in run r07).
 
 ## Derivative ppd_lane
 
-`ppd_lane` is a second memory configuration of the block for the same slot
-of the chip (specification noia-PPD ppd_lane, `doc/ppd_lane.rst`). Its
-window is twelve `RM_IHPSG13_2P_256x16_c2_bm_bist`, one per lane, each read
+`ppd_lane` is a second memory configuration of the block for the same place
+on the chip's spine, in a die of its own (specification noia-PPD ppd_lane,
+`doc/ppd_lane.rst`). Its window is twelve `RM_IHPSG13_2P_256x16_c2_bm_bist`, one per lane, each read
 at a row that follows its channel's backlog of -32 to +32 bits, with a
 16-bit pair register per channel. Its loop carries the spread leak plan,
 whose plan state sits in an `RM_IHPSG13_1P_256x48_c2_bm_bist` beside the
 context macro. Ports, registers (two fields change, interface section 6),
-clocks, modes, pins but the west stack's register pins, and every target
-are those of `ppd`. `ppd` with its parameters at their defaults still
-synthesizes to run r13's netlist, byte for byte (`make ppd-netlist`).
+clocks, modes, pin edges and order, and every target are those of `ppd`.
+Its die, 2525.28 x 1580.04 um, is 155.04 um wider and 98.28 um taller than
+`ppd`'s, so every pin moves: north and south by centring with their pitch
+kept, the register pins north at 3.36 um (integration notes, section 11).
+`ppd` with its parameters at their defaults still synthesizes to run r13's
+netlist, byte for byte (`make ppd-netlist`).
 
 The derivative is not signed off. It has its specification, a review of
 it (design review, section 6), the reference model, the RTL, a testbench
@@ -89,27 +92,25 @@ below gives its state against the targets that the trials can judge.
 | Bench time | 40 s for all runs | 158 s (missed) | bench, 2609b6e |
 | Coverage | 90% lines and branches | 98.97% lines, 98.57% branches | clean checkout of 2609b6e |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; 90% and 100% in CI of a77ac62 | clean checkout of 2609b6e |
-| Size | 45,000 logic cells planned, ceiling 90,000 | 55,254 logic cells (first synthesis 65,096) | r16 (0caa17e) |
-| Starting utilization | its own, in `ppd`'s outline (53% for a new outline) | 60.26% in `ppd`'s outline | r16 |
-| Global route | no overflow | 0 only after 89 extra rounds, with one clock net's non-default rule dropped (missed) | r16 |
-| Placed setup, slow | within 5% of the period (-0.36 ns) | -0.892 ns (missed by 0.53 ns) | r16 |
+| Size | 45,000 logic cells planned, ceiling 90,000 (size check at most 135,000) | 55,374 cells, buffers and ties aside; 110,080 in all, 17,556 registers (first synthesis 65,096 logic cells) | `signoff run --only size` on the synthesis of r18 (a77ac62) |
+| Starting utilization | 53% in its own outline at 1.6:1 | 53.00% in a core of 2502.24 x 1557.36 um (60.26% in `ppd`'s outline, r16); floorplan check passes | r18 (outline e59c3c9) |
+| Global route | no overflow | 0 after 5 extra rounds, 35.03% of the resources (r16 in `ppd`'s outline: 89 rounds, 43.70%) | r18 |
+| Placed setup, slow | within 5% of the period (-0.36 ns) | -0.511 ns on three planner endpoints (missed by 0.15 ns); +0.053 ns after clock tree and hold repair, -0.248 ns after repair at route | r18 |
+| Static IR drop | within 3% per rail | not analysed; feed points for the level's die written: 363 VDD, 330 VSS on 33 straps each | a6a56d0 |
 
-Run r14 (RTL 3ded0ea) placed at -2.484 ns from the read-address broadcast
-and the planner, and run r15 (54c7199) at -1.169 ns from the planner and
-the frame decode of the ingress copies, both with a first global route
-without overflow in `ppd`'s outline (runs/r14.rst, runs/r15.rst).
-Run r16 (0caa17e, with the resynchronization after a moved frame start
-of review finding V1) shows `ppd`'s outline at its limit: 70.5% placed
-density outside the channels, 83.5% after the clock tree, legalizer moves
-of up to 430 um and a global route that clears its overflow only by
-dropping a trunk's rule (runs/r16.rst). Its two failing path groups, the
-ingress's next-word position and the planner's rate phase, were taken out
-of the RTL after it (9cdb691, a77ac62) and have not been placed yet. The
-outline is not chosen. Run r17 placed r16's netlist in the fallback
-outline for 53% starting utilization at 1.6:1 (die 2523.36 x 1580.04 um):
-58.6% placed density outside the channels against 70.5%, and the same
-setup (-0.883 ns), which the RTL sets; its clock tree and global route
-did not finish (runs/r17.rst).
+Runs r14 to r16 placed the RTL in `ppd`'s outline. Placed setup rose from
+-2.484 ns (r14) to -0.892 ns (r16) as the RTL took out the long paths of
+each trial, but at 60.26% run r16 showed the outline at its limit: 70.5%
+placed density outside the channels, legalizer moves of up to 430 um and a
+global route that cleared its overflow only by dropping a trunk's rule
+(runs/r16.rst). Run r17 placed the same netlist in the 53% outline at 58.6%
+density outside the channels (runs/r17.rst), so the level takes that
+outline (e59c3c9). Run r18 (a77ac62 in a fresh clone of a6a56d0) routes it
+globally in 5 extra rounds, with legalizer moves of 38.5 um at most, and
+misses placed setup only on the spread planner's five-term sum of the rate
+phase less the moved estimate (runs/r18.rst). Commits 316eb3a and bfacbd3
+form two of those terms a stage earlier, with the planner's outputs proved
+equal; that RTL has not been placed yet.
 
 ## Release 1.1
 
