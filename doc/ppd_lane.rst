@@ -1256,9 +1256,9 @@ added flip-flops at the area of the scan flip-flop (63.50 um2), which the
 floorplan's measure does not yet see.
 
 In the core of ``ppd`` the measured figure rose with the RTL: 57.09% for
-commit 683fa6c (1,100,865 um2 of cells, floorplan of run r14), 59.44%
-for commit 54c7199 (1,181,296 um2, run r15) and 60.26% for commit
-0caa17e (1,209,383 um2, run r16). In its own outline the synthesis of
+commit 683fa6c (1,100,865 um2 of cells, as the floorplan of run r14
+measures too), 59.44% for commit 54c7199 (1,181,296 um2, run r15) and
+60.26% for commit 0caa17e (1,209,383 um2, run r16). In its own outline the synthesis of
 commit a77ac62 holds 1,211,030 um2 of cells, which with the 854,277 um2
 of macros reads 53.00% (commit e59c3c9, floorplan of run r18). The
 floorplan check and the utilization report of ``ppd_lane`` hold 53.0
