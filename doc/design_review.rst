@@ -412,10 +412,11 @@ have not run.
    V4     minor     The interface said that every leak moves the        A 7-bit field lowers the backlog and a 9-bit field  model comparison lane_rate (rate leaks
                     backlog toward 0, but rate leaks go on in the       raises it; only centring and range leaks move it    from an estimate)
                     estimate's direction through a gap and cross 0.     toward 0 (interface 6.2).
-   V5     minor     The interface kept CHAN_STATUS bit 24 over a loss   The interface lists the AIS results (AIS, LOP,      none yet: a CHAN_STATUS read after LOP
-                    of pointer, while the loop writes the reset state,  AISC, LOPC, a slave without a master in NORM,       that follows a decrement is planned
-                    s = 0, on every AIS result, LOP included.           force_ais) and says that they clear bit 24
-                                                                        (interface 6.3).
+   V5     minor     The interface kept CHAN_STATUS bit 24 over a loss   The interface lists the AIS results (AIS, LOP,      ppd_lane_tb estimate since 0f99c5a:
+                    of pointer, while the loop writes the reset state,  AISC, LOPC, a slave without a master in NORM,       CHAN_STATUS of local channel 11 read
+                    s = 0, on every AIS result, LOP included.           force_ais) and says that they clear bit 24          with bit 24 set after a decrement and
+                                                                        (interface 6.3).                                    clear after AIS, LOP by invalid
+                                                                                                                            pointers and LOP by NDF
    V6     minor     The integration notes gave the top of the west      Corrected to y = 1,157.57 um (1,167.57 um with the  text; trial floorplan of ppd_lane
                     stack in core coordinates as the die's, about 10    keep-out).
                     um low.

@@ -359,56 +359,72 @@ draws mutants from the RTL.
 7.2 Bench runs
 --------------
 
-Table 5 lists the twelve runs of ``ppd_lane_tb`` at commit 2609b6e,
-the most that the sign-off allows. Each checks every emission of every
-channel byte for byte against the bench's own spread leak plan and data
-streams, so none reads a model file.
+Table 5 lists the twelve runs of ``ppd_lane_tb`` at commit 435a8a5,
+the most that the sign-off allows, with the time that each took in the
+sign-off bench check of commits 0f99c5a and 435a8a5. Each checks every
+emission of every channel byte for byte against the bench's own spread
+leak plan and data streams, so none reads a model file.
 
 .. table:: Table 5. Runs of ppd_lane_tb
 
-   ===================  ==================================================================
-   Run                  Content
-   ===================  ==================================================================
-   workload             The sustained workload, with ``FIGURE throughput`` and ``FIGURE
+   ===================  ==================================================================  =======  =======
+   Run                  Content                                                             0f99c5a  435a8a5
+   ===================  ==================================================================  =======  =======
+   workload             The sustained workload, with ``FIGURE throughput`` and ``FIGURE     7.3 s    7.4 s
                         latency_words``
-   states               Every interpreter state and transition as in ``ppd``, with the
+   states               Every interpreter state and transition as in ``ppd``, with the      13.0 s   12.7 s
                         burst count under the plan and under CONFIG.force_ais, and a
                         frame start one word late in frame 7
-   concat               Concatenated groups in the single-stage order, and with
-                        ``+order=multi`` in the multi-stage order (two runs)
-   resets               Each reset alone at its minimum length in mid-traffic with an
+   concat               Concatenated groups in the single-stage order                       10.1 s   7.7 s
+   concat               The same in the multi-stage order                                   9.8 s    8.7 s
+   ``+order=multi``
+   resets               Each reset alone at its minimum length in mid-traffic with an       1.9 s    2.0 s
                         access in the first cycle after it, in every phase of a transfer,
                         both from random states, and released in test mode
-   reset_phases         Each reset and both together in every ``clk`` cycle around a
+   reset_phases         Each reset and both together in every ``clk`` cycle around a        3.5 s    3.4 s
                         register transfer (interface Table 9)
-   reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access
+   reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access   8.0 s    7.2 s
                         in the first cycle after it, then two frames cut by a moved frame
                         start between the loop start and X - 2
-   overrun              The loop at full rate in both time-slot orders, with the channels
+   overrun              The loop at full rate in both time-slot orders, with the channels   9.8 s    9.8 s
                         that miss their results: every slot written 24 or more cycles
                         after its take must miss, and none written 24 or more before it
-   edges                The backlog taken to +32 and -32 after S, a burst each way after
+   edges                The backlog taken to +32 and -32 after S, a burst each way after    8.4 s    6.9 s
                         an edge, and in every lane all sixteen junction cases of the
                         specification of ``ppd_lane`` (Table 3.2): two increments four
                         frames apart and justifications at backlogs -24, -16, +8, +16
                         and +24, with J1 at and around X, S and H3
-   mid_leak             Regrouping and AIS in mid-leak: joins of a leaking group and of a
+   mid_leak             Regrouping and AIS in mid-leak: joins of a leaking group and of a   10.1 s   7.6 s
                         centred one, CONFIG.force_ais while a span leaks, AIS with 24
                         bits held and the return by a new data flag
-   jitter_bursts        The sequence of the case ``jitter_bursts``: increments on STS-1
+   jitter_bursts        The sequence of the case ``jitter_bursts``: increments on STS-1     13.0 s   11.8 s
                         1 to 96 and decrements on 97 to 192 in frames 4, 8 and 12
-   estimate             Justifications 32 and 33 frames apart confirm the interval
+   estimate             Justifications 32 and 33 frames apart confirm the interval          63.8 s   67.5 s
                         estimate at frame 67, and the channels leak at its rate from
                         frame 70 in both directions, with a burst between agreeing
                         intervals, a turn of direction, and a member that joins a
-                        leaking master with an equal backlog but no estimate
-   ===================  ==================================================================
+                        leaking master with an equal backlog but no estimate; CHAN_STATUS
+                        bit 24 of local channel 11 read after a decrement and after AIS,
+                        LOP by invalid pointers and LOP by NDF
+   All runs                                                                                 159 s    153 s
+   ===================  ==================================================================  =======  =======
+
+In ``concat``, ``edges``, ``mid_leak`` and ``estimate`` (since commit
+435a8a5), as in ``reacquire`` and ``overrun``, frames 0 and 1 end at row
+3, word 100, after their loops have read the pointers, so that the
+pointers are acquired in 21,800 words instead of 38,880. The frame start
+that follows each of them is a moved one, so every channel emits all
+ones up to its take of frame 2, which counts as missed, and its plan
+starts centred, as after a reset. Each of these runs is 125 us shorter.
+With ``+moved``, which the sign-off does not run, ``estimate`` also
+moves an estimate and lasts to frame 125 (section 7.3, survivor 26).
 
 After a moved frame start the bench expects every channel to emit all
 ones from the word tagged with the move to the X - 3 after its next
 take, and that take to count as missed without ALARM.loop_overrun
-(specification of ``ppd_lane``, section 4.4). In ``states``,
-``reacquire`` and ``overrun`` 192, 384 and 192 takes count as missed.
+(specification of ``ppd_lane``, section 4.4). In ``reacquire`` 384
+takes count as missed, and 192 in ``states`` and in every other run
+that cuts frames 0 and 1.
 
 A slip cannot be reached from the ports, since the plan holds the
 backlog within 24 bits at X (specification of ``ppd_lane``, section
@@ -418,16 +434,37 @@ only by the loop's unit bench (section 7.6), with a forced backlog. The
 centring every 2,048 and 512 frames lies beyond the length of every
 run.
 
-The sign-off bench check on a clean checkout of commit 2609b6e
-(``signoff run signoff/ppd_lane.toml --only design,bench,coverage``)
-passes. All twelve runs print ``BENCH PASS``, and ``workload`` prints
-``FIGURE throughput 1.0000`` and ``FIGURE latency_words 374``. The runs
-took 158 s together, of which ``estimate`` took 66 s and every other
-run 3 to 13 s. The requirement of 40 s for all runs together is not
-met, and the sign-off notes that its gate-level and mutant checks slow
-down beyond it. Every frame of 192 channels with every byte checked
-costs about 1 s, and ``estimate`` needs 70 frames to reach a rate.
-The bench of ``ppd`` misses the same requirement (section 7.4).
+The sign-off bench check (``signoff run signoff/ppd_lane.toml --only
+bench -j 4``) passes on clean clones of commits 0f99c5a and 435a8a5, run
+one after the other. All twelve runs print ``BENCH PASS``, and
+``workload`` prints ``FIGURE throughput 1.0000`` and ``FIGURE
+latency_words 374``. The runs took 159 s and 153 s together, against
+the 40 s that the requirements allow, so the requirement is not met, and
+the sign-off notes that its gate-level and mutant checks slow down
+beyond it. The times move by up to a third with the load of the machine
+(the same check of commit 0f99c5a took 205 s an hour earlier), so the
+simulated time is the steadier measure: 16.74 ms (2.31 million ``clk``
+cycles) and 16.12 ms (2.23 million) for all runs.
+
+Nearly all of the time goes to the evaluation of the design. In a
+profile of ``workload`` on a build of commit 0f99c5a with the sign-off's
+options and Verilator's ``--prof-cfuncs`` (gprof), the model of the 747
+integrated clock gates takes 34% of the time, its latch being evaluated
+545 million times in 114,504 cycles (6.4 times per gate and cycle),
+``ppd_capture`` 13% and the read side's readers 5%, and most of the rest
+is Verilator's scheduling of the active region, in which the gated
+clocks are evaluated. A sampling profile (perf) of the sign-off build
+puts 4% of the time in the bench's clock process, which holds every
+check. A run costs about 70 us per ``clk`` cycle, about 0.9 s per frame
+of 12,960 words, so no cheaper checking brings 2.2 million cycles under
+40 s, and only fewer frames shorten a run. ``estimate`` alone needs 71
+frames, because an estimate forms only from two intervals of at least
+32 frames each (specification of ``ppd_lane``, section 5.2), and takes
+about 65 s. ``workload``, ``states`` and ``jitter_bursts`` still acquire
+in three full frames, the first so that its figures come from a plain
+start, the second for its checks in frames 0 to 2, and the third to keep
+the sequence of its model case. The bench of ``ppd`` misses the same
+requirement (section 7.4).
 
 Two faults of the RTL were found by the bench on the way. On a work
 tree at commit 683fa6c every run except ``reset_phases`` failed because
@@ -453,29 +490,38 @@ ran on a clean checkout of it, with ``signoff run
 signoff/ppd_lane.toml --only design,bench,coverage`` and ``--only
 mutants``. Their RTL holds the resynchronization after a moved frame
 start (commit 24f1842) but not the timing changes of commits 237f9ab
-and cda30da, on which these checks have not run again.
+and cda30da. The bench and coverage checks of commit 435a8a5 ran on a
+clean clone of it, with ``signoff run signoff/ppd_lane.toml --only
+bench -j 4`` and ``--only coverage -j 4``. Its RTL holds those timing
+changes and the planner changes of commits 316eb3a and bfacbd3, on
+which the mutation check has not run.
 
 .. table:: Table 6. Bench, coverage and mutant bars
 
-   ====================================  ==============  =================  =================
-   Measure                               Bar             First check        Commit 2609b6e
-   ====================================  ==============  =================  =================
-   Bench runs passing                    all, at most    11 of 11           12 of 12
+   ====================================  ==============  =================  =================  =================
+   Measure                               Bar             First check        Commit 2609b6e     Commit 435a8a5
+   ====================================  ==============  =================  =================  =================
+   Bench runs passing                    all, at most    11 of 11           12 of 12           12 of 12
                                          12
-   Run time of all runs                  40 s            113 s, not met     158 s, not met
-   Line coverage of the RTL              90%             97.58% (1,129 of   98.97% (1,156 of
-                                                         1,157)             1,168)
-   Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of
-                                                         469)               489)
-   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30
-   Mutants in control logic              14 of 20        18 of 20           20 of 20
-   ====================================  ==============  =================  =================
+   Run time of all runs                  40 s            113 s, not met     158 s, not met     153 s, not met
+   Line coverage of the RTL              90%             97.58% (1,129 of   98.97% (1,156 of   99.21% (1,256 of
+                                                         1,157)             1,168)             1,266)
+   Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of     97.40% (525 of
+                                                         469)               489)               539)
+   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30           not run
+   Mutants in control logic              14 of 20        18 of 20           20 of 20           not run
+   ====================================  ==============  =================  =================  =================
 
 Every bar of Table 6 is met at commit 2609b6e except the run time. The
 points left uncovered are the slip count of the loop
 (``ppd_lane_loop.sv`` line 524) and the spread planner's timeout of an
 estimate (line 232), a moved estimate (255), the slip (279), a centring
-leak upward (375) and a netted count beyond 8 leaks (431, 434).
+leak upward (375) and a netted count beyond 8 leaks (431, 434). At
+commit 435a8a5 they are the slip (``ppd_lane_loop.sv`` line 543,
+``ppd_spread_planner.sv`` lines 308 to 315 and 331), the timeout of an
+estimate (252), a moved estimate (275, 283 to 286) and a netted count
+beyond 8 leaks (562, 565). The moved estimate is reached only with
+``+moved`` (survivor 26 below).
 
 Of the mutants drawn at commit 2609b6e, 4 more were proved equivalent,
 1 was set aside, and 12 that change only a macro's idle pins, unused
@@ -491,12 +537,19 @@ mutant gets a better test, and the RTL is not changed to remove one.
    1       ``rtl/ppd_capture.sv`` line 173, ``flag_q <=      No port shows it: slot 1 is written at least
            1'b0`` inverted, lane 1 channel 0 (slot 1)        186 cycles before its take in either order,
                                                              and the loop start moves by 3 cycles at most
-   26      ``rtl/ppd_lane_loop.sv`` line 309, bit 31 of      Open: bit 3 of the rate phase R, an eighth of a
-           the plan word stuck at 0                          frame, is set only by an estimate whose mean
-                                                             is not a whole number of frames, which needs a
-                                                             fourth justification. The estimate run takes
-                                                             the mean of two whole intervals, so no run
-                                                             reaches it yet
+   26      ``rtl/ppd_lane_loop.sv`` line 309, bit 31 of      Open in the sign-off runs: bit 3 of the rate
+           the plan word stuck at 0 (at commit 435a8a5       phase R, an eighth of a frame, is set only
+           line 283 forms the word written to the macro)     after a moved estimate, which needs a fourth
+                                                             justification at least 32 frames after the
+                                                             third. With ``+moved`` (commit cc60553) local
+                                                             channels 6 and 7 of ``estimate`` justify again
+                                                             in frame 108, their estimate moves from 32.5 to
+                                                             32.625 frames. On the RTL of commits 0f99c5a
+                                                             and 435a8a5 a copy with bit 31 written as 0
+                                                             fails at frame 124, where a rate leak comes a
+                                                             frame late (code 2 where 1 is due, position
+                                                             652), and the RTL passes. The run lasts to
+                                                             frame 125 (121 s alone)
    33      ``rtl/ppd_spread_planner.sv`` line 184, the       No port shows it: the slip is not reachable
            compare ``size_down > BACKLOG_RANGE`` stuck at    from the ports (interface section 6.2); the
            0 (``slip_down_2``)                               loop's unit bench covers the slip
@@ -513,7 +566,12 @@ in the bit of R of mutant 26 needed a rate estimate, and ``estimate``
 (commit 364de3b) was added for them. At commit 2609b6e the timeout
 term (``long_1 || missed_1`` stuck at 1) and the follower's leaks
 (``follow_4_q`` stuck at 0) were drawn again and fail ``estimate``, and
-the bit of R survives. One mutant of the first check, a bit of
+the bit of R survives. The bench's plan, run for justifications from
+frame 3 with intervals of 32 to 48 frames and a fourth interval of up to
+99 frames, shows the bit in no emission before frame 124, so every run
+that catches mutant 26 lasts at least 125 frames. That is more than 40
+s by itself, so ``+moved`` stays out of the sign-off runs and the
+mutant stays listed. One mutant of the first check, a bit of
 ``j1_distance <= 7`` stuck at 0, is equivalent, since a value with bit 0 cleared is at most
 7 exactly when the value is.
 
