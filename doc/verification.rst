@@ -492,9 +492,10 @@ mutants``. Their RTL holds the resynchronization after a moved frame
 start (commit 24f1842) but not the timing changes of commits 237f9ab
 and cda30da. The bench and coverage checks of commit 435a8a5 ran on a
 clean clone of it, with ``signoff run signoff/ppd_lane.toml --only
-bench -j 4`` and ``--only coverage -j 4``. Its RTL holds those timing
-changes and the planner changes of commits 316eb3a and bfacbd3, on
-which the mutation check has not run.
+bench -j 4`` and ``--only coverage -j 4``, and the mutation check
+(``--only mutants -j 4``) on a clean clone of commit f2500a6, whose
+bench and RTL are those of 435a8a5. Their RTL holds those timing
+changes and the planner changes of commits 316eb3a and bfacbd3.
 
 .. table:: Table 6. Bench, coverage and mutant bars
 
@@ -508,12 +509,13 @@ which the mutation check has not run.
                                                          1,157)             1,168)             1,266)
    Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of     97.40% (525 of
                                                          469)               489)               539)
-   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30           not run
-   Mutants in control logic              14 of 20        18 of 20           20 of 20           not run
+   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30           27 of 30
+   Mutants in control logic              14 of 20        18 of 20           20 of 20           20 of 20
    ====================================  ==============  =================  =================  =================
 
-Every bar of Table 6 is met at commit 2609b6e except the run time. The
-points left uncovered are the slip count of the loop
+Every bar of Table 6 is met at commits 2609b6e and 435a8a5 except the
+run time. At commit 2609b6e the points left uncovered are the slip
+count of the loop
 (``ppd_lane_loop.sv`` line 524) and the spread planner's timeout of an
 estimate (line 232), a moved estimate (255), the slip (279), a centring
 leak upward (375) and a netted count beyond 8 leaks (431, 434). At
@@ -528,6 +530,9 @@ Of the mutants drawn at commit 2609b6e, 4 more were proved equivalent,
 reads, the order of words or scan mode were set aside by the check's
 rule and drawn again. Table 7 gives the three survivors. Every surviving
 mutant gets a better test, and the RTL is not changed to remove one.
+The check of commit f2500a6 (4 proved equivalent, 1 set aside, 12 set
+aside by rule) leaves the same three, mutant 26 on the register
+``plan_q[31]`` at line 309 and mutant 33 at line 204 of the planner.
 
 .. table:: Table 7. Survivors of the mutant check of commit 2609b6e
 
