@@ -69,6 +69,10 @@ clocks and overflow at the first global route.
    r18    a77ac62     global      -0.511            -2.969     -0.667      0 (5       not run   1,621,954   53% outline routes; -0.248 ns
                       route                                                rounds)                          after repair at route, planner
                                                                                                             sum left
+   r19    316eb3a     placement   -0.983            -3.746     -0.630      not run    not run   not read    stopped: saturating select
+                                                                                                            behind the all-ones compare of E
+   r20    bfacbd3     global      +0.144            0.000      -0.616      0 (5       not run   1,627,299   placed setup met; -0.031 ns
+                      route                                                rounds)                          after repair at route
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
