@@ -68,7 +68,7 @@
       "+test=edges",
       "+test=mid_leak",
       "+test=jitter_bursts",
-      "+test=estimate"
+      "+test=estimate +moved"
     ]
   },
   "spec": "doc/ppd_lane.rst",
