@@ -357,9 +357,9 @@ with the fixes taken and the checks that cover them.
                     floorplan check holds 53 +- 0.5%.                   outline of ppd did not close, so the level takes    run r18 in the level's outline: 58.6%
                                                                         the outline of 53% at 1.6:1: core 2502.24 x         outside the channels, 0 overflow after
                                                                         1557.36 um, die 2525.28 x 1580.04 um, 53.00% with   5 rounds at 35.03%, floorplan check
-                                                                        the cells of a77ac62, and its floorplan check       passes; placed setup -0.511 ns, 0.15
-                                                                        holds 53.0 +- 0.5% (e59c3c9; specification of       ns short (missed)
-                                                                        ppd_lane 11.1).
+                                                                        the cells of a77ac62, and its floorplan check       passes; placed setup -0.511 ns; run
+                                                                        holds 53.0 +- 0.5% (e59c3c9; specification of       r20 (bfacbd3): placed setup +0.144 ns,
+                                                                        ppd_lane 11.1).                                     0 overflow after 5 rounds at 34.99%
    L7     minor     The 1P 256 x 48 reads in 5.85 to 6.01 ns derated    Its 48 read capture flip-flops sit directly on its  run r15 at placement, ideal clocks:
                     at the slow corner, as tight as the window read of  outputs and are placed in front of its pins, as     plan-state A_DOUT to u_loop.phase[13]
                     ppd.                                                for the window (specification of ppd_lane 11.2).    +0.81 ns (context +0.93 ns, window
@@ -424,9 +424,11 @@ have not run.
                     utilization in the outline of ppd, where the        did not close, so the level takes the outline of    after 89 extra rounds, placed -0.892
                     requirements give 53%.                              53% at 1.6:1, die 2525.28 x 1580.04 um, frozen      ns), r17 (r16's netlist at 53%: 58.6%
                                                                         with the RTL (e59c3c9), and does not drop into the  against 70.5% outside the channels)
-                                                                        slot of ppd. The floorplan check holds 53.0%        and r18 (53.00%, 0 overflow after 5
+                                                                        slot of ppd. The floorplan check holds 53.0%        r18 (53.00%, 0 overflow after 5
                                                                         (specification of ppd_lane 11.1; integration notes  rounds, placed -0.511 ns, floorplan
-                                                                        11.1).                                              check passes)
+                                                                        11.1).                                              check passes) and r20 (53.10%, 0
+                                                                                                                            overflow after 5 rounds, placed
+                                                                                                                            +0.144 ns)
    V8     minor     After a moved frame start a channel's third         Fixed with V1 (24f1842, 8f7cfcb): the all-ones      the unit bench case of V1; model case
                     emission can also be wrong: a 7-bit leak at b mod   span after a moved frame start lasts until the      lane_frame_moved, every word after
                     8 = 0 keeps the row, and the pair register still    pair register holds the right row, so no emission   each move compared

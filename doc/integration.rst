@@ -358,8 +358,8 @@ was at its limit at 60.26%, where the first global route cleared its
 overflow only after 89 extra iterations and with one clock net's
 non-default rule dropped (run r16). In its own outline the level's
 first global route ends with no overflow after 5 extra iterations, and
-placed setup at the slow corner reads -0.511 ns, still short of the
-trial's -0.36 ns (run r18).
+placed setup at the slow corner reads +0.144 ns against the trial's
+-0.36 ns (run r20, commit bfacbd3).
 
 Its window is cut by lane, and it carries the spread leak plan, which
 meets the pointer jitter limits in the model through the demapper

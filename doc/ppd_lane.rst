@@ -1186,8 +1186,10 @@ by 1,191 logic cells, the capture by 254, the ingress by 135 and the
 loop by 129.
 
 The RTL of commit a77ac62 gives 55,388 logic cells of 110,091 cells in
-all in the flow's count (run r18), after the ingress's next-word position and the planner's
-rate phase were reformed (section 11.1).
+all in the flow's count (run r18), after the ingress's next-word
+position and the planner's rate phase were reformed (section 11.1), and
+that of commit bfacbd3 55,434 of 110,188 (run r20), with the planner's
+terms formed a stage earlier.
 
 The sign-off size check holds the synthesized netlist, buffers and ties
 aside, to 1.5 times the locked ceiling of 90,000 cells, at most 135,000.
@@ -1260,7 +1262,8 @@ commit 683fa6c (1,100,865 um2 of cells, as the floorplan of run r14
 measures too), 59.44% for commit 54c7199 (1,181,296 um2, run r15) and
 60.26% for commit 0caa17e (1,209,383 um2, run r16). In its own outline the synthesis of
 commit a77ac62 holds 1,211,030 um2 of cells, which with the 854,277 um2
-of macros reads 53.00% (commit e59c3c9, floorplan of run r18). The
+of macros reads 53.00% (commit e59c3c9, floorplan of run r18), and
+that of commit bfacbd3 53.10% (1,214,991 um2, run r20). The
 floorplan check and the utilization report of ``ppd_lane`` hold 53.0
 +- 0.5% since commit e59c3c9, and they held the measured 60.26% before.
 
@@ -1298,34 +1301,34 @@ north.
 
 Runs r14, r15 and r16 placed the RTL of commits 3ded0ea, 54c7199 and
 0caa17e in the outline of ``ppd``, run r17 the netlist of run r16 in
-the 53% outline, and run r18 the RTL of commit a77ac62 in the level's
-own outline. Every trial ran with the clock at 7.234 ns, scan
+the 53% outline, and runs r18 and r20 the RTL of commits a77ac62 and
+bfacbd3 in the level's own outline. Every trial ran with the clock at 7.234 ns, scan
 flip-flops, clock gates, OCV, the end-of-life derate and the
 uncertainty, with ideal clocks and placement parasitics at placement.
 Table 11.3 gives the placed density by region (rows outside macros and
 keep-outs, at placement, before the clock tree and repair) beside that
 of ``ppd`` at the same stage, with the placed setup at the slow corner.
-The regions of run r18 are those of its own outline, with a centre
+The regions of runs r18 and r20 are those of their own outline, with a centre
 column 155 um wider and lane bands 98 um deeper than in the outline of
 ``ppd``.
 
 .. table:: Table 11.3. Placed density by region and setup at placement
 
-   =================================  ==========  ==========  ==========  ==========  ==========
-   Region                             ppd         ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,
-                                                  run r14     run r15     run r16     run r18
-   =================================  ==========  ==========  ==========  ==========  ==========
-   Outline                            ppd         ppd         ppd         ppd         own, 53%
-   Core outside the channels          54.4%       64.5%       68.9%       70.5%       58.6%
-   Centre column                      53.0%       65.1%       69.0%       70.4%       60.6%
-   Lane band, west                    50.8%       57.2%       66.5%       70.1%       42.4%
-   Lane band, centre                  64.3%       66.1%       69.7%       71.3%       61.0%
-   Lane band, east                    48.3%       57.5%       69.5%       71.8%       40.2%
-   Channels                           13.9%       13.7%       13.3%       13.3%       13.4%
-   Whole core                         50.3%       60.4%       64.4%       65.9%       55.5%
-   Setup WNS, slow (ns)               +0.185      -2.484      -1.169      -0.892      -0.511
-   Setup TNS, slow (ns)                           -280.0      -25.65      -13.68      -2.969
-   =================================  ==========  ==========  ==========  ==========  ==========
+   =================================  ==========  ==========  ==========  ==========  ==========  ==========
+   Region                             ppd         ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,
+                                                  run r14     run r15     run r16     run r18     run r20
+   =================================  ==========  ==========  ==========  ==========  ==========  ==========
+   Outline                            ppd         ppd         ppd         ppd         own, 53%    own, 53%
+   Core outside the channels          54.4%       64.5%       68.9%       70.5%       58.6%       58.8%
+   Centre column                      53.0%       65.1%       69.0%       70.4%       60.6%       60.7%
+   Lane band, west                    50.8%       57.2%       66.5%       70.1%       42.4%       42.7%
+   Lane band, centre                  64.3%       66.1%       69.7%       71.3%       61.0%       61.3%
+   Lane band, east                    48.3%       57.5%       69.5%       71.8%       40.2%       40.9%
+   Channels                           13.9%       13.7%       13.3%       13.3%       13.4%       13.5%
+   Whole core                         50.3%       60.4%       64.4%       65.9%       55.5%       55.7%
+   Setup WNS, slow (ns)               +0.185      -2.484      -1.169      -0.892      -0.511      +0.144
+   Setup TNS, slow (ns)                           -280.0      -25.65      -13.68      -2.969      0
+   =================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the outline of ``ppd`` placed setup at the slow corner rose from
 -2.484 ns (run r14) through -1.169 ns (run r15) to -0.892 ns (run r16)
@@ -1353,22 +1356,22 @@ global route).
 
 .. table:: Table 11.4. Clock tree and first global route
 
-   =================================  ==========  ==========  ==========  ==========  ==========
-   Figure                             ppd, r13    ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,
-                                                  run r14     run r15     run r16     run r18
-   =================================  ==========  ==========  ==========  ==========  ==========
-   Setup after hold repair (ns)       +0.042      -3.588      +0.055      -1.047      +0.053
-   Hold after hold repair (ns)                    +0.052      +0.051      +0.051      +0.051
-   Legalization after hold repair                                         430 um      38.5 um
-   Extra iterations to 0 overflow                 5           6           89          5
-   Setup at route, before repair      -0.471      -4.433      -1.019      -3.363      -0.904
-   Setup at route, after repair       +0.073      not run     -0.316      not run     -0.248
-   Metal2 use                         56.31%      62.86%      65.16%      66.98%      58.11%
-   Metal3 use                         57.17%      61.14%      63.66%      66.31%      57.85%
-   Metal4 use                         30.76%      29.85%      31.16%      35.45%      26.56%
-   Metal5 use                         23.17%      22.90%      25.12%      29.08%      20.48%
-   All layers, use                    36.80%      38.17%      40.19%      43.70%      35.03%
-   =================================  ==========  ==========  ==========  ==========  ==========
+   =================================  ==========  ==========  ==========  ==========  ==========  ==========
+   Figure                             ppd, r13    ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,   ppd_lane,
+                                                  run r14     run r15     run r16     run r18     run r20
+   =================================  ==========  ==========  ==========  ==========  ==========  ==========
+   Setup after hold repair (ns)       +0.042      -3.588      +0.055      -1.047      +0.053      +0.064
+   Hold after hold repair (ns)                    +0.052      +0.051      +0.051      +0.051      +0.050
+   Legalization after hold repair                                         430 um      38.5 um     40.8 um
+   Extra iterations to 0 overflow                 5           6           89          5           5
+   Setup at route, before repair      -0.471      -4.433      -1.019      -3.363      -0.904      -0.674
+   Setup at route, after repair       +0.073      not run     -0.316      not run     -0.248      -0.031
+   Metal2 use                         56.31%      62.86%      65.16%      66.98%      58.11%      57.90%
+   Metal3 use                         57.17%      61.14%      63.66%      66.31%      57.85%      57.87%
+   Metal4 use                         30.76%      29.85%      31.16%      35.45%      26.56%      26.22%
+   Metal5 use                         23.17%      22.90%      25.12%      29.08%      20.48%      20.72%
+   All layers, use                    36.80%      38.17%      40.19%      43.70%      35.03%      34.99%
+   =================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The outline of ``ppd`` is therefore not kept. At 59.44% (run r15) it
 routed the level in 6 extra iterations, but at 60.26% (run r16) only by
@@ -1397,10 +1400,18 @@ of the rate phase less the moved estimate in the planner's stage 1,
 about 20 gates deep, and the same three endpoints are the only ones
 below zero after the global route's repair. Commits 316eb3a and bfacbd3
 form two of the five terms in stage 0, with the planner's outputs
-proved equal to those of commit a6a56d0 by temporal induction. That
-RTL has not been placed yet, so the level's placed setup target is
-still missed. The outline's die area is not yet a sign-off goal in the
-level's configuration (run r18).
+proved equal to those of commit a6a56d0 by temporal induction.
+
+Run r20 places the RTL of commit bfacbd3 in the same outline. Placed
+setup at the slow corner reads +0.144 ns, on bits 16 to 19 of the
+planner's new stage-0 base, and every other endpoint has +0.54 ns or
+more. The first global route ends with no overflow after 5 of its 50
+extra iterations, on 7,442,632 um of wire and 34.99% of the routing
+resources. After the global route's repair setup reads -0.031 ns on one
+read-side endpoint of lane 0 and hold -0.015 ns (Table 11.4). The
+outline of 53% therefore meets both targets of the trial, and its die
+area of 3,990,044 um2 at most is a sign-off goal of the level since
+commit 8c73c3e.
 
 11.2 Macros and channels
 ------------------------

@@ -94,8 +94,8 @@ below gives its state against the targets that the trials can judge.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; 90% and 100% in CI of a77ac62 | clean checkout of 2609b6e |
 | Size | 45,000 logic cells planned, ceiling 90,000 (size check at most 135,000) | 55,374 cells, buffers and ties aside; 110,080 in all, 17,556 registers (first synthesis 65,096 logic cells) | `signoff run --only size` on the synthesis of r18 (a77ac62) |
 | Starting utilization | 53% in its own outline at 1.6:1 | 53.00% in a core of 2502.24 x 1557.36 um (60.26% in `ppd`'s outline, r16); floorplan check passes | r18 (outline e59c3c9) |
-| Global route | no overflow | 0 after 5 extra rounds, 35.03% of the resources (r16 in `ppd`'s outline: 89 rounds, 43.70%) | r18 |
-| Placed setup, slow | within 5% of the period (-0.36 ns) | -0.511 ns on three planner endpoints (missed by 0.15 ns); +0.053 ns after clock tree and hold repair, -0.248 ns after repair at route | r18 |
+| Global route | no overflow | 0 after 5 extra rounds, 34.99% of the resources (r18: 5 rounds, 35.03%; r16 in `ppd`'s outline: 89 rounds, 43.70%) | r20 (bfacbd3) |
+| Placed setup, slow | within 5% of the period (-0.36 ns) | +0.144 ns; +0.064 ns after clock tree and hold repair, -0.031 ns after repair at route (r18 on a77ac62: -0.511 ns) | r20 (bfacbd3) |
 | Static IR drop | within 3% per rail | not analysed; feed points for the level's die written: 363 VDD, 330 VSS on 33 straps each | a6a56d0 |
 
 Runs r14 to r16 placed the RTL in `ppd`'s outline. Placed setup rose from
@@ -110,7 +110,9 @@ globally in 5 extra rounds, with legalizer moves of 38.5 um at most, and
 misses placed setup only on the spread planner's five-term sum of the rate
 phase less the moved estimate (runs/r18.rst). Commits 316eb3a and bfacbd3
 form two of those terms a stage earlier, with the planner's outputs proved
-equal; that RTL has not been placed yet.
+equal, and run r20 places that RTL in the same outline with +0.144 ns of
+setup and routes it globally with no overflow after 5 extra rounds
+(runs/r20.rst).
 
 ## Release 1.1
 
