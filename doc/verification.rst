@@ -416,8 +416,9 @@ pointers are acquired in 21,800 words instead of 38,880. The frame start
 that follows each of them is a moved one, so every channel emits all
 ones up to its take of frame 2, which counts as missed, and its plan
 starts centred, as after a reset. Each of these runs is 125 us shorter.
-With ``+moved``, which the sign-off does not run, ``estimate`` also
-moves an estimate and lasts to frame 125 (section 7.3, survivor 26).
+Since commit 6d0fecd the sign-off runs ``estimate`` with ``+moved``,
+so it also moves an estimate and lasts to frame 125 (section 7.3,
+survivor 26).
 
 After a moved frame start the bench expects every channel to emit all
 ones from the word tagged with the move to the X - 3 after its next
@@ -444,7 +445,10 @@ the sign-off notes that its gate-level and mutant checks slow down
 beyond it. The times move by up to a third with the load of the machine
 (the same check of commit 0f99c5a took 205 s an hour earlier), so the
 simulated time is the steadier measure: 16.74 ms (2.31 million ``clk``
-cycles) and 16.12 ms (2.23 million) for all runs.
+cycles) and 16.12 ms (2.23 million) for all runs. With ``+moved`` in
+``estimate`` (commit 6d0fecd) the same check of the work tree takes 208
+s, of which ``estimate`` takes 110 s, and the CI run of a clean clone of
+commit 6d0fecd, with its other checks running beside it, 220 s.
 
 Nearly all of the time goes to the evaluation of the design. In a
 profile of ``workload`` on a build of commit 0f99c5a with the sign-off's
@@ -499,22 +503,25 @@ changes and the planner changes of commits 316eb3a and bfacbd3.
 
 .. table:: Table 6. Bench, coverage and mutant bars
 
-   ====================================  ==============  =================  =================  =================
-   Measure                               Bar             First check        Commit 2609b6e     Commit 435a8a5
-   ====================================  ==============  =================  =================  =================
-   Bench runs passing                    all, at most    11 of 11           12 of 12           12 of 12
+   ====================================  ==============  =================  =================  =================  =================
+   Measure                               Bar             First check        Commit 2609b6e     Commit 435a8a5     Commit 6d0fecd
+                                                                                                                  (CI)
+   ====================================  ==============  =================  =================  =================  =================
+   Bench runs passing                    all, at most    11 of 11           12 of 12           12 of 12           12 of 12
                                          12
-   Run time of all runs                  40 s            113 s, not met     158 s, not met     153 s, not met
-   Line coverage of the RTL              90%             97.58% (1,129 of   98.97% (1,156 of   99.21% (1,256 of
-                                                         1,157)             1,168)             1,266)
-   Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of     97.40% (525 of
-                                                         469)               489)               539)
-   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30           27 of 30
-   Mutants in control logic              14 of 20        18 of 20           20 of 20           20 of 20
-   ====================================  ==============  =================  =================  =================
+   Run time of all runs                  40 s            113 s, not met     158 s, not met     153 s, not met     220 s, not met
+   Line coverage of the RTL              90%             97.58% (1,129 of   98.97% (1,156 of   99.21% (1,256 of   99.53% (1,260 of
+                                                         1,157)             1,168)             1,266)             1,266)
+   Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of     97.40% (525 of     97.59% (526 of
+                                                         469)               489)               539)               539)
+   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30           27 of 30           28 of 30
+   Mutants in control logic              14 of 20        18 of 20           20 of 20           20 of 20           20 of 20
+   ====================================  ==============  =================  =================  =================  =================
 
-Every bar of Table 6 is met at commits 2609b6e and 435a8a5 except the
-run time. At commit 2609b6e the points left uncovered are the slip
+Every bar of Table 6 is met at commits 2609b6e, 435a8a5 and 6d0fecd
+except the run time. The checks of commit 6d0fecd are those of the CI
+run of a clean clone of it (``make ci``, 24 steps passed), whose RTL is
+that of commit bfacbd3. At commit 2609b6e the points left uncovered are the slip
 count of the loop
 (``ppd_lane_loop.sv`` line 524) and the spread planner's timeout of an
 estimate (line 232), a moved estimate (255), the slip (279), a centring
@@ -523,7 +530,11 @@ commit 435a8a5 they are the slip (``ppd_lane_loop.sv`` line 543,
 ``ppd_spread_planner.sv`` lines 308 to 315 and 331), the timeout of an
 estimate (252), a moved estimate (275, 283 to 286) and a netted count
 beyond 8 leaks (562, 565). The moved estimate is reached only with
-``+moved`` (survivor 26 below).
+``+moved`` (survivor 26 below). At commit 6d0fecd, with ``+moved`` in
+the sign-off runs, the moved estimate is covered, and 6 lines and 13
+branches stay uncovered: the slip (``ppd_lane_loop.sv`` line 543,
+``ppd_spread_planner.sv`` lines 308 to 315 and 331), the timeout of an
+estimate (252) and a netted count beyond 8 leaks (lines 562 to 565).
 
 Of the mutants drawn at commit 2609b6e, 4 more were proved equivalent,
 1 was set aside, and 12 that change only a macro's idle pins, unused
@@ -533,6 +544,9 @@ mutant gets a better test, and the RTL is not changed to remove one.
 The check of commit f2500a6 (4 proved equivalent, 1 set aside, 12 set
 aside by rule) leaves the same three, mutant 26 on the register
 ``plan_q[31]`` at line 309 and mutant 33 at line 204 of the planner.
+The CI check of commit 6d0fecd (4 proved equivalent, 1 set aside, 12
+set aside by rule) draws mutant 26 again, and ``estimate +moved`` now
+catches it, so only mutants 1 and 33 survive.
 
 .. table:: Table 7. Survivors of the mutant check of commit 2609b6e
 
@@ -554,7 +568,8 @@ aside by rule) leaves the same three, mutant 26 on the register
                                                              fails at frame 124, where a rate leak comes a
                                                              frame late (code 2 where 1 is due, position
                                                              652), and the RTL passes. The run lasts to
-                                                             frame 125 (121 s alone)
+                                                             frame 125 (121 s alone). Caught in the
+                                                             sign-off runs since commit 6d0fecd
    33      ``rtl/ppd_spread_planner.sv`` line 184, the       No port shows it: the slip is not reachable
            compare ``size_down > BACKLOG_RANGE`` stuck at    from the ports (interface section 6.2); the
            0 (``slip_down_2``)                               loop's unit bench covers the slip
@@ -575,8 +590,9 @@ the bit of R survives. The bench's plan, run for justifications from
 frame 3 with intervals of 32 to 48 frames and a fourth interval of up to
 99 frames, shows the bit in no emission before frame 124, so every run
 that catches mutant 26 lasts at least 125 frames. That is more than 40
-s by itself, so ``+moved`` stays out of the sign-off runs and the
-mutant stays listed. One mutant of the first check, a bit of
+s by itself, and the bench misses its 40 s with or without it, so commit
+6d0fecd puts ``+moved`` in the sign-off runs at a cost of about 45 s,
+and the mutant fails there. One mutant of the first check, a bit of
 ``j1_distance <= 7`` stuck at 0, is equivalent, since a value with bit 0 cleared is at most
 7 exactly when the value is.
 

@@ -87,11 +87,11 @@ below gives its state against the targets that the trials can judge.
 |---|---|---|---|
 | Pointer jitter | the standard's limits (specification Table 8), through the demapper's smoothing | every sequence and sweep family passes through 8 Hz, no slip (single 0.293 UIpp against 0.3) | `make jitter-lane`, model, 34ef34f |
 | RTL against model | equal | every egress word and register read equal in 14 cases | `make model-check-lane`, 7157684 |
-| Latency | constant, at most 384 words | 374 words, constant | bench, 2609b6e |
-| Throughput | one word in, one out per cycle | 1.0000 | bench, 2609b6e |
-| Bench time | 40 s for all runs | 158 s (missed) | bench, 2609b6e |
-| Coverage | 90% lines and branches | 98.97% lines, 98.57% branches | clean checkout of 2609b6e |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; 90% and 100% in CI of a77ac62 | clean checkout of 2609b6e |
+| Latency | constant, at most 384 words | 374 words, constant | CI of a clean clone of 6d0fecd |
+| Throughput | one word in, one out per cycle | 1.0000 | CI of a clean clone of 6d0fecd |
+| Bench time | 40 s for all runs | 220 s (missed; `estimate` alone needs 125 frames at about 0.9 s a frame) | CI of a clean clone of 6d0fecd |
+| Coverage | 90% lines and branches | 99.53% lines, 97.59% branches | CI of a clean clone of 6d0fecd |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 1 and 33, which no port shows) | CI of a clean clone of 6d0fecd |
 | Size | 45,000 logic cells planned, ceiling 90,000 (size check at most 135,000) | 55,374 cells, buffers and ties aside; 110,080 in all, 17,556 registers (first synthesis 65,096 logic cells) | `signoff run --only size` on the synthesis of r18 (a77ac62) |
 | Starting utilization | 53% in its own outline at 1.6:1 | 53.00% in a core of 2502.24 x 1557.36 um (60.26% in `ppd`'s outline, r16); floorplan check passes | r18 (outline e59c3c9) |
 | Global route | no overflow | 0 after 5 extra rounds, 34.99% of the resources (r18: 5 rounds, 35.03%; r16 in `ppd`'s outline: 89 rounds, 43.70%) | r20 (bfacbd3) |
