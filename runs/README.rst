@@ -75,6 +75,9 @@ clocks and overflow at the first global route.
                       route                                                rounds)                          after repair at route
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
+``ppd_lane_size.rst`` gives the synthesis counts of ``ppd_lane`` by
+unit, from its first synthesis on.
+
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
 of run r13. Each later sign-off run compares its figures with it (the
 check ``record``, within 2%).
