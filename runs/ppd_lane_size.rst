@@ -36,11 +36,11 @@ buffers and ties in ``1_synth_cells.txt``).
    Flip-flops, flat      12,263      +3,840       18,526       16,030      17,195      17,519
    ====================  ==========  ===========  ===========  ==========  ==========  ==========
 
-The first synthesis was 20,096 logic cells (45%) over the plan, 16,912
-of them in the read side, which kept the span's fields per channel and
-selected them at the macro stage. The read side was then reduced
-(commit 683fa6c), and the specification's size became the measured
-figure. The flat synthesis of later RTL gives:
+The first synthesis was 20,096 logic cells (45%) over the plan. Its
+read side kept the span's fields per channel and selected them at the
+macro stage, 16,912 logic cells more than the reduced read side of
+commit 683fa6c, whose synthesis replaced the plan as the level's size.
+Table 2 gives the flat synthesis of later RTL.
 
 .. table:: Table 2. Flat synthesis of later RTL
 
