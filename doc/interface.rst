@@ -165,6 +165,8 @@ are reset by ``rst_n``.
    0x0100-0x01BF   CHAN_STATUS  RO, W   state LOP, all else 0
    ==============  ===========  ======  ==========================================
 
+Bits that Tables 4 to 7 do not list read 0 and ignore writes.
+
 .. table:: Table 4. CONFIG
 
    =====  ==========  ======================================================
@@ -203,8 +205,9 @@ are reset by ``rst_n``.
    =====  =============  ===================================================
 
 A bit that is set in the same cycle as a write clears it stays set.
-FRAME_COUNT counts frame starts at the ingress tracker (with or without
-``ing_frame``), modulo 2^16.
+FRAME_COUNT counts the accepted words that the tracker places at row 0,
+word 0, with or without ``ing_frame``, the first and every moved frame
+start included, modulo 2^16.
 
 CHAN_STATUS at ``0x0100 + t`` is the status of time slot ``t`` (lane ``t
 mod 12``, local channel ``t div 12``) in either slot order, read from its
