@@ -45,8 +45,9 @@ fi
 #  Sign-off
 # ------------------------------------------------------------------------------
 # The first run writes runs/signoff.csv, against which later runs are held.
+# RECORD=1 writes it again, for a run whose layout was meant to change.
 record=()
-if [ ! -f runs/signoff.csv ]; then
+if [ ! -f runs/signoff.csv ] || [ "${RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
 signoff run signoff/ppd.toml --out build/signoff/ppd -j "$threads" "${record[@]}" 2>&1 | tee "$out/signoff.log"
