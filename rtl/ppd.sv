@@ -83,6 +83,7 @@ module ppd (
   logic         at_x;
   logic         at_s;
   logic         before_x;
+  logic         moved;
   logic [2:0]   leak_slot;
   logic [9:0]   offset_previous;
   logic [9:0]   offset_current;
@@ -121,6 +122,7 @@ module ppd (
     .at_x            (at_x),
     .at_s            (at_s),
     .before_x        (before_x),
+    .moved           (moved),
     .leak_slot       (leak_slot),
     .offset_previous (offset_previous),
     .offset_current  (offset_current),
@@ -163,7 +165,7 @@ module ppd (
   logic [7:0]   cap_wr_slot;
   logic [15:0]  cap_wr_data;
   logic [11:0][3:0] fetch_channel;
-  logic [11:0]  take;
+  logic [23:0]  take;
   logic [191:0] fetch_result;
   logic [11:0]  fetch_flag;
   logic [95:0]  fetch_h3;
@@ -218,6 +220,7 @@ module ppd (
     .at_x            (at_x),
     .at_s            (at_s),
     .before_x        (before_x),
+    .moved           (moved),
     .leak_slot       (leak_slot),
     .offset_previous (offset_previous),
     .offset_current  (offset_current),

@@ -4,8 +4,7 @@
 // ============================================================================
 
 module ppd_capture #(
-  parameter  int RESULT_BITS = 16,
-  localparam int TAKE_BITS   = (RESULT_BITS > 16) ? 24 : 12
+  parameter  int RESULT_BITS = 16
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -31,10 +30,10 @@ module ppd_capture #(
   input  logic [7:0]        loop_write_slot,
   input  logic [RESULT_BITS-1:0] loop_write_data,
 
-  // read-side fetch of one local channel in every lane; with the wider
-  // result, take bits 23:12 make a lane's take count as missed
+  // read-side fetch of one local channel in every lane; take bits 23:12
+  // make a lane's take count as missed
   input  logic [11:0][3:0]  fetch_channel,
-  input  logic [TAKE_BITS-1:0] take,
+  input  logic [23:0]       take,
   output logic [12*RESULT_BITS-1:0] fetch_result,
   output logic [11:0]       fetch_flag,
   output logic [95:0]       fetch_h3
@@ -178,26 +177,16 @@ module ppd_capture #(
 
       // Missed flag: the outcome of the last X alone. A loop write after
       // its X must not clear it, since the read side has then emitted all
-      // ones for the span and centred the channel.
+      // ones for the span and centred the channel. Take bit 12 + lane
+      // marks a take that counts as missed whatever the result flag, as
+      // after a moved frame start.
       logic missed_q;
 
-      // With the wider result, take bit 12 + lane marks a take that counts
-      // as missed whatever the result flag, as after a moved frame start.
-      if (RESULT_BITS > 16) begin : g_forced
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            missed_q <= 1'b0;
-          end else if (take_select) begin
-            missed_q <= !flag_q || take[12 + lane];
-          end
-        end
-      end else begin : g_plain
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            missed_q <= 1'b0;
-          end else if (take_select) begin
-            missed_q <= !flag_q;
-          end
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          missed_q <= 1'b0;
+        end else if (take_select) begin
+          missed_q <= !flag_q || take[12 + lane];
         end
       end
 

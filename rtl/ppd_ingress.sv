@@ -41,6 +41,7 @@ module ppd_ingress #(
   output logic        at_x,
   output logic        at_s,
   output logic        before_x,
+  output logic        moved,
   output logic [2:0]  leak_slot,
   output logic [9:0]  offset_previous,
   output logic [9:0]  offset_current,
@@ -557,6 +558,7 @@ module ppd_ingress #(
       at_x            <= 1'b0;
       at_s            <= 1'b0;
       before_x        <= 1'b0;
+      moved           <= 1'b0;
       leak_slot       <= 3'd0;
       offset_previous <= 10'd0;
       offset_current  <= 10'd0;
@@ -574,6 +576,7 @@ module ppd_ingress #(
       at_x            <= emission && (span == LAST_OFFSET);
       at_s            <= emission && (span == 10'd0);
       before_x        <= emission && (span == OFFSET_BEFORE_X);
+      moved           <= input_frame && tracking_q && !expected_start;
       leak_slot[0]    <= span == LEAK_OFFSET_0;
       leak_slot[1]    <= span == LEAK_OFFSET_1;
       leak_slot[2]    <= span == LEAK_OFFSET_2;

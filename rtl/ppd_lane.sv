@@ -121,6 +121,7 @@ module ppd_lane (
     .at_x            (),
     .at_s            (),
     .before_x        (),
+    .moved           (),
     .leak_slot       (),
     .offset_previous (),
     .offset_current  (offset_current),

@@ -16,6 +16,7 @@ module ppd_readside (
   input  logic              at_x,
   input  logic              at_s,
   input  logic              before_x,
+  input  logic              moved,
   input  logic [2:0]        leak_slot,
   input  logic [9:0]        offset_previous,
   input  logic [9:0]        offset_current,
@@ -26,7 +27,7 @@ module ppd_readside (
 
   // pointer capture fetch, per lane
   output logic [11:0][3:0]  fetch_channel,
-  output logic [11:0]       take,
+  output logic [23:0]       take,
   // Bits 15:14 of each lane's result are zero.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [191:0]      fetch_result,
@@ -70,6 +71,9 @@ module ppd_readside (
   // that is not live emits all ones, and the offset is kept as its
   // distance from the centre. A simulation that starts from zeros without
   // a reset edge on the gated registers then begins in the reset state.
+  // A channel that is not live otherwise holds action AIS, so action
+  // increment there marks a channel that waits for its take after a moved
+  // frame start.
   typedef struct packed {
     logic       previous_at_x;
     logic       deferred;
@@ -151,6 +155,7 @@ module ppd_readside (
     logic       read_emission_q;
     logic [3:0] read_channel_q;
     logic       read_at_x_q;
+    logic       read_moved_q;
     logic       stage_emission;
     logic [3:0] stage_channel;
     logic       stage_at_x;
@@ -164,10 +169,12 @@ module ppd_readside (
         read_emission_q <= 1'b0;
         read_channel_q  <= 4'd0;
         read_at_x_q     <= 1'b0;
+        read_moved_q    <= 1'b0;
       end else if (lane_advance[lane]) begin
         read_emission_q <= emission;
         read_channel_q  <= channel;
         read_at_x_q     <= at_x;
+        read_moved_q    <= moved;
       end
     end
 
@@ -236,15 +243,39 @@ module ppd_readside (
     logic [1:0]     chosen_action;
     logic [4:0]     fetch_offset;
     logic           fetch_slot_hit;
+    logic           resync;
 
     assign fetched       = state[read_channel_q];
     assign fetch_j1      = fetch_result[16*lane +: 10];
     assign fetch_action  = fetch_result[16*lane + 10 +: 2];
     assign fetch_leaks   = fetch_result[16*lane + 12 +: 2];
-    assign fetch_taken   = fetch_flag[lane];
-    assign held_action   = fetched.live ? fetched.action : ACTION_AIS;
+    assign fetch_taken   = fetch_flag[lane] && !resync;
+    assign held_action   = (fetched.live && !resync) ? fetched.action : ACTION_AIS;
     assign chosen_action = read_at_x_q ? (fetch_taken ? fetch_action : ACTION_AIS) : held_action;
     assign fetch_offset  = fetched.deviation + CENTRE;
+
+    // ------------------------------------------------------------------------
+    // Resynchronization after a moved frame start
+    // ------------------------------------------------------------------------
+    // A moved frame start can drop or repeat a channel's take, leak slots and
+    // S step, or read a channel again before its state is written back, so
+    // every channel emits all ones from the moved word on and its next take
+    // counts as missed. The moved word is channel 0 and the 15 words after it
+    // carry the other channels, so the moved flag and the words up to channel
+    // 15 mark every channel's state as waiting, and a later move marks them
+    // again.
+    logic after_move;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        after_move <= 1'b0;
+      end else if (lane_advance[lane]) begin
+        after_move <= (read_moved_q || after_move) && (read_channel_q != 4'd15);
+      end
+    end
+
+    assign resync          = read_moved_q || after_move || (!fetched.live && (fetched.action == ACTION_INCREMENT));
+    assign take[12 + lane] = take[lane] && resync;
 
     always_comb begin
       case (fetched.leaks)
@@ -263,6 +294,7 @@ module ppd_readside (
     logic       decrement;
     logic [1:0] leaks;
     logic       missing;
+    logic       waiting;
     logic       equal_previous;
     logic       equal_current;
     logic       equal_next;
@@ -295,6 +327,7 @@ module ppd_readside (
         decrement      <= 1'b0;
         leaks          <= 2'd0;
         missing        <= 1'b0;
+        waiting        <= 1'b0;
         equal_previous <= 1'b0;
         equal_current  <= 1'b0;
         equal_next     <= 1'b0;
@@ -318,7 +351,8 @@ module ppd_readside (
         increment      <= chosen_action == ACTION_INCREMENT;
         decrement      <= chosen_action == ACTION_DECREMENT;
         leaks          <= read_at_x_q ? (fetch_taken ? fetch_leaks : 2'd0) : fetched.leaks;
-        missing        <= read_at_x_q && !fetch_taken;
+        missing        <= read_at_x_q && !fetch_flag[lane];
+        waiting        <= resync && !read_at_x_q;
 
         // J1 against the three window bytes and H3
         equal_previous <= fetched.j1 == read_offset_previous;
@@ -444,7 +478,7 @@ module ppd_readside (
     assign next_state.deviation     = next_offset - CENTRE;
     assign next_state.j1            = span_j1;
     assign next_state.live          = !ones;
-    assign next_state.action        = action;
+    assign next_state.action        = waiting ? ACTION_INCREMENT : action;
     assign next_state.leaks         = leaks;
     assign next_state.deferred      = defer;
     assign next_state.previous_at_x = stage_at_x ? (equal_current || j1_on_h3) : previous_at_x;
