@@ -365,9 +365,6 @@ class LaneProcessor(model.PointerProcessor):
         self.window = None
         self.column_count = 0
         self.loop_runs = 0
-        self.backlogs = []
-        self.resync = [False] * SLOTS
-        self.dropped = []
 
     # ----------------------------------------------------------------------
     # Registers

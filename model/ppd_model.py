@@ -849,6 +849,9 @@ class PointerProcessor:
         self.missed = []
         self.stale = []
         self.offset_errors = []
+        self.backlogs = []
+        self.resync = [False] * SLOTS
+        self.dropped = []
 
     # ----------------------------------------------------------------------
     # Registers
@@ -960,12 +963,28 @@ class PointerProcessor:
         channel = self.read_side[slot]
         register = self.capture[slot]
         register.settle(cycle + self.options["read_take_delay_cycles"])
+
+        # First take after a moved frame start: missed whatever the flag
+        if self.resync[slot]:
+            self.resync[slot] = False
+            if register.flag:
+                self.dropped.append((frame, slot))
+            else:
+                self.alarm |= ALARM_LOOP_OVERRUN
+                self.missed.append((frame, slot))
+            register.flag = False
+            register.missed = True
+            channel.take_result(NO_J1, ACTION_AIS, 0)
+            return
+
         if register.flag:
             j1, action, leaks = result_fields(register.bits)
             if not register.from_loop:
                 self.stale.append((frame, slot, register.bits))
-            elif action != ACTION_AIS and channel.offset != register.planned_offset_x:
-                self.offset_errors.append((frame, slot, channel.offset, register.planned_offset_x))
+            elif action != ACTION_AIS:
+                self.backlogs.append((frame, slot, channel.offset))
+                if channel.offset != register.planned_offset_x:
+                    self.offset_errors.append((frame, slot, channel.offset, register.planned_offset_x))
             register.flag = False
             register.missed = False
             channel.take_result(j1, action, leaks)
@@ -1003,7 +1022,10 @@ class PointerProcessor:
             here = window[read]
             after = window[(read + 1) % WINDOW_POSITIONS]
             h3 = self.capture[slot].h3
-            data, code, spe = self.read_side[slot].emit(offset, before, here, after, h3, self.leak_table)
+            if self.resync[slot]:
+                data, code, spe = ALL_ONES_FIELD, CODE_8, 0
+            else:
+                data, code, spe = self.read_side[slot].emit(offset, before, here, after, h3, self.leak_table)
             egress.data |= data << (9 * lane)
             egress.count |= code << (2 * lane)
             egress.spe |= spe << lane
@@ -1011,7 +1033,8 @@ class PointerProcessor:
 
     def accept(self, data, frame_flag, cycle):
         tracker = self.tracker
-        self.alarm |= tracker.accept(frame_flag)
+        alarms = tracker.accept(frame_flag)
+        self.alarm |= alarms
         if not tracker.in_frame:
             return Egress(), None, None
 
@@ -1028,6 +1051,12 @@ class PointerProcessor:
             address = tracker.stored_position
             for lane in range(LANES):
                 self.window[12 * channel + lane][address] = (data >> (8 * lane)) & 0xFF
+
+        # Every channel waits for its next take from the word with a moved
+        # frame start on, so that its read side and the loop's plan restart
+        # together at offset 8. Words accepted before it keep their emissions.
+        if alarms & ALARM_FRAME_MOVED:
+            self.resync = [True] * SLOTS
 
         # Read side
         egress, position, q = self.read_emissions(row, column, channel, cycle, frame)
