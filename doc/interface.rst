@@ -90,6 +90,17 @@ in every lane while the tracker is in frame, so that each channel has
 slave without a master in NORM, and every channel while CONFIG.force_ais
 is set, emits eight ones (code 2) with ``egr_spe`` = 0.
 
+After a moved frame start (ALARM.frame_moved) every channel emits eight
+ones from the word accepted with ``ing_frame`` to the X - 1 after its
+next take of a result, whatever the result, and that take counts as a
+missed result: the offset returns to 8 and the loop plans the next span
+from 8, so the read side and the loop start it together. Words already
+in the read side's stages keep their emissions. ALARM.loop_overrun is
+raised only when the result was really missing. The bytes of the
+dropped span that are emitted after the all-ones span carry no
+``egr_spe``, and a further moved frame start before the take makes the
+channel wait for the next one (specification, section 3.2).
+
 ``egr_spe[L]`` is 1 on the emission whose field holds the first bit of a
 J1 byte. A flagged 9-bit field that starts on a byte boundary of the
 channel's stream holds that bit in its first bit. The
@@ -377,16 +388,10 @@ missing result the backlog returns to 0 and the estimate restarts. A
 joining channel then holds its master's backlog. The noia-PPD ppd_lane
 specification gives the emission rules (sections 3 and 4).
 
-After a moved frame start (ALARM.frame_moved) every channel emits eight
-ones from the word accepted with ``ing_frame`` to the X - 3 after its
-next take of a result, whatever the result, and that take counts as a
-missed result: the backlog returns to 0 and the plan restarts, so the
-read side and the loop start the next span together. Words already in
-the read side's stages keep their emissions. ALARM.loop_overrun is
-raised only when the result was really missing. The bytes of the
-dropped span that are emitted after the all-ones span carry no
-``egr_spe``, and a further moved frame start before the take makes the
-channel wait for the next one (section 4.4 of that specification).
+A moved frame start resynchronizes every channel as in section 3.2,
+with the all-ones span up to the X - 3 after the take, the backlog
+returned to 0 and the plan restarted (section 4.4 of that
+specification).
 
 The block's pointer jitter figures hold only through the demapper
 smoothing of section 3.3, which applies to ``ppd_lane`` unchanged. At

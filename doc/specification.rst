@@ -112,6 +112,26 @@ without ``ing_frame``, the tracker continues and raises FRAME_MISSING. A
 frame start that is one word late therefore raises both alarms. The
 tracker leaves the in-frame state only through reset.
 
+A moved frame start changes every channel's read position by a jump. The
+jump can drop or repeat a channel's take, leak slots and offset step at
+S, shift the capture of H1, H2 and H3 against the spans, and read a
+channel again before its state is written back. The read side therefore
+resynchronizes every channel with the loop. From the word that carries
+the moved frame start on, every channel emits all ones, and its next
+take at X (section 5) counts as missed whatever the result flag: the
+capture sets the channel's missed flag, the offset is set to 8, and the
+channel emits all ones to the next frame's X - 1. The loop plans the
+next span from ``o_x = 8``, as for any missed result (section 7.4,
+step 1), so the read side and the plan both start it centred, and the
+channel's fields are fixed again from that take on. LOOP_OVERRUN is
+raised only when the result flag was clear. The J1 of the span whose
+result was dropped is not known to the read side, so the bytes of that
+span that are emitted from the next take on carry no SPE-start flag.
+Words already in the read side's stages when the moved frame start
+arrives keep their emissions. A further moved frame start before the
+take sets the channel to wait again, so each channel resynchronizes at
+its first take after the last move.
+
 A fourth consecutive cycle with ``ing_valid`` high raises CONTRACT. Such
 words are still accepted and processed, but the context loop can then
 miss its deadline (section 8.4).
@@ -196,9 +216,10 @@ context loop has read a channel's H1 and H2, it overwrites those 16 bits
 with its result for the frame (Table 3) and sets the result flag. The
 read side takes the result at the channel's position X and clears the
 result flag. At every X it also sets the missed flag when the result
-flag was clear and clears it otherwise, so the missed flag tells the
-loop's next visit whether the last X found a result (section 8.4). H3 stays until
-the next frame's H3.
+flag was clear, or when the take is the first after a moved frame start
+(section 3.2), and clears it otherwise, so the missed flag tells the
+loop's next visit whether the last X took a result (section 8.4). H3
+stays until the next frame's H3.
 
 .. table:: Table 3. Loop result (H1 and H2 bits of the capture register)
 
@@ -444,7 +465,7 @@ the leak cap.
 The loop keeps a copy of each channel's offset at X (``o_x``) and plans
 the span:
 
-1. If the read side found no result at the channel's previous X (its
+1. If the read side took no result at the channel's previous X (its
    missed flag is set), it emitted all ones in that span and centred the
    channel, so ``o_x = 8``.
 2. If the action is increment and ``o_x > 8``, or decrement and ``o_x <
