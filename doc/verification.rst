@@ -114,7 +114,13 @@ At commit 1758ae3, with the case ``jitter_bursts`` added, it gave ``20
 passed, 0 failed``. At commit 1603260, with the spread plan reworked in
 the model beside the leak cap plan of the block model, it gave ``23
 passed, 0 failed`` (run with one job of 4 threads instead of the
-target's two jobs, to stay within 4 cores). The words that leave the
+target's two jobs, to stay within 4 cores). At commit 1be39cb, with
+the case ``frame_moved_after_burst`` added (a moved frame start at frame
+4, row 4, word 600 after a justification of every channel, then
+justifications in frames 10, 14 and 18), it gave ``24 passed, 0
+failed``. The RTL of commit 326df29, which kept the read offsets across
+a moved frame start, fails that case on the assertion that lane 1,
+channel 0 leaves its window (offset 17). The words that leave the
 pipeline while the tracker first goes in frame are not compared.
 
 The pointer jitter measure of the specification (section 7.5) runs
