@@ -281,6 +281,12 @@ reset in each phase of a transfer.
    Request lowered, ack not yet low  reg_ack falls at once                       reg_ack falls                                     reg_ack falls at once
    ================================  ==========================================  ================================================  ==========================================
 
+A CHAN_STATUS read is made in the ``clk`` cycle in which the loop reads
+the context, and a write in the cycle in which it writes the context
+back, three cycles later. An access that waits for the loop or for
+initialization is therefore still in the phase "Request raised, access
+not made", and a write withdrawn there leaves the context unchanged.
+
 While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and requests are ignored.
 After ``reg_rst_n`` is released the port starts a new request once the
 ``clk`` half has lowered its acknowledge, so an old acknowledge is never

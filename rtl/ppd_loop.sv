@@ -103,7 +103,6 @@ module ppd_loop (
   logic        access_read_q;
   logic        access_wait_q;
   logic        access_last_q;
-  logic        access_clear_q;
   logic [7:0]  access_slot_q;
   logic        chan_ack_q;
   logic [31:0] chan_rdata_q;
@@ -221,18 +220,16 @@ module ppd_loop (
   // Register file access: read, wait, then write back or finish
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_read_q  <= 1'b0;
-      access_wait_q  <= 1'b0;
-      access_last_q  <= 1'b0;
-      access_clear_q <= 1'b0;
-      access_slot_q  <= 8'd0;
+      access_read_q <= 1'b0;
+      access_wait_q <= 1'b0;
+      access_last_q <= 1'b0;
+      access_slot_q <= 8'd0;
     end else begin
       access_read_q <= grant;
       access_wait_q <= access_read_q;
       access_last_q <= access_wait_q;
       if (grant) begin
-        access_clear_q <= chan_we;
-        access_slot_q  <= chan_slot;
+        access_slot_q <= chan_slot;
       end
     end
   end
@@ -252,7 +249,10 @@ module ppd_loop (
   logic [63:0] context_q;
 
   assign init_write   = mode_q == MODE_INIT;
-  assign access_write = access_last_q && access_clear_q;
+  // chan_we is taken in the write cycle, not at the grant, so that a cancel
+  // up to the cycle before still withdraws the write. It cannot rise while
+  // chan_req is up, and chan_req stays up until after chan_ack.
+  assign access_write = access_last_q && chan_we;
   assign port_read    = read_request_q || access_read_q;
   assign port_write   = init_write || write_request_q || access_write;
 

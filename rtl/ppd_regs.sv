@@ -130,8 +130,10 @@ module ppd_regs #(
 
   // Channel request
   // Once raised, chan_req stays up until chan_ack, even for a cancelled
-  // access, and drops for at least one cycle after it. A CHAN_STATUS access
-  // that arrives while a cancelled one still holds the port is queued behind it.
+  // access, and drops for at least one cycle after it. A cancel clears
+  // chan_we, so that the loop serves a withdrawn write as a read that
+  // changes nothing. A CHAN_STATUS access that arrives while a cancelled one
+  // still holds the port is queued behind it.
   assign chan_raise    = chan_queued_q & ~chan_req & ~acc_cancel;
   assign chan_complete = chan_ack & chan_req & chan_pending_q & ~chan_queued_q;
 
@@ -155,6 +157,8 @@ module ppd_regs #(
       if (chan_raise) begin
         chan_we   <= acc_we;
         chan_slot <= acc_addr[7:0];
+      end else if (acc_cancel) begin
+        chan_we   <= 1'b0;
       end
     end
   end

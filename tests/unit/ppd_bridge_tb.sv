@@ -272,6 +272,7 @@ module ppd_bridge_tb;
   logic        port_ack_last   = 1'b0;
   logic        port_we_last    = 1'b0;
   logic [7:0]  port_slot_last  = 8'd0;
+  logic        port_cancel_last = 1'b0;
 
   assign init_done  = model_init_done;
   assign chan_ack   = model_ack;
@@ -287,6 +288,7 @@ module ppd_bridge_tb;
       loop_stall      = 0;
       port_req_last   = 1'b0;
       port_ack_last   = 1'b0;
+      port_cancel_last = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         status_table[slot] = 32'd0;
       end
@@ -307,8 +309,14 @@ module ppd_bridge_tb;
         if (port_req_last && !port_ack_last && !chan_req) begin
           fail("chan_req fell before chan_ack");
         end
-        if (port_req_last && !port_ack_last && chan_req && (chan_slot != port_slot_last || chan_we != port_we_last)) begin
-          fail("chan_slot or chan_we changed while chan_req was held");
+        if (port_req_last && !port_ack_last && chan_req && (chan_slot != port_slot_last || (chan_we && !port_we_last))) begin
+          fail("chan_slot changed or chan_we rose while chan_req was held");
+        end
+        if (port_req_last && !port_ack_last && chan_req && chan_we != port_we_last && !port_cancel_last) begin
+          fail("chan_we changed while chan_req was held, with no cancel");
+        end
+        if (port_req_last && !port_ack_last && chan_req && chan_we && port_cancel_last) begin
+          fail("chan_we still set in the cycle after a cancel");
         end
         if (port_ack_last && chan_req) begin
           fail("chan_req still high in the cycle after chan_ack");
@@ -339,6 +347,7 @@ module ppd_bridge_tb;
       port_ack_last  = model_ack;
       port_we_last   = chan_we;
       port_slot_last = chan_slot;
+      port_cancel_last = acc_cancel;
     end
   end
 
@@ -449,6 +458,7 @@ module ppd_bridge_tb;
 
   logic [1:0]  model_leak_cap    = 2'd2;
   logic        model_force_ais   = 1'b0;
+  logic        model_slot_order  = 1'b0;
   logic [6:0]  model_alarm       = 7'd0;
   logic [15:0] model_frame_count = 16'd0;
 
@@ -480,7 +490,7 @@ module ppd_bridge_tb;
   function automatic logic [31:0] model_read(input logic [15:0] addr);
     case (addr)
       ADDRESS_ID:          return ID_VALUE;
-      ADDRESS_CONFIG:      return {27'd0, model_force_ais, 2'd0, model_leak_cap};
+      ADDRESS_CONFIG:      return {26'd0, model_slot_order, model_force_ais, 2'd0, model_leak_cap};
       ADDRESS_STATUS:      return {29'd0, loop_busy, init_done, in_frame};
       ADDRESS_ALARM:       return {25'd0, model_alarm};
       ADDRESS_FRAME_COUNT: return {16'd0, model_frame_count};
@@ -496,6 +506,7 @@ module ppd_bridge_tb;
     if (!core_rst_n) begin
       model_leak_cap    = 2'd2;
       model_force_ais   = 1'b0;
+      model_slot_order  = 1'b0;
       model_alarm       = 7'd0;
       model_frame_count = 16'd0;
       access_live       = 1'b0;
@@ -620,8 +631,9 @@ module ppd_bridge_tb;
           access_expect = model_read(acc_addr);
           next_done     = 1'b1;
           if (acc_we && acc_addr == ADDRESS_CONFIG) begin
-            model_leak_cap  = acc_wdata[1:0];
-            model_force_ais = acc_wdata[4];
+            model_leak_cap   = acc_wdata[1:0];
+            model_force_ais  = acc_wdata[4];
+            model_slot_order = acc_wdata[5];
           end
           if (acc_we && acc_addr == ADDRESS_ALARM) begin
             clear_mask = acc_wdata[6:0];
@@ -953,7 +965,7 @@ module ppd_bridge_tb;
     // Register map
     case_name = "register map";
     write_register(ADDRESS_CONFIG, 32'hFFFF_FFFF);
-    read_expect(ADDRESS_CONFIG, 32'h0000_0013);
+    read_expect(ADDRESS_CONFIG, 32'h0000_0033);
     if (leak_cap !== 2'd3 || force_ais !== 1'b1) begin
       fail("CONFIG outputs after writing all ones");
     end

@@ -727,6 +727,41 @@ module ppd_lane_loop_tb;
     expect_figure("edge slip", 24, 17408, 101);
     check(slips[slot_of_step(EDGE)] == 1 && slip_pulses == 1,
           $sformatf("edge: %0d slips, %0d SLIP pulses, expected 1 and 1", slips[slot_of_step(EDGE)], slip_pulses));
+
+    // CHAN_STATUS write withdrawn after its grant, then one held to the end
+    begin
+      logic [63:0] kept;
+      int          slot;
+      slot = slot_of_step(EDGE);
+      kept = dut.u_context_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[slot];
+      check(kept[53:50] != 4'd0, "edge slot has no slip count to clear");
+      for (int held = 0; held < 2; held++) begin
+        @(negedge clk);
+        chan_req = 1'b1;
+        chan_we = 1'b1;
+        chan_slot = 8'(slot);
+        @(posedge clk);
+        #1;
+        check(dut.access_read_q == 1'b1, "status write granted");
+        @(negedge clk);
+        chan_we = 1'(held);
+        while (!chan_ack) begin
+          @(posedge clk);
+        end
+        chan_req <= 1'b0;
+        @(negedge clk);
+        if (held == 0) begin
+          check(dut.u_context_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[slot] == kept,
+                "status write withdrawn after its grant was made");
+        end else begin
+          kept[41:38] = 4'd0;
+          kept[53:50] = 4'd0;
+          check(dut.u_context_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[slot] == kept,
+                "status write did not clear exactly the burst and slip counts");
+        end
+      end
+    end
+
     $display("FIGURE loop_cycles %0d", loop_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -880,6 +880,29 @@ module ppd_loop_tb;
     check(status[16:13] == 4'd15 && status[28:25] == 4'd15 && status[24:17] == 8'h80, $sformatf("saturated status %h", status));
 
     // ------------------------------------------------------------------------
+    // Write withdrawn after its grant: chan_we falls before the write cycle
+    // ------------------------------------------------------------------------
+    for (int lag = 1; lag <= 2; lag++) begin
+      @(negedge clk);
+      chan_req = 1'b1;
+      chan_we = 1'b1;
+      chan_slot = 8'(t_increment);
+      @(posedge clk);
+      #1;
+      check(dut.access_read_q == 1'b1, "withdrawn write granted");
+      repeat (lag - 1) @(posedge clk);
+      @(negedge clk);
+      chan_we = 1'b0;
+      while (!chan_ack) begin
+        @(posedge clk);
+      end
+      chan_req <= 1'b0;
+      @(negedge clk);
+      check(context_word(t_increment) == model_word(t_increment),
+            $sformatf("write withdrawn %0d cycles after its grant was made: context %h", lag, context_word(t_increment)));
+    end
+
+    // ------------------------------------------------------------------------
     // Random frames against the model
     // ------------------------------------------------------------------------
     for (int frame = 0; frame < 240; frame++) begin
