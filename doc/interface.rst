@@ -170,7 +170,8 @@ are reset by ``rst_n``.
    =====  ==========  ======================================================
    Bits   Field       Function
    =====  ==========  ======================================================
-   1:0    leak_cap    Leak slots per span at most, 1 to 3; 0 acts as 1.
+   1:0    leak_cap    Leak slots per span at most: 2 for the values 0, 1
+                      and 2, and 3 for the value 3. Reads back as written.
                       Reserved in ppd_lane (section 6.3)
    4      force_ais   Every channel emits all ones from its next X
    5      slot_order  Time-slot numbering of the loop: 0 single-stage order
@@ -321,7 +322,7 @@ Everything that the table does not name is the same at both levels.
    Leak plan                   leak cap (CONFIG.leak_cap)     spread leak plan
    Leak fields (3.2)           7 bits above offset 8, 9       7 bits lower the backlog, 9 bits
                                bits below                     raise it, at any backlog
-   Leaks in a span             up to leak_cap, 1 to 3         0 to 8, all of one length
+   Leaks in a span             up to 2, or 3 at leak_cap 3    0 to 8, all of one length
    Move of a channel's data    up to 1 byte either way        up to 4 bytes either way
    CONFIG bits 1:0             leak_cap, read and write       reserved, read 0
    CONFIG reset                0x0000_0002                    0x0000_0000

@@ -806,7 +806,7 @@ Table 8.1 gives the changes, and the interface gives their coding
    ===========  =================  ===============================  ===================================
    Register     Field              ppd                              ppd_lane
    ===========  =================  ===============================  ===================================
-   CONFIG       leak_cap (1:0)     leak slots per span, 1 to 3      reserved, read 0, writes ignored
+   CONFIG       leak_cap (1:0)     leak slots per span, 2 or 3      reserved, read 0, writes ignored
    CONFIG       reset value        0x0000_0002                      0x0000_0000
    CHAN_STATUS  frequency (24:17)  ``F``, 8-bit two's complement    direction ``s`` (bit 24) and
                                                                     ``P`` div 128 (bits 23:17)

@@ -438,8 +438,8 @@ The RTL plans leaks by the leak cap as below. Section 7.6 gives a plan
 that would replace it. The standard permits a pointer adjustment at
 most every fourth frame (G.707 clause 8.1), so under the leak cap plan the
 read side must be centred again within four spans of a justification,
-and eight bits in four spans need two leaks a span, the reset value of
-the leak cap.
+and eight bits in four spans need two leaks a span. No value of the leak
+cap allows fewer.
 
 The loop keeps a copy of each channel's offset at X (``o_x``) and plans
 the span:
@@ -454,8 +454,8 @@ the span:
    drops exactly one byte and keeps the byte alignment.
 3. ``o_s = o_x + 8`` after an increment, ``o_x - 8`` after a decrement,
    else ``o_x``.
-4. ``leaks = min(|o_s - 8|, cap)``, where ``cap`` is CONFIG.leak_cap
-   (1 to 3, 2 after reset, 0 acting as 1).
+4. ``leaks = min(|o_s - 8|, cap)``, where ``cap`` is 3 when
+   CONFIG.leak_cap is 3 and 2 otherwise (2 after reset).
 5. The next ``o_x`` is ``o_s`` moved ``leaks`` bits toward 8.
 
 An AIS result sets ``o_x`` to 8 and uses no leak slots.

@@ -1037,7 +1037,7 @@ def main(arguments=None):
     commands = parser.add_subparsers(dest="command", required=True)
     table = commands.add_parser("table", help="every test sequence under a leak plan")
     table.add_argument("--plan", choices=("spread", "current"), default="spread")
-    table.add_argument("--caps", default="1,2,3", help="leak caps of the current plan")
+    table.add_argument("--caps", default="2,3", help="leak caps of the current plan, 0 and 1 acting as 2")
     table.add_argument("--build", default="build/jitter")
     table.add_argument("--only", default=None, help="run the sequences whose name contains this")
     table.add_argument("--jobs", type=int, default=4)

@@ -483,7 +483,7 @@ def plan_span(context, action, previous_not_taken, leak_cap):
         offset_s = offset_x - 8
 
     # Leaks
-    cap = max(leak_cap, 1)
+    cap = max(leak_cap, 2)
     leaks = min(abs(offset_s - 8), cap)
     if offset_s > 8:
         context.offset_x = offset_s - leaks

@@ -69,7 +69,9 @@ module ppd_planner (
   // Stage 1: span start offsets
   // ==========================================================================
 
-  // A result not taken at X was emitted as all ones with the channel centred
+  // A result not taken at X was emitted as all ones with the channel centred.
+  // A leak cap of 0 or 1 acts as 2, because one leak a span leaves an
+  // increment undrained when the next one may legally arrive, four frames on.
   logic [4:0] start_offset;
   logic       refuse_increment;
   logic       refuse_decrement;
@@ -79,7 +81,7 @@ module ppd_planner (
   assign start_offset     = result_pending ? OFFSET_CENTRE : offset;
   assign refuse_increment = start_offset > OFFSET_CENTRE;
   assign refuse_decrement = start_offset < OFFSET_CENTRE;
-  assign cap              = leak_cap == 2'd0 ? 2'd1 : leak_cap;
+  assign cap              = leak_cap == 2'd3 ? 2'd3 : 2'd2;
   assign frequency_decay  = frequency - {{4{frequency[7]}}, frequency[7:4]};
 
   logic [4:0] start_none_1;

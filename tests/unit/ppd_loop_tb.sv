@@ -498,8 +498,8 @@ module ppd_loop_tb;
         end
         span_offset = offset + (action == INCREMENT ? 8 : 0) - (action == DECREMENT ? 8 : 0);
         leaks = span_offset > 8 ? span_offset - 8 : 8 - span_offset;
-        if (leaks > (leak_cap == 0 ? 1 : int'(leak_cap))) begin
-          leaks = leak_cap == 0 ? 1 : int'(leak_cap);
+        if (leaks > (leak_cap == 3 ? 3 : 2)) begin
+          leaks = leak_cap == 3 ? 3 : 2;
         end
         m_offset[t] = span_offset > 8 ? span_offset - leaks : span_offset + leaks;
       end
