@@ -605,9 +605,9 @@ and 0.659 for the 87-3 pattern with one added (``model/jitter.py sweep
 --smoothing 6`` at commit 8cc69b1).
 
 The leak cap plan of section 7.4 that the RTL implements was measured
-with ``make jitter`` at commit 1758ae3 (now ``make jitter-current``).
-It leaks a justification within three to eight spans and reads 7.0 to
-20.6 DS3 UIpp at the block's output, 6 to 24 times the limits (noia-PPD
+with ``make jitter-current`` at commit f5d3d55 (leak caps 2 and 3). It
+leaks a justification within three or four spans and reads 7.1 to 20.6
+DS3 UIpp at the block's output, 6 to 24 times the limits (noia-PPD
 Design Review, finding J1). Its burst sequence was also run on the RTL
 (``make jitter-rtl``, case ``jitter_bursts``, leak cap 2), where all
 233,280 egress words equal the model's. The RTL does not implement the
