@@ -459,8 +459,8 @@ The RTL plans leaks by the leak cap as below. Section 7.6 gives a plan
 that would replace it. The standard permits a pointer adjustment at
 most every fourth frame (G.707 clause 8.1), so under the leak cap plan the
 read side must be centred again within four spans of a justification,
-and eight bits in four spans need two leaks a span, the reset value of
-the leak cap.
+and eight bits in four spans need two leaks a span. No value of the leak
+cap allows fewer.
 
 The loop keeps a copy of each channel's offset at X (``o_x``) and plans
 the span:
@@ -475,8 +475,8 @@ the span:
    drops exactly one byte and keeps the byte alignment.
 3. ``o_s = o_x + 8`` after an increment, ``o_x - 8`` after a decrement,
    else ``o_x``.
-4. ``leaks = min(|o_s - 8|, cap)``, where ``cap`` is CONFIG.leak_cap
-   (1 to 3, 2 after reset, 0 acting as 1).
+4. ``leaks = min(|o_s - 8|, cap)``, where ``cap`` is 3 when
+   CONFIG.leak_cap is 3 and 2 otherwise (2 after reset).
 5. The next ``o_x`` is ``o_s`` moved ``leaks`` bits toward 8.
 
 An AIS result sets ``o_x`` to 8 and uses no leak slots.
@@ -626,9 +626,9 @@ and 0.659 for the 87-3 pattern with one added (``model/jitter.py sweep
 --smoothing 6`` at commit 8cc69b1).
 
 The leak cap plan of section 7.4 that the RTL implements was measured
-with ``make jitter`` at commit 1758ae3 (now ``make jitter-current``).
-It leaks a justification within three to eight spans and reads 7.0 to
-20.6 DS3 UIpp at the block's output, 6 to 24 times the limits (noia-PPD
+with ``make jitter-current`` at commit f5d3d55 (leak caps 2 and 3). It
+leaks a justification within three or four spans and reads 7.1 to 20.6
+DS3 UIpp at the block's output, 6 to 24 times the limits (noia-PPD
 Design Review, finding J1). Its burst sequence was also run on the RTL
 (``make jitter-rtl``, case ``jitter_bursts``, leak cap 2), where all
 233,280 egress words equal the model's. The RTL does not implement the

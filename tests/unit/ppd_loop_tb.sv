@@ -498,8 +498,8 @@ module ppd_loop_tb;
         end
         span_offset = offset + (action == INCREMENT ? 8 : 0) - (action == DECREMENT ? 8 : 0);
         leaks = span_offset > 8 ? span_offset - 8 : 8 - span_offset;
-        if (leaks > (leak_cap == 0 ? 1 : int'(leak_cap))) begin
-          leaks = leak_cap == 0 ? 1 : int'(leak_cap);
+        if (leaks > (leak_cap == 3 ? 3 : 2)) begin
+          leaks = leak_cap == 3 ? 3 : 2;
         end
         m_offset[t] = span_offset > 8 ? span_offset - leaks : span_offset + leaks;
       end
@@ -878,6 +878,29 @@ module ppd_loop_tb;
     check(status[16:13] == 4'd15 && status[28:25] == 4'd15 && status[24:17] == 8'h7F, $sformatf("saturated status %h", status));
     channel_access(t_decrement, 1'b0, status);
     check(status[16:13] == 4'd15 && status[28:25] == 4'd15 && status[24:17] == 8'h80, $sformatf("saturated status %h", status));
+
+    // ------------------------------------------------------------------------
+    // Write withdrawn after its grant: chan_we falls before the write cycle
+    // ------------------------------------------------------------------------
+    for (int lag = 1; lag <= 2; lag++) begin
+      @(negedge clk);
+      chan_req = 1'b1;
+      chan_we = 1'b1;
+      chan_slot = 8'(t_increment);
+      @(posedge clk);
+      #1;
+      check(dut.access_read_q == 1'b1, "withdrawn write granted");
+      repeat (lag - 1) @(posedge clk);
+      @(negedge clk);
+      chan_we = 1'b0;
+      while (!chan_ack) begin
+        @(posedge clk);
+      end
+      chan_req <= 1'b0;
+      @(negedge clk);
+      check(context_word(t_increment) == model_word(t_increment),
+            $sformatf("write withdrawn %0d cycles after its grant was made: context %h", lag, context_word(t_increment)));
+    end
 
     // ------------------------------------------------------------------------
     // Random frames against the model
