@@ -145,6 +145,7 @@ module ppd_readside (
   for (genvar lane = 0; lane < 12; lane++) begin : g_lane
     channel_state_t state [16];
     channel_state_t next_state;
+    logic [15:0]    waiting_mark;
 
     // ------------------------------------------------------------------------
     // Tags of this lane
@@ -154,6 +155,7 @@ module ppd_readside (
     // keep stops synthesis merging the equal copies.
     logic       read_emission_q;
     logic [3:0] read_channel_q;
+    logic [3:0] fetch_channel_q;
     logic       read_at_x_q;
     logic       read_moved_q;
     logic       stage_emission;
@@ -168,11 +170,13 @@ module ppd_readside (
       if (!rst_n) begin
         read_emission_q <= 1'b0;
         read_channel_q  <= 4'd0;
+        fetch_channel_q <= 4'd0;
         read_at_x_q     <= 1'b0;
         read_moved_q    <= 1'b0;
       end else if (lane_advance[lane]) begin
         read_emission_q <= emission;
         read_channel_q  <= channel;
+        fetch_channel_q <= channel;
         read_at_x_q     <= at_x;
         read_moved_q    <= moved;
       end
@@ -198,7 +202,9 @@ module ppd_readside (
     end
 
     // The result is taken, and its flag cleared, at the edge that fetches it.
-    assign fetch_channel[lane]  = read_channel_q;
+    // The capture's fetch has a channel register of its own, so that the far
+    // load does not slow the select of the channel state beside it.
+    assign fetch_channel[lane]  = fetch_channel_q;
     assign take[lane]           = read_emission_q && read_at_x_q;
     assign stage_rotation[lane] = lane_rotation;
 
@@ -225,7 +231,8 @@ module ppd_readside (
         end
       end
 
-      assign state[index] = state_q;
+      assign state[index]        = state_q;
+      assign waiting_mark[index] = !state_q.live && (state_q.action == ACTION_INCREMENT);
     end
 
     // ------------------------------------------------------------------------
@@ -250,8 +257,8 @@ module ppd_readside (
     assign fetch_action  = fetch_result[16*lane + 10 +: 2];
     assign fetch_leaks   = fetch_result[16*lane + 12 +: 2];
     assign fetch_taken   = fetch_flag[lane] && !resync;
-    assign held_action   = (fetched.live && !resync) ? fetched.action : ACTION_AIS;
-    assign chosen_action = read_at_x_q ? (fetch_taken ? fetch_action : ACTION_AIS) : held_action;
+    assign held_action   = fetched.live ? fetched.action : ACTION_AIS;
+    assign chosen_action = resync ? ACTION_AIS : (read_at_x_q ? (fetch_flag[lane] ? fetch_action : ACTION_AIS) : held_action);
     assign fetch_offset  = fetched.deviation + CENTRE;
 
     // ------------------------------------------------------------------------
@@ -274,7 +281,9 @@ module ppd_readside (
       end
     end
 
-    assign resync          = read_moved_q || after_move || (!fetched.live && (fetched.action == ACTION_INCREMENT));
+    // The waiting mark of each channel is decoded ahead of the select, which
+    // keeps the compare off the path from the channel register.
+    assign resync          = read_moved_q || after_move || waiting_mark[read_channel_q];
     assign take[12 + lane] = take[lane] && resync;
 
     always_comb begin
