@@ -106,6 +106,9 @@ module ppd_tb;
   localparam int TEST_RESET_PHASES = 4;
   localparam int TEST_REACQUIRE = 5;
   localparam int TEST_OVERRUN   = 6;
+  localparam int TEST_MOVED_RESYNC = 7;
+  localparam int TEST_WITHDRAWN_WRITE = 8;
+  localparam int TEST_LEAK_CAP_ONE = 9;
 
   string test_name;
   int    test_id;
@@ -222,6 +225,11 @@ module ppd_tb;
   // Whether it was taken is decided from the emissions from X on, and a
   // missed result centres the channel for the next plan (section 7.4).
   bit undecided [CHANNELS];
+
+  // After a moved frame start every channel emits all ones, and its next
+  // take counts as missed whatever the result flag (specification 3.2)
+  bit resync [CHANNELS];
+  int resync_takes;
   bit m_missed [CHANNELS];
   int missed_frame [CHANNELS];
   int missed_seen [LANES];
@@ -241,6 +249,7 @@ module ppd_tb;
   int      ones_emissions;
   longint  checked_bits;
   int      shown_channel_faults;
+  int      moves_seen;
 
   // ==========================================================================
   // Tracker model and word history
@@ -267,6 +276,8 @@ module ppd_tb;
   bit  tag_in_frame [8];
   int  tag_position [8];
   int  tag_frame [8];
+  bit  tag_moved [8];
+  bit  history_moved [4];
   int  accepted_words;
 
   int  last_egress_frame;
@@ -312,6 +323,7 @@ module ppd_tb;
       status_before[t] = 32'h0;
       active[t] = 1'b0;
       undecided[t] = 1'b0;
+      resync[t] = 1'b0;
       m_missed[t] = 1'b0;
       missed_frame[t] = -100;
       leak_pending[t] = 1'b0;
@@ -337,8 +349,10 @@ module ppd_tb;
       tag_in_frame[slot] = 1'b0;
       tag_position[slot] = 0;
       tag_frame[slot] = 0;
+      tag_moved[slot] = 1'b0;
     end
     for (int slot = 0; slot < 4; slot++) begin
+      history_moved[slot] = 1'b0;
       history_valid[slot] = 1'b0;
       history_accepted[slot] = 1'b0;
       history_in_frame[slot] = 1'b0;
@@ -353,6 +367,7 @@ module ppd_tb;
     failures = 0;
     shown_limit = 40;
     shown_channel_faults = 0;
+    moves_seen = 0;
     pace = PACE_IDLE;
     pace_phase = 0;
     pace_run = 0;
@@ -393,6 +408,7 @@ module ppd_tb;
     j1_extreme[0] = 0;
     j1_extreme[1] = 0;
     taken_seen = 0;
+    resync_takes = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       missed_seen[lane] = 0;
     end
@@ -494,7 +510,7 @@ module ppd_tb;
     if (r_action_read[t] == ACTION_DECREMENT) begin
       offset = offset - 8;
     end
-    cap = (config_leak_cap == 0) ? 1 : config_leak_cap;
+    cap = (config_leak_cap < 2) ? 2 : config_leak_cap;
     leaks = (offset > CENTRE) ? offset - CENTRE : CENTRE - offset;
     if (leaks > cap) begin
       leaks = cap;
@@ -730,8 +746,22 @@ module ppd_tb;
     tolerant = (rec_frame[t][current_slot] == current) && rec_tolerant[t][current_slot];
     emissions[t]++;
 
+    // The first take after a moved frame start counts as missed: all ones
+    // to the next X, the loop centres the channel, and the span's J1 is not
+    // known to the read side
+    if ((q == POSITION_X) && resync[t]) begin
+      resync[t] = 1'b0;
+      resync_takes++;
+      m_missed[t] = 1'b1;
+      missed_frame[t] = current;
+      undecided[t] = 1'b0;
+      active[t] = 1'b0;
+      for (int index = rec_start[t][current_slot]; index < stream_write[t]; index++) begin
+        stream_j1[t][index & STREAM_MASK] = 1'b0;
+      end
+    end else if (q == POSITION_X) begin
+
     // Result taken at X
-    if (q == POSITION_X) begin
       if (undecided[t]) begin
         fail($sformatf("bench: slot %0d frame %0d reached X still undecided", t, frame));
       end
@@ -891,6 +921,18 @@ module ppd_tb;
       fail($sformatf("egr_frame %0d at egress word %0d of frame %0d", egr_frame, position, frame));
     end
 
+    // From the word tagged with a moved frame start on, every channel waits
+    // for its next take in all ones, and the frame's emission count is cut
+    if (history_moved[slot]) begin
+      for (int t2 = 0; t2 < CHANNELS; t2++) begin
+        resync[t2] = 1'b1;
+        active[t2] = 1'b0;
+        undecided[t2] = 1'b0;
+        emissions_counted[t2] = 1'b0;
+      end
+      moves_seen++;
+    end
+
     // A frame start one word late repeats one read position
     if ((frame == last_egress_frame) && (position == last_egress_position)) begin
       return;
@@ -940,6 +982,7 @@ module ppd_tb;
     int  next_position;
     bit  drive_valid;
     bit  drive_frame;
+    bit  moved;
     logic [95:0] drive_data;
 
     edge_count++;
@@ -980,6 +1023,7 @@ module ppd_tb;
     // Tracker model of the word sampled at this edge (section 3.2)
     accepted = ing_valid && core_accept;
     slot = int'(edge_count & 3);
+    moved = 1'b0;
     if (accepted) begin
       valid_run++;
       if (valid_run >= 4) begin
@@ -993,6 +1037,7 @@ module ppd_tb;
         if (ing_frame) begin
           if (next_position != 0) begin
             alarm_model[ALARM_FRAME_MOVED] = 1'b1;
+            moved = 1'b1;
           end
           next_position = 0;
         end else if (next_position == 0) begin
@@ -1019,6 +1064,7 @@ module ppd_tb;
       tag_in_frame[tag_slot] = tracker_in_frame;
       tag_position[tag_slot] = tracker_position - READ_WORDS;
       tag_frame[tag_slot] = ing_frame_tag;
+      tag_moved[tag_slot] = moved;
       if (tag_position[tag_slot] < 0) begin
         tag_position[tag_slot] += WORDS_PER_FRAME;
         tag_frame[tag_slot]--;
@@ -1027,9 +1073,11 @@ module ppd_tb;
       if ((accepted_words >= 5) && tag_in_frame[older_slot]) begin
         history_position[slot] = tag_position[older_slot];
         history_frame[slot] = tag_frame[older_slot];
+        history_moved[slot] = tag_moved[older_slot];
       end else begin
         history_position[slot] = tracker_position - LATENCY_WORDS;
         history_frame[slot] = ing_frame_tag;
+        history_moved[slot] = 1'b0;
         if (history_position[slot] < 0) begin
           history_position[slot] += WORDS_PER_FRAME;
           history_frame[slot]--;
@@ -1203,10 +1251,12 @@ module ppd_tb;
       set_schedule(t, 5, KIND_INCREMENT, 0);
     end
 
-    // Every further free channel justifies in frame 5, planned with leak_cap
-    // 0 (acting as 1), so that every lane leaks once at offset 391
+    // Every further free channel justifies in frames 3 and 4 in opposite
+    // directions, planned with leak_cap 3 and then 2, so that its span of
+    // frame 5 holds a single leak, at offset 391, in every lane
     for (int index = 53; index < free_slots.size(); index++) begin
-      set_schedule(free_slots[index], 5, (index % 2) ? KIND_DECREMENT : KIND_INCREMENT, 0);
+      set_schedule(free_slots[index], 3, (index % 2) ? KIND_DECREMENT : KIND_INCREMENT, 0);
+      set_schedule(free_slots[index], 4, (index % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
     end
 
     // Acquisition at full rate outside row 3, then the contract fill
@@ -1231,7 +1281,7 @@ module ppd_tb;
     wait_word(4, 3, 150);
     register_expect(ADDRESS_STATUS, expected_status(1'b1), "STATUS during the loop");
     wait_word(4, 6, 0);
-    write_config(32'h0);
+    write_config(32'h3);
 
     wait_word(5, 4, 0);
     check_all_channels("after frame 5");
@@ -1308,7 +1358,9 @@ module ppd_tb;
   task automatic check_offset_coverage();
     string missing;
     missing = "";
-    for (int value = 1; value < 16; value++) begin
+
+    // At least two leaks a span take 16 and 0 after S to 14 and 2 at X
+    for (int value = 2; value < 15; value++) begin
       if (!offset_at_x[value]) begin
         missing = {missing, $sformatf(" X:%0d", value)};
       end
@@ -1339,9 +1391,9 @@ module ppd_tb;
   // --------------------------------------------------------------------------
   // reacquire: rst_n in mid-span while every channel has a leak pending and
   // its J1 at X or on H3, then two frames cut by a moved frame start after
-  // their loop start and before their X, so that the first X after the reset
-  // already finds a result. The bytes X - 1 and X then belong to the
-  // all-ones span since the reset, with no J1, and the offset starts at 8.
+  // their loop start and before their X. The first take after the moves
+  // counts as missed, and the next starts the payload at offset 8, with no
+  // J1 in the bytes up to its X.
   // --------------------------------------------------------------------------
   localparam int CUT_WORD = 100;
 
@@ -1362,7 +1414,7 @@ module ppd_tb;
     int acquired;
     int flags_before;
 
-    watchdog_us = 800.0;
+    watchdog_us = 1000.0;
 
     // Increment at 781 (J1 at X) or decrement at 0 (J1 on H3) in frame 3
     for (int t = 0; t < CHANNELS; t++) begin
@@ -1405,8 +1457,9 @@ module ppd_tb;
       end
     end
 
-    // First X after the reset in frame 6, then the J1 at X of frame 7
-    wait_word(6, 4, 0);
+    // The take of frame 6, the first after the moved frame starts, counts as
+    // missed; payload from the take of frame 7, then the J1 at X of frame 8
+    wait_word(7, 4, 0);
     acquired = 0;
     for (int t = 0; t < CHANNELS; t++) begin
       if (active[t]) begin
@@ -1414,9 +1467,9 @@ module ppd_tb;
       end
     end
     if (acquired != CHANNELS) begin
-      fail($sformatf("bench: only %0d channels emit payload after their first X since rst_n", acquired));
+      fail($sformatf("bench: only %0d channels emit payload after their second take since the moved frame starts", acquired));
     end
-    wait_word(7, 3, 420);
+    wait_word(8, 3, 420);
     check_alarm("ALARM after the cut frames");
     register_expect(ADDRESS_FRAME_COUNT, 32'(frame_starts), "FRAME_COUNT after the cut frames");
     if (checked_j1 - flags_before < CHANNELS) begin
@@ -1473,6 +1526,163 @@ module ppd_tb;
       fail($sformatf("bench: %0d results missed, %0d channels with an unexpected slip count", missed, wrong));
     end
     check_all_channels("after the full-rate row 3");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // moved_resync: every STS-1 justifies in frame 3, increments on odd time
+  // slots and decrements on even ones, and frame 3 is cut at row 4 by a
+  // moved frame start while the read side is before span offset 130, with
+  // the span's leaks still to come. Every channel emits all ones from the
+  // word tagged with the move, its next take counts as missed, and from the
+  // take of frame 5 it carries its data again, centred, through an
+  // increment on every channel in frame 7 and a decrement in frame 11.
+  // --------------------------------------------------------------------------
+  localparam int MOVE_WORD = 640;
+
+  task automatic test_moved_resync();
+    int faults_before;
+    int faults_moved;
+    int acquired;
+    logic [31:0] data;
+
+    watchdog_us = 1600.0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      set_pointer(t, 100 + $urandom % 580);
+      set_schedule(t, 3, (t % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
+      set_schedule(t, 7, KIND_INCREMENT, 0);
+      set_schedule(t, 11, KIND_DECREMENT, 0);
+    end
+
+    // Acquisition at full rate outside row 3, the line at the contract's
+    // fill from frame 3 to the move
+    start_traffic(PACE_FAST);
+    alarm_monitor = 1'b1;
+    wait_word(3, 0, 0);
+    pace = PACE_CONTRACT;
+    wait_word(3, 4, MOVE_WORD);
+    faults_before = shown_channel_faults;
+    gen_position = 0;
+    gen_frame = 4;
+    pace = PACE_FAST;
+    for (int t = 0; t < CHANNELS; t++) begin
+      emissions_counted[t] = 1'b0;
+    end
+    wait_word(4, 0, 100);
+    register_read(ADDRESS_ALARM, data);
+    if (!data[ALARM_FRAME_MOVED]) begin
+      fail($sformatf("ALARM read %08h after a moved frame start, FRAME_MOVED not raised", data));
+    end
+
+    // Take of frame 4 counted as missed, payload again from the take of
+    // frame 5
+    wait_word(5, 4, 0);
+    faults_moved = shown_channel_faults;
+    acquired = 0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      if (active[t]) begin
+        acquired++;
+      end
+    end
+    if ((moves_seen != 1) || (resync_takes != CHANNELS) || (acquired != CHANNELS)) begin
+      fail($sformatf("bench: %0d moves at the read side, %0d takes counted as missed, %0d channels with payload after the take of frame 5",
+                     moves_seen, resync_takes, acquired));
+    end
+
+    // Increment in frame 7 and decrement in frame 11, checked to frame 12's X
+    wait_word(12, 3, 420);
+    $display("emission faults: %0d before the move, %0d from the move to the take of frame 5, %0d after it",
+             faults_before, faults_moved - faults_before, shown_channel_faults - faults_moved);
+    check_alarm("ALARM after the frames that follow the move");
+    check_flags_checked(6 * CHANNELS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // withdrawn_write: slots 5, 77, 130 and 191 justify in every frame from
+  // frame 3, increments in odd frames and decrements in even ones, so that
+  // their burst counts rise with each frame's update. From frame 4 a
+  // CHAN_STATUS write to one of them is raised in each loop and withdrawn
+  // by reg_rst_n before the loop ends, and in the last two frames the reset
+  // falls around the loop's last context write, where the access may have
+  // been made.
+  // --------------------------------------------------------------------------
+  task automatic test_withdrawn_write();
+    int targets [4];
+    int withdrawn;
+    targets = '{5, 77, 130, 191};
+
+    watchdog_us = 1200.0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      set_pointer(t, 100 + $urandom % 580);
+    end
+    foreach (targets[index]) begin
+      for (int frame = 3; frame < SCHEDULE_FRAMES; frame++) begin
+        set_schedule(targets[index], frame, (frame % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
+      end
+    end
+
+    start_traffic(PACE_FAST);
+    alarm_monitor = 1'b1;
+    withdraw_map = "";
+    withdrawn_write(4, targets[0], 30, 2, 0, 40.0);
+    withdrawn_write(5, targets[1], 115, 3, 0, 60.0);
+    withdrawn_write(6, targets[2], 200, 4, 0, 80.0);
+    withdrawn_write(7, targets[3], 160, 2, 0, 50.0);
+    withdrawn_write(8, targets[0], 250, 0, 386, 40.0);
+    withdrawn_write(9, targets[1], 250, 0, 390, 70.0);
+    $display("CHAN_STATUS writes withdrawn by reg_rst_n (- not made, m made): %s", withdraw_map);
+    withdrawn = 0;
+    for (int index = 0; index < 4; index++) begin
+      if (withdraw_map.substr(index, index) == "-") begin
+        withdrawn++;
+      end
+    end
+    if (withdrawn != 4) begin
+      fail("CHAN_STATUS writes withdrawn before the end of the loop were made");
+    end
+    register_expect(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the withdrawn writes");
+    check_all_channels("after the withdrawn writes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // leak_cap_one: the burst of specification Table 8, every STS-1 justifying
+  // in frames 3, 7 and 11, increments on odd time slots and decrements on
+  // even ones, planned with CONFIG 0x1 in frames 3 to 6 and 0x0 in frames 7
+  // to 14. Both act as a leak cap of 2, so no justification slips and every
+  // channel is centred again four spans after each.
+  // --------------------------------------------------------------------------
+  task automatic test_leak_cap_one();
+    int slipped;
+
+    watchdog_us = 1800.0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      set_pointer(t, 100 + $urandom % 580);
+      for (int frame = 3; frame <= 11; frame += 4) begin
+        set_schedule(t, frame, (t % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
+      end
+    end
+
+    start_traffic(PACE_FAST);
+    alarm_monitor = 1'b1;
+    wait_word(2, 6, 0);
+    write_config(32'h1);
+    register_expect(ADDRESS_CONFIG, 32'h1, "CONFIG with leak_cap 1");
+    wait_word(6, 6, 0);
+    write_config(32'h0);
+    register_expect(ADDRESS_CONFIG, 32'h0, "CONFIG with leak_cap 0");
+
+    // Centred again at the X of frame 15
+    wait_word(15, 3, 420);
+    slipped = 0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      if ((m_slips[t] != 0) || (m_offset[t] != CENTRE)) begin
+        slipped++;
+      end
+    end
+    if ((slipped != 0) || alarm_model[ALARM_SLIP]) begin
+      fail($sformatf("bench: %0d channels slipped or are not centred after the burst", slipped));
+    end
+    check_alarm("ALARM after the burst");
+    check_all_channels("after the burst");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1678,9 +1888,10 @@ module ppd_tb;
     expect_state(2, STATE_CONC, "LOP to CONC");
     clear_alarm();
 
-    // Frame start missing in frame 4, one word late in frame 5
+    // Frame start missing in frame 4, one word late in frame 7, after which
+    // every channel waits for its next take in all ones
     skip_frame_start = 4;
-    extra_word_frame = 5;
+    extra_word_frame = 7;
     wait_word(4, 5, 0);
     check_alarm("ALARM after a missing frame start");
     register_expect(ADDRESS_FRAME_COUNT, 32'(frame_starts), "FRAME_COUNT after a missing frame start");
@@ -2435,6 +2646,9 @@ module ppd_tb;
       "reset_phases": test_id = TEST_RESET_PHASES;
       "reacquire": test_id = TEST_REACQUIRE;
       "overrun":   test_id = TEST_OVERRUN;
+      "moved_resync": test_id = TEST_MOVED_RESYNC;
+      "withdrawn_write": test_id = TEST_WITHDRAWN_WRITE;
+      "leak_cap_one": test_id = TEST_LEAK_CAP_ONE;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = -1;
@@ -2449,6 +2663,9 @@ module ppd_tb;
       TEST_RESET_PHASES: test_reset_phases();
       TEST_REACQUIRE: test_reacquire();
       TEST_OVERRUN:   test_overrun();
+      TEST_MOVED_RESYNC: test_moved_resync();
+      TEST_WITHDRAWN_WRITE: test_withdrawn_write();
+      TEST_LEAK_CAP_ONE: test_leak_cap_one();
       default: ;
     endcase
     finish_run();

@@ -257,3 +257,98 @@
   task automatic write_config(input logic [31:0] value);
     register_write(ADDRESS_CONFIG, value);
   endtask
+
+  // ==========================================================================
+  // Withdrawn CHAN_STATUS write
+  // ==========================================================================
+  // A CHAN_STATUS write raised while the loop runs waits for the loop's last
+  // context write. reg_rst_n, with reg_req falling beside it, withdraws it
+  // (interface Table 9), so the counts of the frame's update must stay. Only
+  // a write whose access the clk half made before the withdrawal arrived may
+  // clear them, which a reset near the end of the loop can meet. reg_ack
+  // never rises for the withdrawn request.
+  localparam int WITHDRAW_LOOP_START = 3 * WORDS_PER_ROW + 31;
+
+  bit          withdraw_watch;
+  bit          withdraw_ack;
+  string       withdraw_map;
+
+  initial begin
+    withdraw_watch = 1'b0;
+    withdraw_ack = 1'b0;
+    withdraw_map = "";
+  end
+
+  always @(posedge reg_clk) begin
+    if (withdraw_watch && (reg_ack === 1'b1)) begin
+      withdraw_ack = 1'b1;
+    end
+  end
+
+  // One write to CHAN_STATUS of slot t, raised raise_words after the loop
+  // start of frame, withdrawn hold_cycles reg_clk cycles later, or at
+  // reset_edge clk cycles after the loop start when that is not 0, by
+  // reg_rst_n held for reset_ns
+  task automatic withdrawn_write(input int frame, input int t, input int raise_words, input int hold_cycles,
+                                 input int reset_edge, input real reset_ns);
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic [31:0] cleared;
+    real         loop_start;
+    bit          completed;
+    byte         outcome;
+
+    while (port_busy) begin
+      @(posedge reg_clk);
+    end
+    port_busy = 1'b1;
+    while ((gen_frame < frame) || ((gen_frame == frame) && (gen_position < WITHDRAW_LOOP_START))) begin
+      @(posedge clk);
+    end
+    loop_start = $realtime;
+    wait_word(frame, 3, 31 + raise_words);
+    @(posedge reg_clk);
+    withdraw_ack = 1'b0;
+    withdraw_watch = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDRESS_CHANNEL + 16'(t);
+    reg_wdata = $urandom;
+    reg_req = 1'b1;
+    if (reset_edge > 0) begin
+      #(loop_start + reset_edge * clock_period_ns - $realtime);
+    end else begin
+      repeat (hold_cycles) @(posedge reg_clk);
+      #(1.0);
+    end
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #(reset_ns);
+    reg_rst_n = 1'b1;
+
+    // After the loop: the status of this frame's update, or with the counts
+    // cleared where the access was made before the withdrawal
+    wait_word(frame, 3, 420);
+    withdraw_watch = 1'b0;
+    register_transfer(1'b0, ADDRESS_CHANNEL + 16'(t), 32'h0, data, completed);
+    port_busy = 1'b0;
+    kept = channel_status(t);
+    cleared = kept & ~32'h1E01_E000;
+    if (data === kept) begin
+      outcome = "-";
+    end else if ((data === cleared) && (reset_edge > 0)) begin
+      outcome = "m";
+      clear_channel_counts(t);
+    end else begin
+      outcome = "x";
+      fail($sformatf("CHAN_STATUS slot %0d after a write withdrawn by reg_rst_n %0d words after the loop start of frame %0d read %08h, expected %08h%s",
+                     t, raise_words, frame, data, kept, (reset_edge > 0) ? $sformatf(" or %08h", cleared) : ""));
+    end
+    if (withdraw_ack) begin
+      outcome = "A";
+      fail($sformatf("reg_ack rose for a CHAN_STATUS write of slot %0d withdrawn by reg_rst_n in frame %0d", t, frame));
+    end
+    if ((kept & 32'h1E01_E000) == 32'h0) begin
+      fail($sformatf("bench: slot %0d has no burst or slip count to clear in frame %0d", t, frame));
+    end
+    withdraw_map = {withdraw_map, string'(outcome)};
+  endtask
