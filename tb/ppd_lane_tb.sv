@@ -114,6 +114,7 @@ module ppd_lane_tb;
   localparam int TEST_MID_LEAK  = 8;
   localparam int TEST_JITTER    = 9;
   localparam int TEST_ESTIMATE  = 10;
+  localparam int TEST_WITHDRAWN_WRITE = 11;
 
   string test_name;
   int    test_id;
@@ -3089,6 +3090,10 @@ module ppd_lane_tb;
     check_direction_clear(0, STATE_LOP, 1'b0, "after LOP by invalid pointers that follows a decrement");
     check_direction_clear(1, STATE_LOP, 1'b0, "after LOP by NDF that follows a decrement");
 
+    // CHAN_STATUS writes withdrawn by reg_rst_n in frames 13 to 18, to the
+    // STS-1s whose decrements in frames 3 to 5 left a burst count of 2
+    withdrawn_series(13, '{slot_of_sts1(183), slot_of_sts1(186), slot_of_sts1(189), slot_of_sts1(186)}, WITHDRAW_NEAR_END);
+
     wait_word(67, 5, 0);
     check_all_channels("after the third justification");
     estimated = 0;
@@ -3129,6 +3134,37 @@ module ppd_lane_tb;
     check_all_channels("after the leaks at the moved rate");
   endtask
 
+  // --------------------------------------------------------------------------
+  // withdrawn_write: slots 5, 77, 130 and 191 justify in every frame from
+  // frame 3, increments in odd frames and decrements in even ones, so that
+  // their burst counts rise with each frame's update. From frame 4 a
+  // CHAN_STATUS write to one of them is raised in each loop and withdrawn
+  // by reg_rst_n before the loop ends, and in the last two frames around
+  // the grant that follows the loop's last context write.
+  // --------------------------------------------------------------------------
+  localparam int WITHDRAW_NEAR_END = 392;
+
+  task automatic test_withdrawn_write();
+    int targets [4];
+    targets = '{5, 77, 130, 191};
+
+    watchdog_us = 1200.0;
+    for (int t = 0; t < CHANNELS; t++) begin
+      set_pointer(t, 100 + $urandom % 580);
+    end
+    foreach (targets[index]) begin
+      for (int frame = 3; frame <= 12; frame++) begin
+        set_schedule(targets[index], frame, (frame % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
+      end
+    end
+
+    start_traffic(PACE_FAST);
+    alarm_monitor = 1'b1;
+    withdrawn_series(4, targets, WITHDRAW_NEAR_END);
+    register_expect(ADDRESS_CONFIG, CONFIG_AT_RESET, "CONFIG after the withdrawn writes");
+    check_all_channels("after the withdrawn writes");
+  endtask
+
 `include "ppd_tb_resets.svh"
 
   // ==========================================================================
@@ -3165,6 +3201,7 @@ module ppd_lane_tb;
       "mid_leak":  test_id = TEST_MID_LEAK;
       "jitter_bursts": test_id = TEST_JITTER;
       "estimate":  test_id = TEST_ESTIMATE;
+      "withdrawn_write": test_id = TEST_WITHDRAWN_WRITE;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_id = -1;
@@ -3183,6 +3220,7 @@ module ppd_lane_tb;
       TEST_MID_LEAK:  test_mid_leak();
       TEST_JITTER:    test_jitter_bursts();
       TEST_ESTIMATE:  test_estimate();
+      TEST_WITHDRAWN_WRITE: test_withdrawn_write();
       default: ;
     endcase
     finish_run();

@@ -1601,13 +1601,13 @@ module ppd_tb;
   // frame 3, increments in odd frames and decrements in even ones, so that
   // their burst counts rise with each frame's update. From frame 4 a
   // CHAN_STATUS write to one of them is raised in each loop and withdrawn
-  // by reg_rst_n before the loop ends, and in the last two frames the reset
-  // falls around the loop's last context write, where the access may have
-  // been made.
+  // by reg_rst_n before the loop ends, and in the last two frames around
+  // the grant that follows the loop's last context write.
   // --------------------------------------------------------------------------
+  localparam int WITHDRAW_NEAR_END = 390;
+
   task automatic test_withdrawn_write();
     int targets [4];
-    int withdrawn;
     targets = '{5, 77, 130, 191};
 
     watchdog_us = 1200.0;
@@ -1615,31 +1615,15 @@ module ppd_tb;
       set_pointer(t, 100 + $urandom % 580);
     end
     foreach (targets[index]) begin
-      for (int frame = 3; frame < SCHEDULE_FRAMES; frame++) begin
+      for (int frame = 3; frame <= 12; frame++) begin
         set_schedule(targets[index], frame, (frame % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
       end
     end
 
     start_traffic(PACE_FAST);
     alarm_monitor = 1'b1;
-    withdraw_map = "";
-    withdrawn_write(4, targets[0], 30, 2, 0, 40.0);
-    withdrawn_write(5, targets[1], 115, 3, 0, 60.0);
-    withdrawn_write(6, targets[2], 200, 4, 0, 80.0);
-    withdrawn_write(7, targets[3], 160, 2, 0, 50.0);
-    withdrawn_write(8, targets[0], 250, 0, 386, 40.0);
-    withdrawn_write(9, targets[1], 250, 0, 390, 70.0);
-    $display("CHAN_STATUS writes withdrawn by reg_rst_n (- not made, m made): %s", withdraw_map);
-    withdrawn = 0;
-    for (int index = 0; index < 4; index++) begin
-      if (withdraw_map.substr(index, index) == "-") begin
-        withdrawn++;
-      end
-    end
-    if (withdrawn != 4) begin
-      fail("CHAN_STATUS writes withdrawn before the end of the loop were made");
-    end
-    register_expect(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the withdrawn writes");
+    withdrawn_series(4, targets, WITHDRAW_NEAR_END);
+    register_expect(ADDRESS_CONFIG, CONFIG_AT_RESET, "CONFIG after the withdrawn writes");
     check_all_channels("after the withdrawn writes");
   endtask
 

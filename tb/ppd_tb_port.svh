@@ -352,3 +352,31 @@
     end
     withdraw_map = {withdraw_map, string'(outcome)};
   endtask
+
+  // Six withdrawn writes in the loops of six frames from first_frame, to the
+  // four target slots in turn. The first four are raised 30 to 200 words
+  // after the loop start and withdrawn 2 to 4 reg_clk cycles later, by
+  // resets of 40 to 80 ns. The last two are withdrawn near_end and
+  // near_end + 2 cycles after the loop start, which the level sets so that
+  // the withdrawal meets the grant after the loop and the two cycles before
+  // the context write.
+  task automatic withdrawn_series(input int first_frame, input int targets [4], input int near_end);
+    int withdrawn;
+    withdraw_map = "";
+    withdrawn_write(first_frame, targets[0], 30, 2, 0, 40.0);
+    withdrawn_write(first_frame + 1, targets[1], 115, 3, 0, 60.0);
+    withdrawn_write(first_frame + 2, targets[2], 200, 4, 0, 80.0);
+    withdrawn_write(first_frame + 3, targets[3], 160, 2, 0, 50.0);
+    withdrawn_write(first_frame + 4, targets[0], 250, 0, near_end, 40.0);
+    withdrawn_write(first_frame + 5, targets[1], 250, 0, near_end + 2, 70.0);
+    $display("CHAN_STATUS writes withdrawn by reg_rst_n (- not made, m made): %s", withdraw_map);
+    withdrawn = 0;
+    for (int index = 0; index < 4; index++) begin
+      if (withdraw_map.substr(index, index) == "-") begin
+        withdrawn++;
+      end
+    end
+    if (withdrawn != 4) begin
+      fail("CHAN_STATUS writes withdrawn before the end of the loop were made");
+    end
+  endtask
