@@ -61,7 +61,10 @@
       "+test=resets",
       "+test=reset_phases",
       "+test=reacquire",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=moved_resync",
+      "+test=withdrawn_write",
+      "+test=leak_cap_one"
     ]
   },
   "spec": "doc/specification.rst",
