@@ -2667,8 +2667,8 @@ module ppd_tb;
   end
 
   task automatic finish_run();
-    $display("emissions checked %0d (%0d bits, %0d SPE flags), all-ones %0d, deferred leaks %0d",
-             checked_emissions, checked_bits, checked_j1, ones_emissions, deferred_leaks);
+    $display("emissions checked %0d (%0d bits, %0d SPE flags), all-ones %0d, deferred leaks %0d, takes after a moved frame start %0d",
+             checked_emissions, checked_bits, checked_j1, ones_emissions, deferred_leaks, resync_takes);
     if (failures > shown_limit) begin
       $display("BENCH FAIL %0d further failures not shown", failures - shown_limit);
     end
