@@ -3029,6 +3029,7 @@ module ppd_lane_tb;
     int estimated;
     int member;
     bit moved;
+    int withdraw_targets [4];
 
     moved = $test$plusargs("moved");
     watchdog_us = moved ? 15000.0 : 9000.0;
@@ -3092,7 +3093,11 @@ module ppd_lane_tb;
 
     // CHAN_STATUS writes withdrawn by reg_rst_n in frames 13 to 18, to the
     // STS-1s whose decrements in frames 3 to 5 left a burst count of 2
-    withdrawn_series(13, '{slot_of_sts1(183), slot_of_sts1(186), slot_of_sts1(189), slot_of_sts1(186)}, WITHDRAW_NEAR_END);
+    withdraw_targets[0] = slot_of_sts1(183);
+    withdraw_targets[1] = slot_of_sts1(186);
+    withdraw_targets[2] = slot_of_sts1(189);
+    withdraw_targets[3] = slot_of_sts1(186);
+    withdrawn_series(13, withdraw_targets, WITHDRAW_NEAR_END);
 
     wait_word(67, 5, 0);
     check_all_channels("after the third justification");
