@@ -1628,19 +1628,23 @@ module ppd_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // leak_cap_one: the burst of specification Table 8, every STS-1 justifying
-  // in frames 3, 7 and 11, increments on odd time slots and decrements on
-  // even ones, planned with CONFIG 0x1 in frames 3 to 6 and 0x0 in frames 7
-  // to 14. Both act as a leak cap of 2, so no justification slips and every
-  // channel is centred again four spans after each.
+  // leak_cap_one: the burst of specification Table 8 on time slots 0 to 95
+  // in frames 3, 7 and 11, and its first two justifications on slots 96 to
+  // 191 in frames 7 and 11, increments on odd time slots and decrements on
+  // even ones. CONFIG is 0x1 for the plans of frames 3 to 6 and 0x0 for
+  // those of frames 7 to 14, so that the second justification of each group
+  // follows four spans planned with one of the two values. Both act as a
+  // leak cap of 2, so no justification slips and every channel is centred
+  // again four spans after each.
   // --------------------------------------------------------------------------
   task automatic test_leak_cap_one();
     int slipped;
+    logic [31:0] data;
 
     watchdog_us = 1800.0;
     for (int t = 0; t < CHANNELS; t++) begin
       set_pointer(t, 100 + $urandom % 580);
-      for (int frame = 3; frame <= 11; frame += 4) begin
+      for (int frame = (t < CHANNELS / 2) ? 3 : 7; frame <= 11; frame += 4) begin
         set_schedule(t, frame, (t % 2) ? KIND_INCREMENT : KIND_DECREMENT, 0);
       end
     end
@@ -1653,6 +1657,16 @@ module ppd_tb;
     wait_word(6, 6, 0);
     write_config(32'h0);
     register_expect(ADDRESS_CONFIG, 32'h0, "CONFIG with leak_cap 0");
+
+    // The justifications of frames 7 and 11 are taken
+    for (int frame = 7; frame <= 11; frame += 4) begin
+      wait_word(frame, 3, 420);
+      register_read(ADDRESS_ALARM, data);
+      $display("ALARM after the loop of frame %0d: %02h", frame, data);
+      if (data[ALARM_SLIP]) begin
+        fail($sformatf("ALARM.slip set by the justification of frame %0d", frame));
+      end
+    end
 
     // Centred again at the X of frame 15
     wait_word(15, 3, 420);
