@@ -27,47 +27,70 @@ register read against the specification. Table 1 lists its runs.
 
 .. table:: Table 1. Bench runs
 
-   ============  ==================================================================
-   Run           Content
-   ============  ==================================================================
-   workload      Three frames at the contract fill after acquisition; throughput
-                 and latency figures; pointers 0 and 782; increments and
-                 decrements with leaks at every offset (leak cap changed by
-                 register writes); J1 at S, X and H3; slips; the 9-bit J1 rule
-   states        Every interpreter state and transition (every LOPC exit, AISC to
-                 LOPC and AIS to CONC among them), NDF, three-frame new pointer,
-                 AIS, LOP after eight invalid frames, slave states, regrouping
-                 with leaks pending, F saturated both ways, frame start missing
-                 and one word late, full-rate ingress (loop overrun), force_ais,
-                 every register while the loop runs, CHAN_STATUS reads that meet
-                 the loop start, all 192 channel status registers
-   concat        STS-192c, four STS-48c, mixed STS-48c and STS-12c, sixteen
-                 STS-12c and 64 STS-3c, with justifications on the masters, in
-                 the single-stage order of STS-3s (CONFIG.slot_order written to
-                 1, read back and written to 0 before traffic), and with
-                 ``+order=multi`` in the multi-stage interleave; then
-                 ``reg_rst_n`` and later ``rst_n`` alone with every channel live
-   resets        Each reset alone at its minimum length in mid-traffic with an
-                 access in the first cycle after it; ``reg_rst_n`` swept through a
-                 write and a waiting status read; ``rst_n`` swept around a read's
-                 acknowledge; both resets from random start states; both resets
-                 released with ``scan_mode`` at 0 and at 1
-   reset_phases  ``rst_n`` alone, ``reg_rst_n`` alone and both together at their
-                 minimum lengths, asserted in every ``clk`` cycle from 50 ns
-                 before the request of a write or a read of CONFIG to after its
-                 acknowledge has fallen, each case judged by interface Table 9
-                 and followed by an access in the first cycle after the reset;
-                 twelve resets of the three kinds from random start states in
-                 mid-traffic, with a random access in flight
-   reacquire     ``rst_n`` in mid-span while every channel has J1 at X or on H3
-                 and leaks pending; the next two frames cut by a moved frame
-                 start after their loop start and before their X, so that the
-                 first X after the reset finds a result and must flag no J1
-   overrun       Every channel justifies in a frame whose row 3 comes at full
-                 rate and again two frames later; each channel that the loop
-                 order makes late misses its result, is centred and takes the
-                 second justification, every other channel slips it
-   ============  ==================================================================
+   ===============  ==================================================================
+   Run              Content
+   ===============  ==================================================================
+   workload         Three frames at the contract fill after acquisition; throughput
+                    and latency figures; pointers 0 and 782; increments and
+                    decrements with leaks at every offset (leak cap 3 and 2
+                    changed by register writes) and a single leak at offset 391
+                    in every lane; J1 at S, X and H3; slips; the 9-bit J1 rule
+   states           Every interpreter state and transition (every LOPC exit, AISC to
+                    LOPC and AIS to CONC among them), NDF, three-frame new pointer,
+                    AIS, LOP after eight invalid frames, slave states, regrouping
+                    with leaks pending, F saturated both ways, frame start missing
+                    and one word late, full-rate ingress (loop overrun), force_ais,
+                    every register while the loop runs, CHAN_STATUS reads that meet
+                    the loop start, all 192 channel status registers
+   concat           STS-192c, four STS-48c, mixed STS-48c and STS-12c, sixteen
+                    STS-12c and 64 STS-3c, with justifications on the masters, in
+                    the single-stage order of STS-3s (CONFIG.slot_order written to
+                    1, read back and written to 0 before traffic), and with
+                    ``+order=multi`` in the multi-stage interleave; then
+                    ``reg_rst_n`` and later ``rst_n`` alone with every channel live
+   resets           Each reset alone at its minimum length in mid-traffic with an
+                    access in the first cycle after it; ``reg_rst_n`` swept through a
+                    write and a waiting status read; ``rst_n`` swept around a read's
+                    acknowledge; both resets from random start states; both resets
+                    released with ``scan_mode`` at 0 and at 1
+   reset_phases     ``rst_n`` alone, ``reg_rst_n`` alone and both together at their
+                    minimum lengths, asserted in every ``clk`` cycle from 50 ns
+                    before the request of a write or a read of CONFIG to after its
+                    acknowledge has fallen, each case judged by interface Table 9
+                    and followed by an access in the first cycle after the reset;
+                    twelve resets of the three kinds from random start states in
+                    mid-traffic, with a random access in flight
+   reacquire        ``rst_n`` in mid-span while every channel has J1 at X or on H3
+                    and leaks pending; the next two frames cut by a moved frame
+                    start after their loop start and before their X, so that the
+                    first take after the moves counts as missed and the next
+                    starts the payload at offset 8 with no J1 up to its X
+   overrun          Every channel justifies in a frame whose row 3 comes at full
+                    rate and again two frames later; each channel that the loop
+                    order makes late misses its result, is centred and takes the
+                    second justification, every other channel slips it
+   moved_resync     Every STS-1 justifies in frame 3 (increments on odd time
+                    slots, decrements on even ones), and frame 3 ends at row 4,
+                    word 640, by a moved frame start while the read side is
+                    before span offset 130 with the span's leaks to come; every
+                    channel emits all ones from the move, misses its next take
+                    and carries its data from the take of frame 5, through an
+                    increment on every channel in frame 7 and a decrement in
+                    frame 11
+   withdrawn_write  Six CHAN_STATUS writes withdrawn by ``reg_rst_n`` (40 to
+                    80 ns, ``reg_req`` falling with it) while they wait for the
+                    loop: four raised 30 to 200 words after the loop start and
+                    withdrawn 2 to 4 ``reg_clk`` cycles later, two withdrawn
+                    around the grant after the loop's last context write; each
+                    target justifies in every frame, and its burst count must
+                    read as after the frame's update, with no ``reg_ack``
+   leak_cap_one     The burst of specification Table 8 on time slots 0 to 95
+                    (frames 3, 7 and 11) and its first two justifications on
+                    slots 96 to 191 (frames 7 and 11), planned with CONFIG 0x1
+                    in frames 3 to 6 and 0x0 in frames 7 to 14; no slip, ALARM
+                    read after the loops of frames 7 and 11, every channel
+                    centred at X four spans after each justification
+   ===============  ==================================================================
 
 The workload run prints ``FIGURE throughput 1.0000`` and ``FIGURE
 latency_words 373``. Acquisition frames outside row 3 run at full
@@ -75,6 +98,17 @@ rate, beyond the contract, to shorten the runs, so those runs expect the
 CONTRACT alarm. For the same reason reacquire and overrun end their first
 two frames with a moved frame start after the loop has started and
 before any X, and expect FRAME_MOVED.
+
+After a moved frame start the bench expects every channel to emit all
+ones from the word tagged with the move to its next X, and that take to
+count as missed without ALARM.loop_overrun, so that the channel emits all
+ones to the following X and restarts at offset 8 (specification, section
+3.2). In ``reacquire`` 384 takes count as missed, and 192 in
+``overrun``, in ``states``, whose frame start comes one word late in
+frame 7, and in ``moved_resync``. The bench plans CONFIG.leak_cap 0 and 1
+as a leak cap of 2 (interface Table 4), so the offset at X stays within 2
+to 14, and ``workload`` takes its single leaks from justifications in
+opposite directions in frames 3 and 4, planned with caps 3 and 2.
 
 The bench numbers the time slots in both orders of CONFIG.slot_order from
 the formulas of each order, and its register model follows the field.
@@ -92,6 +126,46 @@ The bench check of commit c78d8e5 reports 46 s for the runs, and run one
 at a time with one thread under Verilator 5.046 they take 54.9 s together
 on the bench of commit c05768b. The bench is over its time budget, and
 this stays listed as a weakness.
+
+The runs ``moved_resync``, ``withdrawn_write`` and ``leak_cap_one`` each
+fail on the RTL of commit 326df29 and pass on the RTL of commits 2d5d914
+(the resynchronization after a moved frame start) and c6e6720 (the
+withdrawn write and the leak cap), merged with the bench of commit
+bf13098 for the check. Table 1a gives the sign-off bench check (``signoff
+run signoff/ppd.toml --only bench -j 4``) of both, with the time of each
+run on the mended RTL.
+
+.. table:: Table 1a. Bench runs before and after the RTL changes
+
+   ===============  ========================================================  ======  =====
+   Run              RTL of commit 326df29                                     Mended  Time
+                                                                              RTL     (s)
+   ===============  ========================================================  ======  =====
+   moved_resync     fails at the move (eight ones expected, data seen), and   pass    6.8
+                    the RTL's own assertion stops the run at 668.5 us: lane
+                    1, channel 0 at offset 17 after the increment of frame 7
+   withdrawn_write  fails: the four early writes are made (CHAN_STATUS of     pass    5.8
+                    slot 5 reads 0x01fe0674 for 0x01fe2674), and so are the
+                    two near the grant
+   leak_cap_one     fails: one leak a span from frame 3, and ALARM reads      pass    8.9
+                    0x14 after the loops of frames 7 and 11 (a slip in each)
+   states           fails: the late frame start of frame 7 is not followed    pass    8.6
+                    by a resynchronization
+   reacquire        fails in the same way after the cut frames                pass    3.4
+   overrun          fails in the same way after the cut frames                pass    2.6
+   other five runs  pass                                                      pass    20.2
+   All runs                                                                           56
+   ===============  ========================================================  ======  =====
+
+The copy of the bench that measured the withdrawals near the grant (with
+a probe of the loop's grant and the regs' cancel, not committed) found,
+on the mended RTL, the cancel at the grant cycle and two cycles after the
+grant, the last cycle before the context write, with ``reg_rst_n``
+asserted 390 and 392 ``clk`` cycles after the loop start. The bench
+cannot see that phase at the ports, so those two writes may read as made
+or as withdrawn, and only the four early ones must read as withdrawn.
+The three runs add 21.5 s, so the bench misses its 40 s by more than
+before.
 
 On the bench of commit aff33fb the sign-off coverage check reads 100% of
 the RTL's lines (955) and 99.7% of its branches (380 of 381). Two
@@ -208,8 +282,14 @@ action and offset are rewritten by the first all-ones emission, and the
 leak plan and the flag of J1 at X, carried like j1, are replaced at that
 X before an emission reads them. Acquisition takes three frames, and each X before
 it replaces j1 with the code of an AIS result, so ``reacquire`` cuts the
-two frames after the reset before their X. It catches the lost reset of
-one channel's j1 field (mutant 18 of the draw). ``overrun`` covers the
+two frames after the reset before their X. On the RTL that resynchronizes
+every channel after a moved frame start, the first take after the cuts
+counts as missed and sets j1 to none, so no take after a core reset finds
+a result before an X has rewritten j1, and the reset of the field changes
+no port. A copy of the RTL of commits 2d5d914 and c6e6720 with the reset
+of j1 removed for lane 3, channel 0 passes ``reacquire``, so the lost
+reset of one channel's j1 field (mutant 18 of the draw) is no longer
+caught and is expected to survive. ``overrun`` covers the
 take at X, the missed flag and the flag clear of every channel that
 misses its result at a full-rate row 3. A missed result changes no port
 when the channel is centred already, or when the captured H1 and H2 bytes
@@ -405,7 +485,9 @@ leak plan and data streams, so none reads a model file.
                         intervals, a turn of direction, and a member that joins a
                         leaking master with an equal backlog but no estimate; CHAN_STATUS
                         bit 24 of local channel 11 read after a decrement and after AIS,
-                        LOP by invalid pointers and LOP by NDF
+                        LOP by invalid pointers and LOP by NDF; six CHAN_STATUS writes
+                        withdrawn by ``reg_rst_n`` in frames 13 to 18 (as in
+                        ``withdrawn_write`` of ``ppd``)
    All runs                                                                                 159 s    153 s
    ===================  ==================================================================  =======  =======
 
@@ -426,6 +508,19 @@ take, and that take to count as missed without ALARM.loop_overrun
 (specification of ``ppd_lane``, section 4.4). In ``reacquire`` 384
 takes count as missed, and 192 in ``states`` and in every other run
 that cuts frames 0 and 1.
+
+``ppd_lane_tb`` also has the run ``withdrawn_write`` of ``ppd``, with its
+series after three frames of acquisition and the resets 392 and 394
+``clk`` cycles after the loop start for the last two, where the same
+probe found the cancel at the grant cycle and two cycles after it. The
+sign-off holds twelve runs at most, so ``estimate`` makes the series in
+its frames 13 to 18 instead, at no cost in frames. On the RTL of commit
+326df29 both fail with the four early writes made (in ``withdrawn_write``
+CHAN_STATUS of slot 5 reads 0x01000674 for 0x01002674), and on the RTL of
+commits 2d5d914 and c6e6720 merged both pass. The sign-off bench check of the bench of
+commit 4a9674d on the mended RTL passes all twelve runs in 159 s
+(``estimate +moved`` 86.9 s), against 169 s for commit 326df29 on the
+same machine an hour earlier.
 
 A slip cannot be reached from the ports, since the plan holds the
 backlog within 24 bits at X (specification of ``ppd_lane``, section
