@@ -439,3 +439,41 @@ have not run.
                     differed between sections, and the interface
                     called a slip a fault of the line.
    =====  ========  ==================================================  ==================================================  ======================================
+
+
+7. Faults found after release 1.1
+=================================
+
+Four faults were found in release 1.1 by working cases through the
+interface and the requirements. Their fixes change the RTL of both
+levels and the clock-trunk rule of the flow, so ``ppd`` was laid out
+again in its frozen outline and signed off (run r21). Table 8 lists
+them.
+
+.. table:: Table 8. Faults found after release 1.1
+
+   =====  ========  ==================================================  ==================================================  ======================================
+   No.    Severity  Failing case                                        Fix                                                 Covered by
+   =====  ========  ==================================================  ==================================================  ======================================
+   E1     serious   In ``ppd``, a moved frame start at row 4, word 600  After a moved frame start every channel of ``ppd``  bench moved_resync, states, reacquire
+                    to 720 of a frame in which every STS-1 justified    emits all ones, its next take counts as missed,     and overrun; model case
+                    makes the read side skip the leak slot at offset    and the loop and the read side restart the span     frame_moved_after_burst, every word
+                    130. Its offset then stays one bit from the loop's  centred, as in ``ppd_lane`` (specification 3.2;     equal, which the RTL of release 1.1
+                    plan, and after the next increment the offset       interface 3.2).                                     fails at offset 17 on lane 1
+                    leaves the window and the channel stays shifted by
+                    one bit.
+   E2     serious   A CHAN_STATUS write that waits for the loop and is  A withdrawn request clears its write enable, and    bench withdrawn_write (``ppd``) and
+                    withdrawn by ``reg_rst_n`` is still made when the   the loop takes the enable in its write cycle, so    estimate (``ppd_lane``); unit benches
+                    loop ends, and clears the burst and slip counts,    that a cancel up to the cycle before the write      of the register bridge and of both
+                    at both levels.                                     withdraws it (interface 4.4).                       loops
+   E3     serious   CONFIG.leak_cap 1 or 0 leaks one bit a span, so     Values 0, 1 and 2 give at most two leak slots a     bench leak_cap_one; model cases
+                    the second increment of a legal burst in frames f,  span and 3 gives three (interface Table 4;          leak_cap and regroup_mid_leak
+                    f + 4 and f + 8 finds the offset at 12 and is       specification 7.4).
+                    refused, and every channel slips.
+   E4     serious   The clock-trunk rule was applied only to nets       A trunk is every clock net that drives a buffer,    trunk report on the trunk stage's and
+                    whose loads were all buffers and inverters, so the  an inverter or a clock gate. Only a net whose       the final database of run r21;
+                    nets from the tree into the clock gates (89 or      loads are all clock pins of flip-flops, latches or  trunks-gate-case, a net into clock
+                    more) carried the ungated clock at minimum width    macros is a leaf (specification 13.1). The tree     gates drawn again at minimum width on
+                    and were not measured by the trunk report.          stage, the trunk routing and the report use one     Metal2 and Metal3, which the report
+                                                                        walk.                                               must reject
+   =====  ========  ==================================================  ==================================================  ======================================
