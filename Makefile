@@ -113,7 +113,7 @@ grt: cts
 HOLD        := flow/trunk_hold.tcl flow/wire_patches.tcl
 
 route: grt
-	$(call stage,10_trunks,$(BUILD)/10_grt.sha256 $(BACKEND) $(HOLD) flow/trunks.tcl,$(OPENROAD) flow/trunks.tcl,$(BUILD)/10_trunks_pass.odb)
+	$(call stage,10_trunks,$(BUILD)/10_grt.sha256 $(BACKEND) $(HOLD) flow/trunk_rule.tcl flow/trunks.tcl,$(OPENROAD) flow/trunks.tcl,$(BUILD)/10_trunks_pass.odb)
 	$(call stage,10_trunk_antennas,$(BUILD)/10_trunks.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/trunk_antennas.tcl,$(OPENROAD) flow/trunk_antennas.tcl,$(BUILD)/10_trunks_diodes.odb)
 	$(call stage,10_trunk_spacing,$(BUILD)/10_trunk_antennas.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/trunk_spacing.tcl,$(OPENROAD) flow/trunk_spacing.tcl,$(BUILD)/10_trunks.odb)
 	$(call stage,11_route,$(BUILD)/10_trunk_spacing.sha256 $(BACKEND) $(HOLD) flow/pin_access.tcl flow/route.tcl,$(OPENROAD) flow/route.tcl,$(BUILD)/11_route.odb)

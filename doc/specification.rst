@@ -1335,7 +1335,17 @@ zero and diverged. The ``reg_clk`` trunk runs from its pin to the
 region, and its leaves are local, so that no leaf buffer stands far from
 its sinks.
 
-A clock net whose loads are all buffer or inverter inputs is a trunk.
+A clock net that drives a buffer, an inverter or the clock pin of a
+clock gate is a trunk, whatever else it drives. Only a net whose loads
+are all clock pins of flip-flops, latches or macros is a leaf. The nets
+that the builder forms as leaf clusters of clock gates (Table 19) carry
+the ungated clock above the gated trees, so they are trunks, and so is a
+leaf net that also drives a macro tap or a lower buffer. A cell that
+drives no net is not a load, such as an antenna diode or an inverter that
+the builder hangs on a leaf to balance it. The clock tree stage and the
+trunk report class the nets by one walk from the clock pins, and the
+trunk stage stops if a trunk has lost its rule by then.
+
 Every trunk carries the non-default rule ``clock_trunk_2x`` of 0.40 um
 width and 0.42 um spacing on Metal4 and Metal5, twice the kit's minimum
 width (0.20 um) and spacing (0.21 um) on those layers, and global

@@ -307,8 +307,9 @@ simulates the netlist in Icarus with the kit's cell models, a 0.1 ns
 clock-to-output on flip-flops and latches, and one frame of traffic and
 register reads, and fails if ``egr_valid``, ``egr_frame``, ``egr_spe``,
 ``egr_count`` or ``reg_ack`` is unknown after reset, or ``reg_rdata``
-while ``reg_ack`` is high. The trunk report counts as trunks the clock
-nets with no clock pin among their loads, and fails on any trunk wire off
+while ``reg_ack`` is high. The trunk report takes the trunks of
+specification 13.1, every clock net but those whose loads are all clock
+pins of flip-flops, latches or macros, and fails on any trunk wire off
 Metal4 and Metal5, narrower than twice the layer's minimum width, or
 closer than twice the layer's minimum spacing to a shape of another net on
 its layer (wires, vias, power straps, macro pins and obstructions, block

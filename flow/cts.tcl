@@ -373,6 +373,7 @@ for {set round 1} {$round <= 6} {incr round} {
 #  Trunk rule
 # ------------------------------------------------------------------------------
 source flow/trunk_rule.tcl
+assign_trunk_rule {clk reg_clk}
 
 # ------------------------------------------------------------------------------
 #  Tree as built

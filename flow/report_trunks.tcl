@@ -14,13 +14,13 @@ if {[info exists ::env(TRUNKS_CLOCKS)]} {
 # ------------------------------------------------------------------------------
 #  Rule
 # ------------------------------------------------------------------------------
-# A clock net is a leaf when one of its loads is a clock pin (liberty
-# "clock : true") of a flip-flop, latch, clock gate or macro; every other
-# net of the network is a trunk. Clock gates pass the network on from GCLK.
+# Trunks and leaves are told apart by the clock tree stage's own walk: a net
+# is a leaf only when every load is a clock pin (liberty "clock : true") of a
+# flip-flop, latch or macro, so a net into a buffer, an inverter or a clock
+# gate is a trunk.
+source flow/trunk_rule.tcl
 set trunk_layers      {Metal4 Metal5}
 set width_factor      2
-set clock_gates       {sg13g2_lgcp_1 sg13g2_slgcp_1}
-set gate_output       GCLK
 
 # A cell pin is reached by a via stack from its Metal1 shape up to the trunk
 # layers. Landing pads of that stack on Metal2 and Metal3, at most the limit
@@ -68,93 +68,31 @@ proc verdict {item passed detail} {
 # ------------------------------------------------------------------------------
 #  Clock networks
 # ------------------------------------------------------------------------------
-array set clock_pin_cache {}
-proc is_clock_pin {master mterm} {
-    global clock_pin_cache
-    set key $master/$mterm
-    if {![info exists clock_pin_cache($key)]} {
-        set lib_pin [get_lib_pins -quiet */$key]
-        if {[llength $lib_pin] == 0} {
-            set clock_pin_cache($key) unknown
-        } else {
-            set clock_pin_cache($key) [get_property [lindex $lib_pin 0] is_clock]
-        }
-    }
-    return $clock_pin_cache($key)
-}
-
-proc has_clock_pin {master} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [is_clock_pin [$master getName] [$mterm getName]] eq "1"} {
-            return 1
-        }
-    }
-    return 0
-}
-
+lassign [clock_network $clock_ports] network unknown_loads
+set trunks     {}
+set leaves     0
+set gate_nets  0
+set data_loads 0
 array set net_clock {}
-array set net_sinks {}
-array set net_cells {}
-set unknown_loads {}
-set data_loads    0
-foreach port $clock_ports {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        verdict port.$port 0 "clock port $port not found"
-        continue
-    }
-    set queue [list [$bterm getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set name [$net getName]
-        if {[info exists net_clock($name)]} {
-            continue
-        }
-        set net_clock($name) $port
-        set net_sinks($name) 0
-        set net_cells($name) 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst   [$iterm getInst]
-            set master [$inst getMaster]
-            set clock  [is_clock_pin [$master getName] [[$iterm getMTerm] getName]]
-            if {$clock eq "unknown"} {
-                lappend unknown_loads [$inst getName]/[[$iterm getMTerm] getName]
-            } elseif {$clock} {
-                incr net_sinks($name)
-                if {[$master getName] in $clock_gates} {
-                    set output [$inst findITerm $gate_output]
-                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            } elseif {[has_clock_pin $master]} {
-                incr data_loads
-            } else {
-                incr net_cells($name)
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-}
-
-set trunks {}
-set leaves 0
-foreach name [lsort [array names net_clock]] {
-    if {$net_sinks($name) == 0} {
+array set net_loads {}
+dict for {name loads} $network {
+    set net_clock($name) [dict get $loads port]
+    set net_loads($name) [format "gates %d cells %d sinks %d" \
+        [dict get $loads gate] [dict get $loads cell] [dict get $loads clock]]
+    incr data_loads [dict get $loads data]
+    if {[dict get $loads trunk]} {
         lappend trunks $name
+        if {[dict get $loads gate]} {
+            incr gate_nets
+        }
     } else {
         incr leaves
     }
 }
+set trunks [lsort $trunks]
 puts "clock ports: $clock_ports"
-puts "clock nets: [array size net_clock], trunks [llength $trunks], leaves $leaves"
+puts "clock nets: [dict size $network], trunks [llength $trunks], leaves $leaves"
+puts "trunk nets into clock gates: $gate_nets"
 if {$data_loads} {
     puts "NOTE clock nets reach $data_loads data pins of clocked cells, which end the trace"
 }
@@ -244,7 +182,7 @@ foreach name $trunks {
     }
     if {$wire eq "NULL"} {
         lappend unrouted $name
-        puts "NET $name clock $net_clock($name) cells $net_cells($name) rule $rule doubled [expr {$doubled ? "yes" : "no"}] unrouted"
+        puts "NET $name clock $net_clock($name) $net_loads($name) rule $rule doubled [expr {$doubled ? "yes" : "no"}] unrouted"
         continue
     }
 
@@ -321,8 +259,8 @@ foreach name $trunks {
             [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] [microns $x0] [microns $y0]]
     }
     incr all_patches $patches
-    puts [format "NET %s clock %s cells %d rule %s doubled %s segments %d length %.1f um vias %d pads %d patches %d failing %d" \
-        $name $net_clock($name) $net_cells($name) $rule [expr {$doubled ? "yes" : "no"}] $segments [microns $length] $vias $pads $patches $bad]
+    puts [format "NET %s clock %s %s rule %s doubled %s segments %d length %.1f um vias %d pads %d patches %d failing %d" \
+        $name $net_clock($name) $net_loads($name) $rule [expr {$doubled ? "yes" : "no"}] $segments [microns $length] $vias $pads $patches $bad]
     puts [join $lines \n]
     incr all_segments $segments
     incr all_vias     $vias

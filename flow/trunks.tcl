@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/trunk_hold.tcl
+source flow/trunk_rule.tcl
 load_checkpoint $build_dir/10_grt.odb 1
 
 if {![grt::have_routes]} {
@@ -20,6 +21,20 @@ if {![grt::have_routes]} {
 # global routes are kept in a file for the full route and cleared here.
 set block  [ord::get_db_block]
 set trunks [trunk_nets]
+
+# A trunk that the stages after the tree made or split would go without
+# the rule and be routed below the trunk layers.
+set named [lmap net $trunks { $net getName }]
+set missing {}
+foreach net [clock_trunks {clk reg_clk}] {
+    if {[$net getName] ni $named} {
+        lappend missing [$net getName]
+    }
+}
+if {[llength $missing]} {
+    error "trunks.tcl: [llength $missing] clock trunks without rule $clock_ndr: [lrange $missing 0 4]"
+}
+
 write_guides $build_dir/10_grt.guide
 set others {}
 foreach net [$block getNets] {
