@@ -292,7 +292,7 @@ GCD_CASE     := build/trunks-case
 GCD_ROUTED   := $(GCD_CASE)/gcd/results/ihp-sg13g2/gcd/base/5_route.odb
 GCD_RULE     := $(GCD_CASE)/gcd_rule/results/ihp-sg13g2/gcd/base/5_route.odb
 
-.PHONY: xsim xsim-case utilization utilization-case clock-report clock-report-case trunks trunks-case trunks-spacing-case
+.PHONY: xsim xsim-case utilization utilization-case clock-report clock-report-case trunks trunks-case trunks-spacing-case trunks-gate-case
 
 xsim:
 	python3 tests/xsim/run_xsim.py $(XSIM_NETLIST) --out $(BUILD)/xsim --frames $(XSIM_FRAMES)
@@ -423,6 +423,29 @@ trunks-spacing-case:
 	    [ $$case_width -le $$base_width ] || { echo "the foreign $$kind added layer or width failures"; exit 1; }; \
 	    echo "report_trunks rejects the foreign $$kind beside a trunk"; \
 	done
+
+# The trunk into the most clock gates loses its rule and is drawn again at
+# minimum width on Metal2 and Metal3, from the trunk stage's database.
+GATE_DB     ?= $(BUILD)/10_trunks.odb
+GATE_CASE   := $(BUILD)/trunks-gate-case
+
+trunks-gate-case:
+	@mkdir -p $(GATE_CASE)
+	@CASE_INPUT=$(GATE_DB) CASE_OUTPUT=$(GATE_CASE)/gate.odb $(OPENROAD) tests/cases/trunks_gate.tcl \
+	    > $(GATE_CASE)/case.log 2>&1 || { tail -n 20 $(GATE_CASE)/case.log; echo "gate case not built"; exit 1; }
+	@grep '^case_gate' $(GATE_CASE)/case.log
+	@if TRUNKS_INPUT=$(GATE_CASE)/gate.odb $(OPENROAD) flow/report_trunks.tcl > $(GATE_CASE)/trunks.log 2>&1; then \
+	    grep -vE '^(SEG|NET|SPACE)' $(GATE_CASE)/trunks.log; \
+	    echo "report_trunks passed a net into clock gates on Metal2 and Metal3"; \
+	    exit 1; \
+	fi
+	@grep -q 'trunk check failed' $(GATE_CASE)/trunks.log || { tail -n 30 $(GATE_CASE)/trunks.log; echo "report_trunks stopped before its verdict"; exit 1; }
+	@grep '^FAIL trunks.layers_width' $(GATE_CASE)/trunks.log
+	@net=$$(sed -n 's/^case_gate \([^ ]*\) .*/\1/p' $(GATE_CASE)/case.log); \
+	failing=$$(awk -v net="$$net" '$$1 == "SEG" && $$2 == net && ($$3 == "Metal2" || $$3 == "Metal3") && / FAIL /' $(GATE_CASE)/trunks.log | wc -l); \
+	echo "$$net: $$failing failing segments on Metal2 and Metal3"; \
+	[ "$$failing" -gt 0 ] || { echo "no failing segment of $$net"; exit 1; }
+	@echo "report_trunks rejects the net into clock gates at minimum width"
 
 early: stitch
 	signoff run $(SIGNOFF) --early $(BUILD)/8_stitch.odb

@@ -296,7 +296,11 @@ of them on the final database and netlist.
                                                             foreign wire, and a foreign patch
                                                             alone, 0.25 um beside a trunk of a
                                                             rerouted run
-                                                            (``tests/cases/trunks_spacing.tcl``)
+                                                            (``tests/cases/trunks_spacing.tcl``),
+                                                            and the trunk into the most clock gates
+                                                            drawn again without its rule at minimum
+                                                            width on Metal2 and Metal3
+                                                            (``tests/cases/trunks_gate.tcl``)
    =====================  ================================  ==========================================
 
 The scan shift simulation runs the gate netlist under Verilator with

@@ -70,6 +70,7 @@ step trunks-pass       make trunks TRUNKS_DB=build/flow/10_trunks.odb TRUNKS_TXT
 step trunks            make trunks TRUNKS_DB=build/flow/final.odb THREADS=4
 step trunks-case       make trunks-case THREADS=4
 step trunks-spacing-case make trunks-spacing-case THREADS=4
+step trunks-gate-case  make trunks-gate-case GATE_DB=build/flow/10_trunks.odb THREADS=4
 
 if [ "$failed" -gt 0 ]; then
     echo "signoff: own checks failed: ${failures[*]}"
