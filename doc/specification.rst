@@ -1348,8 +1348,13 @@ trunk stage stops if a trunk has lost its rule by then.
 
 Every trunk carries the non-default rule ``clock_trunk_2x`` of 0.40 um
 width and 0.42 um spacing on Metal4 and Metal5, twice the kit's minimum
-width (0.20 um) and spacing (0.21 um) on those layers, and global
-routing keeps trunks on those two layers. A trunk segment is any wire of
+width (0.20 um) and spacing (0.21 um) on those layers. Global routing
+keeps a clock net on those two layers when none of its loads is a
+register clock pin. A clock gate's clock pin is not one, since the kit's
+library times the gate from CLK to GCLK by a combinational arc, so the
+nets into clock gates stay on the trunk layers there. A trunk that also drove a
+flip-flop would be globally routed as a leaf, on every signal layer, but
+the tree of commit 3d50b66 has no such net. A trunk segment is any wire of
 a trunk net, and it must lie on Metal4 or Metal5 at the rule's width and
 at least 0.42 um from every shape of another net on its layer. A cell
 pin on Metal1 is reached by a stack of Via1 to Via3, whose landing pads
@@ -1365,8 +1370,8 @@ final one.
 
 The trunks are routed in a stage of their own after global routing. In
 that stage every other signal net is set aside, and the router takes
-each trunk on Metal4 and Metal5 alone to its buffers' pins by via
-stacks. The full route then holds the trunks. A held trunk is marked
+each trunk on Metal4 and Metal5 alone to the pins of its buffers and
+clock gates by via stacks. The full route then holds the trunks. A held trunk is marked
 special, and its shapes are copied as special wires, so that the router
 reads them as obstructions and writes nothing back to the net. The
 copies on Metal4 and Metal5 are grown by the rule's extra spacing of

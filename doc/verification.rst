@@ -333,7 +333,14 @@ trunks were rerouted on Metal4 and Metal5, and passes only when the
 spacing failures of each rise above those of the unmodified database and
 the layer and width failures do not. The report of commit 101c292, which
 did not read patches, passes the patch alone (2 spacing failures, as on
-the unmodified database; the current report finds 3). The clock report
+the unmodified database; the current report finds 3). The gate case
+takes the trunk stage's database, picks the trunk with the most clock
+gates and nothing else among its loads, and passes only when the report
+fails with failing Metal2 or Metal3 segments of that net. On the trunk
+stage's database of the tree of commit 3d50b66 it redraws
+``clknet_leaf_107_clk`` (8 gates), and the report fails on its 16
+segments. The report of commit 326df29, which took that net for a leaf,
+passes the same database. The clock report
 measures the tree after hold repair, one corner a session, against the
 targets of specification 13.1 (insertion, skew, gate-to-register skew,
 macro lead, depth and hold buffers).
