@@ -382,7 +382,11 @@ of them on the final database and netlist.
                                                             foreign wire, and a foreign patch
                                                             alone, 0.25 um beside a trunk of a
                                                             rerouted run
-                                                            (``tests/cases/trunks_spacing.tcl``)
+                                                            (``tests/cases/trunks_spacing.tcl``),
+                                                            and the trunk into the most clock gates
+                                                            drawn again without its rule at minimum
+                                                            width on Metal2 and Metal3
+                                                            (``tests/cases/trunks_gate.tcl``)
    =====================  ================================  ==========================================
 
 The scan shift simulation runs the gate netlist under Verilator with
@@ -393,8 +397,9 @@ simulates the netlist in Icarus with the kit's cell models, a 0.1 ns
 clock-to-output on flip-flops and latches, and one frame of traffic and
 register reads, and fails if ``egr_valid``, ``egr_frame``, ``egr_spe``,
 ``egr_count`` or ``reg_ack`` is unknown after reset, or ``reg_rdata``
-while ``reg_ack`` is high. The trunk report counts as trunks the clock
-nets with no clock pin among their loads, and fails on any trunk wire off
+while ``reg_ack`` is high. The trunk report takes the trunks of
+specification 13.1, every clock net but those whose loads are all clock
+pins of flip-flops, latches or macros, and fails on any trunk wire off
 Metal4 and Metal5, narrower than twice the layer's minimum width, or
 closer than twice the layer's minimum spacing to a shape of another net on
 its layer (wires, vias, power straps, macro pins and obstructions, block
@@ -414,7 +419,14 @@ trunks were rerouted on Metal4 and Metal5, and passes only when the
 spacing failures of each rise above those of the unmodified database and
 the layer and width failures do not. The report of commit 101c292, which
 did not read patches, passes the patch alone (2 spacing failures, as on
-the unmodified database; the current report finds 3). The clock report
+the unmodified database; the current report finds 3). The gate case
+takes the trunk stage's database, picks the trunk with the most clock
+gates and nothing else among its loads, and passes only when the report
+fails with failing Metal2 or Metal3 segments of that net. On the trunk
+stage's database of the tree of commit 3d50b66 it redraws
+``clknet_leaf_107_clk`` (8 gates), and the report fails on its 16
+segments. The report of commit 326df29, which took that net for a leaf,
+passes the same database. The clock report
 measures the tree after hold repair, one corner a session, against the
 targets of specification 13.1 (insertion, skew, gate-to-register skew,
 macro lead, depth and hold buffers).
