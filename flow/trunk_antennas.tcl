@@ -79,15 +79,57 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     # Diodes are new cells: their pins need access points, and the other
     # nets that they sit beside keep their global routes in the guide file.
-    clear_pin_access
-    set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
-    detailed_route \
-        -droute_end_iter $route_end_iteration \
-        -output_drc $report_dir/10_trunk_antennas_drc.rpt \
-        -or_seed 42 \
-        -verbose 1
-    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-    release_trunks $held
+    # A held trunk can cover the only access to a diode or gate pin of a
+    # trunk routed again (run r21: one short on Metal4 after 64 iterations),
+    # so a held trunk that the route leaves in a violation is released and
+    # routed again too, in up to two more attempts.
+    set routed [dict values $repaired]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        clear_pin_access
+        set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+        detailed_route \
+            -droute_end_iter $route_end_iteration \
+            -output_drc $report_dir/10_trunk_antennas_drc.rpt \
+            -or_seed 42 \
+            -verbose 1
+        set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+        release_trunks $held
+        if {[file size $report_dir/10_trunk_antennas_drc.rpt] == 0 || $attempt == 3} {
+            break
+        }
+
+        set names [dict create]
+        set report [open $report_dir/10_trunk_antennas_drc.rpt]
+        foreach line [split [read $report] \n] {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                dict set names $name 1
+            }
+        }
+        close $report
+        set blocking {}
+        foreach net $held {
+            if {[dict exists $names [$net getName]]} {
+                lappend blocking $net
+            }
+        }
+        if {[llength $blocking] == 0} {
+            break
+        }
+        set routed [concat $routed $blocking]
+        set held {}
+        foreach net $trunks {
+            if {$net ni $routed} {
+                lappend held $net
+            }
+        }
+        hold_trunks $held
+        foreach net $routed {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "trunk antennas: attempt [expr {$attempt + 1}] routes [llength $routed] trunks, [join [lmap net $blocking {$net getName}] { }] released"
+    }
     incr rounds
 }
 check_antennas -report_file $report_dir/10_trunk_antennas.txt
