@@ -33,34 +33,6 @@ foreach net [$block getNets] {
 }
 puts "trunk antennas: [llength $trunks] trunks, [llength $others] nets set aside"
 
-# Whether a routed net has a wire shape within one of the regions, each
-# {x0 y0 x1 y1} in database units.
-proc wire_meets {net regions} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    set itr   [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-        while {[$itr getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            foreach region $regions {
-                lassign $region x0 y0 x1 y1
-                if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# Reach around the cells of a repaired trunk's pins, 5 um
-set diode_reach [expr {5 * [$block getDbUnitsPerMicron]}]
-
 set rounds 0
 for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
@@ -92,30 +64,20 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[dict size $repaired] == 0} {
         error "trunk_antennas.tcl: repair put no diode on a trunk"
     }
-    # A held trunk can cover the only access to a diode or gate pin of a
-    # trunk that is routed again (run r21: one short on Metal4 that 64
-    # iterations left). Every trunk that still has its guides and a wire
-    # within the reach of a repaired trunk's pins is therefore routed again
-    # with it, since a held trunk loses its guides.
-    set regions {}
-    dict for {name net} $repaired {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend regions [list [expr {[$box xMin] - $diode_reach}] [expr {[$box yMin] - $diode_reach}] \
-                                  [expr {[$box xMax] + $diode_reach}] [expr {[$box yMax] + $diode_reach}]]
-        }
-    }
     set held {}
     foreach net $trunks {
-        if {[dict exists $repaired [$net getName]]} {
-            continue
-        }
-        if {[llength [$net getGuides]] && [wire_meets $net $regions]} {
-            dict set repaired [$net getName] $net
-            puts "trunk antennas: [$net getName] routed again beside a diode"
-        } else {
+        if {![dict exists $repaired [$net getName]]} {
             lappend held $net
         }
+    }
+    # Holding a trunk clears its guides, so they are kept for a retry.
+    set guides [dict create]
+    foreach net $held {
+        dict set guides [$net getName] [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm]
+        }]
     }
     hold_trunks $held
     dict for {name net} $repaired {
@@ -126,15 +88,64 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     # Diodes are new cells: their pins need access points, and the other
     # nets that they sit beside keep their global routes in the guide file.
-    clear_pin_access
-    set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
-    detailed_route \
-        -droute_end_iter $route_end_iteration \
-        -output_drc $report_dir/10_trunk_antennas_drc.rpt \
-        -or_seed 42 \
-        -verbose 1
-    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-    release_trunks $held
+    # A held trunk can cover the only access to a diode or gate pin of a
+    # trunk that is routed again (run r21: one short on Metal4 that 64
+    # iterations left), so a held trunk that the route leaves in a
+    # violation gets its guides back and is routed again with the others,
+    # in up to two more attempts.
+    set routed [dict values $repaired]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        file delete $report_dir/10_trunk_antennas_drc.rpt
+        clear_pin_access
+        set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+        detailed_route \
+            -droute_end_iter $route_end_iteration \
+            -output_drc $report_dir/10_trunk_antennas_drc.rpt \
+            -or_seed 42 \
+            -verbose 1
+        set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+        release_trunks $held
+        if {![file exists $report_dir/10_trunk_antennas_drc.rpt]} {
+            error "trunk_antennas.tcl: the diode route wrote no report"
+        }
+        if {[file size $report_dir/10_trunk_antennas_drc.rpt] == 0 || $attempt == 3} {
+            break
+        }
+
+        set names [dict create]
+        set report [open $report_dir/10_trunk_antennas_drc.rpt]
+        foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+            dict set names $name 1
+        }
+        close $report
+        set blocking {}
+        foreach net $held {
+            if {[dict exists $names [$net getName]]} {
+                lappend blocking $net
+            }
+        }
+        if {[llength $blocking] == 0} {
+            break
+        }
+        foreach net $blocking {
+            foreach guide [dict get $guides [$net getName]] {
+                lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
+                set box [odb::Rect]
+                $box init $x0 $y0 $x1 $y1
+                set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+                $copy setIsConnectedToTerm $to_term
+            }
+        }
+        set routed [concat $routed $blocking]
+        set held [lmap net $held {expr {$net in $blocking ? [continue] : $net}}]
+        hold_trunks $held
+        foreach net $routed {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "trunk antennas: attempt [expr {$attempt + 1}] routes [llength $routed] trunks with [join [lmap net $blocking {$net getName}] {, }] released"
+    }
     incr rounds
 }
 check_antennas -report_file $report_dir/10_trunk_antennas.txt
