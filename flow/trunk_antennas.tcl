@@ -64,20 +64,41 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[dict size $repaired] == 0} {
         error "trunk_antennas.tcl: repair put no diode on a trunk"
     }
+    # A held trunk can cover the only access to a diode's pin (run r21: one
+    # short on Metal4 that 64 iterations left), and a held trunk loses its
+    # guides, so a trunk with a pin on a cell within 3 um of a new diode is
+    # routed again with the trunk that got the diode.
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set regions {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend regions [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                              [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
     set held {}
     foreach net $trunks {
-        if {![dict exists $repaired [$net getName]]} {
+        if {[dict exists $repaired [$net getName]]} {
+            continue
+        }
+        set near 0
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            foreach region $regions {
+                lassign $region x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    set near 1
+                }
+            }
+        }
+        if {$near} {
+            dict set repaired [$net getName] $net
+            puts "trunk antennas: [$net getName] routed again beside a diode"
+        } else {
             lappend held $net
         }
-    }
-    # Holding a trunk clears its guides, so they are kept for a retry.
-    set guides [dict create]
-    foreach net $held {
-        dict set guides [$net getName] [lmap guide [$net getGuides] {
-            set box [$guide getBox]
-            list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isConnectedToTerm]
-        }]
     }
     hold_trunks $held
     dict for {name net} $repaired {
@@ -88,64 +109,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     # Diodes are new cells: their pins need access points, and the other
     # nets that they sit beside keep their global routes in the guide file.
-    # A held trunk can cover the only access to a diode or gate pin of a
-    # trunk that is routed again (run r21: one short on Metal4 that 64
-    # iterations left), so a held trunk that the route leaves in a
-    # violation gets its guides back and is routed again with the others,
-    # in up to two more attempts.
-    set routed [dict values $repaired]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        file delete $report_dir/10_trunk_antennas_drc.rpt
-        clear_pin_access
-        set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
-        detailed_route \
-            -droute_end_iter $route_end_iteration \
-            -output_drc $report_dir/10_trunk_antennas_drc.rpt \
-            -or_seed 42 \
-            -verbose 1
-        set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-        release_trunks $held
-        if {![file exists $report_dir/10_trunk_antennas_drc.rpt]} {
-            error "trunk_antennas.tcl: the diode route wrote no report"
-        }
-        if {[file size $report_dir/10_trunk_antennas_drc.rpt] == 0 || $attempt == 3} {
-            break
-        }
-
-        set names [dict create]
-        set report [open $report_dir/10_trunk_antennas_drc.rpt]
-        foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-            dict set names $name 1
-        }
-        close $report
-        set blocking {}
-        foreach net $held {
-            if {[dict exists $names [$net getName]]} {
-                lappend blocking $net
-            }
-        }
-        if {[llength $blocking] == 0} {
-            break
-        }
-        foreach net $blocking {
-            foreach guide [dict get $guides [$net getName]] {
-                lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
-                set box [odb::Rect]
-                $box init $x0 $y0 $x1 $y1
-                set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-                $copy setIsConnectedToTerm $to_term
-            }
-        }
-        set routed [concat $routed $blocking]
-        set held [lmap net $held {expr {$net in $blocking ? [continue] : $net}}]
-        hold_trunks $held
-        foreach net $routed {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "trunk antennas: attempt [expr {$attempt + 1}] routes [llength $routed] trunks with [join [lmap net $blocking {$net getName}] {, }] released"
-    }
+    clear_pin_access
+    set_routing_layers -signal $clock_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+    detailed_route \
+        -droute_end_iter $route_end_iteration \
+        -output_drc $report_dir/10_trunk_antennas_drc.rpt \
+        -or_seed 42 \
+        -verbose 1
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+    release_trunks $held
     incr rounds
 }
 check_antennas -report_file $report_dir/10_trunk_antennas.txt
