@@ -45,68 +45,27 @@ for {set round 1} {$round <= 2} {incr round} {
         dict set before [$inst getName] 1
     }
     repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-    # Only the trunks that got a diode are routed again, from scratch, with
-    # every other trunk held: a detailed route over the routed trunks wrote
-    # back wires that the extraction reads as open (run r10: 429 trunks
-    # with partial parasitics, none after the trunk pass).
-    set repaired [dict create]
+    # Every trunk is routed again from scratch with the diodes in place, as
+    # in the trunk pass. Routing only the trunks that got a diode, with the
+    # others held, left one short on Metal4 in run r21 after 64 iterations,
+    # where a held trunk covered the diode's access, and a held trunk loses
+    # its guides. A detailed route over routed trunks wrote back wires that
+    # the extraction read as open (run r10), so the wires go first.
+    set repaired 0
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && $net in $trunks} {
-                dict set repaired [$net getName] $net
-            }
+        if {![dict exists $before [$inst getName]]} {
+            incr repaired
         }
     }
-    if {[dict size $repaired] == 0} {
+    if {$repaired == 0} {
         error "trunk_antennas.tcl: repair put no diode on a trunk"
     }
-    # A held trunk can cover the only access to a diode's pin (run r21: one
-    # short on Metal4 that 64 iterations left), and a held trunk loses its
-    # guides, so a trunk with a pin on a cell within 3 um of a new diode is
-    # routed again with the trunk that got the diode.
-    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-    set regions {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        lappend regions [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                              [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set held {}
     foreach net $trunks {
-        if {[dict exists $repaired [$net getName]]} {
-            continue
-        }
-        set near 0
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            foreach region $regions {
-                lassign $region x0 y0 x1 y1
-                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                    set near 1
-                }
-            }
-        }
-        if {$near} {
-            dict set repaired [$net getName] $net
-            puts "trunk antennas: [$net getName] routed again beside a diode"
-        } else {
-            lappend held $net
-        }
-    }
-    hold_trunks $held
-    dict for {name net} $repaired {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "trunk antennas: $name routed again with its diodes"
     }
+    puts "trunk antennas: $repaired diodes, every trunk routed again"
     # Diodes are new cells: their pins need access points, and the other
     # nets that they sit beside keep their global routes in the guide file.
     clear_pin_access
@@ -117,7 +76,6 @@ for {set round 1} {$round <= 2} {incr round} {
         -or_seed 42 \
         -verbose 1
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-    release_trunks $held
     incr rounds
 }
 check_antennas -report_file $report_dir/10_trunk_antennas.txt
