@@ -2008,12 +2008,12 @@ module ppd_lane_tb;
       expect_state(n, STATE_NORM, "2 of 4 flag bits with another value in NORM");
     end
 
-    // A status read and a status write while the loop runs wait for it
+    // A status read while the loop runs waits for it
     wait_word(6, 3, 40);
     expect_channel(22, "read while the loop runs");
-    wait_word(7, 3, 40);
-    register_write(ADDRESS_CHANNEL + 16'(slot_of_sts1(24)), 32'h0);
-    expect_channel(24, "after a write while the loop runs");
+
+    // Results of frame 5, judged before the moved frame start of frame 7
+    // marks every take after it as missed
     wait_word(6, 5, 0);
     check_overrun(5);
     expect_state(8, STATE_NORM, "CONC to NORM by NDF");
@@ -2022,6 +2022,11 @@ module ppd_lane_tb;
     expect_state(2, STATE_CONC, "AISC to CONC");
     check_all_channels("frame 6");
     check_alarm("ALARM after frame 6");
+
+    // A status write while the loop runs waits for it
+    wait_word(7, 3, 40);
+    register_write(ADDRESS_CHANNEL + 16'(slot_of_sts1(24)), 32'h0);
+    expect_channel(24, "after a write while the loop runs");
 
     // Clearing the burst and slip counts
     wait_word(7, 5, 0);
