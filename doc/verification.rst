@@ -167,6 +167,47 @@ or as withdrawn, and only the four early ones must read as withdrawn.
 The three runs add 21.5 s, so the bench misses its 40 s by more than
 before.
 
+The mutation check first runs every run with no mutant on the RTL as
+Yosys reads it, a flat netlist. The bench raises and drops ``reg_req``
+in a task, whose nonblocking assignments Verilator makes blocking, so a
+level set after a ``reg_clk`` edge changes in that edge's time step. The
+hierarchical RTL samples the new level at that edge and the flat netlist
+the old one, which is what a requester's register gives, so there
+``reg_ack`` falls one ``reg_clk`` cycle later (1553 ns against 1533 ns
+for the first access of ``states``).
+The interface allows both timings. In ``states`` the CHAN_STATUS reads at
+the loop start of frames 11 to 14 return the status before the update
+in frames 11 to 13 on the RTL (``bbba``) and after it in all four on the
+Yosys read (``aaaa``). This race of the bench stays listed as a
+weakness.
+
+``states`` judged the results of frame 5 only after the CHAN_STATUS
+write and read at row 3 of frame 7, so the checks ran while the takes of
+frame 7 were made. Since the one-word-late frame start moved to frame 7,
+every take after it counts as missed, and a channel whose X had passed
+lost its mark of frame 5. The RTL ended the accesses at row 3, word 361,
+after the X of local channels 0 and 1, and the Yosys read at word 365,
+after local channel 5, so there slots 58 to 63, which miss their results
+of frame 5, were reported as not missed. Since commit 91a9db7 both
+benches judge frame 5 at row 5 of frame 6. Table 1b gives the checks
+before and after (``signoff run signoff/ppd.toml --only
+lock,design,bench,coverage,mutants -j 4``).
+
+.. table:: Table 1b. The results of frame 5 in states, by bench commit
+
+   ==============================  =================================  ===================
+   Check                           Commit 6849c15                     Commit 91a9db7
+   ==============================  =================================  ===================
+   Bench check (RTL)               15 of 15                           15 of 15
+   ``states`` on the Yosys read    fails: "slot 58, written 29        passes
+                                   cycles after its X at full rate,
+                                   did not miss its result in frame
+                                   5", and slots 59 to 63 alike
+   Other runs on the Yosys read    pass                               pass
+   Results of frame 5 missed, by   2 2 2 3 2 2 3 3 2 2 3 3 on both    the same on both
+   lane                            reads
+   ==============================  =================================  ===================
+
 On the bench of commit aff33fb the sign-off coverage check reads 100% of
 the RTL's lines (955) and 99.7% of its branches (380 of 381). Two
 ``default`` arms are excluded in the sign-off configuration, since no
@@ -764,6 +805,47 @@ bench,coverage`` passes: the 8 runs pass in 46 s together, and coverage
 reads 100% of lines (955 of 955) and 99.74% of branches (381 of 382,
 ``ppd_planner.sv`` line 109). The requirement of 40 s is not met there
 either.
+
+On the bench of commit 91a9db7, with the RTL of the moved frame start,
+the withdrawn write and the leak cap, ``signoff run signoff/ppd.toml
+--only lock,design,bench,coverage,mutants -j 4`` passes. The 11 runs
+take 55 s together, coverage reads 100% of lines (975 of 975) and
+99.74% of branches (389 of 390, the slip count's saturation at
+``ppd_planner.sv`` line 111), and the mutation check catches 26 of 30
+(one more proved equivalent), which is the bar itself, and 19 of 20.
+Three of the five survivors are those of Table 8, at lines 172 of the
+capture and 340 and 367 of the read side. Table 8a gives the other two.
+The same checks of ``ppd_lane`` at that commit pass the bench (12 of 12
+runs, 183 s) and run every run with no mutant on its Yosys read, where
+all pass, but the mutation check was stopped before its mutants had run.
+
+.. table:: Table 8a. New survivors of the check of commit 91a9db7
+
+   ================================  ==============================  ==========================================
+   Source                            Mutant                          Why no port shows it
+   ================================  ==============================  ==========================================
+   ``rtl/ppd_readside.sv`` line 230  ``state_q`` of lane 5, channel  Yosys splits the state by field, and the
+                                     15 (slot 185) never reset,      mutant is the j1 field alone (section 5).
+                                     the j1 field                    The other fields reset, so the channel
+                                                                     emits all ones, and its first X after a
+                                                                     core reset takes no result or an AIS
+                                                                     result, since the pointer needs three
+                                                                     frames, and rewrites j1. A copy of the
+                                                                     RTL with this field unreset passes
+                                                                     ``concat`` and ``reacquire``, whose
+                                                                     resets find j1 at 781 and 782, and one
+                                                                     with the whole state unreset fails both
+   ``rtl/ppd_readside.sv`` line 223  ``lane_advance[lane] &&         The gate of channel 15 of lane 8 then
+                                     stage_emission`` stuck at 1     opens in every cycle in which the stage
+                                     in the gate enable of lane 8,   holds channel 15. The stage changes only
+                                     channel 15                      at a lane advance, so each extra write
+                                                                     stores the value that the channel holds
+                                                                     or that the advance stores. A word without
+                                                                     an emission (columns 0 to 2) has no X, S
+                                                                     or leak tag, since the leak offsets lie
+                                                                     mid-row, and the channel is next fetched
+                                                                     16 words later
+   ================================  ==============================  ==========================================
 
 7.5 Model comparison and jitter
 -------------------------------
