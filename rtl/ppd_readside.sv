@@ -153,36 +153,27 @@ module ppd_readside (
     // Every lane has its own copy of the tags that steer its channel state,
     // its fetch and its aligner, so that no decision net spans the die;
     // keep stops synthesis merging the equal copies.
-    // The channel state select takes a one-hot copy of the channel, and the
-    // capture's fetch a binary copy of its own, so that neither the far load
-    // nor the width of the state slows the select.
-    logic        read_emission_q;
-    logic [3:0]  read_channel_q;
-    logic [3:0]  fetch_channel_q;
-    logic [15:0] read_select_q;
-    logic        read_at_x_q;
-    logic        read_moved_q;
-    logic        stage_emission;
-    logic [3:0]  stage_channel;
-    logic        stage_at_x;
-    logic        stage_at_s;
-    logic        stage_before_x;
-    logic [1:0]  lane_rotation;
+    logic       read_emission_q;
+    logic [3:0] read_channel_q;
+    logic       read_at_x_q;
+    logic       read_moved_q;
+    logic       stage_emission;
+    logic [3:0] stage_channel;
+    logic       stage_at_x;
+    logic       stage_at_s;
+    logic       stage_before_x;
+    logic [1:0] lane_rotation;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_emission_q <= 1'b0;
         read_channel_q  <= 4'd0;
-        fetch_channel_q <= 4'd0;
-        read_select_q   <= 16'd1;
         read_at_x_q     <= 1'b0;
         read_moved_q    <= 1'b0;
       end else if (lane_advance[lane]) begin
         read_emission_q <= emission;
         read_channel_q  <= channel;
-        fetch_channel_q <= channel;
-        read_select_q   <= 16'd1 << channel;
         read_at_x_q     <= at_x;
         read_moved_q    <= moved;
       end
@@ -208,7 +199,7 @@ module ppd_readside (
     end
 
     // The result is taken, and its flag cleared, at the edge that fetches it.
-    assign fetch_channel[lane]  = fetch_channel_q;
+    assign fetch_channel[lane]  = read_channel_q;
     assign take[lane]           = read_emission_q && read_at_x_q;
     assign stage_rotation[lane] = lane_rotation;
 
@@ -256,13 +247,7 @@ module ppd_readside (
     logic           fetch_slot_hit;
     logic           resync;
 
-    always_comb begin
-      fetched = '0;
-      for (int index = 0; index < 16; index++) begin
-        fetched = fetched | (state[index] & {$bits(channel_state_t){read_select_q[index]}});
-      end
-    end
-
+    assign fetched       = state[read_channel_q];
     assign fetch_j1      = fetch_result[16*lane +: 10];
     assign fetch_action  = fetch_result[16*lane + 10 +: 2];
     assign fetch_leaks   = fetch_result[16*lane + 12 +: 2];
@@ -282,18 +267,27 @@ module ppd_readside (
     // 15 mark every channel's state as waiting, and a later move marks them
     // again.
     logic after_move;
+    logic after_move_next;
+    logic resync_q;
 
+    assign after_move_next = (read_moved_q || after_move) && (read_channel_q != 4'd15);
+
+    // The decision is registered with the channel it belongs to, from the
+    // waiting mark of the channel being loaded, which keeps it off the path
+    // through the state select. The mark can change at that edge only for a
+    // channel read again within two words, which happens only in the words
+    // after a move, where the moved flag or after_move decides.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         after_move <= 1'b0;
+        resync_q   <= 1'b0;
       end else if (lane_advance[lane]) begin
-        after_move <= (read_moved_q || after_move) && (read_channel_q != 4'd15);
+        after_move <= after_move_next;
+        resync_q   <= moved || after_move_next || waiting_mark[channel];
       end
     end
 
-    // The waiting mark of each channel is decoded ahead of the select, which
-    // keeps the compare off the path from the channel register.
-    assign resync          = read_moved_q || after_move || |(waiting_mark & read_select_q);
+    assign resync          = resync_q;
     assign take[12 + lane] = take[lane] && resync;
 
     always_comb begin
