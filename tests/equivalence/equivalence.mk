@@ -1,6 +1,6 @@
 # ==============================================================================
 #  equivalence.mk
-#  ppd netlist against run r21's, and its case
+#  ppd netlist against run r22's, and its case
 # ==============================================================================
 
 NETLIST_CASE ?= $(BUILD)/ppd-netlist-case
@@ -11,7 +11,7 @@ NETLIST_CASE ?= $(BUILD)/ppd-netlist-case
 #  ppd netlist
 # ------------------------------------------------------------------------------
 # Shared modules take parameters for ppd_lane; at their defaults ppd must
-# synthesize to run r21's netlist. The synth stage reuses its netlist while
+# synthesize to run r22's netlist. The synth stage reuses its netlist while
 # its inputs are unchanged.
 ppd-netlist: synth
 	@[ "$(or $(LEVEL),ppd)" = ppd ] || { echo "FAIL ppd-netlist: the check holds level ppd, not $(LEVEL)"; exit 1; }
@@ -32,5 +32,5 @@ ppd-netlist-case:
 	    echo "ppd-netlist passed a netlist with a 17-bit capture result"; \
 	    exit 1; \
 	fi
-	@grep -E '^FAIL ppd-netlist: .* differs from run r21' $(NETLIST_CASE)/check.log
+	@grep -E '^FAIL ppd-netlist: .* differs from run r22' $(NETLIST_CASE)/check.log
 	@echo "ppd-netlist rejects the 17-bit capture result"

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ==============================================================================
 #  ppd_netlist.sh
-#  Compares a synthesized ppd netlist with run r21's
+#  Compares a synthesized ppd netlist with run r22's
 # ==============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=${1:-build/flow/1_synth.v}
-reference=tests/equivalence/ppd_r21_1_synth.sha256
+reference=tests/equivalence/ppd_r22_1_synth.sha256
 
 fail() {
     echo "FAIL ppd-netlist: $*"
@@ -33,7 +33,7 @@ actual=$(sha256sum "$netlist" | awk '{ print $1 }')
 # is a change of ppd until an equivalence proof of the two netlists (eqy, or
 # yosys-abc dsec on both) shows otherwise.
 if [ "$actual" = "$expected" ]; then
-    echo "PASS ppd-netlist: $netlist equals run r21's netlist (sha256 $actual)"
+    echo "PASS ppd-netlist: $netlist equals run r22's netlist (sha256 $actual)"
     exit 0
 fi
-fail "$netlist differs from run r21's netlist (sha256 $actual, run r21 $expected)"
+fail "$netlist differs from run r22's netlist (sha256 $actual, run r22 $expected)"
