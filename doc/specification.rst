@@ -1354,7 +1354,7 @@ register clock pin. A clock gate's clock pin is not one, since the kit's
 library times the gate from CLK to GCLK by a combinational arc, so the
 nets into clock gates stay on the trunk layers there. A trunk that also drove a
 flip-flop would be globally routed as a leaf, on every signal layer, but
-the tree of commit 3d50b66 has no such net. A trunk segment is any wire of
+the tree that ``make cts`` builds at commit 3d50b66 has no such net. A trunk segment is any wire of
 a trunk net, and it must lie on Metal4 or Metal5 at the rule's width and
 at least 0.42 um from every shape of another net on its layer. A cell
 pin on Metal1 is reached by a stack of Via1 to Via3, whose landing pads

@@ -337,7 +337,7 @@ the unmodified database; the current report finds 3). The gate case
 takes the trunk stage's database, picks the trunk with the most clock
 gates and nothing else among its loads, and passes only when the report
 fails with failing Metal2 or Metal3 segments of that net. On the trunk
-stage's database of the tree of commit 3d50b66 it redraws
+stage's database of ``make route`` at commit 3d50b66 it redraws
 ``clknet_leaf_107_clk`` (8 gates), and the report fails on its 16
 segments. The report of commit 326df29, which took that net for a leaf,
 passes the same database. The clock report
