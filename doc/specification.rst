@@ -1413,10 +1413,14 @@ route's repair judges a trunk at the layer's minimum width, half the
 rule's. The trunks' diodes therefore go in in a stage of their own after
 the trunk pass, in a session of its own, with every other net set aside
 as in the trunk pass (run r09 left ``delaynet_51_clk`` at a ratio of
-207.03 on Metal4 against 200). Each round routes again, from scratch,
-only the trunks that got a diode, with every other trunk held: a detailed
-route over the routed trunks, as run r10's diode round was, wrote back
-428 trunks in two pieces each, which sign-off's LVS check found open.
+207.03 on Metal4 against 200). Each round destroys the wires of every
+trunk and routes them all again from scratch with the diodes in place,
+as in the trunk pass. A detailed route over the routed trunks, as run
+r10's diode round was, wrote back 428 trunks in two pieces each, which
+sign-off's LVS check found open. Routing only the trunks that got a
+diode, with the others held, left one short on Metal4 in run r21, where
+a held trunk into clock gates covered the access to a diode's pin, and a
+held trunk has no global route left for a second attempt.
 A last trunk stage measures the spacing between trunks, wires and
 patches, and routes again, alone and with the other trunks held at the
 rule's spacing, one trunk of each pair closer than 0.42 um.
