@@ -446,9 +446,8 @@ have not run.
 
 Four faults were found in release 1.1 by working cases through the
 interface and the requirements. Their fixes change the RTL of both
-levels and the clock-trunk rule of the flow, so ``ppd`` was laid out
-again in its frozen outline and signed off (run r21). Table 8 lists
-them.
+levels and the clock-trunk rule of the flow, so ``ppd`` is laid out
+again in its frozen outline (runs r21 and r22). Table 8 lists them.
 
 .. table:: Table 8. Faults found after release 1.1
 

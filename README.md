@@ -24,15 +24,33 @@ and the context macro in the south-east corner. The routed view is
 
 ## Status
 
-Release 1.1 signs off at `ppd`. Run r13 (runs/r13.rst), `make signoff
-THREADS=8` in a fresh clone of main at commit 95e779b, gave `SIGNOFF
-PASS ppd`, and every own check of `make signoff` passed (`14 passed, 0
-failed`), the clock-trunk report included. One target of the
-requirements is still missed and is not judged by sign-off: the pointer
-jitter of the leak plan (`signoff/pending`, row `leak_jitter`). Its fix
-needs backlog storage that does not fit the ten macros and the frozen
-outline, so it stays open at `ppd` (specification, section 7.6). The derivative
-`ppd_lane` below carries that storage and the spread plan. Each figure names the run that made it (runs/README.rst).
+Main is not signed off. Release 1.1 signs off at `ppd` (run r13), and
+main has since taken four repairs of its RTL and flow (design review,
+section 7). After a moved frame start every channel of `ppd` now
+resynchronizes with the loop, as in `ppd_lane`. A CHAN_STATUS write that
+`reg_rst_n` withdraws while it waits for the loop is never made, at both
+levels. CONFIG.leak_cap 0 and 1 act as 2, so that no setting refuses a
+legal justification burst. Every clock net that drives a buffer, an
+inverter or a clock gate is a clock trunk, routed on Metal4 and Metal5 at
+twice minimum width and spacing and measured by the trunk report. The
+RTL of main (commit 3dfc103) has not yet been laid out to the GDS. Its
+layout, run r22, {{R22_STATE}}, so `make signoff` has not judged it.
+Run r21 laid out an earlier form of the read side's change (commit
+908ff90), whose one-hot state select takes the starting utilization to
+53.97% and fails the floorplan check, through the new trunk stages
+{{R21_STATE}}.
+
+Release 1.1's sign-off run r13 (runs/r13.rst), `make signoff THREADS=8`
+in a fresh clone of commit 95e779b, gave `SIGNOFF PASS ppd`, and every
+own check of `make signoff` passed (`14 passed, 0 failed`), the
+clock-trunk report included. One target of the requirements is still
+missed and is not judged by sign-off: the pointer jitter of the leak plan
+(`signoff/pending`, row `leak_jitter`). Its fix needs backlog storage
+that does not fit the ten macros and the frozen outline, so it stays
+open at `ppd` (specification, section 7.6). The derivative `ppd_lane`
+below carries that storage and the spread plan. The first table gives
+release 1.1's figures, the second what has been measured on main. Each
+figure names the run that made it (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,13 +67,27 @@ outline, so it stays open at `ppd` (specification, section 7.6). The derivative
 | Clock tree | targets of specification 13.1 | met at slow and fast: clk skew 0.236 and 0.209 ns, insertion 2.663 and 1.281 ns; 688 hold buffers | r13 |
 | Static IR drop | within 3% per rail | 0.14% (1.70 mV), 310 feed points per rail | r13 |
 | Power | not a target | 140.1 mW on the workload | r13 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,439 segments, 0 of 14,924 segments and patches) | r13 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,439 segments, 0 of 14,924 segments and patches), but its definition of a trunk left out the nets into clock gates | r13 |
 | Scan | 8 chains, balanced within 10% | 8 chains of 1,532 to 1,533, 2 lockup latches; shift simulation passes | r13 |
 | DRC, LVS, antennas | clean | clean (0 DRC faults in the kit's deck) | r13 |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | r13 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r13 |
 | Pointer jitter | the standard's limits | every test sequence misses its DS3 limit | `make jitter`, 1758ae3 |
 
+Measured on main since the repairs:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| RTL against model | equal | every egress word and register read equal in 23 cases, `altered_leak_slots` rejected | `make model-check`, 3dfc103 |
+| Latency, throughput | at most 384 words, one word a cycle | 373 words, constant; 1.0 | sign-off bench check, 99f620b |
+| Bench time | 40 s for all runs | 60 s for 11 runs (missed) | sign-off bench check, 99f620b |
+| Coverage | 90% lines and branches | 100% lines (969), 99.74% branches (389 of 390) | sign-off check, 99f620b |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 7.4) | sign-off check, 99f620b |
+| Size | about 31,000 cells | 40,253 logic cells | r22 (synthesis) |
+| Starting utilization | 53% | 53.33% in the frozen outline (r21's one-hot select: 53.97%, floorplan check fails) | r22 |
+| Placed setup, slow | (judged at placement) | {{R22_PLACE}} | r22 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | {{TRUNKS}} | {{TRUNK_RUN}} |
+{{MORE_ROWS}}
 Closed since release 1.0 (run r07): the slew limit (106 pins over
 before), the hold miss of run r08, the clock report's skew targets
 (0.505 and 0.313 ns in run r08), the clock-trunk rule (3,667 of 11,532
@@ -75,8 +107,10 @@ clocks, modes, pin edges and order, and every target are those of `ppd`.
 Its die, 2525.28 x 1580.04 um, is 155.04 um wider and 98.28 um taller than
 `ppd`'s, so every pin moves: north and south by centring with their pitch
 kept, the register pins north at 3.36 um (integration notes, section 11).
-`ppd` with its parameters at their defaults still synthesizes to run r13's
-netlist, byte for byte (`make ppd-netlist`).
+`ppd` with its parameters at their defaults synthesizes to run r22's
+netlist, byte for byte (`make ppd-netlist`). Two of the repairs apply to
+`ppd_lane` too, the withdrawn CHAN_STATUS write in its RTL and the trunk
+definition in the shared flow, and it has not been laid out with them.
 
 The derivative is not signed off. It has its specification, a review of
 it (design review, section 6), the reference model, the RTL, a testbench
@@ -226,7 +260,7 @@ the reference model (`make model-check`, `make model-check-lane`), the flow
 through placement and scan stitching (`make LEVEL=... stitch`), the
 floorplan, chain, scan shift and starting-utilization checks with the bad
 inputs that each must reject, and `signoff run --early` on the stitched
-database, and for `ppd` the check that its netlist is run r13's (`make
+database, and for `ppd` the check that its netlist is run r22's (`make
 ppd-netlist`) with its bad input (`make ppd-netlist-case`). It ends with a
 line `N passed, N failed`.
 
@@ -243,7 +277,10 @@ signoff/ppd.toml` whole, in both modes at every corner, and then the
 project's own checks on the final database and netlist: the scan chain trace
 and shift simulation through every chain, the four-state simulation in
 Icarus, the starting-utilization measure, the clock report and the
-clock-trunk report, each with its bad-input case. At `THREADS=8` it
+clock-trunk report, each with its bad-input case (two for the trunk
+report: a spacing fault, and a net into clock gates drawn again at
+minimum width on Metal2 and Metal3). `make signoff RECORD=1` also writes
+`runs/signoff.csv` again, for a layout that was meant to change. At `THREADS=8` it
 takes about two and a half hours: 93 minutes of flow, 40 of sign-off and
 12 of own checks in run r12. `make handoff` builds the hand-off views into `build/flow/handoff/`
 and reads each back (integration notes, section on the views). `make
