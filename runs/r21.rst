@@ -24,17 +24,17 @@ in the same flow for comparison (``make stitch THREADS=8`` on commit
 
 .. table:: Table 1. Placed setup of the read-side trials
 
-   ========  ===============================================  ==============  ===========================================
-   RTL       Read side                                        WNS / TNS (ns)  Worst path
-   ========  ===============================================  ==============  ===========================================
-   326df29   release 1.1, no resynchronization                +0.185 / 0      lane 9, state select to ``next_state``
-   2d5d914   waiting mark compared after the state select     -0.470 / -1.71  lane 9, state select, compare, ``resync``
-                                                                              fanout to ``decrement``
-   f3f8407   mark decoded per channel ahead of the select,    -1.451 / -55.4  lane 0, ``read_channel_q`` through eight
-             own channel register for the capture's fetch                     levels of ``sg13g2_buf_1`` to the select
-   908ff90   one-hot select register per lane                 -0.068 / -0.147 ``read_select_q``, behind one decoder that
-                                                                              synthesis shares between the 12 lanes
-   ========  ===============================================  ==============  ===========================================
+   ========  ===============================================  ================  ===========================================
+   RTL       Read side                                        WNS / TNS (ns)    Worst path
+   ========  ===============================================  ================  ===========================================
+   326df29   release 1.1, no resynchronization                +0.185 / 0        lane 9, state select to ``next_state``
+   2d5d914   waiting mark compared after the state select     -0.470 / -1.71    lane 9, state select, compare, ``resync``
+                                                                                fanout to ``decrement``
+   f3f8407   mark decoded per channel ahead of the select,    -1.451 / -55.4    lane 0, ``read_channel_q`` through eight
+             own channel register for the capture's fetch                       levels of ``sg13g2_buf_1`` to the select
+   908ff90   one-hot select register per lane                 -0.068 / -0.147   ``read_select_q``, behind one decoder that
+                                                                                synthesis shares between the 12 lanes
+   ========  ===============================================  ================  ===========================================
 
 A trial with the one-hot select decoded once in the ingress tag
 register placed at -0.584 ns on the register read path
