@@ -23,74 +23,80 @@ bit stream and compares it bit by bit with the expected data stream,
 field lengths and SPE-start flags included. It checks the latency of 373
 words in every egress word, the two-cycle relation of ``egr_valid`` to
 ``ing_valid``, the 783 emissions of every channel per frame, and every
-register read against the specification. Table 1 lists its runs.
+register read against the specification. Table 1 lists its runs, with
+the processor time of each in the sign-off check of commit 99f620b
+(``signoff run signoff/ppd.toml --only
+lock,design,bench,coverage,mutants -j 4``).
 
 .. table:: Table 1. Bench runs
 
-   ===============  ==================================================================
-   Run              Content
-   ===============  ==================================================================
-   workload         Three frames at the contract fill after acquisition; throughput
-                    and latency figures; pointers 0 and 782; increments and
-                    decrements with leaks at every offset (leak cap 3 and 2
-                    changed by register writes) and a single leak at offset 391
-                    in every lane; J1 at S, X and H3; slips; the 9-bit J1 rule
-   states           Every interpreter state and transition (every LOPC exit, AISC to
-                    LOPC and AIS to CONC among them), NDF, three-frame new pointer,
-                    AIS, LOP after eight invalid frames, slave states, regrouping
-                    with leaks pending, F saturated both ways, frame start missing
-                    and one word late, full-rate ingress (loop overrun), force_ais,
-                    every register while the loop runs, CHAN_STATUS reads that meet
-                    the loop start, all 192 channel status registers
-   concat           STS-192c, four STS-48c, mixed STS-48c and STS-12c, sixteen
-                    STS-12c and 64 STS-3c, with justifications on the masters, in
-                    the single-stage order of STS-3s (CONFIG.slot_order written to
-                    1, read back and written to 0 before traffic), and with
-                    ``+order=multi`` in the multi-stage interleave; then
-                    ``reg_rst_n`` and later ``rst_n`` alone with every channel live
-   resets           Each reset alone at its minimum length in mid-traffic with an
-                    access in the first cycle after it; ``reg_rst_n`` swept through a
-                    write and a waiting status read; ``rst_n`` swept around a read's
-                    acknowledge; both resets from random start states; both resets
-                    released with ``scan_mode`` at 0 and at 1
-   reset_phases     ``rst_n`` alone, ``reg_rst_n`` alone and both together at their
-                    minimum lengths, asserted in every ``clk`` cycle from 50 ns
-                    before the request of a write or a read of CONFIG to after its
-                    acknowledge has fallen, each case judged by interface Table 9
-                    and followed by an access in the first cycle after the reset;
-                    twelve resets of the three kinds from random start states in
-                    mid-traffic, with a random access in flight
-   reacquire        ``rst_n`` in mid-span while every channel has J1 at X or on H3
-                    and leaks pending; the next two frames cut by a moved frame
-                    start after their loop start and before their X, so that the
-                    first take after the moves counts as missed and the next
-                    starts the payload at offset 8 with no J1 up to its X
-   overrun          Every channel justifies in a frame whose row 3 comes at full
-                    rate and again two frames later; each channel that the loop
-                    order makes late misses its result, is centred and takes the
-                    second justification, every other channel slips it
-   moved_resync     Every STS-1 justifies in frame 3 (increments on odd time
-                    slots, decrements on even ones), and frame 3 ends at row 4,
-                    word 640, by a moved frame start while the read side is
-                    before span offset 130 with the span's leaks to come; every
-                    channel emits all ones from the move, misses its next take
-                    and carries its data from the take of frame 5, through an
-                    increment on every channel in frame 7 and a decrement in
-                    frame 11
-   withdrawn_write  Six CHAN_STATUS writes withdrawn by ``reg_rst_n`` (40 to
-                    80 ns, ``reg_req`` falling with it) while they wait for the
-                    loop: four raised 30 to 200 words after the loop start and
-                    withdrawn 2 to 4 ``reg_clk`` cycles later, two withdrawn
-                    around the grant after the loop's last context write; each
-                    target justifies in every frame, and its burst count must
-                    read as after the frame's update, with no ``reg_ack``
-   leak_cap_one     The burst of specification Table 8 on time slots 0 to 95
-                    (frames 3, 7 and 11) and its first two justifications on
-                    slots 96 to 191 (frames 7 and 11), planned with CONFIG 0x1
-                    in frames 3 to 6 and 0x0 in frames 7 to 14; no slip, ALARM
-                    read after the loops of frames 7 and 11, every channel
-                    centred at X four spans after each justification
-   ===============  ==================================================================
+   =================  ==================================================================  ========
+   Run                Content                                                             Time (s)
+   =================  ==================================================================  ========
+   workload           Three frames at the contract fill after acquisition; throughput     4.5
+                      and latency figures; pointers 0 and 782; increments and
+                      decrements with leaks at every offset (leak cap 3 and 2
+                      changed by register writes) and a single leak at offset 391
+                      in every lane; J1 at S, X and H3; slips; the 9-bit J1 rule
+   states             Every interpreter state and transition (every LOPC exit, AISC to    9.1
+                      LOPC and AIS to CONC among them), NDF, three-frame new pointer,
+                      AIS, LOP after eight invalid frames, slave states, regrouping
+                      with leaks pending, F saturated both ways, frame start missing
+                      and one word late, full-rate ingress (loop overrun), force_ais,
+                      every register while the loop runs, CHAN_STATUS reads that meet
+                      the loop start, all 192 channel status registers
+   concat             STS-192c, four STS-48c, mixed STS-48c and STS-12c, sixteen          6.5
+                      STS-12c and 64 STS-3c, with justifications on the masters, in
+                      the single-stage order of STS-3s (CONFIG.slot_order written to
+                      1, read back and written to 0 before traffic); then
+                      ``reg_rst_n`` and later ``rst_n`` alone with every channel live
+   concat             The same in the multi-stage interleave                              6.7
+   ``+order=multi``
+   resets             Each reset alone at its minimum length in mid-traffic with an       1.4
+                      access in the first cycle after it; ``reg_rst_n`` swept through a
+                      write and a waiting status read; ``rst_n`` swept around a read's
+                      acknowledge; both resets from random start states; both resets
+                      released with ``scan_mode`` at 0 and at 1
+   reset_phases       ``rst_n`` alone, ``reg_rst_n`` alone and both together at their     2.5
+                      minimum lengths, asserted in every ``clk`` cycle from 50 ns
+                      before the request of a write or a read of CONFIG to after its
+                      acknowledge has fallen, each case judged by interface Table 9
+                      and followed by an access in the first cycle after the reset;
+                      twelve resets of the three kinds from random start states in
+                      mid-traffic, with a random access in flight
+   reacquire          ``rst_n`` in mid-span while every channel has J1 at X or on H3      3.6
+                      and leaks pending; the next two frames cut by a moved frame
+                      start after their loop start and before their X, so that the
+                      first take after the moves counts as missed and the next
+                      starts the payload at offset 8 with no J1 up to its X
+   overrun            Every channel justifies in a frame whose row 3 comes at full        2.8
+                      rate and again two frames later; each channel that the loop
+                      order makes late misses its result, is centred and takes the
+                      second justification, every other channel slips it
+   moved_resync       Every STS-1 justifies in frame 3 (increments on odd time            7.4
+                      slots, decrements on even ones), and frame 3 ends at row 4,
+                      word 640, by a moved frame start while the read side is
+                      before span offset 130 with the span's leaks to come; every
+                      channel emits all ones from the move, misses its next take
+                      and carries its data from the take of frame 5, through an
+                      increment on every channel in frame 7 and a decrement in
+                      frame 11
+   withdrawn_write    Six CHAN_STATUS writes withdrawn by ``reg_rst_n`` (40 to            5.7
+                      80 ns, ``reg_req`` falling with it) while they wait for the
+                      loop: four raised 30 to 200 words after the loop start and
+                      withdrawn 2 to 4 ``reg_clk`` cycles later, two withdrawn 390
+                      and 392 ``clk`` cycles after the loop start, around the grant
+                      that follows the loop's last context write; each target
+                      justifies in every frame, the four early writes must leave its
+                      burst count as the frame's update left it, and no withdrawn
+                      write may raise ``reg_ack``
+   leak_cap_one       The burst of specification Table 8 on time slots 0 to 95            9.8
+                      (frames 3, 7 and 11) and its first two justifications on
+                      slots 96 to 191 (frames 7 and 11), planned with CONFIG 0x1
+                      in frames 3 to 6 and 0x0 in frames 7 to 14; no slip, ALARM
+                      read after the loops of frames 7 and 11, every channel
+                      centred at X four spans after each justification
+   =================  ==================================================================  ========
 
 The workload run prints ``FIGURE throughput 1.0000`` and ``FIGURE
 latency_words 373``. Acquisition frames outside row 3 run at full
@@ -117,104 +123,109 @@ single-stage order. Of these, ``states`` depends on the order, since it
 places its groups and its late loop steps by STS-1 number, while
 ``workload``, ``resets`` and ``reset_phases`` do not.
 
-On the sign-off bench check of commit aff33fb, with the RTL of the
-selectable time-slot order, all eight runs pass and take 42 s of
-processor time together on a loaded machine (``signoff run
-signoff/ppd.toml --only lock,design,bench,coverage,mutants``). The
-command notes that over 40 s makes its gate-level and mutant checks slow.
-The bench check of commit c78d8e5 reports 46 s for the runs, and run one
-at a time with one thread under Verilator 5.046 they take 54.9 s together
-on the bench of commit c05768b. The bench is over its time budget, and
-this stays listed as a weakness.
+2.1 Runs of the moved frame start, the withdrawn write and the leak cap
+-----------------------------------------------------------------------
 
-The runs ``moved_resync``, ``withdrawn_write`` and ``leak_cap_one`` each
-fail on the RTL of commit 326df29 and pass on the RTL of commits 2d5d914
-(the resynchronization after a moved frame start) and c6e6720 (the
-withdrawn write and the leak cap), merged with the bench of commit
-bf13098 for the check. Table 1a gives the sign-off bench check (``signoff
-run signoff/ppd.toml --only bench -j 4``) of both, with the time of each
-run on the mended RTL.
+``moved_resync``, ``withdrawn_write`` and ``leak_cap_one`` cover the
+resynchronization after a moved frame start (specification, section
+3.2), the CHAN_STATUS write withdrawn by ``reg_rst_n`` while it waits for
+the loop (interface Tables 8 and 9), and CONFIG.leak_cap 0 and 1 acting
+as 2 (interface Table 4). Each fails on the RTL of release 1.1, as
+Table 2 gives. That RTL was run as it stands at commit 326df29, which
+adds to it only the parameters that ``ppd_lane`` sets in the shared
+units. The current RTL is that of commit 99f620b, in the sign-off check
+of Table 1.
 
-.. table:: Table 1a. Bench runs before and after the RTL changes
+.. table:: Table 2. Runs on the RTL of release 1.1 and on the current RTL
 
-   ===============  ========================================================  ======  =====
-   Run              RTL of commit 326df29                                     Mended  Time
-                                                                              RTL     (s)
-   ===============  ========================================================  ======  =====
-   moved_resync     fails at the move (eight ones expected, data seen), and   pass    6.8
-                    the RTL's own assertion stops the run at 668.5 us: lane
+   ===============  ========================================================  ============
+   Run              Release 1.1 RTL: failure seen                             Current RTL
+   ===============  ========================================================  ============
+   moved_resync     Data where all ones are due after the move, then the      pass, 7.4 s
+                    RTL's own assertion stops the run at 668.5 us with lane
                     1, channel 0 at offset 17 after the increment of frame 7
-   withdrawn_write  fails: the four early writes are made (CHAN_STATUS of     pass    5.8
-                    slot 5 reads 0x01fe0674 for 0x01fe2674), and so are the
-                    two near the grant
-   leak_cap_one     fails: one leak a span from frame 3, and ALARM reads      pass    8.9
-                    0x14 after the loops of frames 7 and 11 (a slip in each)
-   states           fails: the late frame start of frame 7 is not followed    pass    8.6
-                    by a resynchronization
-   reacquire        fails in the same way after the cut frames                pass    3.4
-   overrun          fails in the same way after the cut frames                pass    2.6
-   other five runs  pass                                                      pass    20.2
-   All runs                                                                           56
-   ===============  ========================================================  ======  =====
+   withdrawn_write  The four early writes are made (CHAN_STATUS of slot 5     pass, 5.7 s
+                    reads 0x01fe0674 for 0x01fe2674), and so are the two
+                    near the grant
+   leak_cap_one     One leak a span from frame 3, and ALARM reads 0x14        pass, 9.8 s
+                    (slip and contract) after the loops of frames 7 and 11
+   ===============  ========================================================  ============
 
-The copy of the bench that measured the withdrawals near the grant (with
-a probe of the loop's grant and the regs' cancel, not committed) found,
-on the mended RTL, the cancel at the grant cycle and two cycles after the
-grant, the last cycle before the context write, with ``reg_rst_n``
-asserted 390 and 392 ``clk`` cycles after the loop start. The bench
-cannot see that phase at the ports, so those two writes may read as made
-or as withdrawn, and only the four early ones must read as withdrawn.
-The three runs add 21.5 s, so the bench misses its 40 s by more than
-before.
+Since the bench expects the resynchronization after every moved frame
+start, ``states``, ``reacquire`` and ``overrun`` fail on the RTL of
+release 1.1 as well, and the other five runs pass there. On the current
+RTL ``withdrawn_write`` reports none of the six writes made, and
+``leak_cap_one`` reads ALARM as 0x04 (contract only) after both loops.
 
-The mutation check first runs every run with no mutant on the RTL as
-Yosys reads it, a flat netlist. The bench raises and drops ``reg_req``
-in a task, whose nonblocking assignments Verilator makes blocking, so a
-level set after a ``reg_clk`` edge changes in that edge's time step. The
-hierarchical RTL samples the new level at that edge and the flat netlist
-the old one, which is what a requester's register gives, so there
-``reg_ack`` falls one ``reg_clk`` cycle later (1553 ns against 1533 ns
-for the first access of ``states``).
-The interface allows both timings. In ``states`` the CHAN_STATUS reads at
-the loop start of frames 11 to 14 return the status before the update
-in frames 11 to 13 on the RTL (``bbba``) and after it in all four on the
-Yosys read (``aaaa``). This race of the bench stays listed as a
-weakness.
+2.2 Figures
+-----------
 
-``states`` judged the results of frame 5 only after the CHAN_STATUS
-write and read at row 3 of frame 7, so the checks ran while the takes of
-frame 7 were made. Since the one-word-late frame start moved to frame 7,
-every take after it counts as missed, and a channel whose X had passed
-lost its mark of frame 5. The RTL ended the accesses at row 3, word 361,
-after the X of local channels 0 and 1, and the Yosys read at word 365,
-after local channel 5, so there slots 58 to 63, which miss their results
-of frame 5, were reported as not missed. Since commit 91a9db7 both
-benches judge frame 5 at row 5 of frame 6. Table 1b gives the checks
-before and after (``signoff run signoff/ppd.toml --only
-lock,design,bench,coverage,mutants -j 4``).
+In the sign-off check of commit 99f620b (``signoff run signoff/ppd.toml
+--only lock,design,bench,coverage,mutants -j 4``) the bench check passes
+15 of 15 items, every run printing ``BENCH PASS``, and the 11 runs take
+60 s of processor time together. Table 3 gives the figures of that check
+against their bars. Section 5 gives the mutants.
 
-.. table:: Table 1b. The results of frame 5 in states, by bench commit
+.. table:: Table 3. Bench, coverage and mutant figures of commit 99f620b
 
-   ==============================  =================================  ===================
-   Check                           Commit 6849c15                     Commit 91a9db7
-   ==============================  =================================  ===================
-   Bench check (RTL)               15 of 15                           15 of 15
-   ``states`` on the Yosys read    fails: "slot 58, written 29        passes
-                                   cycles after its X at full rate,
-                                   did not miss its result in frame
-                                   5", and slots 59 to 63 alike
-   Other runs on the Yosys read    pass                               pass
-   Results of frame 5 missed, by   2 2 2 3 2 2 3 3 2 2 3 3 on both    the same on both
-   lane                            reads
-   ==============================  =================================  ===================
+   ==========================  ============  ==========================================
+   Measure                     Bar           Commit 99f620b
+   ==========================  ============  ==========================================
+   Bench runs passing          all, at most  11 of 11
+                               12
+   Run time of all runs        40 s          60 s, not met
+   Line coverage of the RTL    90%           100% (969 of 969)
+   Branch coverage of the RTL  90%           99.744% (389 of 390)
+   Mutants over all modules    26 of 30      26 of 30, 1 more proved equivalent
+   Mutants in control logic    14 of 20      20 of 20, 1 more proved equivalent
+   ==========================  ============  ==========================================
 
-On the bench of commit aff33fb the sign-off coverage check reads 100% of
-the RTL's lines (955) and 99.7% of its branches (380 of 381). Two
-``default`` arms are excluded in the sign-off configuration, since no
-input leads to the state codes that they catch. The one branch not
-reached is the saturation of a channel's slip count at 15, which needs 16
-slips on one channel without a clearing write, about 21 frames, beyond
-the run time budget.
+Two ``default`` arms are excluded in the sign-off configuration, since no
+input leads to the state codes that they catch (the loop's mode codes 5
+to 7 and the context's state codes 6 and 7). The one branch not reached
+is the saturation of a channel's slip count at 15 (``ppd_planner.sv``
+line 111), which needs 16 slips on one channel without a clearing write,
+about 21 frames, beyond the run time budget.
+
+2.3 Weaknesses
+--------------
+
+The bench has these known weaknesses:
+
+- The runs take 60 s against the 40 s that the requirements allow. The
+  sign-off command notes that over 40 s makes its gate-level and mutant
+  checks slow.
+- The register port races the bench. The bench raises and drops
+  ``reg_req`` in a task whose nonblocking assignments Verilator makes
+  blocking, so a level set after a ``reg_clk`` edge changes in that
+  edge's time step. The hierarchical RTL samples the new level at that
+  edge, and the flat netlist of the RTL as Yosys reads it, on which the
+  mutation check runs every run first, samples the old one, as a
+  requester's register would give. The two reads therefore see a level
+  change one ``reg_clk`` edge apart. The interface allows both outcomes.
+  In the check of commit 99f620b the four CHAN_STATUS reads that
+  ``states`` raises 0 to 3 ``clk`` cycles after a loop start return the
+  status before the update in three of them on the RTL (``bbba``) and
+  after it in all four on the Yosys read (``aaaa``), and the bench accepts
+  both. ``states`` judges the results of frame 5 at row 5 of frame 6,
+  ahead of the CHAN_STATUS write of frame 7 and of the late frame start
+  that marks every later take as missed, so that its verdict does not
+  depend on the race. Both reads give the same figures there (results
+  missed by lane 2 2 2 3 2 2 3 3 2 2 3 3, 141 taken).
+- The two withdrawals near the grant cannot be judged at the ports. A
+  probe of the loop's grant and the register file's cancel, in a copy of
+  the bench and RTL that is not committed, placed the cancel at the grant
+  cycle and two cycles after it, the last cycle before the context write.
+  Either outcome is then allowed, so ``withdrawn_write`` requires only
+  the four early writes to read as withdrawn.
+- ``moved_resync`` moves the frame start at one position only (row 4,
+  word 640, before span offset 130 with the span's leaks to come). The
+  other moves of the bench come between a loop start and the first X of
+  its span (``reacquire``, ``overrun``) or one word late at a frame start
+  (``states``), and the model comparison moves the frame start at row 4,
+  word 600 (section 3). A move that drops or repeats a take, a J1 or an
+  S step at another position is not run.
+- The slip count's saturation is not reached (section 2.2).
 
 3. Reference model comparison
 =============================
@@ -222,21 +233,25 @@ the run time budget.
 ``make model-check`` builds a scenario for each case in ``tests/cases``
 with the model's frame generator, runs the RTL on it under Verilator,
 and compares every egress word and register read with the model. The
-case ``altered_leak_slots`` moves one leak slot in the model and must
-fail. On the RTL of commit 6421f35 the comparison gave ``19 passed, 0
-failed``, with every egress word equal in the 18 cases that must pass.
-At commit 1758ae3, with the case ``jitter_bursts`` added, it gave ``20
-passed, 0 failed``. At commit 1603260, with the spread plan reworked in
-the model beside the leak cap plan of the block model, it gave ``23
-passed, 0 failed`` (run with one job of 4 threads instead of the
-target's two jobs, to stay within 4 cores). At commit 1be39cb, with
-the case ``frame_moved_after_burst`` added (a moved frame start at frame
-4, row 4, word 600 after a justification of every channel, then
-justifications in frames 10, 14 and 18), it gave ``24 passed, 0
-failed``. The RTL of commit 326df29, which kept the read offsets across
-a moved frame start, fails that case on the assertion that lane 1,
-channel 0 leaves its window (offset 17). The words that leave the
-pipeline while the tracker first goes in frame are not compared.
+words that leave the pipeline while the tracker first goes in frame are
+not compared. A case runs in the single-stage slot order unless it names
+the multi-stage order, which its scenario then writes to CONFIG before
+the first loop and keeps in every CONFIG write. The cases
+``slot_order_single`` and ``slot_order_multi`` carry the same STS-12c,
+STS-48c and STS-3c groups at their own pointers, one in each order.
+``frame_moved_after_burst`` moves the frame start to frame 4, row 4,
+word 600 after a justification of every channel, and justifies again in
+frames 10, 14 and 18. Two cases must fail: ``altered_leak_slots`` moves
+one leak slot in the model, and in ``slot_order_wrong`` the model walks
+the multi-stage order while the line and the RTL use the single-stage
+one.
+
+At commit 3dfc103 ``make model-check`` gives ``24 passed, 0 failed``.
+Every egress word and register read equals the model's in the 22 cases
+that must pass, and the two that must fail differ in 60 and 18,646
+egress words. The RTL of release 1.1 (section 2.1) fails
+``frame_moved_after_burst`` at the assertion that lane 1, channel 0
+leaves its window at offset 17.
 
 The pointer jitter measure of the specification (section 7.5) runs
 outside CI. ``make jitter`` measures the spread leak plan (section 7.6)
@@ -280,23 +295,13 @@ directed slip with the backlog forced past 24 bits at X, ``overrun`` and
 ``reacquire`` with the plan, a 9-bit leak at each row start at every
 backlog, and an assertion that the backlog at X stays within 24 bits.
 
-A case runs in the single-stage slot order unless it names the
-multi-stage order, which its scenario then writes to CONFIG before the
-first loop and keeps in every CONFIG write. The cases
-``slot_order_single`` and ``slot_order_multi`` carry the same STS-12c,
-STS-48c and STS-3c groups at their own pointers, one in each order. In
-``slot_order_wrong`` the model walks the multi-stage order while the
-line and the RTL use the single-stage one, and the comparison must
-fail. On the RTL of commit a018af2 the comparison gave ``22 passed, 0
-failed``, with every egress word equal in the 20 cases that must pass.
-
 4. Unit benches
 ===============
 
-Table 2 lists the unit benches under ``tests/unit``. They are run by
+Table 4 lists the unit benches under ``tests/unit``. They are run by
 hand and are not part of CI.
 
-.. table:: Table 2. Unit benches
+.. table:: Table 4. Unit benches
 
    ====================  ===========================================================
    Bench                 Content
@@ -314,94 +319,104 @@ hand and are not part of CI.
 ==========
 
 The sign-off mutation check draws 30 mutants over all modules and 20
-more in control logic. With the bench and RTL of commit aff33fb it
-catches 27 of the 30 (26 are needed) and 18 of the 20 (14 are needed), in
-``signoff run signoff/ppd.toml --only lock,design,bench,coverage,mutants``.
-With the bench of commit b7b5cf2 on the RTL before the time-slot order
-select it caught 26 of 30. The draw is
-repeated on every landing in CI, and a change of the RTL can move it.
+more in control logic, and needs 26 and 14 of them caught. The draw
+follows the RTL, so a change of the RTL draws other mutants. The check
+first runs every run with no mutant on the RTL as Yosys reads it, a flat
+netlist, and every run passes there at commit 99f620b. In the check of
+that commit (Table 3) it catches 26 of 30, the bar itself, and 20 of 20.
+Mutant 24 (``stage_at_s`` of lane 3 never reset) and control mutant 95
+(``lane_advance[lane] && stage_emission`` stuck at 1 in the enable of
+the state gate of lane 8, channel 15) are proved equivalent.
 
-Two runs aim at the mechanisms that the earlier bench left alive. After a
-core reset the read side carries each channel's j1 field unchanged
-through the all-ones emissions, and the first X that finds a result
-judges the bytes X - 1 and X by it. Of the other fields, liveness,
-action and offset are rewritten by the first all-ones emission, and the
-leak plan and the flag of J1 at X, carried like j1, are replaced at that
-X before an emission reads them. Acquisition takes three frames, and each X before
-it replaces j1 with the code of an AIS result, so ``reacquire`` cuts the
-two frames after the reset before their X. On the RTL that resynchronizes
-every channel after a moved frame start, the first take after the cuts
-counts as missed and sets j1 to none, so no take after a core reset finds
-a result before an X has rewritten j1, and the reset of the field changes
-no port. A copy of the RTL of commits 2d5d914 and c6e6720 with the reset
-of j1 removed for lane 3, channel 0 passes ``reacquire``, so the lost
-reset of one channel's j1 field (mutant 18 of the draw) is no longer
-caught and is expected to survive. ``overrun`` covers the
-take at X, the missed flag and the flag clear of every channel that
-misses its result at a full-rate row 3. A missed result changes no port
-when the channel is centred already, or when the captured H1 and H2 bytes
-read as the frame's own result, so every channel justifies in that frame
-and again two frames later. Which channels miss follows from the loop
-order, and every channel carries the same schedule. Copies of the RTL with
-the take, the missed flag or the flag clear of time slot 15 (loop step
-180) broken by hand fail the run. When the loop walks the single-stage
-order of the selectable time-slot order (CONFIG.slot_order, reset
-value), slot 120 is loop step 169 and misses at full rate, so the run
-catches mutant 16 on the RTL of commit aff33fb.
+Two runs aim at mechanisms that the others leave alone. After a core
+reset the read side carries each channel's j1 field unchanged through
+the all-ones emissions, and the first X that finds a result judges the
+bytes X - 1 and X by it, so ``reacquire`` resets the core while every
+channel has J1 at X or on H3. ``overrun`` covers the take at X, the
+missed flag and the flag clear of every channel that misses its result
+at a full-rate row 3. A missed result changes no port when the channel
+is centred already, or when the captured H1 and H2 bytes read as the
+frame's own result, so every channel justifies in that frame and again
+two frames later. Which channels miss follows from the loop order, and
+every channel carries the same schedule. Copies of the RTL of commit
+aff33fb with the take, the missed flag or the flag clear of time slot 15
+broken by hand fail ``overrun``.
 
-Table 3 lists the survivors of commit aff33fb and why no input reaches a
-port with them. The loop step numbers are those of the multi-stage order
-in which the survivors were argued. The single-stage order, which is the
-reset value, was measured later (section 7.4).
-Loop step ``k`` writes its result ``2k + 6`` cycles after the loop start,
-and X of local channel ``c`` comes ``321 + c`` words after it, so the
-cycle counts below hold at a word in every cycle. A CHAN_STATUS access
-granted before the start delays the loop by three cycles at most, and a
-moved frame start sets the position to row 0, so every path to a
-channel's X passes its H1 capture and the loop start.
+Table 5 lists the survivors of the check of commit 99f620b and why no
+input reaches a port with them. Every surviving mutant gets a better
+test, and the RTL is not changed to remove one. Loop step ``k`` writes
+its result ``2k + 6`` cycles after the loop start, and X of local
+channel ``c`` comes ``321 + c`` words after it, so the take of local
+channel ``c`` comes ``315 + c - 2k`` cycles after the loop writes step
+``k`` when every cycle carries a word. The loop start can be held back
+by 3 cycles at most (a status access granted just before it), a loop
+cannot start twice within 390 cycles, and the ingress accepts one word a
+cycle at most, so these margins hold at full rate. A moved frame start
+sets the position to row 0, so every path to a channel's X passes its H1
+capture and the loop start. The margins follow from the loop order and
+schedule (specification, sections 8.1 and 8.4). The mutants in
+``ppd_capture`` apply to ``ppd_lane`` as well, since it shares that
+unit.
 
-.. table:: Table 3. Surviving mutants
+.. table:: Table 5. Surviving mutants of ppd
 
-   ======  ==================================  ====================================================
-   Number  Mutant                              Why no port shows it
-   ======  ==================================  ====================================================
-   0       Slot 1's result flag set instead    The flag differs only at an X reached with no loop
-           of cleared by the take at X and     write since the H1 capture. The tracker reaches X
-           the H1 capture                      only through row 3, word 31, which starts the loop,
-                                               and slot 1 (step 48) is written 219 cycles before
-                                               its X
-   28      Lane 4's leak field of the fetch    Loaded at every lane advance and taken into a
-           stage never reset                   channel's state only at a later advance with an
-                                               emission staged. The reset clears the staged
-                                               emission, so a load always comes first
-   30      J1 code of a missing result 1022    A j1 is compared only with span offsets 0 to 782 and
-           instead of 1023                     with 783, and neither code matches them
-   98, 99  Missed flag of slots 131 and 14     Shows only when the slot misses its result, and at
-           not updated at X                    steps 146 and 132 they are written 33 and 52 cycles
-                                               before their X
-   ======  ==================================  ====================================================
+   ======  ================================  ==============================  ==========================================
+   Number  Source                            Mutant                          Why no port shows it
+   ======  ================================  ==============================  ==========================================
+   0       ``rtl/ppd_capture.sv`` line 172   bit 0 of the constant inverted  The flag then differs only at a take that
+                                             in ``flag_q <= 1'b0``, the      finds no loop write since the H1 capture.
+                                             clear at the take and the H1    The tracker reaches X only through row 3,
+                                             capture, lane 1 channel 0       word 31, which starts the loop, and slot 1
+                                             (slot 1)                        is written 219 cycles (multi-stage order)
+                                                                             or 309 cycles (single-stage order) before
+                                                                             its take
+   19      ``rtl/ppd_readside.sv`` line 221  ``state_q`` of lane 5, channel  Only the j1 field can reach a port. The
+                                             15 (slot 185) never reset       first emission after a core reset is all
+                                                                             ones and rewrites liveness, action and
+                                                                             offset, and the leak plan and the flag of
+                                                                             J1 at X are replaced at X before an
+                                                                             emission reads them. After a core reset
+                                                                             the pointer needs three frames to reach
+                                                                             NORM, so every X before a result rewrites
+                                                                             j1. Cutting those frames by a moved frame
+                                                                             start forces the next take to count as
+                                                                             missed, which sets j1 to none, so no input
+                                                                             reaches the take of a result before j1 is
+                                                                             rewritten
+   27      ``rtl/ppd_readside.sv`` line 334  ``leaks`` of lane 4's fetch     Loaded at every lane advance and taken into
+                                             stage never reset               a channel's state only at a later advance
+                                                                             with an emission staged. The reset clears
+                                                                             the staged emission, so a load always
+                                                                             comes first
+   30      ``rtl/ppd_readside.sv`` line 361  bit 0 of ``J1_NONE`` inverted   ``j1`` is compared only with span offsets
+                                             in ``fetch_taken ? fetch_j1 :   0 to 782 and with 783 (H3), which match
+                                             J1_NONE``, lane 5               neither 1022 nor 1023
+   ======  ================================  ==============================  ==========================================
 
-Every check that the bench added for the mutants was seen to fail on a
+Mutants 0, 27 and 30 also survive the release run of ``ppd`` (sign-off
+of a fresh clone at commit c05768b). Mutant 19 follows from the
+resynchronization after a moved frame start, which leaves no take of a
+result ahead of the rewrite of j1.
+
+Every check that the bench added for mutants was seen to fail on a
 mutant or on a deliberately altered copy of the RTL: ALARM read and
 cleared every frame, missed results and the centring after them, the
 majority boundaries of the pointer word, leaks of one on every lane, the
 words in flight at the first frame start with idle cycles, a core reset
-with every channel live, and the two runs above. On the sign-off bench
-check of commit b7b5cf2 the runs take 5.5 s (workload), 9.9 s (states),
-7.9 s (concat), 1.9 s (resets), 3.4 s (reacquire) and 3.6 s (overrun).
+with every channel live, and the runs ``reacquire`` and ``overrun``.
 
 6. Checks of the layout and netlists
 ====================================
 
 The sign-off command runs the bench on the synthesized and final
-netlists and judges the layout. The checks in Table 4 cover what it does
+netlists and judges the layout. The checks in Table 6 cover what it does
 not measure. Each has a committed bad input or a script step that breaks
 a copy of its input, and its make target expects that case to fail.
 ``make ci`` runs the chain, scan shift, floorplan and utilization checks
 with their cases on the stitched database, and ``make signoff`` runs all
 of them on the final database and netlist.
 
-.. table:: Table 4. Checks of the layout and netlists
+.. table:: Table 6. Checks of the layout and netlists
 
    =====================  ================================  ==========================================
    Check                  Script                            Case that must fail
@@ -438,45 +453,51 @@ simulates the netlist in Icarus with the kit's cell models, a 0.1 ns
 clock-to-output on flip-flops and latches, and one frame of traffic and
 register reads, and fails if ``egr_valid``, ``egr_frame``, ``egr_spe``,
 ``egr_count`` or ``reg_ack`` is unknown after reset, or ``reg_rdata``
-while ``reg_ack`` is high. The trunk report takes the trunks of
-specification 13.1, every clock net but those whose loads are all clock
-pins of flip-flops, latches or macros, and fails on any trunk wire off
-Metal4 and Metal5, narrower than twice the layer's minimum width, or
-closer than twice the layer's minimum spacing to a shape of another net on
-its layer (wires, vias, power straps, macro pins and obstructions, block
-obstructions and ports). Only a landing pad on Metal2 or Metal3 of at
-most 1.0 um within 1.0 um of a pin of the net is counted apart, and the
-router's patches on Metal4 and Metal5 are counted apart and held to the
-spacing only (specification 13.1). Patches, of the trunks and of every
-other net, are read from the wires' RECT entries, which the database's
-path iterator skips; before commit c90e7ca the report read only that
-iterator and so passed run r09's trunks, where sign-off's routing check
-found 525 markers beside them. It runs on the trunk stage's database and
-on the final one. It does not check that a trunk's wires connect its
-pins: run r10's trunk report passed on a layout whose 428 open trunks
-only sign-off's LVS and routing checks found. The spacing case adds the foreign wire, and in a second
-database a foreign net made of one patch alone, to the gcd run whose
-trunks were rerouted on Metal4 and Metal5, and passes only when the
-spacing failures of each rise above those of the unmodified database and
-the layer and width failures do not. The report of commit 101c292, which
-did not read patches, passes the patch alone (2 spacing failures, as on
-the unmodified database; the current report finds 3). The gate case
-takes the trunk stage's database, picks the trunk with the most clock
-gates and nothing else among its loads, and passes only when the report
-fails with failing Metal2 or Metal3 segments of that net. On the trunk
-stage's database of ``make route`` at commit 3d50b66 it redraws
-``clknet_leaf_107_clk`` (8 gates), and the report fails on its 16
-segments. The report of commit 326df29, which took that net for a leaf,
-passes the same database. The clock report
-measures the tree after hold repair, one corner a session, against the
-targets of specification 13.1 (insertion, skew, gate-to-register skew,
-macro lead, depth and hold buffers).
+while ``reg_ack`` is high. The clock report measures the tree after hold
+repair, one corner a session, against the targets of specification 13.1
+(insertion, skew, gate-to-register skew, macro lead, depth and hold
+buffers).
 
-On run r13's database (``make signoff`` in a fresh clone at commit
-95e779b) sign-off passes and every own check and case passes, the trunk
-report included (noia-PPD Runs, run r13). The script's last line failed
-that run's ``make signoff`` on the passing verdict, and was fixed after it
-(commit 27500e3).
+The trunk report takes the trunks of specification 13.1. A clock net
+that drives a buffer, an inverter or the clock pin of a clock gate is a
+trunk, and only a net whose loads are all clock pins of flip-flops,
+latches or macros is a leaf. The report fails on any trunk wire off
+Metal4 and Metal5, narrower than twice the layer's minimum width, or
+closer than twice the layer's minimum spacing to a shape of another net
+on its layer (wires, vias, power straps, macro pins and obstructions,
+block obstructions and ports). Only a landing pad on Metal2 or Metal3 of
+at most 1.0 um within 1.0 um of a pin of the net is counted apart, and
+the router's patches on Metal4 and Metal5 are counted apart and held to
+the spacing only (specification 13.1). Patches, of the trunks and of
+every other net, are read from the wires' RECT entries, which the
+database's path iterator skips. ``make signoff`` runs the report on the
+trunk stage's database and on the final one. The report does not check
+that a trunk's wires connect its pins, which only sign-off's LVS and
+routing checks do (run r10's trunk report passed a layout with 428 open
+trunks).
+
+The spacing case adds the foreign wire, and in a second database a
+foreign net made of one patch alone, to the gcd run whose trunks were
+rerouted on Metal4 and Metal5, and passes only when the spacing failures
+of each rise above those of the unmodified database and the layer and
+width failures do not. A report that reads no patches (commit 101c292)
+passes the patch alone with 2 spacing failures, as on the unmodified
+database, where the report of commit c90e7ca finds 3. The gate case
+(``make trunks-gate-case``) takes the trunk stage's database, draws the
+trunk with the most clock gates and nothing else among its loads again
+without its rule at minimum width on Metal2 and Metal3, and passes only
+when the report fails with failing Metal2 or Metal3 segments of that net.
+On the trunk stage's database of ``make route`` at commit 3d50b66 the
+case redraws ``clknet_leaf_107_clk`` (8 gates), and the report, unchanged
+since that commit, fails on its 16 segments. The report of release 1.1, which takes a net into clock gates
+for a leaf, passes the same database.
+
+On run r13's database (release 1.1, ``make signoff`` in a fresh clone at
+commit 95e779b) sign-off passes, and every own check and case passes,
+the trunk report of that release included (noia-PPD Runs, run r13). That
+report takes a net into clock gates for a leaf, so it does not show the
+rule on those nets. No sign-off of a layout with the current RTL and
+trunk definition is recorded here.
 
 7. Level ppd_lane
 =================
@@ -498,68 +519,69 @@ draws mutants from the RTL.
 7.2 Bench runs
 --------------
 
-Table 5 lists the twelve runs of ``ppd_lane_tb`` at commit 435a8a5,
-the most that the sign-off allows, with the time that each took in the
-sign-off bench check of commits 0f99c5a and 435a8a5. Each checks every
-emission of every channel byte for byte against the bench's own spread
-leak plan and data streams, so none reads a model file.
+Table 7 lists the twelve runs of ``ppd_lane_tb`` in the sign-off's list,
+the most that it allows, with the processor time of each in the CI run
+of a clean clone of commit 99f620b (``make ci``, whose function step is
+``signoff run signoff/ppd_lane.toml --only
+lock,design,bench,coverage,mutants -j 4``). Each checks every emission
+of every channel byte for byte against the bench's own spread leak plan
+and data streams, so none reads a model file.
 
-.. table:: Table 5. Runs of ppd_lane_tb
+.. table:: Table 7. Runs of ppd_lane_tb
 
-   ===================  ==================================================================  =======  =======
-   Run                  Content                                                             0f99c5a  435a8a5
-   ===================  ==================================================================  =======  =======
-   workload             The sustained workload, with ``FIGURE throughput`` and ``FIGURE     7.3 s    7.4 s
+   ===================  ==================================================================  ========
+   Run                  Content                                                             Time (s)
+   ===================  ==================================================================  ========
+   workload             The sustained workload, with ``FIGURE throughput`` and ``FIGURE     7.1
                         latency_words``
-   states               Every interpreter state and transition as in ``ppd``, with the      13.0 s   12.7 s
+   states               Every interpreter state and transition as in ``ppd``, with the      12.7
                         burst count under the plan and under CONFIG.force_ais, and a
                         frame start one word late in frame 7
-   concat               Concatenated groups in the single-stage order                       10.1 s   7.7 s
-   concat               The same in the multi-stage order                                   9.8 s    8.7 s
+   concat               Concatenated groups in the single-stage order                       6.9
+   concat               The same in the multi-stage order                                   8.2
    ``+order=multi``
-   resets               Each reset alone at its minimum length in mid-traffic with an       1.9 s    2.0 s
+   resets               Each reset alone at its minimum length in mid-traffic with an       1.4
                         access in the first cycle after it, in every phase of a transfer,
                         both from random states, and released in test mode
-   reset_phases         Each reset and both together in every ``clk`` cycle around a        3.5 s    3.4 s
+   reset_phases         Each reset and both together in every ``clk`` cycle around a        3.5
                         register transfer (interface Table 9)
-   reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access   8.0 s    7.2 s
+   reacquire            ``reg_rst_n`` and then ``rst_n`` in mid-leak, each with an access   6.6
                         in the first cycle after it, then two frames cut by a moved frame
                         start between the loop start and X - 2
-   overrun              The loop at full rate in both time-slot orders, with the channels   9.8 s    9.8 s
+   overrun              The loop at full rate in both time-slot orders, with the channels   8.7
                         that miss their results: every slot written 24 or more cycles
                         after its take must miss, and none written 24 or more before it
-   edges                The backlog taken to +32 and -32 after S, a burst each way after    8.4 s    6.9 s
+   edges                The backlog taken to +32 and -32 after S, a burst each way after    8.2
                         an edge, and in every lane all sixteen junction cases of the
                         specification of ``ppd_lane`` (Table 3.2): two increments four
                         frames apart and justifications at backlogs -24, -16, +8, +16
                         and +24, with J1 at and around X, S and H3
-   mid_leak             Regrouping and AIS in mid-leak: joins of a leaking group and of a   10.1 s   7.6 s
+   mid_leak             Regrouping and AIS in mid-leak: joins of a leaking group and of a   5.6
                         centred one, CONFIG.force_ais while a span leaks, AIS with 24
                         bits held and the return by a new data flag
-   jitter_bursts        The sequence of the case ``jitter_bursts``: increments on STS-1     13.0 s   11.8 s
+   jitter_bursts        The sequence of the case ``jitter_bursts``: increments on STS-1     11.1
                         1 to 96 and decrements on 97 to 192 in frames 4, 8 and 12
-   estimate             Justifications 32 and 33 frames apart confirm the interval          63.8 s   67.5 s
-                        estimate at frame 67, and the channels leak at its rate from
+   estimate             Justifications 32 and 33 frames apart confirm the interval          99.3
+   ``+moved``           estimate at frame 67, and the channels leak at its rate from
                         frame 70 in both directions, with a burst between agreeing
                         intervals, a turn of direction, and a member that joins a
                         leaking master with an equal backlog but no estimate; CHAN_STATUS
                         bit 24 of local channel 11 read after a decrement and after AIS,
                         LOP by invalid pointers and LOP by NDF; six CHAN_STATUS writes
-                        withdrawn by ``reg_rst_n`` in frames 13 to 18 (as in
-                        ``withdrawn_write`` of ``ppd``)
-   All runs                                                                                 159 s    153 s
-   ===================  ==================================================================  =======  =======
+                        withdrawn by ``reg_rst_n`` in frames 13 to 18 (the series of
+                        ``withdrawn_write``); local channels 6 and 7 justify again in
+                        frame 108, their estimate moves from 32.5 to 32.625 frames, and
+                        the run lasts to frame 125
+   All runs                                                                                 179
+   ===================  ==================================================================  ========
 
-In ``concat``, ``edges``, ``mid_leak`` and ``estimate`` (since commit
-435a8a5), as in ``reacquire`` and ``overrun``, frames 0 and 1 end at row
-3, word 100, after their loops have read the pointers, so that the
-pointers are acquired in 21,800 words instead of 38,880. The frame start
-that follows each of them is a moved one, so every channel emits all
-ones up to its take of frame 2, which counts as missed, and its plan
-starts centred, as after a reset. Each of these runs is 125 us shorter.
-Since commit 6d0fecd the sign-off runs ``estimate`` with ``+moved``,
-so it also moves an estimate and lasts to frame 125 (section 7.3,
-survivor 26).
+In ``concat``, ``edges``, ``mid_leak`` and ``estimate``, as in
+``reacquire`` and ``overrun``, frames 0 and 1 end at row 3, word 100,
+after their loops have read the pointers, so that the pointers are
+acquired in 21,800 words instead of 38,880. The frame start that follows
+each of them is a moved one, so every channel emits all ones up to its
+take of frame 2, which counts as missed, and its plan starts centred, as
+after a reset. Each of these runs is 125 us shorter.
 
 After a moved frame start the bench expects every channel to emit all
 ones from the word tagged with the move to the X - 3 after its next
@@ -568,41 +590,34 @@ take, and that take to count as missed without ALARM.loop_overrun
 takes count as missed, and 192 in ``states`` and in every other run
 that cuts frames 0 and 1.
 
-``ppd_lane_tb`` also has the run ``withdrawn_write`` of ``ppd``, with its
-series after three frames of acquisition and the resets 392 and 394
-``clk`` cycles after the loop start for the last two, where the same
-probe found the cancel at the grant cycle and two cycles after it. The
-sign-off holds twelve runs at most, so ``estimate`` makes the series in
-its frames 13 to 18 instead, at no cost in frames. On the RTL of commit
-326df29 both fail with the four early writes made (in ``withdrawn_write``
-CHAN_STATUS of slot 5 reads 0x01000674 for 0x01002674), and on the RTL of
-commits 2d5d914 and c6e6720 merged both pass. The sign-off bench check of the bench of
-commit 4a9674d on the mended RTL passes all twelve runs in 159 s
-(``estimate +moved`` 86.9 s), against 169 s for commit 326df29 on the
-same machine an hour earlier.
+``ppd_lane_tb`` also has the run ``withdrawn_write`` of ``ppd``, which is
+not in the sign-off's list. It makes the series of section 2 after three
+frames of acquisition, with the last two resets 392 and 394 ``clk``
+cycles after the loop start, at the grant and two cycles after it, where
+the two withdrawals cannot be judged at the ports either (section 2.3).
+``estimate`` makes the same series in its frames 13 to 18 at no cost in
+frames, so the sign-off covers it. On the RTL before the repair of the
+withdrawn write (commit 326df29) both fail with the four early writes
+made (in ``withdrawn_write`` CHAN_STATUS of slot 5 reads 0x01000674 for
+0x01002674). On the RTL of commit 99f620b both report none of the six
+writes made, and ``withdrawn_write``, run alone
+(``+test=withdrawn_write``) with the bench that the sign-off of the CI
+run above built, passes in 7.5 s.
 
 A slip cannot be reached from the ports, since the plan holds the
 backlog within 24 bits at X (specification of ``ppd_lane``, section
 4.4), so no run slips a justification. ``edges`` covers the backlog at
 +32 and -32, where a slip would be decided. The slip itself is covered
-only by the loop's unit bench (section 7.6), with a forced backlog. The
+only by the loop's unit bench (section 7.5), with a forced backlog. The
 centring every 2,048 and 512 frames lies beyond the length of every
 run.
 
-The sign-off bench check (``signoff run signoff/ppd_lane.toml --only
-bench -j 4``) passes on clean clones of commits 0f99c5a and 435a8a5, run
-one after the other. All twelve runs print ``BENCH PASS``, and
-``workload`` prints ``FIGURE throughput 1.0000`` and ``FIGURE
-latency_words 374``. The runs took 159 s and 153 s together, against
-the 40 s that the requirements allow, so the requirement is not met, and
-the sign-off notes that its gate-level and mutant checks slow down
-beyond it. The times move by up to a third with the load of the machine
-(the same check of commit 0f99c5a took 205 s an hour earlier), so the
-simulated time is the steadier measure: 16.74 ms (2.31 million ``clk``
-cycles) and 16.12 ms (2.23 million) for all runs. With ``+moved`` in
-``estimate`` (commit 6d0fecd) the same check of the work tree takes 208
-s, of which ``estimate`` takes 110 s, and the CI run of a clean clone of
-commit 6d0fecd, with its other checks running beside it, 220 s.
+All twelve runs print ``BENCH PASS``, and ``workload`` prints ``FIGURE
+throughput 1.0000`` and ``FIGURE latency_words 374``. The runs take 179
+s together against the 40 s that the requirements allow, so the
+requirement is not met, and the sign-off notes that its gate-level and
+mutant checks slow down beyond it. ``estimate +moved`` alone takes 99 s.
+The times move by up to a third with the load of the machine.
 
 Nearly all of the time goes to the evaluation of the design. In a
 profile of ``workload`` on a build of commit 0f99c5a with the sign-off's
@@ -614,32 +629,20 @@ is Verilator's scheduling of the active region, in which the gated
 clocks are evaluated. A sampling profile (perf) of the sign-off build
 puts 4% of the time in the bench's clock process, which holds every
 check. A run costs about 70 us per ``clk`` cycle, about 0.9 s per frame
-of 12,960 words, so no cheaper checking brings 2.2 million cycles under
-40 s, and only fewer frames shorten a run. ``estimate`` alone needs 71
-frames, because an estimate forms only from two intervals of at least
-32 frames each (specification of ``ppd_lane``, section 5.2), and takes
-about 65 s. ``workload``, ``states`` and ``jitter_bursts`` still acquire
-in three full frames, the first so that its figures come from a plain
-start, the second for its checks in frames 0 to 2, and the third to keep
-the sequence of its model case. The bench of ``ppd`` misses the same
-requirement (section 7.4).
-
-Two faults of the RTL were found by the bench on the way. On a work
-tree at commit 683fa6c every run except ``reset_phases`` failed because
-egress words 3, 4 and 5 after the first accepted frame start carried no
-emission where the specification gives eight ones. The read side's
-unframed tags, whose reset value is 1, sat behind a clock gate that is
-closed during reset, and in simulation the internal core reset starts
-low and never falls, so they kept their start value of 0. Commit bd32164
-puts these tags on the free clock with an enable. A simulation from
-random register values then showed the same fault in the other gated
-registers of the read side, and commit 27921c4 opens the read side's
-and aligners' clock gates while the core reset is asserted.
+of 12,960 words, so no cheaper checking brings the runs under 40 s, and
+only fewer frames shorten a run. ``estimate`` needs 71 frames, because
+an estimate forms only from two intervals of at least 32 frames each
+(specification of ``ppd_lane``, section 5.2), and 125 with ``+moved``
+(section 7.3). ``workload``, ``states`` and ``jitter_bursts`` still
+acquire in three full frames, the first so that its figures come from a
+plain start, the second for its checks in frames 0 to 2, and the third to
+keep the sequence of its model case. The bench of ``ppd`` misses the
+same requirement (section 2.3).
 
 7.3 Bars
 --------
 
-Table 6 gives the bars of ``ppd_lane``, which are those of ``ppd``,
+Table 8 gives the bars of ``ppd_lane``, which are those of ``ppd``,
 with the first sign-off coverage and mutation checks of the level and
 the checks of commit 2609b6e. The first checks ran on the bench and RTL
 of commit d17811b with read-side edits that were committed later, so
@@ -655,7 +658,7 @@ bench -j 4`` and ``--only coverage -j 4``, and the mutation check
 bench and RTL are those of 435a8a5. Their RTL holds those timing
 changes and the planner changes of commits 316eb3a and bfacbd3.
 
-.. table:: Table 6. Bench, coverage and mutant bars
+.. table:: Table 8. Bench, coverage and mutant bars
 
    ====================================  ==============  =================  =================  =================  =================
    Measure                               Bar             First check        Commit 2609b6e     Commit 435a8a5     Commit 6d0fecd
@@ -672,7 +675,7 @@ changes and the planner changes of commits 316eb3a and bfacbd3.
    Mutants in control logic              14 of 20        18 of 20           20 of 20           20 of 20           20 of 20
    ====================================  ==============  =================  =================  =================  =================
 
-Every bar of Table 6 is met at commits 2609b6e, 435a8a5 and 6d0fecd
+Every bar of Table 8 is met at commits 2609b6e, 435a8a5 and 6d0fecd
 except the run time. The checks of commit 6d0fecd are those of the CI
 run of a clean clone of it (``make ci``, 24 steps passed), whose RTL is
 that of commit bfacbd3. At commit 2609b6e the points left uncovered are the slip
@@ -693,7 +696,7 @@ estimate (252) and a netted count beyond 8 leaks (lines 562 to 565).
 Of the mutants drawn at commit 2609b6e, 4 more were proved equivalent,
 1 was set aside, and 12 that change only a macro's idle pins, unused
 reads, the order of words or scan mode were set aside by the check's
-rule and drawn again. Table 7 gives the three survivors. Every surviving
+rule and drawn again. Table 9 gives the three survivors. Every surviving
 mutant gets a better test, and the RTL is not changed to remove one.
 The check of commit f2500a6 (4 proved equivalent, 1 set aside, 12 set
 aside by rule) leaves the same three, mutant 26 on the register
@@ -702,7 +705,7 @@ The CI check of commit 6d0fecd (4 proved equivalent, 1 set aside, 12
 set aside by rule) draws mutant 26 again, and ``estimate +moved`` now
 catches it, so only mutants 1 and 33 survive.
 
-.. table:: Table 7. Survivors of the mutant check of commit 2609b6e
+.. table:: Table 9. Survivors of the mutant check of commit 2609b6e
 
    ======  ================================================  ==============================================
    Number  Mutant                                            Outcome
@@ -750,104 +753,7 @@ and the mutant fails there. One mutant of the first check, a bit of
 ``j1_distance <= 7`` stuck at 0, is equivalent, since a value with bit 0 cleared is at most
 7 exactly when the value is.
 
-7.4 Survivors of ppd
---------------------
-
-The release run of ``ppd`` (sign-off of a fresh clone at commit c05768b)
-left five mutants alive within the bars, those of Table 3. None of them
-changes a port for any input sequence, so no test can catch them, and
-they stay listed as survivors with their reasons in Table 8. The
-mutation check leaves them alive because its bounded proof reaches its
-limit of time frames before the invariant that hides each one. The
-mutants in ``ppd_capture`` apply to ``ppd_lane`` as well, since it
-shares that unit. The sign-off mutation check on the bench and RTL of
-commit c78d8e5 catches 27 of 30 and 18 of 20 with the same five
-survivors, the capture's lines being 171 and 186 since commit a50b14e.
-
-.. table:: Table 8. Survivors of the release run of ppd
-
-   ================================  ==============================  ==========================================
-   Source                            Mutant                          Why no port shows it
-   ================================  ==============================  ==========================================
-   ``rtl/ppd_capture.sv`` line 169   ``flag_q <= 1'b0`` inverted,    Differs only at a missed result of slot 1,
-                                     lane 1 channel 0 (slot 1)       whose result is written 219 cycles
-                                                                     (multi-stage order) or 309 cycles
-                                                                     (single-stage order) before its take
-   ``rtl/ppd_readside.sv`` line 289  ``leaks`` of lane 4 never       Reloaded at every lane advance and
-                                     reset                           stored only with a staged emission, which
-                                                                     first rises at the second lane advance
-                                                                     after reset
-   ``rtl/ppd_readside.sv`` line 315  bit 0 of ``J1_NONE`` inverted,  ``j1`` is compared only with span offsets
-                                     ``span_j1`` of lane 5           0 to 782 and with 783, which match
-                                                                     neither 1022 nor 1023
-   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for  Differs only at a missed result of slot
-                                     ``missed_q``, lane 11 channel   131, written 33 or 303 cycles before its
-                                     10 (slot 131)                   take
-   ``rtl/ppd_capture.sv`` line 184   ``take_select`` stuck at 0 for  Differs only at a missed result of slot
-                                     ``missed_q``, lane 2 channel 1  14, written 52 or 232 cycles before its
-                                     (slot 14)                       take
-   ================================  ==============================  ==========================================
-
-The take of local channel ``c`` comes ``315 + c - 2k`` cycles after the
-loop writes step ``k`` when every cycle carries a word, so these margins
-hold at full rate. The loop start can be held back by 3 cycles at most
-(a status access granted just before it), a loop cannot start twice
-within 390 cycles, and the ingress accepts one word a cycle at most, so
-slots 1, 14 and 131 never miss their results. The margins follow from
-the loop order and schedule (specification, sections 8.1 and 8.4), and a
-probe on the overrun and states runs, in a copy of the bench and RTL that
-is not committed, measured the same figures.
-
-The bench of ``ppd`` shares its package and its pointer, port and reset
-files with ``ppd_lane_tb``. On the work tree of commit 43df139, whose
-RTL of ``ppd`` is unchanged, ``signoff run signoff/ppd.toml --only
-bench,coverage`` passes: the 8 runs pass in 46 s together, and coverage
-reads 100% of lines (955 of 955) and 99.74% of branches (381 of 382,
-``ppd_planner.sv`` line 109). The requirement of 40 s is not met there
-either.
-
-On the bench of commit 91a9db7, with the RTL of the moved frame start,
-the withdrawn write and the leak cap, ``signoff run signoff/ppd.toml
---only lock,design,bench,coverage,mutants -j 4`` passes. The 11 runs
-take 55 s together, coverage reads 100% of lines (975 of 975) and
-99.74% of branches (389 of 390, the slip count's saturation at
-``ppd_planner.sv`` line 111), and the mutation check catches 26 of 30
-(one more proved equivalent), which is the bar itself, and 19 of 20.
-Three of the five survivors are those of Table 8, at lines 172 of the
-capture and 340 and 367 of the read side. Table 8a gives the other two.
-The same checks of ``ppd_lane`` at that commit pass the bench (12 of 12
-runs, 183 s) and run every run with no mutant on its Yosys read, where
-all pass, but the mutation check was stopped before its mutants had run.
-
-.. table:: Table 8a. New survivors of the check of commit 91a9db7
-
-   ================================  ==============================  ==========================================
-   Source                            Mutant                          Why no port shows it
-   ================================  ==============================  ==========================================
-   ``rtl/ppd_readside.sv`` line 230  ``state_q`` of lane 5, channel  Yosys splits the state by field, and the
-                                     15 (slot 185) never reset,      mutant is the j1 field alone (section 5).
-                                     the j1 field                    The other fields reset, so the channel
-                                                                     emits all ones, and its first X after a
-                                                                     core reset takes no result or an AIS
-                                                                     result, since the pointer needs three
-                                                                     frames, and rewrites j1. A copy of the
-                                                                     RTL with this field unreset passes
-                                                                     ``concat`` and ``reacquire``, whose
-                                                                     resets find j1 at 781 and 782, and one
-                                                                     with the whole state unreset fails both
-   ``rtl/ppd_readside.sv`` line 223  ``lane_advance[lane] &&         The gate of channel 15 of lane 8 then
-                                     stage_emission`` stuck at 1     opens in every cycle in which the stage
-                                     in the gate enable of lane 8,   holds channel 15. The stage changes only
-                                     channel 15                      at a lane advance, so each extra write
-                                                                     stores the value that the channel holds
-                                                                     or that the advance stores. A word without
-                                                                     an emission (columns 0 to 2) has no X, S
-                                                                     or leak tag, since the leak offsets lie
-                                                                     mid-row, and the channel is next fetched
-                                                                     16 words later
-   ================================  ==============================  ==========================================
-
-7.5 Model comparison and jitter
+7.4 Model comparison and jitter
 -------------------------------
 
 ``make model-check-lane`` runs the RTL of ``ppd_lane`` against the
@@ -912,7 +818,7 @@ section 9). It takes about an hour, so it runs outside CI. ``make
 jitter-lane-case`` gave ``3 passed``. No jitter sequence contains a
 moved frame start, so these figures do not change with it.
 
-7.6 Loop deadline and unit benches
+7.5 Loop deadline and unit benches
 ----------------------------------
 
 ``make loop-deadline`` gives the loop's margins with the read lead of 2
@@ -924,10 +830,10 @@ at commit bc4074d ``make loop-deadline`` gives it 5 cycles of margin at
 the binding step (specification of ``ppd_lane``, Table 6.2). The
 planner changes of commits 4182c72 and cda30da keep that depth.
 
-Table 9 lists the unit benches of ``ppd_lane`` under ``tests/unit``.
+Table 10 lists the unit benches of ``ppd_lane`` under ``tests/unit``.
 Like those of ``ppd`` they are run by hand and are not part of CI.
 
-.. table:: Table 9. Unit benches of ppd_lane
+.. table:: Table 10. Unit benches of ppd_lane
 
    ========================  ===================================================  =============================
    Bench                     Content                                              Result
@@ -958,9 +864,9 @@ Like those of ``ppd`` they are run by hand and are not part of CI.
 
 The loop bench and the planner bench compare the RTL with models of the
 plan. The loop's rules for missed results, joins, bursts and slaves are
-compared with the block model by the model comparison (section 7.5).
+compared with the block model by the model comparison (section 7.4).
 
-7.7 ppd netlist
+7.6 ppd netlist
 ---------------
 
 The shared units take parameters whose defaults must keep the netlist of
@@ -976,13 +882,13 @@ passes again on copies of commits 55af491, 4dcc6fe, 24f1842 and
 237f9ab, which change the shared ingress and capture inside their
 ``ppd_lane`` parameters only.
 
-7.8 Floorplan, scan and early sign-off
+7.7 Floorplan, scan and early sign-off
 --------------------------------------
 
-The checks of Table 4 run on ``ppd_lane`` with its own targets. Table 10
+The checks of Table 6 run on ``ppd_lane`` with its own targets. Table 11
 gives those that differ from ``ppd``.
 
-.. table:: Table 10. Targets of the layout checks of ppd_lane
+.. table:: Table 11. Targets of the layout checks of ppd_lane
 
    =====================  ================================  ==========================================
    Check                  ppd                               ppd_lane
@@ -1021,9 +927,9 @@ holds both is recorded here.
 The placement trial of the specification of ``ppd_lane`` (section 11.1)
 is judged by the first global route's overflow (0), the placed density
 by region and the placed setup slack at the slow corner (-0.36 ns or
-better). Table 11 gives the trials (noia-PPD Runs, runs r14 to r16).
+better). Table 12 gives the trials (noia-PPD Runs, runs r14 to r16).
 
-.. table:: Table 11. Placement trials of ppd_lane in the outline of ppd
+.. table:: Table 12. Placement trials of ppd_lane in the outline of ppd
 
    ======  ==========  ===========  ================  ===========  =====================
    Run     RTL         Starting     Density outside   Overflow,    Placed setup at slow
@@ -1042,7 +948,7 @@ more, with the non-default rule taken off one clock net. The fall-back outline
 of 53% starting utilization was not run, so the outline of ``ppd_lane``
 is not confirmed (specification of ppd_lane, section 11.1).
 
-7.9 Not run and not met
+7.8 Not run and not met
 -----------------------
 
 Every bar of the bench, coverage and mutants is met at commit 2609b6e
@@ -1055,7 +961,7 @@ with Verilator. The sign-off bench, coverage and mutation checks have
 not run on either, nor on commit 0caa17e, which holds both, nor on the
 later changes of the ingress and the planner (commits 9cdb691 and
 a77ac62), whose authors report all twelve runs passing. The
-placement trial's targets are not met (section 7.8), and the fall-back
+placement trial's targets are not met (section 7.7), and the fall-back
 outline has not been tried.
 
 These have not run: a gate-level simulation of ``ppd_lane``, a run that
