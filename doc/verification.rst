@@ -87,9 +87,9 @@ lock,design,bench,coverage,mutants -j 4``).
                       withdrawn 2 to 4 ``reg_clk`` cycles later, two withdrawn 390
                       and 392 ``clk`` cycles after the loop start, around the grant
                       that follows the loop's last context write; each target
-                      justifies in every frame, the four early writes must leave its
-                      burst count as the frame's update left it, and no withdrawn
-                      write may raise ``reg_ack``
+                      justifies in every frame, after each early write its burst
+                      count must read as the frame's update left it, and no
+                      withdrawn write may raise ``reg_ack``
    leak_cap_one       The burst of specification Table 8 on time slots 0 to 95            9.8
                       (frames 3, 7 and 11) and its first two justifications on
                       slots 96 to 191 (frames 7 and 11), planned with CONFIG 0x1
@@ -195,8 +195,8 @@ The bench has these known weaknesses:
 - The runs take 60 s against the 40 s that the requirements allow. The
   sign-off command notes that over 40 s makes its gate-level and mutant
   checks slow.
-- The register port races the bench. The bench raises and drops
-  ``reg_req`` in a task whose nonblocking assignments Verilator makes
+- The bench's register requests race ``reg_clk``. The bench raises and
+  drops ``reg_req`` in a task whose nonblocking assignments Verilator makes
   blocking, so a level set after a ``reg_clk`` edge changes in that
   edge's time step. The hierarchical RTL samples the new level at that
   edge, and the flat netlist of the RTL as Yosys reads it, on which the
@@ -216,8 +216,10 @@ The bench has these known weaknesses:
   probe of the loop's grant and the register file's cancel, in a copy of
   the bench and RTL that is not committed, placed the cancel at the grant
   cycle and two cycles after it, the last cycle before the context write.
-  Either outcome is then allowed, so ``withdrawn_write`` requires only
-  the four early writes to read as withdrawn.
+  The ports do not show whether the reset came before or after the
+  grant, so those two writes may read as made or as withdrawn, and
+  ``withdrawn_write`` requires only the four early writes to read as
+  withdrawn.
 - ``moved_resync`` moves the frame start at one position only (row 4,
   word 640, before span offset 130 with the span's leaks to come). The
   other moves of the bench come between a loop start and the first X of
@@ -246,7 +248,8 @@ one leak slot in the model, and in ``slot_order_wrong`` the model walks
 the multi-stage order while the line and the RTL use the single-stage
 one.
 
-At commit 3dfc103 ``make model-check`` gives ``24 passed, 0 failed``.
+At commit 3dfc103 ``make model-check`` gives ``24 passed, 0 failed``,
+and so does the CI run of a clean clone of commit 99f620b.
 Every egress word and register read equals the model's in the 22 cases
 that must pass, and the two that must fail differ in 60 and 18,646
 egress words. The RTL of release 1.1 (section 2.1) fails
@@ -778,17 +781,15 @@ cut while the takes of local channels 0 and 1 are still in the read
 side's stages. J1 falls at span offset 781 or 782 in four dropped spans,
 so the missing SPE-start flag of their bytes is compared.
 
-On an archive of commit 7157684, whose RTL is that of commit 24f1842,
-``make model-check-lane`` gave ``14 passed, 0 failed``: every egress
-word and register read equal in the thirteen cases that must pass
-(``lane_frame_moved`` 377,007 words and 788 reads), and 160 words
-different in ``lane_altered_slots``. The case as commit d12379d gives it
-equals the model on all 368,689 egress words and 788 register reads on
-the same RTL. On the RTL of commit 54c7199, without the
-resynchronization, 28,735 of the first 268,629 words of the case differ,
-from the first all-ones word on, until the reader's own assertion stops
-the run with a backlog of 32 at X. The comparison of ``ppd`` on the same
-archive gave ``23 passed, 0 failed``. ``lane_regroup`` covers a join
+In the CI run of a clean clone of commit 99f620b ``make
+model-check-lane`` gives ``14 passed, 0 failed``: every egress word and
+register read is equal in the thirteen cases that must pass
+(``lane_frame_moved`` 368,689 words and 788 reads), and 160 words differ
+in ``lane_altered_slots``. On the RTL of commit 54c7199, without the
+resynchronization, 28,735 of the first 268,629 words of
+``lane_frame_moved`` differ, from the first all-ones word on, until the
+reader's own assertion stops the run with a backlog of 32 at X.
+``lane_regroup`` covers a join
 (STS-1 14 to 20 at frame 11, with an all-ones span).
 
 The comparison does not cover a reset in mid-leak (the harness resets
