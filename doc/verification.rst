@@ -646,115 +646,61 @@ same requirement (section 2.3).
 --------
 
 Table 8 gives the bars of ``ppd_lane``, which are those of ``ppd``,
-with the first sign-off coverage and mutation checks of the level and
-the checks of commit 2609b6e. The first checks ran on the bench and RTL
-of commit d17811b with read-side edits that were committed later, so
-their figures are not those of a commit. The checks of commit 2609b6e
-ran on a clean checkout of it, with ``signoff run
-signoff/ppd_lane.toml --only design,bench,coverage`` and ``--only
-mutants``. Their RTL holds the resynchronization after a moved frame
-start (commit 24f1842) but not the timing changes of commits 237f9ab
-and cda30da. The bench and coverage checks of commit 435a8a5 ran on a
-clean clone of it, with ``signoff run signoff/ppd_lane.toml --only
-bench -j 4`` and ``--only coverage -j 4``, and the mutation check
-(``--only mutants -j 4``) on a clean clone of commit f2500a6, whose
-bench and RTL are those of 435a8a5. Their RTL holds those timing
-changes and the planner changes of commits 316eb3a and bfacbd3.
+with the figures of the CI run of a clean clone of commit 99f620b
+(section 7.2).
 
-.. table:: Table 8. Bench, coverage and mutant bars
+.. table:: Table 8. Bench, coverage and mutant figures of ppd_lane
 
-   ====================================  ==============  =================  =================  =================  =================
-   Measure                               Bar             First check        Commit 2609b6e     Commit 435a8a5     Commit 6d0fecd
-                                                                                                                  (CI)
-   ====================================  ==============  =================  =================  =================  =================
-   Bench runs passing                    all, at most    11 of 11           12 of 12           12 of 12           12 of 12
-                                         12
-   Run time of all runs                  40 s            113 s, not met     158 s, not met     153 s, not met     220 s, not met
-   Line coverage of the RTL              90%             97.58% (1,129 of   98.97% (1,156 of   99.21% (1,256 of   99.53% (1,260 of
-                                                         1,157)             1,168)             1,266)             1,266)
-   Branch coverage of the RTL            90%             93.82% (440 of     98.57% (482 of     97.40% (525 of     97.59% (526 of
-                                                         469)               489)               539)               539)
-   Mutants over all modules              26 of 30        24 of 30, not met  27 of 30           27 of 30           28 of 30
-   Mutants in control logic              14 of 20        18 of 20           20 of 20           20 of 20           20 of 20
-   ====================================  ==============  =================  =================  =================  =================
+   ==========================  ============  ================================================
+   Measure                     Bar           Commit 99f620b (CI)
+   ==========================  ============  ================================================
+   Bench runs passing          all, at most  12 of 12
+                               12
+   Run time of all runs        40 s          179 s, not met
+   Line coverage of the RTL    90%           99.53% (1,262 of 1,268)
+   Branch coverage of the RTL  90%           97.59% (527 of 540)
+   Mutants over all modules    26 of 30      28 of 30, 3 more proved equivalent, 1 set aside
+   Mutants in control logic    14 of 20      20 of 20
+   ==========================  ============  ================================================
 
-Every bar of Table 8 is met at commits 2609b6e, 435a8a5 and 6d0fecd
-except the run time. The checks of commit 6d0fecd are those of the CI
-run of a clean clone of it (``make ci``, 24 steps passed), whose RTL is
-that of commit bfacbd3. At commit 2609b6e the points left uncovered are the slip
-count of the loop
-(``ppd_lane_loop.sv`` line 524) and the spread planner's timeout of an
-estimate (line 232), a moved estimate (255), the slip (279), a centring
-leak upward (375) and a netted count beyond 8 leaks (431, 434). At
-commit 435a8a5 they are the slip (``ppd_lane_loop.sv`` line 543,
-``ppd_spread_planner.sv`` lines 308 to 315 and 331), the timeout of an
-estimate (252), a moved estimate (275, 283 to 286) and a netted count
-beyond 8 leaks (562, 565). The moved estimate is reached only with
-``+moved`` (survivor 26 below). At commit 6d0fecd, with ``+moved`` in
-the sign-off runs, the moved estimate is covered, and 6 lines and 13
-branches stay uncovered: the slip (``ppd_lane_loop.sv`` line 543,
-``ppd_spread_planner.sv`` lines 308 to 315 and 331), the timeout of an
-estimate (252) and a netted count beyond 8 leaks (lines 562 to 565).
+Every bar of Table 8 is met except the run time. The two ``default``
+arms of the loop's mode and the context's state are excluded as in
+``ppd``. Six lines and 13 branches stay uncovered: the slip
+(``ppd_lane_loop.sv`` line 543, ``ppd_spread_planner.sv`` lines 308 to
+315 and 331), the timeout of an estimate (planner line 252) and a netted
+count beyond 8 leaks (planner lines 562 to 565). The moved estimate is
+reached only with ``+moved``, which the sign-off runs of ``estimate``
+use.
 
-Of the mutants drawn at commit 2609b6e, 4 more were proved equivalent,
-1 was set aside, and 12 that change only a macro's idle pins, unused
-reads, the order of words or scan mode were set aside by the check's
-rule and drawn again. Table 9 gives the three survivors. Every surviving
+The check also set aside 12 mutants by its rule and drew them again,
+since each changes only a macro's idle pins, unused reads, the order of
+words or scan mode. Table 9 gives the two survivors. Every surviving
 mutant gets a better test, and the RTL is not changed to remove one.
-The check of commit f2500a6 (4 proved equivalent, 1 set aside, 12 set
-aside by rule) leaves the same three, mutant 26 on the register
-``plan_q[31]`` at line 309 and mutant 33 at line 204 of the planner.
-The CI check of commit 6d0fecd (4 proved equivalent, 1 set aside, 12
-set aside by rule) draws mutant 26 again, and ``estimate +moved`` now
-catches it, so only mutants 1 and 33 survive.
 
-.. table:: Table 9. Survivors of the mutant check of commit 2609b6e
+.. table:: Table 9. Surviving mutants of ppd_lane
 
-   ======  ================================================  ==============================================
-   Number  Mutant                                            Outcome
-   ======  ================================================  ==============================================
-   1       ``rtl/ppd_capture.sv`` line 173, ``flag_q <=      No port shows it: slot 1 is written at least
-           1'b0`` inverted, lane 1 channel 0 (slot 1)        186 cycles before its take in either order,
-                                                             and the loop start moves by 3 cycles at most
-   26      ``rtl/ppd_lane_loop.sv`` line 309, bit 31 of      Open in the sign-off runs: bit 3 of the rate
-           the plan word stuck at 0 (at commit 435a8a5       phase R, an eighth of a frame, is set only
-           line 283 forms the word written to the macro)     after a moved estimate, which needs a fourth
-                                                             justification at least 32 frames after the
-                                                             third. With ``+moved`` (commit cc60553) local
-                                                             channels 6 and 7 of ``estimate`` justify again
-                                                             in frame 108, their estimate moves from 32.5 to
-                                                             32.625 frames. On the RTL of commits 0f99c5a
-                                                             and 435a8a5 a copy with bit 31 written as 0
-                                                             fails at frame 124, where a rate leak comes a
-                                                             frame late (code 2 where 1 is due, position
-                                                             652), and the RTL passes. The run lasts to
-                                                             frame 125 (121 s alone). Caught in the
-                                                             sign-off runs since commit 6d0fecd
-   33      ``rtl/ppd_spread_planner.sv`` line 184, the       No port shows it: the slip is not reachable
-           compare ``size_down > BACKLOG_RANGE`` stuck at    from the ports (interface section 6.2); the
-           0 (``slip_down_2``)                               loop's unit bench covers the slip
-   ======  ================================================  ==============================================
+   ======  ========================================  ==============================  ==========================================
+   Number  Source                                    Mutant                          Why no port shows it
+   ======  ========================================  ==============================  ==========================================
+   1       ``rtl/ppd_capture.sv`` line 172           bit 0 of the constant inverted  Mutant 0 of ``ppd`` in the shared unit.
+                                                     in ``flag_q <= 1'b0``, lane 1   Slot 1 is written at least 186 cycles
+                                                     channel 0 (slot 1)              before its take in either order, and the
+                                                                                     loop start moves by 3 cycles at most
+   32      ``rtl/ppd_spread_planner.sv`` line 204    ``size_down > BACKLOG_RANGE``   The slip is not reachable from the ports
+                                                     stuck at 0 (``slip_down_2``)    (interface section 6.2). The loop's unit
+                                                                                     bench covers the slip
+   ======  ========================================  ==============================  ==========================================
 
-The earlier checks left survivors that now fail. The first check's
-survivor in the read side's take of an increment (lane 10) fails
-``edges`` since commit 5afd56c, which gives every lane all sixteen
-junction cases, and the missed flag of slot 131 fails ``overrun`` in the
-multi-stage order, where slot 131 is written in its take's cycle. The
-survivors of the first check and of the CI check of commit 39c18ff in
-the planner's renewal and timeout terms, in the leaks of a follower and
-in the bit of R of mutant 26 needed a rate estimate, and ``estimate``
-(commit 364de3b) was added for them. At commit 2609b6e the timeout
-term (``long_1 || missed_1`` stuck at 1) and the follower's leaks
-(``follow_4_q`` stuck at 0) were drawn again and fail ``estimate``, and
-the bit of R survives. The bench's plan, run for justifications from
-frame 3 with intervals of 32 to 48 frames and a fourth interval of up to
-99 frames, shows the bit in no emission before frame 124, so every run
-that catches mutant 26 lasts at least 125 frames. That is more than 40
-s by itself, and the bench misses its 40 s with or without it, so commit
-6d0fecd puts ``+moved`` in the sign-off runs at a cost of about 45 s,
-and the mutant fails there. One mutant of the first check, a bit of
-``j1_distance <= 7`` stuck at 0, is equivalent, since a value with bit 0 cleared is at most
-7 exactly when the value is.
+Bit 31 of the plan word (bit 3 of the rate phase R, an eighth of a
+frame) is set only after a moved estimate, which needs a fourth
+justification at least 32 frames after the third. The bench's plan, run
+for justifications from frame 3 with intervals of 32 to 48 frames and a
+fourth interval of up to 99 frames, shows the bit in no emission before
+frame 124, so ``estimate`` runs with ``+moved`` to frame 125 in the
+sign-off. Local channels 6 and 7 justify again in frame 108 there, and
+on the RTL of commits 0f99c5a and 435a8a5 a copy with bit 31 written as
+0 fails at frame 124, where a rate leak comes a frame late (code 2 where
+1 is due, position 652).
 
 7.4 Model comparison and jitter
 -------------------------------
@@ -952,18 +898,9 @@ is not confirmed (specification of ppd_lane, section 11.1).
 7.8 Not run and not met
 -----------------------
 
-Every bar of the bench, coverage and mutants is met at commit 2609b6e
-but the run time, which is 158 s against 40 s for ``ppd_lane`` and 46 s
-for ``ppd``. The RTL changed after that commit (237f9ab in the ingress,
-cda30da in the spread planner and loop). All twelve runs of
-``ppd_lane_tb`` pass on the RTL of commit 237f9ab and on that of commit
-d12379d with the planner and loop of commit cda30da, each built by hand
-with Verilator. The sign-off bench, coverage and mutation checks have
-not run on either, nor on commit 0caa17e, which holds both, nor on the
-later changes of the ingress and the planner (commits 9cdb691 and
-a77ac62), whose authors report all twelve runs passing. The
-placement trial's targets are not met (section 7.7), and the fall-back
-outline has not been tried.
+Every bar of the bench, coverage and mutants of ``ppd_lane`` is met in
+the CI run of a clean clone of commit 99f620b except the run time,
+which is 179 s against 40 s (60 s for ``ppd``, section 2.2).
 
 These have not run: a gate-level simulation of ``ppd_lane``, a run that
 reaches the centring every 2,048 or 512 frames, a slip from the ports,
