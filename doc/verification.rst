@@ -818,16 +818,13 @@ compared with the block model by the model comparison (section 7.4).
 
 The shared units take parameters whose defaults must keep the netlist of
 ``ppd``. ``make ppd-netlist`` synthesizes ``ppd`` and compares the
-netlist's checksum with that of run r13's synthesized netlist, and
-``make ppd-netlist-case`` must see the check reject ``ppd`` synthesized
-with a 17-bit capture result. At commit 8464133 the check passed and the
-case was rejected. At commit 82b4088, with the ingress, capture and
-register file parameters in, ``ppd`` synthesized from a clean copy of the
-commit again gives the netlist of run r13 (the same checksum), so the
-netlist of ``ppd`` is kept, not only proved equivalent. The check
-passes again on copies of commits 55af491, 4dcc6fe, 24f1842 and
-237f9ab, which change the shared ingress and capture inside their
-``ppd_lane`` parameters only.
+netlist's checksum with that of run r22's synthesized netlist (sha256
+7ad9053...), whose RTL holds the repairs of the moved frame start, the
+withdrawn write and the leak cap, and ``make ppd-netlist-case`` must see
+the check reject ``ppd`` synthesized with a 17-bit capture result. In
+the CI run of a clean clone of commit 99f620b the check passes and the
+case is rejected, so the netlist of ``ppd`` is kept, not only proved
+equivalent.
 
 7.7 Floorplan, scan and early sign-off
 --------------------------------------
@@ -854,22 +851,19 @@ gives those that differ from ``ppd``.
    =====================  ================================  ==========================================
 
 Keep-outs, macro orientation, routing layers and the scan shift
-simulation are held to the same rules as in ``ppd``. Since commit
-b4a95f1 CI runs both levels side by side, each with its bench, its
+simulation are held to the same rules as in ``ppd``. ``make ci`` runs
+both levels side by side, each with its bench, its
 model comparison, its flow through placement and stitching with the
 floorplan, scan and utilization checks and their bad inputs, and
 ``signoff run --early`` on its placed database, and runs the netlist
 check of ``ppd`` and its case after the flow of ``ppd``. A step that
-leaves no verdict counts as failed. In a fresh clone of commit 39c18ff
-it took 1,668 s and gave 21 steps passed and 3 failed. Every step of
-``ppd`` passed. Of ``ppd_lane`` the model comparison, the flow through
-placement, the chain, scan shift and utilization cases and the early
-sign-off passed, and three failed: the function run, whose mutation
-check caught 25 of 30 against the bar of 26, and the floorplan and
-utilization checks, which measured 59.40% against their target of
-57.1%. The mutant bar is met at commit 2609b6e (section 7.3), and the
-target follows the RTL since commit 3cbf5b9. No CI run of a commit that
-holds both is recorded here.
+leaves no verdict counts as failed. In the CI run of a clean clone of
+commit 99f620b all 13 steps of ``ppd`` pass (the function run, the model
+comparison, the flow through stitching with the floorplan, chain, scan
+shift and utilization checks and their cases, the early sign-off, and the
+netlist check and its case), and so do the function run and the model
+comparison of ``ppd_lane``. The flow steps of ``ppd_lane`` in that run
+are not recorded here.
 
 The placement trial of the specification of ``ppd_lane`` (section 11.1)
 is judged by the first global route's overflow (0), the placed density
