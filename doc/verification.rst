@@ -310,9 +310,10 @@ hand and are not part of CI.
    Bench                 Content
    ====================  ===========================================================
    ppd_loop_tb           Loop order in both slot orders, initialization, every
-                         transition of Table 5 over random frames, each in a
-                         random slot order, results and contexts against a model
-                         in the bench, status access against the loop
+                         transition of specification Table 5 over random
+                         frames, each in a random slot order, results and
+                         contexts against a model in the bench, status access
+                         against the loop
    ppd_datapath_tb       Fourteen frames of all 192 channels on the datapath with
                          results written by the bench, and on the whole top
    ppd_bridge_tb         2,132 reset cases over every phase of a register transfer
@@ -511,9 +512,8 @@ trunk definition is recorded here.
 ``ppd_lane`` is verified as ``ppd`` is, at the same three levels, and
 against its own specification (noia-PPD ppd_lane: Lane-Cut Window
 Derivative). Its top-level testbench ``ppd_lane_tb`` is written from
-that specification without reference to its RTL and shares what it can
-with ``ppd_tb``.
-Its checker rebuilds every channel's bit stream under the spread leak
+that specification without reference to its RTL and shares its package
+and its pointer, port and reset files with ``ppd_tb``. Its checker rebuilds every channel's bit stream under the spread leak
 plan, with leaks of 7 and 9 bits at any backlog and up to 8 a span, and
 checks the latency of 374 words in every egress word. The
 sign-off configuration ``signoff/ppd_lane.toml`` runs it on the RTL and
@@ -620,7 +620,6 @@ throughput 1.0000`` and ``FIGURE latency_words 374``. The runs take 179
 s together against the 40 s that the requirements allow, so the
 requirement is not met, and the sign-off notes that its gate-level and
 mutant checks slow down beyond it. ``estimate +moved`` alone takes 99 s.
-The times move by up to a third with the load of the machine.
 
 Nearly all of the time goes to the evaluation of the design. In a
 profile of ``workload`` on a build of commit 0f99c5a with the sign-off's
