@@ -18,6 +18,16 @@ routed database of run r13 (RTL a018af2, flow of commit 95e779b, noia-PPD
 Runs), whose sign-off gave ``SIGNOFF PASS``, and from the hand-off views
 written from it (section 9). Section 10 lists what is still open.
 
+The repository has since taken four repairs (noia-PPD Design Review,
+section 7) that change what the chip sees. After a moved frame start
+every channel emits all ones until its next take and then resumes
+resynchronized (interface, section 3.2). A CHAN_STATUS write withdrawn
+by ``reg_rst_n`` is never made. CONFIG.leak_cap 0 and 1 act as 2
+(interface, Table 4). Every clock net that drives a buffer, an inverter
+or a clock gate is routed as a clock trunk (section 7). The RTL with
+these repairs has not been signed off, and no views have been written
+from it, so the views and figures of this document are release 1.1's.
+
 2. Pins
 =======
 
@@ -216,9 +226,14 @@ Table 6 gives each value and its origin.
 
 Hold is checked at the fast corner without ageing. The derates and
 transition limits are in ``constraints/ppd_longlife.sdc``, which the
-block's SDC sources for every mode and corner. The trunk rule is set in
-the clock tree stage (``flow/cts.tcl``), and the hand-off copies it as a
-file of its own once the flow keeps it in ``flow/trunk_rule.tcl``.
+block's SDC sources for every mode and corner. A clock trunk is every
+clock net that drives a buffer, an inverter or the clock pin of a clock
+gate, and only a net whose loads are all clock pins of flip-flops,
+latches or macros is a leaf. ``flow/trunk_rule.tcl`` holds the walk that
+classes the nets and the rule, and the clock tree stage applies them
+with ``assign_trunk_rule {clk reg_clk}``. The copy in the views of
+release 1.1 took as trunks only the nets whose loads were all buffers
+and inverters.
 
 8. Views
 ========
@@ -242,7 +257,7 @@ fast model would take the slow clock to output. Table 7 lists the views.
    ppd_MODE_CORNER.sdc              constraints of func and shift at slow and fast, with derates
    ppd_MODE_CORNER.lib              timing model of func and shift at slow and fast
    ppd_longlife.sdc                 derates and transition limits, as committed
-   ppd_trunk_rule.tcl               clock-trunk rule, once the flow keeps it in a file
+   ppd_trunk_rule.tcl               clock-trunk walk and rule (``assign_trunk_rule``)
    ppd_pins.csv                     pin order source, as committed
    reports/                         timing, slew and IR summaries and reports by mode and corner
    ===============================  ===========================================================
