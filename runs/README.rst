@@ -44,6 +44,13 @@ layout, and DRC is the kit's deck on the GDS.
    r12    a018af2     sign-off    +0.209            0.000      +0.066      0          0         1,404,204   every trunk whole; fails only
                                                                                                             on four stale pending rows
    r13    a018af2     sign-off    +0.209            0.000      +0.066      0          0         1,404,204   SIGNOFF PASS, release 1.1
+   r21    908ff90     sign-off    +0.182            0.000      +0.065      0 (11      0         1,456,074   FAIL on the bench's states
+                                                                           rounds)                          fault only; one-hot select at
+                                                                                                            53.97% fails the floorplan
+                                                                                                            check; new trunk rule met
+   r22    3dfc103     ECO         -0.151 (routed)   -0.673     +0.030      0 (10      not run   not read    registered resynchronization,
+                      (stopped)                                            rounds)                          53.33%; stopped when the
+                                                                                                            session ended
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 Table 2 lists the runs of the level ``ppd_lane``, with the same columns.

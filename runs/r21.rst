@@ -117,7 +117,64 @@ select and registers the resynchronization decision per lane instead
 (run r22). Run r21 was carried on to see the new trunk rule and diode
 round through the full route and sign-off.
 
-5. Not run
+5. Sign-off
+===========
+
+The flow reached the GDS after the ECO stage's two rounds (50 slew pins,
+then 32, then none; setup +0.056 ns and hold +0.031 ns after them).
+Sign-off, run with the bench of the clone's commit, gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2509 s
+   FAIL  gatesim      20 of 22 items passed, 782 s
+           fail final/test=states: fails from seed1, seed2, seed3, ones: BENCH FAIL bench: slot 58,
+           written 29 cycles after its X at full rate, did not miss its result in frame 5
+   ERROR mutants      0 of 1 items passed, 545 s
+   SIGNOFF FAIL ppd (not signed off): 27 passed; failed: mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+Both failures are the bench's: ``states`` judged the results of frame 5
+while the takes of frame 7 were made, so a netlist that samples the
+register port one ``reg_clk`` edge later than the hierarchical RTL
+failed it. The bench of main judges frame 5 a frame earlier
+(noia-PPD Verification, section 2.3), and this run's clone did not have
+it. Table 3 gives sign-off's figures beside run r13.
+
+.. table:: Table 3. Figures of run r21
+
+   ==============================  ======================  ======================
+   Figure                          r21                     r13 (release 1.1)
+   ==============================  ======================  ======================
+   Setup, func, slow with ageing   +0.182 ns               +0.209 ns
+   Hold, fast unaged               +0.065 ns               +0.066 ns
+   Hold, slow                      +0.143 ns               +0.100 ns
+   Setup, shift, slow              +17.644 ns              +17.714 ns
+   Clock slew at typical           119.0 ps                136.9 ps
+   Static IR drop, worst rail      0.14% (1.63 mV)         0.14% (1.70 mV)
+   Power on the workload           144.0 mW                140.1 mW
+   DRC faults (kit's deck)         0                       0
+   Placed cells, cell area         66,007, 1,456,074 um2   61,998, 1,404,204 um2
+   ==============================  ======================  ======================
+
+The project's own checks passed (``15 passed, 0 failed``): utilization,
+chain trace, scan shift through every chain, the four-state run, the
+clock report and the trunk report, each with its bad-input case. The
+trunk report read the same on the trunk stage's and the final database:
+
+.. code-block:: text
+
+   clock nets: 5111, trunks 2565, leaves 2546
+   trunk nets into clock gates: 448
+   PASS trunks.layers_width: 0 of 15276 segments off Metal4/Metal5 or narrower than 2x minimum width
+   PASS trunks.spacing: 0 of 18281 segments and patches closer than 2x minimum spacing (Metal4 0.42, Metal5 0.42 um) to another net on their layer
+
+Its gate case drew ``clknet_leaf_106_clk``, which drives 8 clock gates,
+again on Metal2 and Metal3 at 0.20 um, and the report failed it on 16
+segments. The utilization check reads the starting utilization within
+one point of 53%, so it passes at 53.97%, while the floorplan check of
+CI holds half a point and fails (section 4).
+
+6. Not run
 ==========
 
 The hand-off views were not built from this run, since its RTL is not

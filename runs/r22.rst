@@ -20,7 +20,7 @@ logic cells, 1,018 more than release 1.1's 39,235. The floorplan
 measures 866,973 um2 of cells and 959,580 um2 of macros in the frozen
 core, 53.33%, within the floorplan check's 53.0 +- 0.5%.
 
-The run was stopped at {{STOP_STAGE}} when the working session ended.
+The run was stopped at the ECO stage when the working session ended.
 Every stage up to then kept its checkpoint, and a later ``make signoff
 THREADS=8 RECORD=1`` in the same build folder goes on from there.
 
@@ -41,6 +41,7 @@ beside run r21.
    Hold repair, slow corner              +0.055 / 0          +0.058      +0.050 / 0          +0.056
    Global route, before repair           -0.398 / -7.854     -0.085      -0.236 / -1.649     -0.157
    Global route, after repair            -0.304 / -0.304     0.000       +0.048 / 0          -0.016
+   Detailed route, before the ECO stage  -0.151 / -0.673     +0.030      +0.043 / 0          +0.017
    ====================================  ==================  ==========  ==================  ==========
 
 The one endpoint left after the repair at global route is a path of
@@ -56,13 +57,25 @@ than it captures, since the tree reaches lane 6's read side early:
    u_readside.g_lane[6].equal_previous/D         8.978
    capture clock 9.240, uncertainty -0.220       slack -0.304
 
-The ECO stage repairs setup on the routed extraction in up to three
-rounds. Global routing reached 0 overflow after 10 extra iterations, at
-37.86% of the resources. The trunk pass routed 2,895 trunks with no
-violation, and the antenna check found none over the rule, so the
-diode round had nothing to route.
+The detailed route ended with 0 violations. The ECO stage repairs slew,
+setup and hold on the routed extraction in up to three rounds:
+
+.. code-block:: text
+
+   round     slews   caps  setup ns    tns ns   hold ns    tns ns  changed rerouted
+   before       52      0    -0.151    -0.673     0.030     0.000        -        -
+   round 1       5      0    -0.031    -0.031     0.033     0.000       52      139
+
+Global routing reached 0 overflow after 10 extra iterations, at 37.86%
+of the resources (``r22_congestion.png``; the placement is
+``r22_place.png``). The trunk pass routed 2,895 trunks with no
+violation, and the antenna check found none over the rule, so the diode
+round had nothing to route.
 
 3. Not run
 ==========
 
-{{NOT_RUN}}
+Sign-off, the project's own checks, the hand-off views and the final
+layout pictures of this run were not made. The figures above are the
+flow's own reports, with the kit's parasitics estimated at global route
+and extracted after the detailed route.

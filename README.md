@@ -34,11 +34,15 @@ legal justification burst. Every clock net that drives a buffer, an
 inverter or a clock gate is a clock trunk, routed on Metal4 and Metal5 at
 twice minimum width and spacing and measured by the trunk report. The
 RTL of main (commit 3dfc103) has not yet been laid out to the GDS. Its
-layout, run r22, {{R22_STATE}}, so `make signoff` has not judged it.
+layout, run r22, was stopped in its ECO stage when the working session
+ended, so `make signoff` has not judged it.
 Run r21 laid out an earlier form of the read side's change (commit
 908ff90), whose one-hot state select takes the starting utilization to
-53.97% and fails the floorplan check, through the new trunk stages
-{{R21_STATE}}.
+53.97% and fails the floorplan check, through the new trunk stages to
+sign-off: `SIGNOFF FAIL`, with 27 checks passed, among them DRC, LVS,
+antennas, setup and hold in both modes at every corner, the clocks and
+the IR drop. Its gate-level and mutation checks failed on a fault of the
+bench's `states` run that main has mended (verification, section 2.3).
 
 Release 1.1's sign-off run r13 (runs/r13.rst), `make signoff THREADS=8`
 in a fresh clone of commit 95e779b, gave `SIGNOFF PASS ppd`, and every
@@ -82,12 +86,13 @@ Measured on main since the repairs:
 | Latency, throughput | at most 384 words, one word a cycle | 373 words, constant; 1.0 | sign-off bench check, 99f620b |
 | Bench time | 40 s for all runs | 60 s for 11 runs (missed) | sign-off bench check, 99f620b |
 | Coverage | 90% lines and branches | 100% lines (969), 99.74% branches (389 of 390) | sign-off check, 99f620b |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 7.4) | sign-off check, 99f620b |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 5) | sign-off check, 99f620b |
 | Size | about 31,000 cells | 40,253 logic cells | r22 (synthesis) |
 | Starting utilization | 53% | 53.33% in the frozen outline (r21's one-hot select: 53.97%, floorplan check fails) | r22 |
-| Placed setup, slow | (judged at placement) | {{R22_PLACE}} | r22 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | {{TRUNKS}} | {{TRUNK_RUN}} |
-{{MORE_ROWS}}
+| Timing of the layout in progress | met at the slow corner with ageing | placed -0.055 ns; +0.055 ns setup, +0.058 ns hold after the tree and hold repair; -0.304 ns on one path after repair at global route (0 overflow); routed -0.151 ns, -0.031 ns after the ECO stage's first round (flow's estimates, not sign-off) | r22 |
+| Sign-off of the repaired layout | `SIGNOFF PASS` | not run on main's RTL; run r21 on 908ff90: setup +0.182 ns, hold +0.065 ns (fast), DRC 0, LVS and antennas clean, IR drop 0.14%, 144.0 mW, gate-level and mutation checks failed on the bench fault | r21 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database: 2,565 trunks, 448 of them into clock gates, 0 of 15,276 segments off the rule, 0 of 18,281 segments and patches too close; a net into 8 clock gates drawn again at minimum width on Metal2 and Metal3 fails it (16 segments) | r21 (own checks `15 passed, 0 failed`) |
+
 Closed since release 1.0 (run r07): the slew limit (106 pins over
 before), the hold miss of run r08, the clock report's skew targets
 (0.505 and 0.313 ns in run r08), the clock-trunk rule (3,667 of 11,532
@@ -121,11 +126,11 @@ below gives its state against the targets that the trials can judge.
 |---|---|---|---|
 | Pointer jitter | the standard's limits (specification Table 8), through the demapper's smoothing | every sequence and sweep family passes through 8 Hz, no slip (single 0.293 UIpp against 0.3) | `make jitter-lane`, model, 34ef34f |
 | RTL against model | equal | every egress word and register read equal in 14 cases | `make model-check-lane`, 7157684 |
-| Latency | constant, at most 384 words | 374 words, constant | CI of a clean clone of 6d0fecd |
-| Throughput | one word in, one out per cycle | 1.0000 | CI of a clean clone of 6d0fecd |
-| Bench time | 40 s for all runs | 220 s (missed; `estimate` alone needs 125 frames at about 0.9 s a frame) | CI of a clean clone of 6d0fecd |
-| Coverage | 90% lines and branches | 99.53% lines, 97.59% branches | CI of a clean clone of 6d0fecd |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 1 and 33, which no port shows) | CI of a clean clone of 6d0fecd |
+| Latency | constant, at most 384 words | 374 words, constant | CI of a clean clone of 99f620b |
+| Throughput | one word in, one out per cycle | 1.0000 | CI of a clean clone of 99f620b |
+| Bench time | 40 s for all runs | 179 s (missed; `estimate` alone needs 125 frames at about 0.9 s a frame) | CI of a clean clone of 99f620b |
+| Coverage | 90% lines and branches | 99.53% lines (1,262 of 1,268), 97.59% branches (527 of 540) | CI of a clean clone of 99f620b |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 1 and 32, which no port shows) | CI of a clean clone of 99f620b |
 | Size | 45,000 logic cells planned, ceiling 90,000 (size check at most 135,000) | 55,374 cells, buffers and ties aside; 110,080 in all, 17,556 registers (first synthesis 65,096 logic cells) | `signoff run --only size` on the synthesis of r18 (a77ac62) |
 | Starting utilization | 53% in its own outline at 1.6:1 | 53.00% in a core of 2502.24 x 1557.36 um (60.26% in `ppd`'s outline, r16); floorplan check passes | r18 (outline e59c3c9) |
 | Global route | no overflow | 0 after 5 extra rounds, 34.99% of the resources (r18: 5 rounds, 35.03%; r16 in `ppd`'s outline: 89 rounds, 43.70%) | r20 (bfacbd3) |
