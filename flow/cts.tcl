@@ -370,6 +370,79 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
+#  Register port tree
+# ------------------------------------------------------------------------------
+# The builder can leave the reg_clk root buffer at one side of its leaf
+# buffers, so that the nearest leaf's registers lead the others by the wire
+# between them (about 50 ps at both corners). The root moves to the point
+# whose farthest leaf buffer is nearest, which balances that wire.
+proc reg_clk_spread {} {
+    set arrivals {slow {} fast {}}
+    foreach pin [all_registers -clock reg_clk -clock_pins -edge_triggered] {
+        dict lappend arrivals slow [get_property $pin arrival_max_rise]
+        dict lappend arrivals fast [expr {[get_property $pin arrival_min_rise] * 1.05 / 0.95}]
+    }
+    set spread {}
+    foreach corner {slow fast} {
+        set values [dict get $arrivals $corner]
+        lappend spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    }
+    return $spread
+}
+
+estimate_parasitics -placement
+lassign [reg_clk_spread] slow_spread fast_spread
+set net [[$block findBTerm reg_clk] getNet]
+set root NULL
+while {$root eq "NULL" && $net ne "NULL"} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        break
+    }
+    set output [[lindex $buffers 0] getFirstOutput]
+    set net [$output getNet]
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $iterm
+        }
+    }
+    if {[llength $leaves] > 1} {
+        set root [lindex $buffers 0]
+    }
+}
+if {$root eq "NULL"} {
+    error "cts.tcl: no reg_clk root buffer above two or more leaf buffers"
+}
+
+# centre of the leaves in 45-degree coordinates, where the Manhattan
+# distance to the farthest leaf is least
+set sums {}
+set differences {}
+foreach iterm $leaves {
+    lassign [$iterm getAvgXY] found x y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+}
+set sum        [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+set root_master [$root getMaster]
+set root_x [expr {($sum + $difference) / 2 - [$root_master getWidth] / 2}]
+set root_y [expr {($sum - $difference) / 2 - [$root_master getHeight] / 2}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+legalize
+estimate_parasitics -placement
+lassign [reg_clk_spread] moved_slow moved_fast
+puts [format "reg_clk root %s moved to its %d leaves: spread %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
+    [$root getName] [llength $leaves] $slow_spread $moved_slow $fast_spread $moved_fast]
+
+# ------------------------------------------------------------------------------
 #  Trunk rule
 # ------------------------------------------------------------------------------
 source flow/trunk_rule.tcl
