@@ -470,9 +470,9 @@ again in its frozen outline (runs r21 and r22). Table 8 lists them.
                     f + 4 and f + 8 finds the offset at 12 and is       specification 7.4).
                     refused, and every channel slips.
    E4     serious   The clock-trunk rule was applied only to nets       A trunk is every clock net that drives a buffer,    trunk report on the trunk stage's and
-                    whose loads were all buffers and inverters, so the  an inverter or a clock gate. Only a net whose       the final database of run r21;
-                    nets from the tree into the clock gates (89 or      loads are all clock pins of flip-flops, latches or  trunks-gate-case, a net into clock
-                    more) carried the ungated clock at minimum width    macros is a leaf (specification 13.1). The tree     gates drawn again at minimum width on
-                    and were not measured by the trunk report.          stage, the trunk routing and the report use one     Metal2 and Metal3, which the report
-                                                                        walk.                                               must reject
+                    whose loads were all buffers and inverters, so the  an inverter or a clock gate. Only a net whose       the final database of runs r21 and
+                    nets from the tree into the clock gates (89 or      loads are all clock pins of flip-flops, latches or  r22; trunks-gate-case, a net into
+                    more) carried the ungated clock at minimum width    macros is a leaf (specification 13.1). The tree     clock gates drawn again at minimum
+                    and were not measured by the trunk report.          stage, the trunk routing and the report use one     width on Metal2 and Metal3, which the
+                                                                        walk.                                               report must reject
    =====  ========  ==================================================  ==================================================  ======================================

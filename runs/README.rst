@@ -48,9 +48,9 @@ layout, and DRC is the kit's deck on the GDS.
                                                                            rounds)                          fault only; one-hot select at
                                                                                                             53.97% fails the floorplan
                                                                                                             check; new trunk rule met
-   r22    3dfc103     ECO         -0.151 (routed)   -0.673     +0.030      0 (10      not run   not read    registered resynchronization,
-                      (stopped)                                            rounds)                          53.33%; stopped when the
-                                                                                                            session ended
+   r22    3dfc103     sign-off    +0.110            0.000      +0.068      0 (10      0         1,426,472   SIGNOFF PASS; own checks 14 of
+                                                                           rounds)                          15, reg_clk skew 0.055 ns at
+                                                                                                            fast against 0.05
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 Table 2 lists the runs of the level ``ppd_lane``, with the same columns.
@@ -86,5 +86,5 @@ clocks and overflow at the first global route.
 unit, from its first synthesis on.
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
-of run r13. Each later sign-off run compares its figures with it (the
+of run r22. Each later sign-off run compares its figures with it (the
 check ``record``, within 2%).

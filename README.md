@@ -24,25 +24,29 @@ and the context macro in the south-east corner. The routed view is
 
 ## Status
 
-Main is not signed off. Release 1.1 signs off at `ppd` (run r13), and
-main has since taken four repairs of its RTL and flow (design review,
-section 7). After a moved frame start every channel of `ppd` now
-resynchronizes with the loop, as in `ppd_lane`. A CHAN_STATUS write that
-`reg_rst_n` withdraws while it waits for the loop is never made, at both
-levels. CONFIG.leak_cap 0 and 1 act as 2, so that no setting refuses a
-legal justification burst. Every clock net that drives a buffer, an
-inverter or a clock gate is a clock trunk, routed on Metal4 and Metal5 at
-twice minimum width and spacing and measured by the trunk report. The
-RTL of main (commit 3dfc103) has not yet been laid out to the GDS. Its
-layout, run r22, was stopped in its ECO stage when the working session
-ended, so `make signoff` has not judged it.
-Run r21 laid out an earlier form of the read side's change (commit
-908ff90), whose one-hot state select takes the starting utilization to
-53.97% and fails the floorplan check, through the new trunk stages to
-sign-off: `SIGNOFF FAIL`, with 27 checks passed, among them DRC, LVS,
-antennas, setup and hold in both modes at every corner, the clocks and
-the IR drop. Its gate-level and mutation checks failed on a fault of the
-bench's `states` run that main has mended (verification, section 2.3).
+Main's RTL carries four repairs of release 1.1 (design review, section
+7). After a moved frame start every channel of `ppd` now resynchronizes
+with the loop, as in `ppd_lane`. A CHAN_STATUS write that `reg_rst_n`
+withdraws while it waits for the loop is never made, at both levels.
+CONFIG.leak_cap 0 and 1 act as 2, so that no setting refuses a legal
+justification burst. Every clock net that drives a buffer, an inverter
+or a clock gate is a clock trunk, routed on Metal4 and Metal5 at twice
+minimum width and spacing and measured by the trunk report.
+
+Run r22 (runs/r22.rst), `make signoff THREADS=8 RECORD=1` in a fresh
+clone of commit 0fff5cd (RTL and flow of 3dfc103), laid `ppd` out again
+in its frozen outline and gave `SIGNOFF PASS ppd`. It is a new run of
+the whole flow, so no ECO script or metal patch of release 1.1's layout
+is needed or kept. Fourteen of the
+fifteen own checks passed, the trunk report under the new definition
+included (0 of 16,294 trunk segments off the rule). The clock report
+failed on one target of specification Table 20: the `reg_clk` skew at
+the fast corner reads 0.055 ns against 0.05 ns, since the tree builder
+left that tree's root buffer beside one of its eight leaf buffers.
+Commit 094aac9 moves the root buffer to the point nearest its farthest
+leaf, and the layout with it has not yet been signed off. The hand-off
+views were written from run r22 and read back, and the integration
+notes still give release 1.1's.
 
 Release 1.1's sign-off run r13 (runs/r13.rst), `make signoff THREADS=8`
 in a fresh clone of commit 95e779b, gave `SIGNOFF PASS ppd`, and every
@@ -83,15 +87,24 @@ Measured on main since the repairs:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | RTL against model | equal | every egress word and register read equal in 23 cases, `altered_leak_slots` rejected | `make model-check`, 3dfc103 |
-| Latency, throughput | at most 384 words, one word a cycle | 373 words, constant; 1.0 | sign-off bench check, 99f620b |
-| Bench time | 40 s for all runs | 60 s for 11 runs (missed) | sign-off bench check, 99f620b |
-| Coverage | 90% lines and branches | 100% lines (969), 99.74% branches (389 of 390) | sign-off check, 99f620b |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 5) | sign-off check, 99f620b |
-| Size | about 31,000 cells | 40,253 logic cells | r22 (synthesis) |
-| Starting utilization | 53% | 53.33% in the frozen outline (r21's one-hot select: 53.97%, floorplan check fails) | r22 |
-| Timing of the layout in progress | met at the slow corner with ageing | placed -0.055 ns; +0.055 ns setup, +0.058 ns hold after the tree and hold repair; -0.304 ns on one path after repair at global route (0 overflow); routed -0.151 ns, -0.031 ns after the ECO stage's first round (flow's estimates, not sign-off) | r22 |
-| Sign-off of the repaired layout | `SIGNOFF PASS` | not run on main's RTL; run r21 on 908ff90: setup +0.182 ns, hold +0.065 ns (fast), DRC 0, LVS and antennas clean, IR drop 0.14%, 144.0 mW, gate-level and mutation checks failed on the bench fault | r21 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database: 2,565 trunks, 448 of them into clock gates, 0 of 15,276 segments off the rule, 0 of 18,281 segments and patches too close; a net into 8 clock gates drawn again at minimum width on Metal2 and Metal3 fails it (16 segments) | r21 (own checks `15 passed, 0 failed`) |
+| Latency, throughput | at most 384 words, one word a cycle | 373 words, constant; 1.0 | r22 (bench) |
+| Bench time | 40 s for all runs | 59 s for 11 runs (missed) | r22 |
+| Coverage | 90% lines and branches | 100% lines, 99.74% branches | r22 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 5) | r22 |
+| Core clock | 7.234 ns at slow, 1.08 V, 125 C, with end-of-life derate | setup +0.110 ns (func, slow; the flow's own extraction reads -0.031 ns on the same path) | r22 |
+| Hold | met at every corner | +0.068 ns (fast), +0.131 ns (slow) | r22 |
+| Register port, scan shift | 20 ns, 40 ns | met (shift setup +17.767 ns) | r22 |
+| Size | about 31,000 cells | 40,243 logic cells; 63,730 placed cells with tree, repair, ties and scan | r22 |
+| Starting utilization | 53% | 53.33% in the frozen outline | r22 |
+| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over (52 before the ECO stage) | r22 |
+| Clock slew at sign-off | 150 ps at typical | 106.9 ps | r22 |
+| Clock tree | targets of specification 13.1 | clk met at slow and fast (skew 0.234 and 0.147 ns, insertion 2.686 and 1.247 ns, 721 hold buffers); reg_clk skew 0.055 ns at fast against 0.05 ns (missed), 0.051 ns at slow | r22 (clock report) |
+| Static IR drop | within 3% per rail | 0.14% (1.68 mV), 310 feed points per rail | r22 |
+| Power | not a target | 144.2 mW on the workload | r22 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database: 2,895 trunks, 0 of 16,294 segments off the rule, 0 of 19,505 segments and patches too close; a net into clock gates drawn again at minimum width on Metal2 and Metal3 fails it (15 segments) | r22 |
+| Scan | 8 chains, balanced within 10% | 8 chains of 1,538 to 1,539, 2 lockup latches; shift simulation passes | r22 |
+| DRC, LVS, antennas | clean | clean (0 DRC faults in the kit's deck) | r22 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS ppd: 29 passed`; own checks 14 passed, 1 failed (clock report, reg_clk skew) | r22 |
 
 Closed since release 1.0 (run r07): the slew limit (106 pins over
 before), the hold miss of run r08, the clock report's skew targets
