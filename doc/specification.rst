@@ -1354,7 +1354,12 @@ clock tree stage moves any that stand outside. The region cannot be set
 before global placement, where the placer gave it a target density of
 zero and diverged. The ``reg_clk`` trunk runs from its pin to the
 region, and its leaves are local, so that no leaf buffer stands far from
-its sinks.
+its sinks. The builder can leave the tree's root buffer at one side of
+its leaf buffers, and the wire to the nearest leaf is then about 50 ps
+shorter than to the farthest at both corners. After the trim, the root
+buffer is therefore moved to the point whose farthest leaf buffer is
+nearest in Manhattan distance, the centre of the leaves' extent along
+the two diagonals.
 
 A clock net that drives a buffer, an inverter or the clock pin of a
 clock gate is a trunk, whatever else it drives. Only a net whose loads
