@@ -447,7 +447,7 @@ have not run.
 Four faults were found in release 1.1 by working cases through the
 interface and the requirements. Their fixes change the RTL of both
 levels and the clock-trunk rule of the flow, so ``ppd`` is laid out
-again in its frozen outline (runs r21 and r22). Table 8 lists them.
+again in its frozen outline (runs r21 to r23). Table 8 lists them.
 
 .. table:: Table 8. Faults found after release 1.1
 
@@ -470,8 +470,8 @@ again in its frozen outline (runs r21 and r22). Table 8 lists them.
                     f + 4 and f + 8 finds the offset at 12 and is       specification 7.4).
                     refused, and every channel slips.
    E4     serious   The clock-trunk rule was applied only to nets       A trunk is every clock net that drives a buffer,    trunk report on the trunk stage's and
-                    whose loads were all buffers and inverters, so the  an inverter or a clock gate. Only a net whose       the final database of runs r21 and
-                    nets from the tree into the clock gates (89 or      loads are all clock pins of flip-flops, latches or  r22; trunks-gate-case, a net into
+                    whose loads were all buffers and inverters, so the  an inverter or a clock gate. Only a net whose       the final database of runs r21 to
+                    nets from the tree into the clock gates (89 or      loads are all clock pins of flip-flops, latches or  r23; trunks-gate-case, a net into
                     more) carried the ungated clock at minimum width    macros is a leaf (specification 13.1). The tree     clock gates drawn again at minimum
                     and were not measured by the trunk report.          stage, the trunk routing and the report use one     width on Metal2 and Metal3, which the
                                                                         walk.                                               report must reject

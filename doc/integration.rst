@@ -13,20 +13,19 @@ RTL freeze (noia-PPD STS-192 Pointer Processor and Desynchronizer,
 section 12.1). Signals use Metal1 to Metal5, the supply pins are on
 TopMetal1, and TopMetal2 is left to the chip.
 
-The block is signed off at release 1.1. The figures below come from the
-routed database of run r13 (RTL a018af2, flow of commit 95e779b, noia-PPD
+The block is signed off at release 1.2. The figures below come from the
+routed database of run r23 (RTL 3dfc103, flow of commit 094aac9, noia-PPD
 Runs), whose sign-off gave ``SIGNOFF PASS``, and from the hand-off views
 written from it (section 9). Section 10 lists what is still open.
 
-The repository has since taken four repairs (noia-PPD Design Review,
-section 7) that change what the chip sees. After a moved frame start
-every channel emits all ones until its next take and then resumes
+Release 1.2 differs from release 1.1 in four repairs (noia-PPD Design
+Review, section 7) that change what the chip sees. After a moved frame
+start every channel emits all ones until its next take and then resumes
 resynchronized (interface, section 3.2). A CHAN_STATUS write withdrawn
 by ``reg_rst_n`` is never made. CONFIG.leak_cap 0 and 1 act as 2
 (interface, Table 4). Every clock net that drives a buffer, an inverter
-or a clock gate is routed as a clock trunk (section 7). The RTL with
-these repairs has not been signed off, and no views have been written
-from it, so the views and figures of this document are release 1.1's.
+or a clock gate is routed as a clock trunk (section 7). The pins, the
+outline, the port budgets and the power grid are those of release 1.1.
 
 2. Pins
 =======
@@ -139,25 +138,25 @@ synchronizers so that the reset pins reach every register. Both are 0 in
 function. Shift runs both clocks at 25 MHz with both controls at 1. The
 35 ``reg_clk`` flip-flops form one run inside a chain, with a lockup latch
 (``sg13g2_dllrq_1``) at each end of the run. Table 4 gives the chains of
-run r13 as the chain trace of its final database lists them.
+run r23 as the chain trace of its final database lists them.
 
-.. table:: Table 4. Scan chains of run r13
+.. table:: Table 4. Scan chains of run r23
 
    =====  ===========  ==============
    Chain  Flip-flops   Lockup latches
    =====  ===========  ==============
-   0      1532         0
-   1      1533         0
-   2      1533         0
-   3      1533         0
-   4      1533         0
-   5      1533         2
-   6      1533         0
-   7      1533         0
+   0      1538         0
+   1      1539         0
+   2      1539         0
+   3      1539         0
+   4      1538         0
+   5      1539         2
+   6      1539         0
+   7      1539         0
    =====  ===========  ==============
 
-The chains hold 12,263 flip-flops (12,228 on ``clk``, 35 on ``reg_clk``),
-balanced to within 0.07%. The chip's scan router launches and captures a
+The chains hold 12,310 flip-flops (12,275 on ``clk``, 35 on ``reg_clk``),
+balanced to within 0.06%. The chip's scan router launches and captures a
 quarter of the clock period away from the block's edge.
 
 6. Power
@@ -185,15 +184,15 @@ these feed points.
    ==============================  ==========  ===============  ===============
    Analysis                        Power       VDD              VSS
    ==============================  ==========  ===============  ===============
-   sign-off, run r13, worst rail   140.1 mW    1.70 mV (0.14%)  -
-   hand-off, slow corner, 1.08 V   default     2.30 mV (0.21%)  2.08 mV (0.19%)
-   hand-off, fast corner, 1.32 V   default     2.70 mV (0.20%)  2.41 mV (0.18%)
+   sign-off, run r23, worst rail   144.2 mW    1.65 mV (0.14%)  -
+   hand-off, slow corner, 1.08 V   default     2.31 mV (0.21%)  2.10 mV (0.19%)
+   hand-off, fast corner, 1.32 V   default     2.74 mV (0.21%)  2.51 mV (0.19%)
    ==============================  ==========  ===============  ===============
 
 The hand-off figures are OpenROAD's own analysis (``analyze_power_grid``)
-of the run r13 database in func mode with OpenSTA's default switching
+of the run r23 database in func mode with OpenSTA's default switching
 activity, fed at the same 310 points of each rail, each 2.2 um wide
-(``make handoff-views`` at commit 95e779b on run r13's database). Their power and drop differ
+(``make handoff-views`` at commit 094aac9 on run r23's database). Their power and drop differ
 from sign-off's, which remains the judged figure. Both stay well within
 the 3% share. A chip grid with a larger pitch raises the block's drop, and
 the analysis must then be repeated with the chip's own straps:
@@ -231,9 +230,7 @@ clock net that drives a buffer, an inverter or the clock pin of a clock
 gate, and only a net whose loads are all clock pins of flip-flops,
 latches or macros is a leaf. ``flow/trunk_rule.tcl`` holds the walk that
 classes the nets and the rule, and the clock tree stage applies them
-with ``assign_trunk_rule {clk reg_clk}``. The copy in the views of
-release 1.1 took as trunks only the nets whose loads were all buffers
-and inverters.
+with ``assign_trunk_rule {clk reg_clk}``.
 
 8. Views
 ========
@@ -266,8 +263,8 @@ The SPEF files come from the kit's extraction rules, which hold one
 nominal corner, with the kit's via resistances as in the final stage.
 Capacitance is then scaled as sign-off scales it, by 1.12 at the slow
 corner and 0.88 at the fast one, with resistance as extracted. Sign-off's
-extraction of run r13 reads 902.2 pF of wire capacitance at the slow
-corner and 708.9 pF at the fast one, and each SPEF view holds 61,426
+extraction of run r23 reads 930.5 pF of wire capacitance at the slow
+corner and 731.1 pF at the fast one, and each SPEF view holds 63,207
 nets. The folder also holds two corner copies of each SPEF view
 (``ppd_slow_slow.spef`` and so on), which the final stage's extraction
 procedure writes. They are not views.
@@ -287,9 +284,9 @@ labels) and the pin order source with the LEF. OpenSTA links the netlist
 on the kit's Liberty with each SDC view, reads the SPEF of each corner,
 and times it. It then times each model in a wrapper of the block's ports
 with the SDC view's clock and port constraints. Table 8 gives the result
-on the views of run r13 (``make handoff-check`` at commit 95e779b).
+on the views of run r23 (``make handoff-check`` at commit 094aac9).
 
-.. table:: Table 8. Read-back of the views of run r13
+.. table:: Table 8. Read-back of the views of run r23
 
    ===========================  ================================================================
    View                         Result
@@ -311,29 +308,29 @@ reader and the text check.
 9. Timing at the views
 ======================
 
-The hand-off reports time the run r13 database with each SDC view and
-the SPEF of its corner (``make handoff-views`` at commit 95e779b). Table 9
+The hand-off reports time the run r23 database with each SDC view and
+the SPEF of its corner (``make handoff-views`` at commit 094aac9). Table 9
 gives their summaries. Setup is judged at the slow corner and hold at
 the fast corner. The slew count is of pins over the SDC's limits.
 
-.. table:: Table 9. Timing at the views, run r13
+.. table:: Table 9. Timing at the views, run r23
 
    ========  ======  ==============  ==============  ===============  ===============
    Mode      Corner  Setup WNS (ns)  Setup TNS (ns)  Hold WNS (ns)    Slew misses
    ========  ======  ==============  ==============  ===============  ===============
-   func      slow    +0.060          0.000           (not judged)     0
-   func      fast    +2.925          0.000           +0.032           0
-   shift     slow    +17.672         0.000           (not judged)     0
-   shift     fast    +18.942         0.000           +0.032           0
+   func      slow    +0.065          0.000           (not judged)     0
+   func      fast    +3.174          0.000           +0.031           0
+   shift     slow    +17.809         0.000           (not judged)     0
+   shift     fast    +19.015         0.000           +0.031           0
    ========  ======  ==============  ==============  ===============  ===============
 
-Sign-off of the same layout read setup +0.209 ns at the slow corner,
-hold +0.066 ns at the fast one and no slew miss (noia-PPD Runs, run
-r13). The flow's mode
-leaves the scan enable free and the SDC views hold it, so the two differ
-on scan flip-flops. Sign-off's figures are the judged ones. In the
-read-back wrapper, the slow func model gives the port paths +2.177 ns of
-setup slack with the port budgets of section 3, without derates.
+Sign-off of the same layout read setup +0.197 ns at the slow corner,
+hold +0.065 ns at the fast one and no slew miss (noia-PPD Runs, run
+r23). The flow's mode leaves the scan enable free and the SDC views hold
+it, so the two differ on scan flip-flops. Sign-off's figures are the
+judged ones. In the read-back wrapper, the slow func model gives the
+port paths +2.839 ns of setup slack with the port budgets of section 3,
+without derates.
 
 10. Open items
 ==============

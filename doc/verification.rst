@@ -496,13 +496,11 @@ case redraws ``clknet_leaf_107_clk`` (8 gates), and the report, unchanged
 since that commit, fails on its 16 segments. The report of release 1.1, which takes a net into clock gates
 for a leaf, passes the same database.
 
-On run r22's database (RTL and flow of commit 3dfc103, ``make signoff``
-in a fresh clone) sign-off passes. Every own check and case passes but
-the clock report, which reads the ``reg_clk`` skew at the fast corner at
-0.055 ns against 0.05 ns (noia-PPD Runs, run r22). The trunk report
-reads 0 of 16,294 trunk segments off the rule on the trunk stage's and
-the final database, and its gate case fails the redrawn
-``clknet_leaf_118_clk`` on 15 segments.
+On run r23's database (release 1.2, ``make signoff`` in a fresh clone at
+commit 094aac9) sign-off passes, and every own check and case passes
+(noia-PPD Runs, run r23). The trunk report reads 0 of 16,522 trunk
+segments off the rule on the trunk stage's and the final database, and
+its gate case fails the redrawn ``clknet_leaf_118_clk`` on 15 segments.
 
 7. Level ppd_lane
 =================

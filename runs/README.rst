@@ -51,6 +51,9 @@ layout, and DRC is the kit's deck on the GDS.
    r22    3dfc103     sign-off    +0.110            0.000      +0.068      0 (10      0         1,426,472   SIGNOFF PASS; own checks 14 of
                                                                            rounds)                          15, reg_clk skew 0.055 ns at
                                                                                                             fast against 0.05
+   r23    3dfc103     sign-off    +0.197            0.000      +0.065      0 (10      0         1,426,447   SIGNOFF PASS, release 1.2;
+                                                                           rounds)                          reg_clk root moved (094aac9),
+                                                                                                            own checks 15 of 15
    =====  ==========  ==========  ================  =========  ==========  =========  ========  ==========  ================================
 
 Table 2 lists the runs of the level ``ppd_lane``, with the same columns.
@@ -86,5 +89,5 @@ clocks and overflow at the first global route.
 unit, from its first synthesis on.
 
 ``signoff.csv`` is written by ``signoff run`` and holds the main figures
-of run r22. Each later sign-off run compares its figures with it (the
+of run r23. Each later sign-off run compares its figures with it (the
 check ``record``, within 2%).

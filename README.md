@@ -13,100 +13,68 @@ and a second single-port macro for the plan state), so that each channel
 can hold the backlog of the spread leak plan that meets the pointer jitter
 limits. It builds beside `ppd` from the same repository.
 
-![Units of run r13](runs/r13_units.png)
+![Units of run r23](runs/r23_units.png)
 
-The placed cells of run r13 by unit (green ingress, yellow pointer capture,
+The placed cells of run r23 by unit (green ingress, yellow pointer capture,
 cyan window read capture, magenta read side, red aligners and egress, dark
 green loop, dark magenta registers and bridge, grey clock tree, repair and
 tie cells), with the window macros stacked on the west and east core edges
 and the context macro in the south-east corner. The routed view is
-`runs/r13_final.png`.
+`runs/r23_final.png`.
 
 ## Status
 
-Main's RTL carries four repairs of release 1.1 (design review, section
+Release 1.2 signs off at `ppd` with run r23 (runs/r23.rst), `make
+signoff THREADS=8 RECORD=1` in a fresh clone of commit 094aac9: `SIGNOFF
+PASS ppd`, and every own check of `make signoff` passed (`15 passed, 0
+failed`), the clock-trunk report under the new definition included.
+Release 1.2 takes four repairs of release 1.1 (design review, section
 7). After a moved frame start every channel of `ppd` now resynchronizes
 with the loop, as in `ppd_lane`. A CHAN_STATUS write that `reg_rst_n`
 withdraws while it waits for the loop is never made, at both levels.
 CONFIG.leak_cap 0 and 1 act as 2, so that no setting refuses a legal
 justification burst. Every clock net that drives a buffer, an inverter
 or a clock gate is a clock trunk, routed on Metal4 and Metal5 at twice
-minimum width and spacing and measured by the trunk report.
+minimum width and spacing and measured by the trunk report. The layout
+is a new run of the flow in the frozen outline, so no ECO script or
+metal patch of release 1.1's layout is needed or kept.
 
-Run r22 (runs/r22.rst), `make signoff THREADS=8 RECORD=1` in a fresh
-clone of commit 0fff5cd (RTL and flow of 3dfc103), laid `ppd` out again
-in its frozen outline and gave `SIGNOFF PASS ppd`. It is a new run of
-the whole flow, so no ECO script or metal patch of release 1.1's layout
-is needed or kept. Fourteen of the
-fifteen own checks passed, the trunk report under the new definition
-included (0 of 16,294 trunk segments off the rule). The clock report
-failed on one target of specification Table 20: the `reg_clk` skew at
-the fast corner reads 0.055 ns against 0.05 ns, since the tree builder
-left that tree's root buffer beside one of its eight leaf buffers.
-Commit 094aac9 moves the root buffer to the point nearest its farthest
-leaf, and the layout with it has not yet been signed off. The hand-off
-views were written from run r22 and read back, and the integration
-notes still give release 1.1's.
-
-Release 1.1's sign-off run r13 (runs/r13.rst), `make signoff THREADS=8`
-in a fresh clone of commit 95e779b, gave `SIGNOFF PASS ppd`, and every
-own check of `make signoff` passed (`14 passed, 0 failed`), the
-clock-trunk report included. One target of the requirements is still
-missed and is not judged by sign-off: the pointer jitter of the leak plan
-(`signoff/pending`, row `leak_jitter`). Its fix needs backlog storage
-that does not fit the ten macros and the frozen outline, so it stays
-open at `ppd` (specification, section 7.6). The derivative `ppd_lane`
-below carries that storage and the spread plan. The first table gives
-release 1.1's figures, the second what has been measured on main. Each
-figure names the run that made it (runs/README.rst).
+One target of the requirements is still missed and is not judged by
+sign-off. The pointer jitter of the leak plan (`signoff/pending`, row
+`leak_jitter`) needs backlog storage that does not fit the ten macros
+and the frozen outline, so it stays open at `ppd` (specification,
+section 7.6). The derivative `ppd_lane` below carries that storage and
+the spread plan. The bench takes 52 s for its runs in sign-off, over
+the 40 s that the sign-off command asks for. The table gives release
+1.2's figures, each with the run that made it (runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.234 ns at slow, 1.08 V, 125 C, with end-of-life derate | setup +0.209 ns (func, slow) | r13 |
-| Hold | met at every corner | +0.066 ns (fast), +0.100 ns (slow) | r13 |
-| Register port, scan shift | 20 ns, 40 ns | met (shift setup +17.714 ns) | r13 |
-| Latency | constant, at most 384 words | 373 words, constant | r13 (bench) |
-| Throughput | one word in, one out per cycle | 1.0 egress word per ingress word | r13 (bench) |
-| Size | about 31,000 cells | 39,225 logic cells; 61,998 placed cells with tree, repair, ties and scan | r13 |
-| Starting utilization | 53% | 53.03% | r13 |
-| Outline | frozen at 2370.24 x 1481.76 um (3,512,127 um2) | 2370.24 x 1481.76 um (3,512,126.8 um2) | r13 |
-| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over (29 before the ECO stage) | r13 |
-| Clock slew at sign-off | 150 ps at typical | 136.9 ps | r13 |
-| Clock tree | targets of specification 13.1 | met at slow and fast: clk skew 0.236 and 0.209 ns, insertion 2.663 and 1.281 ns; 688 hold buffers | r13 |
-| Static IR drop | within 3% per rail | 0.14% (1.70 mV), 310 feed points per rail | r13 |
-| Power | not a target | 140.1 mW on the workload | r13 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database (0 of 12,439 segments, 0 of 14,924 segments and patches), but its definition of a trunk left out the nets into clock gates | r13 |
-| Scan | 8 chains, balanced within 10% | 8 chains of 1,532 to 1,533, 2 lockup latches; shift simulation passes | r13 |
-| DRC, LVS, antennas | clean | clean (0 DRC faults in the kit's deck) | r13 |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | r13 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r13 |
+| Core clock | 7.234 ns at slow, 1.08 V, 125 C, with end-of-life derate | setup +0.197 ns (func, slow) | r23 |
+| Hold | met at every corner | +0.065 ns (fast), +0.120 ns (slow) | r23 |
+| Register port, scan shift | 20 ns, 40 ns | met (shift setup +17.848 ns) | r23 |
+| Latency | constant, at most 384 words | 373 words, constant | r23 (bench) |
+| Throughput | one word in, one out per cycle | 1.0 egress word per ingress word | r23 (bench) |
+| Bench time | 40 s for all runs (sign-off command) | 52 s for 11 runs (missed) | r23 |
+| Size | about 31,000 cells | 40,243 logic cells; 63,689 placed cells with tree, repair, ties and scan | r23 |
+| Starting utilization | 53% | 53.33% | r23 |
+| Outline | frozen at 2370.24 x 1481.76 um (3,512,127 um2) | 2370.24 x 1481.76 um (3,512,126.8 um2) | r23 |
+| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over (43 before the ECO stage) | r23 |
+| Clock slew at sign-off | 150 ps at typical | 103.2 ps | r23 |
+| Clock tree | targets of specification 13.1 | met at slow and fast: clk skew 0.234 and 0.147 ns, insertion 2.686 and 1.247 ns; reg_clk skew 0.010 and 0.010 ns; 720 hold buffers | r23 |
+| Static IR drop | within 3% per rail | 0.14% (1.65 mV), 310 feed points per rail | r23 |
+| Power | not a target | 144.2 mW on the workload | r23 |
+| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database: 2,895 trunks, nets into clock gates included, 0 of 16,522 segments off the rule, 0 of 19,710 segments and patches too close; a net into clock gates drawn again at minimum width on Metal2 and Metal3 fails it (15 segments) | r23 |
+| Scan | 8 chains, balanced within 10% | 8 chains of 1,538 to 1,539, 2 lockup latches; shift simulation passes | r23 |
+| DRC, LVS, antennas | clean | clean (0 DRC faults in the kit's deck) | r23 |
+| Coverage | 90% lines and branches | 100% lines, 99.74% branches | r23 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 5) | r23 |
+| RTL against model | equal | every egress word and register read equal in 23 cases, `altered_leak_slots` rejected | `make model-check`, 3dfc103 |
 | Pointer jitter | the standard's limits | every test sequence misses its DS3 limit | `make jitter`, 1758ae3 |
 
-Measured on main since the repairs:
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| RTL against model | equal | every egress word and register read equal in 23 cases, `altered_leak_slots` rejected | `make model-check`, 3dfc103 |
-| Latency, throughput | at most 384 words, one word a cycle | 373 words, constant; 1.0 | r22 (bench) |
-| Bench time | 40 s for all runs | 59 s for 11 runs (missed) | r22 |
-| Coverage | 90% lines and branches | 100% lines, 99.74% branches | r22 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (survivors: verification, section 5) | r22 |
-| Core clock | 7.234 ns at slow, 1.08 V, 125 C, with end-of-life derate | setup +0.110 ns (func, slow; the flow's own extraction reads -0.031 ns on the same path) | r22 |
-| Hold | met at every corner | +0.068 ns (fast), +0.131 ns (slow) | r22 |
-| Register port, scan shift | 20 ns, 40 ns | met (shift setup +17.767 ns) | r22 |
-| Size | about 31,000 cells | 40,243 logic cells; 63,730 placed cells with tree, repair, ties and scan | r22 |
-| Starting utilization | 53% | 53.33% in the frozen outline | r22 |
-| Maximum transition | 0.6 ns data, 0.4 ns clock | 0 pins over (52 before the ECO stage) | r22 |
-| Clock slew at sign-off | 150 ps at typical | 106.9 ps | r22 |
-| Clock tree | targets of specification 13.1 | clk met at slow and fast (skew 0.234 and 0.147 ns, insertion 2.686 and 1.247 ns, 721 hold buffers); reg_clk skew 0.055 ns at fast against 0.05 ns (missed), 0.051 ns at slow | r22 (clock report) |
-| Static IR drop | within 3% per rail | 0.14% (1.68 mV), 310 feed points per rail | r22 |
-| Power | not a target | 144.2 mW on the workload | r22 |
-| Clock-trunk rule | Metal4/Metal5, 2x width and spacing | trunk report passes on the trunk stage's and the final database: 2,895 trunks, 0 of 16,294 segments off the rule, 0 of 19,505 segments and patches too close; a net into clock gates drawn again at minimum width on Metal2 and Metal3 fails it (15 segments) | r22 |
-| Scan | 8 chains, balanced within 10% | 8 chains of 1,538 to 1,539, 2 lockup latches; shift simulation passes | r22 |
-| DRC, LVS, antennas | clean | clean (0 DRC faults in the kit's deck) | r22 |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS ppd: 29 passed`; own checks 14 passed, 1 failed (clock report, reg_clk skew) | r22 |
-
-Closed since release 1.0 (run r07): the slew limit (106 pins over
+Closed since release 1.1 (run r13): the four faults of the design
+review, section 7, and run r22's `reg_clk` skew of 0.055 ns at the fast
+corner. Closed since release 1.0 (run r07): the slew limit (106 pins over
 before), the hold miss of run r08, the clock report's skew targets
 (0.505 and 0.313 ns in run r08), the clock-trunk rule (3,667 of 11,532
 segments off the rule in run r08) and the frozen outline (one site column
@@ -165,6 +133,32 @@ form two of those terms a stage earlier, with the planner's outputs proved
 equal, and run r20 places that RTL in the same outline with +0.144 ns of
 setup and routes it globally with no overflow after 5 extra rounds
 (runs/r20.rst).
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section, and run r23 is its
+sign-off run: `make signoff THREADS=8 RECORD=1` in a fresh clone of main
+at commit 094aac9, with the checkpoints of stages 1 to 8 copied from run
+r22's build folder, whose inputs are the same. The release commit
+differs from 094aac9 in documents and run records, in the sign-off
+figures that run r23 recorded (`runs/signoff.csv`). No flow stage reads
+them.
+
+- Verdict: `SIGNOFF PASS ppd: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`. Own checks: `15 passed, 0 failed`
+  (utilization, chain trace, scan shift, four-state run, clock report,
+  trunk report on the trunk stage's and the final database, each with
+  its bad-input case, and the trunk report's case of a net into clock
+  gates at minimum width).
+- Hand-off views from run r23's database (`make handoff-views
+  handoff-check`), read back in fresh sessions (runs/r23.rst and the
+  integration notes, section 8).
+- Changes since release 1.1 (commit 35e2999): the four repairs of the
+  design review, section 7, in the RTL of both levels (commit 3dfc103)
+  and in the clock-trunk definition of the flow, and the `reg_clk` root
+  buffer placed after the tree at the point nearest its farthest leaf
+  (commit 094aac9).
+- Listed miss: the pointer jitter (`signoff/pending`, `leak_jitter`).
 
 ## Release 1.1
 
